@@ -1,0 +1,727 @@
+Trigger-cell sorter specification
+=================================
+
+The sorter takes one event every 18 crossings from five input links, maps every
+trigger cell to one of 288 bins, keeps the four highest-energy cells of each bin
+and sends the result on four output links. It is built for an LFE5U-85F-8BG381.
+An event's first output word leaves the board exactly 46 crossings after the
+first word of its earliest input link at the nominal arrival phase, against the
+48-crossing limit of the requirements.
+
+Everything is scheduled from a local crossing counter. The timing system's
+counter reset zeroes it, and every event boundary, buffer swap and window start
+is a fixed count from it. No unit waits on a data-dependent condition, so the
+latency is the same on every event and after every reset.
+
+Rates
+-----
+
+An event lasts 18 crossings: 450 ns, 54 clocks at 120 MHz or 36 clocks at
+80 MHz. A link carries four lanes at 480 Mb/s, so one 16-bit word per 120 MHz
+clock and 54 words (864 bits) per event.
+
+========================  =====================================================
+Figure                    Value
+========================  =====================================================
+Crossing clock            40 MHz (25 ns)
+Event period              18 crossings, 54 ``clk120`` clocks, 36 ``clk80`` clocks
+Cells per link and event  51 slots
+Cells per event           255 slots
+Bins                      288 (24 r/z rows by 12 phi columns)
+Banks                     16, each with 18 bins and 36 insertions per event
+Output words              136 of 24 bits per event (36 header, 100 cells)
+Orbit length              3,564 crossings, 198 events (assumed, register)
+========================  =====================================================
+
+Frame formats
+-------------
+
+Input and output links use the same frame of 54 words of 16 bits.
+
+====  =========================================  ===========================================
+Word  Input link                                 Output link
+====  =========================================  ===========================================
+0     marker ``16'hC5A3``                        marker ``16'hC5A3``
+1     ``{event_number[7:0], link_status[7:0]}``  ``{event_number[7:0], flags[7:0]}``
+2-52  51 input cell words                        51 words carrying 34 output words of 24 bits
+53    CRC-16 of words 1 to 52                    CRC-16 of words 1 to 52
+====  =========================================  ===========================================
+
+Lanes
+~~~~~
+
+Lane *k* of a link carries bits 4k+3 down to 4k of every word, most significant
+bit first. The marker gives the lanes the nibbles 3, A, 5 and C (lane 0 to 3),
+which are non-zero and different from each other, so a swapped or stuck lane
+cannot lock. There is no training pattern: a receiver aligns on live frames.
+
+CRC
+~~~
+
+The CRC is CRC-16 with polynomial ``x^16 + x^12 + x^5 + 1`` (``16'h1021``),
+initial value ``16'hFFFF``, no reflection and no final inversion. It runs over
+words 1 to 52 in order, each word most significant bit first. A frame with word
+1 equal to ``16'h3100`` and zeros in words 2 to 52 has CRC ``16'hDF24``.
+
+Input word 1
+~~~~~~~~~~~~
+
+The event number is the crossing number of the event's first crossing divided
+by 18, counted from the last counter reset, modulo 256. It runs 0 to 197 with
+the assumed orbit. The link status byte is the transmitter's own and is
+recorded by the input spy and a status register, but it does not change how
+cells are treated.
+
+Input cell word
+~~~~~~~~~~~~~~~
+
+``{address[6:0], raw_energy[8:0]}``. A raw energy of zero is an empty slot. The
+cell identifier is ``link * 128 + address`` (10 bits, 0 to 639).
+
+Output word 1 flags
+~~~~~~~~~~~~~~~~~~~
+
+===  ======================================================================
+Bit  Meaning
+===  ======================================================================
+0    truncation: at least one bin of the event was sent with code 7
+1    overflow: at least one bank dropped a cell because its rank was 36 or more
+2-6  link error of input links 0 to 4 (see `Link verdict`_)
+7    idle: the frame carries no event
+===  ======================================================================
+
+Output words
+~~~~~~~~~~~~
+
+An event produces 136 output words of 24 bits: 36 header words followed by 100
+cell words. Output word *j* goes to output link *j mod 4* as that link's output
+word *j div 4*, so each link carries 34 of them. A link packs its output words
+in pairs into three frame words, most significant bit first:
+
+* frame word 2+3i = ``A[23:8]``
+* frame word 3+3i = ``{A[7:0], B[23:16]}``
+* frame word 4+3i = ``B[15:0]``
+
+where A and B are the link's output words 2i and 2i+1 (i = 0 to 16).
+
+Header word *h* (0 to 35) holds the codes of bins 8h to 8h+7, bin 8h+m in bits
+3m+2 to 3m. A code is the number of cells kept for the bin (0 to 4), or 7 for a
+bin dropped by truncation. Codes 5 and 6 are never sent.
+
+Cell word *i* (0 to 99) is ``{cell_id[9:0], energy[13:0]}``. The kept bins are
+sent in bin order, and the cells of a bin in list order (highest energy first).
+Unused cell words are zero, which is never a valid cell because zero-energy
+cells are removed.
+
+Idle frame
+~~~~~~~~~~
+
+An idle frame has the marker, word 1 equal to ``16'h0080`` (event number 0,
+idle flag), zeros in words 2 to 52 and ``16'h53A2`` in word 53.
+
+Bins, banks and rows
+--------------------
+
+A bin is addressed by r/z (0 to 23) and phi (0 to 11). Its bin index, which
+sets the bin order, is ``12 * rz + phi``. The bank and the row within the bank
+are
+
+* bank = ``4 * (rz mod 4) + (phi mod 4)``
+* row = ``3 * (rz div 4) + (phi div 4)``
+
+so any 4 by 4 window of bins lands in 16 different banks and every bank holds
+exactly 18 bins.
+
+Cell processing
+---------------
+
+Unpacking
+~~~~~~~~~
+
+Each link has a table of 128 entries per page and two pages. An entry has 36
+bits:
+
+=======  ============  ====================================================
+Bits     Field         Meaning
+=======  ============  ====================================================
+4:0      ``rz``        r/z row, 0 to 23
+8:5      ``phi``       phi column, 0 to 11
+9        ``valid``     entry maps a cell
+21:10    ``coef``      calibration coefficient, unsigned
+25:22    ``shift``     right shift after the product
+35:26    reserved      zero; holds the threshold and mask of the later release
+=======  ============  ====================================================
+
+The calibrated energy is ``(raw_energy * coef) >> shift``, saturated to 14 bits
+(16,383). A cell is removed before the merge, and counted for its link, when
+
+* its entry is not valid, or rz is 24 or more, or phi is 12 or more (unmapped),
+* its calibrated energy is zero (zero energy).
+
+An empty slot (raw energy zero) is removed and not counted. The active page is
+chosen by a register. A change of the register takes effect at the next event
+boundary, never inside an event.
+
+Canonical order and rank
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The canonical order of the cells of an event is slot first, then link. A
+cell's rank in its bank is the number of cells of the same event that reached
+the bank before it in canonical order. Cells removed by the unpacker take no
+rank. A cell of rank 36 or more is dropped and counted as an overflow of its
+bank. The accepted count of a bank for an event is ``min(cells, 36)``.
+
+Link verdict
+~~~~~~~~~~~~
+
+A link is good for an event when it is locked at the event's word 0 and stays
+locked to word 53, its CRC matches, and its event number equals the board's
+event number. Otherwise the link has an error for that event. A link that is
+not locked at word 0 delivers no cells at all. A locked link delivers its cells
+to the merge as they arrive, before its verdict is known, so its cells take
+ranks and count toward the 36 of their bank even when the link then fails. The
+bank skips such a cell and counts it as a CRC skip of the bank. Re-ranking after
+the verdict would cost a frame of latency, which the budget does not hold. The
+error flag of the link is set in the event's output frame.
+
+Insertion
+~~~~~~~~~
+
+Each bank inserts its accepted cells in rank order into the 18 lists of the
+event. A list holds at most four cells in decreasing energy. A new cell goes
+behind every cell of equal or higher energy already in the list, so among equal
+energies the canonical order is kept. A fifth cell that is not higher than the
+fourth is discarded without a count. The code of a bin is its number of kept
+cells, at most four.
+
+Truncation
+~~~~~~~~~~
+
+The formatter keeps the longest prefix of bins in bin order whose codes add up
+to at most 100. Every later bin with a non-zero code is sent with code 7 and
+none of its cells, and the frame carries the truncation flag. A later bin with
+no cells keeps code 0. The kept cells fill cell words 0 upward and the rest are
+zero.
+
+Counters
+~~~~~~~~
+
+The reference model and the design produce these counts per event. The design
+accumulates each into a 32-bit register that wraps and is cleared by writing
+zero to it.
+
+=================  ========  ============================================
+Counter            Per       Counts
+=================  ========  ============================================
+``unmapped``       link      cells removed as unmapped
+``zero_energy``    link      cells removed with zero calibrated energy
+``overflow``       bank      cells dropped with rank 36 or more
+``crc_skip``       bank      accepted cells of a link with an error
+``link_error``     link      events in which the link had an error
+``truncated``      board     events with the truncation flag
+``truncated_bins`` board     bins sent with code 7
+=================  ========  ============================================
+
+Units
+-----
+
+========================  =====  ===================  ===================================================
+Unit                      Count  Clock                Job
+========================  =====  ===================  ===================================================
+``link_rx``               5      side SCLK, clk120    delay and gearing, eye scan, alignment, lock, CRC, elastic FIFO
+``cell_unpack``           5      clk120               table lookup, calibration, removal of empty, unmapped and zero cells
+``merge_network``         1      clk120, clk80        bank routing, rank, overflow drop, burst buffers
+``insert_bank``           16     clk80, clk120        top-four insertion with forwarding, block-RAM copy
+``out_format``            1      clk120, side SCLK    count capture, truncation, packing, frame, CRC, TX FIFO
+``spy``                   2      clk120, clk_host     input and output rings of 96 events
+``host_port``             1      rgmii_rx_clk, host   MAC, ARP, IPv4, UDP, register protocol
+``clock_reset``           1      all                  PLLs, holdover switch, reset sequencing, supervision
+========================  =====  ===================  ===================================================
+
+Event schedule
+~~~~~~~~~~~~~~
+
+Time inside the core is counted as the event phase *p* in ``clk120`` clocks.
+Event N's phase 0 is the ``clk120`` edge at which the crossing count equals
+``18 N + rx_read_delay`` with the crossing phase at 0 (see `Clock plan`_), where
+``rx_read_delay`` is a register in crossings. Phases beyond 53 run on into the
+next events, so several events are in flight at once. Every unit holds its
+per-event state in two or three sets keyed by the event parity or the event
+number modulo 3.
+
+=========  ============================================================
+Phase      Step for event N
+=========  ============================================================
+0          elastic FIFOs deliver word 0 of every link
+1          word 1 (event number and status)
+2 to 52    cell slots 0 to 50, one word per link and clock
+6 to 56    unpacker outputs for slots 0 to 50 (four clocks)
+10 to 60   merge writes accepted cells into the burst buffers (four clocks)
+53         CRC word, link verdicts final at phase 55
+61         accepted counts final
+63         ``clk80`` window clock 0 (a crossing boundary)
+63 to 120  window clocks 0 to 37 at 80 MHz (1.5 phases each)
+120        last insertion written, bin counts final
+123        formatter captures all 288 bin counts, banks start to prefetch
+127        truncation cut known, output frame word 0 formed
+130        output word 0 at the pins
+=========  ============================================================
+
+A window of 36 clocks reads ranks 0 to 35. Stage 0 reads rank *k* in window
+clock *k*, stage 1 reads the list in clock *k+1*, and stage 2 compares, shifts
+and writes in clock *k+2*, so the last two insertions of event N run in clocks 0
+and 1 of event N+1.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+Times run from the first word of the earliest link at the pins, arriving at the
+nominal phase, which is 8 ``clk120`` clocks before phase 0.
+
+=============================================  ======  ========
+Step                                           Clocks  ns
+=============================================  ======  ========
+Arrival skew between links (assumed)           2       16.7
+Gearing, alignment and elastic FIFO            6       50.0
+Frame words 0 to 52 read from the FIFO         52      433.3
+Unpack and merge of the last cell              8       66.7
+Alignment of the window to a crossing          3       25.0
+Insertion window and pipeline tail             57      475.0
+Count capture and truncation cut               7       58.3
+Formatter, TX FIFO and ODDRX2F                 3       25.0
+Total                                          138     1,150.0
+=============================================  ======  ========
+
+The total is 46 crossings, which is the fixed latency of the design. The margin
+to the 48-crossing limit is two crossings, so no unit may exceed its line.
+Compared with the architecture's budget, the window alignment and the count
+capture each lose 12.5 ns to the 40 MHz grid and the formatter saves them.
+
+Link receiver
+~~~~~~~~~~~~~
+
+Each input pair has a DELAYF and an IDDRX2F, which delivers four bits per side
+SCLK clock. Bit alignment is done in fabric (a 4-bit barrel per lane) rather
+than with ALIGNWD, so the slip position is a register that can be read and set
+in one step. Lane skew beyond a nibble is removed by a delay of 0 to 3 words per
+lane.
+
+Training runs on live frames:
+
+1. All four taps move together in steps of 8 taps until the link locks.
+2. With the other three lanes held at their last good tap, each lane in turn
+   scans its taps. A tap is good when the link holds lock with good CRCs for 4
+   frames. The lane is set to the centre of its longest run of good taps.
+3. The link locks again and goes into service.
+
+Lock needs the marker in all four lanes at one word position after deskew,
+repeating every 54 words, with a good CRC on four consecutive frames. A
+candidate position that fails moves the search on to the next position, so a
+cell word that equals the marker in a fixed slot cannot hold a false lock.
+
+While a link is locked its taps are never moved, because a link has a single
+sampling point per pair and any scan of a live link corrupts events. Drift is
+covered by the eye budget instead (see `External timing budgets`_). Lock is
+lost on a missing marker or on 4 consecutive CRC failures. The link then
+delivers no cells and retrains alone while the others run.
+
+The elastic FIFO holds 16 words. Word *w* of a frame is written at address *w
+mod 16* in the side SCLK domain, together with the frame's parity bit, and read
+at phase *w* in the ``clk120`` domain. A word read with the wrong parity gives
+the link an error for the event. The read point is set by ``rx_read_delay``, so
+the FIFO also absorbs the link-to-link arrival skew.
+
+Merge network
+~~~~~~~~~~~~~
+
+In each clock the five links present one slot. For every link with a cell the
+network looks up its bank's running count, adds the number of lower-numbered
+links sending to the same bank in that clock, and so gives the rank. An
+accepted cell of rank *r* is written to lane *r mod 5* of its bank's burst
+buffer at entry *r div 5* of the event parity's half. At most five consecutive
+ranks arrive in one clock, so each lane takes at most one write per clock.
+
+A lane is 16 entries of 29 bits ``{row[4:0], cell_id[9:0], energy[13:0]}`` in
+distributed RAM, written at 120 MHz and read at 80 MHz. Lanes are never
+cleared: the bank reads only ranks below its accepted count. The accepted
+count, the overflow count and the five link verdicts are kept per parity.
+
+Insertion bank
+~~~~~~~~~~~~~~
+
+Each bank holds a working copy of its lists in distributed RAM, one half per
+parity, with a touched flag per row and parity. A parity's touched flags clear
+in one clock at its window clock 0, and an untouched list reads as empty. The
+bin counts live in registers, one set per parity, and are final at window clock
+38.
+
+Stage 1 reads the list of the cell's row from its parity's half. When stage 2
+is writing the same row of the same parity in that clock, its result is
+forwarded in place of the read. Stage 2 skips cells of a link with an error of
+that parity, inserts the others, and writes the new list to the working copy
+and to the block-RAM copy.
+
+The block-RAM copy has three slots of 18 rows of 108 bits
+``{spare[8:0], count[2:0], cell3, cell2, cell1, cell0}``, one slot per event
+number modulo 3. It is three PDPW16KD written at 80 MHz and read at 120 MHz by
+the formatter. Rows not touched in an event keep stale data and are never read,
+because the formatter reads only rows with a non-zero count.
+
+Output formatter
+~~~~~~~~~~~~~~~~
+
+At phase 123 the formatter copies the bin counts of all banks and computes the
+prefix sums in bin order, the truncation cut and the 36 header words. At the
+same phase every bank starts to read its non-empty rows in row order from its
+block-RAM slot into a prefetch FIFO of 18 rows, at one row per clock.
+
+The packer takes lists in bin order from the heads of the bank FIFOs, up to
+three lists and four cells per clock, and may take all three from one bank. The
+FIFO is therefore split three ways by position, each way with its own read
+port. Because the lists of one clock fill at most four consecutive cell words,
+they go to four different output links, and each link's cell buffer takes at
+most one write per clock. The packer stops at the truncation cut.
+
+The worst case for the packer is 18 one-cell bins in one bank, where it waits
+on the prefetch. Its last cell is written two clocks before frame word 21
+leaves. A cell word that is read by the framer before the packer has written
+it is counted as a late cell and flagged, which the testbench checks never
+happens.
+
+Each output link forms its frame from the header words, its cell buffer, the
+event number and the flags, computes the CRC, and passes the words through a
+TX FIFO into its side SCLK and ODDRX2F. When the board is not synchronized, or
+an event was started before the last re-synchronization, the links send idle
+frames.
+
+Spy memories
+~~~~~~~~~~~~
+
+Each input link and each output link has a ring of six EBRs of 1,024 by 18
+bits, enough for 96 events of 54 words. Bit 16 marks word 0 and bit 17 is the
+link's verdict (input) or the idle flag (output). The rings write continuously,
+slot by slot, with the event number of each slot kept in a tag memory.
+
+The host arms a trigger with a serial number and a condition (immediate, any
+link error, truncation, overflow, or a given event number). Both rings stop
+after writing event T+K, where T is the triggering event and K is a register
+between 3 and 95. The input ring has written at most T+2 when the trigger is
+known, and both rings stop on the same event number, so they hold the same 96
+events, the triggering event among them.
+
+Host port
+~~~~~~~~~
+
+The host port is a gigabit RGMII MAC with ARP, IPv4 and UDP. Register access
+uses one UDP port, one client and one outstanding request. The protocol is
+defined in the interface document and model-checked. Register accesses reach
+each clock domain through a bridge that answers "target in reset" while that
+domain is in reset and never accepts the transfer.
+
+Clock plan
+----------
+
+=================  ===========  ====================================  =====================================================
+Clock              Rate         Source                                Loads
+=================  ===========  ====================================  =====================================================
+``clk_bx``         40 MHz       timing system, top-bank PCLK input    main PLL references (through the DCSC), crossing counter
+``clk_osc``        125 MHz      board oscillator, upper PLL input     holdover PLL and host PLL references
+``clk_host``       125 MHz      host PLL                              host port, register bus, configuration, supervision
+``clk_host90``     125 MHz      host PLL, 90 degrees                  ``rgmii_tx_clk``
+``clk_local40``    40 MHz       holdover PLL                          main PLL reference while ``clk_bx`` is lost
+``eclk_left``      240 MHz      lower-left main PLL                   left edge clock (banks 6 and 7)
+``eclk_right``     240 MHz      lower-right main PLL                  right edge clock (banks 2 and 3)
+``sclk_left/right`` 120 MHz     CLKDIVF of each edge clock            gearing, elastic FIFO write, TX FIFO read
+``clk120``         120 MHz      lower-left main PLL                   unpackers, merge write side, formatter, spies
+``clk80``          80 MHz       lower-left main PLL                   insertion banks, merge read side
+``rgmii_rx_clk``   125 MHz      PHY                                   RGMII receive
+=================  ===========  ====================================  =====================================================
+
+The main PLLs divide a 720 MHz VCO by 3 (240 MHz), 6 (120 MHz), 9 (80 MHz) and
+18 (40 MHz). The 40 MHz output is the feedback, so every output has a fixed
+phase to the reference and ``clk120`` and ``clk80`` share an edge every crossing
+(the aligned edge). The holdover PLL makes 40 MHz from 125 MHz
+(``125 * 8 / 25``). The host PLL makes 125 MHz at 0 and 90 degrees.
+
+Crossings
+~~~~~~~~~
+
+nextpnr does not relate two PLL outputs and reports paths between them only as
+maximum delays, so every transfer between related clocks is scheduled. A
+scheduled source changes only at a known phase and holds its value for at least
+one crossing, and the destination captures with an enable at a phase that
+leaves at least 8.33 ns of setup and of hold. The crossing check (a flow step)
+reads nextpnr's cross-domain maximum delays in both directions and fails any
+above 7.0 ns, which is 8.33 ns less 1.33 ns for PLL output skew and jitter
+(assumed).
+
+=============================  ====================  =====================================================  ==========
+From, to                       Signals               Method                                                 Bound
+=============================  ====================  =====================================================  ==========
+clk_bx to clk120               crossing count        launched at the clk_bx edge, captured at clk120 phase  7.0 ns
+                                                     2 (16.67 ns later, 8.33 ns before the next change)
+clk120 to clk80                40 MHz phase toggle   launched at clk120 phase 2, captured at both clk80     7.0 ns
+                                                     edges (8.33 and 20.83 ns later)
+clk120 to clk80                burst-buffer entries  written by phase 61, read from window clock 0          7.0 ns
+                                                     (phase 64.5 on)
+clk120 to clk80                accepted counts,      final at phases 55 and 61, held per parity, read from  7.0 ns
+                               link verdicts         phase 63 to phase 120
+clk80 to clk120                bin counts,           final at phase 120, held per parity, captured at       7.0 ns
+                               block-RAM slot        phase 123
+side SCLK to clk120            elastic FIFO          mesochronous, read 2 or more clocks after write         7.0 ns
+clk120 to side SCLK            TX FIFO               mesochronous, read 2 clocks after write                7.0 ns
+clk_host to any PLL domain     configuration         quasi-static, two-flop synchronizer, used at event     none
+                                                     boundaries only
+register bridges               requests, answers     four-phase handshake, two-flop synchronizers            none
+clk_bx to clk_host             edge toggle           two-flop synchronizer (supervision)                    none
+rgmii_rx_clk to clk_host       receive FIFO          Gray-coded pointers                                    none
+=============================  ====================  =====================================================  ==========
+
+The ``clk120`` crossing phase is found after every lock by sampling a
+``clk_bx`` toggle: the first ``clk120`` edge that sees it change is phase 1.
+This is deterministic while the launch-to-capture delay, clock skew included,
+lies between 1.0 ns and 7.0 ns, so the same crossing count is taken after every
+restart and the latency does not move. The ``clk80`` domain finds its aligned
+edge the same way from a ``clk120`` toggle launched at phase 2.
+
+Reset plan
+~~~~~~~~~~
+
+==================  =======================================  =====================================================
+Domain              Reset by                                 Effect
+==================  =======================================  =====================================================
+configuration       power-up only                            registers, page select, read delay, orbit length
+clk_host            power-up, host soft reset                host port, protocol state (new epoch), bridges
+rgmii_rx_clk        with clk_host                            receive MAC
+clk_bx              loss of ``clk_bx``                       crossing counter, counter-reset sampler
+side SCLK           gearing restart                          link receivers write side, TX FIFO read side
+clk120, clk80       main PLL unlock, soft reset              all event pipeline state, counters keep their values
+==================  =======================================  =====================================================
+
+Configuration registers and the unpacker tables are never touched by a reset
+of a PLL domain, so the board resumes with the settings it had. While a domain
+is in reset its bridge refuses register transfers, its links deliver no cells
+and its outputs send idle frames. In the first clock after release a domain
+accepts register transfers, and the event pipeline waits for a synchronized
+crossing count before it marks any event valid.
+
+Clock loss and recovery
+~~~~~~~~~~~~~~~~~~~~~~~
+
+#. The supervisor in ``clk_host`` sees no ``clk_bx`` edge for 16 clocks
+   (128 ns) and declares the crossing clock lost.
+#. The DCSC moves the main PLL references to ``clk_local40``. The board is no
+   longer synchronized and every output sends idle.
+#. While a main PLL is unlocked its outputs are held low. The gap is bounded by
+   the PLL lock time (15 ms, assumed) plus the gearing restart (under 10 us).
+#. After lock the sequencer stops the edge clocks, resets the CLKDIVFs until the
+   SCLK phase check passes, restarts the gearing, and the outputs send idle
+   frames. The links retrain.
+#. When ``clk_bx`` has run for 256 crossings, the references move back, and
+   steps 3 and 4 repeat.
+#. The crossing counter in the ``clk_bx`` domain samples the counter reset from
+   the first crossing after the clock returns. Once the PLL domains are locked
+   they take its count, and events are numbered again from the first counter
+   reset seen. No host action is needed.
+
+A counter reset that arrives while synchronized at the counter's wrap is
+ignored. One that arrives elsewhere is counted and re-synchronizes the board.
+Events already in flight are sent as idle frames.
+
+External timing budgets
+-----------------------
+
+Figures marked (a) are assumed and must be confirmed against the board.
+
+Input eye at 480 Mb/s (2,083 ps unit interval):
+
+=========================================  ===========
+Item                                       ps
+=========================================  ===========
+Transmitter jitter and duty cycle (a)      400
+Channel intersymbol interference (a)       250
+Receiver setup and hold window (a)         300
+Tap quantization (25 ps tap, half)         13
+Drift after training, temperature and      300
+voltage (a)
+Margin left                                820
+=========================================  ===========
+
+Lane-to-lane skew within a link is assumed to be under 4 ns (a), which the
+0-to-3 word deskew covers. Link-to-link arrival skew is assumed to be under
+16.7 ns (a), which the elastic FIFO covers with 10 words to spare.
+
+LVDS outputs are launched by ODDRX2F from the edge clock with no further
+budget on the board side than the receiving stage's own training.
+
+RGMII receive uses the PHY's clock delay (a, 2.0 ns), so data is centred on
+``rgmii_rx_clk`` and sampled by IDDRX1F. RGMII transmit launches data with
+``clk_host`` and the clock with ``clk_host90``.
+
+``clk_bx`` is LVCMOS25 with jitter under 100 ps (a). The counter reset is
+sampled on ``clk_bx`` by an input register and must be stable 2 ns before and
+after the edge (a).
+
+The oscillator is 125 MHz within 50 ppm (a). The holdover clock therefore
+drifts against the crossing clock, and nothing depends on their phase.
+
+Resource budget
+---------------
+
+Distributed RAM is counted in LUT sites, six per 16 by 4 block.
+
+=========================  =======  ====  ===========
+Unit                       LUTs     EBR   Multipliers
+=========================  =======  ====  ===========
+Link receivers             4,500    5     0
+Unpackers                  3,500    5     5
+Merge network              11,000   0     0
+Insertion banks            22,000   48    0
+Output formatter           9,000    0     0
+Spy memories               1,200    54    0
+Host port and register bus 3,500    4     0
+Clocks, resets             800      0     0
+Total                      55,500   116   5
+=========================  =======  ====  ===========
+
+The formatter line includes 1,200 distributed-RAM blocks for the three-way
+prefetch FIFOs, which the architecture's line did not count. The total is 66
+percent of the device's 83,640 LUTs.
+
+Unit interfaces
+---------------
+
+These are the signals between units. Every bus is registered at its source
+unless stated. A signal named for a phase is valid in the ``clk120`` clock of
+that phase of the event it belongs to.
+
+Event timer
+~~~~~~~~~~~
+
+The event timer in ``clock_reset`` drives the ``clk120`` schedule and the
+``clk80`` window schedule.
+
+=====================  =====  ======  =====================================================
+Signal                 Width  Clock   Meaning
+=====================  =====  ======  =====================================================
+``event_phase``        6      clk120  phase 0 to 53 of the event whose words are being read
+``event_number``       8      clk120  number of that event
+``event_valid``        1      clk120  board synchronized when that event started
+``window_start``       1      clk80   window clock 0 (phase 63 of the window's event)
+``window_clock``       6      clk80   window clock 0 to 35
+``window_parity``      1      clk80   parity of the window's event
+``window_slot``        2      clk80   block-RAM slot of the window's event (number mod 3)
+=====================  =====  ======  =====================================================
+
+Link receiver to unpacker
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  =====  =====================================================
+Signal                 Width  Meaning
+=====================  =====  =====================================================
+``word``               16     frame word *p* at phase *p*
+``word_valid``         1      link was locked at word 0 of this event and still is
+``verdict``            1      link good for the event, valid at phase 55 with
+``verdict_strobe``     1      one-clock strobe at phase 55
+=====================  =====  =====================================================
+
+Unpacker to merge
+~~~~~~~~~~~~~~~~~
+
+One cell per link and clock. Slot *s* (frame word *s + 2*) appears at phase
+*s + 6*. The five links are aligned.
+
+=====================  =====  =====================================================
+Signal                 Width  Meaning
+=====================  =====  =====================================================
+``cell_valid``         1      a mapped cell with non-zero energy
+``cell_id``            10     ``link * 128 + address``
+``cell_energy``        14     calibrated energy
+``cell_bank``          4      bank
+``cell_row``           5      row in the bank, 0 to 17
+=====================  =====  =====================================================
+
+Merge to banks
+~~~~~~~~~~~~~~
+
+The burst-buffer lanes sit inside each bank so the 80 MHz read stays local.
+The merge drives five lane write ports per bank in ``clk120``. The last write of
+an event is in phase 60.
+
+=====================  =======  ===================================================
+Signal (per bank)      Width    Meaning
+=====================  =======  ===================================================
+``lane_write``         5        write enable per lane
+``lane_address``       5 x 4    ``{parity, rank div 5}``
+``lane_data``          5 x 29   ``{row, cell_id, energy}``
+``accepted_count``     2 x 6    per parity, final at phase 61, held until the
+                                same parity's next event reaches phase 61
+=====================  =======  ===================================================
+
+The five link verdicts are held per parity the same way (``link_good``, 2 x 5,
+final at phase 55) and go to every bank.
+
+Banks to formatter
+~~~~~~~~~~~~~~~~~~
+
+=====================  =======  ===================================================
+Signal (per bank)      Width    Meaning
+=====================  =======  ===================================================
+``bin_count``          2 x 54   per parity, 18 codes of 3 bits, final at window
+                                clock 38, held until the same parity's window opens
+``list_address``       7        ``{slot[1:0], row[4:0]}`` block-RAM read address (clk120)
+``list_data``          108      row two clocks after its address (clk120)
+=====================  =======  ===================================================
+
+Formatter to output pins
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each output link gives one frame word per ``clk120`` clock with a frame-start
+bit into its TX FIFO, which an ODDRX2F of its side serializes.
+
+Register bus
+~~~~~~~~~~~~
+
+Each clock domain has one bridge. Behind it, every unit sees the same
+handshake in its own clock.
+
+=====================  =====  =====================================================
+Signal                 Width  Meaning
+=====================  =====  =====================================================
+``reg_request``        1      one-clock strobe
+``reg_write``          1      write when high, read when low
+``reg_address``        16     byte address in the domain's window, held until ack
+``reg_write_data``     32     held until ack
+``reg_ack``            1      one-clock strobe from the unit that owns the address,
+                              within 8 clocks
+``reg_read_data``      32     valid with ``reg_ack``, zero otherwise
+=====================  =====  =====================================================
+
+Units decode their own range from a base parameter and never answer outside
+it, so acknowledgements and read data are combined by OR. A request that no
+unit answers in 16 clocks is answered "no target" by the bridge.
+
+Register windows
+~~~~~~~~~~~~~~~~
+
+Addresses are byte addresses of 32-bit registers. The low 16 bits are the
+``reg_address`` of the domain.
+
+=========================  ===========  ==============================================
+Window                     Domain       Contents
+=========================  ===========  ==============================================
+``0x0000_0000``            clk_host     board identity, configuration, supervision, host port
+``0x0001_0000 + 0x100 l``  clk120       link receiver *l*
+``0x0001_1000 + 0x40 l``   clk120       unpacker *l* counters
+``0x0001_2000 + 0x10 b``   clk120       merge counters of bank *b*
+``0x0001_3000``            clk120       formatter
+``0x0001_4000``            clk120       spy control
+``0x0001_8000``            clk120       unpacker tables: ``+ 0x800 l + 0x400 page + 8 entry``,
+                                        word 0 holds bits 31:0, word 1 bits 35:32
+``0x0002_0000 + 0x20 b``   clk80        insertion bank *b*
+``0x0010_0000``            clk_host     spy memories (read only)
+=========================  ===========  ==============================================
+
+A table entry is written low word first and takes effect when its high word is
+written. A write to the active page is refused with status "page active", so a
+table can only change at a swap.
