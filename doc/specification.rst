@@ -262,6 +262,7 @@ Phase      Step for event N
 63         ``clk80`` window clock 0 (a crossing boundary)
 63 to 120  window clocks 0 to 37 at 80 MHz (1.5 phases each)
 120        last insertion written, bin counts final
+121.5      last block-RAM copy write
 123        formatter captures all 288 bin counts, banks start to prefetch
 127        truncation cut known, output frame word 0 formed
 130        output word 0 at the pins
@@ -358,8 +359,14 @@ bin counts live in registers, one set per parity, and are final at window clock
 Stage 1 reads the list of the cell's row from its parity's half. When stage 2
 is writing the same row of the same parity in that clock, its result is
 forwarded in place of the read. Stage 2 skips cells of a link with an error of
-that parity, inserts the others, and writes the new list to the working copy
-and to the block-RAM copy.
+that parity, inserts the others, and writes the new list to the working copy.
+A copy register holds stage 2's result for one more clock. It writes the
+block-RAM copy in clock *k+3*, and it is also forwarded to stage 1 when stage 1
+reads the row written one clock before. That second forward exists because
+nextpnr has no timing arc from a distributed RAM's write clock to its read
+data, so a read of a row written in the previous clock would be an untimed
+path. The last block-RAM write of an event is in window clock 38 (phase
+121.5), 12.5 ns before the formatter's first read at phase 123.
 
 The block-RAM copy has three slots of 18 rows of 108 bits
 ``{spare[8:0], count[2:0], cell3, cell2, cell1, cell0}``, one slot per event
@@ -424,7 +431,7 @@ Clock plan
 =================  ===========  ====================================  =====================================================
 Clock              Rate         Source                                Loads
 =================  ===========  ====================================  =====================================================
-``clk_bx``         40 MHz       timing system, top-bank PCLK input    main PLL references (through the DCSC), crossing counter
+``clk_bx``         40 MHz       timing system, top-bank PCLK input    main PLL references (through the reference switch), crossing counter
 ``clk_osc``        125 MHz      board oscillator, upper PLL input     holdover PLL and host PLL references
 ``clk_host``       125 MHz      host PLL                              host port, register bus, configuration, supervision
 ``clk_host90``     125 MHz      host PLL, 90 degrees                  ``rgmii_tx_clk``
@@ -443,6 +450,21 @@ phase to the reference and ``clk120`` and ``clk80`` share an edge every crossing
 (the aligned edge). The holdover PLL makes 40 MHz from 125 MHz
 (``125 * 8 / 25``). The host PLL makes 125 MHz at 0 and 90 degrees.
 
+The reference switch is a LUT multiplexer (net ``clk_ref40``) rather than the
+DCSC, because nextpnr 0.11.1 cannot route a DCSC output to any sink. Like the
+DCSC in its asynchronous mode it can cut a pulse when it switches, which is
+harmless because the main PLLs relock after every switch. The reference
+reaches the PLL inputs on general routing, 4.4 to 4.9 ns from the multiplexer
+to the lower-left PLL and 8.8 to 9.0 ns to the lower-right one in the I/O
+skeleton runs. The phase of ``clk120`` to ``clk_bx`` therefore depends on
+placement, and the ``clk_bx`` to ``clk120`` crossing must be checked on every
+routed build with that route delay included (see `Crossings`_).
+
+Each side has one edge-clock tree, driven by ECLKSYNC0 of banks 7 and 2 and
+shared by the two banks of the side, and one CLKDIVF. Receive and transmit
+gearing use the same tree. ECLK1, the second CLKDIVF and the edge-clock bridge
+of each side are free.
+
 Crossings
 ~~~~~~~~~
 
@@ -454,6 +476,14 @@ leaves at least 8.33 ns of setup and of hold. The crossing check (a flow step)
 reads nextpnr's cross-domain maximum delays in both directions and fails any
 above 7.0 ns, which is 8.33 ns less 1.33 ns for PLL output skew and jitter
 (assumed).
+
+Note that nextpnr reports flip-flop to flip-flop crossings only. A path that
+starts at a distributed RAM written in one clock and read asynchronously in
+another has no timing arc, and neither has a block-RAM write port in one clock
+and its read port in another. The burst buffers and the block-RAM copies are
+such crossings. They are bounded by the schedule alone (at least 29 ns from
+the last lane write to its first read, and 12.5 ns from the last block-RAM
+write to its first read), and the crossing check cannot see them.
 
 =============================  ====================  =====================================================  ==========
 From, to                       Signals               Method                                                 Bound
@@ -510,7 +540,7 @@ Clock loss and recovery
 
 #. The supervisor in ``clk_host`` sees no ``clk_bx`` edge for 16 clocks
    (128 ns) and declares the crossing clock lost.
-#. The DCSC moves the main PLL references to ``clk_local40``. The board is no
+#. The reference switch moves the main PLL references to ``clk_local40``. The board is no
    longer synchronized and every output sends idle.
 #. While a main PLL is unlocked its outputs are held low. The gap is bounded by
    the PLL lock time (15 ms, assumed) plus the gearing restart (under 10 us).
