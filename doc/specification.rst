@@ -500,8 +500,11 @@ clk80 to clk120                bin counts,           final at phase 120, held pe
                                block-RAM slot        phase 123
 side SCLK to clk120            elastic FIFO          mesochronous, read 2 or more clocks after write         7.0 ns
 clk120 to side SCLK            TX FIFO               mesochronous, read 2 clocks after write                7.0 ns
-clk_host to any PLL domain     configuration         quasi-static, two-flop synchronizer, used at event     none
-                                                     boundaries only
+clk_host to any PLL domain     configuration, reset  quasi-static, two-flop synchronizer, used at event     none
+                               requests              boundaries only
+PLL domains to clk_host        status, counters,     two-flop synchronizers, toggles for strobes            none
+                               resync toggle
+side SCLK to clk120            SCLK phase toggle     sampled on both clk120 edges (phase check)            see below
 register bridges               requests, answers     four-phase handshake, two-flop synchronizers            none
 clk_bx to clk_host             edge toggle           two-flop synchronizer (supervision)                    none
 rgmii_rx_clk to clk_host       receive FIFO          Gray-coded pointers                                    none
@@ -543,7 +546,7 @@ Clock loss and recovery
 #. The reference switch moves the main PLL references to ``clk_local40``. The board is no
    longer synchronized and every output sends idle.
 #. While a main PLL is unlocked its outputs are held low. The gap is bounded by
-   the PLL lock time (15 ms, assumed) plus the gearing restart (under 10 us).
+   the PLL lock time (15 ms, assumed) plus the gearing restart (at most 21 us).
 #. After lock the sequencer stops the edge clocks, resets the CLKDIVFs until the
    SCLK phase check passes, restarts the gearing, and the outputs send idle
    frames. The links retrain.
@@ -557,6 +560,19 @@ Clock loss and recovery
 A counter reset that arrives while synchronized at the counter's wrap is
 ignored. One that arrives elsewhere is counted and re-synchronizes the board.
 Events already in flight are sent as idle frames.
+
+The event timer keeps its own crossing counter and numbers events by
+comparing it with ``18 N + rx_read_delay``, so after a lock the first valid
+event is event 0 of the next orbit, up to 89 us later. The orbit length must
+be a multiple of 108 crossings (3,564 is 33 times 108) so that the event
+parity and the block-RAM slot keep alternating across the orbit wrap.
+
+Each gearing restart attempt takes about 0.65 us. The sequencer retries a side
+up to 31 times until its SCLK lands on the chosen edge, so the restart takes
+up to 21 us, and a side that still fails goes into service flagged. The SCLK
+phase check samples an SCLK toggle on both clk120 edges, which decides
+cleanly while the toggle lands more than the flip-flop window away from either
+clk120 edge (a margin of at most 2.08 ns).
 
 External timing budgets
 -----------------------
