@@ -307,13 +307,19 @@ than with ALIGNWD, so the slip position is a register that can be read and set
 in one step. Lane skew beyond a nibble is removed by a delay of 0 to 3 words per
 lane.
 
-Training runs on live frames:
+Training runs on live frames, every lane on its own:
 
-1. All four taps move together in steps of 8 taps until the link locks.
-2. With the other three lanes held at their last good tap, each lane in turn
-   scans its taps. A tap is good when the link holds lock with good CRCs for 4
-   frames. The lane is set to the centre of its longest run of good taps.
-3. The link locks again and goes into service.
+1. Each lane sweeps its tap from 0 to 127 in steps of one. At each tap it
+   records the bit positions at which its marker nibble repeats at the 54-word
+   period for 4 consecutive frames. A tap is good when that set of positions
+   is not empty and equals the set at the previous tap.
+2. The lane is set to the centre of its longest run of good taps. This needs
+   no tap at which all four lanes are in their eyes at once, which need not
+   exist when the lanes' phases are spread over the bit.
+3. The link searches the word-0 position common to all four lanes after
+   deskew, verifies it with four good CRCs and goes into service.
+
+A sweep takes 128 taps of 4 frames (230 us), with all lanes in parallel.
 
 Lock needs the marker in all four lanes at one word position after deskew,
 repeating every 54 words, with a good CRC on four consecutive frames. A
@@ -326,11 +332,13 @@ covered by the eye budget instead (see `External timing budgets`_). Lock is
 lost on a missing marker or on 4 consecutive CRC failures. The link then
 delivers no cells and retrains alone while the others run.
 
-The elastic FIFO holds 16 words. Word *w* of a frame is written at address *w
-mod 16* in the side SCLK domain, together with the frame's parity bit, and read
-at phase *w* in the ``clk120`` domain. A word read with the wrong parity gives
-the link an error for the event. The read point is set by ``rx_read_delay``, so
-the FIFO also absorbs the link-to-link arrival skew.
+The elastic FIFO holds 32 words. Word *w* of a frame is written at address
+``{parity, w mod 16}`` in the side SCLK domain, together with the frame's
+parity bit, and read at phase *w* in the ``clk120`` domain. A word read with
+the wrong parity gives the link an error for the event. A word is overwritten
+by the word 32 places later at the earliest, so the read may trail the write by
+2 to 15 clocks. The read point is set by ``rx_read_delay``, so the FIFO also
+absorbs the link-to-link arrival skew.
 
 Merge network
 ~~~~~~~~~~~~~
@@ -595,7 +603,8 @@ Margin left                                820
 
 Lane-to-lane skew within a link is assumed to be under 4 ns (a), which the
 0-to-3 word deskew covers. Link-to-link arrival skew is assumed to be under
-16.7 ns (a), which the elastic FIFO covers with 10 words to spare.
+16.7 ns (a), which the elastic FIFO covers with its window of 2 to 15 clocks
+between write and read.
 
 LVDS outputs are launched by ODDRX2F from the edge clock with no further
 budget on the board side than the receiving stage's own training.
