@@ -6,13 +6,13 @@ module crc16_word (
 );
 
     function [15:0] advance;
-        input [15:0] crc;
+        input [15:0] start_value;
         input [15:0] data_word;
         integer i;
         reg [15:0] value;
         reg feedback;
         begin
-            value = crc;
+            value = start_value;
             for (i = 15; i >= 0; i = i - 1) begin
                 feedback = data_word[i] ^ value[15];
                 value = {value[14:0], 1'b0} ^ (feedback ? 16'h1021 : 16'h0000);
