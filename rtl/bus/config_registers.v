@@ -5,6 +5,7 @@ module config_registers #(
     parameter [31:0] VERSION        = 32'h0001_0000
 ) (
     input  wire        clk_host,
+    input  wire        host_reset,
 
     // REGISTER BUS
     input  wire        reg_request,
@@ -98,6 +99,8 @@ module config_registers #(
     // resumes with its settings after any clock loss or soft reset.
     reg [4:0] soft_reset_hold;
 
+    reg host_reset_previous;
+
     initial begin
         page_select     = 5'd0;
         rx_read_delay   = 12'd0;
@@ -109,6 +112,7 @@ module config_registers #(
         epoch           = 16'd0;
         soft_reset_hold = 5'd0;
         resync_previous = 1'b0;
+        host_reset_previous = 1'b1;
     end
 
     always @(posedge clk_host) begin
@@ -119,10 +123,8 @@ module config_registers #(
                 R_RESET: begin
                     soft_reset      <= write_value[3:0];
                     restart_request <= write_value[8];
-                    if (write_value[31]) begin
+                    if (write_value[31])
                         soft_reset_hold <= 5'd18;
-                        epoch           <= epoch + 16'd1;
-                    end
                 end
                 R_PAGE_SELECT:  page_select   <= write_value[4:0];
                 R_READ_DELAY:   rx_read_delay <= write_value[11:0];
@@ -145,6 +147,12 @@ module config_registers #(
         host_soft_reset <= soft_reset_hold != 5'd0 && soft_reset_hold <= 5'd16;
 
         resync_previous <= resync_seen;
+
+        // Every release of the host reset starts a new epoch, whatever its
+        // cause, so a datagram from before the reset can never run after it
+        host_reset_previous <= host_reset;
+        if (host_reset_previous && !host_reset)
+            epoch <= epoch + 16'd1;
     end
 
     // COUNTERS

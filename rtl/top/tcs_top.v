@@ -49,17 +49,12 @@ module tcs_top (
     // for their loads
     /* verilator lint_off UNUSEDSIGNAL */
     wire [6:0]  spy_k;
-    wire [15:0] epoch;
     wire        resync;
-    wire        host_ack;
-    wire [31:0] host_read_data;
-    wire [1:0]  host_status;
     wire        spy_request;
     wire [19:0] spy_address;
     wire [3:0]  tx_start;
-    wire [7:0]  rx_data;
-    wire [1:0]  rx_control;
     /* verilator lint_on UNUSEDSIGNAL */
+    wire [15:0] epoch;
 
     // MAIN PLLS AND REFERENCE SWITCH
     wire use_local, pll_reset;
@@ -206,13 +201,18 @@ module tcs_top (
         .window_found       (window_found)
     );
 
-    // REGISTER MASTER
-    // The host port drives these nets. Until it is built, a testbench drives
-    // them with force, which is listed as a known issue.
-    wire        host_request    = 1'b0;
-    wire        host_write      = 1'b0;
-    wire [31:0] host_address    = 32'd0;
-    wire [31:0] host_write_data = 32'd0;
+    // HOST PORT
+    wire        host_request, host_write;
+    wire [31:0] host_address, host_write_data;
+    wire        host_ack;
+    wire [31:0] host_read_data;
+    wire [1:0]  host_status;
+    wire        counter_ack;
+    wire [31:0] counter_read_data;
+    wire        rx_reset;
+    wire [7:0]  rx_data, tx_data;
+    wire [1:0]  rx_control, tx_control;
+    wire        phy_mdio_enable;
 
     // REGISTER DECODE
     wire        bus_write;
@@ -241,8 +241,8 @@ module tcs_top (
         .reg_address      (bus_address),
         .reg_write_data   (bus_write_data),
         .reg_request      (local_request),
-        .reg_ack          (local_ack),
-        .reg_read_data    (local_read_data),
+        .reg_ack          (local_ack | counter_ack),
+        .reg_read_data    (local_read_data | counter_read_data),
         .spy_request      (spy_request),
         .spy_address      (spy_address),
         .spy_ack          (1'b0),
@@ -259,6 +259,7 @@ module tcs_top (
 
     config_registers configuration (
         .clk_host        (clk_host),
+        .host_reset      (host_reset),
         .reg_request     (local_request),
         .reg_write       (bus_write),
         .reg_address     (bus_address),
@@ -567,9 +568,37 @@ module tcs_top (
     endgenerate
 
     // HOST PINS
+    host_port host (
+        .rgmii_rx_clk    (rgmii_rx_clk),
+        .rx_reset        (rx_reset),
+        .rx_data         (rx_data),
+        .rx_control      (rx_control),
+        .clk_host        (clk_host),
+        .host_reset      (host_reset),
+        .tx_data         (tx_data),
+        .tx_control      (tx_control),
+        .phy_reset_n     (phy_reset_n),
+        .phy_mdc         (phy_mdc),
+        .phy_mdio_enable (phy_mdio_enable),
+        .request         (host_request),
+        .write           (host_write),
+        .address         (host_address),
+        .write_data      (host_write_data),
+        .ack             (host_ack),
+        .read_data       (host_read_data),
+        .status          (host_status),
+        .epoch           (epoch),
+        .reg_request     (local_request),
+        .reg_write       (bus_write),
+        .reg_address     (bus_address),
+        .reg_write_data  (bus_write_data),
+        .reg_ack         (counter_ack),
+        .reg_read_data   (counter_read_data)
+    );
+
     rgmii_io host_pins (
         .rx_clk     (rgmii_rx_clk),
-        .rx_reset   (host_reset),
+        .rx_reset   (rx_reset),
         .rx_ctl_pin (rgmii_rx_ctl),
         .rxd_pin    (rgmii_rxd),
         .rx_data    (rx_data),
@@ -577,15 +606,14 @@ module tcs_top (
         .clk_host   (clk_host),
         .clk_host90 (clk_host90),
         .tx_reset   (host_reset),
-        .tx_data    (8'd0),
-        .tx_control (2'd0),
+        .tx_data    (tx_data),
+        .tx_control (tx_control),
         .tx_clk_pin (rgmii_tx_clk),
         .tx_ctl_pin (rgmii_tx_ctl),
         .txd_pin    (rgmii_txd)
     );
 
-    assign phy_mdc     = 1'b0;
-    assign phy_mdio    = 1'bz;
-    assign phy_reset_n = ~host_reset;
+    // MDIO is never driven, so the PHY keeps its strapped settings
+    assign phy_mdio = phy_mdio_enable ? 1'b0 : 1'bz;
 
 endmodule
