@@ -1,0 +1,195 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reading alone, working each
+suspected fault through a concrete case. The table keeps every finding that
+was shown, with its fix and the test or run that covers it. A second reading
+of the plan added findings 16 to 19. The status column says whether that test
+or run exists and passes on the current design.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - 1
+     - Windows run back to back and stage 2 trails by two clocks. A bank takes
+       36 cells in event N with ranks 34 and 35 in bin X, and N+1's rank 0 is
+       also in bin X. N's list is forwarded into N+1, N's touched flag is
+       cleared under it, and N's count copy misses its last increments.
+     - serious
+     - Every piece of per-event state is keyed by event parity. Forwarding
+       compares row and parity. Counts are final at window clock 38.
+     - Murphi insertion model (fault variants a, b, d); stimulus
+       ``back_to_back_boundary`` through the model and the top-level testbench
+     - model run; testbench open
+   * - 2
+     - Lanes are never cleared and an entry has no valid bit. A bank with 20
+       cells in N-2 and 5 in N inserts ranks 5 to 19 of N-2 again in N.
+     - serious
+     - The accepted count travels with its event, and the bank reads only
+       ranks below it.
+     - Murphi insertion model (fault variant c); stimulus ``dense_then_sparse``
+     - model run; testbench open
+   * - 3
+     - Per-event state in one register. N+1's CRC verdict lands while N's
+       ranks 31 to 35 are judged, and N+2 overwrites N's block-RAM half while
+       N's last lists are read.
+     - serious
+     - Verdicts held per parity. Three block-RAM slots with the count in each
+       row. Event number and flags carried with the event.
+     - Murphi insertion model (fault variant e); stimuli ``crc_after_saturated``
+       and ``dense_then_same_rows``
+     - model run; testbench open
+   * - 4
+     - nextpnr does not relate two PLL outputs. A 10.2 ns ``clk120`` to
+       ``clk80`` path passes where the edges leave 4.17 ns, and hold is never
+       checked.
+     - serious
+     - Every ``clk120``/``clk80`` transfer is scheduled with at least 8.33 ns of
+       setup and hold. The crossing check fails any cross-domain delay above
+       7.0 ns.
+     - Crossing check on every routed run, seen to fail on a long path
+     - open
+   * - 5
+     - ``clk_bx`` and the counter reset were planned as LVDS on banks 0 and 1,
+       whose PIOs take single-ended inputs only, so the image cannot pack.
+     - serious
+     - Both are LVCMOS25, ``clk_bx`` on a top PCLK input.
+     - Pin check against the device database; ``ecppack`` of the I/O skeleton
+       and of the full image
+     - see run records
+   * - 6
+     - An 8-bit lane marker spanning word 1 never locks, and word 0 alone can
+       be mimicked by a cell word repeated in a fixed slot.
+     - serious
+     - Word 0 only. Lock per link with all lanes agreeing after deskew and four
+       good CRCs; a failed candidate moves on.
+     - Stimulus ``marker_mimic``; lock from every bit slip and several lane skews
+       in the top-level testbench
+     - open
+   * - 7
+     - After ``clk_bx`` returns, the counter reset is sampled only once the PLLs
+       have relocked, so a counter reset sent soon after the return is lost.
+     - serious
+     - A crossing counter on ``clk_bx`` itself samples the counter reset from
+       the first crossing after return; the PLL domains take its count after
+       lock.
+     - Top-level testbench: clock loss, return, counter reset at the first
+       crossing after return
+     - open
+   * - 8
+     - A delayed copy of request 41 runs again after 42, a host-domain reset
+       forgets the replay buffer, and two outstanding requests are undefined.
+     - moderate
+     - Only the next number runs, the last is replayed, others are dropped.
+       Answers and requests carry the epoch. One client, one outstanding
+       request. Side-effect commands name their target state.
+     - Murphi host-protocol model with loss, duplication, reordering, delayed
+       duplicates and resets of both ends
+     - model run
+   * - 9
+     - After a CLKDIVF reset the side SCLK starts on either of two 240 MHz
+       edges, so the output latency moves by 4.17 ns between restarts.
+     - moderate
+     - The sequencer compares the SCLK phase with the ``clk120`` crossing phase
+       and resets the divider until it lands on the chosen edge.
+     - Top-level testbench: repeated relocks with a random divider start phase;
+       first output word at the same time every time
+     - open
+   * - 10
+     - A spy trigger on an error is known only after the event has passed the
+       input spy, and two spies armed at one boundary hold different events.
+     - moderate
+     - Both spies write rings tagged with the event number and stop K events
+       after the trigger (3 to 95).
+     - Top-level testbench: trigger on a truncated event, both spies hold it
+       and the same 96 events
+     - open
+   * - 11
+     - Kept bins at phi 0, 4 and 8 sit in one bank. At one list per clock from
+       a bank, 72 one-cell bins give one cell per clock against the 2.67 the
+       links need.
+     - moderate
+     - Each bank prefetches all its rows into a three-way FIFO, and the packer
+       takes up to three lists (four cells) per clock from any banks.
+     - Stimuli ``phi_0_4_8``, ``sparse_100_bins`` and ``one_bank_18_bins``;
+       late-cell counter must stay zero
+     - model run; testbench open
+   * - 12
+     - Word 1 had to carry a 12-bit crossing number and six flags.
+     - moderate
+     - Word 1 is an 8-bit event number and 8 flag bits.
+     - Frame checks of every output word in the top-level testbench
+     - open
+   * - 13
+     - Ranks are given before the CRC verdict. Link 0 fails with 30 cells for
+       bank 3, link 1 has 12 good cells for bank 3 after them, and six good
+       cells are dropped as overflow.
+     - serious
+     - No fix. Re-ranking costs a frame of latency or 87-entry buffers read
+       five at a time. The rule is in the specification and the model, the
+       drop counts report it and the event carries the link-error flag.
+     - Stimulus ``crc_fail_saturated`` with its drop counts, word for word
+     - model run; testbench open
+   * - 14
+     - The merge network needs 9,400 to 12,200 LUT sites once distributed RAM
+       is counted, and the parity fix adds about 2,300.
+     - moderate
+     - Resource table re-derived in the specification.
+     - Utilisation of the first full placement
+     - open
+   * - 15
+     - While the main PLLs relock after a reference switch, the outputs send
+       neither idle nor frames.
+     - moderate
+     - Outputs held low during relock, for a bounded gap, then idle.
+     - Top-level testbench: clock loss measures the gap on every output link
+     - open
+   * - 16
+     - The PLL domains take the crossing count from ``clk_bx`` with no fixed
+       phase. A restart can take n or n+1, so the output moves by a crossing
+       and stage 2 misaligns, while simulation with ideal clocks repeats
+       exactly.
+     - serious
+     - Scheduled crossing: launched at the ``clk_bx`` edge, captured at
+       ``clk120`` phase 2, with the crossing phase found from a ``clk_bx``
+       toggle. Launch-to-capture delay, skew included, bounded to 1.0 to
+       7.0 ns.
+     - Crossing check on the ``clk_bx`` to ``clk120`` paths; top-level testbench
+       restarts with the PLL phase offset varied within the bound
+     - not built
+   * - 17
+     - After a reset of either end the host protocol drops every request:
+       the board expects 1 while the host sends 501, and the host never
+       learns of the reset.
+     - serious
+     - A SYNC request, answered whatever its number, returns the epoch and the
+       next expected number. EXEC requests carry the epoch.
+     - Murphi host-protocol model with a reset of each end
+     - model run
+   * - 18
+     - Re-centring the taps of a locked link moves its only sampling point
+       into the eye edges, so live events fail their CRC and lock can drop.
+     - serious
+     - Taps are held while locked and scanned only during training. Drift is
+       in the input eye budget.
+     - Top-level testbench: no link error on a healthy locked link over a long
+       run
+     - open
+   * - 19
+     - A PLL-domain reset after clock loss returns the active page and the
+       orbit length to defaults, so cells use the old map with no flag.
+     - serious
+     - Configuration lives in the ``clk_host`` domain and is reset only at
+       power-up. Tables sit in EBR and are never cleared.
+     - Top-level testbench: clock loss with page 1 and non-default settings
+     - not built
