@@ -311,7 +311,9 @@ Offset  Name             Access  Content
 The tables (``0x0001_8000 + 0x800 l + 0x400 page + 8 entry``) are write only
 and read as zero. Word 0 stages bits 31:0 and word 1 writes bits 35:32 with the
 staged word. A write to the active page, or to the page already selected for
-the next event, is refused with status 3.
+the next event, is refused. Its answer carries read data 1 instead of 0, and
+bit 0 of ``table_status`` is set. The bridge does not yet turn the refusal into
+status 3 ("page active").
 
 Merge counters of bank *b* (``0x0001_2000 + 0x10 b``, ``clk120``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
