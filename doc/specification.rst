@@ -413,16 +413,24 @@ Spy memories
 ~~~~~~~~~~~~
 
 Each input link and each output link has a ring of six EBRs of 1,024 by 18
-bits, enough for 96 events of 54 words. Bit 16 marks word 0 and bit 17 is the
-link's verdict (input) or the idle flag (output). The rings write continuously,
-slot by slot, with the event number of each slot kept in a tag memory.
+bits. A slot of 64 words holds one event: words 0 to 53 carry the frame, word
+54 the tag, and the rest read zero, so the ring holds 96 events and a word
+address needs no multiplier. Bit 16 marks word 0. Bit 17 is ``word_valid`` on
+an input ring and the idle flag on an output ring. The input tag holds the
+event number, the link verdict, the link status byte and ``event_valid``,
+because the verdict exists only at phase 55, after the last word. The output
+tag holds the event number, the frame flags and ``event_valid``. Words are
+written two at a time, which leaves every other clock of the write port for
+the tag.
 
 The host arms a trigger with a serial number and a condition (immediate, any
-link error, truncation, overflow, or a given event number). Both rings stop
-after writing event T+K, where T is the triggering event and K is a register
-between 3 and 95. The input ring has written at most T+2 when the trigger is
-known, and both rings stop on the same event number, so they hold the same 96
-events, the triggering event among them.
+link error, truncation, overflow, or a given event number). Link errors are
+known at phase 55 of the triggering event T, overflow at phase 61, and
+truncation from word 1 of the event's output frame. Both rings stop after
+writing event T+K, where K is a register between 3 and 95. The input ring has
+written at most T+2 when the trigger is known, and both rings stop on the same
+event number, so they hold the same 96 events, the triggering event among
+them. Only events that start after the arm can trigger.
 
 Host port
 ~~~~~~~~~

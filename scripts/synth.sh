@@ -7,7 +7,7 @@ sources=$(find rtl -name "*.v" | LC_ALL=C sort | tr "\n" " ")
 
 # SYNTHESIS
 yosys -q -l "$out/synth.log" -p "
-    read_verilog -defer $sources
+    read_verilog -DSYNTHESIS -defer $sources
     hierarchy -top tcs_top
     synth_ecp5 -nowidelut -top tcs_top -json $out/tcs_top.json
     tee -o $out/utilisation.txt stat
