@@ -327,3 +327,37 @@ Offset  Name          Access  Content
 Offsets 0x04 to 0x0C are answered "no target". Bank *b*'s count is added in
 phase 63 + *b* of each event, so a read between phases 62 and 78 may see the
 value before or after that event's drops.
+
+Spy control (``0x0001_4000``, ``clk120``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======  ==========  ======  ==========================================================
+Offset  Name        Access  Content
+======  ==========  ======  ==========================================================
+0x00    ``arm``     RW      ``[15:0]`` serial, ``[18:16]`` condition, ``[31:24]`` event
+                            number for condition 4. A write with a new serial arms and
+                            restarts the rings; a repeated serial does nothing. Reads
+                            back the accepted value. Zero at configuration, so the
+                            first serial must be non-zero.
+0x04    ``status``  R       ``[0]`` armed, ``[1]`` triggered, ``[2]`` input stopped,
+                            ``[3]`` output stopped, ``[15:8]`` trigger event,
+                            ``[23:16]`` input stop event, ``[31:24]`` output stop event
+0x08    ``slots``   R       ``[6:0]`` last input slot, ``[14:8]`` last output slot,
+                            ``[22:16]`` and ``[30:24]`` slots completed since the arm
+                            (saturating at 96)
+======  ==========  ======  ==========================================================
+
+Conditions: 0 immediate (the first event after the arm), 1 any link error, 2
+truncation, 3 overflow, 4 event number equal, 5 to 7 never. Every condition but
+0 needs a valid event. Offsets 0x0C to 0x3C read zero.
+
+Spy memories (``0x0010_0000``, ``clk_host``, read only)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Word *w* of slot *s* of ring *r* is at ``0x0010_0000 + 0x8000 r + 4 (64 s + w)``.
+Rings 0 to 4 are the input links and 5 to 8 the output links. A data word reads
+``{14'b0, flag, word-0 mark, word[15:0]}``, where the flag is ``word_valid`` on
+an input ring and idle on an output ring. Word 54 is the tag: ``{event_valid,
+verdict, status[7:0], event_number[7:0]}`` on an input ring and ``{event_valid,
+0, flags[7:0], event_number[7:0]}`` on an output ring. Rings above 8 and words
+from 6144 up are answered "no target".
