@@ -282,8 +282,9 @@ Link receiver *l* (``0x0001_0000 + 0x100 l``, ``clk120``)
 ======  ==================  ======  =====================================================
 Offset  Name                Access  Content
 ======  ==================  ======  =====================================================
-0x00    ``status``          R       ``[0]`` locked, ``[3:1]`` training state, ``[5:4]``
-                                    lane in scan, ``[6]`` side SCLK in reset, ``[15:8]``
+0x00    ``status``          R       ``[0]`` locked, ``[3:1]`` training state (0 reset, 1
+                                    sweep, 2 centring, 3 search, 4 locked), ``[5:4]``
+                                    zero, ``[6]`` side SCLK in reset, ``[15:8]``
                                     bit slip of lane *k* at ``8+2k``, ``[23:16]`` deskew in
                                     words of lane *k* at ``16+2k``
 0x04    ``taps``            R       tap of lane *k* in ``[8k+6:8k]``

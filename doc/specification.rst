@@ -311,15 +311,21 @@ Training runs on live frames, every lane on its own:
 
 1. Each lane sweeps its tap from 0 to 127 in steps of one. At each tap it
    records the bit positions at which its marker nibble repeats at the 54-word
-   period for 4 consecutive frames. A tap is good when that set of positions
-   is not empty and equals the set at the previous tap.
+   period for 4 consecutive frames. A tap is good when that set shares a
+   position with the set at the previous tap and no position has moved one bit
+   later. Plain equality of the two sets is not used, because a bit window of
+   a live frame that is mostly constant (the status byte, the event number)
+   joins the set now and then and would break the run inside the eye. The
+   four marker nibbles never match themselves shifted by one bit, so a step
+   across a bit edge leaves no shared position.
 2. The lane is set to the centre of its longest run of good taps. This needs
    no tap at which all four lanes are in their eyes at once, which need not
    exist when the lanes' phases are spread over the bit.
 3. The link searches the word-0 position common to all four lanes after
    deskew, verifies it with four good CRCs and goes into service.
 
-A sweep takes 128 taps of 4 frames (230 us), with all lanes in parallel.
+A sweep takes 128 taps of 4 frames and 18 clocks (250 us), with all lanes in
+parallel. A cold link locks in about 265 us.
 
 Lock needs the marker in all four lanes at one word position after deskew,
 repeating every 54 words, with a good CRC on four consecutive frames. A
@@ -333,11 +339,11 @@ lost on a missing marker or on 4 consecutive CRC failures. The link then
 delivers no cells and retrains alone while the others run.
 
 The elastic FIFO holds 32 words. Word *w* of a frame is written at address
-``{parity, w mod 16}`` in the side SCLK domain, together with the frame's
-parity bit, and read at phase *w* in the ``clk120`` domain. A word read with
-the wrong parity gives the link an error for the event. A word is overwritten
-by the word 32 places later at the earliest, so the read may trail the write by
-2 to 15 clocks. The read point is set by ``rx_read_delay``, so the FIFO also
+``{parity, w mod 16}`` in the side SCLK domain, together with the tag
+``w div 16``, and read at phase *w* in the ``clk120`` domain. A word read with
+the wrong tag gives the link an error for the event. A word is overwritten by
+the word 16 places later in the same frame at the earliest, so the read may
+trail the write by 2 to 15 clocks. The read point is set by ``rx_read_delay``, so the FIFO also
 absorbs the link-to-link arrival skew.
 
 Merge network

@@ -1,25 +1,35 @@
-// Elastic FIFO of sixteen frame words from the side SCLK into clk120.
+// Elastic FIFO of 32 frame words from the side SCLK into clk120, one half per frame parity.
 module link_fifo (
     input  wire        sclk,
-    input  wire [3:0]  write_address,
-    input  wire [17:0] write_data,
+    input  wire [4:0]  write_address,    // {parity, word mod 16}
+    input  wire [18:0] write_data,       // {locked, word div 16, word}
     input  wire [3:0]  read_address,
-    output wire [17:0] read_data
+    output wire [18:0] read_even,
+    output wire [18:0] read_odd
 );
 
     (* ram_style = "distributed" *)
-    reg [17:0] entry [0:15];
+    reg [18:0] even [0:15];
+    (* ram_style = "distributed" *)
+    reg [18:0] odd [0:15];
 
     // Power-up content reads as unlocked
     integer index;
     initial
-        for (index = 0; index < 16; index = index + 1)
-            entry[index] = 18'd0;
+        for (index = 0; index < 16; index = index + 1) begin
+            even[index] = 19'd0;
+            odd[index]  = 19'd0;
+        end
 
     always @(posedge sclk)
-        entry[write_address] <= write_data;
+        if (write_address[4])
+            odd[write_address[3:0]] <= write_data;
+        else
+            even[write_address[3:0]] <= write_data;
 
-    // Read without a clock, because the reader registers the word in clk120
-    assign read_data = entry[read_address];
+    // Both halves are read without a clock, and the reader registers the one
+    // it picks in clk120
+    assign read_even = even[read_address];
+    assign read_odd  = odd[read_address];
 
 endmodule

@@ -1,42 +1,40 @@
-// Bit alignment, word deskew and marker detection for one lane of a link.
+// Bit slip, word deskew and marker match for one lane of a link.
 module link_lane #(
     parameter [3:0] MARKER = 4'h3
 ) (
-    input  wire        sclk,
-    input  wire [3:0]  nibble,        // registered gearing output, bit 3 first
-    input  wire [3:0]  lane_delay,    // {deskew words, bit slip}
-    output reg  [3:0]  aligned,
-    output reg  [3:0]  match,         // marker under each bit slip
-    output reg  [15:0] marker_seen    // bit L: aligned shows the marker now under delay L
+    input  wire       sclk,
+    input  wire [3:0] nibble,        // registered gearing output, bit 3 first
+    input  wire [3:0] lane_delay,    // {deskew words, bit slip}
+    output reg  [3:0] aligned,
+    output reg  [3:0] match          // marker under each bit slip
 );
 
-    reg [3:0]  previous;
-    reg [3:0]  barrel;
-    reg [11:0] line;
-
-    wire [7:0] pair = {previous, nibble};
+    reg [2:0] previous;                  // last three bits of the nibble before
+    reg [3:0] barrel;
 
     // BARREL AND MATCH
+    wire [6:0] pair    = {previous, nibble};
+    wire [5:0] half_in = lane_delay[0] ? pair[6:1] : pair[5:0];
+
     always @(posedge sclk) begin
-        previous <= nibble;
-        barrel   <= pair[{1'b0, lane_delay[1:0]} +: 4];
+        previous <= nibble[2:0];
+        barrel   <= lane_delay[1] ? half_in[5:2] : half_in[3:0];
         match    <= {pair[6:3] == MARKER, pair[5:2] == MARKER,
                      pair[4:1] == MARKER, pair[3:0] == MARKER};
     end
 
     // DESKEW
-    always @(posedge sclk) begin
-        line <= {line[7:0], barrel};
-        case (lane_delay[3:2])
-            2'd0:    aligned <= barrel;
-            2'd1:    aligned <= line[3:0];
-            2'd2:    aligned <= line[7:4];
-            default: aligned <= line[11:8];
-        endcase
-    end
+    // One word of delay, then two more, each a 2-to-1 choice
+    reg  [3:0] barrel_before;
+    reg  [3:0] first_held;
+    reg  [3:0] second_held;
+    wire [3:0] first_stage = lane_delay[2] ? barrel_before : barrel;
 
-    // Same age as aligned, so bit 4d+s is the match of slip s taken d words earlier
-    always @(posedge sclk)
-        marker_seen <= {marker_seen[11:0], match};
+    always @(posedge sclk) begin
+        barrel_before <= barrel;
+        first_held    <= first_stage;
+        second_held   <= first_held;
+        aligned       <= lane_delay[3] ? second_held : first_stage;
+    end
 
 endmodule

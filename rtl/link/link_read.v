@@ -8,7 +8,8 @@ module link_read (
     input  wire        event_valid,
 
     output wire [3:0]  fifo_address,
-    input  wire [17:0] fifo_data,         // {locked, parity, word}
+    input  wire [18:0] fifo_even,         // {locked, word div 16, word}
+    input  wire [18:0] fifo_odd,
 
     output reg  [15:0] word,
     output reg         word_valid,
@@ -27,24 +28,29 @@ module link_read (
     // Word p is read one clock ahead so it sits in the output register at phase p
     wire       last_phase = (event_phase == 6'd53);
     wire [5:0] next_phase = last_phase ? 6'd0 : event_phase + 6'd1;
-    wire       entry_locked = fifo_data[17];
-    wire       entry_parity = fifo_data[16];
     wire       blocked = clk120_reset || side_reset;
 
     assign fifo_address = next_phase[3:0];
 
     // FRAME READ
-    reg frame_parity;
-    reg parity_ok;
+    // Word 0 is taken from the half whose entry is tagged as word 0, and the
+    // rest of the frame from the same half. A tag other than the word's own
+    // means the read left the 2-to-15-clock window.
+    reg         odd_half;
+    reg         tag_ok;
+    wire        pick_odd     = (next_phase == 6'd0) ? (fifo_odd[17:16] == 2'd0) : odd_half;
+    wire [18:0] entry        = pick_odd ? fifo_odd : fifo_even;
+    wire        entry_locked = entry[18];
+    wire        entry_tag_ok = (entry[17:16] == next_phase[5:4]);
 
     always @(posedge clk120) begin
-        word <= fifo_data[15:0];
+        word <= entry[15:0];
+        odd_half <= pick_odd;
         if (next_phase == 6'd0) begin
-            frame_parity <= entry_parity;
-            parity_ok <= 1'b1;
+            tag_ok <= entry_tag_ok;
             word_valid <= entry_locked && !blocked;
         end else begin
-            parity_ok <= parity_ok && (entry_parity == frame_parity);
+            tag_ok <= tag_ok && entry_tag_ok;
             word_valid <= word_valid && entry_locked && !blocked;
         end
     end
@@ -63,7 +69,8 @@ module link_read (
         .crc_out (crc_next)
     );
 
-    wire crc_ok = (crc == word);
+    // Word 53 run through the CRC leaves zero when it matches
+    wire crc_ok = (crc_next == 16'd0);
 
     initial begin
         word_valid = 1'b0;
@@ -96,10 +103,10 @@ module link_read (
                 end
             end
             6'd53: begin
-                pending <= word_valid && crc_ok && number_ok && parity_ok && marker_ok;
+                pending <= word_valid && crc_ok && number_ok && tag_ok && marker_ok;
                 crc_error <= word_valid && !crc_ok;
                 event_mismatch <= word_valid && crc_ok && !number_ok && counted;
-                link_error <= !(word_valid && crc_ok && number_ok && parity_ok && marker_ok)
+                link_error <= !(word_valid && crc_ok && number_ok && tag_ok && marker_ok)
                               && counted;
             end
             default:

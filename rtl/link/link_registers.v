@@ -14,7 +14,7 @@ module link_registers #(
     output reg         reg_ack,
     output reg  [31:0] reg_read_data,
 
-    input  wire [49:0] training_status,   // {locked, state, scan lane, taps, lane delays}
+    input  wire [47:0] training_status,  // {locked, state, taps, lane delays}
     input  wire        side_reset,
     input  wire        lock_loss,
     input  wire        crc_error,
@@ -30,97 +30,122 @@ module link_registers #(
     localparam [5:0]
         R_STATUS     = 6'd0,
         R_TAPS       = 6'd1,
-        R_CRC_ERRORS = 6'd2,
-        R_LOCK_LOSS  = 6'd3,
-        R_MISMATCH   = 6'd4,
-        R_LINK_ERROR = 6'd5,
         R_LINK_STATE = 6'd6,
         R_CONTROL    = 6'd7;
 
-    wire        selected = reg_request && (reg_address[15:8] == PAGE);
-    wire [5:0]  offset   = reg_address[7:2];
-    wire        clearing = selected && reg_write && (reg_write_data == 32'd0);
+    // REQUEST
+    reg       waiting;
+    reg       write_held;
+    reg [5:0] offset_held;
+    reg       zero_held;
+    reg       start_held;
+
+    wire counter_offset = (offset_held[5:3] == 3'd0) && (offset_held[2] != offset_held[1]);
 
     // COUNTERS
-    reg [31:0] crc_errors;
-    reg [31:0] lock_losses;
-    reg [31:0] mismatches;
-    reg [31:0] link_errors;
+    // The four counters live in distributed RAM at their word offsets and share
+    // one incrementer. Events wait as pending bits, so an event that coincides
+    // with a clearing write is counted after it. A clear is an increment from
+    // all ones.
+    (* ram_style = "distributed" *)
+    reg [31:0] counts [0:15];
+    reg [3:0]  pending;                  // offsets 2 to 5
+    reg        writing;
+    reg [3:0]  slot;
+    reg [31:0] value;
     reg [7:0]  last_status;
 
-    // Counters start at zero from configuration and keep counting through a clk120 reset
+    integer index;
     initial begin
+        for (index = 0; index < 16; index = index + 1)
+            counts[index] = 32'd0;
+        waiting     = 1'b0;
+        pending     = 4'd0;
+        writing     = 1'b0;
         reg_ack     = 1'b0;
         retrain     = 1'b0;
-        crc_errors  = 32'd0;
-        lock_losses = 32'd0;
-        mismatches  = 32'd0;
-        link_errors = 32'd0;
         last_status = 8'd0;
     end
 
-    // An event that coincides with the clearing write is kept
-    always @(posedge clk120) begin
-        if (clearing && offset == R_CRC_ERRORS)
-            crc_errors <= {31'd0, crc_error};
-        else if (crc_error)
-            crc_errors <= crc_errors + 32'd1;
+    reg [3:0] next_slot;
+    always @(*)
+        casez (pending)
+            4'b???1: next_slot = 4'd2;
+            4'b??10: next_slot = 4'd3;
+            4'b?100: next_slot = 4'd4;
+            default: next_slot = 4'd5;
+        endcase
 
-        if (clearing && offset == R_LOCK_LOSS)
-            lock_losses <= {31'd0, lock_loss};
-        else if (lock_loss)
-            lock_losses <= lock_losses + 32'd1;
-
-        if (clearing && offset == R_MISMATCH)
-            mismatches <= {31'd0, event_mismatch};
-        else if (event_mismatch)
-            mismatches <= mismatches + 32'd1;
-
-        if (clearing && offset == R_LINK_ERROR)
-            link_errors <= {31'd0, link_error};
-        else if (link_error)
-            link_errors <= link_errors + 32'd1;
-
-        if (link_status_strobe)
-            last_status <= link_status;
-    end
+    wire [3:0]  read_slot = waiting ? offset_held[3:0] : next_slot;
+    wire [31:0] stored = counts[read_slot];
+    wire [3:0]  served = (!writing && !waiting) ? pending & (~pending + 4'd1) : 4'd0;
 
     // STATUS FIELDS
-    wire        locked    = training_status[49];
-    wire [2:0]  state     = training_status[48:46];
-    wire [1:0]  scan_lane = training_status[45:44];
-    wire [27:0] taps      = training_status[43:16];
-    wire [15:0] delays    = training_status[15:0];
+    wire        locked = training_status[47];
+    wire [2:0]  state  = training_status[46:44];
+    wire [27:0] taps   = training_status[43:16];
+    wire [15:0] delays = training_status[15:0];
 
-    reg [7:0] slips;
-    reg [7:0] deskews;
+    reg [7:0]  slips;
+    reg [7:0]  deskews;
     reg [31:0] tap_word;
     integer lane;
     always @(*)
         for (lane = 0; lane < 4; lane = lane + 1) begin
-            slips[2*lane +: 2]   = delays[4*lane +: 2];
-            deskews[2*lane +: 2] = delays[4*lane + 2 +: 2];
+            slips[2*lane +: 2]    = delays[4*lane +: 2];
+            deskews[2*lane +: 2]  = delays[4*lane + 2 +: 2];
             tap_word[8*lane +: 8] = {1'b0, taps[7*lane +: 7]};
         end
 
-    // READ AND CONTROL
-    reg [31:0] read_value;
-    always @(*)
-        case (offset)
-            R_STATUS:     read_value = {8'd0, deskews, slips, 1'b0, side_reset, scan_lane, state, locked};
-            R_TAPS:       read_value = tap_word;
-            R_CRC_ERRORS: read_value = crc_errors;
-            R_LOCK_LOSS:  read_value = lock_losses;
-            R_MISMATCH:   read_value = mismatches;
-            R_LINK_ERROR: read_value = link_errors;
-            R_LINK_STATE: read_value = {24'd0, last_status};
-            default:      read_value = 32'd0;
-        endcase
+    // Offsets 0, 1 and 6 are read from a word chosen when the request is taken
+    wire [5:0]  offset = reg_address[7:2];
+    wire        other_offset = (offset == R_STATUS || offset == R_TAPS || offset == R_LINK_STATE);
+    reg  [31:0] other_value;
+    reg         other_known;
 
+    // SEQUENCER
     always @(posedge clk120) begin
-        reg_ack <= selected;
-        reg_read_data <= (selected && !reg_write) ? read_value : 32'd0;
-        retrain <= selected && reg_write && (offset == R_CONTROL) && reg_write_data[0];
+        reg_ack <= 1'b0;
+        reg_read_data <= 32'd0;
+        retrain <= 1'b0;
+        pending <= (pending & ~served) | {link_error, event_mismatch, lock_loss, crc_error};
+
+        if (link_status_strobe)
+            last_status <= link_status;
+
+        if (reg_request && reg_address[15:8] == PAGE) begin
+            waiting     <= 1'b1;
+            write_held  <= reg_write;
+            offset_held <= offset;
+            zero_held   <= (reg_write_data == 32'd0);
+            start_held  <= reg_write_data[0];
+            other_known <= other_offset;
+            other_value <= offset[0] ? tap_word
+                         : offset[2] ? {24'd0, last_status}
+                         : {8'd0, deskews, slips, 1'b0, side_reset, 2'd0, state, locked};
+        end
+
+        if (writing) begin
+            counts[slot] <= value + 32'd1;
+            writing <= 1'b0;
+        end else if (waiting) begin
+            waiting <= 1'b0;
+            reg_ack <= 1'b1;
+            if (!write_held && counter_offset)
+                reg_read_data <= stored;
+            else if (!write_held && other_known)
+                reg_read_data <= other_value;
+            retrain <= write_held && offset_held == R_CONTROL && start_held;
+            if (write_held && zero_held && counter_offset) begin
+                slot <= offset_held[3:0];
+                value <= 32'hFFFF_FFFF;
+                writing <= 1'b1;
+            end
+        end else if (pending != 4'd0) begin
+            slot <= next_slot;
+            value <= stored;
+            writing <= 1'b1;
+        end
     end
 
 endmodule

@@ -9,7 +9,10 @@ module link_rx #(
     output wire [3:0]  delay_loadn,
     output wire [3:0]  delay_move,
     output wire [3:0]  delay_direction,
+    // The sweep counts its own taps and never runs a DELAYF into its end stop
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [3:0]  delay_cflag,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // CLK120
     input  wire        clk120,
@@ -42,7 +45,6 @@ module link_rx #(
     wire [15:0] lane_delay;
     wire [15:0] aligned_word;
     wire [15:0] match;
-    wire [63:0] marker_seen;
 
     genvar lane;
     generate
@@ -50,42 +52,69 @@ module link_rx #(
             link_lane #(
                 .MARKER (MARKER[4*lane +: 4])
             ) aligner (
-                .sclk        (sclk),
-                .nibble      (nibbles[4*lane +: 4]),
-                .lane_delay  (lane_delay[4*lane +: 4]),
-                .aligned     (aligned_word[4*lane +: 4]),
-                .match       (match[4*lane +: 4]),
-                .marker_seen (marker_seen[16*lane +: 16])
+                .sclk       (sclk),
+                .nibble     (nibbles[4*lane +: 4]),
+                .lane_delay (lane_delay[4*lane +: 4]),
+                .aligned    (aligned_word[4*lane +: 4]),
+                .match      (match[4*lane +: 4])
             );
         end
     endgenerate
 
-    // SEARCH AND TRAINING
-    wire        training;
-    wire [15:0] lower_bound;
+    // MARKER MAP AND SEARCH
     wire [5:0]  position;
-    wire        candidate;
-    wire [15:0] chosen;
-    wire [3:0]  has_next;
+    wire        dwell;
+    wire        dwell_first;
+    wire        dwell_last;
+    wire [3:0]  kept;
+    wire [3:0]  shifted;
+    wire        scan;
+    wire [5:0]  scan_address;
+    wire [15:0] marks;
 
-    link_search search (
-        .sclk        (sclk),
-        .sclk_reset  (sclk_reset),
-        .match       (match),
-        .training    (training),
-        .lower_bound (lower_bound),
-        .position    (position),
-        .candidate   (candidate),
-        .chosen      (chosen),
-        .has_next    (has_next)
+    link_positions positions (
+        .sclk         (sclk),
+        .sclk_reset   (sclk_reset),
+        .match        (match),
+        .position     (position),
+        .dwell        (dwell),
+        .dwell_first  (dwell_first),
+        .dwell_last   (dwell_last),
+        .kept         (kept),
+        .shifted      (shifted),
+        .scan         (scan),
+        .scan_address (scan_address),
+        .marks        (marks)
     );
 
+    wire        search_enable;
+    wire        search_start;
+    wire        search_resume;
+    wire        found;
+    wire [5:0]  found_position;
+    wire [15:0] chosen;
+    wire        exhausted;
+
+    link_search search (
+        .sclk         (sclk),
+        .enable       (search_enable),
+        .start        (search_start),
+        .resume       (search_resume),
+        .scan         (scan),
+        .scan_address (scan_address),
+        .marks        (marks),
+        .found        (found),
+        .position     (found_position),
+        .chosen       (chosen),
+        .exhausted    (exhausted)
+    );
+
+    // TRAINING AND LOCK
     wire        retrain_side;
-    wire [3:0]  fifo_write_address;
-    wire [17:0] fifo_write_data;
+    wire [4:0]  fifo_write_address;
+    wire [18:0] fifo_write_data;
     wire        locked;
     wire [2:0]  training_state;
-    wire [1:0]  scan_lane;
     wire [27:0] taps;
     wire        lock_loss_side;
 
@@ -94,37 +123,43 @@ module link_rx #(
         .sclk_reset      (sclk_reset),
         .retrain         (retrain_side),
         .aligned_word    (aligned_word),
-        .marker_seen     (marker_seen),
         .lane_delay      (lane_delay),
         .position        (position),
-        .candidate       (candidate),
+        .dwell           (dwell),
+        .dwell_first     (dwell_first),
+        .dwell_last      (dwell_last),
+        .kept            (kept),
+        .shifted         (shifted),
+        .search_enable   (search_enable),
+        .search_start    (search_start),
+        .search_resume   (search_resume),
+        .found           (found),
+        .found_position  (found_position),
         .chosen          (chosen),
-        .has_next        (has_next),
-        .training        (training),
-        .lower_bound     (lower_bound),
+        .exhausted       (exhausted),
         .delay_loadn     (delay_loadn),
         .delay_move      (delay_move),
         .delay_direction (delay_direction),
-        .delay_cflag     (delay_cflag),
         .fifo_address    (fifo_write_address),
         .fifo_data       (fifo_write_data),
         .locked          (locked),
         .training_state  (training_state),
-        .scan_lane       (scan_lane),
         .taps            (taps),
         .lock_loss       (lock_loss_side)
     );
 
     // ELASTIC FIFO
     wire [3:0]  fifo_read_address;
-    wire [17:0] fifo_read_data;
+    wire [18:0] fifo_even;
+    wire [18:0] fifo_odd;
 
     link_fifo fifo (
         .sclk          (sclk),
         .write_address (fifo_write_address),
         .write_data    (fifo_write_data),
         .read_address  (fifo_read_address),
-        .read_data     (fifo_read_data)
+        .read_even     (fifo_even),
+        .read_odd      (fifo_odd)
     );
 
     // CROSSINGS
@@ -136,7 +171,7 @@ module link_rx #(
     wire retrain_seen;
     wire side_reset;
     wire retrain;
-    wire [49:0] training_status;
+    wire [47:0] training_status;
 
     initial begin
         loss_toggle = 1'b0;
@@ -171,9 +206,9 @@ module link_rx #(
         .out   (retrain_seen)
     );
 
-    link_snapshot #(.WIDTH(50)) snapshot (
+    link_snapshot #(.WIDTH(48)) snapshot (
         .sclk   (sclk),
-        .live   ({locked, training_state, scan_lane, taps, lane_delay}),
+        .live   ({locked, training_state, taps, lane_delay}),
         .clk120 (clk120),
         .copy   (training_status)
     );
@@ -193,7 +228,8 @@ module link_rx #(
         .event_number       (event_number),
         .event_valid        (event_valid),
         .fifo_address       (fifo_read_address),
-        .fifo_data          (fifo_read_data),
+        .fifo_even          (fifo_even),
+        .fifo_odd           (fifo_odd),
         .word               (word),
         .word_valid         (word_valid),
         .verdict            (verdict),

@@ -1,135 +1,167 @@
-// Frame-repeated marker search that proposes one lane delay per lane.
+// Search of the marker map for a word-0 position common to all lanes, one deskew age per clock.
 module link_search (
     input  wire        sclk,
-    input  wire        sclk_reset,
-    input  wire [15:0] match,          // lane k slip s in bit 4k+s
-    input  wire        training,       // latest lane takes delay 4 to 7, otherwise 0 to 3
-    input  wire [15:0] lower_bound,    // lane k in bits 4k+3..4k, four clocks ahead of a candidate
-    output reg  [5:0]  position,       // frame position label of the candidate
-    output reg         candidate,
-    output reg  [15:0] chosen,         // lane k in bits 4k+3..4k
-    output reg  [3:0]  has_next        // lane offers a later delay than the chosen one
+    input  wire        enable,           // low holds the search idle
+    input  wire        start,            // new pass from word position 0
+    input  wire        resume,           // the held candidate failed its frames
+    output wire        scan,
+    output reg  [5:0]  scan_address,
+    input  wire [15:0] marks,            // lane k slip s in bit 4k+s
+    output reg         found,            // a candidate is held
+    output reg  [5:0]  position,         // word position of the candidate's latest lane
+    output reg  [15:0] chosen,           // lane k {deskew, slip} in bits 4k+3..4k
+    output reg         exhausted         // one-clock pulse, the pass ended without a candidate
 );
 
-    // HISTORY OF ONE FRAME
-    (* ram_style = "block" *)
-    reg [15:0] history [0:63];
-    reg [5:0]  write_address;
-    reg [5:0]  read_address;
-    reg [15:0] history_out;
-    reg [15:0] previous_frame;
+    localparam [1:0]
+        S_IDLE = 2'd0,
+        S_RUN  = 2'd1,
+        S_HOLD = 2'd2;
 
-    integer index;
-    initial
-        for (index = 0; index < 64; index = index + 1)
-            history[index] = 16'd0;
+    reg [1:0]  state;
+    reg [2:0]  cycle;                    // 0 to 3 ask for ages 0 to 3, 3 to 6 judge them, 7 decides
+    reg        retry;                    // this position is tried again with raised bounds
+    reg [15:0] bound;                    // lowest delay each lane may offer
+    reg [3:0]  lane_found;
+    reg [3:0]  more;                     // lane offers a delay above the chosen one
 
-    // The block RAM output is registered once more in fabric, so the read runs
-    // two positions ahead of the write.
-    always @(posedge sclk) begin
-        history[write_address] <= match;
-        history_out <= history[read_address];
-        previous_frame <= history_out;
+    initial begin
+        state = S_IDLE;
+        cycle = 3'd7;
+        found = 1'b0;
+        exhausted = 1'b0;
     end
+
+    assign scan = (state != S_IDLE);
+
+    // Clock c of a position asks for the word min(c, 3) places back. The
+    // address is registered, so the word reaches marks three clocks later.
+    wire [1:0] back = (cycle[2] || cycle[1:0] == 2'd3) ? 2'd3 : cycle[1:0];
 
     always @(posedge sclk)
-        if (sclk_reset) begin
-            write_address <= 6'd0;
-            read_address  <= 6'd2;
-        end else begin
-            write_address <= (write_address == 6'd53) ? 6'd0 : write_address + 6'd1;
-            read_address  <= (read_address == 6'd53) ? 6'd0 : read_address + 6'd1;
-        end
+        scan_address <= (position >= {4'd0, back}) ? position - {4'd0, back}
+                                                   : position + 6'd54 - {4'd0, back};
 
-    // REPEATED MATCHES BY DELAY
-    reg [63:0] by_age;                   // four words of age, newest in bits 15:0
-    reg [5:0]  line_position;
+    // ONE AGE OF ALL LANES
+    wire       judging = (cycle >= 3'd3) && (cycle != 3'd7);
+    wire [1:0] age     = cycle[1:0] + 2'd1;
 
-    always @(posedge sclk) begin
-        by_age <= {by_age[47:0], match & previous_frame};
-        line_position <= write_address;
-    end
-
-    function [15:0] lane_vector;
-        input [63:0] vectors;
-        input integer lane;
-        integer age;
+    function [1:0] lowest;               // slip 3 when none of 2 to 0 is set
+        input [2:0] bits;
         begin
-            for (age = 0; age < 4; age = age + 1)
-                lane_vector[4*age +: 4] = vectors[16*age + 4*lane +: 4];
+            if (bits[0])
+                lowest = 2'd0;
+            else if (bits[1])
+                lowest = 2'd1;
+            else if (bits[2])
+                lowest = 2'd2;
+            else
+                lowest = 2'd3;
         end
     endfunction
 
-    // In service the latest lane sits at 0 to 3, so the others stay within 11
-    function [15:0] allowed;
-        input       wide;
-        input [3:0] bound;
-        integer delay;
-        begin
-            for (delay = 0; delay < 16; delay = delay + 1)
-                allowed[delay] = ({28'd0, bound} <= delay) && (wide || delay <= 11);
-        end
-    endfunction
-
-    function [15:0] below;               // bit i set when a lower bit of the vector is set
-        input [15:0] vector;
-        integer delay;
-        begin
-            below[0] = 1'b0;
-            for (delay = 1; delay < 16; delay = delay + 1)
-                below[delay] = below[delay - 1] | vector[delay - 1];
-        end
-    endfunction
-
-    function [4:0] lowest;                 // {found, delay}
-        input [15:0] vector;
-        integer delay;
-        begin
-            lowest = 5'd0;
-            for (delay = 15; delay >= 0; delay = delay - 1)
-                if (vector[delay])
-                    lowest = {1'b1, delay[3:0]};
-        end
-    endfunction
-
-    // STAGE 1: LOWEST DELAY PER LANE
-    reg [63:0] offered;
-    reg [15:0] first_delay;
-    reg [3:0]  first_found;
-    reg [5:0]  first_position;
-    reg        training_window;
-    reg [3:0]  latest_lane;
-
-    // Bounds change only between searches, so their masks are registered
-    reg [63:0] mask;
-
-    genvar lane;
+    wire [15:0] offer;
+    wire [3:0]  latest_lanes;
+    genvar g;
     generate
-        for (lane = 0; lane < 4; lane = lane + 1) begin : per_lane
-            wire [15:0] vector = lane_vector(by_age, lane) & mask[16*lane +: 16];
-            wire [15:0] offer  = offered[16*lane +: 16];
+        for (g = 0; g < 4; g = g + 1) begin : lanes
+            // Delay 4 age + slip is offered when it is at least the lane's bound
+            wire [1:0] high    = bound[4*g + 2 +: 2];
+            wire [1:0] low     = bound[4*g +: 2];
+            wire       beyond  = (age > high);
+            wire       reached = (age >= high);
 
-            always @(posedge sclk) begin
-                mask[16*lane +: 16] <= allowed(training, lower_bound[4*lane +: 4]);
-                offered[16*lane +: 16] <= vector;
-                {first_found[lane], first_delay[4*lane +: 4]} <= lowest(vector);
-            end
-
-            // STAGE 2: CANDIDATE
-            always @(*)
-                latest_lane[lane] = (first_delay[4*lane+2 +: 2] == {1'b0, training_window});
-
-            always @(posedge sclk)
-                has_next[lane] <= |(offer & below(offer));
+            assign offer[4*g]     = marks[4*g] && (beyond || (reached && low == 2'd0));
+            assign offer[4*g + 1] = marks[4*g + 1] && (beyond || (reached && !low[1]));
+            assign offer[4*g + 2] = marks[4*g + 2] && (beyond || (reached && low != 2'd3));
+            assign offer[4*g + 3] = marks[4*g + 3] && reached;
+            assign latest_lanes[g] = (chosen[4*g + 2 +: 2] == 2'd0);
         end
     endgenerate
 
+    // ODOMETER
+    // Lane 0 turns fastest. The lowest lane with a further delay takes it,
+    // the lanes below it start again from their lowest delay, and the lanes
+    // above keep theirs.
+    reg [15:0] next_bound;
+    always @(*) begin
+        next_bound = chosen;
+        casez (more)
+            4'b???1: next_bound[3:0]  = chosen[3:0] + 4'd1;
+            4'b??10: next_bound[7:0]  = {chosen[7:4] + 4'd1, 4'd0};
+            4'b?100: next_bound[11:0] = {chosen[11:8] + 4'd1, 8'd0};
+            default: next_bound       = {chosen[15:12] + 4'd1, 12'd0};
+        endcase
+    end
+
+    wire candidate = (&lane_found) && (latest_lanes != 4'd0);
+    wire last_position = (position == 6'd53);
+    wire settled = (state == S_RUN) && (cycle == 3'd7);
+    wire go_on   = (settled && !candidate) || (state == S_HOLD && resume);
+    wire turn    = (more != 4'd0) && (retry || state == S_HOLD);
+
+    // PASS OVER THE POSITIONS
+    integer lane;
     always @(posedge sclk) begin
-        first_position <= line_position;
-        training_window <= training;
-        candidate <= (&first_found) && (|latest_lane);
-        chosen    <= first_delay;
-        position  <= first_position;
+        exhausted <= 1'b0;
+
+        if (cycle != 3'd7)
+            cycle <= cycle + 3'd1;
+
+        if (cycle == 3'd0) begin
+            lane_found <= 4'd0;
+            more <= 4'd0;
+        end else if (judging)
+            for (lane = 0; lane < 4; lane = lane + 1)
+                if (offer[4*lane +: 4] != 4'd0) begin
+                    if (!lane_found[lane]) begin
+                        lane_found[lane] <= 1'b1;
+                        chosen[4*lane +: 4] <= {age, lowest(offer[4*lane +: 3])};
+                        more[lane] <= (offer[4*lane +: 4] & (offer[4*lane +: 4] - 4'd1)) != 4'd0;
+                    end else
+                        more[lane] <= 1'b1;
+                end
+
+        if (settled && candidate) begin
+            found <= 1'b1;
+            state <= S_HOLD;
+        end
+
+        if (state == S_HOLD && resume) begin
+            found <= 1'b0;
+            state <= S_RUN;
+        end
+
+        // A failed candidate first tries the further delays at its position
+        if (go_on) begin
+            cycle <= 3'd0;
+            if (turn) begin
+                bound <= next_bound;
+                retry <= 1'b1;
+            end else begin
+                bound <= 16'd0;
+                retry <= 1'b0;
+                position <= position + 6'd1;
+                if (last_position) begin
+                    exhausted <= 1'b1;
+                    state <= S_IDLE;
+                end
+            end
+        end
+
+        if (start) begin
+            state <= S_RUN;
+            cycle <= 3'd0;
+            position <= 6'd0;
+            bound <= 16'd0;
+            retry <= 1'b0;
+            found <= 1'b0;
+        end
+
+        if (!enable) begin
+            state <= S_IDLE;
+            found <= 1'b0;
+        end
     end
 
 endmodule

@@ -1,0 +1,102 @@
+// Block-RAM map of where each lane's marker nibble repeats, by word position and bit slip.
+module link_positions (
+    input  wire        sclk,
+    input  wire        sclk_reset,
+    input  wire [15:0] match,            // lane k slip s in bit 4k+s
+    output reg  [5:0]  position,         // word position of the match input
+
+    // DWELL
+    input  wire        dwell,            // this clock writes one observation
+    input  wire        dwell_first,      // first frame of the dwell
+    input  wire        dwell_last,       // fourth frame of the dwell
+    output reg  [3:0]  kept,             // lane set shares a position with the set before
+    output reg  [3:0]  shifted,          // a position of the lane set is one bit later than one before
+
+    // SCAN
+    input  wire        scan,
+    input  wire [5:0]  scan_address,
+    output wire [15:0] marks             // set at the scan address, two clocks later
+);
+
+    // Bits 15:0 hold the markers seen in every frame of the dwell so far, bits
+    // 33:18 the set of the last complete dwell. The two fields sit in separate
+    // byte lanes of the block RAM, so the set is written by its byte enables
+    // alone. Reads run two positions ahead of writes and never meet a write to
+    // the same word.
+    (* no_rw_check *)
+    reg [33:0] map [0:63];
+
+    integer index;
+    initial
+        for (index = 0; index < 64; index = index + 1)
+            map[index] = 34'd0;
+
+    always @(posedge sclk)
+        if (sclk_reset)
+            position <= 6'd0;
+        else
+            position <= (position == 6'd53) ? 6'd0 : position + 6'd1;
+
+    // READ AHEAD
+    // Bits 17:16 only pad the byte lanes
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg [33:0] read_first;
+    reg [33:0] read_second;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg [15:0] match_first;
+    reg [15:0] match_second;
+    reg [5:0]  address_first;
+    reg [5:0]  address_second;
+
+    always @(posedge sclk) begin
+        read_first     <= map[scan ? scan_address : position];
+        read_second    <= read_first;
+        match_first    <= match;
+        match_second   <= match_first;
+        address_first  <= position;
+        address_second <= address_first;
+    end
+
+    // UPDATE
+    wire [15:0] seen     = read_second[15:0];
+    wire [15:0] last_set = read_second[33:18];
+    wire [15:0] repeated = dwell_first ? match_second : seen & match_second;
+    reg  [3:0]  slip0_before;            // lane k slip 0 of the last set one word earlier
+
+    always @(posedge sclk) begin
+        slip0_before <= {last_set[12], last_set[8], last_set[4], last_set[0]};
+        if (dwell)
+            map[address_second][17:0] <= {2'b00, repeated};
+        if (dwell && dwell_last)
+            map[address_second][33:18] <= repeated;
+    end
+
+    // LANE FLAGS
+    // The window at slip s+1 ends one bit before the one at slip s, and slip 0
+    // of the word before ends one bit before slip 3. A tap step moves the
+    // samples later, so a step across a bit edge moves every position of a
+    // lane one bit later and shows up as shifted.
+    wire [15:0] earlier;
+    genvar g;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : neighbours
+            assign earlier[4*g +: 4] = {slip0_before[g], last_set[4*g + 1 +: 3]};
+        end
+    endgenerate
+
+    integer lane;
+    always @(posedge sclk)
+        if (dwell && dwell_first) begin
+            kept    <= 4'd0;
+            shifted <= 4'd0;
+        end else if (dwell && dwell_last)
+            for (lane = 0; lane < 4; lane = lane + 1) begin
+                if ((repeated[4*lane +: 4] & last_set[4*lane +: 4]) != 4'd0)
+                    kept[lane] <= 1'b1;
+                if ((repeated[4*lane +: 4] & earlier[4*lane +: 4]) != 4'd0)
+                    shifted[lane] <= 1'b1;
+            end
+
+    assign marks = last_set;
+
+endmodule
