@@ -30,6 +30,28 @@ host_protocol.sync_answer_reused_EXPECT := host accepted the answer of another r
 host_protocol.epoch_wrap_SET := BOARD_RESETS=2
 host_protocol.epoch_wrap_EXPECT := request executed twice
 
+# Faults that do not depend on energy run with one energy to stay inside the
+# time limit on one thread.
+FAULTS += insert_pipeline.forward_row_only insert_pipeline.shared_touched \
+          insert_pipeline.read_to_window insert_pipeline.early_count_copy \
+          insert_pipeline.single_verdict insert_pipeline.verdict_too_early \
+          insert_pipeline.verdict_too_late
+
+insert_pipeline.forward_row_only_SET := VARIANT=FORWARD_ROW_ONLY ENERGIES=1
+insert_pipeline.forward_row_only_EXPECT := bin count differs from the reference
+insert_pipeline.shared_touched_SET := VARIANT=SHARED_TOUCHED
+insert_pipeline.shared_touched_EXPECT := bin count differs from the reference
+insert_pipeline.read_to_window_SET := VARIANT=READ_TO_WINDOW ENERGIES=1
+insert_pipeline.read_to_window_EXPECT := bin count differs from the reference
+insert_pipeline.early_count_copy_SET := VARIANT=EARLY_COUNT_COPY
+insert_pipeline.early_count_copy_EXPECT := bin count differs from the reference
+insert_pipeline.single_verdict_SET := VARIANT=SINGLE_VERDICT
+insert_pipeline.single_verdict_EXPECT := block-RAM list differs from the reference
+insert_pipeline.verdict_too_early_SET := VARIANT=VERDICT_TOO_EARLY
+insert_pipeline.verdict_too_early_EXPECT := block-RAM list differs from the reference
+insert_pipeline.verdict_too_late_SET := VARIANT=VERDICT_TOO_LATE ENERGIES=1
+insert_pipeline.verdict_too_late_EXPECT := bin count differs from the reference
+
 # TARGETS
 
 .NOTPARALLEL:
