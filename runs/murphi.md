@@ -68,7 +68,8 @@ None of them depends on energy.
 
 ## Counterexamples as testbench cases
 
-Each trace is a directed case: the host-protocol traces in the host port
-testbench, the insertion traces through the stimuli `back_to_back_boundary`
-(a), `dense_then_sparse` (c), `crc_after_saturated` (e) and the core
-testbench's window-boundary checks (b, d).
+Each trace is to become a directed case. The host-protocol traces belong in
+the host port testbench. The insertion traces map onto the stimuli
+`back_to_back_boundary` (a), `dense_then_sparse` (c) and `crc_after_saturated`
+(e); traces b and d have no directed case yet. Which of these run and pass is
+in the README.
