@@ -110,7 +110,8 @@ Each command of an EXEC answer carries a status.
 Code  Name           Meaning
 ====  =============  ====================================================
 0     ok             done
-1     in reset       the target's clock domain is in reset, nothing done
+1     in reset       the target's clock domain is in reset, or its clock
+                     stopped for about 256 ``clk_host`` clocks
 2     no target      no register at that address
 3     page active    table write to the active page refused
 ====  =============  ====================================================
@@ -233,7 +234,8 @@ Offset  Name                  Access  Counts
                                       1,518 bytes, store full) or by the dispatch
 0x0C    ``arp_replies``       RW0     ARP replies sent
 0x10    ``icmp_replies``      RW0     echo replies sent
-0x14    ``exec_executed``     RW0     EXECs run or refused with the next number
+0x14    ``exec_executed``     RW0     EXECs run or refused with the next number, except
+                                      one that sets the host soft reset
 0x18    ``replays``           RW0     answers sent again from the replay buffer
 0x1C    ``requests_dropped``  RW0     datagrams to the register port dropped by the
                                       board rules, answers among them
@@ -251,8 +253,8 @@ Offset  Name                Access       Default     Content
 ======  ==================  ===========  ==========  ===============================================
 0x00    ``board_identity``  R            0x41544353  constant
 0x04    ``version``         R            0x00010000  constant
-0x08    ``epoch``           R            0           ``[15:0]``, counts up at every release of the
-                                                     host reset
+0x08    ``epoch``           R            1           ``[15:0]``, counts up at every release of the
+                                                     host reset, the power-up release included
 0x0C    ``reset``           RW ``[3:0]``  0          ``[3:0]`` soft reset of clk120, clk80, left and
                             W ``[8]``                right SCLK; ``[8]`` restarts the relock
                             W ``[31]``               sequence; ``[31]`` host soft reset (16 clocks,
