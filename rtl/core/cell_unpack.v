@@ -5,6 +5,7 @@ module cell_unpack #(
     input  wire        clk120,
     input  wire        clk120_reset,
     input  wire [5:0]  event_phase,
+    input  wire        event_valid,
     input  wire        page_select,      // quasi-static, synchronized here
 
     input  wire [15:0] word,
@@ -70,7 +71,9 @@ module cell_unpack #(
     end
 
     // STAGE A: SLOT
-    wire slot = word_valid && (event_phase >= 6'd2) && (event_phase <= 6'd52);
+    // Cells of an event outside synchronization are dropped here, so no unit
+    // downstream counts them and the formatter sends the event idle
+    wire slot = word_valid && event_valid && (event_phase >= 6'd2) && (event_phase <= 6'd52);
 
     reg       a_valid;
     reg [8:0] a_raw;

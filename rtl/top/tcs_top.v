@@ -430,6 +430,7 @@ module tcs_top (
                 .clk120         (clk120),
                 .clk120_reset   (clk120_reset),
                 .event_phase    (event_phase),
+                .event_valid    (event_valid),
                 .page_select    (page_select[link]),
                 .word           (link_word[16*link +: 16]),
                 .word_valid     (link_word_valid[link]),
