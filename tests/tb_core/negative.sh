@@ -1,0 +1,149 @@
+#!/bin/bash
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+ROOT=$PWD
+HERE=$ROOT/tests/tb_core
+OUT=$ROOT/build/tbcore/negative
+export TMPDIR=/tmp
+
+rm -rf "$OUT"
+mkdir -p "$OUT"
+failures=0
+
+caught() { echo "caught: $1"; }
+missed() { echo "MISSED: $1"; failures=$((failures + 1)); }
+
+expect_text() {     # file, text, what
+    if grep -qF -- "$2" "$1"; then caught "$3"; else missed "$3 (no '$2' in $1)"; fi
+}
+
+mutate() {          # source, copy, old text, new text
+    mkdir -p "$(dirname "$2")"
+    python3 - "$1" "$2" "$3" "$4" <<'EOF'
+import sys
+source, copy, old, new = sys.argv[1:]
+text = open(source).read()
+if text.count(old) != 1:
+    sys.exit(f"mutation text found {text.count(old)} times in {source}")
+open(copy, "w").write(text.replace(old, new))
+EOF
+    cmp -s "$1" "$2" && { echo "FAIL negative.sh: $2 equals $1"; exit 1; } || true
+}
+
+SOURCES=(rtl/core/cell_unpack.v rtl/core/merge_network.v rtl/core/merge_bank.v rtl/core/merge_counters.v
+         rtl/core/insert_bank.v rtl/core/burst_lane.v rtl/core/insert_list_copy.v
+         rtl/common/crc16_word.v $(ls rtl/format/*.v))
+
+build() {           # directory, replacement files
+    local directory=$1 sources=("${SOURCES[@]}") replacement index
+    shift
+    for replacement in "$@"; do
+        for index in "${!sources[@]}"; do
+            [ "$(basename "${sources[$index]}")" != "$(basename "$replacement")" ] || sources[$index]=$replacement
+        done
+    done
+    verilator --binary --timing --no-sched-zero-delay --build-jobs 2 -Wall -Wno-fatal --top-module tb_core \
+        -Mdir "$directory" "$HERE/tb_core.vlt" "$HERE/tb_core.sv" "${sources[@]}" > "$directory.log" 2>&1 \
+        || { tail -20 "$directory.log"; echo "FAIL negative.sh: build of $directory failed"; exit 1; }
+}
+
+# RUNNER ON A REVERSED TIE RULE
+# A new cell goes ahead of an equal energy, so the bank lists change
+# under the listed formatter misses and the run must fail.
+mutate rtl/core/insert_bank.v "$OUT/tie/insert_bank.v" \
+    "assign stays[entry] = stage2_list[24*entry +: 14] >= stage2_cell[13:0];" \
+    "assign stays[entry] = stage2_list[24*entry +: 14] > stage2_cell[13:0];"
+if "$HERE/run.sh" --simulator verilator --build "$OUT/tie/run" --replace "$OUT/tie/insert_bank.v" \
+        > "$OUT/tie/run.out" 2>&1; then
+    missed "runner passed with the tie rule reversed"
+else
+    expect_text "$OUT/tie/run.out" "listed miss fails ahead of the formatter: equal_energies" "reversed tie rule fails the runner"
+fi
+grep -E '^(FAIL|listed|unexpected|[0-9]+ passed)' "$OUT/tie/run.out" | sed 's/^/    /'
+
+# CASES FOR THE TESTBENCH RUNS
+python3 "$HERE/stimulus.py" tests/cases/model/hand_event.case "$OUT/hand"
+{
+    cat tests/cases/model/hand_event.case
+    echo "table 0 0 5 000000600"
+    sed -n '/^event 5 /,$p' tests/cases/model/hand_event.case | sed 's/^event 5 /event 6 /'
+} > "$OUT/refused.case"
+python3 "$HERE/stimulus.py" "$OUT/refused.case" "$OUT/refused"
+{ cat tests/cases/model/hand_event.case; echo "table 0 1 5 000000600"; } > "$OUT/trailing.case"
+python3 "$HERE/stimulus.py" "$OUT/trailing.case" "$OUT/trailing"
+
+# STOCK RTL
+build "$OUT/stock"
+"$OUT/stock/Vtb_core" +stimulus="$OUT/refused" +actual="$OUT/refused.act" > /dev/null
+expect_text "$OUT/refused.act" "error table write refused, link 0 page 0 entry 5" "write to the active page refused"
+"$OUT/stock/Vtb_core" +stimulus="$OUT/trailing" +actual="$OUT/trailing.act" > /dev/null
+expect_text "$OUT/trailing.act" "error table line 9 follows the last event" "table line after the last event"
+"$OUT/stock/Vtb_core" +stimulus="$OUT/hand" +actual="$OUT/timeout.act" +timeout_clocks=400 > /dev/null
+expect_text "$OUT/timeout.act" "error time-out" "testbench time-out"
+if python3 "$HERE/compare.py" "$ROOT/build/tbcore/model/hand/verilator.exp" "$OUT/timeout.act" > "$OUT/timeout.compare"; then
+    missed "compare passed an unfinished run"
+else
+    expect_text "$OUT/timeout.compare" "simulation did not finish" "unfinished run fails the comparison"
+fi
+"$OUT/stock/Vtb_core" +stimulus="$OUT/hand" +actual="$OUT/limit.act" +schedule_limit=3 > /dev/null
+expect_text "$OUT/limit.act" "error schedule too long" "schedule limit"
+
+# MUTANTS IN ONE BUILD
+# Frame word 0 a clock late, filler frames with a valid word 1, one overflow
+# added per bank and event, and unpacker counters that never answer.
+mutate rtl/format/out_format.v "$OUT/mutants/out_format.v" \
+    "localparam [5:0] FRAME_PHASE = 6'd17;" "localparam [5:0] FRAME_PHASE = 6'd18;"
+mutate rtl/format/format_link.v "$OUT/mutants/format_link.v" \
+    "word_next = frame_valid ? frame_second : IDLE_SECOND;" "word_next = frame_second;"
+mutate rtl/core/merge_counters.v "$OUT/mutants/merge_counters.v" \
+    "counters[add_bank] + {24'd0, add_count};" "counters[add_bank] + {24'd0, add_count} + 32'd1;"
+mutate rtl/core/cell_unpack.v "$OUT/mutants/cell_unpack.v" \
+    "reg_ack <= table_selected || counter_selected;" "reg_ack <= table_selected;"
+build "$OUT/mutants/verilator" "$OUT"/mutants/*.v
+"$OUT/mutants/verilator/Vtb_core" +stimulus="$OUT/hand" +actual="$OUT/mutants.act" > /dev/null
+expect_text "$OUT/mutants.act" "error frame start on link 0 in phase 20" "frame word 0 out of phase 127"
+expect_text "$OUT/mutants.act" "is not idle" "filler frame not idle"
+expect_text "$OUT/mutants.act" "overflow 0 counted 1 in filler event" "count in a filler event"
+expect_text "$OUT/mutants.act" "error no acknowledge from port 0" "register port without acknowledge"
+
+# COMPARISON
+EXPECTED=$ROOT/build/tbcore/model/hand/verilator.exp
+"$OUT/stock/Vtb_core" +stimulus="$OUT/hand" +actual="$OUT/hand.act" > /dev/null
+awk '$1 == "verdict" && $3 == 2 { $4 = 1 - $4 } { print }' "$EXPECTED" > "$OUT/verdict.exp"
+awk '$1 == "count" && $3 == "unmapped" && $4 == 1 { $5 = $5 + 1 } { print }' "$EXPECTED" > "$OUT/count.exp"
+awk '$1 == "out" && $3 == 1 { $5 = "0501" } { print }' "$EXPECTED" > "$OUT/word.exp"
+grep -v '^out 0 3' "$EXPECTED" > "$OUT/missing.exp"
+sed '/^out 0 3/d' "$OUT/hand.act" > "$OUT/missing.act"
+{ cat "$OUT/hand.act"; echo "outt 0 0"; } > "$OUT/unparsed.act"
+awk '$1 == "list" && $3 == 4 { $5 = "02401f" } { print }' "$OUT/hand.act" > "$OUT/list.act"
+check_compare() {   # expected, actual, text, what
+    if python3 "$HERE/compare.py" "$1" "$2" > "$OUT/compare.out"; then
+        missed "$4 passed the comparison"
+    else
+        expect_text "$OUT/compare.out" "$3" "$4"
+    fi
+}
+check_compare "$OUT/verdict.exp" "$OUT/hand.act" "event 0 verdict of link 2 is 1, expected 0" "verdict differs from the model"
+check_compare "$OUT/count.exp" "$OUT/hand.act" "event 0 unmapped 1 is 1, expected 2" "count differs from the model"
+check_compare "$OUT/word.exp" "$OUT/hand.act" "event 0 out link 1 word 1 is 0500, expected 0501" "frame word 1 differs"
+check_compare "$EXPECTED" "$OUT/missing.act" "event 0 out link 3 missing" "missing frame"
+check_compare "$OUT/missing.exp" "$OUT/hand.act" "unexpected line for event 0 (out)" "frame the model does not have"
+check_compare "$EXPECTED" "$OUT/unparsed.act" "unparsed line" "unparsed testbench line"
+check_compare "$EXPECTED" "$OUT/list.act" "event 0 bin 4 holds 2 02401f" "bank list differs from the frames"
+
+# CASE CONVERTER
+sed '$s/ [0-9a-f]*$//' tests/cases/model/hand_event.case > "$OUT/short_frame.case"
+sed 's/^frame 2 c5a3 0500 100f/frame 2 c5a3 0500 10zf/' tests/cases/model/hand_event.case > "$OUT/bad_digit.case"
+sed 's/^frame 1 c5a3/frame 1 0000/' tests/cases/model/hand_event.case > "$OUT/no_marker.case"
+grep -v '^frame 4' tests/cases/model/hand_event.case > "$OUT/four_frames.case"
+for case in short_frame bad_digit no_marker four_frames; do
+    cmp -s "$OUT/$case.case" tests/cases/model/hand_event.case && { missed "$case.case unchanged"; continue; }
+    if python3 "$HERE/stimulus.py" "$OUT/$case.case" "$OUT/$case" > "$OUT/$case.log"; then
+        missed "stimulus.py accepted $case.case"
+    else
+        caught "stimulus.py rejects $case.case: $(cat "$OUT/$case.log")"
+    fi
+done
+
+echo "negative checks: $failures missed"
+[ $failures -eq 0 ]

@@ -1,0 +1,938 @@
+// Event path from the elastic-FIFO words to the formatter's frame words, compared with the reference model.
+`timescale 1ps/1ps
+
+module tb_core;
+
+    // SIZES
+    localparam integer LINKS          = 5;
+    localparam integer OUTPUT_LINKS   = 4;
+    localparam integer BANKS          = 16;
+    localparam integer FRAME_WORDS    = 54;
+    localparam integer MAX_EVENTS     = 255;
+    localparam integer MAX_TABLES     = 8192;
+    localparam integer MAX_SCHEDULE   = 2048;     // upper limit of +schedule_limit
+    localparam integer TAIL_EVENTS    = 5;
+    localparam integer ORBIT_EVENTS   = 198;
+    localparam integer TIMEOUT_CLOCKS = 200000;   // default of +timeout_clocks
+
+    // Reset ends on an edge shared by clk120 and clk80, and that edge starts
+    // phase 0 of the first scheduled event.
+    localparam integer RESET_CLOCKS = 30;
+    localparam integer FIRST_CLOCK  = RESET_CLOCKS + 1;
+    localparam integer FIRST_CLOCK80 = 2 * RESET_CLOCKS / 3 + 1;
+    localparam integer WINDOW_OFFSET = 42;     // clk80 clocks from phase 0 to window clock 0 (phase 63)
+
+    localparam [15:0] MARKER      = 16'hC5A3;
+    localparam [15:0] IDLE_WORD_1 = 16'h0080;
+    localparam [15:0] IDLE_CRC    = 16'h53A2;
+
+    // CLOCKS
+    // clk120 and clk80 divide one 240 MHz reference by 2 and 3. Its twelve
+    // edges per 25 ns crossing are rounded to the picosecond, so the two
+    // clocks share an edge at every crossing exactly.
+    reg     clk120 = 1'b0;
+    reg     clk80  = 1'b0;
+    integer cycle120 = 0;                      // clk120 clock in progress, the first is 1
+    integer cycle80  = 0;
+
+    function integer step_time(input integer step);
+        step_time = (step * 25000 + 6) / 12;
+    endfunction
+
+    initial begin : clock_grid
+        integer step;
+        forever
+            for (step = 0; step < 12; step = step + 1) begin
+                if (step % 4 == 0)
+                    cycle120 = cycle120 + 1;
+                if (step % 6 == 0)
+                    cycle80 = cycle80 + 1;
+                clk120 = step % 4 < 2;
+                clk80  = step % 6 < 3;
+                #(step_time(step + 1) - step_time(step));
+            end
+    end
+
+    // Inputs are driven 1 ps after the clock edge and outputs are sampled at
+    // the edge, so the testbench never races the design.
+    task automatic next_clock;
+        begin
+            @(posedge clk120);
+            #1;
+        end
+    endtask
+
+    function integer clock_phase(input integer clock);
+        clock_phase = clock < FIRST_CLOCK ? -1 : (clock - FIRST_CLOCK) % FRAME_WORDS;
+    endfunction
+
+    function integer clock_event(input integer clock);
+        clock_event = clock < FIRST_CLOCK ? -1 : (clock - FIRST_CLOCK) / FRAME_WORDS;
+    endfunction
+
+    task automatic wait_phase(input integer phase);
+        begin
+            next_clock;
+            while (clock_phase(cycle120) != phase)
+                next_clock;
+        end
+    endtask
+
+    // CASE
+    reg [23:0]  event_line [0:MAX_EVENTS-1];   // {page, valid, lock, number}
+    reg [59:0]  table_line [0:MAX_TABLES-1];   // {event it precedes, link, page, entry, value}
+    reg [15:0]  frame_word [0:MAX_EVENTS*LINKS*FRAME_WORDS-1];
+    reg [31:0]  sizes [0:1];
+    integer     event_count;
+    integer     table_count;
+    reg [4:0]   case_good [0:MAX_EVENTS-1];
+
+    string      stimulus_path;
+    string      actual_path;
+    integer     actual;
+
+    function [7:0]  case_number(input integer index); case_number = event_line[index][7:0];   endfunction
+    function [4:0]  case_lock(input integer index);   case_lock   = event_line[index][12:8];  endfunction
+    function        case_valid(input integer index);  case_valid  = event_line[index][16];    endfunction
+    function        case_page(input integer index);   case_page   = event_line[index][20];    endfunction
+
+    function [15:0] case_word(input integer index, input integer link, input integer word);
+        case_word = frame_word[(index * LINKS + link) * FRAME_WORDS + word];
+    endfunction
+
+    function [15:0] low_half(input integer value);
+        low_half = value[15:0];
+    endfunction
+
+    function [15:0] crc_step(input [15:0] crc, input [15:0] word);
+        integer bit_index;
+        reg [15:0] value;
+        begin
+            value = crc;
+            for (bit_index = 15; bit_index >= 0; bit_index = bit_index - 1)
+                value = {value[14:0], 1'b0} ^ ((word[bit_index] ^ value[15]) ? 16'h1021 : 16'h0000);
+            crc_step = value;
+        end
+    endfunction
+
+    // REPORTING
+    // Errors are written up to five of each kind, so one flood cannot hide
+    // another kind of error.
+    localparam integer GENERAL = 0, ACKNOWLEDGE = 1, FILLER_COUNT = 2, REFUSAL = 3,
+                       LATE = 4, FILLER_FRAME = 5, FRAME_TIMING = 6;
+
+    integer error_count = 0;
+    integer kind_count [0:6];
+
+    task report_error(input integer kind, input string text);
+        begin
+            if (kind_count[kind] < 5)
+                $fwrite(actual, "error %0s\n", text);
+            kind_count[kind] = kind_count[kind] + 1;
+            error_count = error_count + 1;
+        end
+    endtask
+
+    // SCHEDULE PLAN
+    // Every scheduled event is a case event or a filler. Fillers carry no
+    // cells and are not valid. They run while tables load, and they keep the
+    // event number going by one modulo 198, so the parity and the number
+    // modulo 3 alternate across every filler and case event.
+    integer     plan_case   [0:MAX_SCHEDULE-1];
+    reg [7:0]   plan_number [0:MAX_SCHEDULE-1];
+    reg         plan_valid  [0:MAX_SCHEDULE-1];
+    reg [4:0]   plan_lock   [0:MAX_SCHEDULE-1];
+    reg [4:0]   plan_good   [0:MAX_SCHEDULE-1];
+    integer     case_start  [0:MAX_EVENTS-1];  // scheduled event of each case event
+    integer     cases_started = 0;
+    integer     loaded_through = -1;           // case events whose table lines are written
+    integer     gap_noted = -1;
+    integer     last_event = -1;               // scheduled event after which the run ends
+    integer     schedule_limit = MAX_SCHEDULE;
+    integer     timeout_clocks = TIMEOUT_CLOCKS;
+    reg         wanted_page = 1'b0;
+
+    // DESIGN INPUTS
+    reg          reset120 = 1'b1;
+    reg          reset80  = 1'b1;
+    reg  [5:0]   event_phase = 6'd0;
+    reg  [7:0]   event_number = 8'd0;
+    reg          event_valid = 1'b0;
+    reg          page_select = 1'b0;
+    reg  [79:0]  link_word = 80'd0;            // link l at [16l+15:16l]
+    reg  [4:0]   word_valid = 5'd0;
+    reg  [4:0]   verdict = 5'd0;
+    reg  [4:0]   verdict_strobe = 5'd0;
+    reg          window_start = 1'b0;
+    reg  [5:0]   window_clock = 6'd0;
+    reg          window_parity = 1'b0;
+    reg  [1:0]   window_slot = 2'd0;
+
+    // REGISTER PORTS
+    // Ports 0 to 4 are the unpackers, 5 the merge and 6 the formatter. Each
+    // unit has a port of its own here, so counters of different units can be
+    // read in the same clock.
+    localparam integer MERGE_PORT  = 5;
+    localparam integer FORMAT_PORT = 6;
+
+    reg  [6:0]   request120 = 7'd0;
+    reg  [6:0]   write120 = 7'd0;
+    reg  [111:0] address120 = 112'd0;
+    reg  [223:0] write_data120 = 224'd0;
+    wire [6:0]   ack120;
+    wire [223:0] read_data120;
+
+    reg  [15:0]  request80 = 16'd0;
+    reg  [255:0] address80 = 256'd0;
+    wire [15:0]  ack80;
+    wire [511:0] read_data80;
+
+    // UNPACKERS
+    wire [4:0]  cell_valid;
+    wire [49:0] cell_id;
+    wire [69:0] cell_energy;
+    wire [19:0] cell_bank;
+    wire [24:0] cell_row;
+
+    genvar link_index;
+    generate
+        for (link_index = 0; link_index < LINKS; link_index = link_index + 1) begin : unpackers
+            cell_unpack #(
+                .LINK (link_index)
+            ) unpack (
+                .clk120         (clk120),
+                .clk120_reset   (reset120),
+                .event_phase    (event_phase),
+                .event_valid    (event_valid),
+                .page_select    (page_select),
+                .word           (link_word[16*link_index +: 16]),
+                .word_valid     (word_valid[link_index]),
+                .cell_valid     (cell_valid[link_index]),
+                .cell_id        (cell_id[10*link_index +: 10]),
+                .cell_energy    (cell_energy[14*link_index +: 14]),
+                .cell_bank      (cell_bank[4*link_index +: 4]),
+                .cell_row       (cell_row[5*link_index +: 5]),
+                .reg_request    (request120[link_index]),
+                .reg_write      (write120[link_index]),
+                .reg_address    (address120[16*link_index +: 16]),
+                .reg_write_data (write_data120[32*link_index +: 32]),
+                .reg_ack        (ack120[link_index]),
+                .reg_read_data  (read_data120[32*link_index +: 32])
+            );
+        end
+    endgenerate
+
+    // MERGE
+    wire [79:0]   lane_write;
+    wire [319:0]  lane_address;
+    wire [2319:0] lane_data;
+    wire [191:0]  accepted_count;
+    wire [9:0]    link_good;
+    wire [1:0]    overflow_flag;
+
+    merge_network #(
+        .BASE (16'h2000)
+    ) merge (
+        .clk120         (clk120),
+        .reset120       (reset120),
+        .event_phase    (event_phase),
+        .event_number   (event_number),
+        .cell_valid     (cell_valid),
+        .cell_id        (cell_id),
+        .cell_energy    (cell_energy),
+        .cell_bank      (cell_bank),
+        .cell_row       (cell_row),
+        .verdict        (verdict),
+        .verdict_strobe (verdict_strobe),
+        .lane_write     (lane_write),
+        .lane_address   (lane_address),
+        .lane_data      (lane_data),
+        .accepted_count (accepted_count),
+        .link_good      (link_good),
+        .overflow_flag  (overflow_flag),
+        .reg_request    (request120[MERGE_PORT]),
+        .reg_write      (write120[MERGE_PORT]),
+        .reg_address    (address120[16*MERGE_PORT +: 16]),
+        .reg_write_data (write_data120[32*MERGE_PORT +: 32]),
+        .reg_ack        (ack120[MERGE_PORT]),
+        .reg_read_data  (read_data120[32*MERGE_PORT +: 32])
+    );
+
+    // BANKS
+    wire [1727:0] bin_count;
+    wire [111:0]  list_address;
+    wire [1727:0] list_data;
+
+    genvar bank_index;
+    generate
+        for (bank_index = 0; bank_index < BANKS; bank_index = bank_index + 1) begin : banks
+            localparam [15:0] BANK_BASE = low_half(32 * bank_index);
+
+            insert_bank #(
+                .BASE (BANK_BASE)
+            ) bank (
+                .clk80          (clk80),
+                .clk120         (clk120),
+                .reset80        (reset80),
+                .lane_write     (lane_write[5*bank_index +: 5]),
+                .lane_address   (lane_address[20*bank_index +: 20]),
+                .lane_data      (lane_data[145*bank_index +: 145]),
+                .accepted_count (accepted_count[12*bank_index +: 12]),
+                .link_good      (link_good),
+                .window_start   (window_start),
+                .window_clock   (window_clock),
+                .window_parity  (window_parity),
+                .window_slot    (window_slot),
+                .bin_count      (bin_count[108*bank_index +: 108]),
+                .list_address   (list_address[7*bank_index +: 7]),
+                .list_data      (list_data[108*bank_index +: 108]),
+                .reg_request    (request80[bank_index]),
+                .reg_write      (1'b0),
+                .reg_address    (address80[16*bank_index +: 16]),
+                .reg_write_data (32'd0),
+                .reg_ack        (ack80[bank_index]),
+                .reg_read_data  (read_data80[32*bank_index +: 32])
+            );
+        end
+    endgenerate
+
+    // FORMATTER
+    // Both SCLK sides run on clk120 itself. The frame words are taken
+    // before the TX FIFOs, where the formatter hands them over.
+    wire [63:0] tx_d;
+    wire [3:0]  tx_start;
+
+    out_format #(
+        .BASE (16'h3000)
+    ) formatter (
+        .clk120           (clk120),
+        .reset120         (reset120),
+        .event_phase      (event_phase),
+        .event_number     (event_number),
+        .event_valid      (event_valid),
+        .link_good        (link_good),
+        .overflow_flag    (overflow_flag),
+        .bin_count        (bin_count),
+        .list_address     (list_address),
+        .list_data        (list_data),
+        .sclk_left        (clk120),
+        .sclk_left_reset  (reset120),
+        .sclk_right       (clk120),
+        .sclk_right_reset (reset120),
+        .tx_d             (tx_d),
+        .tx_start         (tx_start),
+        .reg_request      (request120[FORMAT_PORT]),
+        .reg_write        (write120[FORMAT_PORT]),
+        .reg_address      (address120[16*FORMAT_PORT +: 16]),
+        .reg_write_data   (write_data120[32*FORMAT_PORT +: 32]),
+        .reg_ack          (ack120[FORMAT_PORT]),
+        .reg_read_data    (read_data120[32*FORMAT_PORT +: 32])
+    );
+
+    wire [63:0] frame_out   = formatter.link_word_out;
+    wire [3:0]  frame_start = formatter.link_word_start;
+
+    // REGISTER ACCESS (clk120)
+    // Called 1 ps after an edge. The request is high for that clock, and the
+    // task returns 1 ps after the edge that starts the acknowledge clock.
+    task automatic access120(input integer port, input write, input [15:0] address,
+                             input [31:0] data, output [31:0] answer);
+        integer waited;
+        begin
+            request120[port] = 1'b1;
+            write120[port] = write;
+            address120[16*port +: 16] = address;
+            write_data120[32*port +: 32] = data;
+            next_clock;
+            request120[port] = 1'b0;
+            waited = 1;
+            while (ack120[port] !== 1'b1 && waited < 16) begin
+                next_clock;
+                waited = waited + 1;
+            end
+            answer = read_data120[32*port +: 32];
+            if (ack120[port] !== 1'b1)
+                report_error(ACKNOWLEDGE, $sformatf("no acknowledge from port %0d for address %h", port, address));
+        end
+    endtask
+
+    // COUNTS
+    task record_count(input integer scheduled, input string name, input integer index, input [31:0] amount);
+        begin
+            if (scheduled >= 0 && plan_case[scheduled] >= 0)
+                $fwrite(actual, "count %0d %0s %0d %0d\n", plan_case[scheduled], name, index, amount);
+            else if (scheduled >= 0 && amount !== 32'd0)
+                report_error(FILLER_COUNT, $sformatf("%0s %0d counted %0d in filler event %0d", name, index, amount, scheduled));
+        end
+    endtask
+
+    // SCHEDULE
+    task plan_next(input integer next);
+        integer index, following;
+        reg [7:0] previous;
+        begin
+            index = cases_started;
+            previous = plan_number[next - 1];
+            if (index < event_count && loaded_through >= index
+                && ({24'd0, previous} + 1) % 6 == {24'd0, case_number(index)} % 6) begin
+                plan_case[next]   = index;
+                plan_number[next] = case_number(index);
+                plan_valid[next]  = case_valid(index);
+                plan_lock[next]   = case_lock(index);
+                plan_good[next]   = case_good[index];
+                case_start[index] = next;
+                cases_started     = index + 1;
+                wanted_page       = case_page(index);
+                if (cases_started == event_count)
+                    last_event = next + TAIL_EVENTS;
+            end else begin
+                plan_case[next]   = -1;
+                following = ({24'd0, previous} + 1) % ORBIT_EVENTS;
+                plan_number[next] = following[7:0];
+                plan_valid[next]  = 1'b0;
+                plan_lock[next]   = 5'd0;
+                plan_good[next]   = 5'd0;
+                if (index > 0 && index < event_count && gap_noted != index) begin
+                    $fwrite(actual, "note filler events before event %0d\n", index);
+                    gap_noted = index;
+                end
+            end
+        end
+    endtask
+
+    // Word p of every link is presented in phase p, as the elastic FIFOs
+    // deliver it. The verdicts of an event come in its phase 55, which is
+    // phase 1 of the next event.
+    always @(posedge clk120) begin : schedule
+        integer phase, scheduled, link, index;
+        #1;
+        phase = clock_phase(cycle120);
+        scheduled = clock_event(cycle120);
+        reset120 = phase < 0;
+
+        if (phase >= 0) begin
+            event_phase = phase[5:0];
+            if (phase == 0) begin
+                event_number = plan_number[scheduled];
+                event_valid = plan_valid[scheduled];
+            end
+
+            index = plan_case[scheduled];
+            for (link = 0; link < LINKS; link = link + 1)
+                link_word[16*link +: 16] = index >= 0 ? case_word(index, link, phase) : 16'd0;
+            word_valid = plan_lock[scheduled];
+
+            verdict_strobe = phase == 1 && scheduled > 0 ? 5'h1F : 5'h00;
+            verdict = phase == 1 && scheduled > 0 ? plan_good[scheduled - 1] : 5'h00;
+
+            if (phase == 20) begin
+                if (scheduled + 1 >= schedule_limit) begin
+                    report_error(GENERAL, "schedule too long");
+                    $fclose(actual);
+                    $finish;
+                end
+                plan_next(scheduled + 1);
+                page_select = wanted_page;
+            end
+        end
+    end
+
+    // WINDOW SCHEDULE
+    // Window clock 0 of an event is its phase 63, 42 clk80 clocks after its
+    // phase 0. The window signals run on from the first clock after reset.
+    always @(posedge clk80) begin : windows
+        integer window_count, window, position, slot;
+        reg [7:0] number;
+        #1;
+        window_count = cycle80 - FIRST_CLOCK80;
+        reset80 = window_count < 0;
+        if (window_count >= 0) begin
+            window = (window_count + 36 - WINDOW_OFFSET) / 36 - 1;
+            number = window >= 0 ? plan_number[window] : plan_number[0] - 8'd1;
+            position = ((window_count - WINDOW_OFFSET) % 36 + 36) % 36;
+            slot = {24'd0, number} % 3;
+            window_clock = position[5:0];
+            window_start = window_clock == 6'd0;
+            window_parity = number[0];
+            window_slot = slot[1:0];
+        end
+    end
+
+    // TABLES
+    // A table line is written low word first, then high word, through its
+    // link's register port. The port stays clear of phases 2 to 6, where the
+    // counters of the same port are read.
+    task automatic write_entry(input integer link, input page, input [6:0] entry, input [35:0] value);
+        reg [31:0] answer;
+        reg [15:0] address;
+        begin
+            address = 16'h8000 + 16'h0800 * link[15:0] + {5'd0, page, 10'd0} + {6'd0, entry, 3'd0};
+            while (clock_phase(cycle120) >= 2 && clock_phase(cycle120) <= 6)
+                next_clock;
+            access120(link, 1'b1, address, value[31:0], answer);
+            if (answer[0] !== 1'b0)
+                report_error(REFUSAL, $sformatf("table write refused, link %0d page %0d entry %0d", link, page, entry));
+            next_clock;
+            while (clock_phase(cycle120) >= 2 && clock_phase(cycle120) <= 6)
+                next_clock;
+            access120(link, 1'b1, address + 16'd4, {28'd0, value[35:32]}, answer);
+            if (answer[0] !== 1'b0)
+                report_error(REFUSAL, $sformatf("table write refused, link %0d page %0d entry %0d", link, page, entry));
+            next_clock;
+        end
+    endtask
+
+    task automatic load_link(input integer link, input integer for_event, input integer page);
+        integer line;
+        reg [59:0] item;
+        begin
+            for (line = 0; line < table_count; line = line + 1) begin
+                item = table_line[line];
+                if (item[59:52] == for_event[7:0] && item[51:48] == link[3:0]
+                    && (page < 0 || item[47:44] == page[3:0]))
+                    write_entry(link, item[44], item[42:36], item[35:0]);
+            end
+        end
+    endtask
+
+    task load_tables(input integer for_event, input integer page);
+        fork
+            load_link(0, for_event, page);
+            load_link(1, for_event, page);
+            load_link(2, for_event, page);
+            load_link(3, for_event, page);
+            load_link(4, for_event, page);
+        join
+    endtask
+
+    // The design refuses writes to the active page and to the page selected
+    // for the next event, so the lines ahead of the first event are written
+    // in two turns, page 1 under page 0 and then page 0 under page 1.
+    initial begin : loader
+        integer index, line;
+        reg pending;
+        while (clock_phase(cycle120) < 8)
+            next_clock;
+
+        load_tables(0, 1);
+        wanted_page = 1'b1;
+        wait_phase(0);
+        wait_phase(0);
+        wait_phase(8);
+        load_tables(0, 0);
+        wanted_page = case_page(0);
+        wait_phase(0);
+        wait_phase(0);
+        wait_phase(8);
+        loaded_through = 0;
+
+        // Lines after event k-1 are written once event k-1 runs. Its page is
+        // active then, and neither it nor event k's page is written.
+        for (index = 1; index < event_count; index = index + 1) begin
+            pending = 1'b0;
+            for (line = 0; line < table_count; line = line + 1)
+                if (table_line[line][59:52] == index[7:0])
+                    pending = 1'b1;
+            if (pending) begin
+                while (cases_started < index || clock_event(cycle120) < case_start[index - 1])
+                    next_clock;
+                wait_phase(8);
+                load_tables(index, -1);
+            end
+            loaded_through = index;
+        end
+    end
+
+    // COUNTER READS
+    // Each counter is read where the previous event's count is complete and
+    // the next event's has not begun, so the difference of two reads is one
+    // event's count. The points follow the units' pipelines:
+    //   unmapped, zero_energy  requested in phases 3 and 5, event before
+    //   overflow bank b        requested in phase 9 + 3b, event before
+    //   truncated, bins        requested in phases 40 and 42, two events before
+    //   crc_skip               requested in window clock 2, window before
+    generate
+        for (link_index = 0; link_index < LINKS; link_index = link_index + 1) begin : unpack_counters
+            initial begin : reader
+                integer scheduled;
+                reg [31:0] value, unmapped, zero_energy;
+                wait_phase(3);
+                forever begin
+                    scheduled = clock_event(cycle120) - 1;
+                    access120(link_index, 1'b0, low_half(32'h1000 + 32'h40 * link_index), 32'd0, value);
+                    record_count(scheduled, "unmapped", link_index, value - unmapped);
+                    unmapped = value;
+                    next_clock;
+                    access120(link_index, 1'b0, low_half(32'h1004 + 32'h40 * link_index), 32'd0, value);
+                    record_count(scheduled, "zero_energy", link_index, value - zero_energy);
+                    zero_energy = value;
+                    wait_phase(3);
+                end
+            end
+        end
+    endgenerate
+
+    initial begin : overflow_reader
+        integer scheduled, bank;
+        reg [31:0] value;
+        reg [31:0] overflow [0:BANKS-1];
+        wait_phase(9);
+        forever begin
+            scheduled = clock_event(cycle120) - 1;
+            for (bank = 0; bank < BANKS; bank = bank + 1) begin
+                access120(MERGE_PORT, 1'b0, 16'h2000 + 16'h0010 * bank[15:0], 32'd0, value);
+                record_count(scheduled, "overflow", bank, value - overflow[bank]);
+                overflow[bank] = value;
+                next_clock;
+            end
+            wait_phase(9);
+        end
+    end
+
+    initial begin : truncation_reader
+        integer scheduled;
+        reg [31:0] value, truncated, truncated_bins, late_cells;
+        late_cells = 32'd0;
+        wait_phase(40);
+        forever begin
+            scheduled = clock_event(cycle120) - 2;
+            access120(FORMAT_PORT, 1'b0, 16'h3000, 32'd0, value);
+            record_count(scheduled, "truncated", 0, value - truncated);
+            truncated = value;
+            next_clock;
+            access120(FORMAT_PORT, 1'b0, 16'h3004, 32'd0, value);
+            record_count(scheduled, "truncated_bins", 0, value - truncated_bins);
+            truncated_bins = value;
+            next_clock;
+            access120(FORMAT_PORT, 1'b0, 16'h3008, 32'd0, value);
+            if (^value === 1'bx)
+                report_error(LATE, $sformatf("late-cell counter unknown after event %0d", scheduled));
+            else if (value != late_cells && scheduled >= 0)
+                report_error(LATE, $sformatf("%0d late cells in event %0d", value - late_cells, scheduled));
+            late_cells = value;
+            wait_phase(40);
+        end
+    end
+
+    // The skip of rank 35 lands in window clock 1 of the next window, and
+    // the next window's first skip in its clock 3, so only clock 2 works.
+    always @(posedge clk80) begin : skip_reader
+        integer window_count, window, bank;
+        reg [31:0] value;
+        reg [31:0] crc_skip [0:BANKS-1];
+        #1;
+        window_count = cycle80 - FIRST_CLOCK80 - WINDOW_OFFSET;
+        if (window_count >= 0 && window_count % 36 == 2) begin
+            for (bank = 0; bank < BANKS; bank = bank + 1)
+                address80[16*bank +: 16] = 16'h0020 * bank[15:0];
+            request80 = 16'hFFFF;
+        end else if (window_count >= 0 && window_count % 36 == 3) begin
+            request80 = 16'h0000;
+            window = window_count / 36 - 1;
+            for (bank = 0; bank < BANKS; bank = bank + 1) begin
+                value = read_data80[32*bank +: 32];
+                if (ack80[bank] !== 1'b1)
+                    report_error(ACKNOWLEDGE, $sformatf("no acknowledge from bank %0d", bank));
+                else if (window >= 0)
+                    record_count(window, "crc_skip", bank, value - crc_skip[bank]);
+                crc_skip[bank] = value;
+            end
+        end
+    end
+
+    // OUTPUT FRAMES
+    reg [15:0] captured [0:OUTPUT_LINKS-1][0:FRAME_WORDS-1];
+    integer    capture_word [0:OUTPUT_LINKS-1];
+    integer    capture_event [0:OUTPUT_LINKS-1];
+
+    task finish_frame(input integer link);
+        integer word, scheduled;
+        reg idle;
+        begin
+            scheduled = capture_event[link];
+            if (scheduled >= 0 && plan_case[scheduled] >= 0) begin
+                $fwrite(actual, "out %0d %0d", plan_case[scheduled], link);
+                for (word = 0; word < FRAME_WORDS; word = word + 1)
+                    $fwrite(actual, " %h", captured[link][word]);
+                $fwrite(actual, "\n");
+            end else begin
+                idle = captured[link][0] === MARKER && captured[link][1] === IDLE_WORD_1
+                       && captured[link][53] === IDLE_CRC;
+                for (word = 2; word < 53; word = word + 1)
+                    idle = idle && captured[link][word] === 16'h0000;
+                if (!idle)
+                    report_error(FILLER_FRAME, $sformatf("frame of filler event %0d on link %0d is not idle", scheduled, link));
+            end
+        end
+    endtask
+
+    // Frame word 0 of event N must leave the framer in its phase 127, which
+    // is phase 19 of event N+2.
+    always @(posedge clk120) begin : frames
+        integer clock, phase, scheduled, link;
+        clock = cycle120 - 1;
+        phase = clock_phase(clock);
+        scheduled = clock_event(clock);
+        if (phase >= 0)
+            for (link = 0; link < OUTPUT_LINKS; link = link + 1) begin
+                if (frame_start[link] === 1'b1) begin
+                    if (phase != 19)
+                        report_error(FRAME_TIMING, $sformatf("frame start on link %0d in phase %0d of event %0d", link, phase, scheduled));
+                    if (capture_word[link] != FRAME_WORDS)
+                        report_error(FRAME_TIMING, $sformatf("frame on link %0d cut after %0d words", link, capture_word[link]));
+                    capture_word[link] = 0;
+                    capture_event[link] = scheduled - 2;
+                end else if (phase == 19 && scheduled >= 2) begin
+                    report_error(FRAME_TIMING, $sformatf("no frame start on link %0d in event %0d", link, scheduled));
+                end
+                if (capture_word[link] < FRAME_WORDS) begin
+                    captured[link][capture_word[link]] = frame_out[16*link +: 16];
+                    capture_word[link] = capture_word[link] + 1;
+                    if (capture_word[link] == FRAME_WORDS)
+                        finish_frame(link);
+                end
+            end
+    end
+
+    // BANK LISTS
+    // The counts and the block-RAM rows are read straight from the banks in
+    // phase 122 of their event, where the formatter takes the counts, so a
+    // frame error can be put on the banks or on the formatter.
+    function integer bin_of(input integer bank, input integer row);
+        bin_of = 12 * (4 * (row / 3) + bank / 4) + 4 * (row % 3) + bank % 4;
+    endfunction
+
+    reg [2:0]   snapshot_count [0:BANKS-1][0:17];
+    reg [107:0] snapshot_list  [0:BANKS-1][0:17];
+
+    generate
+        for (bank_index = 0; bank_index < BANKS; bank_index = bank_index + 1) begin : snapshots
+            always @(posedge clk120) begin : snapshot
+                integer clock, scheduled, row;
+                reg [7:0] number;
+                clock = cycle120 - 1;
+                scheduled = clock_event(clock) - 2;
+                if (clock_phase(clock) == 14 && scheduled >= 0) begin
+                    number = plan_number[scheduled];
+                    for (row = 0; row < 18; row = row + 1) begin
+                        snapshot_count[bank_index][row] = bin_count[108*bank_index + 54*number[0] + 3*row +: 3];
+                        snapshot_list[bank_index][row] = banks[bank_index].bank.copy.rows[32 * ({24'd0, number} % 3) + row];
+                    end
+                end
+            end
+        end
+    endgenerate
+
+    always @(posedge clk120) begin : lists
+        integer clock, scheduled, bank, row, position;
+        reg [107:0] list;
+        clock = cycle120 - 1;
+        scheduled = clock_event(clock) - 2;
+        if (clock_phase(clock) == 15 && scheduled >= 0 && plan_case[scheduled] >= 0)
+            for (bank = 0; bank < BANKS; bank = bank + 1)
+                for (row = 0; row < 18; row = row + 1)
+                    if (snapshot_count[bank][row] != 3'd0) begin
+                        list = snapshot_list[bank][row];
+                        $fwrite(actual, "list %0d %0d %0d", plan_case[scheduled], bin_of(bank, row),
+                                snapshot_count[bank][row]);
+                        for (position = 0; position < 4 && position < snapshot_count[bank][row]; position = position + 1)
+                            $fwrite(actual, " %h", list[24*position +: 24]);
+                        $fwrite(actual, "\n");
+                    end
+    end
+
+    // UNKNOWN VALUES
+    // Data buses are checked while their own valid or write bit is set. The
+    // list read data is left out, because rows that were never written read
+    // as unknown and the formatter reads only rows with a non-zero count.
+    localparam integer WATCHED = 9;
+
+    integer unknown_first [0:WATCHED-1];
+    integer unknown_last  [0:WATCHED-1];
+    integer unknown_clocks [0:WATCHED-1];
+
+    task check_known(input integer watched, input integer clock, input known);
+        begin
+            if (!known) begin
+                if (unknown_clocks[watched] == 0)
+                    unknown_first[watched] = clock;
+                unknown_last[watched] = clock;
+                unknown_clocks[watched] = unknown_clocks[watched] + 1;
+            end
+        end
+    endtask
+
+    function string watched_name(input integer watched);
+        case (watched)
+            0:       watched_name = "formatter frame words";
+            1:       watched_name = "tx_d and tx_start";
+            2:       watched_name = "list_address";
+            3:       watched_name = "unpacker cells";
+            4:       watched_name = "merge lane writes";
+            5:       watched_name = "accepted_count, link_good, overflow_flag";
+            6:       watched_name = "clk120 register answers";
+            7:       watched_name = "bin_count";
+            default: watched_name = "bank register answers";
+        endcase
+    endfunction
+
+    function known_cells(input integer unused);
+        integer link;
+        begin
+            known_cells = ^cell_valid !== 1'bx;
+            for (link = 0; link < LINKS; link = link + 1)
+                if (cell_valid[link] === 1'b1)
+                    known_cells = known_cells && ^{cell_id[10*link +: 10], cell_energy[14*link +: 14],
+                                                   cell_bank[4*link +: 4], cell_row[5*link +: 5]} !== 1'bx;
+        end
+    endfunction
+
+    function known_lanes(input integer unused);
+        integer lane;
+        begin
+            known_lanes = ^lane_write !== 1'bx;
+            for (lane = 0; lane < 80; lane = lane + 1)
+                if (lane_write[lane] === 1'b1)
+                    known_lanes = known_lanes && ^{lane_address[4*lane +: 4], lane_data[29*lane +: 29]} !== 1'bx;
+        end
+    endfunction
+
+    function known_answers120(input integer unused);
+        integer port;
+        begin
+            known_answers120 = ^ack120 !== 1'bx;
+            for (port = 0; port < 7; port = port + 1)
+                if (ack120[port] === 1'b1)
+                    known_answers120 = known_answers120 && ^read_data120[32*port +: 32] !== 1'bx;
+        end
+    endfunction
+
+    function known_answers80(input integer unused);
+        integer bank;
+        begin
+            known_answers80 = ^ack80 !== 1'bx;
+            for (bank = 0; bank < BANKS; bank = bank + 1)
+                if (ack80[bank] === 1'b1)
+                    known_answers80 = known_answers80 && ^read_data80[32*bank +: 32] !== 1'bx;
+        end
+    endfunction
+
+    always @(posedge clk120) begin : watch120
+        integer clock;
+        clock = cycle120 - 1 - FIRST_CLOCK;
+        if (clock >= 0) begin
+            check_known(0, clock, ^{frame_out, frame_start} !== 1'bx);
+            check_known(1, clock, ^{tx_d, tx_start} !== 1'bx);
+            check_known(2, clock, ^list_address !== 1'bx);
+            check_known(3, clock, known_cells(0));
+            check_known(4, clock, known_lanes(0));
+            check_known(5, clock, ^{accepted_count, link_good, overflow_flag} !== 1'bx);
+            check_known(6, clock, known_answers120(0));
+        end
+    end
+
+    // clk80 clocks are counted in clk120 clocks of their edge
+    always @(posedge clk80) begin : watch80
+        integer clock;
+        clock = (cycle80 - 1 - FIRST_CLOCK80) * 3 / 2;
+        if (clock >= 0) begin
+            check_known(7, clock, ^bin_count !== 1'bx);
+            check_known(8, clock, known_answers80(0));
+        end
+    end
+
+    task report_unknowns;
+        integer watched;
+        begin
+            for (watched = 0; watched < WATCHED; watched = watched + 1)
+                if (unknown_clocks[watched] != 0)
+                    $fwrite(actual, "unknown %0s in %0d clk120 clocks from %0d to %0d after reset\n",
+                            watched_name(watched), unknown_clocks[watched],
+                            unknown_first[watched], unknown_last[watched]);
+        end
+    endtask
+
+    // MAIN
+    initial begin : main
+        integer index, link, word;
+        reg [15:0] crc, second;
+        reg [4:0]  locked;
+        reg [31:0] value;
+
+        for (index = 0; index <= FRAME_TIMING; index = index + 1)
+            kind_count[index] = 0;
+        if (!$value$plusargs("stimulus=%s", stimulus_path) || !$value$plusargs("actual=%s", actual_path))
+            $fatal(1, "tb_core: usage +stimulus=DIRECTORY +actual=FILE");
+        actual = $fopen(actual_path, "w");
+        if (actual == 0)
+            $fatal(1, "tb_core: cannot write %0s", actual_path);
+        $fwrite(actual, "# core testbench output for %0s\n", stimulus_path);
+
+        if ($value$plusargs("schedule_limit=%d", schedule_limit) && schedule_limit > MAX_SCHEDULE)
+            $fatal(1, "tb_core: schedule limit above %0d", MAX_SCHEDULE);
+
+        $readmemh({stimulus_path, "/sizes.hex"}, sizes);
+        if (^{sizes[0], sizes[1]} === 1'bx)
+            $fatal(1, "tb_core: no sizes in %0s", stimulus_path);
+        event_count = sizes[0];
+        table_count = sizes[1];
+        if (event_count < 1 || event_count > MAX_EVENTS || table_count > MAX_TABLES)
+            $fatal(1, "tb_core: %0d events and %0d table lines do not fit", event_count, table_count);
+        $readmemh({stimulus_path, "/events.hex"}, event_line, 0, event_count - 1);
+        $readmemh({stimulus_path, "/frames.hex"}, frame_word, 0, event_count * LINKS * FRAME_WORDS - 1);
+        if (table_count > 0)
+            $readmemh({stimulus_path, "/tables.hex"}, table_line, 0, table_count - 1);
+        for (index = 0; index < table_count; index = index + 1)
+            if (table_line[index][59:52] >= event_count[7:0])
+                report_error(GENERAL, $sformatf("table line %0d follows the last event and is not written", index));
+
+        // Link verdicts as the link receivers would give them
+        for (index = 0; index < event_count; index = index + 1)
+            for (link = 0; link < LINKS; link = link + 1) begin
+                crc = 16'hFFFF;
+                for (word = 1; word <= 52; word = word + 1)
+                    crc = crc_step(crc, case_word(index, link, word));
+                locked = case_lock(index) >> link;
+                second = case_word(index, link, 1);
+                case_good[index][link] = locked[0] && crc == case_word(index, link, 53)
+                                         && second[15:8] == case_number(index);
+                $fwrite(actual, "verdict %0d %0d %0d\n", index, link, case_good[index][link]);
+            end
+
+        for (index = 0; index < MAX_EVENTS; index = index + 1)
+            case_start[index] = MAX_SCHEDULE;
+        for (link = 0; link < OUTPUT_LINKS; link = link + 1)
+            capture_word[link] = FRAME_WORDS;
+        for (index = 0; index < WATCHED; index = index + 1)
+            unknown_clocks[index] = 0;
+        plan_case[0] = -1;
+        plan_number[0] = 8'd0;
+        plan_valid[0] = 1'b0;
+        plan_lock[0] = 5'd0;
+        plan_good[0] = 5'd0;
+
+        // Run to the end of the tail, then check the late-cell flag
+        while (last_event < 0 || clock_event(cycle120) <= last_event)
+            next_clock;
+        access120(FORMAT_PORT, 1'b0, 16'h300C, 32'd0, value);
+        if (value[0] !== 1'b0)
+            report_error(LATE, "late-cell flag set in the formatter status");
+        report_unknowns;
+        if (error_count > 0)
+            $fwrite(actual, "error %0d errors in all\n", error_count);
+        $fwrite(actual, "done %0d events in %0d clk120 clocks\n", event_count, cycle120 - FIRST_CLOCK);
+        $fclose(actual);
+        $finish;
+    end
+
+    initial begin : watchdog
+        if (!$value$plusargs("timeout_clocks=%d", timeout_clocks))
+            timeout_clocks = TIMEOUT_CLOCKS;
+        while (cycle120 < timeout_clocks)
+            @(posedge clk120);
+        report_error(GENERAL, "time-out");
+        $fclose(actual);
+        $finish;
+    end
+
+endmodule
