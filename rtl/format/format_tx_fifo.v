@@ -1,0 +1,86 @@
+// TX FIFO of one output link from clk120 into its side SCLK, read two clocks after write.
+module format_tx_fifo (
+    input  wire        clk120,
+    input  wire [15:0] word,
+    input  wire        word_start,
+
+    input  wire        sclk,
+    input  wire        sclk_reset,
+    output wire [15:0] lanes,           // lane k at [4k+3:4k], the ODDRX2F d[3:0], d[0] sent first
+    output wire        lanes_start,     // the lanes carry frame word 0
+    output reg         misaligned       // the read pointer had to move after alignment
+);
+
+    // Both pointers run freely. The write pointer toggles a flag each time
+    // it writes entry 0, and the SCLK side sets its read pointer from the
+    // toggle so that entry 0 is read two clocks after its write.
+
+    // WRITE SIDE
+    (* ram_style = "distributed" *)
+    reg [16:0] entries [0:15];
+    reg [3:0]  write_pointer;
+    reg        wrap_toggle;
+
+    integer entry;
+    initial begin
+        for (entry = 0; entry < 16; entry = entry + 1)
+            entries[entry] = 17'd0;
+        write_pointer = 4'd0;
+        wrap_toggle = 1'b0;
+    end
+
+    always @(posedge clk120) begin
+        entries[write_pointer] <= {word_start, word};
+        write_pointer <= write_pointer + 4'd1;
+        if (write_pointer == 4'd0)
+            wrap_toggle <= !wrap_toggle;
+    end
+
+    // READ SIDE
+    // The toggle is taken on the falling SCLK edge, half a clock after the
+    // clk120 edge that launched it, because the two rising edges are aligned
+    // to within the PLL skew and a capture on them would land on either
+    // side of the change. The path must therefore stay under 2.8 ns (half a
+    // clock less 1.33 ns of skew), tighter than the general crossing bound.
+    reg       toggle_fall;
+    reg [1:0] toggle_seen;
+    reg [3:0] read_pointer;
+    reg       aligned;
+
+    wire wrapped = toggle_seen[0] != toggle_seen[1];
+
+    always @(negedge sclk)
+        toggle_fall <= wrap_toggle;
+
+    always @(posedge sclk) begin
+        toggle_seen <= {toggle_seen[0], toggle_fall};
+        if (sclk_reset) begin
+            read_pointer <= 4'd0;
+            aligned <= 1'b0;
+            misaligned <= 1'b0;
+        end else begin
+            read_pointer <= wrapped ? 4'd1 : read_pointer + 4'd1;
+            if (wrapped) begin
+                aligned <= 1'b1;
+                if (aligned && read_pointer != 4'd0)
+                    misaligned <= 1'b1;
+            end
+        end
+    end
+
+    // The entry goes straight to the gearing, which registers it. Lane k
+    // sends bit 4k+3 first.
+    wire [16:0] entry_read = entries[read_pointer];
+
+    genvar lane, bit_index;
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : lane_order
+            for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : bits
+                assign lanes[4*lane + bit_index] = entry_read[4*lane + 3 - bit_index];
+            end
+        end
+    endgenerate
+
+    assign lanes_start = entry_read[16];
+
+endmodule
