@@ -124,15 +124,29 @@ module format_cut (
                 end
     end
 
-    // TOTAL AND LATE ROOMS
-    reg  [71:0] group_end;
-    wire [7:0]  total = scan_full[64 +: 8];
+    // TOTAL
+    // The total takes its own adder tree, without saturation, so the
+    // truncation flag is ready for frame word 1.
+    reg [10:0] total_low;               // groups 0 to 3
+    reg [10:0] total_high;              // groups 4 to 8
+
+    always @(posedge clk120) begin
+        total_low <= ({3'd0, group_sum[7:0]} + {3'd0, group_sum[15:8]})
+                     + ({3'd0, group_sum[23:16]} + {3'd0, group_sum[31:24]});
+        total_high <= ({3'd0, group_sum[39:32]} + {3'd0, group_sum[47:40]})
+                      + ({3'd0, group_sum[55:48]} + {3'd0, group_sum[63:56]}) + {3'd0, group_sum[71:64]};
+    end
+
+    wire [10:0] total = total_low + total_high;
+
+    // LATE ROOMS
+    reg [71:0] group_end;
 
     always @(posedge clk120) begin : second_rooms
         integer index;
         group_end <= scan_full;
-        truncation <= total > 8'd100;
-        kept_bound <= total > 8'd100 ? 7'd100 : total[6:0];
+        truncation <= total > 11'd100;
+        kept_bound <= total > 11'd100 ? 7'd100 : total[6:0];
         for (index = 0; index < 4; index = index + 1)
             room[7*(4 + index) +: 7] <= room_of(second_group[8*index +: 8]);
     end

@@ -11,7 +11,7 @@ module format_link #(
     input  wire         read_header,    // it is a header word
     input  wire         next_cell,      // a cell word is read in the next clock
     input  wire [4:0]   next_index,     // its link word minus 9
-    input  wire [8:0]   header_select,  // header word read two clocks later, one-hot
+    input  wire [8:0]   header_select,  // header word read three clocks later, one-hot
 
     // FRAME
     input  wire         frame_valid,
@@ -45,65 +45,121 @@ module format_link #(
     localparam [3:0]  EMPTY_ENTRY = 4'd15;
 
     // HEADER SELECT
+    // A header word is selected three clocks before its read and summed in
+    // pairs, its running sums are formed two clocks before, when its octet's
+    // room is known, and it is cut one clock before.
     reg [23:0] select_codes;
-    reg [6:0]  select_room;
 
     always @* begin : header_mux
         integer index;
         select_codes = 24'd0;
-        select_room = 7'd0;
         for (index = 0; index < 9; index = index + 1)
-            if (header_select[index]) begin
+            if (header_select[index])
                 select_codes = select_codes | header_codes[24*index +: 24];
-                select_room = select_room | header_room[7*index +: 7];
-            end
     end
 
     reg [23:0] octet_codes;
-    reg [6:0]  octet_room;
+    reg [15:0] pair_sums;               // bins 2k and 2k+1 at [4k+3:4k]
     reg        octet_valid;
+    reg [8:0]  room_select;
+
+    always @(posedge clk120) begin : pair_adder
+        integer index;
+        octet_codes <= select_codes;
+        for (index = 0; index < 4; index = index + 1)
+            pair_sums[4*index +: 4] <= {1'b0, select_codes[6*index +: 3]} + {1'b0, select_codes[6*index + 3 +: 3]};
+        octet_valid <= |header_select;
+        room_select <= header_select;
+    end
+
+    // RUNNING SUMS
+    reg [6:0]  select_room;
+    reg [47:0] running_next;            // bin m at [6m+5:6m], cells up to and including it
+
+    always @* begin : running_sums
+        integer index;
+        reg [4:0] first_two;
+        select_room = 7'd0;
+        for (index = 0; index < 9; index = index + 1)
+            if (room_select[index])
+                select_room = select_room | header_room[7*index +: 7];
+        first_two = {1'b0, pair_sums[3:0]} + {1'b0, pair_sums[7:4]};
+        running_next[5:0] = {3'd0, octet_codes[2:0]};
+        running_next[11:6] = {2'd0, pair_sums[3:0]};
+        running_next[17:12] = {2'd0, pair_sums[3:0]} + {3'd0, octet_codes[8:6]};
+        running_next[23:18] = {1'b0, first_two};
+        running_next[29:24] = {1'b0, first_two} + {3'd0, octet_codes[14:12]};
+        running_next[35:30] = {1'b0, first_two} + {2'd0, pair_sums[11:8]};
+        running_next[41:36] = {1'b0, first_two} + {2'd0, pair_sums[11:8]} + {3'd0, octet_codes[20:18]};
+        running_next[47:42] = {1'b0, first_two} + {2'd0, pair_sums[11:8]} + {2'd0, pair_sums[15:12]};
+    end
+
+    reg [23:0] summed_codes;
+    reg [47:0] running;
+    reg [6:0]  summed_room;
+    reg        summed_valid;
 
     always @(posedge clk120) begin
-        octet_codes <= select_codes;
-        octet_room <= select_room;
-        octet_valid <= |header_select;
+        summed_codes <= octet_codes;
+        running <= running_next;
+        summed_room <= select_room;
+        summed_valid <= octet_valid;
     end
 
     // HEADER CUT
     // A bin whose last cell lies beyond 100 in bin order is sent with code 7,
-    // and so is every non-empty bin after it.
-    wire       spent = octet_room[6];
-    wire [5:0] left = octet_room[5:0];
+    // and so is every non-empty bin after it. The kept cells of the octet are
+    // the running sum at its last bin that is not cut.
+    wire       spent = summed_room[6];
+    wire [5:0] left = summed_room[5:0];
 
+    reg [7:0]  beyond;                  // running sum past the room
+    reg [7:0]  cut_bins;
     reg [23:0] cut_codes;
-    reg [5:0]  sum;
-    reg [5:0]  kept_sum;
-    reg [3:0]  cut_count;
-    reg        cut_bin;
-    reg [2:0]  code;
 
     always @* begin : header_cut
         integer index;
-        sum = 6'd0;
-        kept_sum = 6'd0;
-        cut_count = 4'd0;
         for (index = 0; index < 8; index = index + 1) begin
-            code = octet_codes[3*index +: 3];
-            sum = sum + {3'd0, code};
-            cut_bin = code != 3'd0 && (spent || sum > left);
-            cut_codes[3*index +: 3] = cut_bin ? 3'd7 : code;
-            if (cut_bin)
-                cut_count = cut_count + 4'd1;
-            else
-                kept_sum = kept_sum + {3'd0, code};
+            beyond[index] = spent || running[6*index +: 6] > left;
+            cut_bins[index] = summed_codes[3*index +: 3] != 3'd0 && beyond[index];
+            cut_codes[3*index +: 3] = cut_bins[index] ? 3'd7 : summed_codes[3*index +: 3];
         end
     end
 
     reg [23:0] header_word;
+    reg [7:0]  cut_beyond;
+    reg [7:0]  cut_flags;
+    reg [47:0] cut_running;
+    reg        cut_valid;
 
     always @(posedge clk120) begin
         header_word <= cut_codes;
-        part_valid <= octet_valid;
+        cut_beyond <= beyond;
+        cut_flags <= cut_bins;
+        cut_running <= running;
+        cut_valid <= summed_valid;
+    end
+
+    // HEADER COUNTS
+    // The octet's kept cells and cut bins are counted a clock after its cut.
+    reg [5:0] kept_sum;
+    reg [3:0] cut_count;
+    reg       last_kept;
+
+    always @* begin : header_counts
+        integer index;
+        kept_sum = 6'd0;
+        for (index = 0; index < 8; index = index + 1) begin
+            last_kept = !cut_beyond[index] && (index == 7 ? 1'b1 : cut_beyond[(index + 1) % 8]);
+            if (last_kept)
+                kept_sum = kept_sum | cut_running[6*index +: 6];
+        end
+        cut_count = ({3'd0, cut_flags[0]} + {3'd0, cut_flags[1]}) + ({3'd0, cut_flags[2]} + {3'd0, cut_flags[3]})
+                  + (({3'd0, cut_flags[4]} + {3'd0, cut_flags[5]}) + ({3'd0, cut_flags[6]} + {3'd0, cut_flags[7]}));
+    end
+
+    always @(posedge clk120) begin
+        part_valid <= cut_valid;
         part_kept <= kept_sum;
         part_cut <= cut_count;
     end

@@ -46,13 +46,9 @@ module format_packer (
     reg       loaded;
     reg [3:0] taken_entry;              // taken div 3, modulo 16
     reg [1:0] taken_way;                // taken mod 3
-    reg [6:0] produced_seen;            // queue entries a clock old
+    reg [6:0] queued;                   // entries a clock old past the lists taken
     reg       finished_seen;
-
-    always @(posedge clk120) begin
-        produced_seen <= start ? 7'd0 : produced;
-        finished_seen <= !start && finished;
-    end
+    wire [1:0] shift;
 
     genvar way_index;
     generate
@@ -62,10 +58,28 @@ module format_packer (
         end
     endgenerate
 
+    // The count of queued lists moves by the lists produced and taken, so
+    // the presence of the next three lists is known from a register.
+    wire [6:0] queued_base = produced - taken;
+    reg  [6:0] queued_next;
+
+    always @* begin
+        case (shift)
+            2'd0:    queued_next = queued_base;
+            2'd1:    queued_next = queued_base - 7'd1;
+            2'd2:    queued_next = queued_base - 7'd2;
+            default: queued_next = queued_base - 7'd3;
+        endcase
+    end
+
+    always @(posedge clk120) begin
+        queued <= start ? 7'd0 : queued_next;
+        finished_seen <= !start && finished;
+    end
+
     reg [56:0] next_lists;              // list i after the window at [19i+18:19i]
     reg [2:0]  next_present;
     reg [2:0]  next_usable;             // present, or known to be past the last list
-    reg [6:0]  next_number;
     reg [2:0]  next_way;
 
     always @* begin : queue_order
@@ -75,8 +89,7 @@ module format_packer (
             if (next_way >= 3'd3)
                 next_way = next_way - 3'd3;
             next_lists[19*source +: 19] = queue_data[19*next_way +: 19];
-            next_number = taken + (loaded ? 7'd3 : 7'd0) + source[6:0];
-            next_present[source] = next_number < produced_seen;
+            next_present[source] = loaded ? queued > 7'd3 + source[6:0] : queued > source[6:0];
             next_usable[source] = next_present[source] || finished_seen;
         end
     end
@@ -103,20 +116,24 @@ module format_packer (
     wire usable2 = usable1 && next_usable[1];
     wire usable3 = usable2 && next_usable[2];
     wire [2:0] moved = {take2 && usable3, take1 && usable2, take0 && usable1};
-    wire [1:0] shift = {1'b0, moved[0]} + {1'b0, moved[1]} + {1'b0, moved[2]};
+    assign shift = {1'b0, moved[0]} + {1'b0, moved[1]} + {1'b0, moved[2]};
 
     // NEXT WINDOW
+    // Readiness and cell sums are formed for every possible shift ahead of
+    // the shift itself, which keeps them off the decision path.
     reg [113:0] candidates;             // window then queue, list i at [19i+18:19i]
     reg [5:0]   candidate_present;
     reg [5:0]   candidate_ready;
+    reg [3:0]   candidate_fit_two;      // lists k and k+1 hold at most four cells
+    reg [3:0]   candidate_fit_three;
     reg [56:0]  window_next;
     reg [2:0]   present_next;
     reg [2:0]   ready_next;
+    reg         fit_two_next;
+    reg         fit_three_next;
     reg [4:0]   ordinal;
     reg [3:0]   pair_cells;
     reg [4:0]   triple_cells;
-    reg         fit_two_next;
-    reg         fit_three_next;
 
     always @* begin : window_shift
         integer source;
@@ -126,36 +143,55 @@ module format_packer (
             ordinal = candidates[19*source + 10 +: 5];
             candidate_ready[source] = {1'b0, ordinal} <= elapsed;
         end
+        for (source = 0; source < 4; source = source + 1) begin
+            pair_cells = {1'b0, candidates[19*source +: 3]} + {1'b0, candidates[19*(source + 1) +: 3]};
+            triple_cells = {1'b0, pair_cells} + {2'd0, candidates[19*(source + 2) +: 3]};
+            candidate_fit_two[source] = pair_cells <= 4'd4;
+            candidate_fit_three[source] = triple_cells <= 5'd4;
+        end
         case (loaded ? shift : 2'd3)
             2'd0: begin
                 window_next = candidates[56:0];
                 present_next = candidate_present[2:0];
                 ready_next = candidate_ready[2:0];
+                fit_two_next = candidate_fit_two[0];
+                fit_three_next = candidate_fit_three[0];
             end
             2'd1: begin
                 window_next = candidates[75:19];
                 present_next = candidate_present[3:1];
                 ready_next = candidate_ready[3:1];
+                fit_two_next = candidate_fit_two[1];
+                fit_three_next = candidate_fit_three[1];
             end
             2'd2: begin
                 window_next = candidates[94:38];
                 present_next = candidate_present[4:2];
                 ready_next = candidate_ready[4:2];
+                fit_two_next = candidate_fit_two[2];
+                fit_three_next = candidate_fit_three[2];
             end
             default: begin
                 window_next = candidates[113:57];
                 present_next = candidate_present[5:3];
                 ready_next = candidate_ready[5:3];
+                fit_two_next = candidate_fit_two[3];
+                fit_three_next = candidate_fit_three[3];
             end
         endcase
-        pair_cells = {1'b0, window_next[2:0]} + {1'b0, window_next[21:19]};
-        triple_cells = {1'b0, pair_cells} + {2'd0, window_next[40:38]};
-        fit_two_next = pair_cells <= 4'd4;
-        fit_three_next = triple_cells <= 5'd4;
     end
 
     wire [2:0] taken_sum = {1'b0, taken_way} + {1'b0, shift};
     wire [1:0] taken_wrap = taken_sum[1:0] - 2'd3;
+
+    // Before the window is loaded it takes the first three lists every
+    // clock, and keeps them once all three are in the queue.
+    always @(posedge clk120) begin
+        window <= window_next;
+        window_ready <= ready_next;
+        fit_two <= fit_two_next;
+        fit_three <= fit_three_next;
+    end
 
     always @(posedge clk120)
         if (reset120 || start) begin
@@ -167,13 +203,7 @@ module format_packer (
         end else begin
             if (!loaded)
                 loaded <= &next_usable;
-            if (!loaded ? &next_usable : 1'b1) begin
-                window <= window_next;
-                window_present <= present_next;
-                window_ready <= ready_next;
-                fit_two <= fit_two_next;
-                fit_three <= fit_three_next;
-            end
+            window_present <= present_next;
             taken <= taken + {5'd0, shift};
             if (taken_sum >= 3'd3) begin
                 taken_way <= taken_wrap;
@@ -211,19 +241,26 @@ module format_packer (
     // without a register.
     function [5:0] row_place;           // {entry, way} of a FIFO position
         input [4:0] row;
-        reg   [4:0] rest;
-        reg   [3:0] entry;
-        integer step;
-        begin
-            rest = row;
-            entry = 4'd0;
-            for (step = 0; step < 6; step = step + 1)
-                if (rest >= 5'd3) begin
-                    rest = rest - 5'd3;
-                    entry = entry + 4'd1;
-                end
-            row_place = {entry, rest[1:0]};
-        end
+        case (row)
+            5'd0:    row_place = {4'd0, 2'd0};
+            5'd1:    row_place = {4'd0, 2'd1};
+            5'd2:    row_place = {4'd0, 2'd2};
+            5'd3:    row_place = {4'd1, 2'd0};
+            5'd4:    row_place = {4'd1, 2'd1};
+            5'd5:    row_place = {4'd1, 2'd2};
+            5'd6:    row_place = {4'd2, 2'd0};
+            5'd7:    row_place = {4'd2, 2'd1};
+            5'd8:    row_place = {4'd2, 2'd2};
+            5'd9:    row_place = {4'd3, 2'd0};
+            5'd10:   row_place = {4'd3, 2'd1};
+            5'd11:   row_place = {4'd3, 2'd2};
+            5'd12:   row_place = {4'd4, 2'd0};
+            5'd13:   row_place = {4'd4, 2'd1};
+            5'd14:   row_place = {4'd4, 2'd2};
+            5'd15:   row_place = {4'd5, 2'd0};
+            5'd16:   row_place = {4'd5, 2'd1};
+            default: row_place = {4'd5, 2'd2};
+        endcase
     endfunction
 
     wire [17:0] take_place = {row_place(take_ordinal[14:10]), row_place(take_ordinal[9:5]),

@@ -15,11 +15,10 @@ module format_producer (
 
     // The walk takes a band of 48 bins (four r/z rows) at a time, skips
     // empty bands, and per clock queues the lists of ranks 3v to 3v+2 within
-    // the band. Bin b of a band lies in bank 4 (b div 12) + b mod 4 whatever
-    // the band.
+    // the band, seven clocks later.
 
     localparam [6:0] CELL_LIMIT = 7'd100;
-    localparam [6:0] RUN_AHEAD  = 7'd24;
+    localparam [6:0] RUN_AHEAD  = 7'd21;
 
     // BAND SIZES
     reg [35:0] band_sizes;              // band k at [6k+5:6k], lists in it
@@ -45,51 +44,92 @@ module format_producer (
     end
 
     // WALK
-    reg        walking;
-    reg [5:0]  bands_left;              // non-empty bands still to walk
-    reg [35:0] sizes;
-    reg [3:0]  triple;
-
-    wire [5:0] band_now = bands_left & (~bands_left + 6'd1);
-    wire [5:0] bands_after = bands_left & ~band_now;
-
-    reg [5:0] size_now;
-    always @* begin : head_size
+    // Every clock queues one triple: the next of the current band or, once
+    // that band is done, the first of the next band. The first triple leaves
+    // in the capture clock, when only the bands' occupancy is known yet. The
+    // current and following bands are kept one-hot so the walk needs no
+    // search in its loop.
+    function [5:0] lowest_of;
+        input [5:0] bands;
         integer band;
-        size_now = 6'd0;
-        for (band = 0; band < 6; band = band + 1)
-            size_now = size_now | (band_now[band] ? sizes[6*band +: 6] : 6'd0);
-    end
+        reg     below;
+        begin
+            below = 1'b0;
+            for (band = 0; band < 6; band = band + 1) begin
+                lowest_of[band] = bands[band] && !below;
+                below = below || bands[band];
+            end
+        end
+    endfunction
 
-    wire [5:0] triple_end = {1'b0, triple, 1'b0} + {2'd0, triple} + 6'd3;
-    wire       band_done = size_now <= triple_end;
-    wire       step = walking && produced - taken <= RUN_AHEAD;
-    wire       walk_end = step && (bands_left == 6'd0 || band_done && bands_after == 6'd0);
+    function [5:0] size_of;
+        input [5:0]  band_select;
+        input [35:0] band_sizes_in;
+        integer band;
+        begin
+            size_of = 6'd0;
+            for (band = 0; band < 6; band = band + 1)
+                size_of = size_of | (band_select[band] ? band_sizes_in[6*band +: 6] : 6'd0);
+        end
+    endfunction
 
     reg [5:0] bands_found;
     always @* begin : band_flags
-        integer band;
-        for (band = 0; band < 6; band = band + 1)
-            bands_found[band] = band_sizes[6*band +: 6] != 6'd0;
+        integer band, position;
+        for (band = 0; band < 6; band = band + 1) begin
+            bands_found[band] = 1'b0;
+            for (position = 0; position < 48; position = position + 1)
+                bands_found[band] = bands_found[band] | (|codes[3*(48*band + position) +: 3]);
+        end
     end
 
-    always @(posedge clk120)
+    wire [5:0] band_first = lowest_of(bands_found);
+    wire [5:0] band_second = lowest_of(bands_found & ~band_first);
+
+    reg        walking;
+    reg [5:0]  band_now;                // current band, one-hot
+    reg [5:0]  band_next;               // the non-empty band after it
+    reg [5:0]  bands_rest;              // non-empty bands after that
+    reg [35:0] sizes;
+    reg [3:0]  triple;                  // next triple of the current band
+    reg [5:0]  triple_start;            // 3 x triple
+    reg        room_ahead;              // a clock old, which the queue depth allows for
+
+    wire [5:0] band_later = lowest_of(bands_rest);
+    wire       more_now = band_now != 6'd0 && size_of(band_now, sizes) > triple_start;
+    wire       step = walking && room_ahead;
+    wire       emit = start ? bands_found != 6'd0 : step && (more_now || band_next != 6'd0);
+    wire [5:0] emit_band = start ? band_first : more_now ? band_now : band_next;
+    wire [3:0] emit_triple = start || !more_now ? 4'd0 : triple;
+    wire       walk_end = step && !more_now && band_next == 6'd0;
+
+    always @(posedge clk120) begin
+        room_ahead <= produced - taken <= RUN_AHEAD;
         if (reset120)
             walking <= 1'b0;
         else if (start) begin
             walking <= 1'b1;
-            bands_left <= bands_found;
+            band_now <= band_first;
+            band_next <= band_second;
+            bands_rest <= bands_found & ~band_first & ~band_second;
             sizes <= band_sizes;
-            triple <= 4'd0;
+            triple <= 4'd1;
+            triple_start <= 6'd3;
         end else if (step) begin
             if (walk_end)
                 walking <= 1'b0;
-            if (band_done) begin
-                bands_left <= bands_after;
-                triple <= 4'd0;
-            end else
+            if (more_now) begin
                 triple <= triple + 4'd1;
+                triple_start <= triple_start + 6'd3;
+            end else begin
+                band_now <= band_next;
+                band_next <= band_later;
+                bands_rest <= bands_rest & ~band_later;
+                triple <= 4'd1;
+                triple_start <= 6'd3;
+            end
         end
+    end
 
     // STAGE 1: BAND CODES
     reg       stage1_valid;
@@ -98,10 +138,10 @@ module format_producer (
     reg [3:0] stage1_triple;
 
     always @(posedge clk120) begin
-        stage1_valid <= !reset120 && !start && step && bands_left != 6'd0;
-        stage1_last <= !reset120 && !start && walk_end;
-        stage1_band <= band_now;
-        stage1_triple <= triple;
+        stage1_valid <= !reset120 && emit;
+        stage1_last <= !reset120 && (start ? bands_found == 6'd0 : walk_end);
+        stage1_band <= emit_band;
+        stage1_triple <= emit_triple;
     end
 
     reg [143:0] band_codes;
@@ -144,7 +184,7 @@ module format_producer (
         end
     end
 
-    // STAGE 3: RANKS
+    // STAGE 3: QUAD STARTS
     reg         stage3_valid;
     reg         stage3_last;
     reg [143:0] stage3_codes;
@@ -164,10 +204,9 @@ module format_producer (
     end
 
     reg [71:0]  quad_scan;              // quad q at [6q+5:6q], lists up to and including it
-    reg [287:0] rank;                   // position p at [6p+5:6p]
 
     always @* begin : rank_scan
-        integer position, quad, level, source;
+        integer quad, level, source;
         quad_scan = 72'd0;
         for (quad = 0; quad < 11; quad = quad + 1)
             quad_scan[6*quad +: 6] = {3'd0, stage3_quad_size[3*quad +: 3]};
@@ -177,17 +216,15 @@ module format_producer (
                     source = ((quad >> level) << level) - 1;
                     quad_scan[6*quad +: 6] = quad_scan[6*quad +: 6] + quad_scan[6*source +: 6];
                 end
-        for (position = 0; position < 48; position = position + 1)
-            rank[6*position +: 6] = (position < 4 ? 6'd0 : quad_scan[6*(position/4 - 1) +: 6])
-                                    + {4'd0, stage3_quad_rank[2*position +: 2]};
     end
 
-    // STAGE 4: MATCH AND ENCODE
+    // STAGE 4: RANKS
     reg         stage4_valid;
     reg         stage4_last;
     reg [143:0] stage4_codes;
     reg [47:0]  stage4_occupied;
-    reg [287:0] stage4_rank;
+    reg [95:0]  stage4_quad_rank;
+    reg [65:0]  stage4_quad_scan;      // quads 0 to 10
     reg [3:0]   stage4_triple;
 
     always @(posedge clk120) begin
@@ -195,96 +232,126 @@ module format_producer (
         stage4_last <= !reset120 && !start && stage3_last;
         stage4_codes <= stage3_codes;
         stage4_occupied <= stage3_occupied;
-        stage4_rank <= rank;
+        stage4_quad_rank <= stage3_quad_rank;
+        stage4_quad_scan <= quad_scan[65:0];
         stage4_triple <= stage3_triple;
     end
 
+    reg [287:0] rank;                   // position p at [6p+5:6p]
+
+    always @* begin : rank_sum
+        integer position;
+        for (position = 0; position < 48; position = position + 1)
+            rank[6*position +: 6] = (position < 4 ? 6'd0 : stage4_quad_scan[6*(position/4 - 1) +: 6])
+                                    + {4'd0, stage4_quad_rank[2*position +: 2]};
+    end
+
+    // STAGE 5: MATCH AND ENCODE
+    reg         stage5_valid;
+    reg         stage5_last;
+    reg [143:0] stage5_codes;
+    reg [47:0]  stage5_occupied;
+    reg [287:0] stage5_rank;
+    reg [17:0]  stage5_target;          // ranks of slots 0 to 2
+
     wire [5:0] triple_first = {1'b0, stage4_triple, 1'b0} + {2'd0, stage4_triple};
 
+    always @(posedge clk120) begin
+        stage5_valid <= !reset120 && !start && stage4_valid;
+        stage5_last <= !reset120 && !start && stage4_last;
+        stage5_codes <= stage4_codes;
+        stage5_occupied <= stage4_occupied;
+        stage5_rank <= rank;
+        stage5_target <= {triple_first + 6'd2, triple_first + 6'd1, triple_first};
+    end
+
     reg [2:0]  found;
-    reg [17:0] found_position;          // slot s at [6s+5:6s]
+    reg [11:0] found_bank;              // slot s at [4s+3:4s]
     reg [8:0]  found_count;             // slot s at [3s+2:3s]
     reg        hit;
+
+    // Position p of a band holds bank 4 (p div 12) + p mod 4.
+    function [3:0] bank_at;
+        input [5:0] position;
+        bank_at = {position > 6'd23, position > 6'd11 && position < 6'd24 || position > 6'd35, position[1:0]};
+    endfunction
 
     always @* begin : hit_encode
         integer position, slot;
         for (slot = 0; slot < 3; slot = slot + 1) begin
             found[slot] = 1'b0;
-            found_position[6*slot +: 6] = 6'd0;
+            found_bank[4*slot +: 4] = 4'd0;
             found_count[3*slot +: 3] = 3'd0;
             for (position = 0; position < 48; position = position + 1) begin
-                hit = stage4_occupied[position] && stage4_rank[6*position +: 6] == triple_first + slot[5:0];
+                hit = stage5_occupied[position] && stage5_rank[6*position +: 6] == stage5_target[6*slot +: 6];
                 if (hit) begin
                     found[slot] = 1'b1;
-                    found_position[6*slot +: 6] = found_position[6*slot +: 6] | position[5:0];
-                    found_count[3*slot +: 3] = found_count[3*slot +: 3] | stage4_codes[3*position +: 3];
+                    found_bank[4*slot +: 4] = found_bank[4*slot +: 4] | bank_at(position[5:0]);
+                    found_count[3*slot +: 3] = found_count[3*slot +: 3] | stage5_codes[3*position +: 3];
                 end
             end
         end
     end
 
-    // STAGE 5: NUMBERING
-    reg        stage5_last;
-    reg [2:0]  stage5_found;
-    reg [17:0] stage5_position;
-    reg [8:0]  stage5_count;
+    // STAGE 6: NUMBERING
+    reg        stage6_last;
+    reg [2:0]  stage6_found;
+    reg [11:0] stage6_bank;
+    reg [8:0]  stage6_count;
 
     always @(posedge clk120) begin
-        stage5_last <= !reset120 && !start && stage4_last;
-        stage5_found <= !reset120 && !start && stage4_valid ? found : 3'd0;
-        stage5_position <= found_position;
-        stage5_count <= found_count;
+        stage6_last <= !reset120 && !start && stage5_last;
+        stage6_found <= !reset120 && !start && stage5_valid ? found : 3'd0;
+        stage6_bank <= found_bank;
+        stage6_count <= found_count;
     end
 
     reg [79:0] ordinals;                // bank b at [5b+4:5b], lists of the bank so far
     reg [6:0]  cells;                   // cells of the lists kept so far
     reg        cut;
 
-    reg [11:0] slot_bank;               // slot s at [4s+3:4s]
+    wire [11:0] slot_bank = stage6_bank;
+    wire [2:0]  count0 = stage6_count[2:0];
+    wire [2:0]  count1 = stage6_count[5:3];
+    wire [2:0]  count2 = stage6_count[8:6];
+    wire [3:0]  first_two = {1'b0, count0} + {1'b0, count1};
+    wire [4:0]  all_three = {1'b0, first_two} + {2'd0, count2};
+    wire [20:0] slot_first = {cells + {3'd0, first_two}, cells + {4'd0, count0}, cells};
+    wire [20:0] slot_end = {cells + {2'd0, all_three}, cells + {3'd0, first_two}, cells + {4'd0, count0}};
+    wire        same01 = stage6_found[0] && slot_bank[3:0] == slot_bank[7:4];
+    wire        same02 = stage6_found[0] && slot_bank[3:0] == slot_bank[11:8];
+    wire        same12 = stage6_found[1] && slot_bank[7:4] == slot_bank[11:8];
+
     reg [14:0] slot_ordinal;            // slot s at [5s+4:5s]
-    reg [20:0] slot_first;              // slot s at [7s+6:7s]
     reg [2:0]  slot_keep;
     reg [79:0] ordinals_next;
     reg [6:0]  cells_next;
-    reg [6:0]  first;
     reg [4:0]  ordinal;
-    reg [5:0]  slot_position;
 
     always @* begin : numbering
-        integer slot, bank, earlier;
-        first = cells;
-        cells_next = cells;
+        integer slot, bank;
         for (slot = 0; slot < 3; slot = slot + 1) begin
-            slot_position = stage5_position[6*slot +: 6];
-            slot_bank[4*slot +: 4] = {slot_position > 6'd23,
-                                      slot_position > 6'd11 && slot_position < 6'd24 || slot_position > 6'd35,
-                                      slot_position[1:0]};
             ordinal = 5'd0;
             for (bank = 0; bank < 16; bank = bank + 1)
-                if (slot_bank[4*slot +: 4] == bank[3:0])
-                    ordinal = ordinals[5*bank +: 5];
-            for (earlier = 0; earlier < slot; earlier = earlier + 1)
-                if (stage5_found[earlier] && slot_bank[4*earlier +: 4] == slot_bank[4*slot +: 4])
-                    ordinal = ordinal + 5'd1;
+                ordinal = ordinal | (slot_bank[4*slot +: 4] == bank[3:0] ? ordinals[5*bank +: 5] : 5'd0);
             slot_ordinal[5*slot +: 5] = ordinal;
-            slot_first[7*slot +: 7] = first;
-            slot_keep[slot] = stage5_found[slot] && !cut
-                              && first + {4'd0, stage5_count[3*slot +: 3]} <= CELL_LIMIT;
-            if (slot_keep[slot])
-                cells_next = first + {4'd0, stage5_count[3*slot +: 3]};
-            first = first + {4'd0, stage5_count[3*slot +: 3]};
+            slot_keep[slot] = stage6_found[slot] && !cut && slot_end[7*slot +: 7] <= CELL_LIMIT;
         end
+        slot_ordinal[9:5] = slot_ordinal[9:5] + {4'd0, same01};
+        slot_ordinal[14:10] = slot_ordinal[14:10] + {4'd0, same02} + {4'd0, same12};
+        cells_next = slot_keep[2] ? slot_end[20:14] : slot_keep[1] ? slot_end[13:7] :
+                     slot_keep[0] ? slot_end[6:0] : cells;
         for (bank = 0; bank < 16; bank = bank + 1)
             ordinals_next[5*bank +: 5] = ordinals[5*bank +: 5]
-                + {4'd0, stage5_found[0] && slot_bank[3:0] == bank[3:0]}
-                + {4'd0, stage5_found[1] && slot_bank[7:4] == bank[3:0]}
-                + {4'd0, stage5_found[2] && slot_bank[11:8] == bank[3:0]};
+                + {4'd0, stage6_found[0] && slot_bank[3:0] == bank[3:0]}
+                + {4'd0, stage6_found[1] && slot_bank[7:4] == bank[3:0]}
+                + {4'd0, stage6_found[2] && slot_bank[11:8] == bank[3:0]};
     end
 
     // A list that does not fit ends the walk, since every later list starts
     // beyond it. Keeping lists while their last cell is within 100 is the
     // truncation rule of the header.
-    wire cut_now = |(stage5_found & ~slot_keep);
+    wire cut_now = |(stage6_found & ~slot_keep);
 
     always @(posedge clk120)
         if (start) begin
@@ -297,24 +364,24 @@ module format_producer (
             cut <= cut || cut_now;
         end
 
-    // STAGE 6: QUEUE WRITE
-    reg        stage6_end;
-    reg [2:0]  stage6_keep;
-    reg [56:0] stage6_entry;            // slot s at [19s+18:19s]
+    // STAGE 7: QUEUE WRITE
+    reg        stage7_end;
+    reg [2:0]  stage7_keep;
+    reg [56:0] stage7_entry;            // slot s at [19s+18:19s]
 
     always @(posedge clk120) begin : queue_entries
         integer slot;
-        stage6_end <= !reset120 && !start && (stage5_last || cut_now);
-        stage6_keep <= reset120 || start ? 3'd0 : slot_keep;
+        stage7_end <= !reset120 && !start && (stage6_last || cut_now);
+        stage7_keep <= reset120 || start ? 3'd0 : slot_keep;
         for (slot = 0; slot < 3; slot = slot + 1)
-            stage6_entry[19*slot +: 19] <= {slot_bank[4*slot +: 4], slot_ordinal[5*slot +: 5],
-                                            slot_first[7*slot +: 7], stage5_count[3*slot +: 3]};
+            stage7_entry[19*slot +: 19] <= {slot_bank[4*slot +: 4], slot_ordinal[5*slot +: 5],
+                                            slot_first[7*slot +: 7], stage6_count[3*slot +: 3]};
     end
 
     reg [3:0] produced_entry;           // produced div 3, modulo 16
     reg [1:0] produced_way;             // produced mod 3
 
-    wire [1:0] kept_lists = {1'b0, stage6_keep[0]} + {1'b0, stage6_keep[1]} + {1'b0, stage6_keep[2]};
+    wire [1:0] kept_lists = {1'b0, stage7_keep[0]} + {1'b0, stage7_keep[1]} + {1'b0, stage7_keep[2]};
     wire [2:0] way_sum = {1'b0, produced_way} + {1'b0, kept_lists};
     wire [1:0] way_wrap = way_sum[1:0] - 2'd3;
 
@@ -331,7 +398,7 @@ module format_producer (
                 produced_entry <= produced_entry + 4'd1;
             end else
                 produced_way <= way_sum[1:0];
-            finished <= finished || stage6_end;
+            finished <= finished || stage7_end;
         end
 
     genvar way;
@@ -344,11 +411,11 @@ module format_producer (
                                                       : way[1:0] - produced_way;
             wire [3:0] way_entry = produced_entry + {3'd0, way < produced_way};
 
-            wire [18:0] way_write = way_slot == 2'd0 ? stage6_entry[18:0] :
-                                    way_slot == 2'd1 ? stage6_entry[37:19] : stage6_entry[56:38];
+            wire [18:0] way_write = way_slot == 2'd0 ? stage7_entry[18:0] :
+                                    way_slot == 2'd1 ? stage7_entry[37:19] : stage7_entry[56:38];
 
             always @(posedge clk120)
-                if (stage6_keep[way_slot])
+                if (stage7_keep[way_slot])
                     entries[way_entry] <= way_write;
 
             assign queue_data[19*way +: 19] = entries[queue_address[4*way +: 4]];

@@ -281,35 +281,37 @@ module out_format #(
 
     // FRAME SCHEDULE
     // Frame words 2+3i and 3+3i read the pair's link words 2i and 2i+1, the
-    // first nine of which are header words. A header word is selected two
-    // clocks before its read and cut one clock before. A counter follows the
-    // frame word three ahead, and its link word is delayed to each use.
+    // first nine of which are header words. A header word is selected three
+    // clocks before its read. A counter follows the frame word four ahead,
+    // and its link word is delayed to each use.
     reg  [5:0] frame_word;
     wire [5:0] word_next = !reset120 && event_phase == FRAME_PHASE ? 6'd0 :
                            frame_word == 6'd53 ? 6'd0 : frame_word + 6'd1;
 
-    reg [4:0] ahead_pair;               // frame word + 3 is word 2 + 3 pair + part
+    reg [4:0] ahead_pair;               // frame word + 4 is word 2 + 3 pair + part
     reg [1:0] ahead_part;
-    reg       ahead_valid;              // frame word + 3 lies within words 2 to 52
+    reg       ahead_valid;              // frame word + 4 lies within words 2 to 52
 
     always @(posedge clk120) begin
-        if (word_next == 6'd53) begin
+        if (word_next == 6'd52) begin
             ahead_pair <= 5'd0;
             ahead_part <= 2'd0;
         end else if (word_next == 6'd0) begin
             ahead_pair <= 5'd0;
-            ahead_part <= 2'd1;
+            ahead_part <= 2'd2;
         end else if (ahead_part == 2'd2) begin
             ahead_pair <= ahead_pair + 5'd1;
             ahead_part <= 2'd0;
         end else
             ahead_part <= ahead_part + 2'd1;
-        ahead_valid <= word_next < 6'd50 || word_next == 6'd53;
+        ahead_valid <= word_next < 6'd49 || word_next > 6'd51;
     end
 
     wire       ahead_read = ahead_valid && ahead_part != 2'd2;
     wire [5:0] ahead_word = {ahead_pair, ahead_part[0]};
 
+    reg       third_read;               // for frame word + 3
+    reg [5:0] third_word;
     reg       after_read;               // for frame word + 2
     reg [5:0] after_word;
     reg       next_read;                // for frame word + 1
@@ -324,8 +326,10 @@ module out_format #(
     always @(posedge clk120) begin : schedule
         integer link;
         frame_word <= word_next;
-        after_read <= ahead_read;
-        after_word <= ahead_word;
+        third_read <= ahead_read;
+        third_word <= ahead_word;
+        after_read <= third_read;
+        after_word <= third_word;
         next_read <= after_read;
         next_word <= after_word;
         for (link = 0; link < 9; link = link + 1)
@@ -374,8 +378,9 @@ module out_format #(
     end
 
     // The exact count of cells sent is the sum of the header words' kept
-    // cells, complete once link word 8 is cut. Before that the bound from
-    // the total masks the same cells, because it differs only above 96.
+    // cells, complete two clocks after link word 8 is cut. Before that the
+    // bound from the total masks the same cells, because it differs only
+    // above 96.
     always @(posedge clk120) begin
         if (reset120)
             frame_valid <= 1'b0;
@@ -390,7 +395,7 @@ module out_format #(
             kept_known <= 1'b0;
         end else begin
             frame_kept <= frame_kept + parts_kept[6:0];
-            if (frame_word == 6'd14)
+            if (frame_word == 6'd15)
                 kept_known <= 1'b1;
         end
         if (frame_word == 6'd1) begin
