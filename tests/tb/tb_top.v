@@ -1,0 +1,1290 @@
+// Self-checking top-level testbench: stimulus cases at the pins against the model's expected frames.
+`timescale 1ps/1ps
+
+module tb_top;
+
+`include "tb_design.vh"
+`include "model_seed.vh"
+`include "frame_crc.vh"
+
+    localparam real    CROSSING      = 25000.0;
+    localparam real    FRAME_TIME    = 18.0 * CROSSING;
+    localparam real    UNIT_INTERVAL = CROSSING / 12.0;
+    localparam real    LATENCY_LIMIT = 48.0 * CROSSING;
+    localparam integer MAX_EVENTS    = 64;
+    localparam integer MAX_WRITES    = 4096;
+    localparam integer SLOTS         = 1024;
+    localparam [15:0]  MARKER        = 16'hC5A3;
+
+    localparam [1:0] FILLER = 2'd0,
+                     PLAYED = 2'd1;      // a case event
+
+    // RESULTS
+    integer passed;
+    integer failed;
+    integer messages;
+    integer message_limit;
+    string  last_failure;
+
+    task check(input condition, input string what);
+        begin
+            if (condition) begin
+                passed = passed + 1;
+            end else begin
+                failed = failed + 1;
+                messages = messages + 1;
+                last_failure = $sformatf("at %0.1f ns: %0s", $realtime / 1000.0, what);
+                if (messages <= message_limit)
+                    $display("FAIL %0s", last_failure);
+                else if (messages == message_limit + 1)
+                    $display("further failures are counted only");
+            end
+        end
+    endtask
+
+    function real absolute(input real value);
+        absolute = value < 0.0 ? -value : value;
+    endfunction
+
+    // SETTINGS
+    string  case_path, expected_path, scenario;
+    reg     loopback;
+    reg     selftest;
+    real    latency_nominal;             // ps, used to match output frames to input events
+    real    latency_given;               // ps, checked when not negative
+    real    latency_tolerance;
+    real    gap_bound;                   // ps between two output frames
+    real    link_delay;                  // ps, base arrival delay of every input link
+    integer skew_set;
+    integer relocks;
+    integer loss_after;                  // case event after which the crossing clock is lost
+    real    loss_time;
+    integer slip_link;
+    integer repeats;
+    integer loopback_events;
+    real    train_timeout;
+    integer selftest_corrupt;            // case event whose output the self-test spoils
+    real    selftest_shift;              // ps added to the self-test outputs from case event 3 on
+
+    initial begin
+        seed_random($sformatf("%m"));
+        if (!$value$plusargs("scenario=%s", scenario))
+            scenario = "case";
+        loopback = scenario == "loopback";
+        selftest = $test$plusargs("checker_selftest");
+        latency_nominal   = 1000.0 * plusarg_or("latency_nominal_ns", 1150);
+        latency_given     = plusarg_or("latency_ps", -1);
+        latency_tolerance = plusarg_or("latency_tolerance_ps", 1000);
+        gap_bound         = 1000.0 * plusarg_or("gap_bound_ns", 225);
+        link_delay        = plusarg_or("link_delay_ps", 1000);
+        skew_set          = plusarg_or("skew_set", -1);
+        relocks           = plusarg_or("relocks", 0);
+        loss_after        = plusarg_or("loss_after", -2);
+        loss_time         = 1000.0 * plusarg_or("loss_ns", 2000);
+        slip_link         = plusarg_or("slip_link", -1);
+        repeats           = plusarg_or("repeats", 1);
+        loopback_events   = plusarg_or("loopback_events", 40);
+        train_timeout     = 1.0e6 * plusarg_or("train_timeout_us", 5000);
+        selftest_corrupt  = plusarg_or("selftest_corrupt", -1);
+        selftest_shift    = plusarg_or("selftest_shift_ps", 0);
+    end
+
+    // BOARD CLOCKS
+    wire        clk_bx, bx_counter_reset, clk_clean;
+    wire [11:0] crossing;
+    wire        clk_osc, rgmii_rx_clk;
+
+    timing_system timing (
+        .clk_bx           (clk_bx),
+        .bx_counter_reset (bx_counter_reset),
+        .clk_clean        (clk_clean),
+        .crossing         (crossing)
+    );
+
+    oscillator #(.FREQUENCY_HZ(125.0e6)) board_oscillator (.clock(clk_osc));
+    oscillator #(.FREQUENCY_HZ(125.0e6)) phy_oscillator (.clock(rgmii_rx_clk));
+
+    // INPUT LINKS
+    reg  [863:0] input_frame [0:4];
+    reg  [4:0]   input_filler;
+    wire [4:0]   frame_taken;
+    wire [19:0]  rx_p;
+
+    // Settings reach the transmitters through these arrays, because a
+    // generate scope can only be named with a constant index.
+    real    link_delays [0:4];
+    real    lane_skews [0:4][0:3];
+    real    tx_jitter;
+    real    word0_times [0:4];
+    event   configured;
+    event   slip_now;
+
+    genvar link;
+    generate
+        for (link = 0; link < 5; link = link + 1) begin : input_side
+            link_transmitter #(.LINK(link)) transmitter (
+                .clk_clean   (clk_clean),
+                .crossing    (crossing),
+                .frame       (input_frame[link]),
+                .filler      (input_filler[link]),
+                .frame_taken (frame_taken[link]),
+                .lane        (rx_p[4 * link +: 4])
+            );
+
+            always @(configured) begin
+                transmitter.link_delay = link_delays[link];
+                transmitter.jitter = tx_jitter;
+                transmitter.lane_skew[0] = lane_skews[link][0];
+                transmitter.lane_skew[1] = lane_skews[link][1];
+                transmitter.lane_skew[2] = lane_skews[link][2];
+                transmitter.lane_skew[3] = lane_skews[link][3];
+            end
+
+            always @(slip_now)
+                if (slip_link == link)
+                    transmitter.slip = 1;
+
+            always @(frame_taken[link])
+                word0_times[link] = transmitter.word0_time;
+        end
+    endgenerate
+
+    // DESIGN
+    wire [15:0] tx_p;
+    wire        rgmii_tx_clk, rgmii_tx_ctl;
+    wire [3:0]  rgmii_txd;
+    wire        phy_mdc, phy_reset_n;
+    tri1        phy_mdio;
+
+    tcs_top dut (
+        .rx_p             (rx_p),
+        .tx_p             (tx_p),
+        .clk_bx           (clk_bx),
+        .bx_counter_reset (bx_counter_reset),
+        .clk_osc          (clk_osc),
+        .rgmii_rx_clk     (rgmii_rx_clk),
+        .rgmii_rx_ctl     (1'b0),
+        .rgmii_rxd        (4'd0),
+        .rgmii_tx_clk     (rgmii_tx_clk),
+        .rgmii_tx_ctl     (rgmii_tx_ctl),
+        .rgmii_txd        (rgmii_txd),
+        .phy_mdc          (phy_mdc),
+        .phy_mdio         (phy_mdio),
+        .phy_reset_n      (phy_reset_n)
+    );
+
+    // CHECKER SELF-TEST
+    // Transmitter models send the expected frames with the nominal latency in
+    // place of the design, which proves the checker without a design.
+    reg  [863:0] selftest_frame [0:3];
+    event        selftest_late;
+    wire [3:0]   selftest_taken;
+    wire [15:0]  selftest_lanes;
+
+    genvar output_link;
+    generate
+        for (output_link = 0; output_link < 4; output_link = output_link + 1) begin : selftest_side
+            link_transmitter #(.LINK(5 + output_link)) transmitter (
+                .clk_clean   (clk_clean),
+                .crossing    (crossing),
+                .frame       (selftest_frame[output_link]),
+                .filler      (1'b0),
+                .frame_taken (selftest_taken[output_link]),
+                .lane        (selftest_lanes[4 * output_link +: 4])
+            );
+
+            always @(configured) begin
+                transmitter.enabled = selftest;
+                transmitter.link_delay = link_delay + 10.0 * CROSSING;
+            end
+
+            always @(selftest_late)
+                transmitter.next_link_delay = link_delay + 10.0 * CROSSING + selftest_shift;
+        end
+    endgenerate
+
+    // OUTPUT LINKS
+    wire [15:0]  output_lanes = selftest ? selftest_lanes : tx_p;
+    wire [863:0] received [0:3];
+    wire [3:0]   frame_ready;
+
+    generate
+        for (output_link = 0; output_link < 4; output_link = output_link + 1) begin : output_side
+            link_receiver #(.LINK(output_link)) receiver (
+                .lane        (output_lanes[4 * output_link +: 4]),
+                .frame       (received[output_link]),
+                .frame_ready (frame_ready[output_link])
+            );
+
+            always @(frame_ready[output_link])
+                if (receiver.frames > 0)
+                    take_frame(output_link, received[output_link], receiver.frame_time, receiver.gap,
+                               receiver.crc_ok);
+        end
+    endgenerate
+
+    // CASE FILE
+    integer      case_events;
+    reg  [863:0] case_frame [0:MAX_EVENTS-1][0:4];
+    integer      case_number [0:MAX_EVENTS-1];
+    reg          case_valid [0:MAX_EVENTS-1];
+    reg  [4:0]   case_unlocked [0:MAX_EVENTS-1];   // links sent without the marker
+    integer      case_page [0:MAX_EVENTS-1];       // page written before the event, or -1
+    integer      write_first [0:MAX_EVENTS];       // writes before event i are write_first[i] to write_first[i+1]-1
+    integer      writes;
+    integer      write_link [0:MAX_WRITES-1];
+    integer      write_page [0:MAX_WRITES-1];
+    integer      write_entry [0:MAX_WRITES-1];
+    reg  [35:0]  write_value [0:MAX_WRITES-1];
+    reg  [863:0] expected_frame [0:MAX_EVENTS-1][0:3];
+
+    integer          file;
+    reg [8*64-1:0]   token;
+    reg [8*4096-1:0] rest_of_line;
+
+    function starts_with_hash(input [8*64-1:0] text);
+        integer index;
+        reg found;
+        begin
+            starts_with_hash = 1'b0;
+            found = 1'b0;
+            for (index = 63; index >= 0; index = index - 1)
+                if (!found && text[8 * index +: 8] != 8'd0) begin
+                    found = 1'b1;
+                    starts_with_hash = text[8 * index +: 8] == "#";
+                end
+        end
+    endfunction
+
+    // Reads the next token, skipping comments, and gives 0 at the end of the file.
+    function integer next_token();
+        integer code;
+        begin
+            code = $fscanf(file, "%s", token);
+            while (code == 1 && starts_with_hash(token)) begin
+                code = $fgets(rest_of_line, file);
+                code = $fscanf(file, "%s", token);
+            end
+            next_token = (code == 1) ? 1 : 0;
+        end
+    endfunction
+
+    function integer read_decimal(input string what, input string path);
+        integer value;
+        begin
+            if ($fscanf(file, "%d", value) != 1)
+                $fatal(1, "%0s: cannot read %0s", path, what);
+            read_decimal = value;
+        end
+    endfunction
+
+    function [63:0] read_hex(input string what, input string path);
+        reg [63:0] value;
+        begin
+            if ($fscanf(file, "%h", value) != 1)
+                $fatal(1, "%0s: cannot read %0s", path, what);
+            read_hex = value;
+        end
+    endfunction
+
+    task read_case;
+        integer link_index, word_index, page_index, entry_index, frame_link;
+        reg [63:0] value;
+        begin
+            file = $fopen(case_path, "r");
+            if (file == 0)
+                $fatal(1, "cannot read the case %0s", case_path);
+            case_events = 0;
+            writes = 0;
+            write_first[0] = 0;
+            case_page[0] = -1;
+            while (next_token() != 0) begin
+                if (token == "table") begin
+                    if (writes == MAX_WRITES)
+                        $fatal(1, "%0s: more than %0d table lines", case_path, MAX_WRITES);
+                    link_index = read_decimal("table link", case_path);
+                    page_index = read_decimal("table page", case_path);
+                    entry_index = read_decimal("table entry", case_path);
+                    value = read_hex("table value", case_path);
+                    write_link[writes] = link_index;
+                    write_page[writes] = page_index;
+                    write_entry[writes] = entry_index;
+                    write_value[writes] = value[35:0];
+                    writes = writes + 1;
+                end else if (token == "page") begin
+                    case_page[case_events] = read_decimal("page", case_path);
+                end else if (token == "event") begin
+                    if (case_events == MAX_EVENTS)
+                        $fatal(1, "%0s: more than %0d events", case_path, MAX_EVENTS);
+                    case_number[case_events] = read_decimal("event number", case_path);
+                    case_valid[case_events] = read_decimal("event valid", case_path) != 0;
+                    value = read_hex("lock mask", case_path);
+                    case_unlocked[case_events] = ~value[4:0];
+                    for (link_index = 0; link_index < 5; link_index = link_index + 1) begin
+                        if (next_token() == 0 || token != "frame")
+                            $fatal(1, "%0s: event %0d needs five frame lines", case_path, case_events);
+                        frame_link = read_decimal("frame link", case_path);
+                        if (frame_link != link_index)
+                            $fatal(1, "%0s: frame lines out of order", case_path);
+                        for (word_index = 0; word_index < 54; word_index = word_index + 1) begin
+                            value = read_hex("frame word", case_path);
+                            case_frame[case_events][link_index][16 * word_index +: 16] = value[15:0];
+                        end
+                    end
+                    case_events = case_events + 1;
+                    write_first[case_events] = writes;
+                    case_page[case_events] = -1;
+                end else begin
+                    $fatal(1, "%0s: unknown keyword %0s", case_path, token);
+                end
+            end
+            $fclose(file);
+            if (case_events == 0)
+                $fatal(1, "%0s: no events", case_path);
+        end
+    endtask
+
+    task read_expected;
+        integer event_index, link_index, word_index, seen, skip, seen_token;
+        reg [63:0] value;
+        begin
+            file = $fopen(expected_path, "r");
+            if (file == 0)
+                $fatal(1, "cannot read the expected file %0s", expected_path);
+            seen = 0;
+            while (next_token() != 0) begin
+                if (token == "out") begin
+                    event_index = read_decimal("event", expected_path);
+                    link_index = read_decimal("link", expected_path);
+                    if (event_index >= case_events || link_index > 3)
+                        $fatal(1, "%0s: out line for event %0d link %0d", expected_path, event_index, link_index);
+                    for (word_index = 0; word_index < 54; word_index = word_index + 1) begin
+                        value = read_hex("word", expected_path);
+                        expected_frame[event_index][link_index][16 * word_index +: 16] = value[15:0];
+                    end
+                    seen = seen + 1;
+                end else if (token == "verdict") begin
+                    for (skip = 0; skip < 3; skip = skip + 1)
+                        seen_token = next_token();
+                end else if (token == "count") begin
+                    for (skip = 0; skip < 4; skip = skip + 1)
+                        seen_token = next_token();
+                end else begin
+                    $fatal(1, "%0s: unknown keyword %0s", expected_path, token);
+                end
+            end
+            $fclose(file);
+            if (seen != 4 * case_events)
+                $fatal(1, "%0s: %0d output frames for %0d events", expected_path, seen, case_events);
+        end
+    endtask
+
+    // REGISTER ACCESS
+    reg        bus_busy;
+    reg        bus_write;
+    reg [31:0] bus_address;
+    reg [31:0] bus_data;
+
+    initial bus_busy = 1'b0;
+
+    // Request lines are forced just after a host clock edge, so the decoder
+    // samples them on the next edge without a race.
+    task automatic bus_access(input write, input [31:0] address, input [31:0] data,
+                              output [31:0] read_data, output [1:0] status);
+        integer waited;
+        begin
+            while (bus_busy)
+                @(posedge `TB_HOST_CLOCK);
+            bus_busy = 1'b1;
+            @(posedge `TB_HOST_CLOCK);
+            #100;
+            bus_write = write;
+            bus_address = address;
+            bus_data = data;
+            force `TB_HOST_WRITE = bus_write;
+            force `TB_HOST_ADDRESS = bus_address;
+            force `TB_HOST_WRITE_DATA = bus_data;
+            force `TB_HOST_REQUEST = 1'b1;
+            @(posedge `TB_HOST_CLOCK);
+            #100;
+            force `TB_HOST_REQUEST = 1'b0;
+            waited = 0;
+            while (!`TB_HOST_ACK && waited < 256) begin
+                @(posedge `TB_HOST_CLOCK);
+                #100;
+                waited = waited + 1;
+            end
+            if (!`TB_HOST_ACK) begin
+                check(1'b0, $sformatf("no answer to the register access at %h", address));
+                read_data = 32'd0;
+                status = `TB_STATUS_NO_TARGET;
+            end else begin
+                read_data = `TB_HOST_READ_DATA;
+                status = `TB_HOST_STATUS;
+            end
+            bus_busy = 1'b0;
+        end
+    endtask
+
+    // A refused table write is answered with status ok and read data 1, so
+    // the read data of every write must be zero as well.
+    task automatic register_write(input [31:0] address, input [31:0] data);
+        reg [31:0] answer;
+        reg [1:0]  status;
+        begin
+            bus_access(1'b1, address, data, answer, status);
+            check(status == `TB_STATUS_OK && answer == 32'd0,
+                  $sformatf("write of %h to %h answered status %0d, data %h", data, address, status, answer));
+        end
+    endtask
+
+    task automatic table_write(input integer index);
+        begin
+            register_write(`TB_TABLE_ENTRY(write_link[index], write_page[index], write_entry[index]),
+                           write_value[index][31:0]);
+            register_write(`TB_TABLE_ENTRY(write_link[index], write_page[index], write_entry[index]) + 32'd4,
+                           {28'd0, write_value[index][35:32]});
+        end
+    endtask
+
+    task automatic links_locked(output all_locked);
+        integer link_index;
+        reg [31:0] data;
+        reg [1:0]  status;
+        begin
+            all_locked = 1'b1;
+            for (link_index = 0; link_index < 5; link_index = link_index + 1) begin
+                bus_access(1'b0, `TB_LINK_STATUS(link_index), 32'd0, data, status);
+                if (status != `TB_STATUS_OK || !data[0])
+                    all_locked = 1'b0;
+            end
+        end
+    endtask
+
+    task automatic wait_for_links(input string why);
+        reg  all_locked;
+        real started;
+        begin
+            started = $realtime;
+            all_locked = 1'b0;
+            while (!all_locked && $realtime - started < train_timeout) begin
+                #2000000;
+                links_locked(all_locked);
+            end
+            check(all_locked, $sformatf("all input links locked %0s", why));
+            if (all_locked)
+                $display("links locked %0s after %0.1f us", why, ($realtime - started) / 1.0e6);
+        end
+    endtask
+
+    // FRAMES
+    function [863:0] idle_frame();
+        reg [863:0] words;
+        begin
+            words = 864'd0;
+            words[15:0] = MARKER;
+            words[31:16] = 16'h0080;
+            words[16 * 53 +: 16] = frame_crc(words);
+            idle_frame = words;
+        end
+    endfunction
+
+    // An empty event as the design sends it, numbered and with no flags.
+    function [863:0] empty_frame(input integer number);
+        reg [863:0] words;
+        begin
+            words = 864'd0;
+            words[15:0] = MARKER;
+            words[31:24] = number[7:0];
+            words[16 * 53 +: 16] = frame_crc(words);
+            empty_frame = words;
+        end
+    endfunction
+
+    // SLOTS
+    // A slot is one frame period of the input links, numbered from power-up.
+    integer slots;
+    real    slot_time [0:SLOTS-1];       // first bit of word 0, earliest link
+    real    slot_link_time [0:SLOTS-1][0:4];
+    reg [1:0] slot_kind [0:SLOTS-1];
+    integer slot_case [0:SLOTS-1];
+    integer slot_number [0:SLOTS-1];
+    reg [4:0] slot_error_allowed [0:SLOTS-1];
+    reg [3:0] slot_received [0:SLOTS-1];
+
+    // In loopback an output link returns one input link of its own side.
+    function integer loopback_source(input integer link_index);
+`ifdef TB_LOOPBACK_LINK
+        loopback_source = `TB_LOOPBACK_LINK(link_index);
+`else
+        loopback_source = link_index;
+`endif
+    endfunction
+
+    // LATENCY
+    // The output words follow clk120, so a latency is also taken less the
+    // phase of the main PLLs, which the relock scenario moves. That steady
+    // latency must be the same on every frame of an output link.
+    real    latency_first [0:3];
+    reg [3:0] latency_seen;
+    integer latency_count;
+    real    latency_low, latency_high;
+
+    function real main_pll_phase();
+`ifdef TB_LEFT_PLL
+        main_pll_phase = selftest ? 0.0 : `TB_LEFT_PLL.lock_phase;
+`else
+        main_pll_phase = 0.0;
+`endif
+    endfunction
+
+    task measure_latency(input integer slot, input integer link_index, input real arrival);
+        real latency, steady;
+        begin
+            latency = loopback ? arrival - slot_link_time[slot % SLOTS][loopback_source(link_index)]
+                               : arrival - slot_time[slot % SLOTS];
+            steady = latency - main_pll_phase();
+            if (!latency_seen[link_index]) begin
+                latency_seen[link_index] = 1'b1;
+                latency_first[link_index] = steady;
+                $display("first latency on output link %0d: %0.3f ns (%0.3f crossings), %0.3f ns less the PLL phase",
+                         link_index, latency / 1000.0, latency / CROSSING, steady / 1000.0);
+                if (latency_given >= 0.0)
+                    check(absolute(latency - latency_given) <= latency_tolerance,
+                          $sformatf("latency %0.0f ps against the given %0.0f ps", latency, latency_given));
+            end
+            if (latency_count == 0 || latency < latency_low)
+                latency_low = latency;
+            if (latency_count == 0 || latency > latency_high)
+                latency_high = latency;
+            latency_count = latency_count + 1;
+            check(absolute(steady - latency_first[link_index]) <= latency_tolerance,
+                  $sformatf("latency less the PLL phase %0.0f ps in slot %0d on output link %0d, first was %0.0f ps",
+                            steady, slot, link_index, latency_first[link_index]));
+            if (!loopback)
+                check(latency <= LATENCY_LIMIT,
+                      $sformatf("latency %0.0f ps over 48 crossings", latency));
+        end
+    endtask
+
+    // FRAME CHECK
+    // A frame cut by a deliberate clock step or clock loss arrives with a bad
+    // CRC and is only counted, from the disturbance until the links lock again.
+    integer frames_checked, idle_frames, unmatched_idle, cut_frames, early_frames;
+    reg     disturbed;
+    real    check_after;                 // loopback frames before this are counted, not checked
+    integer check_from_slot;             // frames of earlier input events are counted, not checked
+    real    largest_gap [0:3];
+
+    function integer first_difference(input [863:0] wanted, input [863:0] got);
+        integer index;
+        begin
+            first_difference = -1;
+            for (index = 53; index >= 0; index = index - 1)
+                if (wanted[16 * index +: 16] != got[16 * index +: 16])
+                    first_difference = index;
+        end
+    endfunction
+
+    function integer matching_slot(input integer link_index, input [863:0] words, input real arrival);
+        integer slot, best, number;
+        real    distance, best_distance;
+        begin
+            best = -1;
+            best_distance = FRAME_TIME;
+            if (loopback) begin
+                number = {24'd0, words[31:24]};
+                for (slot = slots - 1; slot >= 0 && slot > slots - 16; slot = slot - 1)
+                    if (best < 0 && slot_number[slot % SLOTS] % 256 == number
+                        && slot_link_time[slot % SLOTS][loopback_source(link_index)] < arrival)
+                        best = slot;
+            end else begin
+                for (slot = slots - 1; slot >= 0 && slot > slots - 16; slot = slot - 1) begin
+                    distance = absolute(arrival - latency_nominal - slot_time[slot % SLOTS]);
+                    if (distance < best_distance) begin
+                        best = slot;
+                        best_distance = distance;
+                    end
+                end
+                if (best_distance > FRAME_TIME / 2.0)
+                    best = -1;
+            end
+            matching_slot = best;
+        end
+    endfunction
+
+    task take_frame(input integer link_index, input [863:0] words, input real arrival, input real gap,
+                    input crc_ok);
+        integer best, number, word_index;
+        reg     empty;
+        reg [863:0] reference;
+        begin
+            frames_checked = frames_checked + 1;
+            best = matching_slot(link_index, words, arrival);
+
+            if ((loopback && arrival < check_after) || (!loopback && (best < 0 ? slots : best) < check_from_slot)) begin
+                early_frames = early_frames + 1;
+            end else if (!crc_ok && disturbed) begin
+                cut_frames = cut_frames + 1;
+            end else begin
+                if (gap >= 0.0) begin
+                    check(gap <= gap_bound, $sformatf("gap of %0.1f ns before a frame on output link %0d",
+                                                      gap / 1000.0, link_index));
+                    if (gap > largest_gap[link_index])
+                        largest_gap[link_index] = gap;
+                end
+
+                if (words == idle_frame() && (best < 0 || slot_kind[best % SLOTS] == FILLER)) begin
+                    idle_frames = idle_frames + 1;
+                    if (best < 0)
+                        unmatched_idle = unmatched_idle + 1;
+                end else if (best < 0) begin
+                    check(1'b0, $sformatf("frame on output link %0d matches no input event (word 1 %h)",
+                                          link_index, words[31:16]));
+                end else begin
+                    check(!slot_received[best % SLOTS][link_index],
+                          $sformatf("second frame for slot %0d on output link %0d", best, link_index));
+                    slot_received[best % SLOTS][link_index] = 1'b1;
+
+                    if (loopback) begin
+                        check(words == empty_frame(slot_number[best % SLOTS]),
+                              $sformatf("loopback frame of slot %0d on output link %0d", best, link_index));
+                        measure_latency(best, link_index, arrival);
+                    end else if (slot_kind[best % SLOTS] == PLAYED) begin
+                        word_index = first_difference(expected_frame[slot_case[best % SLOTS]][link_index], words);
+                        check(word_index < 0,
+                              $sformatf("case event %0d output link %0d word %0d is %h, expected %h",
+                                        slot_case[best % SLOTS], link_index, word_index,
+                                        words[16 * (word_index < 0 ? 0 : word_index) +: 16],
+                                        expected_frame[slot_case[best % SLOTS]][link_index][16 * (word_index < 0 ? 0 : word_index) +: 16]));
+                        if (words != idle_frame())
+                            measure_latency(best, link_index, arrival);
+                    end else begin
+                        // A filler event has no cells, so only link-error flags of
+                        // links that were disturbed on purpose may be set.
+                        number = slot_number[best % SLOTS];
+                        empty = words[15:0] == MARKER && words[31:24] == number[7:0]
+                                && words[23:16] == {1'b0, slot_error_allowed[best % SLOTS] & words[22:18], 2'b00}
+                                && words[16 * 2 +: 16 * 51] == 816'd0
+                                && words[16 * 53 +: 16] == frame_crc(words);
+                        // The report names the first word that differs from an
+                        // empty frame with the received word 1.
+                        reference = empty_frame(number);
+                        reference[31:16] = words[31:16];
+                        reference[16 * 53 +: 16] = frame_crc(reference);
+                        word_index = first_difference(reference, words);
+                        check(empty, $sformatf("filler slot %0d (event %0d) on output link %0d is not empty (word 1 %h, word %0d %h)",
+                                               best, number, link_index, words[31:16], word_index,
+                                               words[16 * (word_index < 0 ? 0 : word_index) +: 16]));
+                        if (empty)
+                            measure_latency(best, link_index, arrival);
+                    end
+                end
+            end
+        end
+    endtask
+
+    // Every case event must have its four output frames within eight slots.
+    task check_complete(input integer slot);
+        if (slot_kind[slot % SLOTS] == PLAYED)
+            check(slot_received[slot % SLOTS] == 4'hF,
+                  $sformatf("case event %0d (slot %0d) got frames on output links %b only",
+                            slot_case[slot % SLOTS], slot, slot_received[slot % SLOTS]));
+    endtask
+
+    // SCHEDULER
+    // At the start of every slot the frames of the next one are chosen. A
+    // case event goes out only when the front-end event number is its own,
+    // its table writes are done and its page select has been written.
+    integer case_index;
+    integer case_passes;
+    reg     play_enabled;
+    reg     hold_case;
+    reg     board_synchronized;
+    reg     writes_running;
+    integer writes_done_for;             // table writes done for this case event
+    integer page_done_for;               // page select written for this case event
+    integer last_case_slot;
+    integer pause_after;
+    event   slot_started;
+    event   paused;
+
+    reg [1:0] next_kind;
+    integer   next_case, next_number;
+    reg [4:0] slot_error_allowed_mask;       // links whose error flag a filler may carry
+    integer chosen_link;
+
+    task choose_next_slot;
+        integer wanted;
+        begin
+            next_kind = FILLER;
+            next_case = -1;
+            next_number = timing.upcoming_event();
+            if (play_enabled && !hold_case && case_index < case_events
+                && writes_done_for >= case_index && page_done_for >= case_index) begin
+                wanted = case_number[case_index];
+
+                // First event, or a new numbering after events sent as idle
+                if (case_valid[case_index] && wanted == 0
+                    && (!board_synchronized || (case_index > 0 && !case_valid[case_index - 1]))) begin
+                    timing.counter_reset_at_frame_end;
+                    timing.orbit_resets = 1'b1;
+                    board_synchronized = 1'b1;
+                    next_number = 0;
+                end else if (!case_valid[case_index] && !board_synchronized && next_number != wanted) begin
+                    timing.renumber_at_frame_end(wanted);
+                    next_number = wanted;
+                end else if (case_valid[case_index] && !board_synchronized) begin
+                    $fatal(1, "%0s: the first valid event must be number 0", case_path);
+                end
+
+                if (next_number == wanted) begin
+                    next_kind = PLAYED;
+                    next_case = case_index;
+                    case_index = case_index + 1;
+                    if (case_index == pause_after + 1) begin
+                        hold_case = 1'b1;
+                        -> paused;
+                    end
+                end
+            end
+        end
+    endtask
+
+    task prepare_next_frames;
+        integer link_index;
+        reg [863:0] words;
+        begin
+            for (link_index = 0; link_index < 5; link_index = link_index + 1) begin
+                input_filler[link_index] = next_kind == FILLER;
+                if (next_kind == PLAYED)
+                    input_frame[link_index] = case_frame[next_case][link_index];
+            end
+
+            // The self-test sends now what the design would send for the slot
+            // two back, 10 crossings late, which is 46 crossings after it.
+            for (link_index = 0; link_index < 4; link_index = link_index + 1) begin
+                words = idle_frame();
+                if (slots >= 2 && slot_kind[(slots - 2) % SLOTS] == PLAYED) begin
+                    words = expected_frame[slot_case[(slots - 2) % SLOTS]][link_index];
+                    if (slot_case[(slots - 2) % SLOTS] == 3 && link_index == 0 && selftest_shift != 0.0)
+                        -> selftest_late;
+                    if (slot_case[(slots - 2) % SLOTS] == selftest_corrupt && link_index == 1)
+                        words[16 * 20 +: 16] = ~words[16 * 20 +: 16];
+                end else if (slots >= 2 && board_synchronized) begin
+                    words = empty_frame(slot_number[(slots - 2) % SLOTS]);
+                end
+                selftest_frame[link_index] = words;
+            end
+        end
+    endtask
+
+    // The page select of a case event is written in the slot before it, late
+    // enough that the board has started the previous event on the old page,
+    // and it must be done before that slot ends.
+    integer write_request;
+    integer page_request;
+    integer page_slot;
+
+    always begin
+        wait (page_request >= 0);
+        page_slot = slots;
+        #200000;
+        register_write(`TB_PAGE_SELECT, `TB_PAGE_VALUE(case_page[page_request]));
+        check(slots == page_slot, $sformatf("page select of case event %0d written after its slot", page_request));
+        page_request = -1;
+    end
+
+    integer write_index;
+
+    always begin
+        wait (write_request >= 0);
+        for (write_index = write_first[write_request]; write_index < write_first[write_request + 1];
+             write_index = write_index + 1)
+            table_write(write_index);
+        writes_done_for = write_request;
+        write_request = -1;
+        writes_running = 1'b0;
+    end
+
+    initial begin
+        slots = 0;
+        case_index = 0;
+        case_passes = 0;
+        play_enabled = 1'b0;
+        hold_case = 1'b0;
+        board_synchronized = 1'b0;
+        writes_running = 1'b0;
+        writes_done_for = 0;
+        page_done_for = 0;
+        last_case_slot = -1;
+        pause_after = -2;
+        write_request = -1;
+        page_request = -1;
+        next_kind = FILLER;
+        next_case = -1;
+        input_filler = 5'h1F;
+        slot_error_allowed_mask = 5'd0;
+        for (chosen_link = 0; chosen_link < 5; chosen_link = chosen_link + 1)
+            input_frame[chosen_link] = 864'd0;
+        for (chosen_link = 0; chosen_link < 4; chosen_link = chosen_link + 1)
+            selftest_frame[chosen_link] = 864'd0;
+    end
+
+    always @(frame_taken[0]) if (input_side[0].transmitter.frames_sent > 0) begin
+        // Every transmitter has taken its frame one step later in this time step.
+        #1;
+        slot_time[slots % SLOTS] = word0_times[0];
+        for (chosen_link = 0; chosen_link < 5; chosen_link = chosen_link + 1) begin
+            slot_link_time[slots % SLOTS][chosen_link] = word0_times[chosen_link];
+            if (slot_link_time[slots % SLOTS][chosen_link] < slot_time[slots % SLOTS])
+                slot_time[slots % SLOTS] = slot_link_time[slots % SLOTS][chosen_link];
+        end
+        if (slots >= 8)
+            check_complete(slots - 8);
+        slot_kind[slots % SLOTS] = next_kind;
+        slot_case[slots % SLOTS] = next_case;
+        slot_number[slots % SLOTS] = {20'd0, crossing} / 18;
+        slot_error_allowed[slots % SLOTS] = slot_error_allowed_mask;
+        slot_received[slots % SLOTS] = 4'd0;
+        if (next_kind == PLAYED) begin
+            slot_error_allowed_mask = slot_error_allowed_mask | case_unlocked[next_case];
+            check(slot_number[slots % SLOTS] == case_number[next_case],
+                  $sformatf("case event %0d went out as event %0d", next_case, slot_number[slots % SLOTS]));
+            last_case_slot = slots;
+        end
+        slots = slots + 1;
+        -> slot_started;
+
+        // Table writes of the next case event start once the previous one
+        // is on its way, and its page select follows them.
+        if (play_enabled && case_index < case_events && writes_done_for < case_index && !writes_running) begin
+            if (write_first[case_index] == write_first[case_index + 1]) begin
+                writes_done_for = case_index;
+            end else begin
+                writes_running = 1'b1;
+                write_request = case_index;
+            end
+        end
+        if (play_enabled && case_index < case_events && writes_done_for >= case_index
+            && page_done_for < case_index) begin
+            if (case_page[case_index] >= 0)
+                page_request = case_index;
+            page_done_for = case_index;
+        end
+        choose_next_slot;
+        prepare_next_frames;
+    end
+
+    // MODEL SETTINGS
+    integer link_index, lane_index;
+    real    skew_pattern [0:3];
+    real    main_phase;                  // ps, main PLL outputs after the reference
+    real    main_phase_spread;           // ps, drawn again before every relock
+    real    right_extra;                 // ps, right main PLL after the left one
+
+    // Both main PLLs share the reference, so a new phase moves them together
+    // and the right one keeps its own static lag, as the routing gives it.
+    task draw_main_phase;
+        real phase;
+        begin
+            phase = main_phase + main_phase_spread * uniform();
+`ifdef TB_LEFT_PLL
+            `TB_LEFT_PLL.phase_offset = phase;
+            `TB_RIGHT_PLL.phase_offset = phase + right_extra;
+`endif
+        end
+    endtask
+
+    task configure_models;
+        begin
+            timing.ppm = plusarg_or("ts_ppm", 0);
+            timing.jitter = plusarg_or("ts_jitter_ps", 0);
+            timing.board_lag = {32'd0, plusarg_or("board_lag", 0)};
+            board_oscillator.ppm = plusarg_or("osc_ppm", 0);
+            phy_oscillator.ppm = plusarg_or("phy_ppm", 0);
+            tx_jitter = plusarg_or("tx_jitter_ps", 0);
+            main_phase = plusarg_or("main_phase_ps", 4000);
+            main_phase_spread = plusarg_or("main_phase_spread_ps", 0);
+            right_extra = plusarg_or("right_pll_extra_ps", 0);
+            draw_main_phase;
+            skew_pattern[0] = 0.0;
+            skew_pattern[1] = 1100.0;
+            skew_pattern[2] = 2300.0;
+            skew_pattern[3] = 3700.0;
+            for (link_index = 0; link_index < 5; link_index = link_index + 1) begin
+                link_delays[link_index] = link_delay;
+                for (lane_index = 0; lane_index < 4; lane_index = lane_index + 1)
+                    lane_skews[link_index][lane_index] = 0.0;
+
+                // Every link lands on another bit of its nibble, and the lane
+                // skews stay under the 4 ns that the lane deskew covers.
+                if (skew_set >= 0) begin
+                    link_delays[link_index] = link_delay + ((link_index + skew_set) % 4) * UNIT_INTERVAL
+                                              + 150.0 * skew_set;
+                    for (lane_index = 0; lane_index < 4; lane_index = lane_index + 1)
+                        lane_skews[link_index][lane_index] = skew_pattern[(lane_index + link_index + skew_set) % 4];
+                end
+            end
+            -> configured;
+        end
+    endtask
+
+    // LONG RUN
+    integer moves_at_lock [0:19];
+    integer moves_now [0:19];
+
+    task sample_moves(input at_lock);
+        begin
+`ifdef TB_DELAYF
+            for (link_index = 0; link_index < 20; link_index = link_index + 1)
+                moves_now[link_index] = -1;
+            moves_now[0]  = `TB_DELAYF(0, 0).moves;  moves_now[1]  = `TB_DELAYF(0, 1).moves;
+            moves_now[2]  = `TB_DELAYF(0, 2).moves;  moves_now[3]  = `TB_DELAYF(0, 3).moves;
+            moves_now[4]  = `TB_DELAYF(1, 0).moves;  moves_now[5]  = `TB_DELAYF(1, 1).moves;
+            moves_now[6]  = `TB_DELAYF(1, 2).moves;  moves_now[7]  = `TB_DELAYF(1, 3).moves;
+            moves_now[8]  = `TB_DELAYF(2, 0).moves;  moves_now[9]  = `TB_DELAYF(2, 1).moves;
+            moves_now[10] = `TB_DELAYF(2, 2).moves;  moves_now[11] = `TB_DELAYF(2, 3).moves;
+            moves_now[12] = `TB_DELAYF(3, 0).moves;  moves_now[13] = `TB_DELAYF(3, 1).moves;
+            moves_now[14] = `TB_DELAYF(3, 2).moves;  moves_now[15] = `TB_DELAYF(3, 3).moves;
+            moves_now[16] = `TB_DELAYF(4, 0).moves;  moves_now[17] = `TB_DELAYF(4, 1).moves;
+            moves_now[18] = `TB_DELAYF(4, 2).moves;  moves_now[19] = `TB_DELAYF(4, 3).moves;
+            for (link_index = 0; link_index < 20; link_index = link_index + 1)
+                if (at_lock)
+                    moves_at_lock[link_index] = moves_now[link_index];
+                else
+                    check(moves_now[link_index] == moves_at_lock[link_index],
+                          $sformatf("input lane %0d moved its delay %0d times while locked",
+                                    link_index, moves_now[link_index] - moves_at_lock[link_index]));
+`else
+            if (!at_lock)
+                check(1'b0, "tap moves cannot be watched, TB_DELAYF is not defined");
+`endif
+        end
+    endtask
+
+    // STARTUP
+    // The clk120 bridge answers "in reset" until the relock sequence has
+    // released the domain, which it polls for through a link status register.
+    task automatic wait_for_clk120;
+        reg [31:0] data;
+        reg [1:0]  status;
+        real       started;
+        begin
+            started = $realtime;
+            status = `TB_STATUS_IN_RESET;
+            while (status != `TB_STATUS_OK && $realtime - started < train_timeout) begin
+                #1000000;
+                bus_access(1'b0, `TB_LINK_STATUS(0), 32'd0, data, status);
+            end
+            check(status == `TB_STATUS_OK, "clk120 domain out of reset");
+        end
+    endtask
+
+    task load_tables;
+        integer index, first_page;
+        begin
+            // A write to the active page is refused, so each page is loaded
+            // while the other one is selected.
+            register_write(`TB_PAGE_SELECT, `TB_PAGE_VALUE(1));
+            #2000000;
+            for (index = 0; index < write_first[1]; index = index + 1)
+                if (write_page[index] == 0)
+                    table_write(index);
+            register_write(`TB_PAGE_SELECT, `TB_PAGE_VALUE(0));
+            #2000000;
+            for (index = 0; index < write_first[1]; index = index + 1)
+                if (write_page[index] == 1)
+                    table_write(index);
+            first_page = case_page[0] >= 0 ? case_page[0] : 0;
+            register_write(`TB_PAGE_SELECT, `TB_PAGE_VALUE(first_page));
+            page_done_for = 0;
+            writes_done_for = 0;
+            #2000000;
+        end
+    endtask
+
+    // A host clock that never starts ends the run at the time-out.
+    task wait_host_clock;
+        repeat (16) @(posedge `TB_HOST_CLOCK);
+    endtask
+
+    // SCENARIOS
+    task play_case_once;
+        begin
+            case_index = 0;
+            writes_done_for = 0;
+            page_done_for = 0;
+            hold_case = 1'b0;
+            play_enabled = 1'b1;
+            wait (case_index == case_events);
+            case_passes = case_passes + 1;
+        end
+    endtask
+
+    task wait_outputs_of_last_case_event;
+        begin
+            wait (slots > last_case_slot + 5);
+        end
+    endtask
+
+    // Events already in flight when a disturbance starts may carry the error
+    // flags of the disturbed links as well as the ones sent during it.
+    task start_disturbance(input [4:0] links);
+        integer back;
+        begin
+            disturbed = 1'b1;
+            slot_error_allowed_mask = links;
+            for (back = 1; back <= 3; back = back + 1)
+                if (slots - back >= 0)
+                    slot_error_allowed[(slots - back) % SLOTS] = slot_error_allowed[(slots - back) % SLOTS] | links;
+        end
+    endtask
+
+    // The crossing clock stops for less than the supervisor's 16 host
+    // clocks, so the reference is not switched, but the main PLLs see the
+    // step and relock.
+    task relock_once(input integer index);
+        begin
+            @(negedge clk_clean);
+            #3000;
+            draw_main_phase;
+            start_disturbance(5'h1F);
+            timing.stop;
+            #30000;
+            timing.start;
+            $display("crossing clock stepped for relock %0d", index);
+            wait_for_links($sformatf("after relock %0d", index));
+            #(4.0 * FRAME_TIME);
+            disturbed = 1'b0;
+            slot_error_allowed_mask = 5'd0;
+        end
+    endtask
+
+    task lose_clock;
+        begin
+            wait_outputs_of_last_case_event;
+            @(posedge clk_clean);
+            #(7 * CROSSING + 3000.0);
+            timing.reset_on_return = 1'b1;
+            start_disturbance(5'h1F);
+            timing.stop;
+            $display("crossing clock lost for %0.1f ns", loss_time / 1000.0);
+            #(loss_time);
+            timing.start;
+            wait_for_links("after the clock returned");
+            #(4.0 * FRAME_TIME);
+            disturbed = 1'b0;
+            slot_error_allowed_mask = 5'd0;
+        end
+    endtask
+
+    // Each domain is reset alone between two plays of the case. A clk120 or
+    // clk80 access during the reset must be answered "in reset", and the
+    // access that starts in the first host clock after the domain's reset
+    // net falls must be answered either "in reset" or ok, the next one ok.
+    function domain_reset_level(input integer domain);
+`ifdef TB_DOMAIN_RESET_0
+        case (domain)
+            0:       domain_reset_level = `TB_DOMAIN_RESET_0;
+            1:       domain_reset_level = `TB_DOMAIN_RESET_1;
+            2:       domain_reset_level = `TB_DOMAIN_RESET_2;
+            default: domain_reset_level = `TB_DOMAIN_RESET_3;
+        endcase
+`else
+        domain_reset_level = 1'b0;
+`endif
+    endfunction
+
+    task automatic reset_domain(input integer domain);
+        reg [31:0] data, address;
+        reg [1:0]  status;
+        begin
+            address = domain == 1 ? `TB_BANK_STATUS(0) : `TB_LINK_STATUS(0);
+            wait_outputs_of_last_case_event;
+            start_disturbance(5'h1F);
+            register_write(`TB_SOFT_RESET, 32'd1 << domain);
+            $display("domain %0d held in reset", domain);
+            #2000000;
+            check(domain_reset_level(domain), $sformatf("reset net of domain %0d asserted", domain));
+            if (domain < 2) begin
+                bus_access(1'b0, address, 32'd0, data, status);
+                check(status == `TB_STATUS_IN_RESET,
+                      $sformatf("access to domain %0d in reset answered %0d", domain, status));
+            end
+            register_write(`TB_SOFT_RESET, 32'd0);
+            wait (!domain_reset_level(domain));
+            if (domain < 2) begin
+                bus_access(1'b0, address, 32'd0, data, status);
+                check(status == `TB_STATUS_IN_RESET || status == `TB_STATUS_OK,
+                      $sformatf("first access to domain %0d after its reset answered %0d", domain, status));
+                bus_access(1'b0, address, 32'd0, data, status);
+                check(status == `TB_STATUS_OK,
+                      $sformatf("second access to domain %0d after its reset answered %0d", domain, status));
+            end
+            wait_for_links($sformatf("after the reset of domain %0d", domain));
+            #(4.0 * FRAME_TIME);
+            disturbed = 1'b0;
+            slot_error_allowed_mask = 5'd0;
+        end
+    endtask
+
+    task slip_one_link;
+        begin
+            wait (slots > 4);
+            @(slot_started);
+            start_disturbance(5'b00001 << slip_link);
+            #(200000.0);
+            -> slip_now;
+            $display("input link %0d slips one bit", slip_link);
+            #(20.0 * FRAME_TIME);
+            wait_for_links($sformatf("after input link %0d slipped", slip_link));
+            #(4.0 * FRAME_TIME);
+            disturbed = 1'b0;
+            slot_error_allowed_mask = 5'd0;
+        end
+    endtask
+
+    // MAIN
+    real    finish_time;
+    integer index;
+
+    initial begin
+        passed = 0;
+        failed = 0;
+        messages = 0;
+        message_limit = plusarg_or("max_messages", 40);
+        frames_checked = 0;
+        idle_frames = 0;
+        unmatched_idle = 0;
+        cut_frames = 0;
+        early_frames = 0;
+        for (index = 0; index < 4; index = index + 1)
+            largest_gap[index] = 0.0;
+        check_after = 1.0e18;
+        check_from_slot = selftest ? 0 : 1 << 30;
+        disturbed = 1'b0;
+        latency_count = 0;
+        latency_seen = 4'd0;
+        #1;
+        // The spy is not built into the top yet, so its scenario fails.
+        if (scenario == "spy_trigger") begin
+            check(1'b0, $sformatf("scenario %0s is not built", scenario));
+            $display("%0d passed, %0d failed", passed, failed);
+            $finish;
+        end else if (scenario != "case" && scenario != "loopback" && scenario != "domain_resets") begin
+            $fatal(1, "unknown scenario %0s", scenario);
+        end
+        if (!loopback) begin
+            if (!$value$plusargs("case=%s", case_path) || !$value$plusargs("expected=%s", expected_path))
+                $fatal(1, "usage: +case=FILE +expected=FILE, or +scenario=loopback");
+            read_case;
+            read_expected;
+            $display("case %0s: %0d events, %0d table writes", case_path, case_events, writes);
+        end else begin
+            case_events = 0;
+        end
+        configure_models;
+        if (loss_after >= 0)
+            pause_after = loss_after;
+        if ((repeats > 1 || relocks > 0) && !loopback && write_first[case_events] != write_first[1])
+            $fatal(1, "%0s: a case with table writes between events cannot be played twice", case_path);
+
+        wait_host_clock;
+        if (!selftest)
+            register_write(`TB_READ_DELAY, plusarg_or("rx_read_delay", 3));
+
+        // A counter reset moves the board's event grid and cuts the output
+        // frame in progress, so a case that starts synchronized is given its
+        // first counter reset now, before any frame is checked. The case then
+        // starts at the next wrap of the front-end count.
+        if (!loopback && case_valid[0] && !selftest) begin
+            @(slot_started);
+            timing.counter_reset_at_frame_end;
+            timing.orbit_resets = 1'b1;
+            board_synchronized = 1'b1;
+        end
+        if (!loopback && !selftest) begin
+            wait_for_clk120;
+            load_tables;
+        end
+        if (!selftest)
+            wait_for_links("before the case");
+        if (!selftest)
+            sample_moves(1'b1);
+        if (!loopback)
+            check_from_slot = slots + 1;
+
+        if (slip_link >= 0)
+            slip_one_link;
+
+        if (loopback) begin
+            @(slot_started);
+            timing.counter_reset_at_frame_end;
+            timing.orbit_resets = 1'b1;
+            board_synchronized = 1'b1;
+            check_after = $realtime + 6.0 * FRAME_TIME;
+            repeat (loopback_events) @(slot_started);
+            for (index = 1; index <= relocks; index = index + 1) begin
+                relock_once(index);
+                repeat (loopback_events) @(slot_started);
+            end
+        end else begin
+            for (index = 0; index < repeats; index = index + 1) begin
+                if (loss_after >= 0 && index == 0) begin
+                    fork
+                        play_case_once;
+                        begin
+                            @(paused);
+                            lose_clock;
+                            hold_case = 1'b0;
+                        end
+                    join
+                end else begin
+                    play_case_once;
+                end
+            end
+            for (index = 1; index <= relocks; index = index + 1) begin
+                wait_outputs_of_last_case_event;
+                relock_once(index);
+                play_case_once;
+            end
+            if (scenario == "domain_resets")
+                for (index = 0; index < 4; index = index + 1) begin
+                    reset_domain(index);
+                    play_case_once;
+                end
+            wait_outputs_of_last_case_event;
+            if ($test$plusargs("check_taps"))
+                sample_moves(1'b0);
+        end
+
+        // FINAL CHECKS
+        #(2.0 * FRAME_TIME);
+        for (index = slots - 8; index < slots; index = index + 1)
+            if (index >= 0)
+                check_complete(index);
+        check(frames_checked > 0, "no output frame was received");
+        check(latency_count > 0, "no latency was measured");
+        if (latency_count > 0)
+            $display("latency %0.3f to %0.3f ns over %0d frames", latency_low / 1000.0,
+                     latency_high / 1000.0, latency_count);
+        $display("largest gap between checked frames on output links 0 to 3: %0.1f, %0.1f, %0.1f, %0.1f ns",
+                 largest_gap[0] / 1000.0, largest_gap[1] / 1000.0, largest_gap[2] / 1000.0, largest_gap[3] / 1000.0);
+        $display("%0d frames taken, %0d idle, %0d idle outside any event, %0d cut, %0d before checking, %0d case passes",
+                 frames_checked, idle_frames, unmatched_idle, cut_frames, early_frames, case_passes);
+        if (failed > message_limit)
+            $display("last FAIL %0s", last_failure);
+        $display("%0d passed, %0d failed", passed, failed);
+        $finish;
+    end
+
+    initial begin
+        finish_time = 1.0e6 * plusarg_or("timeout_us", 20000);
+        #(finish_time);
+        $display("FAIL: time-out after %0.0f us", finish_time / 1.0e6);
+        $display("%0d passed, %0d failed", passed, failed + 1);
+        $finish;
+    end
+
+endmodule
