@@ -1,0 +1,66 @@
+BUILD := build
+PYTHON := python3
+export TMPDIR := /tmp
+
+.PHONY: test lint pins model-check core host link top synth \
+        model model-faults figures mutants mutants-selftest link-long top-release pnr results
+
+# CI
+test: lint pins model-check core host link top synth
+
+$(BUILD)/.dir:
+	mkdir -p $(BUILD)
+	touch $@
+
+lint: $(BUILD)/.dir
+	scripts/lint.sh
+
+pins: $(BUILD)/.dir
+	$(PYTHON) scripts/check_pins.py --lpf constraints/tcs.lpf --ports tests/cases/pins/ports.txt --doc doc/pinout.rst
+	$(PYTHON) tests/cases/pins/run_cases.py
+
+model-check: $(BUILD)/.dir
+	$(MAKE) -C model check BUILD=$(CURDIR)/$(BUILD)/model
+
+core: $(BUILD)/.dir
+	tests/tb_core/run.sh --simulator both --build $(BUILD)/tbcore
+
+host: $(BUILD)/.dir
+	$(PYTHON) tests/tb_host/run.py --simulator both --build $(BUILD)/tbhost
+
+link: $(BUILD)/.dir
+	$(PYTHON) tests/tb_link/run.py --simulator both --build $(BUILD)/tblink
+
+top: $(BUILD)/.dir
+	$(PYTHON) tests/tb/run_tb.py --set ci --build $(BUILD)/tbtop
+
+synth: $(BUILD)/.dir
+	scripts/synth.sh $(BUILD)/synth
+
+# OUTSIDE CI
+model: $(BUILD)/.dir
+	$(MAKE) -C formal OUT=$(CURDIR)/$(BUILD)/formal
+
+model-faults: $(BUILD)/.dir
+	$(MAKE) -C formal OUT=$(CURDIR)/$(BUILD)/formal check-faults
+
+figures: $(BUILD)/.dir
+	$(MAKE) -C model figures BUILD=$(CURDIR)/$(BUILD)/model
+
+mutants: $(BUILD)/.dir
+	$(PYTHON) tests/cases/mutants/run_selftest.py --quick
+	$(PYTHON) scripts/mutants/run.py --build $(BUILD)/mutants
+
+mutants-selftest: $(BUILD)/.dir
+	$(PYTHON) tests/cases/mutants/run_selftest.py
+
+link-long: $(BUILD)/.dir
+	$(PYTHON) tests/tb_link/run.py --simulator both --long --build $(BUILD)/tblink-long
+
+top-release: $(BUILD)/.dir
+	$(PYTHON) tests/tb/run_tb.py --set release --build $(BUILD)/tbtop-release
+
+pnr: $(BUILD)/.dir
+	scripts/pnr.sh $(BUILD)/pnr 1
+
+results: test model model-faults figures mutants link-long top-release pnr
