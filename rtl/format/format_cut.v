@@ -12,7 +12,7 @@ module format_cut (
     // partial sums two and one clocks ahead of the rest. Sums past 100 only
     // mark an octet as spent, so they saturate at 255.
 
-    function [6:0] room_of;
+    function automatic [6:0] room_of;
         input [7:0] ahead_cells;        // cells kept ahead of the octet
         begin
             if (ahead_cells > 8'd100)
@@ -24,7 +24,7 @@ module format_cut (
         end
     endfunction
 
-    function [7:0] saturated_sum;
+    function automatic [7:0] saturated_sum;
         input [7:0] first;
         input [7:0] second;
         reg   [8:0] sum;

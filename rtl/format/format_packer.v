@@ -239,7 +239,7 @@ module format_packer (
     // WAY READS AND BYPASS
     // The hold register loads at the next edge, so its enable leaves here
     // without a register.
-    function [5:0] row_place;           // {entry, way} of a FIFO position
+    function automatic [5:0] row_place;           // {entry, way} of a FIFO position
         input [4:0] row;
         case (row)
             5'd0:    row_place = {4'd0, 2'd0};

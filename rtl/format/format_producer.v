@@ -49,7 +49,7 @@ module format_producer (
     // in the capture clock, when only the bands' occupancy is known yet. The
     // current and following bands are kept one-hot so the walk needs no
     // search in its loop.
-    function [5:0] lowest_of;
+    function automatic [5:0] lowest_of;
         input [5:0] bands;
         integer band;
         reg     below;
@@ -62,7 +62,7 @@ module format_producer (
         end
     endfunction
 
-    function [5:0] size_of;
+    function automatic [5:0] size_of;
         input [5:0]  band_select;
         input [35:0] band_sizes_in;
         integer band;
@@ -271,7 +271,7 @@ module format_producer (
     reg        hit;
 
     // Position p of a band holds bank 4 (p div 12) + p mod 4.
-    function [3:0] bank_at;
+    function automatic [3:0] bank_at;
         input [5:0] position;
         bank_at = {position > 6'd23, position > 6'd11 && position < 6'd24 || position > 6'd35, position[1:0]};
     endfunction

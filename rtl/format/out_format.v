@@ -76,7 +76,7 @@ module out_format #(
         end
     end
 
-    function [1:0] modulo_three;
+    function automatic [1:0] modulo_three;
         input [7:0] number;
         integer step;
         reg [2:0] rest;
@@ -123,17 +123,17 @@ module out_format #(
     end
 
     // BIN ORDER
-    function integer bank_of;
+    function automatic integer bank_of;
         input integer bin_number;
         bank_of = 4 * ((bin_number / 12) % 4) + (bin_number % 12) % 4;
     endfunction
 
-    function integer row_of;
+    function automatic integer row_of;
         input integer bin_number;
         row_of = 3 * ((bin_number / 12) / 4) + (bin_number % 12) / 4;
     endfunction
 
-    function integer bin_of;
+    function automatic integer bin_of;
         input integer bank_number;
         input integer row_number;
         bin_of = 12 * (4 * (row_number / 3) + bank_number / 4) + 4 * (row_number % 3) + bank_number % 4;
