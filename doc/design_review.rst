@@ -5,7 +5,7 @@ The plan was reviewed against the requirements by reading alone, working each
 suspected fault through a concrete case. The table keeps every finding that
 was shown, with its fix and the test or run that covers it. A second reading
 of the plan added findings 16 to 19. The status column says whether that test
-or run exists and passes on the current design.
+or run exists and what it gave on the design as committed.
 
 Findings
 --------
@@ -30,7 +30,7 @@ Findings
        compares row and parity. Counts are final at window clock 38.
      - Murphi insertion model (fault variants a, b, d); stimulus
        ``back_to_back_boundary`` through the model and the top-level testbench
-     - model run; testbench open
+     - model passes, its fault variants fail; case passes in the core testbench (Verilator) and at the pins
    * - 2
      - Lanes are never cleared and an entry has no valid bit. A bank with 20
        cells in N-2 and 5 in N inserts ranks 5 to 19 of N-2 again in N.
@@ -38,7 +38,7 @@ Findings
      - The accepted count travels with its event, and the bank reads only
        ranks below it.
      - Murphi insertion model (fault variant c); stimulus ``dense_then_sparse``
-     - model run; testbench open
+     - model passes, fault variant fails; case passes in the core testbench (Verilator)
    * - 3
      - Per-event state in one register. N+1's CRC verdict lands while N's
        ranks 31 to 35 are judged, and N+2 overwrites N's block-RAM half while
@@ -48,7 +48,7 @@ Findings
        row. Event number and flags carried with the event.
      - Murphi insertion model (fault variant e); stimuli ``crc_after_saturated``
        and ``dense_then_same_rows``
-     - model run; testbench open
+     - model passes, fault variant fails; both cases pass in the core testbench (Verilator)
    * - 4
      - nextpnr does not relate two PLL outputs. A 10.2 ns ``clk120`` to
        ``clk80`` path passes where the edges leave 4.17 ns, and hold is never
@@ -58,7 +58,7 @@ Findings
        setup and hold. The crossing check fails any cross-domain delay above
        7.0 ns.
      - Crossing check on every routed run, seen to fail on a long path
-     - open
+     - check written and seen to fail on a tightened bound; no routed result yet, placement estimate 14.9 ns
    * - 5
      - ``clk_bx`` and the counter reset were planned as LVDS on banks 0 and 1,
        whose PIOs take single-ended inputs only, so the image cannot pack.
@@ -66,16 +66,15 @@ Findings
      - Both are LVCMOS25, ``clk_bx`` on a top PCLK input.
      - Pin check against the device database; ``ecppack`` of the I/O skeleton
        and of the full image
-     - see run records
+     - met: pin check passes and fails on 38 bad inputs; I/O skeleton packs
    * - 6
      - An 8-bit lane marker spanning word 1 never locks, and word 0 alone can
        be mimicked by a cell word repeated in a fixed slot.
      - serious
      - Word 0 only. Lock per link with all lanes agreeing after deskew and four
        good CRCs; a failed candidate moves on.
-     - Stimulus ``marker_mimic``; lock from every bit slip and several lane skews
-       in the top-level testbench
-     - open
+     - Stimulus ``marker_mimic``; link testbench cases ``cold_lock`` and ``false_marker``; top-level ``lock_skew`` runs
+     - passes in the link testbench (every slip, skews of 0 to 3 words, marker in a cell slot) and at the pins
    * - 7
      - After ``clk_bx`` returns, the counter reset is sampled only once the PLLs
        have relocked, so a counter reset sent soon after the return is lost.
@@ -85,7 +84,7 @@ Findings
        lock.
      - Top-level testbench: clock loss, return, counter reset at the first
        crossing after return
-     - open
+     - passes in the top-level release set under Verilator (``clock_loss``)
    * - 8
      - A delayed copy of request 41 runs again after 42, a host-domain reset
        forgets the replay buffer, and two outstanding requests are undefined.
@@ -95,7 +94,7 @@ Findings
        request. Side-effect commands name their target state.
      - Murphi host-protocol model with loss, duplication, reordering, delayed
        duplicates and resets of both ends
-     - model run
+     - model passes, six fault variants fail; host port testbench passes every trace
    * - 9
      - After a CLKDIVF reset the side SCLK starts on either of two 240 MHz
        edges, so the output latency moves by 4.17 ns between restarts.
@@ -104,7 +103,7 @@ Findings
        and resets the divider until it lands on the chosen edge.
      - Top-level testbench: repeated relocks with a random divider start phase;
        first output word at the same time every time
-     - open
+     - passes in the top-level release set under Verilator (``relock``, three relocks with random divider phase and PLL phase spread)
    * - 10
      - A spy trigger on an error is known only after the event has passed the
        input spy, and two spies armed at one boundary hold different events.
@@ -113,7 +112,7 @@ Findings
        after the trigger (3 to 95).
      - Top-level testbench: trigger on a truncated event, both spies hold it
        and the same 96 events
-     - open
+     - open: spy memories built but not wired into the top level
    * - 11
      - Kept bins at phi 0, 4 and 8 sit in one bank. At one list per clock from
        a bank, 72 one-cell bins give one cell per clock against the 2.67 the
@@ -123,13 +122,13 @@ Findings
        takes up to three lists (four cells) per clock from any banks.
      - Stimuli ``phi_0_4_8``, ``sparse_100_bins`` and ``one_bank_18_bins``;
        late-cell counter must stay zero
-     - model run; testbench open
+     - cases pass in the core testbench with no late cell (Verilator)
    * - 12
      - Word 1 had to carry a 12-bit crossing number and six flags.
      - moderate
      - Word 1 is an 8-bit event number and 8 flag bits.
      - Frame checks of every output word in the top-level testbench
-     - open
+     - met in the core and top-level testbenches
    * - 13
      - Ranks are given before the CRC verdict. Link 0 fails with 30 cells for
        bank 3, link 1 has 12 good cells for bank 3 after them, and six good
@@ -139,21 +138,21 @@ Findings
        five at a time. The rule is in the specification and the model, the
        drop counts report it and the event carries the link-error flag.
      - Stimulus ``crc_fail_saturated`` with its drop counts, word for word
-     - model run; testbench open
+     - case passes word for word in the core testbench and at the pins, with its drop counts
    * - 14
      - The merge network needs 9,400 to 12,200 LUT sites once distributed RAM
        is counted, and the parity fix adds about 2,300.
      - moderate
      - Resource table re-derived in the specification.
      - Utilisation of the first full placement
-     - open
+     - run: 79,364 LUT cells (94 percent) before the spy; not met, formatter over budget
    * - 15
      - While the main PLLs relock after a reference switch, the outputs send
        neither idle nor frames.
      - moderate
      - Outputs held low during relock, for a bounded gap, then idle.
      - Top-level testbench: clock loss measures the gap on every output link
-     - open
+     - passes in the top-level release set under Verilator (``clock_loss``, gap bound 15 us with the model's lock time)
    * - 16
      - The PLL domains take the crossing count from ``clk_bx`` with no fixed
        phase. A restart can take n or n+1, so the output moves by a crossing
@@ -166,7 +165,7 @@ Findings
        7.0 ns.
      - Crossing check on the ``clk_bx`` to ``clk120`` paths; top-level testbench
        restarts with the PLL phase offset varied within the bound
-     - not built
+     - open: the scheduled capture is built, the 1.0 ns lower bound is checked by nothing
    * - 17
      - After a reset of either end the host protocol drops every request:
        the board expects 1 while the host sends 501, and the host never
@@ -175,16 +174,15 @@ Findings
      - A SYNC request, answered whatever its number, returns the epoch and the
        next expected number. EXEC requests carry the epoch.
      - Murphi host-protocol model with a reset of each end
-     - model run
+     - model passes; host port testbench passes the reset traces
    * - 18
      - Re-centring the taps of a locked link moves its only sampling point
        into the eye edges, so live events fail their CRC and lock can drop.
      - serious
      - Taps are held while locked and scanned only during training. Drift is
        in the input eye budget.
-     - Top-level testbench: no link error on a healthy locked link over a long
-       run
-     - open
+     - Link testbench case ``long_run``
+     - passes in the link testbench: no tap moves and no error over 2,000 frames with drift
    * - 19
      - A PLL-domain reset after clock loss returns the active page and the
        orbit length to defaults, so cells use the old map with no flag.
@@ -192,4 +190,4 @@ Findings
      - Configuration lives in the ``clk_host`` domain and is reset only at
        power-up. Tables sit in EBR and are never cleared.
      - Top-level testbench: clock loss with page 1 and non-default settings
-     - not built
+     - passes in the top-level release set under Verilator (``clock_loss_page``); the 1.0 ns lower bound of finding 16 is still open
