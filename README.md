@@ -61,7 +61,8 @@ Outside CI:
 ## Status
 
 Figures come from the run records in `runs/` and from the testbench runs of
-commit f70d9ab, as noted per line.
+commit e79840d on a clean clone (top-level release set and CI set under
+Verilator, the other testbenches under both simulators), as noted per line.
 
 | Target | State | Figure and source |
 |---|---|---|
@@ -70,7 +71,7 @@ commit f70d9ab, as noted per line.
 | Model figures | measured | truncation efficiency 0.777 at half occupancy and 0.999 at 30 percent, no overflow from clusters (`runs/model-figures.md`) |
 | Murphi models under five minutes, faults found | met | 112 s and 111 s, 13 fault variants fail (`runs/murphi.md`) |
 | Main path word for word against the model, at the pins | met under Verilator on 18 of 19 classes | top-level release set: 33 of 36 runs pass, misses listed in `tests/tb/known_misses.txt` |
-| Fixed latency of at most 48 crossings | met in simulation, plan exceeded | 1,157.2 ns (46.29 crossings) on every event of every run, against 46 planned; the link path is 1.1 to 1.6 clocks over its line |
+| Fixed latency of at most 48 crossings | met in simulation, plan exceeded | 1,156.0 to 1,157.4 ns (46.24 to 46.30 crossings) over the release set, against 46 planned; within a run it moves only with the modelled PLL phase spread and clock drift; the link path is 1.1 to 1.6 clocks over its line |
 | Recovery without host action | met in simulation | clock loss, clock loss with page 1, three relocks and a link slip pass at the pins |
 | Host protocol and host port | met in simulation | 32 cases, the six model traces among them, under both simulators |
 | Link receiver | met in simulation but for one budget case | 13 of 14 cases; `arrival_budget` misses |
