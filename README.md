@@ -75,7 +75,7 @@ Verilator, the other testbenches under both simulators), as noted per line.
 | Recovery without host action | met in simulation | clock loss, clock loss with page 1, three relocks and a link slip pass at the pins |
 | Host protocol and host port | met in simulation | 32 cases, the six model traces among them, under both simulators |
 | Link receiver | met in simulation but for one budget case | 13 of 14 cases; `arrival_budget` misses |
-| Whole design fits and meets every clock | not met | 79,364 of 83,640 LUT cells (94 percent) before the spy is wired; not routed (`runs/first-pnr/`) |
+| Whole design fits and meets every clock | not met | 79,364 of 83,640 LUT cells (94 percent) before the spy is wired, not routed (`runs/first-pnr/`); CI synthesis of e79840d gives 78,207 (93 percent) |
 | Crossing check on routed results | not run | no routed result of the whole design |
 | Planted faults caught in CI | not met | the pin fault is caught, the two merge reset-value faults are not; not in CI |
 
