@@ -110,6 +110,10 @@ record.
   bit, but the bridge does not turn it into status 3.
 - The link receiver is 942 LUTs against its 900 share, and its SCLK side is
   limited by the block RAM's clock-to-output.
+- The DP16KD instance with its output register is written out three times
+  (host frame store, replay buffer, spy block), because yosys does not infer
+  the output register. It belongs in one wrapper. The link testbench keeps its
+  own corrected copy of the IDDRX2F model.
 
 **Timing and closure**
 
