@@ -190,4 +190,4 @@ Findings
      - Configuration lives in the ``clk_host`` domain and is reset only at
        power-up. Tables sit in EBR and are never cleared.
      - Top-level testbench: clock loss with page 1 and non-default settings
-     - passes in the top-level release set under Verilator (``clock_loss_page``); the 1.0 ns lower bound of finding 16 is still open
+     - passes in the top-level release set under Verilator (``clock_loss_page``), which checks the page select only; other non-default registers across a clock loss are not yet checked
