@@ -21,10 +21,12 @@ module DCSC #(
         if (DCSMODE != "POS" && DCSMODE != "NEG")
             $fatal(1, "%m: DCSMODE %0s is not modelled", DCSMODE);
 
-    function clock_of(input [1:0] choice);
+    // The clocks are arguments, because a continuous assignment is only
+    // sensitive to what it passes to a function.
+    function clock_of(input [1:0] choice, input clock0, input clock1);
         case (choice)
-            2'd2:    clock_of = CLK1;
-            2'd1:    clock_of = CLK0;
+            2'd2:    clock_of = clock1;
+            2'd1:    clock_of = clock0;
             default: clock_of = IDLE_LEVEL;
         endcase
     endfunction
@@ -39,11 +41,12 @@ module DCSC #(
     initial current = 2'd0;
 
     always @(choice or CLK0 or CLK1)
-        if (current != choice && clock_of(current) == IDLE_LEVEL && clock_of(choice) == IDLE_LEVEL)
+        if (current != choice && clock_of(current, CLK0, CLK1) == IDLE_LEVEL
+            && clock_of(choice, CLK0, CLK1) == IDLE_LEVEL)
             current = choice;
 
     // ASYNCHRONOUS MODE
     // The output follows the select at once and can cut a pulse.
-    assign DCSOUT = MODESEL ? (choice == 2'd0 ? 1'b0 : clock_of(choice)) : clock_of(current);
+    assign DCSOUT = MODESEL ? (choice == 2'd0 ? 1'b0 : clock_of(choice, CLK0, CLK1)) : clock_of(current, CLK0, CLK1);
 
 endmodule

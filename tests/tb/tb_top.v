@@ -1113,7 +1113,10 @@ module tb_top;
                       $sformatf("access to domain %0d in reset answered %0d", domain, status));
             end
             register_write(`TB_SOFT_RESET, 32'd0);
-            wait (!domain_reset_level(domain));
+            // Icarus does not wake a wait on a function of other scopes, so
+            // the reset net is polled on the host clock.
+            while (domain_reset_level(domain))
+                @(posedge `TB_HOST_CLOCK);
             if (domain < 2) begin
                 bus_access(1'b0, address, 32'd0, data, status);
                 check(status == `TB_STATUS_IN_RESET || status == `TB_STATUS_OK,
