@@ -24,6 +24,15 @@ CASE_TIMEOUT = "60"
 # runs in under a second.
 CORE_ENVIRONMENT = {"TB_TIMEOUT": CASE_TIMEOUT, "MAKEFLAGS": "OPT_FAST=-O0 OPT_GLOBAL=-O0"}
 
+# A mutant changes one source, so most of Verilator's C++ files are the same
+# as in the baseline build. Where ccache is installed they are taken from its
+# cache, which brings a mutant build down to about 20 s. Paths are hashed
+# relative to build/, so the copies of the tree in different runs share it.
+CACHE = os.path.join(ROOT, "build", "ccache")
+if shutil.which("ccache"):
+    CORE_ENVIRONMENT.update({"OBJCACHE": "ccache", "CCACHE_DIR": CACHE,
+                             "CCACHE_BASEDIR": os.path.realpath(os.path.join(ROOT, "build"))})
+
 CHECK_FILES = {"core": ".v", "pins": ".lpf"}
 PINS_COMMAND = ["python3", "scripts/check_pins.py", "--ports", "tests/cases/pins/ports.txt", "--doc", "doc/pinout.rst"]
 
@@ -69,12 +78,13 @@ def execute(command, tree, log_path, environment=None):
 
 
 # CHECKS
-def core_check(tree, directory, cases, mutant=None):
+def core_check(tree, directory, cases, shared_model, mutant=None):
     build = os.path.join(directory, "tbcore")
     os.makedirs(build, exist_ok=True)
 
-    # Every run shares one build of the reference model, which no row changes.
-    shared_model = os.path.join(os.path.dirname(os.path.abspath(directory)), "model")
+    # Every check shares one build of the reference model, which no row
+    # changes. The tree is copied with its file times, so make rebuilds the
+    # model only when its sources change.
     os.makedirs(shared_model, exist_ok=True)
     link = os.path.join(build, "model")
     if not os.path.islink(link):
@@ -130,9 +140,9 @@ def case_list(row):
     return [name for name in re.split(r"[ ,]+", row["cases"].strip()) if name]
 
 
-def run_check(tree, row, directory, mutant=None, cases=None):
+def run_check(tree, row, directory, model, mutant=None, cases=None):
     if row["check"] == "core":
-        return core_check(tree, directory, cases or case_list(row), mutant)
+        return core_check(tree, directory, cases or case_list(row), model, mutant)
     if row["check"] == "pins":
         return pins_check(tree, directory, mutant or os.path.join(tree, row["file"]))
     return Verdict("error", "unknown check %s" % row["check"])
@@ -144,6 +154,7 @@ def main():
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "mutants"))
     parser.add_argument("--only", nargs="+", metavar="ID", help="run these rows alone")
     parser.add_argument("--partial", action="store_true", help="leave out the rule on the number and kind of rows")
+    parser.add_argument("--model", help="build folder of the reference model (default BUILD/model)")
     args = parser.parse_args()
     sys.stdout.reconfigure(line_buffering=True)
     begin = time.time()
@@ -166,7 +177,7 @@ def main():
     # The baselines and every mutant see the same files, even if the working
     # tree is edited during the run.
     tree = snapshot(build)
-    shutil.rmtree(os.path.join(build, "model"), ignore_errors=True)
+    model = os.path.abspath(args.model or os.path.join(build, "model"))
 
     # APPLY
     results = {}
@@ -201,7 +212,7 @@ def main():
         if check == "core":
             wanted = [case_list(row) for row in applied]
             cases = ["all"] if ["all"] in wanted else sorted({name for names in wanted for name in names})
-        baselines[check] = run_check(tree, applied[0], directory, cases=cases)
+        baselines[check] = run_check(tree, applied[0], directory, model, cases=cases)
         print("baseline %s: %s (%s)" % (check, baselines[check].state, baselines[check].detail))
 
     # MUTANTS
@@ -214,7 +225,7 @@ def main():
             results[row["id"]] = ("cannot judge", "the %s check fails without the mutant" % row["check"])
             continue
         started = time.time()
-        verdict = run_check(tree, row, os.path.dirname(path), mutant=path)
+        verdict = run_check(tree, row, os.path.dirname(path), model, mutant=path)
         seconds = time.time() - started
         label = {"failed": "caught", "passed": "NOT CAUGHT", "unbuilt": "does not build",
                  "error": "check error"}[verdict.state]

@@ -69,6 +69,14 @@ def read_actual(path):
             unknowns.append(" ".join(fields[1:]))
         elif kind == "note":
             notes.append(" ".join(fields[1:]))
+        elif kind == "lost" and len(fields) == 2:
+            # cut by a reset and sent again, so only the later lines count
+            event = int(fields[1])
+            for key in [key for key in values if key[0] != "verdict" and key[1] == event]:
+                del values[key]
+            for key in [key for key in lists if key[0] == event]:
+                del lists[key]
+            notes.append(f"event {event} cut by the reset")
         elif kind == "done":
             done = True
         else:

@@ -47,17 +47,39 @@ build() {           # directory, replacement files
         || { tail -20 "$directory.log"; echo "FAIL negative.sh: build of $directory failed"; exit 1; }
 }
 
-# RUNNER ON A REVERSED TIE RULE
-# A new cell goes ahead of an equal energy, so the bank lists change
-# under the listed formatter misses and the run must fail.
+# RUNNER LISTS
+# run.sh works on a copy of the tree whose lists are changed. A variant
+# without settings must stop the run. A new cell put ahead of an equal
+# energy changes the bank lists, which must fail a case listed as a
+# formatter miss, and a case listed as a Verilator miss must not pass.
+# The copy keeps the file times, so the model build of the default run is
+# taken as up to date.
+TREE=$OUT/tree
+mkdir -p "$TREE/tests" "$OUT/tree/run"
+cp -rp rtl model "$TREE/"
+cp -rp tests/tb_core tests/cases "$TREE/tests/"
+ln -s "$ROOT/build/tbcore/model" "$OUT/tree/run/model"
+echo "no_settings typical" >> "$TREE/tests/tb_core/variants.txt"
+if "$TREE/tests/tb_core/run.sh" --simulator verilator --build "$OUT/tree/run" hand_event > "$OUT/tree/variant.out" 2>&1; then
+    missed "runner took a variant without settings"
+else
+    expect_text "$OUT/tree/variant.out" "variant no_settings needs a case and settings" "variant without settings"
+fi
+sed -i '$d' "$TREE/tests/tb_core/variants.txt"
+
+cat >> "$TREE/tests/tb_core/known_misses.txt" <<'LIST'
+equal_energies verilator formatter: listed here to see the bank lists checked
+phi_0_4_8 verilator listed here to see a pass refused
+LIST
 mutate rtl/core/insert_bank.v "$OUT/tie/insert_bank.v" \
     "assign stays[entry] = stage2_list[24*entry +: 14] >= stage2_cell[13:0];" \
     "assign stays[entry] = stage2_list[24*entry +: 14] > stage2_cell[13:0];"
-if "$HERE/run.sh" --simulator verilator --build "$OUT/tie/run" --replace "$OUT/tie/insert_bank.v" \
-        > "$OUT/tie/run.out" 2>&1; then
+if "$TREE/tests/tb_core/run.sh" --simulator verilator --build "$OUT/tree/run" --replace "$OUT/tie/insert_bank.v" \
+        equal_energies phi_0_4_8 > "$OUT/tie/run.out" 2>&1; then
     missed "runner passed with the tie rule reversed"
 else
-    expect_text "$OUT/tie/run.out" "listed miss fails ahead of the formatter: equal_energies" "reversed tie rule fails the runner"
+    expect_text "$OUT/tie/run.out" "listed miss fails ahead of the formatter: equal_energies [verilator]" "reversed tie rule fails the runner"
+    expect_text "$OUT/tie/run.out" "listed miss now passes: phi_0_4_8 [verilator]" "listed Verilator miss that passes"
 fi
 grep -E '^(FAIL|listed|unexpected|[0-9]+ passed)' "$OUT/tie/run.out" | sed 's/^/    /'
 
@@ -106,6 +128,26 @@ expect_text "$OUT/mutants.act" "is not idle" "filler frame not idle"
 expect_text "$OUT/mutants.act" "overflow 0 counted 1 in filler event" "count in a filler event"
 expect_text "$OUT/mutants.act" "error no acknowledge from port 0" "register port without acknowledge"
 
+# RESET IN TRAFFIC
+# A match bit set in reset, and unpacker counters that reset clears.
+RESET_SETTINGS=$(awk '$1 == "reset_in_traffic" { $1 = ""; $2 = ""; print }' "$HERE/variants.txt")
+[ -n "$RESET_SETTINGS" ] || { echo "FAIL negative.sh: no reset_in_traffic in variants.txt"; exit 1; }
+python3 "$HERE/stimulus.py" tests/cases/stimulus/typical.case "$OUT/typical"
+mutate rtl/core/merge_network.v "$OUT/reset/merge_network.v" \
+    "cell_match <= reset120 ? 80'd0 : match_next;" "cell_match <= reset120 ? 80'd1 : match_next;"
+mutate rtl/core/cell_unpack.v "$OUT/reset/cell_unpack.v" \
+    "unmapped    <= ((clearing && offset == 4'd0) ? 32'd0 : unmapped)" \
+    "unmapped    <= ((clearing && offset == 4'd0) || clk120_reset ? 32'd0 : unmapped)"
+build "$OUT/reset/verilator" "$OUT"/reset/*.v
+"$OUT/reset/verilator/Vtb_core" +stimulus="$OUT/typical" +actual="$OUT/reset.act" $RESET_SETTINGS > /dev/null
+expect_text "$OUT/reset.act" "crc_skip 0 counted 1 in filler event" "skipped phantom cell after the release"
+expect_text "$OUT/reset.act" "error unmapped 0 fell from" "counter cleared by the reset"
+
+# The cut event 5 must be compared on the lines that follow its "lost" line
+"$OUT/stock/Vtb_core" +stimulus="$OUT/typical" +actual="$OUT/reset_stock.act" $RESET_SETTINGS > /dev/null
+awk '$1 == "lost" && $2 == 5 { cut = 1 } !(cut && $1 ~ /^(out|count|list)$/ && $2 == 5) { print }' \
+    "$OUT/reset_stock.act" > "$OUT/not_resent.act"
+
 # COMPARISON
 EXPECTED=$ROOT/build/tbcore/model/hand/verilator.exp
 "$OUT/stock/Vtb_core" +stimulus="$OUT/hand" +actual="$OUT/hand.act" > /dev/null
@@ -130,6 +172,7 @@ check_compare "$EXPECTED" "$OUT/missing.act" "event 0 out link 3 missing" "missi
 check_compare "$OUT/missing.exp" "$OUT/hand.act" "unexpected line for event 0 (out)" "frame the model does not have"
 check_compare "$EXPECTED" "$OUT/unparsed.act" "unparsed line" "unparsed testbench line"
 check_compare "$EXPECTED" "$OUT/list.act" "event 0 bin 4 holds 2 02401f" "bank list differs from the frames"
+check_compare "$ROOT/build/tbcore/model/expected/typical.exp" "$OUT/not_resent.act" "FAIL: event 5 " "cut event not sent again"
 
 # CASE CONVERTER
 sed '$s/ [0-9a-f]*$//' tests/cases/model/hand_event.case > "$OUT/short_frame.case"

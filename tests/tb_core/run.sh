@@ -39,6 +39,20 @@ for file in tests/cases/stimulus/*.case; do
     CASE_FILE[$(basename "$file" .case)]=$file
 done
 CASE_FILE[hand_event]=tests/cases/model/hand_event.case
+
+# A variant plays a case with testbench settings of its own and is compared
+# with the case's expected file.
+declare -A BASE SETTINGS
+[ -f "$HERE/variants.txt" ] || { echo "FAIL run.sh: variants.txt missing"; exit 1; }
+while read -r name base settings; do
+    case $name in ''|'#'*) continue ;; esac
+    [ -n "${CASE_FILE[$base]:-}" ] && [ -n "$settings" ] \
+        || { echo "FAIL run.sh: variant $name needs a case and settings"; exit 1; }
+    [ -z "${CASE_FILE[$name]:-}" ] || { echo "FAIL run.sh: variant $name repeats a name"; exit 1; }
+    CASE_FILE[$name]=${CASE_FILE[$base]}
+    BASE[$name]=$base
+    SETTINGS[$name]=$settings
+done < "$HERE/variants.txt"
 [ ${#SELECTED[@]} -gt 0 ] || SELECTED=($(printf '%s\n' "${!CASE_FILE[@]}" | LC_ALL=C sort))
 for name in "${SELECTED[@]}"; do
     [ -n "${CASE_FILE[$name]:-}" ] || { echo "FAIL run.sh: no case named $name"; exit 2; }
@@ -48,7 +62,8 @@ done
 make -s -C model BUILD="$BUILD/model" hand cases > "$BUILD/model.log" 2>&1 \
     || { cat "$BUILD/model.log"; echo "FAIL run.sh: reference model run failed"; exit 1; }
 expected_file() {
-    if [ "$1" = hand_event ]; then echo "$BUILD/model/hand/verilator.exp"; else echo "$BUILD/model/expected/$1.exp"; fi
+    local base=${BASE[$1]:-$1}
+    if [ "$base" = hand_event ]; then echo "$BUILD/model/hand/verilator.exp"; else echo "$BUILD/model/expected/$base.exp"; fi
 }
 
 # SOURCES
@@ -86,6 +101,7 @@ done
 # Two cases run at a time. Each run leaves NAME.SIMULATOR.{act,log,result,seconds}.
 run_case() {
     local name=$1 case_file=$2 expected=$3
+    local settings=($4)
     local stimulus=$BUILD/stimulus/$name
     python3 "$HERE/stimulus.py" "$case_file" "$stimulus" > "$BUILD/runs/$name.stimulus.log" 2>&1 \
         || { for simulator in $SIMULATORS; do
@@ -101,7 +117,8 @@ run_case() {
         esac
         rm -f "$prefix.act"
         local begin=$(date +%s.%N) status=0
-        timeout "$TIMEOUT" "${command[@]}" +stimulus="$stimulus" +actual="$prefix.act" > "$prefix.log" 2>&1 || status=$?
+        timeout "$TIMEOUT" "${command[@]}" +stimulus="$stimulus" +actual="$prefix.act" "${settings[@]}" \
+            > "$prefix.log" 2>&1 || status=$?
         awk -v begin="$begin" -v end="$(date +%s.%N)" 'BEGIN { printf "%.1f\n", end - begin }' > "$prefix.seconds"
         if [ $status -eq 124 ]; then
             echo "FAIL: time-out after $TIMEOUT s" > "$prefix.result"
@@ -119,8 +136,8 @@ export BUILD HERE SIMULATORS TIMEOUT
 rm -rf "$BUILD/runs"
 mkdir -p "$BUILD/runs"
 for name in "${SELECTED[@]}"; do
-    printf '%s\0%s\0%s\0' "$name" "${CASE_FILE[$name]}" "$(expected_file "$name")"
-done | xargs -0 -n 3 -P 2 bash -c 'run_case "$@"' run_case
+    printf '%s\0%s\0%s\0%s\0' "$name" "${CASE_FILE[$name]}" "$(expected_file "$name")" "${SETTINGS[$name]:-}"
+done | xargs -0 -n 4 -P 2 bash -c 'run_case "$@"' run_case
 
 # RESULTS
 passed=0
@@ -186,36 +203,52 @@ done
 } | tee "$BUILD/times.txt"
 
 # KNOWN MISSES
-# A listed case that passes fails the run as much as an unlisted failure. A
-# reason that starts with "formatter:" also needs the case's bank lists to
-# match the model, so a fault ahead of the formatter is still caught while
-# the formatter's own misses are listed.
+# Each line names a case, the simulator it fails under (icarus, verilator or
+# both) and the reason. A listed case that passes under that simulator fails
+# the run as much as an unlisted failure. A reason that starts with
+# "formatter:" also needs the case's bank lists to match the model, so a
+# fault ahead of the formatter is still caught while the formatter's own
+# misses are listed.
 status=0
 [ -f "$HERE/known_misses.txt" ] || { echo "FAIL run.sh: known_misses.txt missing"; exit 1; }
-declare -A REASON
-while read -r name reason; do
+declare -A REASON MISSED_UNDER
+while read -r name simulator reason; do
     case $name in ''|'#'*) continue ;; esac
+    case $simulator in
+        icarus|verilator|both) ;;
+        *) echo "known_misses.txt gives no simulator for $name"; status=1; continue ;;
+    esac
     [ -n "$reason" ] || { echo "known_misses.txt gives no reason for $name"; status=1; }
     [ -n "${CASE_FILE[$name]:-}" ] || [ "$name" = unknown_after_reset ] \
         || { echo "known_misses.txt names no case: $name"; status=1; }
     REASON[$name]=$reason
+    MISSED_UNDER[$name]=$simulator
 done < "$HERE/known_misses.txt"
 
+listed() {          # case, simulator
+    [ "${MISSED_UNDER[$1]:-}" = both ] || [ "${MISSED_UNDER[$1]:-}" = "$2" ]
+}
+
 for name in "${SELECTED[@]}"; do
-    if [ "${RESULT[$name]}" != PASS ] && [ -z "${REASON[$name]:-}" ]; then
-        echo "unexpected failure: $name"
-        status=1
-    elif [ "${RESULT[$name]}" = PASS ] && [ -n "${REASON[$name]:-}" ]; then
-        echo "listed miss now passes: $name"
-        status=1
-    elif [[ "${REASON[$name]:-}" == formatter:* ]] && [ "$name" != unknown_after_reset ]; then
-        for simulator in $SIMULATORS; do
-            if grep -qs 'bank lists\? differ' "$BUILD/runs/$name.$simulator.result"; then
-                echo "listed miss fails ahead of the formatter: $name [$simulator] $(cut -d' ' -f2- "$BUILD/runs/$name.$simulator.result")"
-                status=1
-            fi
-        done
-    fi
+    for simulator in $SIMULATORS; do
+        if [ "$name" = unknown_after_reset ]; then
+            [ $simulator = icarus ] || continue
+            [ "${RESULT[$name]}" = PASS ] && result=PASS || result=FAIL
+        else
+            result=$(cat "$BUILD/runs/$name.$simulator.result" 2>/dev/null || echo "FAIL: no result")
+        fi
+        if [ "$result" != PASS ] && ! listed "$name" $simulator; then
+            echo "unexpected failure: $name [$simulator]"
+            status=1
+        elif [ "$result" = PASS ] && listed "$name" $simulator; then
+            echo "listed miss now passes: $name [$simulator]"
+            status=1
+        elif [[ "${REASON[$name]:-}" == formatter:* ]] && [ "$name" != unknown_after_reset ] \
+                && grep -qs 'bank lists\? differ' "$BUILD/runs/$name.$simulator.result"; then
+            echo "listed miss fails ahead of the formatter: $name [$simulator] $(cut -d' ' -f2- "$BUILD/runs/$name.$simulator.result")"
+            status=1
+        fi
+    done
 done
 
 echo "$passed passed, $failed failed"

@@ -143,6 +143,7 @@ module tb_core;
     reg         plan_valid  [0:MAX_SCHEDULE-1];
     reg [4:0]   plan_lock   [0:MAX_SCHEDULE-1];
     reg [4:0]   plan_good   [0:MAX_SCHEDULE-1];
+    reg         plan_lost   [0:MAX_SCHEDULE-1];  // cut by the reset, sent again later
     integer     case_start  [0:MAX_EVENTS-1];  // scheduled event of each case event
     integer     cases_started = 0;
     integer     loaded_through = -1;           // case events whose table lines are written
@@ -151,6 +152,22 @@ module tb_core;
     integer     schedule_limit = MAX_SCHEDULE;
     integer     timeout_clocks = TIMEOUT_CLOCKS;
     reg         wanted_page = 1'b0;
+
+    // RESET IN TRAFFIC
+    // With +reset_event=K the clk120 and clk80 resets are asserted in phase
+    // +reset_phase of case event K and held for at least +reset_events whole
+    // events. The clock numbers stay at NEVER without a reset.
+    localparam integer NEVER = 32'h7FFFFFFF;
+
+    integer     reset_event = -1;
+    integer     reset_phase = 48;
+    integer     reset_events = 2;
+    integer     reset_scheduled = NEVER;       // scheduled event that takes the reset
+    integer     release_event = NEVER;         // scheduled event whose phase 0 ends it
+    integer     assert120 = NEVER;             // first clk120 clock with the reset high
+    integer     release120 = NEVER;            // first clk120 clock with it low again
+    integer     assert80 = NEVER;
+    integer     release80 = NEVER;
 
     // DESIGN INPUTS
     reg          reset120 = 1'b1;
@@ -359,21 +376,78 @@ module tb_core;
     // COUNTS
     task record_count(input integer scheduled, input string name, input integer index, input [31:0] amount);
         begin
-            if (scheduled >= 0 && plan_case[scheduled] >= 0)
+            if (scheduled >= 0 && plan_lost[scheduled])
+                ;
+            else if (scheduled >= 0 && plan_case[scheduled] >= 0)
                 $fwrite(actual, "count %0d %0s %0d %0d\n", plan_case[scheduled], name, index, amount);
             else if (scheduled >= 0 && amount !== 32'd0)
                 report_error(FILLER_COUNT, $sformatf("%0s %0d counted %0d in filler event %0d", name, index, amount, scheduled));
         end
     endtask
 
+    // The first read of a counter after the reset only takes a new base,
+    // because the events cut by the reset leave counts the model does not
+    // give. The counters keep their values through the reset, so the new
+    // value may not be below the old one.
+    function in_reset120(input integer clock);
+        in_reset120 = clock >= assert120 && clock < release120;
+    endfunction
+
+    function resumed(input integer previous_read, input integer clock, input integer assert_clock);
+        resumed = previous_read < assert_clock && clock >= assert_clock;
+    endfunction
+
+    task check_kept(input string name, input integer index, input [31:0] kept, input [31:0] value);
+        begin
+            if (value < kept)
+                report_error(GENERAL, $sformatf("%0s %0d fell from %0d to %0d across the reset", name, index, kept, value));
+        end
+    endtask
+
     // SCHEDULE
+    // Case events whose last frame word has not left by the assertion are
+    // marked lost and sent again after the release. The events from the
+    // reset to the release, and the one that starts at the release, are
+    // fillers, because the event timer marks no event valid until it has a
+    // synchronized crossing count again.
+    task plan_reset(input integer started);
+        integer scheduled, first_lost, number;
+        begin
+            reset_scheduled = started;
+            assert120 = FIRST_CLOCK + FRAME_WORDS * started + reset_phase;
+            assert80 = (4 * (assert120 - 1) + 5) / 6 + 1;
+            first_lost = cases_started;
+            for (scheduled = started - 2; scheduled <= started; scheduled = scheduled + 1)
+                if (scheduled >= 0 && plan_case[scheduled] >= 0) begin
+                    plan_lost[scheduled] = 1'b1;
+                    if (plan_case[scheduled] < first_lost)
+                        first_lost = plan_case[scheduled];
+                    $fwrite(actual, "lost %0d\n", plan_case[scheduled]);
+                end
+            cases_started = first_lost;
+            last_event = -1;
+
+            // The window timer leaves reset with parity 0, so the release is
+            // put on phase 0 of an event that follows an even one.
+            release_event = started + reset_events + 1;
+            number = ({24'd0, plan_number[started]} + release_event - 1 - started) % ORBIT_EVENTS;
+            if (number % 2 != 0)
+                release_event = release_event + 1;
+            release120 = FIRST_CLOCK + FRAME_WORDS * release_event;
+            release80 = FIRST_CLOCK80 + 36 * release_event;
+            $fwrite(actual, "note reset from clk120 clock %0d, released at scheduled event %0d\n",
+                    assert120 - FIRST_CLOCK, release_event);
+        end
+    endtask
+
     task plan_next(input integer next);
         integer index, following;
         reg [7:0] previous;
         begin
             index = cases_started;
             previous = plan_number[next - 1];
-            if (index < event_count && loaded_through >= index
+            plan_lost[next] = 1'b0;
+            if (index < event_count && loaded_through >= index && (next < reset_scheduled || next > release_event)
                 && ({24'd0, previous} + 1) % 6 == {24'd0, case_number(index)} % 6) begin
                 plan_case[next]   = index;
                 plan_number[next] = case_number(index);
@@ -402,15 +476,24 @@ module tb_core;
 
     // Word p of every link is presented in phase p, as the elastic FIFOs
     // deliver it. The verdicts of an event come in its phase 55, which is
-    // phase 1 of the next event.
+    // phase 1 of the next event. While the reset is held, the timer and link
+    // inputs take their reset values from the clock after the assertion.
     always @(posedge clk120) begin : schedule
         integer phase, scheduled, link, index;
         #1;
         phase = clock_phase(cycle120);
         scheduled = clock_event(cycle120);
-        reset120 = phase < 0;
+        reset120 = phase < 0 || (cycle120 >= assert120 && cycle120 < release120);
 
-        if (phase >= 0) begin
+        if (cycle120 > assert120 && cycle120 < release120) begin
+            event_phase = 6'd0;
+            event_number = 8'd0;
+            event_valid = 1'b0;
+            link_word = 80'd0;
+            word_valid = 5'd0;
+            verdict_strobe = 5'd0;
+            verdict = 5'd0;
+        end else if (phase >= 0) begin
             event_phase = phase[5:0];
             if (phase == 0) begin
                 event_number = plan_number[scheduled];
@@ -424,16 +507,18 @@ module tb_core;
 
             verdict_strobe = phase == 1 && scheduled > 0 ? 5'h1F : 5'h00;
             verdict = phase == 1 && scheduled > 0 ? plan_good[scheduled - 1] : 5'h00;
+        end
 
-            if (phase == 20) begin
-                if (scheduled + 1 >= schedule_limit) begin
-                    report_error(GENERAL, "schedule too long");
-                    $fclose(actual);
-                    $finish;
-                end
-                plan_next(scheduled + 1);
-                page_select = wanted_page;
+        if (phase == 20) begin
+            if (scheduled + 1 >= schedule_limit) begin
+                report_error(GENERAL, "schedule too long");
+                $fclose(actual);
+                $finish;
             end
+            if (reset_event >= 0 && reset_scheduled == NEVER && plan_case[scheduled] == reset_event)
+                plan_reset(scheduled);
+            plan_next(scheduled + 1);
+            page_select = wanted_page;
         end
     end
 
@@ -445,8 +530,13 @@ module tb_core;
         reg [7:0] number;
         #1;
         window_count = cycle80 - FIRST_CLOCK80;
-        reset80 = window_count < 0;
-        if (window_count >= 0) begin
+        reset80 = window_count < 0 || (cycle80 >= assert80 && cycle80 < release80);
+        if (cycle80 > assert80 && cycle80 < release80) begin
+            window_start = 1'b0;
+            window_clock = 6'd0;
+            window_parity = 1'b0;
+            window_slot = 2'd0;
+        end else if (window_count >= 0) begin
             window = (window_count + 36 - WINDOW_OFFSET) / 36 - 1;
             number = window >= 0 ? plan_number[window] : plan_number[0] - 8'd1;
             position = ((window_count - WINDOW_OFFSET) % 36 + 36) % 36;
@@ -554,18 +644,32 @@ module tb_core;
     generate
         for (link_index = 0; link_index < LINKS; link_index = link_index + 1) begin : unpack_counters
             initial begin : reader
-                integer scheduled;
+                integer scheduled, previous_read;
+                reg fresh;
                 reg [31:0] value, unmapped, zero_energy;
+                previous_read = 0;
                 wait_phase(3);
                 forever begin
                     scheduled = clock_event(cycle120) - 1;
-                    access120(link_index, 1'b0, low_half(32'h1000 + 32'h40 * link_index), 32'd0, value);
-                    record_count(scheduled, "unmapped", link_index, value - unmapped);
-                    unmapped = value;
-                    next_clock;
-                    access120(link_index, 1'b0, low_half(32'h1004 + 32'h40 * link_index), 32'd0, value);
-                    record_count(scheduled, "zero_energy", link_index, value - zero_energy);
-                    zero_energy = value;
+                    fresh = resumed(previous_read, cycle120, assert120);
+                    if (!in_reset120(cycle120)) begin
+                        previous_read = cycle120;
+                        access120(link_index, 1'b0, low_half(32'h1000 + 32'h40 * link_index), 32'd0, value);
+                        if (fresh)
+                            check_kept("unmapped", link_index, unmapped, value);
+                        else
+                            record_count(scheduled, "unmapped", link_index, value - unmapped);
+                        unmapped = value;
+                        next_clock;
+                    end
+                    if (!in_reset120(cycle120)) begin
+                        access120(link_index, 1'b0, low_half(32'h1004 + 32'h40 * link_index), 32'd0, value);
+                        if (fresh)
+                            check_kept("zero_energy", link_index, zero_energy, value);
+                        else
+                            record_count(scheduled, "zero_energy", link_index, value - zero_energy);
+                        zero_energy = value;
+                    end
                     wait_phase(3);
                 end
             end
@@ -573,66 +677,101 @@ module tb_core;
     endgenerate
 
     initial begin : overflow_reader
-        integer scheduled, bank;
+        integer scheduled, bank, previous_read;
+        reg fresh;
         reg [31:0] value;
         reg [31:0] overflow [0:BANKS-1];
+        previous_read = 0;
         wait_phase(9);
         forever begin
             scheduled = clock_event(cycle120) - 1;
-            for (bank = 0; bank < BANKS; bank = bank + 1) begin
-                access120(MERGE_PORT, 1'b0, 16'h2000 + 16'h0010 * bank[15:0], 32'd0, value);
-                record_count(scheduled, "overflow", bank, value - overflow[bank]);
-                overflow[bank] = value;
-                next_clock;
-            end
+            fresh = resumed(previous_read, cycle120, assert120);
+            for (bank = 0; bank < BANKS; bank = bank + 1)
+                if (!in_reset120(cycle120)) begin
+                    previous_read = cycle120;
+                    access120(MERGE_PORT, 1'b0, 16'h2000 + 16'h0010 * bank[15:0], 32'd0, value);
+                    if (fresh)
+                        check_kept("overflow", bank, overflow[bank], value);
+                    else
+                        record_count(scheduled, "overflow", bank, value - overflow[bank]);
+                    overflow[bank] = value;
+                    next_clock;
+                end
             wait_phase(9);
         end
     end
 
     initial begin : truncation_reader
-        integer scheduled;
+        integer scheduled, previous_read;
+        reg fresh;
         reg [31:0] value, truncated, truncated_bins, late_cells;
         late_cells = 32'd0;
+        previous_read = 0;
         wait_phase(40);
         forever begin
             scheduled = clock_event(cycle120) - 2;
-            access120(FORMAT_PORT, 1'b0, 16'h3000, 32'd0, value);
-            record_count(scheduled, "truncated", 0, value - truncated);
-            truncated = value;
-            next_clock;
-            access120(FORMAT_PORT, 1'b0, 16'h3004, 32'd0, value);
-            record_count(scheduled, "truncated_bins", 0, value - truncated_bins);
-            truncated_bins = value;
-            next_clock;
-            access120(FORMAT_PORT, 1'b0, 16'h3008, 32'd0, value);
-            if (^value === 1'bx)
-                report_error(LATE, $sformatf("late-cell counter unknown after event %0d", scheduled));
-            else if (value != late_cells && scheduled >= 0)
-                report_error(LATE, $sformatf("%0d late cells in event %0d", value - late_cells, scheduled));
-            late_cells = value;
+            fresh = resumed(previous_read, cycle120, assert120);
+            if (!in_reset120(cycle120)) begin
+                previous_read = cycle120;
+                access120(FORMAT_PORT, 1'b0, 16'h3000, 32'd0, value);
+                if (fresh)
+                    check_kept("truncated", 0, truncated, value);
+                else
+                    record_count(scheduled, "truncated", 0, value - truncated);
+                truncated = value;
+                next_clock;
+            end
+            if (!in_reset120(cycle120)) begin
+                access120(FORMAT_PORT, 1'b0, 16'h3004, 32'd0, value);
+                if (fresh)
+                    check_kept("truncated_bins", 0, truncated_bins, value);
+                else
+                    record_count(scheduled, "truncated_bins", 0, value - truncated_bins);
+                truncated_bins = value;
+                next_clock;
+            end
+            if (!in_reset120(cycle120)) begin
+                access120(FORMAT_PORT, 1'b0, 16'h3008, 32'd0, value);
+                if (^value === 1'bx)
+                    report_error(LATE, $sformatf("late-cell counter unknown after event %0d", scheduled));
+                else if (fresh)
+                    check_kept("late-cell counter", 0, late_cells, value);
+                else if (value != late_cells && scheduled >= 0 && !plan_lost[scheduled])
+                    report_error(LATE, $sformatf("%0d late cells in event %0d", value - late_cells, scheduled));
+                late_cells = value;
+            end
             wait_phase(40);
         end
     end
 
     // The skip of rank 35 lands in window clock 1 of the next window, and
     // the next window's first skip in its clock 3, so only clock 2 works.
+    integer skip_read = 0;                     // clk80 clock of the last crc_skip read
+
     always @(posedge clk80) begin : skip_reader
         integer window_count, window, bank;
+        reg fresh;
         reg [31:0] value;
         reg [31:0] crc_skip [0:BANKS-1];
         #1;
         window_count = cycle80 - FIRST_CLOCK80 - WINDOW_OFFSET;
-        if (window_count >= 0 && window_count % 36 == 2) begin
+        if (cycle80 >= assert80 && cycle80 <= release80) begin
+            request80 = 16'h0000;
+        end else if (window_count >= 0 && window_count % 36 == 2) begin
             for (bank = 0; bank < BANKS; bank = bank + 1)
                 address80[16*bank +: 16] = 16'h0020 * bank[15:0];
             request80 = 16'hFFFF;
         end else if (window_count >= 0 && window_count % 36 == 3) begin
             request80 = 16'h0000;
             window = window_count / 36 - 1;
+            fresh = resumed(skip_read, cycle80, assert80);
+            skip_read = cycle80;
             for (bank = 0; bank < BANKS; bank = bank + 1) begin
                 value = read_data80[32*bank +: 32];
                 if (ack80[bank] !== 1'b1)
                     report_error(ACKNOWLEDGE, $sformatf("no acknowledge from bank %0d", bank));
+                else if (fresh)
+                    check_kept("crc_skip", bank, crc_skip[bank], value);
                 else if (window >= 0)
                     record_count(window, "crc_skip", bank, value - crc_skip[bank]);
                 crc_skip[bank] = value;
@@ -650,7 +789,7 @@ module tb_core;
         reg idle;
         begin
             scheduled = capture_event[link];
-            if (scheduled >= 0 && plan_case[scheduled] >= 0) begin
+            if (scheduled >= 0 && plan_case[scheduled] >= 0 && !plan_lost[scheduled]) begin
                 $fwrite(actual, "out %0d %0d", plan_case[scheduled], link);
                 for (word = 0; word < FRAME_WORDS; word = word + 1)
                     $fwrite(actual, " %h", captured[link][word]);
@@ -667,12 +806,19 @@ module tb_core;
     endtask
 
     // Frame word 0 of event N must leave the framer in its phase 127, which
-    // is phase 19 of event N+2.
+    // is phase 19 of event N+2. The reset cuts the frames in progress, and
+    // the frames of the events that started before the release may be
+    // missing. A frame that does come for such an event must be idle.
     always @(posedge clk120) begin : frames
         integer clock, phase, scheduled, link;
+        reg excused;
         clock = cycle120 - 1;
         phase = clock_phase(clock);
         scheduled = clock_event(clock);
+        excused = scheduled - 2 >= reset_scheduled - 1 && scheduled - 2 < release_event;
+        if (clock == assert120 + 1)
+            for (link = 0; link < OUTPUT_LINKS; link = link + 1)
+                capture_word[link] = FRAME_WORDS;
         if (phase >= 0)
             for (link = 0; link < OUTPUT_LINKS; link = link + 1) begin
                 if (frame_start[link] === 1'b1) begin
@@ -682,7 +828,7 @@ module tb_core;
                         report_error(FRAME_TIMING, $sformatf("frame on link %0d cut after %0d words", link, capture_word[link]));
                     capture_word[link] = 0;
                     capture_event[link] = scheduled - 2;
-                end else if (phase == 19 && scheduled >= 2) begin
+                end else if (phase == 19 && scheduled >= 2 && !excused) begin
                     report_error(FRAME_TIMING, $sformatf("no frame start on link %0d in event %0d", link, scheduled));
                 end
                 if (capture_word[link] < FRAME_WORDS) begin
@@ -728,7 +874,7 @@ module tb_core;
         reg [107:0] list;
         clock = cycle120 - 1;
         scheduled = clock_event(clock) - 2;
-        if (clock_phase(clock) == 15 && scheduled >= 0 && plan_case[scheduled] >= 0)
+        if (clock_phase(clock) == 15 && scheduled >= 0 && plan_case[scheduled] >= 0 && !plan_lost[scheduled])
             for (bank = 0; bank < BANKS; bank = bank + 1)
                 for (row = 0; row < 18; row = row + 1)
                     if (snapshot_count[bank][row] != 3'd0) begin
@@ -871,6 +1017,14 @@ module tb_core;
         if ($value$plusargs("schedule_limit=%d", schedule_limit) && schedule_limit > MAX_SCHEDULE)
             $fatal(1, "tb_core: schedule limit above %0d", MAX_SCHEDULE);
 
+        // The reset is planned in phase 20 of its event, so it must come later
+        if ($value$plusargs("reset_event=%d", reset_event)) begin
+            if ($value$plusargs("reset_phase=%d", reset_phase) && (reset_phase < 21 || reset_phase > 53))
+                $fatal(1, "tb_core: reset phase must be 21 to 53");
+            if ($value$plusargs("reset_events=%d", reset_events) && reset_events < 1)
+                $fatal(1, "tb_core: at least one whole event in reset");
+        end
+
         $readmemh({stimulus_path, "/sizes.hex"}, sizes);
         if (^{sizes[0], sizes[1]} === 1'bx)
             $fatal(1, "tb_core: no sizes in %0s", stimulus_path);
@@ -878,6 +1032,8 @@ module tb_core;
         table_count = sizes[1];
         if (event_count < 1 || event_count > MAX_EVENTS || table_count > MAX_TABLES)
             $fatal(1, "tb_core: %0d events and %0d table lines do not fit", event_count, table_count);
+        if (reset_event >= event_count)
+            $fatal(1, "tb_core: no case event %0d to reset in", reset_event);
         $readmemh({stimulus_path, "/events.hex"}, event_line, 0, event_count - 1);
         $readmemh({stimulus_path, "/frames.hex"}, frame_word, 0, event_count * LINKS * FRAME_WORDS - 1);
         if (table_count > 0)
@@ -885,6 +1041,11 @@ module tb_core;
         for (index = 0; index < table_count; index = index + 1)
             if (table_line[index][59:52] >= event_count[7:0])
                 report_error(GENERAL, $sformatf("table line %0d follows the last event and is not written", index));
+
+        // Events sent again after the reset must find the tables they had
+        for (index = 0; index < table_count; index = index + 1)
+            if (reset_event >= 0 && table_line[index][59:52] != 8'd0)
+                $fatal(1, "tb_core: a reset needs every table line ahead of event 0");
 
         // Link verdicts as the link receivers would give them
         for (index = 0; index < event_count; index = index + 1)
@@ -910,6 +1071,7 @@ module tb_core;
         plan_valid[0] = 1'b0;
         plan_lock[0] = 5'd0;
         plan_good[0] = 5'd0;
+        plan_lost[0] = 1'b0;
 
         // Run to the end of the tail, then check the late-cell flag
         while (last_event < 0 || clock_event(cycle120) <= last_event)

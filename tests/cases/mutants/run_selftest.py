@@ -8,16 +8,18 @@ import sys
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 HERE = os.path.join("tests", "cases", "mutants")
 BUILD = os.path.join("build", "mutants", "selftest")
+MODEL = os.path.join("build", "mutants", "model")      # shared with make mutants
 
-# table, whether it needs the core testbench, and the verdict the runner must give each row
+# table, the rows that --quick runs (None for all of them), and the verdict
+# the runner must give each row
 RUNS = [
-    ("selftest_cannot_apply.tsv", False, {
+    ("selftest_cannot_apply.tsv", None, {
         "x1": "cannot apply",       # anchor text missing from the file
         "x2": "cannot apply",       # only a comment changed, which no operator does
         "x3": "cannot apply",       # two equal lines, neither after the context line
         "x4": "cannot apply",       # operator that has nothing to do with an LPF line
     }),
-    ("selftest_core.tsv", True, {
+    ("selftest_core.tsv", ["x5"], {
         "x5": "NOT CAUGHT",         # rank_place loop runs once more, ranks stay below 36
         "x6": "does not build",     # read_data left undriven, which Verilator's lint refuses
         "x7": "caught",             # touched flags of the other parity
@@ -27,17 +29,19 @@ RUNS = [
 
 def main():
     parser = argparse.ArgumentParser(description="The mutant runner must fail on rows it cannot apply or judge.")
-    parser.add_argument("--quick", action="store_true", help="leave out the tables that need the core testbench")
+    parser.add_argument("--quick", action="store_true",
+                        help="of the tables that need the core testbench, run only the row that is not caught")
     args = parser.parse_args()
 
     faults = 0
-    for table, slow, expected in RUNS:
-        if slow and args.quick:
-            print("skipped: %s (--quick)" % table)
-            continue
+    for table, quick_rows, expected in RUNS:
         name = os.path.splitext(table)[0]
         command = [sys.executable, os.path.join("scripts", "mutants", "run.py"), "--partial",
-                   "--table", os.path.join(HERE, table), "--build", os.path.join(BUILD, name)]
+                   "--table", os.path.join(HERE, table), "--build", os.path.join(BUILD, name),
+                   "--model", MODEL]
+        if args.quick and quick_rows:
+            command += ["--only"] + quick_rows
+            expected = {row: expected[row] for row in quick_rows}
         result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
         verdicts = {}
         for line in result.stdout.splitlines():
