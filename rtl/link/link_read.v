@@ -28,9 +28,30 @@ module link_read (
     // Word p is read one clock ahead so it sits in the output register at phase p
     wire       last_phase = (event_phase == 6'd53);
     wire [5:0] next_phase = last_phase ? 6'd0 : event_phase + 6'd1;
-    wire       blocked = clk120_reset || side_reset;
+    // A side SCLK reset holds the write counter at word 0, so one half keeps
+    // its entries and their locked flags from before the reset until the
+    // second frame after the release is written. Word 0 is not taken for 128
+    // clocks after the reset, which is more than two frames.
+    reg  [6:0] side_quiet;               // clocks since the side SCLK reset, up to 127
+    wire       blocked = clk120_reset || side_reset || (side_quiet != 7'd127);
+
+    always @(posedge clk120)
+        if (side_reset)
+            side_quiet <= 7'd0;
+        else if (side_quiet != 7'd127)
+            side_quiet <= side_quiet + 7'd1;
 
     assign fifo_address = next_phase[3:0];
+
+    // SCHEDULE JUMP
+    // When the timer takes up a new schedule, phase 0 can follow any phase,
+    // so word 0 was not read ahead. The half is then chosen by the tag of
+    // word 1, and the event goes without the marker check.
+    reg  [5:0] phase_last;
+    wire       jump = (event_phase == 6'd0) && (phase_last != 6'd53);
+
+    always @(posedge clk120)
+        phase_last <= event_phase;
 
     // FRAME READ
     // Word 0 is taken from the half whose entry is tagged as word 0, and the
@@ -38,7 +59,8 @@ module link_read (
     // means the read left the 2-to-15-clock window.
     reg         odd_half;
     reg         tag_ok;
-    wire        pick_odd     = (next_phase == 6'd0) ? (fifo_odd[17:16] == 2'd0) : odd_half;
+    wire        frame_first  = (next_phase == 6'd0) || jump;
+    wire        pick_odd     = frame_first ? (fifo_odd[17:16] == 2'd0) : odd_half;
     wire [18:0] entry        = pick_odd ? fifo_odd : fifo_even;
     wire        entry_locked = entry[18];
     wire        entry_tag_ok = (entry[17:16] == next_phase[5:4]);
@@ -46,7 +68,7 @@ module link_read (
     always @(posedge clk120) begin
         word <= entry[15:0];
         odd_half <= pick_odd;
-        if (next_phase == 6'd0) begin
+        if (frame_first) begin
             tag_ok <= entry_tag_ok;
             word_valid <= entry_locked && !blocked;
         end else begin
@@ -73,6 +95,7 @@ module link_read (
     wire crc_ok = (crc_next == 16'd0);
 
     initial begin
+        side_quiet = 7'd0;
         word_valid = 1'b0;
         verdict_strobe = 1'b0;
         crc_error = 1'b0;
@@ -91,7 +114,7 @@ module link_read (
         case (event_phase)
             6'd0: begin
                 crc <= 16'hFFFF;
-                marker_ok <= (word == MARKER);
+                marker_ok <= (word == MARKER) || jump;
             end
             6'd1: begin
                 crc <= crc_next;

@@ -78,7 +78,7 @@ module link_train (
     reg         parity;
     reg  [15:0] crc;
     wire [15:0] crc_next;
-    reg         crc_ok;                  // previous frame, valid at word 0
+    wire        crc_ok;                  // previous frame, valid at word 0
     reg         markers_all;             // word 0 in every lane, valid at word 1
 
     wire [5:0] word_after = (word_index == 6'd53) ? 6'd0 : word_index + 6'd1;
@@ -89,13 +89,15 @@ module link_train (
         .crc_out (crc_next)
     );
 
-    // Running the CRC on through word 53 leaves zero when word 53 matches
     always @(posedge sclk) begin
         markers_all <= (aligned_word == MARKER);
         crc <= at_word0 ? 16'hFFFF : crc_next;
-        if (at_word53)
-            crc_ok <= (crc_next == 16'd0);
     end
+
+    // Running the CRC on through word 53 leaves zero when word 53 matches.
+    // The register is tested at word 0 rather than the CRC logic at word 53,
+    // which would put the test behind the unregistered barrel and deskew.
+    assign crc_ok = (crc == 16'd0);
 
     assign fifo_address = {parity, word_index[3:0]};
     assign fifo_data    = {locked, word_index[5:4], aligned_word};
@@ -145,6 +147,15 @@ module link_train (
     reg [1:0] passes;                    // search passes over the map of the centre taps
 
     assign search_enable = (state == S_SEARCH || state == S_ALIGN || state == S_VERIFY);
+
+    // The aligned word leads the match register by one clock and the label
+    // takes a clock to load, so word 0 is labelled two positions before the
+    // candidate's. The position is registered because the subtraction ahead
+    // of the compare does not meet timing, and the alignment waits 4 clocks
+    // anyway.
+    reg [5:0] label_position;
+    always @(posedge sclk)
+        label_position <= (found_position >= 6'd2) ? found_position - 6'd2 : found_position + 6'd52;
 
     wire verify_fail = (at_word1 && !markers_all) || (at_word0 && clean && !crc_ok);
 
@@ -258,7 +269,7 @@ module link_train (
 
             // The deskew lines are refilled under the new delays before word 0 is labelled
             S_ALIGN:
-                if (timer >= 4'd4 && position == found_position) begin
+                if (timer >= 4'd4 && position == label_position) begin
                     word_index <= 6'd0;
                     at_word0 <= 1'b1;
                     at_word1 <= 1'b0;

@@ -218,7 +218,7 @@ def main():
 
     # RUNS
     # The longest runs go first so the two workers finish together.
-    order = ["loss", "long", "cold", "single"]
+    order = ["phases", "loss", "long", "cold", "single"]
     jobs = []
     for simulator, cases in case_lists.items():
         selected = [name for name in cases if not arguments.cases or name in arguments.cases]

@@ -13,6 +13,7 @@
             $display("CASE long_run long");
             $display("CASE fifo_window single");
             $display("CASE arrival_budget single");
+            $display("CASE arrival_phases phases");
             $display("CASE reset_clk120 single");
             $display("CASE reset_sclk single");
         end
@@ -672,6 +673,122 @@
         end
     endtask
 
+    // ARRIVAL OVER SCLK PHASES
+    // The edge clock is moved later in steps, which moves SCLK against clk120
+    // by the same amount, and the link is relocked after a side SCLK reset at
+    // every step. The steps spread over one SCLK period. At each one the
+    // lowest good event-timer setting gives the trail of a link whose first
+    // bit reaches the pins 6 clocks before phase 0, as in arrival_budget.
+    // A word_valid sooner after the reset than a tap sweep can end is stale
+    // FIFO content and fails the case.
+    localparam integer PHASE_SCAN_LOW = -8;    // read at the clock of the first bit, never good
+    localparam real    SWEEP_PS = 128.0 * 4.0 * FRAME_WORDS * CLOCK_PERIOD;   // shortest tap sweep, frames only
+
+    task run_phases;
+        integer steps, step, step_ps, origin, shift, low, previous, outcome, phase_failures;
+        real    lead, sclk_lag, fraction, trail, trail_low, trail_high, released;
+        begin
+            place_plain(0);
+            set_arrival(8.0);
+            lock_links(1);
+            steps = long_run ? 12 : 6;
+            step_ps = long_run ? 700 : 1400;
+            origin = event_origin;
+            trail_low = 1.0e9;
+            trail_high = -1.0e9;
+            phase_failures = 0;
+
+            start_case;
+            for (step = 0; step < steps; step = step + 1) begin
+                if (step > 0) begin
+                    monitor_on[0] = 1'b0;
+                    eclk_shift = eclk_shift + step_ps;
+                    @(negedge sclk);
+                    sclk_reset = 1'b1;
+                    repeat (20) @(negedge sclk);
+                    sclk_reset = 1'b0;
+                    released = $realtime;
+                    first_valid[0] = -1.0;
+                    monitor_on[0] = 1'b1;
+                    wait_lock(0, released, LOCK_WAIT_NS, lock_ps[0]);
+                    wait_events(2);
+                end
+                lead = arrival_lead(0);
+                @(posedge clk120);
+                sclk_lag = $realtime;
+                @(posedge sclk);
+                sclk_lag = $realtime - sclk_lag;
+                fraction = 1.0 - sclk_lag / CLOCK_PERIOD;
+
+                // Lowest good setting
+                monitor_on[0] = 1'b0;
+                low = SWEEP_HIGH + 1;
+                previous = -1;
+                outcome = -1;
+                if (lock_ps[0] >= 0.0)
+                    for (shift = PHASE_SCAN_LOW; shift <= SWEEP_HIGH && low > SWEEP_HIGH; shift = shift + 1) begin
+                        previous = outcome;
+                        wait_phase(20);
+                        event_origin = origin + shift;
+                        wait_events(3);
+                        wait_phase(20);
+                        clear_counters(0);
+                        count_verdicts(0, 4);
+                        read_counters(0);
+                        if (seen_good == 4 && counter_value[3] == 0)
+                            outcome = 1;
+                        else if (seen_bad == 4 && counter_value[3] == 4)
+                            outcome = 0;
+                        else
+                            outcome = -1;
+                        if (outcome == 1)
+                            low = shift;
+                        else if (outcome == -1)
+                            fail_with($sformatf("eclk shift %0.0f ps: setting %0d neither good nor cleanly bad",
+                                                eclk_shift, shift));
+                    end
+                event_origin = origin;
+                wait_events(3);
+                monitor_on[0] = 1'b1;
+
+                if (lock_ps[0] < 0.0) begin
+                    phase_failures = phase_failures + 1;
+                    fail_with($sformatf("eclk shift %0.0f ps: no lock", eclk_shift));
+                end else if (lock_ps[0] < SWEEP_PS) begin
+                    phase_failures = phase_failures + 1;
+                    fail_with($sformatf("eclk shift %0.0f ps: word_valid at word 0 %s after the side SCLK reset, before a sweep could end",
+                                        eclk_shift, lock_text(lock_ps[0])));
+                end else if (low > SWEEP_HIGH) begin
+                    phase_failures = phase_failures + 1;
+                    fail_with($sformatf("eclk shift %0.0f ps: no good setting", eclk_shift));
+                end else if (low == PHASE_SCAN_LOW || previous != 0) begin
+                    phase_failures = phase_failures + 1;
+                    fail_with($sformatf("eclk shift %0.0f ps: the setting below the lowest good one is not a counted link error",
+                                        eclk_shift));
+                end else begin
+                    trail = fraction + 6.0 - (lead + low);
+                    if (trail < trail_low)
+                        trail_low = trail;
+                    if (trail > trail_high)
+                        trail_high = trail;
+                    $display("eclk shift %0.0f ps, SCLK %0.0f ps behind clk120, locked in %s: lowest good lead %0.2f clocks, read trails write by %0.2f to %0.2f clocks",
+                             eclk_shift, sclk_lag, lock_text(lock_ps[0]), lead + low, trail, trail + 2.0);
+                    if (trail < 2.0 || trail + 2.0 >= 16.0) begin
+                        phase_failures = phase_failures + 1;
+                        fail_with($sformatf("SCLK %0.0f ps behind clk120: a link arriving 6 to 8 clocks before phase 0 is read %0.2f to %0.2f clocks after its write, the crossing needs 2 to 15",
+                                            sclk_lag, trail, trail + 2.0));
+                    end
+                end
+            end
+            if (trail_high >= trail_low)
+                $display("%0d SCLK phases, %0d failed: read trails write by %0.2f to %0.2f clocks for arrival 6 clocks before phase 0",
+                         steps, phase_failures, trail_low, trail_high);
+            if (register_errors != 0)
+                fail_with(register_error);
+            verdict("arrival_phases", failures, reason);
+        end
+    endtask
+
     // DOMAIN RESETS
     integer reset_valid_clocks;          // clk120 clocks with word_valid inside a reset
     reg     counting_reset = 1'b0;
@@ -816,6 +933,8 @@
                 run_loss;
             else if (run_name == "long")
                 run_long;
+            else if (run_name == "phases")
+                run_phases;
             else
                 $display("FAIL %s: no such run", run_name);
         end
