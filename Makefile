@@ -2,11 +2,11 @@ BUILD := build
 PYTHON := python3
 export TMPDIR := /tmp
 
-.PHONY: test lint pins model-check core host link top synth \
+.PHONY: test lint pins model-check core host link top synth crossings \
         model model-faults figures mutants mutants-selftest link-long top-release pnr results
 
 # CI
-test: lint pins model-check core host link top synth
+test: lint pins model-check core host link top synth crossings
 
 $(BUILD)/.dir:
 	mkdir -p $(BUILD)
@@ -36,6 +36,9 @@ top: $(BUILD)/.dir
 
 synth: $(BUILD)/.dir
 	scripts/synth.sh $(BUILD)/synth
+
+crossings: $(BUILD)/.dir
+	tests/cases/crossings/run.sh $(BUILD)/crossings
 
 # OUTSIDE CI
 model: $(BUILD)/.dir
