@@ -2,11 +2,11 @@ BUILD := build
 PYTHON := python3
 export TMPDIR := /tmp
 
-.PHONY: test lint pins model-check core host link top synth crossings \
+.PHONY: test lint pins model-check core host link top synth crossings bank \
         model model-faults figures mutants mutants-selftest link-long top-release pnr results
 
 # CI
-test: lint pins model-check core host link top synth crossings
+test: lint pins model-check core host link top synth crossings bank
 
 $(BUILD)/.dir:
 	mkdir -p $(BUILD)
@@ -21,6 +21,9 @@ pins: $(BUILD)/.dir
 
 model-check: $(BUILD)/.dir
 	$(MAKE) -C model check BUILD=$(CURDIR)/$(BUILD)/model
+
+bank: $(BUILD)/.dir
+	$(PYTHON) tests/tb_bank/run.py --simulator both --build $(BUILD)/tbbank
 
 core: $(BUILD)/.dir
 	tests/tb_core/run.sh --simulator both --build $(BUILD)/tbcore
