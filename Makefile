@@ -2,11 +2,11 @@ BUILD := build
 PYTHON := python3
 export TMPDIR := /tmp
 
-.PHONY: test lint pins model-check core host link top synth crossings bank \
+.PHONY: test lint pins model-check core host link top synth crossings bank format \
         model model-faults figures mutants mutants-selftest link-long top-release pnr results
 
 # CI
-test: lint pins model-check core host link top synth crossings bank
+test: lint pins model-check core host link top synth crossings bank format
 
 $(BUILD)/.dir:
 	mkdir -p $(BUILD)
@@ -24,6 +24,10 @@ model-check: $(BUILD)/.dir
 
 bank: $(BUILD)/.dir
 	$(PYTHON) tests/tb_bank/run.py --simulator both --build $(BUILD)/tbbank
+
+format: $(BUILD)/.dir
+	$(PYTHON) tests/cases/format/margin.py
+	$(PYTHON) tests/tb_format/run.py --simulator both --build $(BUILD)/tbformat
 
 core: $(BUILD)/.dir
 	tests/tb_core/run.sh --simulator both --build $(BUILD)/tbcore

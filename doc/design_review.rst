@@ -118,11 +118,16 @@ Findings
        a bank, 72 one-cell bins give one cell per clock against the 2.67 the
        links need.
      - moderate
-     - Each bank prefetches all its rows into a three-way FIFO, and the packer
-       takes up to three lists (four cells) per clock from any banks.
+     - Every bank reads its non-empty rows at one per clock from the window's
+       end and writes each list's cells into one FIFO per output link, so the
+       16 banks deliver a list each per clock without arbitration. Each link
+       takes the FIFO head that holds the cell slot it sends next.
      - Stimuli ``phi_0_4_8``, ``sparse_100_bins`` and ``one_bank_18_bins``;
-       late-cell counter must stay zero
-     - cases pass in the core testbench with no late cell (Verilator)
+       formatter testbench runs ``review_phi048``, ``review_spread100``,
+       ``review_bank0_first`` and ``review_fifo_fill``; late-cell counter must
+       stay zero
+     - cases pass in the core testbench (both simulators) and in the
+       formatter testbench (both simulators) with no late cell
    * - 12
      - Word 1 had to carry a 12-bit crossing number and six flags.
      - moderate

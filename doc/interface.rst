@@ -331,6 +331,24 @@ Offsets 0x04 to 0x0C are answered "no target". Bank *b*'s count is added in
 phase 63 + *b* of each event, so a read between phases 62 and 78 may see the
 value before or after that event's drops.
 
+Formatter (``0x0001_3000``, ``clk120``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======  ==================  ======  ====================================================
+Offset  Name                Access  Content
+======  ==================  ======  ====================================================
+0x00    ``truncated``       RW0     events sent with the truncation flag
+0x04    ``truncated_bins``  RW0     bins sent with code 7
+0x08    ``late_cells``      RW0     sent cell slots that were not written in time
+0x0C    ``status``          R, W1   ``[0]`` a late cell was seen (sticky, writing 1
+                                    clears), ``[2:1]`` the left and right TX FIFO read
+                                    pointers moved after alignment, ``[15:8]`` event
+                                    number and ``[22:16]`` cells sent of the last valid
+                                    frame
+======  ==================  ======  ====================================================
+
+The window is 16 bytes, and offsets outside it are answered "no target".
+
 Spy control (``0x0001_4000``, ``clk120``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -263,7 +263,8 @@ Phase      Step for event N
 63 to 120  window clocks 0 to 37 at 80 MHz (1.5 phases each)
 120        last insertion written, bin counts final
 121.5      last block-RAM copy write
-123        formatter captures all 288 bin counts, banks start to prefetch
+123        formatter captures all 288 bin counts
+124        banks start to read their lists
 127        truncation cut known, output frame word 0 formed
 130        output word 0 at the pins
 =========  ============================================================
@@ -392,28 +393,59 @@ Output formatter
 ~~~~~~~~~~~~~~~~
 
 At phase 123 the formatter copies the bin counts of all banks and computes the
-prefix sums in bin order, the truncation cut and the 36 header words. At the
-same phase every bank starts to read its non-empty rows in row order from its
-block-RAM slot into a prefetch FIFO of 18 rows, at one row per clock.
+cells in bin order, the truncation flag and the 36 header words.
 
-The packer takes lists in bin order from the heads of the bank FIFOs, up to
-three lists and four cells per clock, and may take all three from one bank. The
-FIFO is therefore split three ways by position, each way with its own read
-port. Because the lists of one clock fill at most four consecutive cell words,
-they go to four different output links, and each link's cell buffer takes at
-most one write per clock. The packer stops at the truncation cut.
+An offset generator then takes one block of bins per clock. Block *B* holds
+rows 3B to 3B+2 of every bank, which are bins 48B to 48B+47 in bin order, so a
+running sum over the blocks gives every bin its offset, the number of kept
+cells ahead of it in bin order. Block *B* enters the generator at phase
+123 + B, its offsets modulo 4 are out at 125 + B, its full offsets at 126 + B
+and its cut flags at 127 + B. From phase 128 + B the header reads code 7 for
+the cut bins of the block. The running sum adds the block totals of the count
+sums, which lag the captured codes by exactly two clocks, so it holds a single
+adder.
 
-The worst case for the packer is 18 one-cell bins in one bank, where it waits
-on the prefetch. Its last cell is written two clocks before frame word 21
-leaves. A cell word that is read by the framer before the packer has written
-it is counted as a late cell and flagged, which the testbench checks never
-happens.
+From phase 124 every bank reads its non-empty rows in row order from its
+block-RAM slot, one row per clock, all banks at once. A row is read only when
+its block's offsets will be out by the time its list arrives, and a block with
+no row in the bank costs the bank one clock. The list arrives two clocks after
+its address, and its length is the count field of the row. Cell *m* of a list
+at offset *o* is cell word *o + m*. It goes to output link ``(o + m) mod 4``
+as cell slot ``(o + m) div 4``, which is that link's output word
+``9 + (o + m) div 4``. The cells of one list go to four different links, so
+each bank has one FIFO per output link, 16 entries of ``{slot, cell}`` in
+distributed RAM, and a whole list is written in one clock without arbitration.
+A bank stops reading while one of its FIFOs holds 10 entries, which with the
+reads in flight keeps every FIFO at 15 entries or fewer. Row order within a
+bank is bin order, so the lists of bins past the cut come last. They are
+written like the others, and no sent slot ever reaches them.
 
-Each output link forms its frame from the header words, its cell buffer, the
-event number and the flags, computes the CRC, and passes the words through a
-TX FIFO into its side SCLK and ODDRX2F. When the board is not synchronized, or
-an event was started before the last re-synchronization, the links send idle
-frames.
+Each link framer takes cell slot *s* two clocks before it forms the first frame
+word that carries it, frame word ``w(s) = 15 + 3 (s div 2) + 2 (s mod 2)``, so
+at phase ``125 + w(s)`` (140, 142, 143, 145 and so on). It takes the one head
+among its 16 FIFOs whose slot is *s*. A bank's *k*-th list, counted from 0, is
+in its FIFOs by phase 128 + *k*, and its cells are cell words *k* or later, so
+the worst case is a bank whose 18 lists of one cell come first. Its last list
+is cell word 17, slot 4, which is in its FIFO from phase 145 and taken at phase
+146. ``tests/cases/format/margin.py`` walks every set of rows of such a bank
+through this schedule and finds the same least margin of one clock. A sent
+cell slot that no head matches when it is taken is counted as a late cell and
+sent as zero, which the testbenches check never happens. Every FIFO is emptied
+at phase 125, after the previous event's last pull (its phase 176, which is
+phase 122 of this event) and before this event's first write (phase 127).
+
+Each output link forms its frame from the header words, its cells, the event
+number and the flags, computes the CRC, and passes the words through a TX FIFO
+into its side SCLK and ODDRX2F. When the board is not synchronized, or an
+event's output frame had not started at the last re-synchronization, the links
+send idle frames.
+
+Frames always leave whole. When the schedule jumps, the frame in progress is
+finished and the link sends zero words up to the first frame boundary of the
+new schedule, a gap of 0 to 53 words, so a receiver sees the marker move once.
+While a valid frame is on the link, an event that will be sent idle is not
+captured at phase 123 and its lists are not read, so the counts and the link
+FIFOs of that frame stay intact across the jump.
 
 Spy memories
 ~~~~~~~~~~~~
@@ -581,13 +613,21 @@ Clock loss and recovery
 
 A counter reset that arrives while synchronized at the counter's wrap is
 ignored. One that arrives elsewhere is counted and re-synchronizes the board.
-Events already in flight are sent as idle frames.
+Every event whose output frame has not started by then is sent as an idle
+frame, and the frame already on the link is finished.
 
 The event timer keeps its own crossing counter and numbers events by
 comparing it with ``18 N + rx_read_delay``, so after a lock the first valid
 event is event 0 of the next orbit, up to 89 us later. The orbit length must
 be a multiple of 108 crossings (3,564 is 33 times 108) so that the event
 parity and the block-RAM slot keep alternating across the orbit wrap.
+
+When the timer takes up a new schedule (after a reset, a lock, the first
+counter reset or a re-synchronization that moves the grid), phase 0 of the new
+schedule can follow any phase of the old one. A link receiver reads word 0 a
+clock ahead, so at such a jump it picks the FIFO half by the tag of word 1 and
+skips the marker check for that event. The first event of the new schedule is
+therefore read in full and can be valid.
 
 Each gearing restart attempt takes about 0.65 us. The sequencer retries a side
 up to 31 times until its SCLK lands on the chosen edge, so the restart takes
@@ -653,8 +693,8 @@ Clocks, resets             800      0     0
 Total                      55,500   116   5
 =========================  =======  ====  ===========
 
-The formatter line includes 1,200 distributed-RAM blocks for the three-way
-prefetch FIFOs, which the architecture's line did not count. The total is 66
+The formatter line counts 512 distributed-RAM blocks for the 64 link FIFOs of
+the banks, which the architecture's line did not count. The total is 66
 percent of the device's 83,640 LUTs.
 
 Unit interfaces
@@ -676,6 +716,7 @@ Signal                 Width  Clock   Meaning
 ``event_phase``        6      clk120  phase 0 to 53 of the event whose words are being read
 ``event_number``       8      clk120  number of that event
 ``event_valid``        1      clk120  board synchronized when that event started
+``resync``             1      clk120  one-clock strobe, events in flight are void
 ``window_start``       1      clk80   window clock 0 (phase 63 of the window's event)
 ``window_clock``       6      clk80   window clock 0 to 35
 ``window_parity``      1      clk80   parity of the window's event
@@ -747,6 +788,16 @@ Formatter to output pins
 
 Each output link gives one frame word per ``clk120`` clock with a frame-start
 bit into its TX FIFO, which an ODDRX2F of its side serializes.
+
+The same words go to the output spy, in the clock they enter the TX FIFOs.
+
+=====================  =====  =====================================================
+Signal                 Width  Meaning
+=====================  =====  =====================================================
+``frame_word``         4 x 16 frame word of each output link
+``frame_start``        1      the words are frame word 0 (all links at once)
+``frame_idle``         4      the link's current frame is an idle frame
+=====================  =====  =====================================================
 
 Register bus
 ~~~~~~~~~~~~

@@ -147,17 +147,11 @@ module cell_unpack #(
     end
 
     // STAGE D: SHIFT, SATURATE, REMOVE
-    function [13:0] shift_down;
-        input [20:0] value;
-        input [3:0]  amount;
-        integer position;
-        begin
-            for (position = 0; position < 14; position = position + 1)
-                shift_down[position] = (position + {28'd0, amount} <= 20) ? value[position + {28'd0, amount}] : 1'b0;
-        end
-    endfunction
-
-    wire [13:0] shifted   = shift_down(c_product, c_shift);
+    // Bits 20:14 of the shifted product are covered by the saturation test.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [20:0] shifted_product = c_product >> c_shift;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [13:0] shifted   = shifted_product[13:0];
     wire        saturated = |(c_product & c_saturating);
     wire        zero      = ~|(c_product & c_kept);
     wire        accepted  = c_valid && c_mapped && !zero;
@@ -197,12 +191,20 @@ module cell_unpack #(
     reg [31:0] unmapped;
     reg [31:0] zero_energy;
     reg        refusal_seen;
+    reg        clear_unmapped;
+    reg        clear_zero;
+    reg        unmapped_late;
+    reg        zero_late;
 
     initial begin
         staged = 32'd0;
         unmapped = 32'd0;
         zero_energy = 32'd0;
         refusal_seen = 1'b0;
+        clear_unmapped = 1'b0;
+        clear_zero = 1'b0;
+        unmapped_late = 1'b0;
+        zero_late = 1'b0;
     end
 
     assign table_write   = table_selected && reg_write && high_word && !refused;
@@ -211,15 +213,27 @@ module cell_unpack #(
 
     wire clearing = counter_selected && reg_write && (reg_write_data == 32'd0);
 
+    // COUNTERS
+    // Clears and counts are applied a clock late, which keeps the bus compare
+    // out of the adders. The counters then trail the counts by a clock and the
+    // totals are the counts themselves, so reads take the totals and see no
+    // delay. An event that coincides with the clearing write is kept.
+    wire [31:0] unmapped_total = (clear_unmapped ? 32'd0 : unmapped) + {31'd0, unmapped_late};
+    wire [31:0] zero_total     = (clear_zero ? 32'd0 : zero_energy) + {31'd0, zero_late};
+
+    always @(posedge clk120) begin
+        clear_unmapped <= clearing && offset == 4'd0;
+        clear_zero     <= clearing && offset == 4'd1;
+        unmapped_late  <= count_unmapped;
+        zero_late      <= count_zero;
+        unmapped       <= unmapped_total;
+        zero_energy    <= zero_total;
+    end
+
     always @(posedge clk120) begin
         if (table_selected && reg_write && !high_word && !refused)
             staged <= reg_write_data;
 
-        // An event that coincides with the clearing write is kept
-        unmapped    <= ((clearing && offset == 4'd0) ? 32'd0 : unmapped)
-                       + {31'd0, count_unmapped};
-        zero_energy <= ((clearing && offset == 4'd1) ? 32'd0 : zero_energy)
-                       + {31'd0, count_zero};
         if (refused)
             refusal_seen <= 1'b1;
         else if (clearing && offset == 4'd2)
@@ -229,8 +243,8 @@ module cell_unpack #(
         reg_ack <= table_selected || counter_selected;
         if (counter_selected && !reg_write)
             case (offset)
-                4'd0:    reg_read_data <= unmapped;
-                4'd1:    reg_read_data <= zero_energy;
+                4'd0:    reg_read_data <= unmapped_total;
+                4'd1:    reg_read_data <= zero_total;
                 4'd2:    reg_read_data <= {29'd0, page_synced, active_page, refusal_seen};
                 default: reg_read_data <= 32'd0;
             endcase

@@ -43,30 +43,59 @@ module insert_bank #(
         list_index = row[4] ? {4'b1000, parity, row[0]} : {1'b0, parity, row[3:0]};
     endfunction
 
-    function [5:0] rank_place;     // {rank div 5, rank mod 5}
-        input [5:0] rank;
-        reg   [5:0] rest;
-        reg   [2:0] entry;
-        integer step;
-        begin
-            rest = rank;
-            entry = 3'd0;
-            for (step = 0; step < 7; step = step + 1)
-                if (rest >= 6'd5) begin
-                    rest = rest - 6'd5;
-                    entry = entry + 3'd1;
-                end
-            rank_place = {entry, rest[2:0]};
+    // EVENT STATE CAPTURE
+    // Each parity of both clk120 buses is copied into clk80, so that no clk120
+    // flop drives clk80 logic. link_good of parity p changes at the start of
+    // phase 56 of a parity-p event and accepted_count at the start of phase
+    // 61. The window grid lies at phase 63 or half a clk120 clock either side
+    // of it, depending on where the clk120 toggle lands against the clk80
+    // edges, so each change falls within 4.17 ns of the end of window clock 30
+    // or 31 (34 or 33 for accepted_count) of the window before. The copy skips
+    // both edges, which leaves at least 8.33 ns of setup and hold at all
+    // others in every case.
+    reg [11:0] accepted_held;      // parity p at [6p+5:6p]
+    reg [9:0]  good_held;          // parity p, link l at [5p+l]
+
+    wire accepted_busy = window_clock == 6'd33 || window_clock == 6'd34;
+    wire good_busy = window_clock == 6'd30 || window_clock == 6'd31;
+
+    always @(posedge clk80) begin
+        if (!(accepted_busy && window_parity))
+            accepted_held[5:0] <= accepted_count[5:0];
+        if (!(accepted_busy && !window_parity))
+            accepted_held[11:6] <= accepted_count[11:6];
+        if (!(good_busy && window_parity))
+            good_held[4:0] <= link_good[4:0];
+        if (!(good_busy && !window_parity))
+            good_held[9:5] <= link_good[9:5];
+    end
+
+    // STAGE 0: RANK PLACE
+    // The window clock as {rank div 5, rank mod 5}, counted here so that the
+    // lane read address comes from flops. The count follows window_clock,
+    // which steps by one or restarts at zero with window_start, and both are
+    // zero in the first clock after reset80.
+    reg [2:0] count_entry;
+    reg [2:0] count_lane;
+
+    wire [2:0] rank_entry = window_start ? 3'd0 : count_entry;
+    wire [2:0] rank_lane = window_start ? 3'd0 : count_lane;
+
+    always @(posedge clk80)
+        if (reset80) begin
+            count_entry <= 3'd0;
+            count_lane <= 3'd0;
+        end else if (rank_lane == 3'd4) begin
+            count_entry <= rank_entry + 3'd1;
+            count_lane <= 3'd0;
+        end else begin
+            count_entry <= rank_entry;
+            count_lane <= rank_lane + 3'd1;
         end
-    endfunction
 
     // STAGE 0: BURST-BUFFER READ
-    wire [5:0] accepted = window_parity ? accepted_count[11:6] : accepted_count[5:0];
+    wire [5:0] accepted = window_parity ? accepted_held[11:6] : accepted_held[5:0];
     wire       rank_valid = window_clock < accepted;
-
-    wire [2:0] rank_entry;
-    wire [2:0] rank_lane;
-    assign {rank_entry, rank_lane} = rank_place(window_clock);
 
     wire [144:0] lane_read;
 
@@ -150,7 +179,7 @@ module insert_bank #(
 
     // STAGE 2: LINK VERDICT
     wire [2:0] stage2_link = stage2_cell[23:21];
-    wire [4:0] stage2_verdicts = stage2_parity ? link_good[9:5] : link_good[4:0];
+    wire [4:0] stage2_verdicts = stage2_parity ? good_held[9:5] : good_held[4:0];
     wire       stage2_good = stage2_link < 3'd5 && stage2_verdicts[stage2_link];
     wire       stage2_skip = stage2_valid && !stage2_good;
     assign     stage2_insert = stage2_valid && stage2_good;
@@ -246,7 +275,7 @@ module insert_bank #(
             status_slot <= 2'd0;
         end else if (window_start) begin
             status_accepted <= accepted;
-            status_verdicts <= window_parity ? link_good[9:5] : link_good[4:0];
+            status_verdicts <= window_parity ? good_held[9:5] : good_held[4:0];
             status_parity <= window_parity;
             status_slot <= window_slot;
         end
@@ -256,6 +285,8 @@ module insert_bank #(
     // configuration only, so it has an initial value and no reset.
     /* verilator lint_off PROCASSINIT */
     reg [31:0] crc_skip = 32'd0;
+    reg        clear_pending = 1'b0;
+    reg        skip_pending = 1'b0;
     /* verilator lint_on PROCASSINIT */
 
     /* verilator lint_off UNUSEDSIGNAL */
@@ -266,16 +297,25 @@ module insert_bank #(
     wire register_hit = reg_request && reg_address[15:5] == BASE[15:5];
     wire clear_skips = register_hit && reg_write && reg_address[4:2] == 3'd0 && reg_write_data == 32'd0;
 
-    // A skip in the clock of a clearing write is counted after the clear.
-    always @(posedge clk80)
-        crc_skip <= (clear_skips ? 32'd0 : crc_skip) + {31'd0, stage2_skip && !reset80};
+    // The clear and the skip are both applied a clock late, which keeps the
+    // bus compare out of the adder. crc_skip then trails the count by a clock
+    // and skip_total is the count itself, so reads take skip_total and see no
+    // delay. A skip in the clock of a clearing write is counted after the
+    // clear.
+    wire [31:0] skip_total = (clear_pending ? 32'd0 : crc_skip) + {31'd0, skip_pending};
+
+    always @(posedge clk80) begin
+        clear_pending <= clear_skips;
+        skip_pending <= stage2_skip && !reset80;
+        crc_skip <= skip_total;
+    end
 
     always @(posedge clk80) begin
         reg_ack <= !reset80 && register_hit;
         reg_read_data <= 32'd0;
         if (!reset80 && register_hit && !reg_write)
             case (reg_address[4:2])
-                3'd0:    reg_read_data <= crc_skip;
+                3'd0:    reg_read_data <= skip_total;
                 3'd1:    reg_read_data <= {18'd0, status_slot, status_parity, status_verdicts, status_accepted};
                 default: reg_read_data <= 32'd0;
             endcase

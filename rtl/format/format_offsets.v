@@ -1,61 +1,258 @@
-// Cell starts of all bins modulo four, which set the lane rotation of the prefetched lists.
+// Offset generator: one block of 48 bins per clock, giving each bin the kept cells ahead of it and its cut flag.
+// Registers take their start values in the declaration, which Icarus applies
+// ahead of a clock edge at time zero, where an initial block may come too late.
+/* verilator lint_off PROCASSINIT */
 module format_offsets (
     input  wire         clk120,
+    input  wire         reset120,
+    input  wire         begin_blocks,   // phase 122, block 0 is taken in phase 123
     input  wire [863:0] codes,          // bin b at [3b+2:3b]
-    output reg  [575:0] local_offset,   // bin b at [2b+1:2b], start within its octet
-    output reg  [71:0]  octet_offset    // octet o at [2o+1:2o], start of the octet
+    input  wire [47:0]  block_sums,     // block b at [8b+7:8b], from the codes of two clocks before
+
+    // ROTATIONS (phase 125 + b)
+    output reg          rotation_write = 1'b0,
+    output reg  [2:0]   rotation_block = 3'd0,
+    output reg  [95:0]  rotation = 96'd0,       // position p at [2p+1:2p], cells ahead of it mod 4
+
+    // OFFSETS (phase 126 + b)
+    output reg          offset_write = 1'b0,
+    output reg  [2:0]   offset_block = 3'd0,
+    output reg  [27:0]  line_base = 28'd0,      // line g at [7g+6:7g], cells ahead of the line, saturated
+    output reg  [287:0] line_ahead = 288'd0,    // position p at [6p+5:6p], cells ahead within its line
+
+    // CUT (phase 127 + b)
+    output reg          cut_write = 1'b0,
+    output reg  [2:0]   cut_block = 3'd0,
+    output reg  [47:0]  cut = 48'd0             // position p non-empty and past the cut
 );
 
-    // Only the low two bits of a code count here, since four cells add
-    // nothing modulo four.
+    // Position p of block b is bin 48 b + p. Quad k holds positions 4k to
+    // 4k+3 and line g (one r/z row) holds quads 3g to 3g+2.
 
-    // OCTET SCANS
-    reg [575:0] local_next;
-    reg [71:0]  total_next;
-    reg [15:0]  scan;
+    localparam [7:0] CELL_LIMIT = 8'd100;
 
-    always @* begin : octet_scan
-        integer octet, level, index, source;
-        for (octet = 0; octet < 36; octet = octet + 1) begin
-            for (index = 0; index < 8; index = index + 1)
-                scan[2*index +: 2] = codes[3*(8*octet + index) +: 2];
-            for (level = 0; level < 3; level = level + 1)
-                for (index = 0; index < 8; index = index + 1)
-                    if (((index >> level) & 1) == 1) begin
-                        source = ((index >> level) << level) - 1;
-                        scan[2*index +: 2] = scan[2*index +: 2] + scan[2*source +: 2];
-                    end
-            local_next[16*octet +: 2] = 2'd0;
-            for (index = 1; index < 8; index = index + 1)
-                local_next[16*octet + 2*index +: 2] = scan[2*(index - 1) +: 2];
-            total_next[2*octet +: 2] = scan[14 +: 2];
+    function automatic [6:0] saturated;
+        input [8:0] value;
+        saturated = value > 9'd127 ? 7'd127 : value[6:0];
+    endfunction
+
+    // Sums modulo 4 are written out so that they map to LUTs, not carry chains.
+    function automatic [1:0] add_mod4;
+        input [1:0] first;
+        input [1:0] second;
+        add_mod4 = {first[1] ^ second[1] ^ (first[0] & second[0]), first[0] ^ second[0]};
+    endfunction
+
+    // STAGE 1: BLOCK SELECT AND QUADS (phase 123 + b)
+    reg [5:0] select = 6'd0;                   // one-hot block
+
+    always @(posedge clk120)
+        if (reset120)
+            select <= 6'd0;
+        else if (begin_blocks)
+            select <= 6'd1;
+        else
+            select <= {select[4:0], 1'b0};
+
+    reg [143:0] block_codes;
+    reg [2:0]   block_number;
+
+    always @* begin : block_mux
+        integer index;
+        block_codes = 144'd0;
+        block_number = 3'd0;
+        for (index = 0; index < 6; index = index + 1)
+            if (select[index]) begin
+                block_codes = block_codes | codes[144*index +: 144];
+                block_number = block_number | index[2:0];
+            end
+    end
+
+    reg         stage2_valid = 1'b0;
+    reg [2:0]   stage2_block = 3'd0;
+    reg [5:0]   stage2_select = 6'd0;
+    reg [59:0]  stage2_quad = 60'd0;    // quad k at [5k+4:5k], its cells
+    reg [131:0] stage2_head = 132'd0;   // quad k at [11k+10:11k], {first three, first two, first}
+    reg [47:0]  stage2_present = 48'd0;
+
+    always @(posedge clk120) begin : quads
+        integer quad, position;
+        reg [2:0] code0, code1, code2, code3;
+        reg [3:0] pair_low, pair_high;
+        stage2_valid <= !reset120 && !begin_blocks && |select;
+        stage2_block <= block_number;
+        stage2_select <= select;
+        for (quad = 0; quad < 12; quad = quad + 1) begin
+            code0 = block_codes[12*quad +: 3];
+            code1 = block_codes[12*quad + 3 +: 3];
+            code2 = block_codes[12*quad + 6 +: 3];
+            code3 = block_codes[12*quad + 9 +: 3];
+            pair_low = {1'b0, code0} + {1'b0, code1};
+            pair_high = {1'b0, code2} + {1'b0, code3};
+            stage2_quad[5*quad +: 5] <= {1'b0, pair_low} + {1'b0, pair_high};
+            stage2_head[11*quad +: 11] <= {pair_low + {1'b0, code2}, pair_low, code0};
+        end
+        for (position = 0; position < 48; position = position + 1)
+            stage2_present[position] <= |block_codes[3*position +: 3];
+    end
+
+    // STAGE 2: LINES (phase 124 + b)
+    reg [23:0]  line_sum;               // line g at [6g+5:6g]
+    reg [287:0] ahead_in_line;          // position p at [6p+5:6p]
+
+    always @* begin : lines
+        integer line, quad, index;
+        reg [5:0] first_two;
+        reg [5:0] quad_base;
+        reg [3:0] in_quad;
+        reg [10:0] head;
+        for (line = 0; line < 4; line = line + 1) begin
+            first_two = {1'b0, stage2_quad[15*line +: 5]} + {1'b0, stage2_quad[15*line + 5 +: 5]};
+            line_sum[6*line +: 6] = first_two + {1'b0, stage2_quad[15*line + 10 +: 5]};
+            for (quad = 0; quad < 3; quad = quad + 1) begin
+                quad_base = quad == 0 ? 6'd0 : quad == 1 ? {1'b0, stage2_quad[15*line +: 5]} : first_two;
+                head = stage2_head[11*(3*line + quad) +: 11];
+                for (index = 0; index < 4; index = index + 1) begin
+                    case (index)
+                        0: in_quad = 4'd0;
+                        1: in_quad = {1'b0, head[2:0]};
+                        2: in_quad = head[6:3];
+                        default: in_quad = head[10:7];
+                    endcase
+                    ahead_in_line[6*(12*line + 4*quad + index) +: 6] = quad_base + {2'd0, in_quad};
+                end
+            end
         end
     end
 
-    reg [71:0] totals;
+    // The rotations run a clock ahead of the offsets, modulo 4, with their
+    // own carry of the blocks ahead.
+    reg [1:0] carry_low = 2'd0;
+    reg [7:0] line_low;                 // line g at [2g+1:2g]
+    reg [7:0] base_low;                 // line g at [2g+1:2g], with the blocks ahead
+    reg [95:0] rotation_next;
 
-    always @(posedge clk120) begin
-        local_offset <= local_next;
-        totals <= total_next;
+    always @* begin : rotations
+        integer line, quad, index;
+        reg [1:0] quad_base_low;
+        reg [1:0] in_quad_low;
+        integer head;
+        for (line = 0; line < 4; line = line + 1)
+            line_low[2*line +: 2] = add_mod4(add_mod4(stage2_quad[15*line +: 2], stage2_quad[15*line + 5 +: 2]),
+                                             stage2_quad[15*line + 10 +: 2]);
+        base_low[1:0] = carry_low;
+        base_low[3:2] = add_mod4(carry_low, line_low[1:0]);
+        base_low[5:4] = add_mod4(carry_low, add_mod4(line_low[1:0], line_low[3:2]));
+        base_low[7:6] = add_mod4(add_mod4(carry_low, line_low[1:0]), add_mod4(line_low[3:2], line_low[5:4]));
+        for (line = 0; line < 4; line = line + 1)
+            for (quad = 0; quad < 3; quad = quad + 1) begin
+                quad_base_low = quad == 0 ? 2'd0 : quad == 1 ? stage2_quad[15*line +: 2]
+                              : add_mod4(stage2_quad[15*line +: 2], stage2_quad[15*line + 5 +: 2]);
+                head = 11 * (3*line + quad);
+                for (index = 0; index < 4; index = index + 1) begin
+                    case (index)
+                        0: in_quad_low = 2'd0;
+                        1: in_quad_low = stage2_head[head +: 2];
+                        2: in_quad_low = stage2_head[head + 3 +: 2];
+                        default: in_quad_low = stage2_head[head + 7 +: 2];
+                    endcase
+                    rotation_next[2*(12*line + 4*quad + index) +: 2] =
+                        add_mod4(base_low[2*line +: 2], add_mod4(quad_base_low, in_quad_low));
+                end
+            end
     end
 
-    // OCTET STARTS
-    reg [71:0] sums;
-    reg [71:0] starts;
+    always @(posedge clk120) begin
+        if (reset120 || begin_blocks)
+            carry_low <= 2'd0;
+        else if (stage2_valid)
+            carry_low <= add_mod4(base_low[7:6], line_low[7:6]);
+        rotation_write <= !reset120 && !begin_blocks && stage2_valid;
+        rotation_block <= stage2_block;
+        rotation <= rotation_next;
+    end
 
-    always @* begin : octet_start_scan
-        integer level, index, source;
-        sums = totals;
-        for (level = 0; level < 6; level = level + 1)
-            for (index = 0; index < 36; index = index + 1)
-                if (((index >> level) & 1) == 1) begin
-                    source = ((index >> level) << level) - 1;
-                    sums[2*index +: 2] = sums[2*index +: 2] + sums[2*source +: 2];
-                end
-        starts = {sums[69:0], 2'd0};
+    reg         stage3_valid = 1'b0;
+    reg [2:0]   stage3_block = 3'd0;
+    reg [5:0]   stage3_select = 6'd0;
+    reg [23:0]  stage3_line = 24'd0;
+    reg [287:0] stage3_ahead = 288'd0;
+    reg [47:0]  stage3_present = 48'd0;
+
+    always @(posedge clk120) begin
+        stage3_valid <= !reset120 && !begin_blocks && stage2_valid;
+        stage3_block <= stage2_block;
+        stage3_select <= stage2_select;
+        stage3_line <= line_sum;
+        stage3_ahead <= ahead_in_line;
+        stage3_present <= stage2_present;
+    end
+
+    // STAGE 3: LINE BASES AND CARRY (phase 125 + b)
+    // The carry adds whole block sums from the total's adder tree, which
+    // keeps one adder in its loop. Those sums follow the codes two clocks
+    // behind, so block b's is taken in phase 125 + b, before its own cut
+    // reaches the codes in phase 128 + b.
+    reg [6:0] carry = 7'd0;             // cells ahead of the block in stage 3, saturated
+    reg [7:0] block_sum;
+    reg [27:0] base_next;
+
+    always @* begin : bases
+        integer index;
+        reg [7:0] after_first;
+        block_sum = 8'd0;
+        for (index = 0; index < 6; index = index + 1)
+            if (stage3_select[index])
+                block_sum = block_sum | block_sums[8*index +: 8];
+        after_first = {1'b0, carry} + {2'd0, stage3_line[5:0]};
+        base_next[6:0] = carry;
+        base_next[13:7] = saturated({1'b0, after_first});
+        base_next[20:14] = saturated({1'b0, after_first} + {3'd0, stage3_line[11:6]});
+        base_next[27:21] = saturated({1'b0, after_first} + ({3'd0, stage3_line[11:6]} + {3'd0, stage3_line[17:12]}));
     end
 
     always @(posedge clk120)
-        octet_offset <= starts;
+        if (reset120 || begin_blocks)
+            carry <= 7'd0;
+        else if (stage3_valid)
+            carry <= saturated({2'd0, carry} + {1'b0, block_sum});
+
+    reg [23:0] stage4_line = 24'd0;
+    reg [47:0] stage4_present = 48'd0;
+
+    always @(posedge clk120) begin
+        offset_write <= !reset120 && !begin_blocks && stage3_valid;
+        offset_block <= stage3_block;
+        line_base <= base_next;
+        line_ahead <= stage3_ahead;
+        stage4_line <= stage3_line;
+        stage4_present <= stage3_present;
+    end
+
+    // STAGE 4: CUT (phase 126 + b)
+    // A bin is kept while the cells up to and including it stay within 100.
+    // Those are the cells ahead of the next position in its line, or the
+    // whole line for the last position.
+    reg [47:0] cut_next;
+
+    always @* begin : cut_flags
+        integer line, index;
+        reg [8:0] room;                 // cells the line may still take, negative when none
+        reg [5:0] through;
+        for (line = 0; line < 4; line = line + 1) begin
+            room = {1'b0, CELL_LIMIT} - {2'd0, line_base[7*line +: 7]};
+            for (index = 0; index < 12; index = index + 1) begin
+                through = index == 11 ? stage4_line[6*line +: 6] : line_ahead[6*(12*line + index + 1) +: 6];
+                cut_next[12*line + index] = stage4_present[12*line + index]
+                                            && $signed({3'd0, through}) > $signed(room);
+            end
+        end
+    end
+
+    always @(posedge clk120) begin
+        cut_write <= !reset120 && !begin_blocks && offset_write;
+        cut_block <= offset_block;
+        cut <= cut_next;
+    end
 
 endmodule

@@ -1,6 +1,10 @@
 // TX FIFO of one output link from clk120 into its side SCLK, read two clocks after write.
+// Registers take their start values in the declaration, which Icarus applies
+// ahead of a clock edge at time zero, where an initial block may come too late.
+/* verilator lint_off PROCASSINIT */
 module format_tx_fifo (
     input  wire        clk120,
+    input  wire        reset120,
     input  wire [15:0] word,
     input  wire        word_start,
 
@@ -8,7 +12,7 @@ module format_tx_fifo (
     input  wire        sclk_reset,
     output wire [15:0] lanes,           // lane k at [4k+3:4k], the ODDRX2F d[3:0], d[0] sent first
     output wire        lanes_start,     // the lanes carry frame word 0
-    output reg         misaligned       // the read pointer had to move after alignment
+    output reg         misaligned = 1'b0    // the read pointer had to move after alignment
 );
 
     // Both pointers run freely. The write pointer toggles a flag each time
@@ -18,19 +22,16 @@ module format_tx_fifo (
     // WRITE SIDE
     (* ram_style = "distributed" *)
     reg [16:0] entries [0:15];
-    reg [3:0]  write_pointer;
-    reg        wrap_toggle;
+    reg [3:0]  write_pointer = 4'd0;
+    reg        wrap_toggle = 1'b0;
 
     integer entry;
-    initial begin
+    initial
         for (entry = 0; entry < 16; entry = entry + 1)
             entries[entry] = 17'd0;
-        write_pointer = 4'd0;
-        wrap_toggle = 1'b0;
-    end
 
     always @(posedge clk120) begin
-        entries[write_pointer] <= {word_start, word};
+        entries[write_pointer] <= reset120 ? 17'd0 : {word_start, word};
         write_pointer <= write_pointer + 4'd1;
         if (write_pointer == 4'd0)
             wrap_toggle <= !wrap_toggle;
@@ -42,10 +43,10 @@ module format_tx_fifo (
     // to within the PLL skew and a capture on them would land on either
     // side of the change. The path must therefore stay under 2.8 ns (half a
     // clock less 1.33 ns of skew), tighter than the general crossing bound.
-    reg       toggle_fall;
-    reg [1:0] toggle_seen;
-    reg [3:0] read_pointer;
-    reg       aligned;
+    reg       toggle_fall = 1'b0;
+    reg [1:0] toggle_seen = 2'd0;
+    reg [3:0] read_pointer = 4'd0;
+    reg       aligned = 1'b0;
 
     wire wrapped = toggle_seen[0] != toggle_seen[1];
 

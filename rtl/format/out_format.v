@@ -1,4 +1,7 @@
-// Output formatter: count capture, truncation cut, list prefetch and packing, four link framers and TX FIFOs.
+// Output formatter: count capture, offsets and truncation cut, bank list readers, four link framers and TX FIFOs.
+// Registers take their start values in the declaration, which Icarus applies
+// ahead of a clock edge at time zero, where an initial block may come too late.
+/* verilator lint_off PROCASSINIT */
 module out_format #(
     parameter [15:0] BASE = 16'h3000    // low address bits of the formatter's register window
 ) (
@@ -9,6 +12,7 @@ module out_format #(
     input  wire [5:0]    event_phase,
     input  wire [7:0]    event_number,
     input  wire          event_valid,
+    input  wire          resync,         // one-clock strobe, events in flight are void
 
     // MERGE STATE HELD PER PARITY
     input  wire [9:0]    link_good,      // parity p, link l at [5p+l]
@@ -27,13 +31,18 @@ module out_format #(
     output wire [63:0]   tx_d,           // link l, lane k at [16l+4k+3:16l+4k], d[0] sent first
     output wire [3:0]    tx_start,       // link l sends frame word 0 (its side SCLK)
 
+    // OUTPUT SPY
+    output wire [63:0]   frame_word,     // link l at [16l+15:16l], as written into the TX FIFOs
+    output wire          frame_start,    // frame word 0 on every link
+    output wire [3:0]    frame_idle,     // link l's current frame is idle
+
     // REGISTER PORT
     input  wire          reg_request,
     input  wire          reg_write,
     input  wire [15:0]   reg_address,
     input  wire [31:0]   reg_write_data,
-    output reg           reg_ack,
-    output reg  [31:0]   reg_read_data
+    output reg           reg_ack = 1'b0,
+    output reg  [31:0]   reg_read_data = 32'd0
 );
 
     // Phase 123 of event N is phase 15 of event N+2. The counts are captured
@@ -44,15 +53,20 @@ module out_format #(
     genvar  bank_index, link_index;
 
     // EVENT HISTORY
-    // Each event's number and validity are taken at its phase 0. A jump of
-    // the phase (a re-synchronization) or a reset drops every event that has
-    // not started its frame, so those are sent idle.
-    reg [5:0] phase_last;
-    reg [7:0] number_now, number_last, number_before;
-    reg       valid_now, valid_last, valid_before;
+    // Each event's number and validity are taken at its phase 0. A
+    // re-synchronization, a jump of the phase or a reset drops every event
+    // that has not started its frame, so those are sent idle. A counter
+    // reset at an event boundary re-synchronizes without a jump.
+    reg [5:0] phase_last = 6'd0;
+    reg [7:0] number_now = 8'd0;
+    reg [7:0] number_last = 8'd0;
+    reg [7:0] number_before = 8'd0;
+    reg       valid_now = 1'b0;
+    reg       valid_last = 1'b0;
+    reg       valid_before = 1'b0;
 
     wire phase_jump = event_phase != (phase_last == 6'd53 ? 6'd0 : phase_last + 6'd1);
-    wire drop = reset120 || phase_jump;
+    wire drop = reset120 || phase_jump || resync;
 
     always @(posedge clk120) begin
         phase_last <= event_phase;
@@ -67,9 +81,9 @@ module out_format #(
             valid_before <= 1'b0;
         end else if (event_phase == 6'd0) begin
             valid_now <= event_valid;
-            valid_last <= valid_now && !phase_jump;
-            valid_before <= valid_last && !phase_jump;
-        end else if (phase_jump) begin
+            valid_last <= valid_now && !drop;
+            valid_before <= valid_last && !drop;
+        end else if (drop) begin
             valid_now <= 1'b0;
             valid_last <= 1'b0;
             valid_before <= 1'b0;
@@ -92,35 +106,38 @@ module out_format #(
     endfunction
 
     // COUNT CAPTURE
-    wire capture = !reset120 && event_phase == CAPTURE_PHASE;
+    // Bins past the cut are set to code 7 in place, one block at a time, so
+    // the header words are read from the captured codes. While a valid frame
+    // is on the links, an event that will be sent idle is not captured.
+    // After a jump its capture could come in the middle of that frame, and
+    // would overwrite the codes and the FIFOs the frame still reads.
+    //
+    // The capture is decided a clock ahead, because it fans out to every
+    // count. An event dropped in the capture clock itself is still captured,
+    // at the usual distance from the frame in progress, and sent idle.
+    reg  frame_valid = 1'b0;            // the frame on the links carries an event
+    reg  capture_phase = 1'b0;          // phase 122
+    reg  capture = 1'b0;                // phase 122, the event is captured
     wire capture_parity = number_before[0];
 
-    reg [863:0] counts;                 // bank b, row r at [54b+3r+2:54b+3r]
-    reg         start;                  // phase 123, counts valid
-    reg         event_parity;
-    reg [1:0]   event_slot;
-    reg [7:0]   captured_number;
-    reg         captured_valid;
-    reg         captured_overflow;
-    reg [4:0]   captured_errors;
-
-    always @(posedge clk120) begin : count_capture
-        integer bank;
-        start <= capture;
-        if (capture) begin
-            for (bank = 0; bank < 16; bank = bank + 1)
-                counts[54*bank +: 54] <= bin_count[108*bank + 54*capture_parity +: 54];
-            event_parity <= capture_parity;
-            event_slot <= modulo_three(number_before);
-            captured_number <= number_before;
-            captured_overflow <= overflow_flag[capture_parity];
-            captured_errors <= ~link_good[5*capture_parity +: 5];
-        end
-        if (drop)
-            captured_valid <= 1'b0;
-        else if (capture)
-            captured_valid <= valid_before;
+    always @(posedge clk120) begin
+        capture_phase <= !reset120 && event_phase == CAPTURE_PHASE - 6'd1 && !drop;
+        capture <= !reset120 && event_phase == CAPTURE_PHASE - 6'd1 && !drop && (valid_before || !frame_valid);
     end
+
+    reg [863:0] counts = 864'd0;                 // bank b, row r at [54b+3r+2:54b+3r]
+    reg         start = 1'b0;                  // phase 123, counts valid
+    reg         empty_fifos = 1'b0;            // phase 125
+    reg         start_next = 1'b0;
+    reg [1:0]   event_slot = 2'd0;
+    reg [7:0]   captured_number = 8'd0;
+    reg         captured_valid = 1'b0;
+    reg         captured_overflow = 1'b0;
+    reg [4:0]   captured_errors = 5'd0;
+
+    wire        cut_write;
+    wire [2:0]  cut_block;
+    wire [47:0] cut;                    // position p of the block at [p]
 
     // BIN ORDER
     function automatic integer bank_of;
@@ -133,164 +150,152 @@ module out_format #(
         row_of = 3 * ((bin_number / 12) / 4) + (bin_number % 12) / 4;
     endfunction
 
-    function automatic integer bin_of;
-        input integer bank_number;
-        input integer row_number;
-        bin_of = 12 * (4 * (row_number / 3) + bank_number / 4) + 4 * (row_number % 3) + bank_number % 4;
-    endfunction
+    reg [5:0] cut_blocks;               // one-hot
 
-    reg [863:0] codes;                  // bin b at [3b+2:3b]
-    always @* begin : bin_order
-        integer bin;
-        for (bin = 0; bin < 288; bin = bin + 1)
-            codes[3*bin +: 3] = counts[54*bank_of(bin) + 3*row_of(bin) +: 3];
+    always @* begin : cut_decode
+        integer index;
+        for (index = 0; index < 6; index = index + 1)
+            cut_blocks[index] = cut_write && cut_block == index[2:0];
     end
 
-    // CUT AND OFFSETS
-    wire [251:0] room;
-    wire         truncation;
-    wire [6:0]   kept_bound;
-    wire [575:0] local_offset;
-    wire [71:0]  octet_offset;
+    genvar bin_index;
+    generate
+        for (bin_index = 0; bin_index < 288; bin_index = bin_index + 1) begin : capture_bins
+            localparam integer PLACE = 54 * bank_of(bin_index) + 3 * row_of(bin_index);
+            localparam integer SOURCE = 108 * bank_of(bin_index) + 3 * row_of(bin_index);
 
-    format_cut cut (
+            always @(posedge clk120)
+                if (cut_blocks[bin_index / 48] && cut[bin_index % 48])
+                    counts[PLACE +: 3] <= 3'd7;
+                else if (capture)
+                    counts[PLACE +: 3] <= capture_parity ? bin_count[SOURCE + 54 +: 3] : bin_count[SOURCE +: 3];
+        end
+    endgenerate
+
+    always @(posedge clk120) begin
+        start <= capture;
+        start_next <= !reset120 && start;
+        empty_fifos <= !reset120 && start_next;
+        if (capture) begin
+            event_slot <= modulo_three(number_before);
+            captured_number <= number_before;
+            captured_overflow <= overflow_flag[capture_parity];
+            captured_errors <= ~link_good[5*capture_parity +: 5];
+        end
+        if (drop)
+            captured_valid <= 1'b0;
+        else if (capture_phase)
+            captured_valid <= valid_before;
+    end
+
+    wire [863:0] codes;                 // bin b at [3b+2:3b]
+
+    generate
+        for (bin_index = 0; bin_index < 288; bin_index = bin_index + 1) begin : bin_order
+            assign codes[3*bin_index +: 3] = counts[54*bank_of(bin_index) + 3*row_of(bin_index) +: 3];
+        end
+    endgenerate
+
+    // TOTAL
+    wire [47:0] block_sums;
+    wire        truncation;
+    wire [6:0]  kept_bound;
+
+    format_cut totals (
         .clk120     (clk120),
         .codes      (codes),
-        .room       (room),
+        .block_sums (block_sums),
         .truncation (truncation),
         .kept_bound (kept_bound)
     );
 
+    // OFFSETS
+    wire         rotation_write;
+    wire [2:0]   rotation_block;
+    wire [95:0]  rotation;
+    wire         offset_write;
+    wire [2:0]   offset_block;
+    wire [27:0]  line_base;
+    wire [287:0] line_ahead;
+
     format_offsets offsets (
-        .clk120       (clk120),
-        .codes        (codes),
-        .local_offset (local_offset),
-        .octet_offset (octet_offset)
+        .clk120         (clk120),
+        .reset120       (reset120),
+        .begin_blocks   (capture),
+        .codes          (codes),
+        .block_sums     (block_sums),
+        .rotation_write (rotation_write),
+        .rotation_block (rotation_block),
+        .rotation       (rotation),
+        .offset_write   (offset_write),
+        .offset_block   (offset_block),
+        .line_base      (line_base),
+        .line_ahead     (line_ahead),
+        .cut_write      (cut_write),
+        .cut_block      (cut_block),
+        .cut            (cut)
     );
 
-    // PREFETCH
-    wire [191:0]  way_address;
-    wire [15:0]   bypass;
-    wire [15:0]   hold;
-    wire [1535:0] hold_data;            // bank b at [96b+95:96b]
-    wire [4607:0] way_data;             // bank b, way w at [288b+96w+95:288b+96w]
-    wire [1535:0] stage_data;           // bank b at [96b+95:96b]
+    // BANK READERS
+    // Row 3 b + c of bank 4 q + p is position 12 q + 4 c + p of block b.
+    reg  [3:0]    pull_sent = 4'd0;     // link l takes a cell in this clock
+    reg  [4:0]    pull_slot = 5'd0;
+    wire [63:0]   bank_hit;             // bank b, link l at [4b+l]
+    wire [1535:0] bank_cell;            // bank b, link l at [96b+24l+23:96b+24l]
 
     generate
         for (bank_index = 0; bank_index < 16; bank_index = bank_index + 1) begin : banks
-            reg [35:0] row_local;
-            reg [35:0] row_octet;
-            integer row;
-            always @*
-                for (row = 0; row < 18; row = row + 1) begin
-                    row_local[2*row +: 2] = local_offset[2*bin_of(bank_index, row) +: 2];
-                    row_octet[2*row +: 2] = octet_offset[2*(bin_of(bank_index, row) / 8) +: 2];
-                end
+            localparam integer LINE = bank_index / 4;
+            localparam integer BASE_POSITION = 12 * LINE + bank_index % 4;
 
-            format_prefetch prefetch (
-                .clk120       (clk120),
-                .reset120     (reset120),
-                .start        (start),
-                .counts       (counts[54*bank_index +: 54]),
-                .slot         (event_slot),
-                .local_offset (row_local),
-                .octet_offset (row_octet),
-                .list_address (list_address[7*bank_index +: 7]),
-                .list_data    (list_data[108*bank_index +: 108]),
-                .way_address  (way_address[12*bank_index +: 12]),
-                .bypass       (bypass[bank_index]),
-                .hold         (hold[bank_index]),
-                .way_data     (way_data[288*bank_index +: 288]),
-                .hold_data    (hold_data[96*bank_index +: 96]),
-                .stage_data   (stage_data[96*bank_index +: 96])
+            format_bank reader (
+                .clk120         (clk120),
+                .reset120       (reset120),
+                .begin_walk     (capture),
+                .clear          (empty_fifos),
+                .slot           (event_slot),
+                .parity         (capture_parity),
+                .bin_count      (bin_count[108*bank_index +: 108]),
+                .rotation_write (rotation_write),
+                .rotation_block (rotation_block),
+                .rotation_rows  ({rotation[2*(BASE_POSITION + 8) +: 2], rotation[2*(BASE_POSITION + 4) +: 2],
+                                  rotation[2*BASE_POSITION +: 2]}),
+                .offset_write   (offset_write),
+                .offset_block   (offset_block),
+                .line_base      (line_base[7*LINE +: 7]),
+                .ahead_rows     ({line_ahead[6*(BASE_POSITION + 8) +: 6], line_ahead[6*(BASE_POSITION + 4) +: 6],
+                                  line_ahead[6*BASE_POSITION +: 6]}),
+                .list_address   (list_address[7*bank_index +: 7]),
+                .list_data      (list_data[108*bank_index +: 108]),
+                .pull_sent      (pull_sent),
+                .pull_slot      (pull_slot),
+                .pulled_hit     (bank_hit[4*bank_index +: 4]),
+                .pulled_cell    (bank_cell[96*bank_index +: 96])
             );
         end
     endgenerate
 
-    // LIST SEQUENCE
-    wire [11:0] queue_address;
-    wire [56:0] queue_data;
-    wire [6:0]  produced;
-    wire        finished;
-    wire [6:0]  taken;
-
-    format_producer producer (
-        .clk120        (clk120),
-        .reset120      (reset120),
-        .start         (start),
-        .codes         (codes),
-        .taken         (taken),
-        .queue_address (queue_address),
-        .queue_data    (queue_data),
-        .produced      (produced),
-        .finished      (finished)
-    );
-
-    wire [3:0]  cell_write;
-    wire [19:0] cell_index;
-    wire        cell_parity;
-    wire [13:0] written;
-
-    format_packer packer (
-        .clk120        (clk120),
-        .reset120      (reset120),
-        .start         (start),
-        .parity        (event_parity),
-        .queue_address (queue_address),
-        .queue_data    (queue_data),
-        .produced      (produced),
-        .finished      (finished),
-        .taken         (taken),
-        .way_address   (way_address),
-        .bypass        (bypass),
-        .hold          (hold),
-        .cell_write    (cell_write),
-        .cell_index    (cell_index),
-        .cell_parity   (cell_parity),
-        .written       (written)
-    );
-
-    // LANE MERGE
-    // Lists of one clock hold disjoint lanes and idle sources read zero, so
-    // the ways and the bypass and hold registers are merged with ORs. The
-    // ways and hold registers are read a clock ahead and merged into a
-    // register.
-    reg [95:0] way_lanes_next;
-    reg [95:0] way_lanes;
-    reg [95:0] cell_lanes;
-
-    always @* begin : way_merge
-        integer bank, way;
-        way_lanes_next = 96'd0;
-        for (bank = 0; bank < 16; bank = bank + 1) begin
-            for (way = 0; way < 3; way = way + 1)
-                way_lanes_next = way_lanes_next | way_data[288*bank + 96*way +: 96];
-            way_lanes_next = way_lanes_next | hold_data[96*bank +: 96];
-        end
-    end
-
-    always @(posedge clk120)
-        way_lanes <= way_lanes_next;
-
-    always @* begin : stage_merge
-        integer bank;
-        cell_lanes = way_lanes;
-        for (bank = 0; bank < 16; bank = bank + 1)
-            cell_lanes = cell_lanes | stage_data[96*bank +: 96];
-    end
-
     // FRAME SCHEDULE
     // Frame words 2+3i and 3+3i read the pair's link words 2i and 2i+1, the
-    // first nine of which are header words. A header word is selected three
-    // clocks before its read. A counter follows the frame word four ahead,
-    // and its link word is delayed to each use.
-    reg  [5:0] frame_word;
-    wire [5:0] word_next = !reset120 && event_phase == FRAME_PHASE ? 6'd0 :
-                           frame_word == 6'd53 ? 6'd0 : frame_word + 6'd1;
+    // first nine of which are header words. A cell is pulled from the bank
+    // FIFOs one clock before its read. A counter follows the frame word four
+    // ahead, and its link word is delayed to each use.
+    //
+    // A frame in progress when the schedule jumps is finished, and the links
+    // then send zero words, without a frame start, up to the next frame
+    // phase. A reset also leaves the counter there. The frame after such a
+    // gap is always idle, so the header reads its words 2 and 3 missed do
+    // not matter.
+    localparam [5:0] GAP_WORD = 6'd63;
 
-    reg [4:0] ahead_pair;               // frame word + 4 is word 2 + 3 pair + part
-    reg [1:0] ahead_part;
-    reg       ahead_valid;              // frame word + 4 lies within words 2 to 52
+    reg  [5:0] word_index = GAP_WORD;           // frame word formed in this clock
+    wire       frame_due = !reset120 && event_phase == FRAME_PHASE;
+    wire       frame_done = word_index == 6'd53 || word_index == GAP_WORD;
+    wire [5:0] word_next = !frame_done ? word_index + 6'd1 : frame_due ? 6'd0 : GAP_WORD;
+
+    reg [4:0] ahead_pair = 5'd0;               // frame word + 4 is word 2 + 3 pair + part
+    reg [1:0] ahead_part = 2'd0;
+    reg       ahead_valid = 1'b0;              // frame word + 4 lies within words 2 to 52
 
     always @(posedge clk120) begin
         if (word_next == 6'd52) begin
@@ -304,28 +309,25 @@ module out_format #(
             ahead_part <= 2'd0;
         end else
             ahead_part <= ahead_part + 2'd1;
-        ahead_valid <= word_next < 6'd49 || word_next > 6'd51;
+        ahead_valid <= word_next < 6'd49 || word_next == 6'd52 || word_next == 6'd53;
     end
 
     wire       ahead_read = ahead_valid && ahead_part != 2'd2;
     wire [5:0] ahead_word = {ahead_pair, ahead_part[0]};
 
-    reg       third_read;               // for frame word + 3
-    reg [5:0] third_word;
-    reg       after_read;               // for frame word + 2
-    reg [5:0] after_word;
-    reg       next_read;                // for frame word + 1
-    reg [5:0] next_word;
-    reg       read_now;
-    reg       read_high;
-    reg       read_header;
-    reg       next_cell;
-    reg [4:0] next_index;
-    reg [8:0] header_select;
+    reg       third_read = 1'b0;               // for frame word + 3
+    reg [5:0] third_word = 6'd0;
+    reg       after_read = 1'b0;               // for frame word + 2
+    reg [5:0] after_word = 6'd0;
+    reg       next_read = 1'b0;                // for frame word + 1
+    reg [5:0] next_word = 6'd0;
+    reg       read_now = 1'b0;
+    reg       read_high = 1'b0;
+    reg [8:0] read_select = 9'd0;              // header word read in this clock, one-hot
 
     always @(posedge clk120) begin : schedule
         integer link;
-        frame_word <= word_next;
+        word_index <= reset120 ? GAP_WORD : word_next;
         third_read <= ahead_read;
         third_word <= ahead_word;
         after_read <= third_read;
@@ -333,24 +335,19 @@ module out_format #(
         next_read <= after_read;
         next_word <= after_word;
         for (link = 0; link < 9; link = link + 1)
-            header_select[link] <= ahead_read && ahead_word == link[5:0];
-        next_cell <= after_read && after_word > 6'd8;
-        next_index <= after_word[4:0] - 5'd9;
+            read_select[link] <= next_read && next_word == link[5:0];
         read_now <= next_read;
         read_high <= next_word[0];
-        read_header <= next_word < 6'd9;
     end
 
     // FRAME STATE
-    reg       frame_valid;
-    reg [7:0] frame_number;
-    reg       frame_parity;
-    reg       frame_overflow;
-    reg [4:0] frame_errors;
-    reg       frame_truncated;
-    reg [6:0] frame_bound;
-    reg [6:0] frame_kept;
-    reg       kept_known;
+    reg [7:0] frame_number = 8'd0;
+    reg       frame_overflow = 1'b0;
+    reg [4:0] frame_errors = 5'd0;
+    reg       frame_truncated = 1'b0;
+    reg [6:0] frame_bound = 7'd0;
+    reg [6:0] frame_kept = 7'd0;
+    reg       kept_known = 1'b0;
 
     wire [3:0] part_valid;
     wire [23:0] part_kept;              // link l at [6l+5:6l]
@@ -359,46 +356,43 @@ module out_format #(
     wire [63:0] link_word_out;
     wire [3:0]  link_word_start;
 
-    reg [7:0] parts_kept;
-    reg [5:0] parts_cut;
-    reg [2:0] late_cells;
+    // The part sums are registered, which keeps them off the counter adds.
+    reg [6:0] parts_kept = 7'd0;        // at most 100
+    reg [5:0] parts_cut = 6'd0;
+    reg [2:0] late_cells = 3'd0;
 
-    always @* begin : part_sums
-        integer link;
-        parts_kept = 8'd0;
-        parts_cut = 6'd0;
-        late_cells = 3'd0;
-        for (link = 0; link < 4; link = link + 1) begin
-            if (part_valid[link]) begin
-                parts_kept = parts_kept + {2'd0, part_kept[6*link +: 6]};
-                parts_cut = parts_cut + {2'd0, part_cut[4*link +: 4]};
-            end
-            late_cells = late_cells + {2'd0, late[link]};
-        end
+    wire [23:0] valid_kept = part_kept & {{6{part_valid[3]}}, {6{part_valid[2]}}, {6{part_valid[1]}}, {6{part_valid[0]}}};
+    wire [15:0] valid_cut = part_cut & {{4{part_valid[3]}}, {4{part_valid[2]}}, {4{part_valid[1]}}, {4{part_valid[0]}}};
+
+    always @(posedge clk120) begin
+        parts_kept <= ({1'b0, valid_kept[5:0]} + {1'b0, valid_kept[11:6]})
+                      + ({1'b0, valid_kept[17:12]} + {1'b0, valid_kept[23:18]});
+        parts_cut <= ({2'd0, valid_cut[3:0]} + {2'd0, valid_cut[7:4]})
+                     + ({2'd0, valid_cut[11:8]} + {2'd0, valid_cut[15:12]});
+        late_cells <= ({2'd0, late[0]} + {2'd0, late[1]}) + ({2'd0, late[2]} + {2'd0, late[3]});
     end
 
     // The exact count of cells sent is the sum of the header words' kept
-    // cells, complete two clocks after link word 8 is cut. Before that the
+    // cells, complete three clocks after link word 8 is read. Before that the
     // bound from the total masks the same cells, because it differs only
     // above 96.
     always @(posedge clk120) begin
-        if (reset120)
+        if (reset120 || word_next == GAP_WORD)
             frame_valid <= 1'b0;
-        else if (frame_word == 6'd0)
+        else if (word_index == 6'd0)
             frame_valid <= captured_valid && !drop;
-        if (frame_word == 6'd0) begin
+        if (word_index == 6'd0) begin
             frame_number <= captured_number;
-            frame_parity <= event_parity;
             frame_overflow <= captured_overflow;
             frame_errors <= captured_errors;
             frame_kept <= 7'd0;
             kept_known <= 1'b0;
         end else begin
-            frame_kept <= frame_kept + parts_kept[6:0];
-            if (frame_word == 6'd15)
+            frame_kept <= frame_kept + parts_kept;
+            if (word_index == 6'd17)
                 kept_known <= 1'b1;
         end
-        if (frame_word == 6'd1) begin
+        if (word_index == 6'd1) begin
             frame_truncated <= truncation;
             frame_bound <= kept_bound;
         end
@@ -406,7 +400,27 @@ module out_format #(
 
     wire [15:0] frame_second = {frame_number, 1'b0, frame_errors, frame_overflow, truncation};
     wire [6:0]  kept = kept_known ? frame_kept : frame_bound;
-    wire [6:0]  frame_written = written[7*frame_parity +: 7];
+
+    // CELL PULL
+    // Whether a cell word is sent is decided in the clock before its pull.
+    // The kept count moves from the bound to the exact sum at word 18,
+    // between two pulls, so it gives the same answer there.
+    reg [3:0] read_sent = 4'd0;         // link l reads a sent cell word in this clock
+
+    always @(posedge clk120) begin : pull
+        integer link;
+        reg [6:0] number;
+        pull_slot <= after_word[4:0] - 5'd9;
+        for (link = 0; link < 4; link = link + 1) begin
+            number = {after_word[4:0] - 5'd9, 2'b00} + link[6:0];
+            pull_sent[link] <= after_read && after_word > 6'd8 && number < kept;
+        end
+        read_sent <= pull_sent;
+    end
+
+    assign frame_word = link_word_out;
+    assign frame_start = link_word_start[0];
+    assign frame_idle = {4{!frame_valid}};
 
     // LINK FRAMERS AND TX FIFOS
     wire [3:0] misaligned;
@@ -414,47 +428,43 @@ module out_format #(
     generate
         for (link_index = 0; link_index < 4; link_index = link_index + 1) begin : links
             reg [215:0] header_codes;
-            reg [62:0]  header_room;
+            reg [15:0]  pulled_hit;
+            reg [383:0] pulled_cell;
             integer step;
-            always @*
-                for (step = 0; step < 9; step = step + 1) begin
+            always @* begin
+                for (step = 0; step < 9; step = step + 1)
                     header_codes[24*step +: 24] = codes[24*(4*step + link_index) +: 24];
-                    header_room[7*step +: 7] = room[7*(4*step + link_index) +: 7];
+                for (step = 0; step < 16; step = step + 1) begin
+                    pulled_hit[step] = bank_hit[4*step + link_index];
+                    pulled_cell[24*step +: 24] = bank_cell[96*step + 24*link_index +: 24];
                 end
+            end
 
-            format_link #(
-                .LINK (link_index)
-            ) framer (
-                .clk120        (clk120),
-                .frame_word    (frame_word),
-                .read_now      (read_now),
-                .read_high     (read_high),
-                .read_header   (read_header),
-                .next_cell     (next_cell),
-                .next_index    (next_index),
-                .header_select (header_select),
-                .frame_valid   (frame_valid),
-                .frame_second  (frame_second),
-                .frame_parity  (frame_parity),
-                .kept          (kept),
-                .written       (frame_written),
-                .header_codes  (header_codes),
-                .header_room   (header_room),
-                .cell_write    (cell_write[link_index]),
-                .cell_index    (cell_index[5*link_index +: 5]),
-                .cell_parity   (cell_parity),
-                .cell_data     (cell_lanes[24*link_index +: 24]),
-                .word          (link_word_out[16*link_index +: 16]),
-                .word_start    (link_word_start[link_index]),
-                .part_valid    (part_valid[link_index]),
-                .part_kept     (part_kept[6*link_index +: 6]),
-                .part_cut      (part_cut[4*link_index +: 4]),
-                .late          (late[link_index])
+            format_link framer (
+                .clk120       (clk120),
+                .reset120     (reset120),
+                .word_index   (word_index),
+                .read_now     (read_now),
+                .read_high    (read_high),
+                .read_select  (read_select),
+                .read_sent    (read_sent[link_index]),
+                .frame_valid  (frame_valid),
+                .frame_second (frame_second),
+                .header_codes (header_codes),
+                .pulled_hit   (pulled_hit),
+                .pulled_cell  (pulled_cell),
+                .word         (link_word_out[16*link_index +: 16]),
+                .word_start   (link_word_start[link_index]),
+                .part_valid   (part_valid[link_index]),
+                .part_kept    (part_kept[6*link_index +: 6]),
+                .part_cut     (part_cut[4*link_index +: 4]),
+                .late         (late[link_index])
             );
 
             if (link_index < 2) begin : left_side
                 format_tx_fifo fifo (
                     .clk120      (clk120),
+                    .reset120    (reset120),
                     .word        (link_word_out[16*link_index +: 16]),
                     .word_start  (link_word_start[link_index]),
                     .sclk        (sclk_left),
@@ -466,6 +476,7 @@ module out_format #(
             end else begin : right_side
                 format_tx_fifo fifo (
                     .clk120      (clk120),
+                    .reset120    (reset120),
                     .word        (link_word_out[16*link_index +: 16]),
                     .word_start  (link_word_start[link_index]),
                     .sclk        (sclk_right),
@@ -480,8 +491,8 @@ module out_format #(
 
     // The SCLK flags hold until the side's next gearing restart, so two
     // flops bring them over.
-    reg [1:0] misaligned_meta;
-    reg [1:0] misaligned_seen;
+    reg [1:0] misaligned_meta = 2'd0;
+    reg [1:0] misaligned_seen = 2'd0;
 
     always @(posedge clk120) begin
         misaligned_meta <= {misaligned[3] | misaligned[2], misaligned[1] | misaligned[0]};
@@ -497,21 +508,12 @@ module out_format #(
 
     // Counters keep their values through reset120 and take zero from the
     // configuration only.
-    reg [31:0] truncated_events;
-    reg [31:0] truncated_bins;
-    reg [31:0] late_count;
-    reg        late_seen;
-    reg [7:0]  status_number;
-    reg [6:0]  status_kept;
-
-    initial begin
-        truncated_events = 32'd0;
-        truncated_bins = 32'd0;
-        late_count = 32'd0;
-        late_seen = 1'b0;
-        status_number = 8'd0;
-        status_kept = 7'd0;
-    end
+    reg [31:0] truncated_events = 32'd0;
+    reg [31:0] truncated_bins = 32'd0;
+    reg [31:0] late_count = 32'd0;
+    reg        late_seen = 1'b0;
+    reg [7:0]  status_number = 8'd0;
+    reg [6:0]  status_kept = 7'd0;
 
     // Byte lanes are ignored because every register is a full word.
     /* verilator lint_off UNUSEDSIGNAL */
@@ -522,22 +524,38 @@ module out_format #(
     wire [1:0] register = reg_address[3:2];
     wire       clearing = register_hit && reg_write && reg_write_data == 32'd0;
 
-    // A count in the clock of a clearing write is kept.
-    wire truncated_now = frame_valid && frame_word == 6'd2 && frame_truncated;
-    wire [5:0] cut_now = frame_valid ? parts_cut : 6'd0;
+    // The clear request is registered to keep the compare of the write data
+    // off the adders. The counts and the reset are delayed by the same
+    // clock, so a count in the clock of a clearing write is still kept.
+    reg       counting = 1'b0;          // reset120 was low in the last clock
+    reg [2:0] clear_pending = 3'd0;     // {late cells, truncated bins, truncated events}
+    reg       truncated_delayed = 1'b0;
+    reg [5:0] cut_delayed = 6'd0;
+    reg [2:0] late_delayed = 3'd0;
 
     always @(posedge clk120) begin
-        truncated_events <= (clearing && register == R_TRUNCATED ? 32'd0 : truncated_events)
-                            + {31'd0, truncated_now};
-        truncated_bins <= (clearing && register == R_TRUNCATED_BINS ? 32'd0 : truncated_bins)
-                          + {26'd0, cut_now};
-        late_count <= (clearing && register == R_LATE_CELLS ? 32'd0 : late_count)
-                      + {29'd0, late_cells};
+        counting <= !reset120;
+        clear_pending <= {clearing && register == R_LATE_CELLS, clearing && register == R_TRUNCATED_BINS,
+                          clearing && register == R_TRUNCATED};
+        truncated_delayed <= frame_valid && word_index == 6'd2 && frame_truncated;
+        cut_delayed <= frame_valid ? parts_cut : 6'd0;
+        late_delayed <= late_cells;
+    end
+
+    // The counters hold while reset120 is asserted, which also keeps a clock
+    // edge at time zero, before the logic ahead of them has settled, out of
+    // their sums.
+    always @(posedge clk120) begin
+        if (counting) begin
+            truncated_events <= (clear_pending[0] ? 32'd0 : truncated_events) + {31'd0, truncated_delayed};
+            truncated_bins <= (clear_pending[1] ? 32'd0 : truncated_bins) + {26'd0, cut_delayed};
+            late_count <= (clear_pending[2] ? 32'd0 : late_count) + {29'd0, late_delayed};
+        end
         if (late_cells != 3'd0)
             late_seen <= 1'b1;
         else if (register_hit && reg_write && register == R_STATUS && reg_write_data[0])
             late_seen <= 1'b0;
-        if (frame_valid && frame_word == 6'd53) begin
+        if (frame_valid && word_index == 6'd53) begin
             status_number <= frame_number;
             status_kept <= frame_kept;
         end

@@ -1,5 +1,7 @@
 // Trigger-cell sorter on its pins: five input links, sixteen insertion banks, four output links.
-module tcs_top (
+module tcs_top #(
+    parameter [23:0] PHY_RESET_CLOCKS = 24'd1250000      // 10 ms of clk_host
+) (
     input  wire [19:0] rx_p,
     output wire [15:0] tx_p,
     input  wire        clk_bx,
@@ -45,16 +47,15 @@ module tcs_top (
     wire        host_soft_reset;
     wire        restart_request;
 
-    // The spy memories and the host port are not built yet, so these wait
-    // for their loads
-    /* verilator lint_off UNUSEDSIGNAL */
     wire [6:0]  spy_k;
+    wire [15:0] epoch;
+
     wire        resync;
-    wire        spy_request;
-    wire [19:0] spy_address;
+
+    // No unit takes the SCLK frame starts
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [3:0]  tx_start;
     /* verilator lint_on UNUSEDSIGNAL */
-    wire [15:0] epoch;
 
     // MAIN PLLS AND REFERENCE SWITCH
     wire use_local, pll_reset;
@@ -226,6 +227,9 @@ module tcs_top (
     wire        clk80_request, clk80_ack;
     wire [31:0] clk80_read_data;
     wire [1:0]  clk80_status;
+    wire        spy_request, spy_ack;
+    wire [19:0] spy_address;
+    wire [31:0] spy_read_data;
 
     reg_decode decode (
         .clk_host         (clk_host),
@@ -245,8 +249,8 @@ module tcs_top (
         .reg_read_data    (local_read_data | counter_read_data),
         .spy_request      (spy_request),
         .spy_address      (spy_address),
-        .spy_ack          (1'b0),
-        .spy_read_data    (32'd0),
+        .spy_ack          (spy_ack),
+        .spy_read_data    (spy_read_data),
         .clk120_request   (clk120_request),
         .clk120_ack       (clk120_ack),
         .clk120_read_data (clk120_read_data),
@@ -522,6 +526,9 @@ module tcs_top (
 
     // OUTPUT FORMATTER
     wire [63:0] tx_d;
+    wire [63:0] frame_word;
+    wire        frame_start;
+    wire [3:0]  frame_idle;
 
     out_format formatter (
         .clk120           (clk120),
@@ -529,6 +536,7 @@ module tcs_top (
         .event_phase      (event_phase),
         .event_number     (event_number),
         .event_valid      (event_valid),
+        .resync           (resync),
         .link_good        (link_good),
         .overflow_flag    (overflow_flag),
         .bin_count        (bin_count),
@@ -540,6 +548,9 @@ module tcs_top (
         .sclk_right_reset (sclk_right_reset),
         .tx_d             (tx_d),
         .tx_start         (tx_start),
+        .frame_word       (frame_word),
+        .frame_start      (frame_start),
+        .frame_idle       (frame_idle),
         .reg_request      (fast_request),
         .reg_write        (fast_write),
         .reg_address      (fast_address),
@@ -548,9 +559,37 @@ module tcs_top (
         .reg_read_data    (fast_read_data[32*11 +: 32])
     );
 
-    // Slot 12 of the clk120 bus is kept for the spy control
-    assign fast_ack[12] = 1'b0;
-    assign fast_read_data[32*12 +: 32] = 32'd0;
+    // SPY MEMORIES
+    // A link without a verdict strobe counts as bad, as in the merge
+    spy spies (
+        .clk120          (clk120),
+        .clk120_reset    (clk120_reset),
+        .event_phase     (event_phase),
+        .event_number    (event_number),
+        .event_valid     (event_valid),
+        .link_word       (link_word),
+        .link_word_valid (link_word_valid),
+        .verdict         (link_verdict & link_verdict_strobe),
+        .verdict_strobe  (|link_verdict_strobe),
+        .overflow_flag   (overflow_flag),
+        .frame_word      (frame_word),
+        .frame_start     (frame_start),
+        .frame_idle      (frame_idle),
+        .spy_k           (spy_k),
+        .reg_request     (fast_request),
+        .reg_write       (fast_write),
+        .reg_address     (fast_address),
+        .reg_write_data  (fast_write_data),
+        .reg_ack         (fast_ack[12]),
+        .reg_read_data   (fast_read_data[32*12 +: 32]),
+        .clk_host        (clk_host),
+        .host_reset      (host_reset),
+        .spy_request     (spy_request),
+        .spy_write       (bus_write),
+        .spy_address     (spy_address),
+        .spy_ack         (spy_ack),
+        .spy_read_data   (spy_read_data)
+    );
 
     // OUTPUT LINKS
     // Links 0 and 1 sit on the left side (banks 7 and 6), links 2 and 3 on the right.
@@ -569,7 +608,9 @@ module tcs_top (
     endgenerate
 
     // HOST PINS
-    host_port host (
+    host_port #(
+        .PHY_RESET_CLOCKS (PHY_RESET_CLOCKS)
+    ) host (
         .rgmii_rx_clk    (rgmii_rx_clk),
         .rx_reset        (rx_reset),
         .rx_data         (rx_data),

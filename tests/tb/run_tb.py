@@ -17,7 +17,7 @@ CLOSING = re.compile(r"^(\d+) passed, (\d+) failed$")
 
 MODEL_FILES = ["EHXPLLL.v", "DCSC.v", "ECLKSYNCB.v", "CLKDIVF.v", "DELAYF.v", "IDDRX2F.v", "ODDRX2F.v",
                "IDDRX1F.v", "ODDRX1F.v", "transport_line.v", "oscillator.v", "timing_system.v",
-               "link_transmitter.v", "link_receiver.v"]
+               "link_transmitter.v", "link_receiver.v", "rgmii_host.v"]
 
 # Warnings that behavioural models and testbenches raise by their nature:
 # blocking assignments in clocked processes, run-time delays and models that
@@ -86,21 +86,21 @@ def command(arguments, log, cwd=ROOT, timeout=None):
     return result.returncode
 
 
-def design_sources(top_dir):
+def design_sources(rtl, top_dir):
     if top_dir:
         top = pathlib.Path(top_dir).resolve()
-        sources = sorted(str(p) for p in (ROOT / "rtl" / "io").glob("*.v"))
+        sources = sorted(str(p) for p in (rtl / "io").glob("*.v"))
         sources += sorted(str(p) for p in top.glob("*.v"))
         return sources, [str(top)]
-    sources = sorted(str(p) for p in (ROOT / "rtl").glob("*/*.v"))
+    sources = sorted(str(p) for p in rtl.glob("*/*.v"))
     if not any(pathlib.Path(p).name == "tcs_top.v" for p in sources):
-        raise FileNotFoundError("rtl/*/tcs_top.v does not exist, so the top-level testbench cannot be built")
-    return sources, sorted(str(p) for p in (ROOT / "rtl").iterdir() if p.is_dir())
+        raise FileNotFoundError(f"{rtl}/*/tcs_top.v does not exist, so the top-level testbench cannot be built")
+    return sources, sorted(str(p) for p in rtl.iterdir() if p.is_dir())
 
 
-def build(simulator, top, build_dir, top_dir, jobs):
-    sources, includes = design_sources(top_dir) if top == "tb_top" else (
-        sorted(str(p) for p in (ROOT / "rtl" / "io").glob("*.v")), [])
+def build(simulator, top, build_dir, rtl, top_dir, jobs):
+    sources, includes = design_sources(rtl, top_dir) if top == "tb_top" else (
+        sorted(str(p) for p in (rtl / "io").glob("*.v")), [])
     models = [str(MODELS / name) for name in MODEL_FILES]
     files = models + sources + [str(TESTBENCH / f"{top}.v")]
     include_dirs = includes + [str(TESTBENCH), str(MODELS)]
@@ -187,6 +187,8 @@ def main():
     parser.add_argument("--set", choices=["ci", "release"], default="ci", help="ci runs the short set")
     parser.add_argument("--runs", type=pathlib.Path, default=TESTBENCH / "runs.txt")
     parser.add_argument("--known", type=pathlib.Path, default=TESTBENCH / "known_misses.txt")
+    parser.add_argument("--rtl", type=pathlib.Path, default=ROOT / "rtl",
+                        help="design tree with one folder per unit, rtl/ by default")
     parser.add_argument("--top-dir", help="directory with another tcs_top.v and tb_design.vh")
     parser.add_argument("--build", type=pathlib.Path, default=ROOT / "build" / "tbtop" / "run")
     parser.add_argument("--only", nargs="*", help="run only these names")
@@ -221,7 +223,8 @@ def main():
         expected = expected_files(build_dir, {run.case for run in runs if run.case})
         binaries = {}
         for top in sorted({run.top for run in runs}):
-            binaries[top] = build(arguments.simulator, top, build_dir, arguments.top_dir, arguments.jobs)
+            binaries[top] = build(arguments.simulator, top, build_dir, arguments.rtl.resolve(), arguments.top_dir,
+                                  arguments.jobs)
     except (OSError, RuntimeError) as error:
         print(error)
         return 1

@@ -50,3 +50,16 @@
 `define TB_DOMAIN_RESET_1 dut.clk80_reset
 `define TB_DOMAIN_RESET_2 dut.sclk_left_reset
 `define TB_DOMAIN_RESET_3 dut.sclk_right_reset
+
+// HOST PORT
+// A short PHY reset, so the host model can start within the run
+`define TB_TOP_PARAMETERS #(.PHY_RESET_CLOCKS(24'd2000))
+
+// SPY
+`define TB_SPY_K                      32'h0000_001C
+`define TB_SPY_ARM                    32'h0001_4000
+`define TB_SPY_STATUS                 32'h0001_4004
+`define TB_SPY_SLOTS                  32'h0001_4008
+`define TB_SPY_TRUNCATION             3'd2
+`define TB_SPY_ARM_VALUE(serial, condition, number) {(number), 5'd0, (condition), (serial)}
+`define TB_SPY_WORD(ring, slot, word) (32'h0010_0000 + 32'h8000 * (ring) + 32'd4 * (64 * (slot) + (word)))

@@ -65,6 +65,7 @@ module tb_top;
     real    train_timeout;
     integer selftest_corrupt;            // case event whose output the self-test spoils
     real    selftest_shift;              // ps added to the self-test outputs from case event 3 on
+    integer spy_k;                       // events recorded after the spy trigger
 
     initial begin
         seed_random($sformatf("%m"));
@@ -87,6 +88,7 @@ module tb_top;
         train_timeout     = 1.0e6 * plusarg_or("train_timeout_us", 5000);
         selftest_corrupt  = plusarg_or("selftest_corrupt", -1);
         selftest_shift    = plusarg_or("selftest_shift_ps", 0);
+        spy_k             = plusarg_or("spy_k", 30);
     end
 
     // BOARD CLOCKS
@@ -106,6 +108,8 @@ module tb_top;
 
     // INPUT LINKS
     reg  [863:0] input_frame [0:4];
+    reg  [863:0] sent_frame [0:SLOTS-1][0:4];   // per slot, as the transmitters sent it
+    integer      slots;                          // slots started since power-up
     reg  [4:0]   input_filler;
     wire [4:0]   frame_taken;
     wire [19:0]  rx_p;
@@ -144,33 +148,50 @@ module tb_top;
                 if (slip_link == link)
                     transmitter.slip = 1;
 
-            always @(frame_taken[link])
+            // The slot counter moves on 1 ps later, so it still names this frame
+            always @(frame_taken[link]) begin
                 word0_times[link] = transmitter.word0_time;
+                sent_frame[slots % SLOTS][link] = transmitter.sending;
+            end
         end
     endgenerate
 
     // DESIGN
     wire [15:0] tx_p;
-    wire        rgmii_tx_clk, rgmii_tx_ctl;
-    wire [3:0]  rgmii_txd;
+    wire        rgmii_rx_ctl, rgmii_tx_clk, rgmii_tx_ctl;
+    wire [3:0]  rgmii_rxd, rgmii_txd;
     wire        phy_mdc, phy_reset_n;
     tri1        phy_mdio;
 
-    tcs_top dut (
+`ifndef TB_TOP_PARAMETERS
+`define TB_TOP_PARAMETERS
+`endif
+
+    tcs_top `TB_TOP_PARAMETERS dut (
         .rx_p             (rx_p),
         .tx_p             (tx_p),
         .clk_bx           (clk_bx),
         .bx_counter_reset (bx_counter_reset),
         .clk_osc          (clk_osc),
         .rgmii_rx_clk     (rgmii_rx_clk),
-        .rgmii_rx_ctl     (1'b0),
-        .rgmii_rxd        (4'd0),
+        .rgmii_rx_ctl     (rgmii_rx_ctl),
+        .rgmii_rxd        (rgmii_rxd),
         .rgmii_tx_clk     (rgmii_tx_clk),
         .rgmii_tx_ctl     (rgmii_tx_ctl),
         .rgmii_txd        (rgmii_txd),
         .phy_mdc          (phy_mdc),
         .phy_mdio         (phy_mdio),
         .phy_reset_n      (phy_reset_n)
+    );
+
+    rgmii_host register_host (
+        .rgmii_rx_clk (rgmii_rx_clk),
+        .rgmii_rx_ctl (rgmii_rx_ctl),
+        .rgmii_rxd    (rgmii_rxd),
+        .rgmii_tx_clk (rgmii_tx_clk),
+        .rgmii_tx_ctl (rgmii_tx_ctl),
+        .rgmii_txd    (rgmii_txd),
+        .phy_reset_n  (phy_reset_n)
     );
 
     // CHECKER SELF-TEST
@@ -422,6 +443,12 @@ module tb_top;
                 read_data = `TB_HOST_READ_DATA;
                 status = `TB_HOST_STATUS;
             end
+
+            // The host port drives the lines again between accesses
+            release `TB_HOST_REQUEST;
+            release `TB_HOST_WRITE;
+            release `TB_HOST_ADDRESS;
+            release `TB_HOST_WRITE_DATA;
             bus_busy = 1'b0;
         end
     endtask
@@ -503,7 +530,6 @@ module tb_top;
 
     // SLOTS
     // A slot is one frame period of the input links, numbered from power-up.
-    integer slots;
     real    slot_time [0:SLOTS-1];       // first bit of word 0, earliest link
     real    slot_link_time [0:SLOTS-1][0:4];
     reg [1:0] slot_kind [0:SLOTS-1];
@@ -511,6 +537,9 @@ module tb_top;
     integer slot_number [0:SLOTS-1];
     reg [4:0] slot_error_allowed [0:SLOTS-1];
     reg [3:0] slot_received [0:SLOTS-1];
+    reg       slot_free_running [0:SLOTS-1];   // sent before the board's first counter reset
+    reg [3:0] slot_output_seen [0:SLOTS-1];      // any output frame with a good CRC, checked or not
+    reg [863:0] received_frame [0:SLOTS-1][0:3];
 
     // In loopback an output link returns one input link of its own side.
     function integer loopback_source(input integer link_index);
@@ -575,6 +604,8 @@ module tb_top;
     real    check_after;                 // loopback frames before this are counted, not checked
     integer check_from_slot;             // frames of earlier input events are counted, not checked
     real    largest_gap [0:3];
+    reg [3:0] grid_move;                 // output links that may show the gap of a grid move
+    integer   grid_move_slot;
 
     function integer first_difference(input [863:0] wanted, input [863:0] got);
         integer index;
@@ -621,13 +652,28 @@ module tb_top;
         begin
             frames_checked = frames_checked + 1;
             best = matching_slot(link_index, words, arrival);
+            if (best >= 0 && crc_ok) begin
+                received_frame[best % SLOTS][link_index] = words;
+                slot_output_seen[best % SLOTS][link_index] = 1'b1;
+            end
+
+            // Around the grid move every frame must be whole, checked or not.
+            if (grid_move[link_index] && slots <= grid_move_slot + 4)
+                check(crc_ok, $sformatf("frame with a bad CRC at the grid move on output link %0d", link_index));
 
             if ((loopback && arrival < check_after) || (!loopback && (best < 0 ? slots : best) < check_from_slot)) begin
                 early_frames = early_frames + 1;
             end else if (!crc_ok && disturbed) begin
                 cut_frames = cut_frames + 1;
             end else begin
-                if (gap >= 0.0) begin
+                // The first counter reset moves the grid of a board that ran
+                // unsynchronized. The frame in progress is finished, and the
+                // link is silent up to the new grid, less than a frame later.
+                if (gap > gap_bound && grid_move[link_index] && slots <= grid_move_slot + 4
+                    && gap < FRAME_TIME) begin
+                    grid_move[link_index] = 1'b0;
+                    $display("grid move on output link %0d: gap of %0.1f ns", link_index, gap / 1000.0);
+                end else if (gap >= 0.0) begin
                     check(gap <= gap_bound, $sformatf("gap of %0.1f ns before a frame on output link %0d",
                                                       gap / 1000.0, link_index));
                     if (gap > largest_gap[link_index])
@@ -684,9 +730,11 @@ module tb_top;
         end
     endtask
 
-    // Every case event must have its four output frames within eight slots.
+    // Every case event must have its four output frames within eight slots,
+    // except one sent while the board ran unsynchronized, whose frame can
+    // fall into the gap of the grid move.
     task check_complete(input integer slot);
-        if (slot_kind[slot % SLOTS] == PLAYED)
+        if (slot_kind[slot % SLOTS] == PLAYED && !slot_free_running[slot % SLOTS])
             check(slot_received[slot % SLOTS] == 4'hF,
                   $sformatf("case event %0d (slot %0d) got frames on output links %b only",
                             slot_case[slot % SLOTS], slot, slot_received[slot % SLOTS]));
@@ -727,6 +775,10 @@ module tb_top;
                 // First event, or a new numbering after events sent as idle
                 if (case_valid[case_index] && wanted == 0
                     && (!board_synchronized || (case_index > 0 && !case_valid[case_index - 1]))) begin
+                    if (!board_synchronized) begin
+                        grid_move = 4'hF;
+                        grid_move_slot = slots;
+                    end
                     timing.counter_reset_at_frame_end;
                     timing.orbit_resets = 1'b1;
                     board_synchronized = 1'b1;
@@ -847,6 +899,8 @@ module tb_top;
         slot_number[slots % SLOTS] = {20'd0, crossing} / 18;
         slot_error_allowed[slots % SLOTS] = slot_error_allowed_mask;
         slot_received[slots % SLOTS] = 4'd0;
+        slot_free_running[slots % SLOTS] = !board_synchronized;
+        slot_output_seen[slots % SLOTS] = 4'd0;
         if (next_kind == PLAYED) begin
             slot_error_allowed_mask = slot_error_allowed_mask | case_unlocked[next_case];
             check(slot_number[slots % SLOTS] == case_number[next_case],
@@ -1148,6 +1202,224 @@ module tb_top;
         end
     endtask
 
+    // HOST PORT ACCESS
+    // The spy scenario reaches the registers through the host port, with the
+    // host model on the RGMII pins. Its EXECs hold only idempotent commands.
+    task automatic host_exec(input string what);
+        reg ok;
+        begin
+            register_host.exec(ok);
+            check(ok && register_host.answer_status == 8'h00,
+                  $sformatf("%0s answered over the host port (header status %0d, %0d retries)",
+                            what, register_host.answer_status, register_host.retries));
+        end
+    endtask
+
+    task automatic host_read(input [31:0] address, output [31:0] value);
+        begin
+            register_host.clear;
+            register_host.add(8'd1, 8'd0, address, 32'd0);
+            host_exec($sformatf("read of %h", address));
+            check(register_host.result_status[0] == 8'd0,
+                  $sformatf("read of %h over the host port has status %0d", address, register_host.result_status[0]));
+            value = register_host.result_word[0];
+        end
+    endtask
+
+    task automatic host_write(input [31:0] address, input [31:0] data);
+        begin
+            register_host.clear;
+            register_host.add(8'd2, 8'd0, address, data);
+            host_exec($sformatf("write of %h to %h", data, address));
+            check(register_host.result_status[0] == 8'd0 && register_host.result_word[0] == 32'd0,
+                  $sformatf("write of %h to %h over the host port has status %0d, data %h", data, address,
+                            register_host.result_status[0], register_host.result_word[0]));
+        end
+    endtask
+
+    // SPY TRIGGER
+    // The spy is armed on truncation through the host port, the case is
+    // played, and once both rings have stopped they are read back through
+    // the spy window. Every ring slot is compared with the frames the
+    // transmitter models sent and the receiver models took for the same
+    // event, oldest event first.
+    localparam integer SPY_SLOTS = 96;
+    localparam integer SPY_WORDS = 55;               // frame words 0 to 53 and the tag
+    localparam integer SPY_READS = 6;                // slots per EXEC, within its 1,392-byte answer
+
+    reg [17:0]  spy_data [0:9*SPY_SLOTS*SPY_WORDS-1];
+    reg [863:0] spy_sent [0:SPY_SLOTS-1][0:4];
+    reg [863:0] spy_received [0:SPY_SLOTS-1][0:3];
+    reg [3:0]   spy_seen [0:SPY_SLOTS-1];
+    integer     spy_number [0:SPY_SLOTS-1];
+
+    // Frames of the 96 slots up to the last one are copied now, before the
+    // slot records wrap during the read-back.
+    task spy_snapshot(input integer last_number, output integer last_slot);
+        integer back, position, copied_link;
+        begin
+            last_slot = -1;
+            for (back = slots - 1; back >= 0 && back > slots - timing.orbit_length / 18 && last_slot < 0; back = back - 1)
+                if (slot_number[back % SLOTS] == last_number)
+                    last_slot = back;
+            check(last_slot >= SPY_SLOTS, $sformatf("event %0d sent within the last orbit, with %0d slots before it",
+                                                     last_number, SPY_SLOTS - 1));
+            for (position = 0; position < SPY_SLOTS; position = position + 1)
+                if (last_slot >= SPY_SLOTS) begin
+                    spy_number[position] = slot_number[(last_slot - SPY_SLOTS + 1 + position) % SLOTS];
+                    spy_seen[position] = slot_output_seen[(last_slot - SPY_SLOTS + 1 + position) % SLOTS];
+                    for (copied_link = 0; copied_link < 5; copied_link = copied_link + 1)
+                        spy_sent[position][copied_link] = sent_frame[(last_slot - SPY_SLOTS + 1 + position) % SLOTS][copied_link];
+                    for (copied_link = 0; copied_link < 4; copied_link = copied_link + 1)
+                        spy_received[position][copied_link] = received_frame[(last_slot - SPY_SLOTS + 1 + position) % SLOTS][copied_link];
+                end else begin
+                    spy_number[position] = -1;
+                    spy_seen[position] = 4'd0;
+                end
+        end
+    endtask
+
+    task read_spy_rings;
+        integer ring, first, read, word_index, slot;
+        reg [31:0] value;
+        begin
+            for (ring = 0; ring < 9; ring = ring + 1)
+                for (first = 0; first < SPY_SLOTS; first = first + SPY_READS) begin
+                    register_host.clear;
+                    for (read = 0; read < SPY_READS; read = read + 1)
+                        register_host.add(8'd3, SPY_WORDS[7:0], `TB_SPY_WORD(ring, first + read, 0), 32'd0);
+                    host_exec($sformatf("spy read of ring %0d slots %0d to %0d", ring, first, first + SPY_READS - 1));
+                    for (read = 0; read < SPY_READS; read = read + 1) begin
+                        slot = first + read;
+                        check(register_host.result_status[read] == 8'd0,
+                              $sformatf("spy read of ring %0d slot %0d has status %0d", ring, slot,
+                                        register_host.result_status[read]));
+                        for (word_index = 0; word_index < SPY_WORDS; word_index = word_index + 1) begin
+                            value = register_host.result_word[register_host.result_first[read] + word_index];
+                            if (value[31:18] != 14'd0)
+                                check(1'b0, $sformatf("spy ring %0d slot %0d word %0d reads %h, above 18 bits",
+                                                      ring, slot, word_index, value));
+                            spy_data[(ring * SPY_SLOTS + slot) * SPY_WORDS + word_index] = value[17:0];
+                        end
+                    end
+                end
+        end
+    endtask
+
+    // Word w of ring slot s as read back
+    function [17:0] spy_word(input integer ring, input integer slot, input integer word_index);
+        spy_word = spy_data[(ring * SPY_SLOTS + slot) * SPY_WORDS + word_index];
+    endfunction
+
+    // Input ring l holds {word_valid, word-0 mark, word} and the tag
+    // {event_valid, verdict, status, number}. Output ring l holds {idle,
+    // word-0 mark, word} and the tag {event_valid, 0, flags, number}.
+    task check_spy_ring(input integer ring, input integer newest, input integer trigger_number);
+        integer position, slot, word_index, wrong, ring_link;
+        reg [17:0] wanted, got;
+        reg [863:0] frame;
+        reg        output_ring, trigger_seen;
+        begin
+            output_ring = ring >= 5;
+            ring_link = output_ring ? ring - 5 : ring;
+            trigger_seen = 1'b0;
+            for (position = 0; position < SPY_SLOTS; position = position + 1) begin
+                slot = (newest + 1 + position) % SPY_SLOTS;
+                frame = output_ring ? spy_received[position][ring_link] : spy_sent[position][ring_link];
+                got = spy_word(ring, slot, 54);
+                wanted = {1'b1, !output_ring, frame[23:16], spy_number[position][7:0]};
+                check(got == wanted, $sformatf("spy ring %0d slot %0d (position %0d) has the tag %h, expected %h",
+                                               ring, slot, position, got, wanted));
+                if (got[7:0] == trigger_number[7:0])
+                    trigger_seen = 1'b1;
+                if (output_ring)
+                    check(spy_seen[position][ring_link],
+                          $sformatf("no output frame of event %0d on link %0d was received to compare with the spy",
+                                    spy_number[position], ring_link));
+                wrong = -1;
+                for (word_index = 53; word_index >= 0; word_index = word_index - 1) begin
+                    wanted = {!output_ring, word_index == 0, frame[16 * word_index +: 16]};
+                    if (spy_word(ring, slot, word_index) != wanted)
+                        wrong = word_index;
+                end
+                check(wrong < 0, $sformatf("spy ring %0d slot %0d (event %0d) word %0d is %h, expected %h",
+                                           ring, slot, spy_number[position], wrong,
+                                           spy_word(ring, slot, wrong < 0 ? 0 : wrong),
+                                           {!output_ring, wrong == 0, frame[16 * (wrong < 0 ? 0 : wrong) +: 16]}));
+            end
+            check(trigger_seen, $sformatf("spy ring %0d does not hold the triggering event %0d", ring, trigger_number));
+        end
+    endtask
+
+    task spy_capture;
+        reg [31:0] value;
+        integer    trigger_case, trigger_number, last_number, polls, last_slot, ring, event_index;
+        integer    input_newest, output_newest;
+        begin
+            trigger_case = -1;
+            for (event_index = case_events - 1; event_index >= 0; event_index = event_index - 1)
+                if (case_valid[event_index] && expected_frame[event_index][0][16])
+                    trigger_case = event_index;
+            if (trigger_case < 0)
+                $fatal(1, "%0s: the spy scenario needs a truncated event", case_path);
+            if (spy_k < 3 || spy_k > 95)
+                $fatal(1, "+spy_k=%0d lies outside 3 to 95", spy_k);
+            trigger_number = case_number[trigger_case];
+            last_number = (trigger_number + spy_k) % (timing.orbit_length / 18);
+
+            // The rings fill with events sent after the links locked
+            repeat (SPY_SLOTS + 4) @(slot_started);
+            register_host.wait_phy;
+            host_write(`TB_SPY_K, spy_k);
+            host_read(`TB_SPY_K, value);
+            check(value == spy_k, $sformatf("spy_k reads %0d, written %0d", value, spy_k));
+            host_write(`TB_SPY_ARM, `TB_SPY_ARM_VALUE(16'd1, `TB_SPY_TRUNCATION, 8'd0));
+            host_read(`TB_SPY_STATUS, value);
+            check(value[3:0] == 4'b0001, $sformatf("spy status after the arm is %h", value));
+            $display("spy armed on truncation with K = %0d, case event %0d (event %0d) must trigger", spy_k,
+                     trigger_case, trigger_number);
+
+            play_case_once;
+
+            polls = 0;
+            value = 32'd0;
+            while (value[3:2] != 2'b11 && polls < 200) begin
+                #2000000;
+                host_read(`TB_SPY_STATUS, value);
+                polls = polls + 1;
+            end
+            check(value[3:0] == 4'b1110, $sformatf("spy status %h, the rings did not both stop", value));
+            check(value[15:8] == trigger_number[7:0],
+                  $sformatf("spy triggered on event %0d, expected %0d", value[15:8], trigger_number));
+            check(value[23:16] == last_number[7:0] && value[31:24] == last_number[7:0],
+                  $sformatf("spy rings stopped after events %0d (input) and %0d (output), expected %0d",
+                            value[23:16], value[31:24], last_number));
+            $display("spy stopped: trigger event %0d, input stop %0d, output stop %0d",
+                     value[15:8], value[23:16], value[31:24]);
+
+            // The output frame of the last event is at the pins a few slots later
+            repeat (4) @(slot_started);
+            spy_snapshot(last_number, last_slot);
+
+            host_read(`TB_SPY_SLOTS, value);
+            input_newest = {25'd0, value[6:0]};
+            output_newest = {25'd0, value[14:8]};
+            $display("spy slots: last input %0d, last output %0d, %0d and %0d written since the arm",
+                     input_newest, output_newest, value[22:16], value[30:24]);
+            check(input_newest < SPY_SLOTS && output_newest < SPY_SLOTS,
+                  $sformatf("spy slots register %h", value));
+
+            read_spy_rings;
+            for (ring = 0; ring < 9; ring = ring + 1)
+                check_spy_ring(ring, ring < 5 ? input_newest : output_newest, trigger_number);
+            $display("spy read back: %0d EXECs, %0d SYNCs, %0d retries, %0d answers discarded, %0d broken frames",
+                     register_host.execs, register_host.syncs, register_host.retries, register_host.discarded,
+                     register_host.broken);
+            check(register_host.retries == 0 && register_host.broken == 0,
+                  "host port exchanges without a retry or a broken frame");
+        end
+    endtask
+
     // MAIN
     real    finish_time;
     integer index;
@@ -1162,6 +1434,8 @@ module tb_top;
         unmatched_idle = 0;
         cut_frames = 0;
         early_frames = 0;
+        grid_move = 4'd0;
+        grid_move_slot = 0;
         for (index = 0; index < 4; index = index + 1)
             largest_gap[index] = 0.0;
         check_after = 1.0e18;
@@ -1170,12 +1444,8 @@ module tb_top;
         latency_count = 0;
         latency_seen = 4'd0;
         #1;
-        // The spy is not built into the top yet, so its scenario fails.
-        if (scenario == "spy_trigger") begin
-            check(1'b0, $sformatf("scenario %0s is not built", scenario));
-            $display("%0d passed, %0d failed", passed, failed);
-            $finish;
-        end else if (scenario != "case" && scenario != "loopback" && scenario != "domain_resets") begin
+        if (scenario != "case" && scenario != "loopback" && scenario != "domain_resets"
+            && scenario != "spy_trigger") begin
             $fatal(1, "unknown scenario %0s", scenario);
         end
         if (!loopback) begin
@@ -1197,8 +1467,8 @@ module tb_top;
         if (!selftest)
             register_write(`TB_READ_DELAY, plusarg_or("rx_read_delay", 3));
 
-        // A counter reset moves the board's event grid and cuts the output
-        // frame in progress, so a case that starts synchronized is given its
+        // A counter reset moves the board's event grid and leaves a gap in
+        // the output frames, so a case that starts synchronized is given its
         // first counter reset now, before any frame is checked. The case then
         // starts at the next wrap of the front-end count.
         if (!loopback && case_valid[0] && !selftest) begin
@@ -1233,7 +1503,9 @@ module tb_top;
                 repeat (loopback_events) @(slot_started);
             end
         end else begin
-            for (index = 0; index < repeats; index = index + 1) begin
+            if (scenario == "spy_trigger")
+                spy_capture;
+            for (index = 0; index < repeats && scenario != "spy_trigger"; index = index + 1) begin
                 if (loss_after >= 0 && index == 0) begin
                     fork
                         play_case_once;

@@ -318,6 +318,11 @@ module tb_core;
     // before the TX FIFOs, where the formatter hands them over.
     wire [63:0] tx_d;
     wire [3:0]  tx_start;
+    wire [63:0] frame_out;
+    wire        frame_first;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [3:0]  frame_idle;             // the frames are judged against the model instead
+    /* verilator lint_on UNUSEDSIGNAL */
 
     out_format #(
         .BASE (16'h3000)
@@ -327,6 +332,7 @@ module tb_core;
         .event_phase      (event_phase),
         .event_number     (event_number),
         .event_valid      (event_valid),
+        .resync           (1'b0),
         .link_good        (link_good),
         .overflow_flag    (overflow_flag),
         .bin_count        (bin_count),
@@ -343,11 +349,13 @@ module tb_core;
         .reg_address      (address120[16*FORMAT_PORT +: 16]),
         .reg_write_data   (write_data120[32*FORMAT_PORT +: 32]),
         .reg_ack          (ack120[FORMAT_PORT]),
-        .reg_read_data    (read_data120[32*FORMAT_PORT +: 32])
+        .reg_read_data    (read_data120[32*FORMAT_PORT +: 32]),
+        .frame_word       (frame_out),
+        .frame_start      (frame_first),
+        .frame_idle       (frame_idle)
     );
 
-    wire [63:0] frame_out   = formatter.link_word_out;
-    wire [3:0]  frame_start = formatter.link_word_start;
+    wire [3:0]  frame_start = {4{frame_first}};
 
     // REGISTER ACCESS (clk120)
     // Called 1 ps after an edge. The request is high for that clock, and the
