@@ -20,7 +20,7 @@ RUNS = [
         "x4": "cannot apply",       # operator that has nothing to do with an LPF line
     }),
     ("selftest_core.tsv", ["x5"], {
-        "x5": "NOT CAUGHT",         # rank_place loop runs once more, ranks stay below 36
+        "x5": "NOT CAUGHT",         # merge parity after reset, reloaded before any cell
         "x6": "does not build",     # read_data left undriven, which Verilator's lint refuses
         "x7": "caught",             # touched flags of the other parity
     }),
