@@ -6,7 +6,7 @@ export TMPDIR := /tmp
         model model-faults figures mutants mutants-selftest link-long top-release pnr results
 
 # CI
-test: lint pins model-check core host link top synth crossings bank format
+test: lint pins model-check core host link top synth crossings bank format mutants
 
 $(BUILD)/.dir:
 	mkdir -p $(BUILD)
