@@ -3,7 +3,7 @@ PYTHON := python3
 export TMPDIR := /tmp
 
 .PHONY: test lint pins model-check core host link top synth crossings bank format \
-        model model-faults figures mutants mutants-selftest link-long top-release pnr results
+        model model-faults figures mutants mutants-selftest link-long top-release unit-timing pnr results
 
 # CI
 test: lint pins model-check core host link top synth crossings bank format mutants
@@ -61,6 +61,12 @@ mutants: $(BUILD)/.dir
 	$(PYTHON) tests/cases/mutants/run_selftest.py --quick
 	$(PYTHON) scripts/mutants/run.py --build $(BUILD)/mutants
 
+unit-timing: $(BUILD)/.dir
+	tests/cases/unit_timing/run_selftest.sh $(BUILD)/unit_timing/selftest
+	missed=0; for unit in insert_bank merge_network cell_unpack link_rx out_format spy host_port clock_reset; do \
+	    scripts/unit_timing.sh $$unit $(BUILD)/unit_timing/$$unit || missed=$$((missed + 1)); \
+	done; echo "unit timing: $$missed units missed"; [ $$missed -eq 0 ]
+
 mutants-selftest: $(BUILD)/.dir
 	$(PYTHON) tests/cases/mutants/run_selftest.py
 
@@ -73,4 +79,4 @@ top-release: $(BUILD)/.dir
 pnr: $(BUILD)/.dir
 	scripts/pnr.sh $(BUILD)/pnr 1
 
-results: test model model-faults figures mutants link-long top-release pnr
+results: test model model-faults figures mutants link-long top-release unit-timing pnr

@@ -53,12 +53,17 @@ module insert_bank #(
     // or 31 (34 or 33 for accepted_count) of the window before. The copy skips
     // both edges, which leaves at least 8.33 ns of setup and hold at all
     // others in every case.
+    //
+    // These copies, the rank count and the parity and slot of every stage are
+    // equal in all 16 banks. The keep stops yosys from merging them into one
+    // register that drives every bank across the device.
     reg [11:0] accepted_held;      // parity p at [6p+5:6p]
     reg [9:0]  good_held;          // parity p, link l at [5p+l]
 
     wire accepted_busy = window_clock == 6'd33 || window_clock == 6'd34;
     wire good_busy = window_clock == 6'd30 || window_clock == 6'd31;
 
+    (* keep *)
     always @(posedge clk80) begin
         if (!(accepted_busy && window_parity))
             accepted_held[5:0] <= accepted_count[5:0];
@@ -81,6 +86,7 @@ module insert_bank #(
     wire [2:0] rank_entry = window_start ? 3'd0 : count_entry;
     wire [2:0] rank_lane = window_start ? 3'd0 : count_lane;
 
+    (* keep *)
     always @(posedge clk80)
         if (reset80) begin
             count_entry <= 3'd0;
@@ -129,6 +135,7 @@ module insert_bank #(
     reg [1:0]  stage1_slot;
     reg [28:0] stage1_cell;
 
+    (* keep *)
     always @(posedge clk80) begin
         stage1_valid <= !reset80 && rank_valid;
         stage1_parity <= window_parity;
@@ -166,6 +173,7 @@ module insert_bank #(
     wire forward = stage2_insert && stage2_parity == stage1_parity && stage2_row == stage1_row;
     wire forward_copy = copy_write && copy_parity == stage1_parity && copy_address[4:0] == stage1_row;
 
+    (* keep *)
     always @(posedge clk80) begin
         stage2_valid <= !reset80 && stage1_valid;
         stage2_parity <= stage1_parity;
@@ -244,6 +252,7 @@ module insert_bank #(
     // The row is registered once more before the block RAM to keep the long
     // route to the EBRs out of the insertion loop. The last row of a window is
     // written at window clock 38, 2.5 clk120 clocks before the formatter's read.
+    (* keep *)
     always @(posedge clk80) begin
         copy_write <= !reset80 && stage2_insert;
         copy_parity <= stage2_parity;
