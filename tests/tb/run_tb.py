@@ -17,7 +17,7 @@ CLOSING = re.compile(r"^(\d+) passed, (\d+) failed$")
 
 MODEL_FILES = ["EHXPLLL.v", "DCSC.v", "ECLKSYNCB.v", "CLKDIVF.v", "DELAYF.v", "IDDRX2F.v", "ODDRX2F.v",
                "IDDRX1F.v", "ODDRX1F.v", "transport_line.v", "oscillator.v", "timing_system.v",
-               "link_transmitter.v", "link_receiver.v", "rgmii_host.v"]
+               "link_transmitter.v", "link_receiver.v", "rgmii_host.v", "capture_window.v"]
 
 # Warnings that behavioural models and testbenches raise by their nature:
 # blocking assignments in clocked processes, run-time delays and models that

@@ -19,6 +19,68 @@ module tb_top;
     localparam [1:0] FILLER = 2'd0,
                      PLAYED = 2'd1;      // a case event
 
+    // SCHEDULED CROSSINGS INTO THE BANKS
+    // The verdicts and accepted counts cross from clk120 into clk80 registers
+    // of every bank that load on all but two window clocks of the other
+    // parity's window. No capture edge may fall within 8.33 ns of a change.
+    wire [31:0] bank_crossing_faults [0:15];
+    wire [31:0] bank_crossing_captures [0:15];
+    // The schedule breaks at a reset and at a jump of the event phase, and
+    // the events in flight then are void, so the check rests for 200 clk120
+    // clocks after either.
+    reg  [5:0]  crossing_phase;
+    integer     crossing_quiet;
+    wire        crossing_active = !dut.clk80_reset && !dut.clk120_reset && crossing_quiet >= 200;
+
+    initial crossing_quiet = 0;
+
+    always @(posedge dut.clk120) begin
+        crossing_phase <= dut.event_phase;
+        if (dut.clk120_reset || dut.clk80_reset || dut.resync
+            || dut.event_phase != (crossing_phase == 6'd53 ? 6'd0 : crossing_phase + 6'd1))
+            crossing_quiet <= 0;
+        else if (crossing_quiet < 200)
+            crossing_quiet <= crossing_quiet + 1;
+    end
+
+    genvar crossing_bank;
+    generate
+        for (crossing_bank = 0; crossing_bank < 16; crossing_bank = crossing_bank + 1) begin : crossing_checks
+            wire parity = dut.banks[crossing_bank].inserter.window_parity;
+            wire accepted_busy = dut.banks[crossing_bank].inserter.accepted_busy;
+            wire good_busy = dut.banks[crossing_bank].inserter.good_busy;
+
+            capture_window #(.WIDTH(6)) accepted_even (
+                .clock (dut.clk80), .enable (!(accepted_busy && parity)),
+                .data (dut.banks[crossing_bank].inserter.accepted_count[5:0]), .active (crossing_active));
+            capture_window #(.WIDTH(6)) accepted_odd (
+                .clock (dut.clk80), .enable (!(accepted_busy && !parity)),
+                .data (dut.banks[crossing_bank].inserter.accepted_count[11:6]), .active (crossing_active));
+            capture_window #(.WIDTH(5)) good_even (
+                .clock (dut.clk80), .enable (!(good_busy && parity)),
+                .data (dut.banks[crossing_bank].inserter.link_good[4:0]), .active (crossing_active));
+            capture_window #(.WIDTH(5)) good_odd (
+                .clock (dut.clk80), .enable (!(good_busy && !parity)),
+                .data (dut.banks[crossing_bank].inserter.link_good[9:5]), .active (crossing_active));
+
+            assign bank_crossing_faults[crossing_bank] = accepted_even.faults + accepted_odd.faults
+                                                         + good_even.faults + good_odd.faults;
+            assign bank_crossing_captures[crossing_bank] = accepted_even.captures + good_even.captures;
+        end
+    endgenerate
+
+    integer crossing_faults;
+    integer crossing_captures;
+    always @* begin : crossing_sum
+        integer bank;
+        crossing_faults = 0;
+        crossing_captures = 0;
+        for (bank = 0; bank < 16; bank = bank + 1) begin
+            crossing_faults = crossing_faults + bank_crossing_faults[bank];
+            crossing_captures = crossing_captures + bank_crossing_captures[bank];
+        end
+    end
+
     // RESULTS
     integer passed;
     integer failed;
@@ -1536,6 +1598,10 @@ module tb_top;
 
         // FINAL CHECKS
         #(2.0 * FRAME_TIME);
+        if (!selftest)
+            check(crossing_captures > 0, "no scheduled capture into the banks was seen");
+        check(crossing_faults == 0, $sformatf("%0d changes of link_good or accepted_count within 8.33 ns of a bank capture, the first at %0.1f ns",
+                                              crossing_faults, crossing_checks[0].good_even.first_fault / 1000.0));
         for (index = slots - 8; index < slots; index = index + 1)
             if (index >= 0)
                 check_complete(index);
