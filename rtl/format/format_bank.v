@@ -12,9 +12,13 @@ module format_bank (
     input  wire [107:0] bin_count,      // parity p, row r at [54p+3r+2:54p+3r]
 
     // OFFSET GENERATOR
+    input  wire         rotation_soon,  // rotations written in the next clock
+    input  wire [2:0]   rotation_soon_block,
     input  wire         rotation_write, // rotations of a block
     input  wire [2:0]   rotation_block,
     input  wire [5:0]   rotation_rows,  // row 3 block + c at [2c+1:2c], cells ahead mod 4
+    input  wire         offset_soon,    // offsets written in the next clock
+    input  wire [2:0]   offset_soon_block,
     input  wire         offset_write,   // offsets of a block
     input  wire [2:0]   offset_block,
     input  wire [6:0]   line_base,      // cells ahead of the bank's line in the block
@@ -111,7 +115,7 @@ module format_bank (
     reg       fetched = 1'b0;
     reg       arrived = 1'b0;
     reg [2:0] issued_block = 3'd0, fetched_block = 3'd0, arrived_block = 3'd0;
-    reg [1:0] issued_row = 2'd0, fetched_row = 2'd0, arrived_row = 2'd0;
+    reg [1:0] issued_row = 2'd0;
 
     always @(posedge clk120) begin
         if (issue)
@@ -121,10 +125,8 @@ module format_bank (
         issued_row <= first_row;
         fetched <= !reset120 && issued;
         fetched_block <= issued_block;
-        fetched_row <= issued_row;
         arrived <= !reset120 && fetched;
         arrived_block <= fetched_block;
-        arrived_row <= fetched_row;
     end
 
     integer entry;
@@ -132,7 +134,7 @@ module format_bank (
     // ROTATION
     // Block b's rotations arrive in phase 125 + b, which can be the clock
     // that decodes its first row, so that clock takes them from the
-    // generator's register.
+    // generator's register. Whether it does is decided a clock ahead.
     (* ram_style = "distributed" *)
     reg [5:0] rotation_table [0:7];
 
@@ -144,10 +146,17 @@ module format_bank (
         if (rotation_write)
             rotation_table[rotation_block] <= rotation_rows;
 
-    wire [5:0] rotation_entry = rotation_write && rotation_block == fetched_block ? rotation_rows
-                                                                                   : rotation_table[fetched_block];
-    wire [1:0] rotation = fetched_row == 2'd0 ? rotation_entry[1:0] :
-                          fetched_row == 2'd1 ? rotation_entry[3:2] : rotation_entry[5:4];
+    reg       rotation_forward = 1'b0;
+    reg [2:0] fetched_rows = 3'd0;      // one-hot
+
+    always @(posedge clk120) begin
+        rotation_forward <= rotation_soon && rotation_soon_block == issued_block;
+        fetched_rows <= 3'b001 << issued_row;
+    end
+
+    wire [5:0] rotation_entry = rotation_forward ? rotation_rows : rotation_table[fetched_block];
+    wire [1:0] rotation = ({2{fetched_rows[0]}} & rotation_entry[1:0]) | ({2{fetched_rows[1]}} & rotation_entry[3:2])
+                        | ({2{fetched_rows[2]}} & rotation_entry[5:4]);
 
     reg [3:0] rotation_select = 4'd0;   // one-hot
     reg [1:0] rotation_decoded = 2'd0;
@@ -160,6 +169,7 @@ module format_bank (
     // OFFSET
     // Block b's offsets arrive in phase 126 + b, the earliest arrival of its
     // first row, and are taken from the generator's register in that clock.
+    // As for the rotations, that choice and the row are decoded a clock ahead.
     (* ram_style = "distributed" *)
     reg [24:0] offset_table [0:7];      // {line base, row 2, row 1, row 0}
 
@@ -171,10 +181,17 @@ module format_bank (
         if (offset_write)
             offset_table[offset_block] <= {line_base, ahead_rows};
 
-    wire [24:0] offset_entry = offset_write && offset_block == arrived_block ? {line_base, ahead_rows}
-                                                                               : offset_table[arrived_block];
-    wire [5:0]  row_ahead = arrived_row == 2'd0 ? offset_entry[5:0] :
-                            arrived_row == 2'd1 ? offset_entry[11:6] : offset_entry[17:12];
+    reg       offset_forward = 1'b0;
+    reg [2:0] arrived_rows = 3'd0;      // one-hot
+
+    always @(posedge clk120) begin
+        offset_forward <= offset_soon && offset_soon_block == fetched_block;
+        arrived_rows <= fetched_rows;
+    end
+
+    wire [24:0] offset_entry = offset_forward ? {line_base, ahead_rows} : offset_table[arrived_block];
+    wire [5:0]  row_ahead = ({6{arrived_rows[0]}} & offset_entry[5:0]) | ({6{arrived_rows[1]}} & offset_entry[11:6])
+                          | ({6{arrived_rows[2]}} & offset_entry[17:12]);
     wire [7:0]  offset = {1'b0, offset_entry[24:18]} + {2'd0, row_ahead};
 
     // ARRIVAL

@@ -7,10 +7,11 @@ module format_link (
     input  wire         reset120,
 
     // FRAME SCHEDULE
-    input  wire [5:0]   word_index,     // frame word formed in this clock
+    input  wire [6:0]   take,           // source of the frame word formed in this clock, one-hot
     input  wire         read_now,       // a link word is read in this clock
     input  wire         read_high,      // it is the second word of its pair
-    input  wire [8:0]   read_select,    // the header word read, one-hot
+    input  wire [8:0]   next_select,    // the header word read in the next clock, one-hot
+    input  wire [8:0]   read_select,    // the header word read in this clock, one-hot
     input  wire         read_sent,      // it is a sent cell word, taken from the banks in the last clock
 
     // FRAME
@@ -19,6 +20,7 @@ module format_link (
 
     // HEADER
     input  wire [215:0] header_codes,   // link word j at [24j+23:24j], octet 4j + link after the cut
+    input  wire [15:0]  header_cut,     // bins of link words 1 and 0 cut in this clock
 
     // BANK PULL
     input  wire [15:0]  pulled_hit,     // bank b at [b]
@@ -55,14 +57,40 @@ module format_link (
         late <= frame_valid && read_sent && pulled_hit == 16'd0;
 
     // HEADER WORD
-    reg [23:0] header_word;
+    // The frame words take the header word from a register loaded a clock
+    // ahead. The cut of link words 0 and 1 can be written in that clock, so
+    // it is applied on the way in, and later words are final by then. A
+    // capture in that clock happens only during an idle frame, whose words
+    // are zero, so the header counts still read the codes of the read clock.
+    reg [23:0] header_word = 24'd0;
+    reg [23:0] header_early;
+
+    always @* begin : header_load
+        integer index;
+        header_early = 24'd0;
+        for (index = 0; index < 9; index = index + 1)
+            if (next_select[index])
+                header_early = header_early | header_codes[24*index +: 24];
+        for (index = 0; index < 8; index = index + 1) begin
+            if (next_select[0] && header_cut[index])
+                header_early[3*index +: 3] = 3'd7;
+            if (next_select[1] && header_cut[8 + index])
+                header_early[3*index +: 3] = 3'd7;
+        end
+    end
+
+    always @(posedge clk120)
+        header_word <= header_early;
+
+    // The header counts read the codes in the clock of the read.
+    reg [23:0] header_read;
 
     always @* begin : header_mux
         integer index;
-        header_word = 24'd0;
+        header_read = 24'd0;
         for (index = 0; index < 9; index = index + 1)
             if (read_select[index])
-                header_word = header_word | header_codes[24*index +: 24];
+                header_read = header_read | header_codes[24*index +: 24];
     end
 
     // HEADER COUNTS
@@ -71,7 +99,7 @@ module format_link (
 
     always @(posedge clk120) begin
         counted <= |read_select;
-        counted_codes <= header_word;
+        counted_codes <= header_read;
     end
 
     reg [23:0] kept_codes;              // codes of the bins that are sent
@@ -114,28 +142,16 @@ module format_link (
         .crc_out (crc_next)
     );
 
-    reg [15:0] word_next;
-
-    always @* begin
-        if (word_index == 6'd0)
-            word_next = MARKER;
-        else if (word_index == 6'd1)
-            word_next = frame_valid ? frame_second : IDLE_SECOND;
-        else if (word_index == 6'd53)
-            word_next = crc_next;
-        else if (!frame_valid)
-            word_next = 16'd0;
-        else if (read_now && !read_high)
-            word_next = link_word[23:8];
-        else if (read_now)
-            word_next = {first_low, link_word[23:16]};
-        else
-            word_next = second_low;
-    end
+    // SOURCE
+    // take is {low, half, first, CRC, idle second, second, marker}.
+    wire [15:0] word_next = ({16{take[0]}} & MARKER) | ({16{take[1]}} & frame_second)
+                          | ({16{take[2]}} & IDLE_SECOND) | ({16{take[3]}} & crc_next)
+                          | ({16{take[4]}} & link_word[23:8]) | ({16{take[5]}} & {first_low, link_word[23:16]})
+                          | ({16{take[6]}} & second_low);
 
     always @(posedge clk120) begin
         word <= reset120 ? 16'd0 : word_next;
-        word_start <= word_index == 6'd0;
+        word_start <= take[0];
         crc <= reset120 || word_start ? CRC_INIT : crc_next;
         if (read_now && !read_high)
             first_low <= link_word[7:0];

@@ -7,22 +7,26 @@ module format_offsets (
     input  wire         reset120,
     input  wire         begin_blocks,   // phase 122, block 0 is taken in phase 123
     input  wire [863:0] codes,          // bin b at [3b+2:3b]
+    input  wire [143:0] capture_codes,  // block 0 as captured with begin_blocks
     input  wire [47:0]  block_sums,     // block b at [8b+7:8b], from the codes of two clocks before
 
     // ROTATIONS (phase 125 + b)
+    output wire         rotation_soon,          // rotation_write in the next clock
+    output wire [2:0]   rotation_soon_block,
     output reg          rotation_write = 1'b0,
     output reg  [2:0]   rotation_block = 3'd0,
     output reg  [95:0]  rotation = 96'd0,       // position p at [2p+1:2p], cells ahead of it mod 4
 
     // OFFSETS (phase 126 + b)
+    output wire         offset_soon,            // offset_write in the next clock
+    output wire [2:0]   offset_soon_block,
     output reg          offset_write = 1'b0,
     output reg  [2:0]   offset_block = 3'd0,
     output reg  [27:0]  line_base = 28'd0,      // line g at [7g+6:7g], cells ahead of the line, saturated
     output reg  [287:0] line_ahead = 288'd0,    // position p at [6p+5:6p], cells ahead within its line
 
     // CUT (phase 127 + b)
-    output reg          cut_write = 1'b0,
-    output reg  [2:0]   cut_block = 3'd0,
+    output reg  [5:0]   cut_blocks = 6'd0,      // one-hot block, none when no cut is written
     output reg  [47:0]  cut = 48'd0             // position p non-empty and past the cut
 );
 
@@ -44,28 +48,37 @@ module format_offsets (
     endfunction
 
     // STAGE 1: BLOCK SELECT AND QUADS (phase 123 + b)
-    reg [5:0] select = 6'd0;                   // one-hot block
-
-    always @(posedge clk120)
-        if (reset120)
-            select <= 6'd0;
-        else if (begin_blocks)
-            select <= 6'd1;
-        else
-            select <= {select[4:0], 1'b0};
-
-    reg [143:0] block_codes;
-    reg [2:0]   block_number;
+    // The block is selected into a register a clock ahead, with the counts
+    // as they will be in its own clock. Block 0 comes straight from the
+    // capture, and a cut written in the select clock is applied on the way.
+    reg  [5:0]   select = 6'd0;                // one-hot block
+    wire [5:0]   select_next = reset120 ? 6'd0 : begin_blocks ? 6'd1 : {select[4:0], 1'b0};
+    reg  [143:0] block_codes = 144'd0;
+    reg  [2:0]   block_number = 3'd0;
+    reg  [143:0] block_next;
+    reg  [2:0]   number_next;
 
     always @* begin : block_mux
-        integer index;
-        block_codes = 144'd0;
-        block_number = 3'd0;
-        for (index = 0; index < 6; index = index + 1)
-            if (select[index]) begin
-                block_codes = block_codes | codes[144*index +: 144];
-                block_number = block_number | index[2:0];
+        integer index, position;
+        reg [143:0] source;
+        block_next = 144'd0;
+        number_next = 3'd0;
+        for (index = 0; index < 6; index = index + 1) begin
+            source = index == 0 ? capture_codes : codes[144*index +: 144];
+            for (position = 0; position < 48; position = position + 1)
+                if (cut_blocks[index] && cut[position])
+                    source[3*position +: 3] = 3'd7;
+            if (select_next[index]) begin
+                block_next = block_next | source;
+                number_next = number_next | index[2:0];
             end
+        end
+    end
+
+    always @(posedge clk120) begin
+        select <= select_next;
+        block_codes <= block_next;
+        block_number <= number_next;
     end
 
     reg         stage2_valid = 1'b0;
@@ -162,12 +175,15 @@ module format_offsets (
             end
     end
 
+    assign rotation_soon = !reset120 && !begin_blocks && stage2_valid;
+    assign rotation_soon_block = stage2_block;
+
     always @(posedge clk120) begin
         if (reset120 || begin_blocks)
             carry_low <= 2'd0;
         else if (stage2_valid)
             carry_low <= add_mod4(base_low[7:6], line_low[7:6]);
-        rotation_write <= !reset120 && !begin_blocks && stage2_valid;
+        rotation_write <= rotation_soon;
         rotation_block <= stage2_block;
         rotation <= rotation_next;
     end
@@ -217,11 +233,14 @@ module format_offsets (
         else if (stage3_valid)
             carry <= saturated({2'd0, carry} + {1'b0, block_sum});
 
+    assign offset_soon = !reset120 && !begin_blocks && stage3_valid;
+    assign offset_soon_block = stage3_block;
+
     reg [23:0] stage4_line = 24'd0;
     reg [47:0] stage4_present = 48'd0;
 
     always @(posedge clk120) begin
-        offset_write <= !reset120 && !begin_blocks && stage3_valid;
+        offset_write <= offset_soon;
         offset_block <= stage3_block;
         line_base <= base_next;
         line_ahead <= stage3_ahead;
@@ -249,9 +268,10 @@ module format_offsets (
         end
     end
 
-    always @(posedge clk120) begin
-        cut_write <= !reset120 && !begin_blocks && offset_write;
-        cut_block <= offset_block;
+    always @(posedge clk120) begin : cut_register
+        integer index;
+        for (index = 0; index < 6; index = index + 1)
+            cut_blocks[index] <= !reset120 && !begin_blocks && offset_write && offset_block == index[2:0];
         cut <= cut_next;
     end
 

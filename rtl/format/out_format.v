@@ -135,8 +135,7 @@ module out_format #(
     reg         captured_overflow = 1'b0;
     reg [4:0]   captured_errors = 5'd0;
 
-    wire        cut_write;
-    wire [2:0]  cut_block;
+    wire [5:0]  cut_blocks;             // one-hot block of the cut flags
     wire [47:0] cut;                    // position p of the block at [p]
 
     // BIN ORDER
@@ -149,14 +148,6 @@ module out_format #(
         input integer bin_number;
         row_of = 3 * ((bin_number / 12) / 4) + (bin_number % 12) / 4;
     endfunction
-
-    reg [5:0] cut_blocks;               // one-hot
-
-    always @* begin : cut_decode
-        integer index;
-        for (index = 0; index < 6; index = index + 1)
-            cut_blocks[index] = cut_write && cut_block == index[2:0];
-    end
 
     genvar bin_index;
     generate
@@ -189,10 +180,16 @@ module out_format #(
     end
 
     wire [863:0] codes;                 // bin b at [3b+2:3b]
+    wire [143:0] capture_codes;         // block 0 as captured in this clock, bin b at [3b+2:3b]
 
     generate
         for (bin_index = 0; bin_index < 288; bin_index = bin_index + 1) begin : bin_order
             assign codes[3*bin_index +: 3] = counts[54*bank_of(bin_index) + 3*row_of(bin_index) +: 3];
+            if (bin_index < 48) begin : first_block
+                localparam integer SOURCE = 108 * bank_of(bin_index) + 3 * row_of(bin_index);
+                assign capture_codes[3*bin_index +: 3] = capture_parity ? bin_count[SOURCE + 54 +: 3]
+                                                                        : bin_count[SOURCE +: 3];
+            end
         end
     endgenerate
 
@@ -210,30 +207,38 @@ module out_format #(
     );
 
     // OFFSETS
+    wire         rotation_soon;
+    wire [2:0]   rotation_soon_block;
     wire         rotation_write;
     wire [2:0]   rotation_block;
     wire [95:0]  rotation;
+    wire         offset_soon;
+    wire [2:0]   offset_soon_block;
     wire         offset_write;
     wire [2:0]   offset_block;
     wire [27:0]  line_base;
     wire [287:0] line_ahead;
 
     format_offsets offsets (
-        .clk120         (clk120),
-        .reset120       (reset120),
-        .begin_blocks   (capture),
-        .codes          (codes),
-        .block_sums     (block_sums),
-        .rotation_write (rotation_write),
-        .rotation_block (rotation_block),
-        .rotation       (rotation),
-        .offset_write   (offset_write),
-        .offset_block   (offset_block),
-        .line_base      (line_base),
-        .line_ahead     (line_ahead),
-        .cut_write      (cut_write),
-        .cut_block      (cut_block),
-        .cut            (cut)
+        .clk120              (clk120),
+        .reset120            (reset120),
+        .begin_blocks        (capture),
+        .codes               (codes),
+        .capture_codes       (capture_codes),
+        .block_sums          (block_sums),
+        .rotation_soon       (rotation_soon),
+        .rotation_soon_block (rotation_soon_block),
+        .rotation_write      (rotation_write),
+        .rotation_block      (rotation_block),
+        .rotation            (rotation),
+        .offset_soon         (offset_soon),
+        .offset_soon_block   (offset_soon_block),
+        .offset_write        (offset_write),
+        .offset_block        (offset_block),
+        .line_base           (line_base),
+        .line_ahead          (line_ahead),
+        .cut_blocks          (cut_blocks),
+        .cut                 (cut)
     );
 
     // BANK READERS
@@ -249,28 +254,32 @@ module out_format #(
             localparam integer BASE_POSITION = 12 * LINE + bank_index % 4;
 
             format_bank reader (
-                .clk120         (clk120),
-                .reset120       (reset120),
-                .begin_walk     (capture),
-                .clear          (empty_fifos),
-                .slot           (event_slot),
-                .parity         (capture_parity),
-                .bin_count      (bin_count[108*bank_index +: 108]),
-                .rotation_write (rotation_write),
-                .rotation_block (rotation_block),
-                .rotation_rows  ({rotation[2*(BASE_POSITION + 8) +: 2], rotation[2*(BASE_POSITION + 4) +: 2],
-                                  rotation[2*BASE_POSITION +: 2]}),
-                .offset_write   (offset_write),
-                .offset_block   (offset_block),
-                .line_base      (line_base[7*LINE +: 7]),
-                .ahead_rows     ({line_ahead[6*(BASE_POSITION + 8) +: 6], line_ahead[6*(BASE_POSITION + 4) +: 6],
-                                  line_ahead[6*BASE_POSITION +: 6]}),
-                .list_address   (list_address[7*bank_index +: 7]),
-                .list_data      (list_data[108*bank_index +: 108]),
-                .pull_sent      (pull_sent),
-                .pull_slot      (pull_slot),
-                .pulled_hit     (bank_hit[4*bank_index +: 4]),
-                .pulled_cell    (bank_cell[96*bank_index +: 96])
+                .clk120              (clk120),
+                .reset120            (reset120),
+                .begin_walk          (capture),
+                .clear               (empty_fifos),
+                .slot                (event_slot),
+                .parity              (capture_parity),
+                .bin_count           (bin_count[108*bank_index +: 108]),
+                .rotation_soon       (rotation_soon),
+                .rotation_soon_block (rotation_soon_block),
+                .rotation_write      (rotation_write),
+                .rotation_block      (rotation_block),
+                .rotation_rows       ({rotation[2*(BASE_POSITION + 8) +: 2], rotation[2*(BASE_POSITION + 4) +: 2],
+                                       rotation[2*BASE_POSITION +: 2]}),
+                .offset_soon         (offset_soon),
+                .offset_soon_block   (offset_soon_block),
+                .offset_write        (offset_write),
+                .offset_block        (offset_block),
+                .line_base           (line_base[7*LINE +: 7]),
+                .ahead_rows          ({line_ahead[6*(BASE_POSITION + 8) +: 6], line_ahead[6*(BASE_POSITION + 4) +: 6],
+                                       line_ahead[6*BASE_POSITION +: 6]}),
+                .list_address        (list_address[7*bank_index +: 7]),
+                .list_data           (list_data[108*bank_index +: 108]),
+                .pull_sent           (pull_sent),
+                .pull_slot           (pull_slot),
+                .pulled_hit          (bank_hit[4*bank_index +: 4]),
+                .pulled_cell         (bank_cell[96*bank_index +: 96])
             );
         end
     endgenerate
@@ -288,20 +297,40 @@ module out_format #(
     // not matter.
     localparam [5:0] GAP_WORD = 6'd63;
 
+    // The counter keeps a flag for words 53 and the gap, and flags for the
+    // words that load the frame state, all set a clock ahead, so that no
+    // compare of the counter lies in front of a wide fan-out.
     reg  [5:0] word_index = GAP_WORD;           // frame word formed in this clock
+    reg        word_done = 1'b1;                // word 53 or the gap
+    reg        word_zero = 1'b0;
+    reg        word_one = 1'b0;
+    reg        word_two = 1'b0;
+    reg        word_last = 1'b0;                // word 53
+    reg        word_kept = 1'b0;                // word 17
     wire       frame_due = !reset120 && event_phase == FRAME_PHASE;
-    wire       frame_done = word_index == 6'd53 || word_index == GAP_WORD;
-    wire [5:0] word_next = !frame_done ? word_index + 6'd1 : frame_due ? 6'd0 : GAP_WORD;
+    wire       gap_next = word_done && !frame_due;
+    wire [5:0] word_next = !word_done ? word_index + 6'd1 : frame_due ? 6'd0 : GAP_WORD;
+    wire       last_next = !word_done && word_index == 6'd52;
+
+    always @(posedge clk120) begin
+        word_index <= reset120 ? GAP_WORD : word_next;
+        word_done <= reset120 || last_next || gap_next;
+        word_zero <= !reset120 && word_done && frame_due;
+        word_one <= !reset120 && word_zero;
+        word_two <= !reset120 && word_one;
+        word_last <= !reset120 && last_next;
+        word_kept <= !reset120 && !word_done && word_index == 6'd16;
+    end
 
     reg [4:0] ahead_pair = 5'd0;               // frame word + 4 is word 2 + 3 pair + part
     reg [1:0] ahead_part = 2'd0;
     reg       ahead_valid = 1'b0;              // frame word + 4 lies within words 2 to 52
 
     always @(posedge clk120) begin
-        if (word_next == 6'd52) begin
+        if (!word_done && word_index == 6'd51) begin
             ahead_pair <= 5'd0;
             ahead_part <= 2'd0;
-        end else if (word_next == 6'd0) begin
+        end else if (word_done && frame_due) begin
             ahead_pair <= 5'd0;
             ahead_part <= 2'd2;
         end else if (ahead_part == 2'd2) begin
@@ -309,7 +338,7 @@ module out_format #(
             ahead_part <= 2'd0;
         end else
             ahead_part <= ahead_part + 2'd1;
-        ahead_valid <= word_next < 6'd49 || word_next == 6'd52 || word_next == 6'd53;
+        ahead_valid <= word_done ? frame_due : word_index < 6'd48 || word_index == 6'd51 || word_index == 6'd52;
     end
 
     wire       ahead_read = ahead_valid && ahead_part != 2'd2;
@@ -319,25 +348,30 @@ module out_format #(
     reg [5:0] third_word = 6'd0;
     reg       after_read = 1'b0;               // for frame word + 2
     reg [5:0] after_word = 6'd0;
+    reg       after_cell = 1'b0;               // frame word + 2 reads a cell word
+    reg [4:0] after_slot = 5'd0;               // its cell slot
     reg       next_read = 1'b0;                // for frame word + 1
-    reg [5:0] next_word = 6'd0;
+    reg       next_high = 1'b0;
+    reg [8:0] next_select = 9'd0;              // header word read in the next clock, one-hot
     reg       read_now = 1'b0;
     reg       read_high = 1'b0;
     reg [8:0] read_select = 9'd0;              // header word read in this clock, one-hot
 
     always @(posedge clk120) begin : schedule
-        integer link;
-        word_index <= reset120 ? GAP_WORD : word_next;
+        integer header;
         third_read <= ahead_read;
         third_word <= ahead_word;
         after_read <= third_read;
         after_word <= third_word;
+        after_cell <= third_word > 6'd8;
+        after_slot <= third_word[4:0] - 5'd9;
         next_read <= after_read;
-        next_word <= after_word;
-        for (link = 0; link < 9; link = link + 1)
-            read_select[link] <= next_read && next_word == link[5:0];
+        next_high <= after_word[0];
+        for (header = 0; header < 9; header = header + 1)
+            next_select[header] <= after_read && after_word == header[5:0];
+        read_select <= next_select;
         read_now <= next_read;
-        read_high <= next_word[0];
+        read_high <= next_high;
     end
 
     // FRAME STATE
@@ -376,12 +410,11 @@ module out_format #(
     // cells, complete three clocks after link word 8 is read. Before that the
     // bound from the total masks the same cells, because it differs only
     // above 96.
+    wire frame_valid_next = reset120 || gap_next ? 1'b0 : word_zero ? captured_valid && !drop : frame_valid;
+
     always @(posedge clk120) begin
-        if (reset120 || word_next == GAP_WORD)
-            frame_valid <= 1'b0;
-        else if (word_index == 6'd0)
-            frame_valid <= captured_valid && !drop;
-        if (word_index == 6'd0) begin
+        frame_valid <= frame_valid_next;
+        if (word_zero) begin
             frame_number <= captured_number;
             frame_overflow <= captured_overflow;
             frame_errors <= captured_errors;
@@ -389,10 +422,10 @@ module out_format #(
             kept_known <= 1'b0;
         end else begin
             frame_kept <= frame_kept + parts_kept;
-            if (word_index == 6'd17)
+            if (word_kept)
                 kept_known <= 1'b1;
         end
-        if (word_index == 6'd1) begin
+        if (word_one) begin
             frame_truncated <= truncation;
             frame_bound <= kept_bound;
         end
@@ -409,12 +442,9 @@ module out_format #(
 
     always @(posedge clk120) begin : pull
         integer link;
-        reg [6:0] number;
-        pull_slot <= after_word[4:0] - 5'd9;
-        for (link = 0; link < 4; link = link + 1) begin
-            number = {after_word[4:0] - 5'd9, 2'b00} + link[6:0];
-            pull_sent[link] <= after_read && after_word > 6'd8 && number < kept;
-        end
+        pull_slot <= after_slot;
+        for (link = 0; link < 4; link = link + 1)
+            pull_sent[link] <= after_read && after_cell && {after_slot, link[1:0]} < kept;
         read_sent <= pull_sent;
     end
 
@@ -425,15 +455,35 @@ module out_format #(
     // LINK FRAMERS AND TX FIFOS
     wire [3:0] misaligned;
 
+    // SOURCE OF THE FRAME WORD
+    // The framers' choice of the next frame word is registered here, one-hot.
+    wire marker_next = !reset120 && word_done && frame_due;
+    wire second_next = !reset120 && word_zero;
+    wire check_next = !reset120 && last_next;
+    wire middle_next = frame_valid_next && !marker_next && !second_next && !check_next;
+
+    reg [6:0] take = 7'd0;              // {low, half, first, CRC, idle second, second, marker}
+
+    always @(posedge clk120)
+        take <= {middle_next && !next_read, middle_next && next_read && next_high,
+                 middle_next && next_read && !next_high, check_next,
+                 second_next && !frame_valid_next, second_next && frame_valid_next, marker_next};
+
     generate
         for (link_index = 0; link_index < 4; link_index = link_index + 1) begin : links
             reg [215:0] header_codes;
+            reg [15:0]  header_cut;
             reg [15:0]  pulled_hit;
             reg [383:0] pulled_cell;
             integer step;
             always @* begin
                 for (step = 0; step < 9; step = step + 1)
                     header_codes[24*step +: 24] = codes[24*(4*step + link_index) +: 24];
+                for (step = 0; step < 8; step = step + 1) begin
+                    header_cut[step] = cut_blocks[0] && cut[8*link_index + step];
+                    header_cut[8 + step] = cut_blocks[(32 + 8*link_index + step) / 48]
+                                           && cut[(32 + 8*link_index + step) % 48];
+                end
                 for (step = 0; step < 16; step = step + 1) begin
                     pulled_hit[step] = bank_hit[4*step + link_index];
                     pulled_cell[24*step +: 24] = bank_cell[96*step + 24*link_index +: 24];
@@ -443,14 +493,16 @@ module out_format #(
             format_link framer (
                 .clk120       (clk120),
                 .reset120     (reset120),
-                .word_index   (word_index),
+                .take         (take),
                 .read_now     (read_now),
                 .read_high    (read_high),
+                .next_select  (next_select),
                 .read_select  (read_select),
                 .read_sent    (read_sent[link_index]),
                 .frame_valid  (frame_valid),
                 .frame_second (frame_second),
                 .header_codes (header_codes),
+                .header_cut   (header_cut),
                 .pulled_hit   (pulled_hit),
                 .pulled_cell  (pulled_cell),
                 .word         (link_word_out[16*link_index +: 16]),
@@ -537,7 +589,7 @@ module out_format #(
         counting <= !reset120;
         clear_pending <= {clearing && register == R_LATE_CELLS, clearing && register == R_TRUNCATED_BINS,
                           clearing && register == R_TRUNCATED};
-        truncated_delayed <= frame_valid && word_index == 6'd2 && frame_truncated;
+        truncated_delayed <= frame_valid && word_two && frame_truncated;
         cut_delayed <= frame_valid ? parts_cut : 6'd0;
         late_delayed <= late_cells;
     end
@@ -555,7 +607,7 @@ module out_format #(
             late_seen <= 1'b1;
         else if (register_hit && reg_write && register == R_STATUS && reg_write_data[0])
             late_seen <= 1'b0;
-        if (frame_valid && word_index == 6'd53) begin
+        if (frame_valid && word_last) begin
             status_number <= frame_number;
             status_kept <= frame_kept;
         end
