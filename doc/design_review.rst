@@ -58,7 +58,7 @@ Findings
        setup and hold. The crossing check fails any cross-domain delay above
        7.0 ns.
      - Crossing check on every routed run, seen to fail on a long path
-     - check written and seen to fail on a tightened bound; no routed result yet, placement estimate 14.9 ns
+     - check seen to fail on a routed 16.3 ns clk120 to clk80 path (``make crossings``, in CI); routed design without its formatter 9.1 to 11.2 ns before the bank captures were moved into clk80 flops, 1.4 to 2.8 ns after; top testbench asserts the schedule of the bank captures; whole design placed but not routed, post-placement estimates 1.6 to 3.3 ns (``runs/full-pnr/``)
    * - 5
      - ``clk_bx`` and the counter reset were planned as LVDS on banks 0 and 1,
        whose PIOs take single-ended inputs only, so the image cannot pack.
@@ -112,7 +112,7 @@ Findings
        after the trigger (3 to 95).
      - Top-level testbench: trigger on a truncated event, both spies hold it
        and the same 96 events
-     - open: spy memories built but not wired into the top level
+     - passes in the top-level release set under Verilator (``spy_trigger``: trigger on event 4, both rings stop after event 34, 864 ring slots read back over RGMII match)
    * - 11
      - Kept bins at phi 0, 4 and 8 sit in one bank. At one list per clock from
        a bank, 72 one-cell bins give one cell per clock against the 2.67 the
@@ -150,7 +150,7 @@ Findings
      - moderate
      - Resource table re-derived in the specification.
      - Utilisation of the first full placement
-     - run: 79,364 LUT cells (94 percent) before the spy; not met, formatter over budget
+     - CI synthesis of af2673d: 69,511 LUT cells (83 percent) with the spy; over the re-derived 55,500, formatter 18,500 sites against 9,000
    * - 15
      - While the main PLLs relock after a reference switch, the outputs send
        neither idle nor frames.

@@ -52,3 +52,15 @@ The fixes are the rank held as counters in each bank, a registered clear
 request, and the verdicts and accepted counts taken into clk80 flops at a
 scheduled phase. The unit timing flow now registers every port, so such paths
 are timed when a unit is placed alone.
+
+The same stub around the fixed banks and unpackers of 56041c1, static placer,
+seed 1, gave these routed figures.
+
+| Build | clk120 | clk80 | clk120 to clk80 |
+|---|---|---|---|
+| fixes, yosys merging the equal bank registers | 102.05 MHz | 63.21 MHz | 1.36 ns |
+| fixes with the bank copies kept apart | 108.17 MHz | 68.95 MHz | 2.77 ns |
+
+The clk80 path is now the bank's stage-2 cell through the verdict and insert
+enables to the bin counts, 14.5 ns of which 13.3 ns is routing inside one bank.
+The clk120 path is the event phase into a link receiver's read, 9.25 ns.
