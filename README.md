@@ -98,7 +98,7 @@ record or commit.
   slices that can hold it (2,558 DPR16X4 blocks, 656 of them the formatter's 64
   link FIFOs), so the placer spreads every unit over the die. After an hour
   router1 still had a third of its arcs left on four runs and router2 stopped
-  converging at 34,000 overused wires (`runs/full-pnr/`, tree of af2673d).
+  converging above 34,000 overused wires (`runs/full-pnr/`, tree of af2673d).
   Post-placement estimates are clk120 55 to 81 MHz, clk80 46 to 55 MHz and
   left SCLK 79 to 86 MHz against 120, 80 and 120. No crossing check and no
   bitstream of the whole design exist. The link FIFOs are the first thing to
@@ -111,7 +111,8 @@ record or commit.
   write directly.
 - The output formatter is the largest unit and misses its clock alone: with a
   flip-flop on every port it reaches 113 to 122 MHz over seeds 1 to 3 against
-  the 160 MHz of the unit flow (commit acb8bf5). The limit is the framer's
+  the 160 MHz of the unit flow (commit acb8bf5), and `make unit-timing` on
+  586951b gives 123.1 MHz on seed 1. The limit is the framer's
   merge of the cells pulled from the 16 bank FIFOs. A pipeline stage there
   needs either a look-ahead read of each FIFO or a cell margin of zero, since
   the margin is one clock today (`tests/cases/format/margin.py`).

@@ -6,8 +6,9 @@ formatter, spy memories wired, core timing fixes without the `keep` copies of
 `constraints/tcs.lpf`, one thread per run, six runs side by side through
 `scripts/pnr.sh --explore`: the static placer on seeds 1 to 3 and HeAP on seed
 1 with the default router, and the static placer on seeds 1 and 2 with
-`--router router2`. No run finished routing before the session ended, so there
-is no routed result, no crossing check of the whole design and no bitstream.
+`--router router2` (the same script with that option added). No run finished
+routing, so there is no routed result, no crossing check of the whole design
+and no bitstream.
 
 ## Utilisation (after packing, the same in every run)
 
@@ -26,12 +27,15 @@ is no routed result, no crossing check of the whole design and no bitstream.
 
 | Run | Placement (s) | Router | Left when stopped |
 |---|---|---|---|
-| static, seed 1 | 568 | router1 | 120,062 of 330,591 arcs at 3,622 s |
-| static, seed 2 | 583 | router1 | about 150,000 arcs at 3,593 s |
-| static, seed 3 | 802 | router1 | about 155,000 arcs at 3,347 s |
-| HeAP, seed 1 | 497 + 535 | router1 | about 183,000 arcs at 3,635 s |
-| static, seed 1 | 534 | router2 | 34,415 overused wires at iteration 10, flat since iteration 6 |
-| static, seed 2 | 570 | router2 | 45,252 overused wires at iteration 8 |
+| static, seed 1 | 568 | router1 | 94,538 of 330,591 arcs at 4,792 s |
+| static, seed 2 | 583 | router1 | 130,620 arcs at 4,804 s |
+| static, seed 3 | 802 | router1 | 141,605 arcs at 4,615 s |
+| HeAP, seed 1 | 497 + 535 | router1 | 173,029 arcs at 4,846 s |
+| static, seed 1 | 534 | router2 | 46,633 overused wires at iteration 14, lowest 34,362 at iteration 6 |
+| static, seed 2 | 570 | router2 | 51,221 overused wires at iteration 10 |
+
+The runs were stopped by hand at these points. Seed 1 of router1 was clearing
+about 17 arcs a second, which would have taken another hour and a half.
 
 Post-placement estimates (MHz, targets 120, 80, 120, 120 and 125):
 
@@ -55,7 +59,7 @@ banks add 656 blocks to the banks' working copies and burst buffers. Every
 RAM-capable slice of the device is then in use, so the placer cannot keep a
 unit together and the router faces wide buses across the whole die: router1
 was still clearing about a third of its arcs after an hour, and router2 stopped
-converging at 34,000 overused wires.
+converging above 34,000 overused wires.
 
 - The link FIFOs go into block RAM (one DP16KD per FIFO gives 179 EBRs of the
   device's 208, over the requirement's estimate of 145), or the formatter holds
