@@ -150,7 +150,7 @@ Findings
      - moderate
      - Resource table re-derived in the specification.
      - Utilisation of the first full placement
-     - CI synthesis of af2673d: 69,511 LUT cells (83 percent) with the spy; over the re-derived 55,500, formatter 18,500 sites against 9,000
+     - CI synthesis of af2673d: 69,511 LUT cells (83 percent) with the spy; over the re-derived 55,500, formatter about 19,600 sites against 9,000 (acb8bf5)
    * - 15
      - While the main PLLs relock after a reference switch, the outputs send
        neither idle nor frames.

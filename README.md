@@ -116,8 +116,8 @@ record or commit.
   merge of the cells pulled from the 16 bank FIFOs. A pipeline stage there
   needs either a look-ahead read of each FIFO or a cell margin of zero, since
   the margin is one clock today (`tests/cases/format/margin.py`).
-- The formatter is 18,500 LUT sites (12,800 LUT4, 900 carry cells, 656
-  distributed-RAM blocks) against the 9,000 of the specification's resource
+- The formatter is about 19,600 LUT sites (13,836 LUT4, 911 carry cells, 656
+  distributed-RAM blocks, commit acb8bf5) against the 9,000 of the specification's resource
   budget, and the whole design is 69,511 LUT cells against the budget's 55,500.
   The 64 link FIFOs with their write steering take about 5,600 sites alone.
 - Until the unit timing flow, units were timed alone without their port paths,
