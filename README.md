@@ -82,7 +82,7 @@ testbenches under both simulators).
 | Host protocol and host port | met in simulation | 32 cases, the six model traces among them, under both simulators |
 | Unit and core testbenches | met in simulation | CI of acb8bf5 on a clean clone, both simulators: link receiver 30 passed, insertion bank 18, formatter 36, core 22, host port 64, none failed |
 | Link receiver within its latency line | met in simulation | 3.0 to 4.0 clocks from the pins to the FIFO write over every SCLK phase (`tests/tb_link`, case `arrival_phases`) |
-| Whole design fits | met, over budget | CI synthesis of af2673d: 69,511 of 83,640 LUT cells (83 percent), 38,335 flip-flops, 2,558 distributed-RAM blocks, 115 EBRs, 5 multipliers |
+| Whole design fits | packs, over budget, does not route | CI synthesis of 586951b: 70,649 of 83,640 LUT cells (84 percent), 39,021 flip-flops, 2,558 distributed-RAM blocks (98 percent of the RAM LUTs), 115 EBRs, 5 multipliers |
 | Whole design meets every clock | not met | whole design placed but not routed, distributed RAM in 98 percent of its slices; post-placement estimates clk120 55 to 81 MHz, clk80 46 to 55 MHz, left SCLK 79 to 86 MHz (`runs/full-pnr/`, af2673d); without its formatter it routes at clk120 108 MHz and clk80 69 MHz after the core fixes (`runs/context-pnr/`) |
 | Crossing check on routed results | met without the formatter, not run on the whole design | seen to fail on a routed 16.3 ns path (`make crossings`); design without its formatter 1.4 to 2.8 ns after the core fixes against 7.0 ns (`runs/context-pnr/`); whole design not routed |
 | Planted faults caught in CI | met | m1, m3 and m4 caught, m2 listed as equivalent with its reasoning (`tests/cases/mutants/README.rst`) |
@@ -118,7 +118,8 @@ record or commit.
   the margin is one clock today (`tests/cases/format/margin.py`).
 - The formatter is about 19,600 LUT sites (13,836 LUT4, 911 carry cells, 656
   distributed-RAM blocks, commit acb8bf5) against the 9,000 of the specification's resource
-  budget, and the whole design is 69,511 LUT cells against the budget's 55,500.
+  budget, and the whole design is 70,649 LUT cells (CI synthesis of 586951b)
+  against the budget's 55,500.
   The 64 link FIFOs with their write steering take about 5,600 sites alone.
 - Until the unit timing flow, units were timed alone without their port paths,
   which nextpnr does not time out of context. Three failing paths of the whole
