@@ -273,6 +273,10 @@ A window of 36 clocks reads ranks 0 to 35. Stage 0 reads rank *k* in window
 clock *k*, stage 1 reads the list in clock *k+1*, and stage 2 compares, shifts
 and writes in clock *k+2*, so the last two insertions of event N run in clocks 0
 and 1 of event N+1.
+Windows alternate in parity, so a cell in flight at a window start always has
+the other parity. A cell of the same parity can only come from a window cut
+short by a jump of the schedule, and the window start drops it, because it
+would land in the new event's half of the working copy.
 
 Latency budget
 ~~~~~~~~~~~~~~

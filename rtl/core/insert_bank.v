@@ -173,9 +173,15 @@ module insert_bank #(
     wire forward = stage2_insert && stage2_parity == stage1_parity && stage2_row == stage1_row;
     wire forward_copy = copy_write && copy_parity == stage1_parity && copy_address[4:0] == stage1_row;
 
+    // A window start of the same parity as a cell in flight means the grid
+    // jumped and cut that cell's window short. The cell is dropped, because
+    // it would land in the new event's half of the working copy.
+    wire stage1_stale = window_start && window_parity == stage1_parity;
+    wire stage2_stale = window_start && window_parity == stage2_parity;
+
     (* keep *)
     always @(posedge clk80) begin
-        stage2_valid <= !reset80 && stage1_valid;
+        stage2_valid <= !reset80 && stage1_valid && !stage1_stale;
         stage2_parity <= stage1_parity;
         stage2_slot <= stage1_slot;
         stage2_row <= stage1_row;
@@ -254,7 +260,10 @@ module insert_bank #(
     // written at window clock 38, 2.5 clk120 clocks before the formatter's read.
     (* keep *)
     always @(posedge clk80) begin
-        copy_write <= !reset80 && stage2_insert;
+        // A cut window's last insertion is still written in the clock of the
+        // start, where the clear of the touched flags and counts overrides
+        // it, but it must not reach the copy register, which is forwarded.
+        copy_write <= !reset80 && stage2_insert && !stage2_stale;
         copy_parity <= stage2_parity;
         copy_address <= {stage2_slot, stage2_row};
         copy_data <= {9'd0, inserted_count, inserted_list};

@@ -25,13 +25,12 @@ CASES = [
     "all_links_fail",
     "random",
     "reset_midstream",
+    "jump_same_parity",
 ]
 
 # Runs on a question the specification leaves open. They are run with
 # --open and are not part of the default list.
-OPEN_CASES = [
-    "jump_same_parity",
-]
+OPEN_CASES = []
 
 # Every check of the bench is shown to fail once. Run name, case,
 # plusargs, the error kind that must be reported, and a pattern the log
@@ -204,6 +203,9 @@ def main():
             report(False, "setup", "no such case: " + ", ".join(unknown))
             return closing()
         table = [(case, case, [], None, None) for case in (arguments.cases or known)]
+        if not table:
+            report(False, "setup", "no case to run")
+            return closing()
     print(f"insert_bank testbench: seed {arguments.seed}, RTL {arguments.rtl}, "
           f"{'self-test' if arguments.selftest else 'cases'} {' '.join(entry[0] for entry in table)}", flush=True)
 

@@ -148,12 +148,6 @@ record or commit.
 
 **Design**
 
-- When a window is cut by a jump of the schedule (a clk80-only soft reset, or a
-  re-synchronization that moves the grid) and the new window has the same
-  parity, its last two insertions land in the new event, so one cell can be
-  inserted twice. The insertion bank testbench keeps this as an open case
-  (`tests/tb_bank`, `--open jump_same_parity`). The specification does not yet
-  say whether a window start drops the insertions in flight.
 - The reference switch is a LUT multiplexer, not the DCSC, because nextpnr
   0.11.1 routes no DCSC output. The phase of `clk120` to `clk_bx` therefore
   depends on the placement of that route.
