@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements by reading alone, working each
 suspected fault through a concrete case. The table keeps every finding that
 was shown, with its fix and the test or run that covers it. A second reading
-of the plan added findings 16 to 19. The status column says whether that test
+of the plan added findings 16 to 19, and the review of the formatter's
+block-RAM cell stores, which replaced its distributed-RAM link FIFOs, added
+findings 20 to 25. The status column says whether that test
 or run exists and what it gave on the design as committed.
 
 Findings
@@ -196,3 +198,61 @@ Findings
        power-up. Tables sit in EBR and are never cleared.
      - Top-level testbench: clock loss with page 1 and non-default settings
      - passes in the top-level release set under Verilator (``clock_loss_page``), which checks the page select only; other non-default registers across a clock loss are not yet checked
+   * - 20
+     - The bin that straddles the cut starts below cell word 100. With 96
+       cells in bins 0 to 23, 3 in bin 24 and 2 in bin 25, bin 25's first
+       cell is cell word 99 (link 3, slot 24) and is in its store when slot
+       24 is read, though the event keeps 99 cells.
+     - serious
+     - A slot is taken for a link only when its cell word is below the kept
+       count. Every other read is dropped by the framer.
+     - Formatter testbench ``trunc_edges`` (101 cells with a list of 2 cut
+       inside)
+     - passes under Verilator and Icarus
+   * - 21
+     - Offsets past the cut reach cell word 254, so slots wrap onto sent
+       slots on a 5-bit store address. With bins 0 to 49 of 4 cells, bin 49's
+       slot 49 lands on bin 17's slot 17 and both banks answer.
+     - serious
+     - Each line's base saturates at 127, so a cell word is at most 190 and
+       its slot at most 48. Slots of 32 and above are not written.
+     - Formatter testbench ``all_full`` (1,152 cells, every base saturated)
+     - passes under Verilator and Icarus
+   * - 22
+     - An unconditional clear at phase 125 after a jump of the schedule
+       wipes the stores of the frame in progress, so cell words 12 to 99 go
+       out as zero with a good CRC.
+     - moderate
+     - The stores are cleared only for an event captured at phase 123, which
+       never happens while a valid frame is on the link. Events use the two
+       halves of each store in turn, and only the half of the event before
+       is swept.
+     - Formatter testbench ``reset_midstream``; top-level runs
+       ``not_synchronized`` and ``domain_resets``
+     - those pass; no case jumps the schedule at about frame word 20 with more than 80 cells, open
+   * - 23
+     - Counting every slot without a flag as late counts the unused cell
+       words of any event with fewer than 100 cells.
+     - minor
+     - A late cell is counted only for a cell word below the kept count.
+     - Formatter testbench, late-cell register checked in every run
+     - passes under Verilator and Icarus
+   * - 24
+     - The specification still gave the old total of 46 crossings after the
+       stores added two clocks.
+     - minor
+     - Latency budget restated as 140 clocks, 46.7 crossings.
+     - Top-level testbench measures the latency of every event
+     - open until the release set is rerun on the stores
+   * - 25
+     - A 32 by 24 store maps to distributed RAM by default, and as block RAM
+       yosys adds same-address bypass logic, about 2,300 LUTs and 3,500
+       flip-flops over 64 stores. The EBR total is 180, over the
+       requirement's 145.
+     - moderate
+     - A slot is never read in the clock of its write, so the stores carry
+       ``no_rw_check`` and map to one DP16KD each with no bypass. The EBR
+       excess stays open, because 64 stores is the least for 64 writers of
+       one cell per clock.
+     - Synthesis of the whole design
+     - open: 180 EBRs against 145

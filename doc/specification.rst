@@ -4,9 +4,9 @@ Trigger-cell sorter specification
 The sorter takes one event every 18 crossings from five input links, maps every
 trigger cell to one of 288 bins, keeps the four highest-energy cells of each bin
 and sends the result on four output links. It is built for an LFE5U-85F-8BG381.
-An event's first output word leaves the board exactly 46 crossings after the
-first word of its earliest input link at the nominal arrival phase, against the
-48-crossing limit of the requirements.
+An event's first output word leaves the board 140 ``clk120`` clocks (46.7
+crossings) after the first word of its earliest input link at the nominal
+arrival phase, against the 48-crossing limit of the requirements.
 
 Everything is scheduled from a local crossing counter. The timing system's
 counter reset zeroes it, and every event boundary, buffer swap and window start
@@ -265,8 +265,9 @@ Phase      Step for event N
 121.5      last block-RAM copy write
 123        formatter captures all 288 bin counts
 124        banks start to read their lists
-127        truncation cut known, output frame word 0 formed
-130        output word 0 at the pins
+127        truncation cut known, the schedule forms output frame word 0
+129        the framers send output frame word 0
+132        output word 0 at the pins
 =========  ============================================================
 
 A window of 36 clocks reads ranks 0 to 35. Stage 0 reads rank *k* in window
@@ -294,14 +295,16 @@ Unpack and merge of the last cell              8       66.7
 Alignment of the window to a crossing          3       25.0
 Insertion window and pipeline tail             57      475.0
 Count capture and truncation cut               7       58.3
-Formatter, TX FIFO and ODDRX2F                 3       25.0
-Total                                          138     1,150.0
+Formatter, TX FIFO and ODDRX2F                 5       41.7
+Total                                          140     1,166.7
 =============================================  ======  ========
 
-The total is 46 crossings, which is the fixed latency of the design. The margin
-to the 48-crossing limit is two crossings, so no unit may exceed its line.
-Compared with the architecture's budget, the window alignment and the count
-capture each lose 12.5 ns to the 40 MHz grid and the formatter saves them.
+The total is 46.7 crossings, which is the fixed latency of the design. The
+margin to the 48-crossing limit is 1.3 crossings, so no unit may exceed its
+line. Compared with the architecture's budget, the window alignment and the
+count capture each lose 12.5 ns to the 40 MHz grid. The formatter line holds
+two clocks for the registered read of its block-RAM cell stores and the
+registered merge of the banks' cells.
 
 Link receiver
 ~~~~~~~~~~~~~
@@ -377,8 +380,11 @@ bin counts live in registers, one set per parity, and are final at window clock
 
 Stage 1 reads the list of the cell's row from its parity's half. When stage 2
 is writing the same row of the same parity in that clock, its result is
-forwarded in place of the read. Stage 2 skips cells of a link with an error of
-that parity, inserts the others, and writes the new list to the working copy.
+forwarded in place of the read. Stage 1 also looks up the link verdict of the
+cell's parity, which holds from before the window until after its last cell
+leaves stage 2, and registers the insert and skip enables. Stage 2 skips cells
+of a link with an error of that parity, inserts the others, and writes the new
+list to the working copy.
 A copy register holds stage 2's result for one more clock. It writes the
 block-RAM copy in clock *k+3*, and it is also forwarded to stage 1 when stage 1
 reads the row written one clock before. That second forward exists because
@@ -417,26 +423,43 @@ its address, and its length is the count field of the row. Cell *m* of a list
 at offset *o* is cell word *o + m*. It goes to output link ``(o + m) mod 4``
 as cell slot ``(o + m) div 4``, which is that link's output word
 ``9 + (o + m) div 4``. The cells of one list go to four different links, so
-each bank has one FIFO per output link, 16 entries of ``{slot, cell}`` in
-distributed RAM, and a whole list is written in one clock without arbitration.
-A bank stops reading while one of its FIFOs holds 10 entries, which with the
-reads in flight keeps every FIFO at 15 entries or fewer. Row order within a
-bank is bin order, so the lists of bins past the cut come last. They are
-written like the others, and no sent slot ever reaches them.
+each bank has one cell store per output link, an EBR holding two halves of 32
+cells with a valid bit each, addressed by cell slot, and a whole list is
+written in one clock without arbitration. A bank never stops reading. Row order
+within a bank is bin order, so the lists of bins past the cut come last. They
+are written like the others when their slot is below 32, and no sent slot ever
+reaches them. The base of each line saturates at 127 cells, so a cell word is
+at most 190 and its slot at most 48, and a slot of 32 to 48 is not written, so
+it cannot wrap onto a sent slot. A slot is read for every link, but the framer
+keeps a cell only when its cell word is below the kept count, which drops the
+cells of a bin cut in the middle. The 64 stores take 64 EBRs, which the
+requirement's budget does not hold (see Resource budget).
 
-Each link framer takes cell slot *s* two clocks before it forms the first frame
-word that carries it, frame word ``w(s) = 15 + 3 (s div 2) + 2 (s mod 2)``, so
-at phase ``125 + w(s)`` (140, 142, 143, 145 and so on). It takes the one head
-among its 16 FIFOs whose slot is *s*. A bank's *k*-th list, counted from 0, is
-in its FIFOs by phase 128 + *k*, and its cells are cell words *k* or later, so
-the worst case is a bank whose 18 lists of one cell come first. Its last list
-is cell word 17, slot 4, which is in its FIFO from phase 145 and taken at phase
-146. ``tests/cases/format/margin.py`` walks every set of rows of such a bank
-through this schedule and finds the same least margin of one clock. A sent
-cell slot that no head matches when it is taken is counted as a late cell and
-sent as zero, which the testbenches check never happens. Every FIFO is emptied
-at phase 125, after the previous event's last pull (its phase 176, which is
-phase 122 of this event) and before this event's first write (phase 127).
+Each link framer takes cell slot *s* two clocks before the schedule forms the
+first frame word that carries it, frame word ``w(s) = 15 + 3 (s div 2) + 2 (s
+mod 2)``, so at phase ``125 + w(s)`` (140, 142, 143, 145 and so on). Every
+bank's store of that link reads slot *s* in the clock after the pull and
+registers the cell a clock later, with its valid bit. The framer merges the
+cells of all banks, four banks at a time with a register between, and sends
+the frame word two clocks after the schedule. A bank's *k*-th list,
+counted from 0, is in its stores by phase 128 + *k*, and its cells are cell
+words *k* or later, so the worst case is a bank whose 18 lists of one cell come
+first. Its last list is cell word 17, slot 4, which is in its store from phase
+145 and taken at phase 146. ``tests/cases/format/margin.py`` walks every set of
+rows of such a bank through this schedule and finds the same least margin of
+one clock. A sent cell word whose valid bit no bank returns is counted as a
+late cell and sent as zero, which the testbenches check never happens.
+
+Events use the two halves of each store in turn, chosen at the capture. From
+phase 125 of a captured event, after the previous event's last pull (its phase
+176, which is phase 122 of this event), the other half is swept to zero in
+the clocks in which no list lands in the bank. That takes 32 of the 56 clocks
+before the half is written again, of which at most 18 carry lists. A store
+that does not hold a slot therefore reads zero there, so the framer merges the
+banks with an OR. A capture comes sooner than 54 clocks after the last one
+only after a drop, and that event is sent idle. A slot is never read in the
+clock of its write, so a store needs no bypass for a read of the address being
+written.
 
 Each output link forms its frame from the header words, its cells, the event
 number and the flags, computes the CRC, and passes the words through a TX FIFO
@@ -448,8 +471,8 @@ Frames always leave whole. When the schedule jumps, the frame in progress is
 finished and the link sends zero words up to the first frame boundary of the
 new schedule, a gap of 0 to 53 words, so a receiver sees the marker move once.
 While a valid frame is on the link, an event that will be sent idle is not
-captured at phase 123 and its lists are not read, so the counts and the link
-FIFOs of that frame stay intact across the jump.
+captured at phase 123 and its lists are not read, so the counts and the cell
+stores of that frame stay intact across the jump.
 
 Spy memories
 ~~~~~~~~~~~~
@@ -690,16 +713,19 @@ Link receivers             4,500    5     0
 Unpackers                  3,500    5     5
 Merge network              11,000   0     0
 Insertion banks            22,000   48    0
-Output formatter           9,000    0     0
+Output formatter           9,000    64    0
 Spy memories               1,200    54    0
 Host port and register bus 3,500    4     0
 Clocks, resets             800      0     0
-Total                      55,500   116   5
+Total                      55,500   180   5
 =========================  =======  ====  ===========
 
-The formatter line counts 512 distributed-RAM blocks for the 64 link FIFOs of
-the banks, which the architecture's line did not count. The total is 66
-percent of the device's 83,640 LUTs.
+The formatter's 64 cell stores, one per bank and output link, take one EBR
+each. They were 16-entry FIFOs in distributed RAM, but with them the design
+used 98 percent of the slices that can hold distributed RAM and did not route.
+The EBR total, 180 of the device's 208, is over the requirement's budget of
+145 block RAMs, which stays open. The LUT total is 66 percent of the device's
+83,640 LUTs and over the requirement's 49,200.
 
 Unit interfaces
 ---------------

@@ -153,14 +153,14 @@ module insert_bank #(
     wire [95:0] stored_list = working[list_index(stage1_parity, stage1_row)];
     wire        stored_touched = stage1_parity ? touched_odd[stage1_row] : touched_even[stage1_row];
 
-    reg         stage2_valid;
+    reg         stage2_insert;
+    reg         stage2_skip;
     reg         stage2_parity;
     reg [1:0]   stage2_slot;
     reg [4:0]   stage2_row;
     reg [23:0]  stage2_cell;       // {cell_id, energy}
     reg [95:0]  stage2_list;
     wire [95:0] inserted_list;
-    wire        stage2_insert;
 
     reg         copy_write;
     reg         copy_parity;
@@ -179,9 +179,19 @@ module insert_bank #(
     wire stage1_stale = window_start && window_parity == stage1_parity;
     wire stage2_stale = window_start && window_parity == stage2_parity;
 
+    // LINK VERDICT
+    // Taken in stage 1, so that the insert enable leaves a flop. The
+    // verdicts of a parity hold from before its window until after the two
+    // clocks its last cells take into the next one.
+    wire [2:0] stage1_link = stage1_cell[23:21];
+    wire [4:0] stage1_verdicts = stage1_parity ? good_held[9:5] : good_held[4:0];
+    wire       stage1_good = stage1_link < 3'd5 && stage1_verdicts[stage1_link];
+    wire       stage1_going = !reset80 && stage1_valid && !stage1_stale;
+
     (* keep *)
     always @(posedge clk80) begin
-        stage2_valid <= !reset80 && stage1_valid && !stage1_stale;
+        stage2_insert <= stage1_going && stage1_good;
+        stage2_skip <= stage1_going && !stage1_good;
         stage2_parity <= stage1_parity;
         stage2_slot <= stage1_slot;
         stage2_row <= stage1_row;
@@ -190,13 +200,6 @@ module insert_bank #(
                        forward_copy ? copy_data[95:0] :
                        stored_touched ? stored_list : 96'd0;
     end
-
-    // STAGE 2: LINK VERDICT
-    wire [2:0] stage2_link = stage2_cell[23:21];
-    wire [4:0] stage2_verdicts = stage2_parity ? good_held[9:5] : good_held[4:0];
-    wire       stage2_good = stage2_link < 3'd5 && stage2_verdicts[stage2_link];
-    wire       stage2_skip = stage2_valid && !stage2_good;
-    assign     stage2_insert = stage2_valid && stage2_good;
 
     // STAGE 2: COMPARE AND SHIFT
     wire [3:0] stays;              // entry holds energy at or above the new cell

@@ -1,4 +1,4 @@
-// List reader of one bank: walks its non-empty rows, places their cells by offset and queues them per output link.
+// List reader of one bank: walks its non-empty rows, places their cells by offset and stores them per output link.
 // Registers take their start values in the declaration, which Icarus applies
 // ahead of a clock edge at time zero, where an initial block may come too late.
 /* verilator lint_off PROCASSINIT */
@@ -6,7 +6,7 @@ module format_bank (
     input  wire         clk120,
     input  wire         reset120,
     input  wire         begin_walk,     // phase 122, the walk decides from phase 123
-    input  wire         clear,          // phase 125, every FIFO emptied
+    input  wire         clear,          // phase 125, every store emptied
     input  wire [1:0]   slot,           // block-RAM slot of the event
     input  wire         parity,         // parity of the event
     input  wire [107:0] bin_count,      // parity p, row r at [54p+3r+2:54p+3r]
@@ -29,13 +29,10 @@ module format_bank (
     input  wire [107:0] list_data,
 
     // LINK PULL
-    input  wire [3:0]   pull_sent,      // link l takes a cell in this clock
-    input  wire [4:0]   pull_slot,      // the cell slot taken
-    output reg  [3:0]   pulled_hit = 4'd0,      // link l took its cell from this bank in the last clock
-    output reg  [95:0]  pulled_cell = 96'd0     // link l at [24l+23:24l], the FIFO head of the last clock
+    input  wire [4:0]   pull_slot,      // the cell slot every link reads in this clock
+    output reg  [3:0]   pulled_hit = 4'd0,      // link l read a cell of this bank two clocks before
+    output reg  [95:0]  pulled_cell = 96'd0     // link l at [24l+23:24l], zero unless hit
 );
-
-    localparam [3:0] FIFO_HIGH = 4'd10;
 
     genvar link;
 
@@ -65,7 +62,6 @@ module format_bank (
     reg [4:0] block_row = 5'd0;                // first row of the block
     reg [2:0] current = 3'd0;                  // rows of the block not yet read
     reg [2:0] upcoming = 3'd0;                 // rows of the next block
-    wire      stall;
 
     reg [2:0] after_next;                      // rows of the block after the next
 
@@ -80,9 +76,9 @@ module format_bank (
     wire [2:0] first = current[0] ? 3'b001 : current[1] ? 3'b010 : current[2] ? 3'b100 : 3'b000;
     wire [1:0] first_row = current[0] ? 2'd0 : current[1] ? 2'd1 : 2'd2;
     wire [2:0] rest = current & ~first;
-    wire       deciding = walking && !stall;
+    wire       deciding = walking;
 
-    // A read decided in the capture clock would land after the FIFOs are
+    // A read decided in the capture clock would land after the stores are
     // emptied, so the old walk issues none there.
     wire       issue = deciding && current != 3'd0 && !begin_walk;
 
@@ -206,25 +202,55 @@ module format_bank (
     always @(posedge clk120) begin : arrival
         integer index;
         for (index = 0; index < 4; index = index + 1)
-            rotated[index] <= rotation_select[index] ? list_data[95:0] : 96'd0;
+            rotated[index] <= rotation_select[index] && arrived ? list_data[95:0] : 96'd0;
     end
 
-    // LINK FIFOS
+    // CELL STORES
     // Cell m of the list goes to link (offset + m) mod 4, so every link
-    // takes at most one cell per list. Each FIFO keeps the list's place in
-    // registers of its own, which keeps its write local.
+    // takes at most one cell per list. Each link has a block-RAM store of
+    // the bank's cells addressed by cell slot, each with a valid bit. The
+    // link reads its slot from every bank's store in the same clock and
+    // merges them with an OR, which the store of any other bank leaves
+    // alone because it reads zero there. A store is written once per list
+    // and read once per clock, so the walk never waits.
     //
-    // A list past the cut is written too. It comes after every kept list of
-    // the bank, its cells have numbers no sent slot reaches, and its slot
-    // is kept to six bits so it cannot wrap onto a sent one. It is never
-    // pulled and goes at the next clear.
+    // A list past the cut is written too when its slot is below 32. Its
+    // cells have numbers no sent slot reaches, so they are never taken. A
+    // slot of 32 or more, at most 48, is not written, so it cannot wrap onto
+    // a sent one.
     //
-    // The pull compares the head with the slot its link takes, so it stays
-    // inside the bank too.
-    wire [3:0] high;
+    // Events use the two halves of the store in turn. From the clear, the
+    // half of the event before is swept to zero in the clocks in which no
+    // list lands, 32 writes in the 56 clocks before that half is written
+    // again, of which at most 18 carry lists. A capture only comes sooner
+    // after a drop, whose event is sent idle, so every valid event finds its
+    // half swept. Power-up leaves every store zero.
+    reg       half = 1'b0;                  // half of the captured event
+    reg       landed = 1'b0;                // a list is in the rotation registers
+    reg       sweeping = 1'b0;
+    reg [4:0] sweep_slot = 5'd0;
+
+    always @(posedge clk120) begin
+        landed <= !reset120 && arrived;
+        if (begin_walk)
+            half <= !half;
+        if (reset120) begin
+            sweeping <= 1'b0;
+            sweep_slot <= 5'd0;
+        end else if (clear) begin
+            sweeping <= 1'b1;
+            sweep_slot <= 5'd0;
+        end else if (sweeping && !landed) begin
+            sweep_slot <= sweep_slot + 5'd1;
+            if (sweep_slot == 5'd31)
+                sweeping <= 1'b0;
+        end
+    end
+
+    wire sweep_write = sweeping && !landed;
 
     generate
-        for (link = 0; link < 4; link = link + 1) begin : fifos
+        for (link = 0; link < 4; link = link + 1) begin : stores
             wire [1:0] position = link[1:0] - rotation_decoded;    // lane of the list for this link
             wire       used = arrived && {1'b0, position} < list_data[98:96];
 
@@ -244,61 +270,34 @@ module format_bank (
             wire [5:0]  cell_slot = first_cell[7:2] + {5'd0, difference[2]};
             wire [23:0] cell_data = rotated[0][24*link +: 24] | rotated[1][24*((link + 3) % 4) +: 24]
                                     | rotated[2][24*((link + 2) % 4) +: 24] | rotated[3][24*((link + 1) % 4) +: 24];
-            wire        write = placed;
 
-            (* ram_style = "distributed" *)
-            reg [29:0] entries [0:15];  // {slot, cell}
-            reg [3:0]  write_pointer;
-            reg [3:0]  read_pointer;
+            // A sweep write takes the rotation registers, which are zero in
+            // a clock without a list.
+            wire        write = placed && !cell_slot[5] || sweep_write;
+            wire [5:0]  write_address = landed ? {half, cell_slot[4:0]} : {!half, sweep_slot};
+
+            (* ram_style = "block", no_rw_check *)
+            reg [24:0] cells [0:63];            // {valid, cell}
 
             integer index;
-            initial begin
-                for (index = 0; index < 16; index = index + 1)
-                    entries[index] = 30'd0;
-                write_pointer = 4'd0;
-                read_pointer = 4'd0;
-            end
+            initial
+                for (index = 0; index < 64; index = index + 1)
+                    cells[index] = 25'd0;
 
             always @(posedge clk120)
                 if (write)
-                    entries[write_pointer] <= {cell_slot, cell_data};
+                    cells[write_address] <= {placed, cell_data};
 
-            wire [29:0] head = entries[read_pointer];
-            wire        pop = pull_sent[link] && write_pointer != read_pointer && head[29:24] == {1'b0, pull_slot};
+            // READ
+            reg [24:0] read_cell;
 
-            always @(posedge clk120)
-                if (reset120 || clear) begin
-                    write_pointer <= 4'd0;
-                    read_pointer <= 4'd0;
-                end else begin
-                    if (write)
-                        write_pointer <= write_pointer + 4'd1;
-                    if (pop)
-                        read_pointer <= read_pointer + 4'd1;
-                end
-
-            // The head is registered whether taken or not, which keeps the
-            // match off the cell register. The framer gates it with the hit.
             always @(posedge clk120) begin
-                pulled_hit[link] <= pop;
-                pulled_cell[24*link +: 24] <= head[23:0];
+                read_cell <= cells[{half, pull_slot}];
+                pulled_hit[link] <= read_cell[24];
+                pulled_cell[24*link +: 24] <= read_cell[23:0];
             end
-
-            // The guard is registered, so a decision sees the fill of the
-            // clock before. Five lists can be in flight behind it, and the
-            // FIFO holds 15 at most.
-            wire [3:0] filled = write_pointer - read_pointer;
-            reg        full_soon = 1'b0;
-
-            always @(posedge clk120)
-                full_soon <= filled >= FIFO_HIGH;
-
-            assign high[link] = full_soon;
         end
     endgenerate
-
-    assign stall = |high;
-
     // The spare bits of the row are not used.
     /* verilator lint_off UNUSEDSIGNAL */
     wire [8:0] unused_fields = list_data[107:99];

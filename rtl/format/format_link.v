@@ -23,8 +23,8 @@ module format_link (
     input  wire [15:0]  header_cut,     // bins of link words 1 and 0 cut in this clock
 
     // BANK PULL
-    input  wire [15:0]  pulled_hit,     // bank b at [b]
-    input  wire [383:0] pulled_cell,    // bank b at [24b+23:24b], its FIFO head
+    input  wire [15:0]  pulled_hit,     // bank b at [b], two clocks after the pull
+    input  wire [383:0] pulled_cell,    // bank b at [24b+23:24b], the slot it read
 
     // OUTPUTS
     output reg  [15:0]  word = 16'd0,
@@ -39,22 +39,67 @@ module format_link (
     localparam [15:0] IDLE_SECOND = 16'h0080;
     localparam [15:0] CRC_INIT = 16'hFFFF;
 
-    // CELL PULL
-    // Exactly one bank takes a sent slot, so the banks' heads are gated by
-    // their hits and merged with an OR. A sent slot that no bank had is a
-    // late cell.
-    reg [23:0] cell_word;
+    // WORD DELAY
+    // A cell reaches the merge below three clocks after its pull, two
+    // clocks later than the header word and the schedule of its read, so
+    // those are delayed by two clocks here. The frame leaves two clocks
+    // later than the schedule, and the header counts do not.
+    reg [6:0]  take_delayed [0:1];
+    reg [1:0]  read_now_delayed = 2'd0;
+    reg [1:0]  read_high_delayed = 2'd0;
+    reg [1:0]  read_sent_delayed = 2'd0;
+    reg [1:0]  frame_valid_delayed = 2'd0;
+    reg [15:0] second_delayed [0:1];
+    reg [23:0] header_delayed [0:1];
 
-    always @* begin : pull_merge
-        integer index;
-        cell_word = 24'd0;
-        for (index = 0; index < 16; index = index + 1)
-            if (pulled_hit[index])
-                cell_word = cell_word | pulled_cell[24*index +: 24];
+    initial begin
+        take_delayed[0] = 7'd0;
+        take_delayed[1] = 7'd0;
+        second_delayed[0] = 16'd0;
+        second_delayed[1] = 16'd0;
+        header_delayed[0] = 24'd0;
+        header_delayed[1] = 24'd0;
     end
 
+    reg [23:0] header_word = 24'd0;
+
+    always @(posedge clk120) begin
+        take_delayed[0] <= reset120 ? 7'd0 : take;
+        take_delayed[1] <= reset120 ? 7'd0 : take_delayed[0];
+        read_now_delayed <= {read_now_delayed[0], read_now};
+        read_high_delayed <= {read_high_delayed[0], read_high};
+        read_sent_delayed <= {read_sent_delayed[0], read_sent};
+        frame_valid_delayed <= {frame_valid_delayed[0], frame_valid};
+        second_delayed[0] <= frame_second;
+        second_delayed[1] <= second_delayed[0];
+        header_delayed[0] <= header_word;
+        header_delayed[1] <= header_delayed[0];
+    end
+
+    wire [6:0] take_late = take_delayed[1];
+
+    // CELL PULL
+    // At most one bank holds a slot and the others read zero, so the banks'
+    // cells are merged with an OR, in two steps of four banks each with a
+    // register between. A slot that is not sent is dropped at the end, and a
+    // sent slot that no bank had is a late cell.
+    reg [95:0] group_cell = 96'd0;      // banks 4g to 4g + 3 at [24g+23:24g]
+    reg [3:0]  group_hit = 4'd0;
+
+    always @(posedge clk120) begin : group_merge
+        integer group;
+        for (group = 0; group < 4; group = group + 1) begin
+            group_cell[24*group +: 24] <= (pulled_cell[96*group +: 24] | pulled_cell[96*group + 24 +: 24])
+                                          | (pulled_cell[96*group + 48 +: 24] | pulled_cell[96*group + 72 +: 24]);
+            group_hit[group] <= |pulled_hit[4*group +: 4];
+        end
+    end
+
+    wire [23:0] cell_word = {24{read_sent_delayed[1]}}
+                            & ((group_cell[23:0] | group_cell[47:24]) | (group_cell[71:48] | group_cell[95:72]));
+
     always @(posedge clk120)
-        late <= frame_valid && read_sent && pulled_hit == 16'd0;
+        late <= frame_valid_delayed[1] && read_sent_delayed[1] && group_hit == 4'd0;
 
     // HEADER WORD
     // The frame words take the header word from a register loaded a clock
@@ -62,7 +107,6 @@ module format_link (
     // it is applied on the way in, and later words are final by then. A
     // capture in that clock happens only during an idle frame, whose words
     // are zero, so the header counts still read the codes of the read clock.
-    reg [23:0] header_word = 24'd0;
     reg [23:0] header_early;
 
     always @* begin : header_load
@@ -129,7 +173,7 @@ module format_link (
 
     // FRAME WORDS
     // A header read takes no cell, so the two are merged with an OR.
-    wire [23:0] link_word = header_word | cell_word;
+    wire [23:0] link_word = header_delayed[1] | cell_word;
 
     reg  [7:0]  first_low = 8'd0;              // low byte of the pair's first output word
     reg  [15:0] second_low = 16'd0;             // low half of the pair's second output word
@@ -144,18 +188,18 @@ module format_link (
 
     // SOURCE
     // take is {low, half, first, CRC, idle second, second, marker}.
-    wire [15:0] word_next = ({16{take[0]}} & MARKER) | ({16{take[1]}} & frame_second)
-                          | ({16{take[2]}} & IDLE_SECOND) | ({16{take[3]}} & crc_next)
-                          | ({16{take[4]}} & link_word[23:8]) | ({16{take[5]}} & {first_low, link_word[23:16]})
-                          | ({16{take[6]}} & second_low);
+    wire [15:0] word_next = ({16{take_late[0]}} & MARKER) | ({16{take_late[1]}} & second_delayed[1])
+                          | ({16{take_late[2]}} & IDLE_SECOND) | ({16{take_late[3]}} & crc_next)
+                          | ({16{take_late[4]}} & link_word[23:8]) | ({16{take_late[5]}} & {first_low, link_word[23:16]})
+                          | ({16{take_late[6]}} & second_low);
 
     always @(posedge clk120) begin
         word <= reset120 ? 16'd0 : word_next;
-        word_start <= take[0];
+        word_start <= take_late[0];
         crc <= reset120 || word_start ? CRC_INIT : crc_next;
-        if (read_now && !read_high)
+        if (read_now_delayed[1] && !read_high_delayed[1])
             first_low <= link_word[7:0];
-        if (read_now && read_high)
+        if (read_now_delayed[1] && read_high_delayed[1])
             second_low <= link_word[15:0];
     end
 

@@ -46,7 +46,9 @@ module out_format #(
 );
 
     // Phase 123 of event N is phase 15 of event N+2. The counts are captured
-    // at the end of its phase 14 and frame word 0 is formed in phase 18.
+    // at the end of its phase 14 and the schedule forms frame word 0 in
+    // phase 18. The framers send each word two clocks after the schedule,
+    // so word 0 leaves them in phase 20.
     localparam [5:0] CAPTURE_PHASE = 6'd14;
     localparam [5:0] FRAME_PHASE = 6'd17;       // frame word 0 follows
 
@@ -110,7 +112,7 @@ module out_format #(
     // the header words are read from the captured codes. While a valid frame
     // is on the links, an event that will be sent idle is not captured.
     // After a jump its capture could come in the middle of that frame, and
-    // would overwrite the codes and the FIFOs the frame still reads.
+    // would overwrite the codes and the cell stores the frame still reads.
     //
     // The capture is decided a clock ahead, because it fans out to every
     // count. An event dropped in the capture clock itself is still captured,
@@ -127,7 +129,7 @@ module out_format #(
 
     reg [863:0] counts = 864'd0;                 // bank b, row r at [54b+3r+2:54b+3r]
     reg         start = 1'b0;                  // phase 123, counts valid
-    reg         empty_fifos = 1'b0;            // phase 125
+    reg         empty_stores = 1'b0;           // phase 125
     reg         start_next = 1'b0;
     reg [1:0]   event_slot = 2'd0;
     reg [7:0]   captured_number = 8'd0;
@@ -166,7 +168,7 @@ module out_format #(
     always @(posedge clk120) begin
         start <= capture;
         start_next <= !reset120 && start;
-        empty_fifos <= !reset120 && start_next;
+        empty_stores <= !reset120 && start_next;
         if (capture) begin
             event_slot <= modulo_three(number_before);
             captured_number <= number_before;
@@ -257,7 +259,7 @@ module out_format #(
                 .clk120              (clk120),
                 .reset120            (reset120),
                 .begin_walk          (capture),
-                .clear               (empty_fifos),
+                .clear               (empty_stores),
                 .slot                (event_slot),
                 .parity              (capture_parity),
                 .bin_count           (bin_count[108*bank_index +: 108]),
@@ -276,7 +278,6 @@ module out_format #(
                                        line_ahead[6*BASE_POSITION +: 6]}),
                 .list_address        (list_address[7*bank_index +: 7]),
                 .list_data           (list_data[108*bank_index +: 108]),
-                .pull_sent           (pull_sent),
                 .pull_slot           (pull_slot),
                 .pulled_hit          (bank_hit[4*bank_index +: 4]),
                 .pulled_cell         (bank_cell[96*bank_index +: 96])
@@ -287,8 +288,9 @@ module out_format #(
     // FRAME SCHEDULE
     // Frame words 2+3i and 3+3i read the pair's link words 2i and 2i+1, the
     // first nine of which are header words. A cell is pulled from the bank
-    // FIFOs one clock before its read. A counter follows the frame word four
-    // ahead, and its link word is delayed to each use.
+    // stores one clock before its read. A counter follows the frame word four
+    // ahead, and its link word is delayed to each use. Here "read" is the
+    // schedule's clock; the framers send the word two clocks later.
     //
     // A frame in progress when the schedule jumps is finished, and the links
     // then send zero words, without a frame start, up to the next frame
@@ -450,7 +452,13 @@ module out_format #(
 
     assign frame_word = link_word_out;
     assign frame_start = link_word_start[0];
-    assign frame_idle = {4{!frame_valid}};
+    // The framers send two clocks after the schedule.
+    reg [1:0] frame_valid_sent = 2'd0;
+
+    always @(posedge clk120)
+        frame_valid_sent <= {frame_valid_sent[0], frame_valid};
+
+    assign frame_idle = {4{!frame_valid_sent[1]}};
 
     // LINK FRAMERS AND TX FIFOS
     wire [3:0] misaligned;

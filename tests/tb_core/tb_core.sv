@@ -813,8 +813,8 @@ module tb_core;
         end
     endtask
 
-    // Frame word 0 of event N must leave the framer in its phase 127, which
-    // is phase 19 of event N+2. The reset cuts the frames in progress, and
+    // Frame word 0 of event N must leave the framer in its phase 129, which
+    // is phase 21 of event N+2. The reset cuts the frames in progress, and
     // the frames of the events that started before the release may be
     // missing. A frame that does come for such an event must be idle.
     always @(posedge clk120) begin : frames
@@ -830,13 +830,13 @@ module tb_core;
         if (phase >= 0)
             for (link = 0; link < OUTPUT_LINKS; link = link + 1) begin
                 if (frame_start[link] === 1'b1) begin
-                    if (phase != 19)
+                    if (phase != 21)
                         report_error(FRAME_TIMING, $sformatf("frame start on link %0d in phase %0d of event %0d", link, phase, scheduled));
                     if (capture_word[link] != FRAME_WORDS)
                         report_error(FRAME_TIMING, $sformatf("frame on link %0d cut after %0d words", link, capture_word[link]));
                     capture_word[link] = 0;
                     capture_event[link] = scheduled - 2;
-                end else if (phase == 19 && scheduled >= 2 && !excused) begin
+                end else if (phase == 21 && scheduled >= 2 && !excused) begin
                     report_error(FRAME_TIMING, $sformatf("no frame start on link %0d in event %0d", link, scheduled));
                 end
                 if (capture_word[link] < FRAME_WORDS) begin

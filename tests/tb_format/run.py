@@ -14,7 +14,7 @@ HERE = ROOT / "tests" / "tb_format"
 BENCH = HERE / "tb_format.sv"
 INCLUDES = [HERE / "tb_format_cases.svh"]
 SEED = 1
-LATENCY = 129
+LATENCY = 131
 
 # Run name, case of the bench, extra plusargs.
 CASES = [

@@ -20,7 +20,7 @@ module tb_format;
 
     // Word 0 is on tx_d in the clock of this phase. The ODDRX2F adds the
     // last clock to reach phase 130 at the pins.
-    localparam integer LATENCY = 129;
+    localparam integer LATENCY = 131;
 
     // The first reset ends before the first valid event, and the TX FIFOs
     // align on their first write-pointer wrap after the side reset.

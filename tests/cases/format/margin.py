@@ -1,4 +1,4 @@
-# Worst FIFO margin of one bank whose lists of one cell come first in bin order
+# Worst store margin of one bank whose lists of one cell come first in bin order
 # (other bins empty), over every set of non-empty rows, for the walk as built.
 # It also checks that every row's rotation and offset are out of the generator
 # by the time the bank uses them. Exit status 1 when a margin is below 1 clock
@@ -34,7 +34,7 @@ for rows in range(1, 1 << 18):
                 offset_short = arguments.offset_phase + block - (decision + 3)
                 if early is None and max(rotation_short, offset_short) > 0:
                     early = (rows, block, c, decision)
-                ready = decision + 5          # in the FIFO from this phase
+                ready = decision + 5          # in the store from this phase
                 margin = pull_phase(offset // 4) - ready
                 if worst is None or margin < worst[0]:
                     worst = (margin, rows, offset)
