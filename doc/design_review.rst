@@ -227,9 +227,11 @@ Findings
        never happens while a valid frame is on the link. Events use the two
        halves of each store in turn, and only the half of the event before
        is swept.
-     - Formatter testbench ``reset_midstream``; top-level runs
-       ``not_synchronized`` and ``domain_resets``
-     - those pass; no case jumps the schedule at about frame word 20 with more than 80 cells, open
+     - Formatter testbench ``jump_mid_frame`` (a 98-cell frame cut at word
+       20), ``jump_at_walk``, ``jump_back_to_back``, ``resync_in_place`` and
+       ``reset_midstream``; top-level runs ``not_synchronized`` and
+       ``domain_resets``
+     - pass under Verilator and Icarus; ``jump_mid_frame`` and ``jump_at_walk`` fail when the capture is not held off during a valid frame
    * - 23
      - Counting every slot without a flag as late counts the unused cell
        words of any event with fewer than 100 cells.

@@ -470,6 +470,9 @@ send idle frames.
 Frames always leave whole. When the schedule jumps, the frame in progress is
 finished and the link sends zero words up to the first frame boundary of the
 new schedule, a gap of 0 to 53 words, so a receiver sees the marker move once.
+A frame is in progress from the clock in which the schedule forms its word 0,
+two clocks before the framers send that word. A second jump within a gap
+moves the end of the gap to the newest schedule's first frame boundary.
 While a valid frame is on the link, an event that will be sent idle is not
 captured at phase 123 and its lists are not read, so the counts and the cell
 stores of that frame stay intact across the jump.

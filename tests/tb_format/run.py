@@ -36,6 +36,10 @@ CASES = [
     ("spare_bits", "spare_bits", []),
     ("list_tails", "list_tails", []),
     ("reset_midstream", "reset_midstream", []),
+    ("jump_mid_frame", "jump_mid_frame", []),
+    ("jump_at_walk", "jump_at_walk", []),
+    ("jump_back_to_back", "jump_back_to_back", []),
+    ("resync_in_place", "resync_in_place", []),
 ]
 
 # Every check of the bench is shown to fail once. Run name, case, plusargs,
@@ -57,6 +61,17 @@ SELFTESTS = [
     ("own_window_as_foreign", "empty", [f"+foreign_address={0x3000}"], {"verilator": "REG"}),
     ("read_data_without_ack", "empty", ["+idle_read_flip=500"], {"verilator": "REG"}),
     ("crc_example", "empty", [f"+crc_example={0xDF25}"], {"verilator": "GOLDEN"}),
+    ("gap_plus_one", "jump_mid_frame", ["+gap_offset=1"],
+     {simulator: ("GAP", r"^ERROR GAP at clock \d+: link \d word \d+ of the gap from clock \d+ is c5a3 with frame start 1$")
+      for simulator in ("verilator", "icarus")}),
+    ("gap_minus_one", "jump_mid_frame", ["+gap_offset=-1"],
+     {"verilator": ("GUARD", r"^ERROR GUARD at clock \d+: link \d has no planned word$")}),
+    ("flip_after_jump", "jump_mid_frame", ["+flip_event=6", "+flip_link=1", "+flip_word=45", "+flip_bit=0"],
+     {"verilator": ("WORD", r"^ERROR WORD at clock \d+: link 1 event 6 \(number 6, event\) word 45 is ")}),
+    ("resync_ignored", "resync_in_place", ["+resync_ignored=1"],
+     {"verilator": ("WORD", r"^ERROR WORD at clock \d+: link \d event [67] \(number [67], event\) word \d+ is ")}),
+    ("jump_at_frame_start", "jump_mid_frame", ["+jump_phase=20"],
+     {"verilator": ("GUARD", r"^ERROR GUARD at clock -?\d+: frame start at clock \d+ is too close to the jump")}),
 ]
 
 # The bench does integer arithmetic on narrow vectors and drives its own

@@ -13,13 +13,15 @@ module tb_format;
     localparam integer MAX_EVENTS  = 640;
     localparam integer MAX_CELLS   = 100;
     localparam integer TAIL_EVENTS = 5;
+    localparam integer PLAN_CLOCKS = MAX_EVENTS * FRAME_WORDS + 256;
+    localparam integer NEVER       = 32'h3FFFFFFF;
 
     localparam [15:0] MARKER      = 16'hC5A3;
     localparam [15:0] IDLE_WORD_1 = 16'h0080;
     localparam [15:0] IDLE_CRC    = 16'h53A2;
 
     // Word 0 is on tx_d in the clock of this phase. The ODDRX2F adds the
-    // last clock to reach phase 130 at the pins.
+    // last clock to reach phase 132 at the pins.
     localparam integer LATENCY = 131;
 
     // The first reset ends before the first valid event, and the TX FIFOs
@@ -83,7 +85,7 @@ module tb_format;
 
     // clk120 clock in progress at a time, the first rising edge starting clock 0.
     function integer clock_at(input time moment);
-        clock_at = (moment - HALF) / PERIOD;
+        clock_at = moment < HALF ? -1 : (moment - HALF) / PERIOD;
     endfunction
 
     function integer floor_divide(input integer value, input integer divisor);
@@ -95,6 +97,7 @@ module tb_format;
     reg  [5:0]    event_phase = 6'd0;
     reg  [7:0]    event_number = 8'd0;
     reg           event_valid = 1'b0;
+    reg           resync = 1'b0;
     reg  [9:0]    link_good = 10'h3FF;
     reg  [1:0]    overflow_flag = 2'b00;
     reg  [1727:0] bin_count = 1728'd0;
@@ -117,7 +120,7 @@ module tb_format;
         .event_phase      (event_phase),
         .event_number     (event_number),
         .event_valid      (event_valid),
-        .resync           (1'b0),
+        .resync           (resync),
         .link_good        (link_good),
         .overflow_flag    (overflow_flag),
         .bin_count        (bin_count),
@@ -139,9 +142,9 @@ module tb_format;
 
     // ERRORS
     string  case_name = "";
-    // Kinds: WORD, START, X, REG, ACK, LATE, COUNT, GUARD, GOLDEN.
+    // Kinds: WORD, START, GAP, X, REG, ACK, LATE, COUNT, GUARD, GOLDEN.
     integer errors = 0;
-    integer word_errors = 0, start_errors = 0, x_errors = 0, reg_errors = 0, ack_errors = 0;
+    integer word_errors = 0, start_errors = 0, gap_errors = 0, x_errors = 0, reg_errors = 0, ack_errors = 0;
     integer late_errors = 0, count_errors = 0, guard_errors = 0, golden_errors = 0;
     string  first_error = "";
 
@@ -154,6 +157,8 @@ module tb_format;
                 word_errors = word_errors + 1;
             else if (kind == "START")
                 start_errors = start_errors + 1;
+            else if (kind == "GAP")
+                gap_errors = gap_errors + 1;
             else if (kind == "X")
                 x_errors = x_errors + 1;
             else if (kind == "REG")
@@ -168,7 +173,8 @@ module tb_format;
                 guard_errors = guard_errors + 1;
             else
                 golden_errors = golden_errors + 1;
-            of_kind = kind == "WORD" ? word_errors : kind == "START" ? start_errors : kind == "X" ? x_errors
+            of_kind = kind == "WORD" ? word_errors : kind == "START" ? start_errors : kind == "GAP" ? gap_errors
+                      : kind == "X" ? x_errors
                       : kind == "REG" ? reg_errors : kind == "ACK" ? ack_errors : kind == "LATE" ? late_errors
                       : kind == "COUNT" ? count_errors : kind == "GUARD" ? guard_errors : golden_errors;
             if (first_error == "")
@@ -291,12 +297,18 @@ module tb_format;
     endfunction
 
     // EVENTS OF THE CASE
-    // Event e has its phase 0 in clock 54 e. Cells are {cell_id, energy}.
+    // Event e has its phase 0 in clock 54 e until a case restarts the
+    // schedule. Cells are {cell_id, energy}.
     integer    events = 0;
     integer    next_number = 0;
+    integer    next_start = 0;
     integer    orbit = 198;                 // event numbers per orbit
+    reg        restart_pending = 1'b0;
     reg [7:0]  number_memory   [0:MAX_EVENTS-1];
     reg        valid_memory    [0:MAX_EVENTS-1];
+    integer    start_memory    [0:MAX_EVENTS-1];   // clock of phase 0
+    reg        resync_memory   [0:MAX_EVENTS-1];   // the event opens a new schedule
+    integer    cut_memory      [0:MAX_EVENTS-1];   // first jump after the event's phase 0
     reg [4:0]  good_memory     [0:MAX_EVENTS-1];
     reg        overflow_memory [0:MAX_EVENTS-1];
     reg [2:0]  code_memory     [0:MAX_EVENTS*BINS-1];
@@ -311,6 +323,23 @@ module tb_format;
             number_of = number_memory[index];
         else
             number_of = (number_memory[events - 1] + index - events + 1) % orbit;
+    endfunction
+
+    function integer start_of(input integer index);
+        if (index < 0 || events == 0)
+            start_of = FRAME_WORDS * index;
+        else if (index < events)
+            start_of = start_memory[index];
+        else
+            start_of = start_memory[events - 1] + FRAME_WORDS * (index - events + 1);
+    endfunction
+
+    function integer cut_of(input integer index);
+        cut_of = index >= 0 && index < events ? cut_memory[index] : NEVER;
+    endfunction
+
+    function resync_of(input integer index);
+        resync_of = index >= 0 && index < events ? resync_memory[index] : 1'b0;
     endfunction
 
     function valid_of(input integer index);
@@ -330,7 +359,7 @@ module tb_format;
     endfunction
 
     task automatic new_event(input valid);
-        integer bin;
+        integer bin, older;
         begin
             if (events >= MAX_EVENTS - TAIL_EVENTS) begin
                 $display("FAIL %s: more than %0d events", case_name, MAX_EVENTS - TAIL_EVENTS);
@@ -338,12 +367,45 @@ module tb_format;
             end
             number_memory[events] = next_number[7:0];
             next_number = (next_number + 1) % orbit;
+            start_memory[events] = next_start;
+            resync_memory[events] = restart_pending;
+            cut_memory[events] = NEVER;
+            // a jump ends the windows and writes of every older event
+            if (restart_pending && events > 0 && next_start != start_memory[events - 1] + FRAME_WORDS)
+                for (older = 0; older < events; older = older + 1)
+                    if (cut_memory[older] == NEVER)
+                        cut_memory[older] = next_start;
+            restart_pending = 1'b0;
+            next_start = next_start + FRAME_WORDS;
             valid_memory[events] = valid;
             good_memory[events] = 5'h1F;
             overflow_memory[events] = 1'b0;
             for (bin = 0; bin < BINS; bin = bin + 1)
                 code_memory[events * BINS + bin] = 3'd0;
             events = events + 1;
+        end
+    endtask
+
+    // SCHEDULE RESTART
+    // The newest event ends after the given number of phases, and the next
+    // event opens a new schedule at phase 0 with number 0 and the resync
+    // strobe in its first clock. 54 phases restart in place, without a jump.
+    // The first restart of a case can be moved by +jump_phase.
+    integer jump_phase = -1;
+    integer restarts = 0;
+
+    task automatic restart_schedule(input integer phases);
+        integer length;
+        begin
+            length = restarts == 0 && jump_phase >= 0 ? jump_phase : phases;
+            if (events == 0 || length < 1 || length > FRAME_WORDS) begin
+                $display("FAIL %s: a restart after %0d phases of event %0d", case_name, length, events - 1);
+                $finish;
+            end
+            next_start = start_memory[events - 1] + length;
+            next_number = 0;
+            restart_pending = 1'b1;
+            restarts = restarts + 1;
         end
     endtask
 
@@ -524,13 +586,124 @@ module tb_format;
     // An event is lost when reset120 is asserted between its phase 0 and
     // the end of its frame.
     function lost(input integer index);
-        lost = reset_start >= 0 && reset_start < FRAME_WORDS * index + latency + FRAME_WORDS
-               && reset_end > FRAME_WORDS * index;
+        lost = reset_start >= 0 && reset_start < start_of(index) + latency + FRAME_WORDS
+               && reset_end > start_of(index);
+    endfunction
+
+    // An event whose frame had not started at a restart is never sent.
+    reg placed_memory [0:MAX_EVENTS-1];
+
+    function placed_of(input integer index);
+        placed_of = index >= 0 && index < events ? placed_memory[index] : 1'b0;
     endfunction
 
     function real_frame(input integer index);
-        real_frame = valid_of(index) && !lost(index);
+        real_frame = valid_of(index) && !lost(index) && placed_of(index);
     endfunction
+
+    // LINK PLAN
+    // Every clock on tx_d gets the frame or gap it carries. The frames of a
+    // schedule start at phase latency - 108 of its events. At a restart the
+    // frame that has started is finished, zero words follow up to the first
+    // frame start of the new schedule, and the two frames before its first
+    // event are idle. Owner -1 is such an idle frame.
+    localparam integer GAP       = -2;
+    localparam integer UNPLANNED = -3;
+    localparam integer UNDECIDED_BEFORE = 1;    // frame starts this close to a jump are refused
+    localparam integer UNDECIDED_AFTER  = 4;
+
+    integer plan_begin [0:PLAN_CLOCKS-1];
+    integer plan_owner [0:PLAN_CLOCKS-1];
+    integer gap_offset = 0;
+    integer resync_ignored = 0;
+    integer plan_end = 0;
+
+    function opens_schedule(input integer index);
+        opens_schedule = resync_memory[index]
+                         && !(resync_ignored != 0 && start_memory[index] == start_memory[index - 1] + FRAME_WORDS);
+    endfunction
+
+    task automatic plan_words(input integer first, input integer length, input integer owner, input integer begin_clock);
+        integer clock;
+        begin
+            if (first + length > PLAN_CLOCKS) begin
+                $display("FAIL %s: the link plan passes clock %0d", case_name, PLAN_CLOCKS);
+                $finish;
+            end
+            for (clock = first; clock < first + length; clock = clock + 1) begin
+                plan_owner[clock] = owner;
+                plan_begin[clock] = begin_clock;
+            end
+        end
+    endtask
+
+    task automatic plan_link;
+        integer first, last, slot, offset, free, next_jump, clock, index;
+        reg opened;
+        string link_state;
+        begin
+            for (clock = 0; clock < PLAN_CLOCKS; clock = clock + 1) begin
+                plan_owner[clock] = UNPLANNED;
+                plan_begin[clock] = -1;
+            end
+            for (index = 0; index < events; index = index + 1)
+                placed_memory[index] = 1'b0;
+            free = -NEVER;
+            link_state = "";
+            first = 0;
+            while (first < events) begin
+                last = first;
+                while (last + 1 < events && !opens_schedule(last + 1))
+                    last = last + 1;
+                next_jump = last + 1 < events ? start_memory[last + 1] : NEVER;
+
+                // a frame start next to the jump may fall on either side
+                if (next_jump != NEVER)
+                    for (offset = -2; offset <= last - first + 2; offset = offset + 1) begin
+                        slot = start_memory[first] + latency + FRAME_WORDS * offset;
+                        if (slot - next_jump >= -UNDECIDED_BEFORE && slot - next_jump <= UNDECIDED_AFTER)
+                            fail("GUARD", $sformatf("frame start at clock %0d is too close to the jump at clock %0d",
+                                                    slot, next_jump));
+                    end
+
+                opened = first > 0;
+                offset = -2;
+                slot = start_memory[first] + latency + FRAME_WORDS * offset;
+                while (offset <= last - first && slot <= next_jump) begin
+                    if (slot >= free && slot >= 0) begin
+                        plan_words(slot, FRAME_WORDS, offset < 0 ? -1 : first + offset, slot);
+                        if (opened) begin
+                            $display("restart at clock %0d (event %0d): %0s, then a %0d-word gap from clock %0d",
+                                     start_memory[first], first, link_state, slot - free, free);
+                            // +gap_offset moves the expected end of the gap, for the self-test
+                            plan_words(free, slot - free + gap_offset, GAP, free);
+                            opened = 1'b0;
+                        end
+                        if (offset >= 0)
+                            placed_memory[first + offset] = 1'b1;
+                        free = slot + FRAME_WORDS;
+                    end
+                    offset = offset + 1;
+                    slot = slot + FRAME_WORDS;
+                end
+
+                if (opened)
+                    $display("restart at clock %0d (event %0d): %0s, then no frame before the next restart",
+                             start_memory[first], first, link_state);
+
+                // the link at the next jump
+                if (next_jump >= free)
+                    link_state = "during a gap";
+                else if (plan_owner[next_jump] < 0)
+                    link_state = $sformatf("idle frame finished from word %0d", next_jump - plan_begin[next_jump]);
+                else
+                    link_state = $sformatf("frame of event %0d finished from word %0d", plan_owner[next_jump],
+                                           next_jump - plan_begin[next_jump]);
+                first = last + 1;
+            end
+            plan_end = free;
+        end
+    endtask
 
     function [15:0] expected_word(input integer index, input integer link, input integer word);
         begin
@@ -544,29 +717,34 @@ module tb_format;
     endfunction
 
     // EVENT TIMER, MERGE STATE AND BIN COUNTS
+    // After a jump the older events take no further step, so a cut window
+    // leaves moving counts and rows of random data behind.
     integer clock = -1;
+    integer current = 0;
 
     always @(posedge clk120) begin : stimulus
-        integer index, phase, back, older, age, parity, bank, row;
+        integer phase, back, older, age, parity, bank, row;
         reg [127:0] moving;
         clock = clock + 1;
-        index = clock / FRAME_WORDS;
-        phase = clock % FRAME_WORDS;
+        while (start_of(current + 1) <= clock)
+            current = current + 1;
+        phase = clock - start_of(current);
 
         reset120 <= in_reset(clock);
         event_phase <= phase;
-        event_number <= number_of(index);
-        if (index == x_event)
+        event_number <= number_of(current);
+        if (current == x_event)
             event_number <= 8'bx;               // a bad input of the self-test
-        event_valid <= valid_of(index);
+        event_valid <= valid_of(current);
+        resync <= phase == 0 && resync_of(current);
 
         for (back = 0; back < 4; back = back + 1) begin
-            older = index - back;
-            age = clock - FRAME_WORDS * older;
+            older = current - back;
+            age = clock - start_of(older);
             parity = number_of(older) % 2;
             if (older == swap_event)
                 parity = 1 - parity;
-            if (older >= 0) begin
+            if (older >= 0 && clock < cut_of(older)) begin
                 if (age == 55)
                     link_good[5 * parity +: 5] <= good_of(older);
                 if (age == 61)
@@ -654,6 +832,7 @@ module tb_format;
     integer frames_planned = 0;
     integer event_frames_planned = 0;
     integer first_start = -1;
+    integer gap_words_judged = 0;
 
     function [15:0] word_of_lanes(input [15:0] lanes);
         integer lane, position;
@@ -664,13 +843,8 @@ module tb_format;
         end
     endfunction
 
-    function broken(input integer index);
-        integer first_clock;
-        begin
-            first_clock = FRAME_WORDS * index + latency;
-            broken = reset_start >= 0 && first_clock < reset_start + CUT_CLOCKS
-                     && first_clock + FRAME_WORDS > reset_start;
-        end
+    function broken(input integer first_clock);
+        broken = reset_start >= 0 && first_clock < reset_start + CUT_CLOCKS && first_clock + FRAME_WORDS > reset_start;
     endfunction
 
     task automatic observe(input integer link, input [15:0] lanes, input start, input integer sampled);
@@ -686,10 +860,17 @@ module tb_format;
                          floor_divide(sampled - latency, FRAME_WORDS));
             end
             if (sampled >= check_from && sampled < check_until) begin
-                index = floor_divide(sampled - latency, FRAME_WORDS);
-                word = sampled - latency - FRAME_WORDS * index;
-                if (!broken(index)) begin
-                    seen = word_of_lanes(lanes);
+                seen = word_of_lanes(lanes);
+                index = plan_owner[sampled];
+                word = sampled - plan_begin[sampled];
+                if (index == UNPLANNED)
+                    fail("GUARD", $sformatf("link %0d has no planned word", link));
+                else if (index == GAP) begin
+                    if (start !== 1'b0 || seen !== 16'h0000)
+                        fail("GAP", $sformatf("link %0d word %0d of the gap from clock %0d is %h with frame start %b",
+                                              link, word, plan_begin[sampled], seen, start));
+                    gap_words_judged = gap_words_judged + 1;
+                end else if (!broken(plan_begin[sampled])) begin
                     expected = expected_word(index, link, word);
                     if (start !== (word == 0))
                         fail("START", $sformatf("link %0d frame start %b at word %0d of event %0d", link, start, word,
@@ -826,8 +1007,10 @@ module tb_format;
 
     // RUN
     initial begin : run
-        integer seed, index, link, word, total_truncated, total_dropped, first_frame, last_frame;
+        integer seed, index, link, word, total_truncated, total_dropped, first_frame, last_frame, clock_index;
         reg [15:0] digest;
+        string gap_text;
+        gap_text = "";
         if (!$value$plusargs("case=%s", case_name)) begin
             $display("FAIL run: no +case given");
             $finish;
@@ -848,6 +1031,9 @@ module tb_format;
         foreign_address = plusarg_or("foreign_address", foreign_address);
         idle_read_flip = plusarg_or("idle_read_flip", idle_read_flip);
         crc_example = plusarg_or("crc_example", crc_example);
+        gap_offset = plusarg_or("gap_offset", gap_offset);
+        resync_ignored = plusarg_or("resync_ignored", resync_ignored);
+        jump_phase = plusarg_or("jump_phase", jump_phase);
         if (plusarg_or("lag_left", 0) < 0 || plusarg_or("lag_left", 0) >= HALF || plusarg_or("lag_right", 0) < 0
             || plusarg_or("lag_right", 0) >= HALF) begin
             $display("FAIL %s: SCLK lags must lie in 0 to %0d ps", case_name, HALF - 1);
@@ -869,6 +1055,7 @@ module tb_format;
         end
         for (index = 0; index < TAIL_EVENTS; index = index + 1)
             new_event(1'b0);
+        plan_link;
 
         // expectations
         total_truncated = 0;
@@ -889,13 +1076,15 @@ module tb_format;
         first_frame = floor_divide(SETTLE - latency + FRAME_WORDS - 1, FRAME_WORDS);
         last_frame = events - 1 - end_early;
         check_from = FRAME_WORDS * first_frame + latency;
-        check_until = FRAME_WORDS * (last_frame + 1) + latency;
+        check_until = start_of(last_frame) + latency + FRAME_WORDS;
         for (link = 0; link < LINKS; link = link + 1)
             frames_judged[link] = 0;
-        for (index = first_frame; index <= events - 1; index = index + 1)
-            if (!broken(index)) begin
+        // a frame is counted at its last word, which +gap_offset leaves in place
+        for (clock_index = check_from; clock_index < plan_end; clock_index = clock_index + 1)
+            if (plan_owner[clock_index] >= -1 && clock_index - plan_begin[clock_index] == FRAME_WORDS - 1
+                && plan_begin[clock_index] >= check_from && !broken(plan_begin[clock_index])) begin
                 frames_planned = frames_planned + LINKS;
-                if (real_frame(index))
+                if (real_frame(plan_owner[clock_index]))
                     event_frames_planned = event_frames_planned + LINKS;
             end
         $display("case %s: seed %0d, %0d events, %0d event frames and %0d frames to judge, %0d truncated, %0d bins cut, digest %h",
@@ -931,12 +1120,14 @@ module tb_format;
             fail("GUARD", $sformatf("%0d of %0d event frames judged", event_frames_judged, event_frames_planned));
 
         x_summary;
-        $display("KINDS WORD=%0d START=%0d X=%0d REG=%0d ACK=%0d LATE=%0d COUNT=%0d GUARD=%0d GOLDEN=%0d",
-                 word_errors, start_errors, x_errors, reg_errors, ack_errors, late_errors, count_errors,
+        $display("KINDS WORD=%0d START=%0d GAP=%0d X=%0d REG=%0d ACK=%0d LATE=%0d COUNT=%0d GUARD=%0d GOLDEN=%0d",
+                 word_errors, start_errors, gap_errors, x_errors, reg_errors, ack_errors, late_errors, count_errors,
                  guard_errors, golden_errors);
+        if (gap_words_judged != 0)
+            gap_text = $sformatf(" and %0d gap words", gap_words_judged);
         if (errors == 0)
-            $display("PASS %s: %0d event frames, %0d frames judged", case_name, event_frames_judged,
-                     frames_judged[0] + frames_judged[1] + frames_judged[2] + frames_judged[3]);
+            $display("PASS %s: %0d event frames, %0d frames%0s judged", case_name, event_frames_judged,
+                     frames_judged[0] + frames_judged[1] + frames_judged[2] + frames_judged[3], gap_text);
         else
             $display("FAIL %s: %0d errors, first %s", case_name, errors, first_error);
         $finish;

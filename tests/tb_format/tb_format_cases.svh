@@ -399,5 +399,169 @@
                     random_flags(200, 100);
                 end
             end
+
+            // SCHEDULE JUMPS
+            // A jump at phase p of the newest event comes 108 + p clocks after
+            // phase 0 of the event two back, whose frame starts at its phase
+            // 131. Event 6 has 98 cells and the jump comes at its frame word
+            // 20. The capture the new schedule would make at phase 15 falls
+            // inside that frame. A full event follows with the jump at its
+            // word 26, after which two even numbers meet.
+            else if (name == "jump_mid_frame") begin
+                lead_in;
+                for (index = 0; index < 3; index = index + 1) begin
+                    new_event(1'b1);
+                    fill_random(150);
+                    random_flags(200, 100);
+                end
+                new_event(1'b1);
+                fill_to(draw(12), 98, 5, bin);
+                random_flags(300, 200);
+                new_event(1'b1);
+                fill_random(700);
+                new_event(1'b1);
+                fill_random(200);
+                restart_schedule(43);
+                for (index = 0; index < 8; index = index + 1) begin
+                    new_event(1'b1);
+                    fill_random(index % 2 == 0 ? 500 : 80);
+                    random_flags(200, 100);
+                end
+                new_event(1'b1);
+                for (bin = 0; bin < BINS; bin = bin + 1)
+                    fill_bin(bin, 4);
+                random_flags(500, 300);
+                for (index = 0; index < 2; index = index + 1) begin
+                    new_event(1'b1);
+                    fill_random(300);
+                end
+                restart_schedule(49);
+                for (index = 0; index < 6; index = index + 1) begin
+                    new_event(1'b1);
+                    fill_random(index % 2 == 0 ? 60 : 400);
+                    random_flags(200, 100);
+                end
+            end
+
+            // Jumps at phases 124, 125, 133, 140 and 145 of a valid event,
+            // while the formatter reads its lists. The first two come before
+            // its frame starts, so it is void and its truncation is not
+            // counted. The others come at its frame words 2, 9 and 14 with
+            // lists still to be read, the last one behind the 18 one-cell
+            // lists of bank 0.
+            else if (name == "jump_at_walk") begin
+                lead_in;
+                for (index = 0; index < 3; index = index + 1) begin
+                    new_event(1'b1);
+                    fill_random(150);
+                    random_flags(200, 100);
+                end
+                for (phi = 0; phi < 5; phi = phi + 1) begin
+                    new_event(1'b1);
+                    if (phi < 2)
+                        fill_random(400);
+                    else if (phi < 4)
+                        fill_to(draw(10), 99, 4, bin);
+                    else begin
+                        for (row = 0; row < ROWS; row = row + 1)
+                            fill_bin(bin_of(0, row), 1);
+                        for (bin = bin_of(0, ROWS - 1) + 1; bin < BINS; bin = bin + 1)
+                            fill_bin(bin, 4);
+                    end
+                    random_flags(300, 200);
+                    for (index = 0; index < 2; index = index + 1) begin
+                        new_event(1'b1);
+                        fill_random(300);
+                    end
+                    case (phi)
+                        0: restart_schedule(16);
+                        1: restart_schedule(17);
+                        2: restart_schedule(25);
+                        3: restart_schedule(32);
+                        default: restart_schedule(37);
+                    endcase
+                    for (index = 0; index < 5 + phi % 2; index = index + 1) begin
+                        new_event(1'b1);
+                        fill_random(index % 2 == 0 ? 80 : 300);
+                        random_flags(200, 100);
+                    end
+                end
+            end
+
+            // Three pairs of jumps. A jump one phase before the boundary
+            // (53-word gap), then one at word 20 of the first new event's
+            // frame, 95 cells. A jump one phase after a boundary (1-word
+            // gap), then one inside the idle frame that follows. A jump with
+            // a 53-word gap, then one inside that gap.
+            else if (name == "jump_back_to_back") begin
+                lead_in;
+                for (index = 0; index < 3; index = index + 1) begin
+                    new_event(1'b1);
+                    fill_random(150);
+                    random_flags(200, 100);
+                end
+                for (index = 0; index < 3; index = index + 1) begin
+                    new_event(1'b1);
+                    fill_random(index == 0 ? 900 : 200);
+                    random_flags(200, 100);
+                end
+                restart_schedule(53);
+                new_event(1'b1);
+                fill_to(draw(20), 95, 3, bin);
+                random_flags(300, 200);
+                for (index = 0; index < 2; index = index + 1) begin
+                    new_event(1'b1);
+                    fill_random(300);
+                end
+                restart_schedule(43);
+                for (total = 0; total < 3; total = total + 1) begin
+                    for (index = 0; index < 4; index = index + 1) begin
+                        new_event(1'b1);
+                        fill_random(index % 2 == 0 ? 400 : 60);
+                        random_flags(200, 100);
+                    end
+                    if (total == 0) begin
+                        restart_schedule(1);
+                        for (index = 0; index < 2; index = index + 1) begin
+                            new_event(1'b1);
+                            fill_random(200);
+                        end
+                        restart_schedule(10);
+                    end else if (total == 1) begin
+                        restart_schedule(53);
+                        new_event(1'b1);
+                        fill_random(200);
+                        restart_schedule(40);
+                    end
+                end
+            end
+
+            // The resync strobe at an event boundary with no jump. The two
+            // valid events whose frames have not started are sent idle, and
+            // their truncation is not counted. Later the strobe comes twice
+            // one event apart, where two even numbers meet.
+            else if (name == "resync_in_place") begin
+                lead_in;
+                for (index = 0; index < 5; index = index + 1) begin
+                    new_event(1'b1);
+                    fill_random(index < 3 ? 150 : 700);
+                    random_flags(200, 100);
+                end
+                restart_schedule(54);
+                for (index = 0; index < 5; index = index + 1) begin
+                    new_event(1'b1);
+                    fill_random(index % 2 == 0 ? 500 : 80);
+                    random_flags(200, 100);
+                end
+                restart_schedule(54);
+                new_event(1'b1);
+                fill_random(600);
+                restart_schedule(54);
+                for (index = 0; index < 6; index = index + 1) begin
+                    new_event(1'b1);
+                    fill_random(index % 2 == 0 ? 80 : 500);
+                    random_flags(200, 100);
+                end
+            end
         end
     endtask

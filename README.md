@@ -5,7 +5,7 @@ trigger, written in Verilog for an LFE5U-85F-8BG381. Five input links of four
 LVDS pairs at 480 Mb/s bring one event every 18 crossings. Every trigger cell
 is mapped to one of 288 bins, sixteen banked insertion engines keep the four
 highest-energy cells of each bin, and four output links send the result at a
-fixed latency of 46 crossings. An RGMII host port gives register access and
+fixed latency of 46.7 crossings. An RGMII host port gives register access and
 reads the spy memories.
 
 The design is described in `doc/specification.rst`, its pins in
@@ -75,8 +75,8 @@ testbenches under both simulators).
 | Reference model bit-exact under Verilator and Icarus | met | 19 stimulus classes and a hand-worked event give identical outputs (`make model-check`) |
 | Model figures | measured | truncation efficiency 0.777 at half occupancy and 0.999 at 30 percent, no overflow from clusters (`runs/model-figures.md`) |
 | Murphi models under five minutes, faults found | met | 112 s and 111 s, 13 fault variants fail (`runs/murphi.md`) |
-| Main path word for word against the model, at the pins | met in simulation | top-level release set of af2673d: 36 of 36 runs pass, every stimulus class among them (`tests/tb/README.rst`) |
-| Fixed latency of at most 48 crossings | met in simulation | 1,156.0 to 1,157.4 ns (46.24 to 46.30 crossings) over the release set of af2673d; within a run it moves only with the modelled PLL phase spread and clock drift |
+| Main path word for word against the model, at the pins | met in simulation | top-level release set of cb5c2e9: 36 of 36 runs pass, every stimulus class among them (`tests/tb/README.rst`) |
+| Fixed latency of at most 48 crossings | met in simulation | 1,172.7 to 1,174.1 ns (46.91 to 46.96 crossings) over the release set of cb5c2e9; within a run it moves only with the modelled PLL phase spread and clock drift |
 | Recovery without host action | met in simulation | clock loss, clock loss with page 1, three relocks, a link slip, the first counter reset and domain resets pass at the pins |
 | Spy memories hold the triggering event and the same 96 events | met in simulation | `spy_trigger`: trigger on a truncated event, 864 ring slots read back over RGMII match word for word |
 | Host protocol and host port | met in simulation | 32 cases, the six model traces among them, under both simulators |
@@ -162,7 +162,7 @@ record or commit.
   behavioural code. The link testbench keeps its own corrected copy of the
   IDDRX2F model.
 - The spy names each output frame by assuming word 0 of event N arrives
-  during event N+2, before its phase 53 (phase 19 today). An output tag's
+  during event N+2, before its phase 53 (phase 21 today). An output tag's
   valid bit comes from the event timer and its idle flag from the formatter, so
   after a re-synchronization an idle frame could be tagged valid. This was
   found by reading the code; no run exercises it.
