@@ -5,6 +5,7 @@
 module format_offsets (
     input  wire         clk120,
     input  wire         reset120,
+    input  wire         begin_soon,     // begin_blocks in the next clock
     input  wire         begin_blocks,   // phase 122, block 0 is taken in phase 123
     input  wire [863:0] codes,          // bin b at [3b+2:3b]
     input  wire [143:0] capture_codes,  // block 0 as captured with begin_blocks
@@ -51,8 +52,14 @@ module format_offsets (
     // The block is selected into a register a clock ahead, with the counts
     // as they will be in its own clock. Block 0 comes straight from the
     // capture, and a cut written in the select clock is applied on the way.
+    // The select itself is registered a clock ahead, so that the capture's
+    // fan-out stays off the block multiplexer. In the first clock of a reset
+    // it can still take a block, which stage 2 drops.
     reg  [5:0]   select = 6'd0;                // one-hot block
-    wire [5:0]   select_next = reset120 ? 6'd0 : begin_blocks ? 6'd1 : {select[4:0], 1'b0};
+    reg  [5:0]   select_next = 6'd0;
+
+    always @(posedge clk120)
+        select_next <= reset120 ? 6'd0 : begin_soon ? 6'd1 : {select_next[4:0], 1'b0};
     reg  [143:0] block_codes = 144'd0;
     reg  [2:0]   block_number = 3'd0;
     reg  [143:0] block_next;

@@ -59,7 +59,7 @@ module out_format #(
     // re-synchronization, a jump of the phase or a reset drops every event
     // that has not started its frame, so those are sent idle. A counter
     // reset at an event boundary re-synchronizes without a jump.
-    reg [5:0] phase_last = 6'd0;
+    reg [5:0] phase_expected = 6'd1;            // the phase that follows the last one
     reg [7:0] number_now = 8'd0;
     reg [7:0] number_last = 8'd0;
     reg [7:0] number_before = 8'd0;
@@ -67,11 +67,11 @@ module out_format #(
     reg       valid_last = 1'b0;
     reg       valid_before = 1'b0;
 
-    wire phase_jump = event_phase != (phase_last == 6'd53 ? 6'd0 : phase_last + 6'd1);
+    wire phase_jump = event_phase != phase_expected;
     wire drop = reset120 || phase_jump || resync;
 
     always @(posedge clk120) begin
-        phase_last <= event_phase;
+        phase_expected <= event_phase == 6'd53 ? 6'd0 : event_phase + 6'd1;
         if (event_phase == 6'd0) begin
             number_now <= event_number;
             number_last <= number_now;
@@ -122,9 +122,11 @@ module out_format #(
     reg  capture = 1'b0;                // phase 122, the event is captured
     wire capture_parity = number_before[0];
 
+    wire capture_next = !reset120 && event_phase == CAPTURE_PHASE - 6'd1 && !drop && (valid_before || !frame_valid);
+
     always @(posedge clk120) begin
         capture_phase <= !reset120 && event_phase == CAPTURE_PHASE - 6'd1 && !drop;
-        capture <= !reset120 && event_phase == CAPTURE_PHASE - 6'd1 && !drop && (valid_before || !frame_valid);
+        capture <= capture_next;
     end
 
     reg [863:0] counts = 864'd0;                 // bank b, row r at [54b+3r+2:54b+3r]
@@ -224,6 +226,7 @@ module out_format #(
     format_offsets offsets (
         .clk120              (clk120),
         .reset120            (reset120),
+        .begin_soon          (capture_next),
         .begin_blocks        (capture),
         .codes               (codes),
         .capture_codes       (capture_codes),
