@@ -17,6 +17,7 @@ module event_timer (
 
     // EVENT SCHEDULE (clk120)
     output reg  [5:0]  event_phase,
+    output reg  [5:0]  event_phase_ahead,    // event_phase of the next clock unless the schedule jumps
     output reg  [7:0]  event_number,
     output reg         event_valid,
     output reg         resync,               // one-clock strobe, events in flight are void
@@ -145,6 +146,7 @@ module event_timer (
     always @(posedge clk120)
         if (clk120_reset) begin
             event_phase     <= 6'd0;
+            event_phase_ahead <= 6'd1;
             event_number    <= 8'd0;
             event_slot      <= 2'd0;
             event_valid     <= 1'b0;
@@ -153,10 +155,13 @@ module event_timer (
         end else begin
             if (event_begin) begin
                 event_phase     <= 6'd0;
+                event_phase_ahead <= 6'd1;
                 previous_parity <= event_number[0];
                 previous_slot   <= event_slot;
-            end else
+            end else begin
                 event_phase <= event_phase + 6'd1;
+                event_phase_ahead <= event_phase == 6'd52 ? 6'd0 : event_phase + 6'd2;
+            end
 
             if (orbit_start) begin
                 event_number <= 8'd0;

@@ -81,6 +81,17 @@ module merge_network #(
         end
 
     // STAGE 1: BANK MATCH AND PLACE
+    function [4:0] place_of;             // one-hot count of the set bits
+        input [3:0] ahead;
+        case (ahead)
+            4'b0000:                                     place_of = 5'b00001;
+            4'b0001, 4'b0010, 4'b0100, 4'b1000:          place_of = 5'b00010;
+            4'b0111, 4'b1011, 4'b1101, 4'b1110:          place_of = 5'b01000;
+            4'b1111:                                     place_of = 5'b10000;
+            default:                                     place_of = 5'b00100;
+        endcase
+    endfunction
+
     wire [144:0] data_next;
     wire [79:0]  match_next;
     wire [24:0]  prefix_next;
@@ -101,8 +112,9 @@ module merge_network #(
                 end
             end
 
-            wire [2:0] place = {2'b00, ahead[0]} + {2'b00, ahead[1]} + {2'b00, ahead[2]} + {2'b00, ahead[3]};
-            assign prefix_next[5*link +: 5] = 5'b00001 << place;
+            // The place is decoded straight from the four compares, one LUT
+            // per bit, where a sum and a shift took three levels.
+            assign prefix_next[5*link +: 5] = place_of(ahead);
 
             for (bank = 0; bank < 16; bank = bank + 1) begin : decode
                 localparam [3:0] BANK_ID = bank;

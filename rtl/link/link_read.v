@@ -4,6 +4,7 @@ module link_read (
     input  wire        clk120_reset,
     input  wire        side_reset,        // side SCLK reset, already synchronized
     input  wire [5:0]  event_phase,
+    input  wire [5:0]  event_phase_ahead, // the phase of the next clock, from a flop
     input  wire [7:0]  event_number,
     input  wire        event_valid,
 
@@ -26,8 +27,7 @@ module link_read (
     localparam [15:0] MARKER = 16'hC5A3;
 
     // Word p is read one clock ahead so it sits in the output register at phase p
-    wire       last_phase = (event_phase == 6'd53);
-    wire [5:0] next_phase = last_phase ? 6'd0 : event_phase + 6'd1;
+    wire [5:0] next_phase = event_phase_ahead;
     // A side SCLK reset holds the write counter at word 0, so one half keeps
     // its entries and their locked flags from before the reset until the
     // second frame after the release is written. Word 0 is not taken for 128

@@ -160,6 +160,7 @@ module tcs_top #(
     wire [11:0] crossing_count;
     wire        bx_toggle, counter_reset_seen;
     wire [5:0]  event_phase;
+    wire [5:0]  event_phase_ahead;
     wire [7:0]  event_number;
     wire        event_valid, resync_toggle;
     wire        phase_found, board_synchronized;
@@ -189,6 +190,7 @@ module tcs_top #(
         .orbit_length       (orbit_length),
         .rx_read_delay      (rx_read_delay),
         .event_phase        (event_phase),
+        .event_phase_ahead  (event_phase_ahead),
         .event_number       (event_number),
         .event_valid        (event_valid),
         .resync             (resync),
@@ -414,6 +416,7 @@ module tcs_top #(
                 .clk120          (clk120),
                 .clk120_reset    (clk120_reset),
                 .event_phase     (event_phase),
+                .event_phase_ahead (event_phase_ahead),
                 .event_number    (event_number),
                 .event_valid     (event_valid),
                 .word            (link_word[16*link +: 16]),

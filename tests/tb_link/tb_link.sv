@@ -115,6 +115,7 @@ module tb_link;
     integer   event_origin;
     integer   event_index;               // event of the current clock
     reg [5:0] event_phase  = 6'd0;
+    reg [5:0] event_phase_ahead = 6'd1;  // phase of the next clock, as the event timer gives it
     reg [7:0] event_number = 8'd0;
     reg       event_valid  = 1'b0;
     reg       valid_enable = 1'b1;
@@ -127,6 +128,7 @@ module tb_link;
         cycle = cycle + 1;
         event_index = floor_divide(cycle - event_origin, FRAME_WORDS);
         event_phase <= cycle - event_origin - FRAME_WORDS * event_index;
+        event_phase_ahead <= cycle + 1 - event_origin - FRAME_WORDS * floor_divide(cycle + 1 - event_origin, FRAME_WORDS);
         event_number <= (event_index >= 0) ? event_index % ORBIT_EVENTS : 8'd0;
         event_valid <= valid_enable && event_index >= 0 && !clk120_reset;
     end
@@ -527,6 +529,7 @@ module tb_link;
                 .clk120          (link_clk120),
                 .clk120_reset    (clk120_reset),
                 .event_phase     (event_phase),
+                .event_phase_ahead (event_phase_ahead),
                 .event_number    (event_number),
                 .event_valid     (event_valid),
                 .word            (word),
