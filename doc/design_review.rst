@@ -60,7 +60,7 @@ Findings
        setup and hold. The crossing check fails any cross-domain delay above
        7.0 ns.
      - Crossing check on every routed run, seen to fail on a long path
-     - check seen to fail on a routed 16.3 ns clk120 to clk80 path (``make crossings``, in CI); routed design without its formatter 9.1 to 11.2 ns before the bank captures were moved into clk80 flops, 1.4 to 2.8 ns after; top testbench asserts the schedule of the bank captures; whole design placed but not routed, post-placement estimates 1.6 to 3.3 ns (``runs/full-pnr/``)
+     - check seen to fail on a routed 16.3 ns clk120 to clk80 path (``make crossings``, in CI); routed design without its formatter 9.1 to 11.2 ns before the bank captures were moved into clk80 flops, 1.4 to 2.8 ns after; top testbench asserts the schedule of the bank captures; whole design routed on three seeds of cb5c2e9, clk120 to clk80 1.80 to 2.84 ns and clk80 to clk120 4.37 to 5.10 ns, every pair within its bound (``runs/full-pnr/``); hold unchecked, since nextpnr 0.11.1 reports none
    * - 5
      - ``clk_bx`` and the counter reset were planned as LVDS on banks 0 and 1,
        whose PIOs take single-ended inputs only, so the image cannot pack.
@@ -152,7 +152,7 @@ Findings
      - moderate
      - Resource table re-derived in the specification.
      - Utilisation of the first full placement
-     - CI synthesis of af2673d: 69,511 LUT cells (83 percent) with the spy; over the re-derived 55,500, formatter about 19,600 sites against 9,000 (acb8bf5)
+     - whole design of cb5c2e9 routed (``runs/full-pnr/``): 66,062 LUT cells (78 percent), over the re-derived 55,500; formatter 15,063 sites against 9,000; 179 EBRs against the requirement's 145
    * - 15
      - While the main PLLs relock after a reference switch, the outputs send
        neither idle nor frames.

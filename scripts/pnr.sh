@@ -32,6 +32,9 @@ while [ $# -gt 0 ]; do
 done
 [ $# -le 2 ] || usage
 case $placer in heap|static) ;; *) usage ;; esac
+for tool in yosys nextpnr-ecp5 ecppack jq rsvg-convert convert python3; do
+    command -v $tool > /dev/null || { echo "FAIL pnr: missing tool $tool"; exit 1; }
+done
 out=${1:-build/pnr}
 seed=${2:-1}
 run=$out/$placer-$seed
@@ -118,10 +121,12 @@ ecppack --compress "$run.config" "$run.bit"
 
 # PLACEMENT PICTURE
 # Free bels are dropped and used ones drawn with a heavy outline, because at
-# 800 pixels nextpnr's own drawing of some 75,000 bels comes out blank.
+# 640 pixels nextpnr's own drawing of some 75,000 bels comes out blank. Four
+# colours keep the picture near 10 kB for the run record.
 grep -v 'fill="none"' "$run-placed.svg" |
     sed 's/fill="#FF8080"/fill="#B00000"/; s/stroke="#FF3030"/stroke="#B00000" stroke-width="10"/' |
-    rsvg-convert --width 800 --background-color white > "$run-placed.png"
+    rsvg-convert --width 640 --background-color white |
+    convert - -colors 4 +dither -strip "PNG8:$run-placed.png"
 
 # RESULT
 cat "$run-time.txt" "$run-utilisation.txt" "$run-clocks.txt" "$run-crossings.txt"

@@ -32,8 +32,8 @@ The design is described in `doc/specification.rst`, its pins in
 
 The tools are yosys (with `read_slang`), nextpnr-ecp5 0.11.1, ecppack,
 Verilator 5, Icarus Verilog 13 and Python 3. The Murphi models need Debian's
-`rumur`, and the place-and-route records need `jq` and `rsvg-convert`
-(Debian's `librsvg2-bin`).
+`rumur`, and the place-and-route records need `jq`, `rsvg-convert` and
+`convert` (Debian's `librsvg2-bin` and `imagemagick`).
 
 The test command, which CI runs through `.ci/run`:
 
@@ -80,11 +80,11 @@ testbenches under both simulators).
 | Recovery without host action | met in simulation | clock loss, clock loss with page 1, three relocks, a link slip, the first counter reset and domain resets pass at the pins |
 | Spy memories hold the triggering event and the same 96 events | met in simulation | `spy_trigger`: trigger on a truncated event, 864 ring slots read back over RGMII match word for word |
 | Host protocol and host port | met in simulation | 32 cases, the six model traces among them, under both simulators |
-| Unit and core testbenches | met in simulation | CI of acb8bf5 on a clean clone, both simulators: link receiver 30 passed, insertion bank 18, formatter 36, core 22, host port 64, none failed |
+| Unit and core testbenches | met in simulation | both simulators on cb5c2e9 and later: insertion bank 20 passed, formatter 44 (with four schedule jumps, 9179f64), core 22; link receiver 30 and host port 64 on acb8bf5; none failed |
 | Link receiver within its latency line | met in simulation | 3.0 to 4.0 clocks from the pins to the FIFO write over every SCLK phase (`tests/tb_link`, case `arrival_phases`) |
-| Whole design fits | packs, over budget, does not route | CI synthesis of 586951b: 70,649 of 83,640 LUT cells (84 percent), 39,021 flip-flops, 2,558 distributed-RAM blocks (98 percent of the RAM LUTs), 115 EBRs, 5 multipliers |
-| Whole design meets every clock | not met | whole design placed but not routed, distributed RAM in 98 percent of its slices; post-placement estimates clk120 55 to 81 MHz, clk80 46 to 55 MHz, left SCLK 79 to 86 MHz (`runs/full-pnr/`, af2673d); without its formatter it routes at clk120 108 MHz and clk80 69 MHz after the core fixes (`runs/context-pnr/`) |
-| Crossing check on routed results | met without the formatter, not run on the whole design | seen to fail on a routed 16.3 ns path (`make crossings`); design without its formatter 1.4 to 2.8 ns after the core fixes against 7.0 ns (`runs/context-pnr/`); whole design not routed |
+| Whole design fits | routes, over budget | synthesis of cb5c2e9: 66,062 of 83,640 LUT cells (78 percent), 39,239 flip-flops, 2,046 distributed-RAM blocks (78 percent of the RAM LUTs), 179 EBRs against the requirement's 145, 5 multipliers (`runs/full-pnr/`) |
+| Whole design meets every clock | not met, clk120 only | routed on seeds 1 to 3 of cb5c2e9: clk120 103.2 to 108.7 MHz against 120; clk80 83.8 to 88.9, SCLK 120.7 to 139.6, clk_host 133.9 to 166.4 MHz, all met; bitstream packed (`runs/full-pnr/`) |
+| Crossing check on routed results | met | whole design, seeds 1 to 3 of cb5c2e9: 22 clock pairs within their bounds, clk120 to clk80 1.80 to 2.84 ns and clk80 to clk120 4.37 to 5.10 ns against 7.0 ns (`runs/full-pnr/`); seen to fail on a routed 16.3 ns path (`make crossings`) |
 | Planted faults caught in CI | met | m1, m3 and m4 caught, m2 listed as equivalent with its reasoning (`tests/cases/mutants/README.rst`) |
 
 ## Known issues
@@ -94,41 +94,36 @@ record or commit.
 
 **Timing and closure**
 
-- The whole design does not route yet. Distributed RAM fills 98 percent of the
-  slices that can hold it (2,558 DPR16X4 blocks, 656 of them the formatter's 64
-  link FIFOs), so the placer spreads every unit over the die. After an hour
-  router1 still had a third of its arcs left on four runs and router2 stopped
-  converging above 34,000 overused wires (`runs/full-pnr/`, tree of af2673d).
-  Post-placement estimates are clk120 55 to 81 MHz, clk80 46 to 55 MHz and
-  left SCLK 79 to 86 MHz against 120, 80 and 120. No crossing check and no
-  bitstream of the whole design exist. The link FIFOs are the first thing to
-  move into block RAM.
-- The design without its formatter routes, at clk120 108 MHz and clk80 69 MHz
-  after the core fixes, against 120 and 80 (`runs/context-pnr/`). Its clk80
-  path is the insertion bank's verdict and insert enables, spread over the
-  device. The left SCLK estimate of the whole design fell to 79 to 86 MHz
-  after the link receiver's barrel and deskew were made to feed its FIFO
-  write directly.
-- The output formatter is the largest unit and misses its clock alone: with a
-  flip-flop on every port it reaches 113 to 122 MHz over seeds 1 to 3 against
-  the 160 MHz of the unit flow (commit acb8bf5), and `make unit-timing` on
-  586951b gives 123.1 MHz on seed 1. The limit is the framer's
-  merge of the cells pulled from the 16 bank FIFOs. A pipeline stage there
-  needs either a look-ahead read of each FIFO or a cell margin of zero, since
-  the margin is one clock today (`tests/cases/format/margin.py`).
-- The formatter is about 19,600 LUT sites (13,836 LUT4, 911 carry cells, 656
-  distributed-RAM blocks, commit acb8bf5) against the 9,000 of the specification's resource
-  budget, and the whole design is 70,649 LUT cells (CI synthesis of 586951b)
-  against the budget's 55,500.
-  The 64 link FIFOs with their write steering take about 5,600 sites alone.
+- clk120 misses in the routed whole design: 103.2 to 108.7 MHz against 120 on
+  seeds 1 to 3 of cb5c2e9 (`runs/full-pnr/`). Each seed names a different
+  path, about 1 ns over: the formatter's block select behind `reset120`, the
+  link receivers' next-phase adder shared over the five links, and the
+  merge's place count. All three are changed since (5af36a8, 9809e4b) but not
+  yet routed, and nextpnr reports only the worst path of each clock, so the
+  next paths are unknown.
+- Routing the whole design takes close to two hours per run, with 78 percent
+  of the RAM-capable slices in use.
+- The EBR count is 179, over the requirement's 145. The formatter's 64 cell
+  stores take one EBR each, the least for 64 writers of one cell per clock;
+  the distributed-RAM FIFOs they replaced filled 98 percent of the RAM slices
+  and the design did not route with them.
+- The output formatter misses its clock alone: with a flip-flop on every port
+  it reaches 106.5 to 120.8 MHz against the 160 MHz of the unit flow (seed 1,
+  cb5c2e9 to 5af36a8), on the event-schedule drop logic ahead of the block
+  select. It is 15,063 LUT sites (12,281 LUT4, 959 carry cells, 144
+  distributed-RAM blocks, 64 EBRs) against the specification's 9,000, and the
+  whole design is 66,062 LUT cells against the budget's 55,500.
+- The left SCLK met by 0.6 percent on seed 3 (120.74 MHz), on the link
+  trainer's frame CRC behind the unregistered barrel and deskew.
 - Until the unit timing flow, units were timed alone without their port paths,
   which nextpnr does not time out of context. Three failing paths of the whole
   design sat there (`runs/context-pnr/`) and are fixed. The flow now shows every
   unit but the formatter meeting one third above its clocks (`make
   unit-timing`).
-- In the left SCLK domain the link receiver's barrel and deskew now feed the
-  FIFO write without a register, so the arrival line holds, but the route from
-  the IDDRX2F to the fabric is timed only in the whole design.
+- In the left SCLK domain the link receiver's barrel and deskew feed the FIFO
+  write without a register, so the arrival line holds. The route from the
+  IDDRX2F to the fabric is timed only in the whole design, where both sides
+  met on every seed of `runs/full-pnr/`.
 - nextpnr 0.11.1 for this device reports no hold analysis, so hold is
   unchecked.
 - The crossing check reads the worst path of each clock pair only, so a
@@ -136,8 +131,8 @@ record or commit.
   buffers, the block-RAM copies, the elastic FIFOs and the spy rings cross
   through RAM and are bounded by the schedule alone.
 - The lower bound of 1.0 ns on the `clk_bx` to `clk120` launch-to-capture
-  delay is checked by nothing (1.11 to 1.20 ns were routed in
-  `runs/context-pnr/`), and the SCLK phase check's chosen edge must be set from
+  delay is checked by nothing (1.12 to 1.20 ns were routed in
+  `runs/full-pnr/`), and the SCLK phase check's chosen edge must be set from
   routed clock insertion delays that nextpnr does not report.
 - The window grid lands half a `clk120` clock early with the top testbench's
   default PLL lag, so the window timer sees the crossing toggle 4.17 ns after
@@ -168,6 +163,12 @@ record or commit.
   found by reading the code; no run exercises it.
 - After a re-synchronization that moves the grid, a stage-2 receiver sees the
   marker move once, by up to 53 words.
+- After a re-synchronization that renumbers events, the insertion window of a
+  void event writes the block-RAM slot of its new number modulo 3. If that is
+  the slot the formatter is still walking for the frame in progress (phases
+  124 to about 145 of its event), the frame could carry wrong cells with a
+  good CRC. This was found by reasoning; no testbench run places a
+  renumbering there.
 
 **Verification**
 

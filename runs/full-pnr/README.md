@@ -1,73 +1,73 @@
 # Place and route of the whole design
 
-Netlist from `scripts/synth.sh` on the tree of commit af2673d: rebuilt
-formatter, spy memories wired, core timing fixes without the `keep` copies of
-56041c1. nextpnr-ecp5 0.11.1, `--85k --package CABGA381 --speed 8`,
-`constraints/tcs.lpf`, one thread per run, six runs side by side through
-`scripts/pnr.sh --explore`: the static placer on seeds 1 to 3 and HeAP on seed
-1 with the default router, and the static placer on seeds 1 and 2 with
-`--router router2` (the same script with that option added). No run finished
-routing, so there is no routed result, no crossing check of the whole design
-and no bitstream.
+The whole design routes since its formatter keeps the banks' cells in block
+RAM. Netlist from `scripts/synth.sh` on the tree of commit cb5c2e9 (cell
+stores in EBR, link verdict taken in the bank's stage 1). nextpnr-ecp5 0.11.1,
+`--85k --package CABGA381 --speed 8`, `constraints/tcs.lpf`, static placer,
+one thread per run, seeds 1 to 3 side by side through `scripts/pnr.sh
+--explore`. `placement.png` is seed 3, drawn by the same script.
 
 ## Utilisation (after packing, the same in every run)
 
 | Resource | Used | Device | Share |
 |---|---|---|---|
-| LUT4 (logic) | 45,934 | 83,640 | 55 % |
-| carry LUTs (2,918 CCU2C) | 5,836 | 83,640 | 7 % |
-| RAM LUTs (2,558 DPR16X4) | 10,232 | 10,455 | **98 %** |
-| RAM write LUTs | 5,116 | 20,910 | 24 % |
-| TRELLIS_COMB | 69,511 | 83,640 | 83 % |
-| Flip-flops | 38,335 | 83,640 | 46 % |
-| DP16KD | 115 | 208 | 55 % |
+| LUT4 (logic) | 45,407 | 83,640 | 54 % |
+| carry LUTs (2,963 CCU2C) | 5,926 | 83,640 | 7 % |
+| RAM LUTs (2,046 DPR16X4) | 8,184 | 10,455 | 78 % |
+| TRELLIS_COMB | 66,062 | 83,640 | 78 % |
+| Flip-flops | 39,239 | 83,640 | 46 % |
+| DP16KD | 179 | 208 | 86 % |
 | MULT18X18D | 5 | 156 | 3 % |
 
-## Progress
+## Results
 
-| Run | Placement (s) | Router | Left when stopped |
-|---|---|---|---|
-| static, seed 1 | 568 | router1 | 94,538 of 330,591 arcs at 4,792 s |
-| static, seed 2 | 583 | router1 | 130,620 arcs at 4,804 s |
-| static, seed 3 | 802 | router1 | 141,605 arcs at 4,615 s |
-| HeAP, seed 1 | 497 + 535 | router1 | 173,029 arcs at 4,846 s |
-| static, seed 1 | 534 | router2 | 46,633 overused wires at iteration 14, lowest 34,362 at iteration 6 |
-| static, seed 2 | 570 | router2 | 51,221 overused wires at iteration 10 |
+Routed MHz against 120, 80, 120, 120 and 125.
 
-The runs were stopped by hand at these points. Seed 1 of router1 was clearing
-about 17 arcs a second, which would have taken another hour and a half.
-
-Post-placement estimates (MHz, targets 120, 80, 120, 120 and 125):
-
-| Run | clk120 | clk80 | sclk_left | sclk_right | clk_host | clk120 to clk80 | clk80 to clk120 |
+| Seed | Place / route (s) | clk120 | clk80 | sclk_left | sclk_right | clk_host | Crossings |
 |---|---|---|---|---|---|---|---|
-| static, seed 1 | 80.7 | 55.4 | 78.8 | 114.4 | 134.2 | 1.95 ns | 3.98 ns |
-| static, seed 2 | 79.6 | 46.0 | 80.7 | 83.7 | 109.7 | 3.31 ns | 4.35 ns |
-| static, seed 3 | 75.4 | 48.0 | 81.5 | 127.0 | 138.3 | 1.63 ns | 4.03 ns |
-| HeAP, seed 1 | 55.4 | 48.8 | 86.3 | 127.1 | 138.6 | 2.01 ns | 3.79 ns |
+| 1 | 516 / 6,952 | **108.71** | 88.89 | 124.29 | 127.94 | 145.29 | 22 within bounds |
+| 2 | 594 / 6,764 | **106.09** | 83.81 | 132.52 | 139.57 | 133.94 | 22 within bounds |
+| 3 | 562 / 6,223 | **103.24** | 88.25 | 120.74 | 124.98 | 166.39 | 22 within bounds |
 
-`rgmii_rx_clk` (179 to 224 MHz) and `clk_bx` (317 to 360 MHz) pass in every
-run. `placement.png` is the static placement of seed 1; the fabric is full from
-edge to edge.
+`rgmii_rx_clk` reached 204.5 MHz and `clk_bx` 316 MHz on seed 3, and both
+passed on the others. Every run packed a bitstream. The crossing check found
+all 22 clock pairs in its table and within their bounds, for example on seed 3:
 
-## Cause and what follows
+    ok   clk120 -> clk80: 1.80 ns within 7.00 ns (rule line 9, timer.window_mark to timer.windows.mark_sample)
+    ok   clk80 -> clk120: 4.49 ns within 7.00 ns (rule line 10, banks[7].inserter.bin_count to formatter.offsets.block_codes)
+    ok   clk_bx -> clk120: 1.16 ns within 7.00 ns (rule line 8, crossings.crossing_count to timer.count_sample)
 
-The design without its formatter routed in 25 to 60 minutes with 72 percent
-of the RAM LUTs in use (`runs/context-pnr/`). With the formatter, distributed RAM takes
-98 percent of the slices that can hold it, because the 64 link FIFOs of the
-banks add 656 blocks to the banks' working copies and burst buffers. Every
-RAM-capable slice of the device is then in use, so the placer cannot keep a
-unit together and the router faces wide buses across the whole die: router1
-was still clearing about a third of its arcs after an hour, and router2 stopped
-converging above 34,000 overused wires.
+clk120 to clk80 was 1.80 to 2.84 ns and clk80 to clk120 4.37 to 5.10 ns over
+the three seeds. The latency of the same RTL was measured in simulation only:
+1,172.7 to 1,174.1 ns (46.91 to 46.96 crossings) over the top-level release
+set of cb5c2e9.
 
-- The link FIFOs go into block RAM (one DP16KD per FIFO gives 179 EBRs of the
-  device's 208, over the requirement's estimate of 145), or the formatter holds
-  fewer of them, to bring distributed RAM well under 80 percent.
-- The clk80 estimates (46 to 55 MHz) come before the `keep` copies of
-  56041c1, which lifted clk80 from 63 to 69 MHz on the design without its
-  formatter. The insertion bank's verdict and insert enables are the next
-  clk80 path there.
-- The left SCLK estimate fell from 119 to 143 MHz (design without the
-  formatter, before the link change) to 79 to 86 MHz, after the link receiver's
-  barrel and deskew were made to feed the FIFO write directly.
+## Before and after
+
+| Build | RAM LUTs | Placement estimate clk120 / clk80 | Routed |
+|---|---|---|---|
+| af2673d, link FIFOs in distributed RAM | 98 % | 55 to 81 / 46 to 55 MHz | none of six runs after 80 minutes |
+| cb5c2e9, cell stores in EBR | 78 % | 81 to 86 / 63 to 66 MHz | three of three in 103 to 116 minutes |
+
+The 64 link FIFOs took 656 distributed-RAM blocks. As block-RAM stores they
+take 64 EBRs, which brings the design to 179 of the device's 208 against the
+requirement's 145. Taking the link verdict in the bank's stage 1 lifted clk80
+from 69 MHz (design without its formatter, `runs/context-pnr/`) to 84 to 89
+MHz.
+
+## What failed and what follows
+
+clk120 misses by 0.9 to 1.4 ns, and each seed names a different path:
+
+| Seed | Worst clk120 path | ns | Change since |
+|---|---|---|---|
+| 3 | `reset120` through the offset generator's block select into its 144-bit multiplexer | 9.69 | select registered a clock ahead (5af36a8) |
+| 1 | `event_phase` through each link receiver's next-phase adder, shared by yosys over the five links, into the elastic-FIFO read | 9.20 | next phase taken from a flop of the event timer (9809e4b) |
+| 2 | an unpacker's cell bank through the merge's place count (sum and shift) | 9.43 | place decoded from the four compares in one LUT (9809e4b) |
+
+nextpnr reports only the worst path of each clock, so paths close behind
+these are not known. The clk80 worst path is the bank's stage 1, from the
+cell's row through the touched-flag multiplexer to the list register (11.25
+to 11.93 ns of 12.5). The SCLK margin is thin on seed 3 (120.74 MHz), on the
+link trainer's frame CRC behind the barrel and deskew. Hold is not analysed
+by nextpnr 0.11.1 and is unchecked. Routing took close to two hours per run.
