@@ -245,7 +245,7 @@ Findings
      - minor
      - Latency budget restated as 140 clocks, 46.7 crossings.
      - Top-level testbench measures the latency of every event
-     - open until the release set is rerun on the stores
+     - release set of cb5c2e9 under Verilator: 1,172.7 to 1,174.1 ns (46.91 to 46.96 crossings), within 48
    * - 25
      - A 32 by 24 store maps to distributed RAM by default, and as block RAM
        yosys adds same-address bypass logic, about 2,300 LUTs and 3,500
