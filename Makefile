@@ -2,11 +2,11 @@ BUILD := build
 PYTHON := python3
 export TMPDIR := /tmp
 
-.PHONY: test lint pins model-check core host link top synth crossings bank format \
+.PHONY: test lint pins model-check core host link top synth crossings bank format unpack \
         model model-faults figures mutants mutants-selftest link-long top-release unit-timing pnr results
 
 # CI
-test: lint pins model-check core host link top synth crossings bank format mutants
+test: lint pins model-check core host link top synth crossings bank format unpack mutants
 
 $(BUILD)/.dir:
 	mkdir -p $(BUILD)
@@ -28,6 +28,9 @@ bank: $(BUILD)/.dir
 format: $(BUILD)/.dir
 	$(PYTHON) tests/cases/format/margin.py
 	$(PYTHON) tests/tb_format/run.py --simulator both --build $(BUILD)/tbformat
+
+unpack: $(BUILD)/.dir
+	$(PYTHON) tests/tb_unpack/run.py --simulator both --build $(BUILD)/tbunpack
 
 core: $(BUILD)/.dir
 	tests/tb_core/run.sh --simulator both --build $(BUILD)/tbcore

@@ -876,5 +876,7 @@ Window                     Domain       Contents
 =========================  ===========  ==============================================
 
 A table entry is written low word first and takes effect when its high word is
-written. A write to the active page is refused with status "page active", so a
-table can only change at a swap.
+written. A write to the active page, or to the page already selected for the
+next event, is refused, so a table can only change at a swap. The refusal is
+answered with read data 1 and a sticky flag (see the interface document); the
+status "page active" is planned for it but not yet given by the bridge.
