@@ -2,11 +2,11 @@ BUILD := build
 PYTHON := python3
 export TMPDIR := /tmp
 
-.PHONY: test lint pins model-check core host link top synth crossings bank format unpack \
+.PHONY: test lint pins model-check core host link top synth crossings bank format unpack merge \
         model model-faults figures mutants mutants-selftest link-long top-release unit-timing pnr results
 
 # CI
-test: lint pins model-check core host link top synth crossings bank format unpack mutants
+test: lint pins model-check core host link top synth crossings bank format unpack merge mutants
 
 $(BUILD)/.dir:
 	mkdir -p $(BUILD)
@@ -28,6 +28,9 @@ bank: $(BUILD)/.dir
 format: $(BUILD)/.dir
 	$(PYTHON) tests/cases/format/margin.py
 	$(PYTHON) tests/tb_format/run.py --simulator both --build $(BUILD)/tbformat
+
+merge: $(BUILD)/.dir
+	$(PYTHON) tests/tb_merge/run.py --simulator both --build $(BUILD)/tbmerge
 
 unpack: $(BUILD)/.dir
 	$(PYTHON) tests/tb_unpack/run.py --simulator both --build $(BUILD)/tbunpack

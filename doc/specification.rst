@@ -802,7 +802,10 @@ Signal (per bank)      Width    Meaning
 =====================  =======  ===================================================
 
 The five link verdicts are held per parity the same way (``link_good``, 2 x 5,
-final at phase 55) and go to every bank.
+final at phase 56, the clock after the link receivers' verdict strobe at phase
+55) and go to every bank and to the formatter. The overflow flag of each parity
+(``overflow_flag``, 2 x 1, set when a bank dropped a cell of the event) is
+final at phase 61 and held like ``accepted_count``.
 
 Banks to formatter
 ~~~~~~~~~~~~~~~~~~

@@ -24,7 +24,8 @@ The design is described in `doc/specification.rst`, its pins in
 | `tests/cases/` | test inputs written here (stimulus, pin-check cases, I/O skeleton, hand-worked event, planted faults, crossing and unit-timing self-tests, formatter margin) |
 | `tests/models/` | behavioural models of the device primitives and of the board's neighbours, an RGMII host |
 | `tests/tb_core/`, `tests/tb/` | core and top-level testbenches |
-| `tests/tb_link/`, `tests/tb_host/`, `tests/tb_bank/`, `tests/tb_format/` | unit testbenches of the link receiver, host port, insertion bank and output formatter |
+| `tests/tb_link/`, `tests/tb_host/`, `tests/tb_bank/`, `tests/tb_format/`, `tests/tb_merge/`, `tests/tb_unpack/` | unit testbenches of the link receiver, host port, insertion bank, output formatter, merge network and cell unpacker |
+| `tests/common/` | the runner shared by the bank, merge and unpacker testbenches |
 | `scripts/` | lint, synthesis, place and route, pin, crossing and unit-timing checks, planted faults |
 | `runs/` | records of runs that decided something |
 
@@ -41,8 +42,8 @@ The test command, which CI runs through `.ci/run`:
 
 It lints all RTL with Verilator, checks the pins against the device database,
 checks the reference model under Verilator and Icarus, runs the core, host
-port, link receiver, insertion bank, formatter and top-level testbenches (the
-top level on its short set), checks the formatter's cell margin, synthesizes
+port, link receiver, insertion bank, formatter, merge network, cell unpacker
+and top-level testbenches (the top level on its short set), checks the formatter's cell margin, synthesizes
 and packs the whole design for the device, runs the crossing check's
 self-test on a small routed design, and plants the faults of
 `tests/cases/mutants/table.tsv`. Every testbench runner prints
@@ -80,7 +81,7 @@ testbenches under both simulators).
 | Recovery without host action | met in simulation | clock loss, clock loss with page 1, three relocks, a link slip, the first counter reset and domain resets pass at the pins |
 | Spy memories hold the triggering event and the same 96 events | met in simulation | `spy_trigger`: trigger on a truncated event, 864 ring slots read back over RGMII match word for word |
 | Host protocol and host port | met in simulation | 32 cases, the six model traces among them, under both simulators |
-| Unit and core testbenches | met in simulation | both simulators on cb5c2e9 and later: insertion bank 20 passed, formatter 44 (with four schedule jumps, 9179f64), core 22; link receiver 30 and host port 64 on acb8bf5; none failed |
+| Unit and core testbenches | met in simulation | both simulators: insertion bank 20 passed, formatter 44 (with four schedule jumps), core 22, link receiver 30, merge network 18, cell unpacker 24 on 9809e4b and later; host port 64 on acb8bf5; none failed |
 | Link receiver within its latency line | met in simulation | 3.0 to 4.0 clocks from the pins to the FIFO write over every SCLK phase (`tests/tb_link`, case `arrival_phases`) |
 | Whole design fits | routes, over budget | synthesis of cb5c2e9: 66,062 of 83,640 LUT cells (78 percent), 39,239 flip-flops, 2,046 distributed-RAM blocks (78 percent of the RAM LUTs), 179 EBRs against the requirement's 145, 5 multipliers (`runs/full-pnr/`) |
 | Whole design meets every clock | not met, clk120 only | routed on seeds 1 to 3 of cb5c2e9: clk120 103.2 to 108.7 MHz against 120; clk80 83.8 to 88.9, SCLK 120.7 to 139.6, clk_host 133.9 to 166.4 MHz, all met; bitstream packed (`runs/full-pnr/`) |
@@ -177,8 +178,11 @@ record or commit.
 - The top-level testbench loads tables by driving the register bus directly.
   Only `spy_trigger` goes through the host port over RGMII, and its host model
   never loses a datagram.
-- No unit testbench by a second author exists yet for the merge network, the
-  unpacker, the spy memories or the clock and reset unit.
+- No unit testbench by a second author exists yet for the spy memories or the
+  clock and reset unit. The merge network and unpacker testbenches found no
+  fault; they judge the counter registers against bounds where the
+  specification gives no update clock, and the merge bench makes the schedule
+  jump only through a reset.
 - The equivalence of planted fault m2 rests on an argument and a simulation
   probe, not a proof.
 - Line coverage, the smoke test on the synthesized netlist and the four-state
