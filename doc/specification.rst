@@ -559,7 +559,8 @@ one crossing, and the destination captures with an enable at a phase that
 leaves at least 8.33 ns of setup and of hold. The crossing check (a flow step)
 reads nextpnr's cross-domain maximum delays in both directions and fails any
 above 7.0 ns, which is 8.33 ns less 1.33 ns for PLL output skew and jitter
-(assumed).
+(assumed). A capture on a falling edge has half a clock less, so its bound is
+2.8 ns, and the check names such an end apart.
 
 Note that nextpnr reports flip-flop to flip-flop crossings only. A path that
 starts at a distributed RAM written in one clock and read asynchronously in
@@ -584,11 +585,13 @@ clk80 to clk120                bin counts,           final at phase 120, held pe
                                block-RAM slot        phase 123
 side SCLK to clk120            elastic FIFO          mesochronous, read 2 or more clocks after write         7.0 ns
 clk120 to side SCLK            TX FIFO               mesochronous, read 2 clocks after write                7.0 ns
+clk120 to side SCLK            TX FIFO wrap toggle   captured on the falling SCLK edge, half a clock later  2.8 ns
 clk_host to any PLL domain     configuration, reset  quasi-static, two-flop synchronizer, used at event     none
                                requests              boundaries only
 PLL domains to clk_host        status, counters,     two-flop synchronizers, toggles for strobes            none
                                resync toggle
-side SCLK to clk120            SCLK phase toggle     sampled on both clk120 edges (phase check)            see below
+side SCLK to clk120            SCLK phase toggle     sampled on both clk120 edges and filtered (phase       none
+                                                     check)
 register bridges               requests, answers     four-phase handshake, two-flop synchronizers            none
 clk_bx to clk_host             edge toggle           two-flop synchronizer (supervision)                    none
 rgmii_rx_clk to clk_host       receive FIFO          Gray-coded pointers                                    none

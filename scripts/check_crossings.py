@@ -22,6 +22,13 @@ def clock_name(edge):
     return match.group(2)
 
 
+# A capture or launch on a falling edge has half a clock less, so the table
+# names it apart, as "negedge:CLOCK".
+def rule_name(edge):
+    name = clock_name(edge)
+    return f"negedge:{name}" if edge.startswith("negedge ") else name
+
+
 def load_table(path):
     rules = []
     with open(path) as table:
@@ -69,9 +76,11 @@ def read_path(entry):
         first = steps[0]["from"]["cell"]
         last = steps[-1]["to"]["cell"]
         name = f"{label(entry['from'])} -> {label(entry['to'])}"
+        source_rule = rule_name(entry["from"])
+        destination_rule = rule_name(entry["to"])
     except (KeyError, TypeError) as error:
         raise Unparsed(f"missing or malformed field {error}")
-    return source, destination, delay, name, first, last
+    return source, destination, delay, name, first, last, source_rule, destination_rule
 
 
 def main():
@@ -96,7 +105,7 @@ def main():
     crossings = 0
     for entry in paths:
         try:
-            source, destination, delay, name, first, last = read_path(entry)
+            source, destination, delay, name, first, last, source_rule, destination_rule = read_path(entry)
         except Unparsed as error:
             print(f"FAIL unparsed path entry: {error}")
             unparsed += 1
@@ -105,7 +114,7 @@ def main():
             continue
         crossings += 1
         ends = f"{first} to {last}"
-        rule = next((r for r in rules if r[0].fullmatch(source) and r[1].fullmatch(destination)), None)
+        rule = next((r for r in rules if r[0].fullmatch(source_rule) and r[1].fullmatch(destination_rule)), None)
         if rule is None:
             print(f"FAIL {name}: {delay:.2f} ns, crossing not in the table ({ends})")
             faults += 1

@@ -31,7 +31,19 @@ def no_crossings(report):
     report["critical_paths"] = [entry for entry in report["critical_paths"] if entry["from"] == entry["to"]]
 
 
+# The clk120 to clk80 path, moved onto the falling SCLK edge with a total
+# delay of the given ns.
+def falling_sclk(report, delay):
+    paths = [entry for entry in report["critical_paths"] if crossing(entry)]
+    entry = next(entry for entry in paths if entry["from"].endswith("clk120") and entry["to"].endswith("clk80"))
+    entry["to"] = "negedge $glbnet$sclk_left"
+    entry["path"][0]["delay"] += delay - sum(step["delay"] for step in entry["path"])
+    report["critical_paths"] = [entry]
+
+
 MUTATIONS = {
+    "falling-late": lambda report: falling_sclk(report, 3.5),
+    "falling-early": lambda report: falling_sclk(report, 1.0),
     "no-section": no_section,
     "bad-edge": bad_edge,
     "no-delay": no_delay,

@@ -59,6 +59,15 @@ expect short-path-forward 0 'ok   \$glbnet\$clk120 -> \$glbnet\$clk80: .* within
 awk '!($1 ~ /clk120$/ && $2 ~ /clk80$/)' "$table" > "$out/no-rule.tsv"
 expect no-rule 1 'FAIL .*clk120 -> .*clk80: .* not in the table' "$out/short-report.json" "$out/no-rule.tsv"
 
+# A falling-edge capture has its own, shorter bound.
+for kind in falling-late falling-early; do
+    python3 $case_dir/mutate_report.py "$kind" "$out/short-report.json" "$out/$kind.json"
+done
+expect falling-late 1 'FAIL \$glbnet\$clk120 -> negedge \$glbnet\$sclk_left: 3\.50 ns above 2\.80 ns' \
+    "$out/falling-late.json" "$table"
+expect falling-early 0 'ok   \$glbnet\$clk120 -> negedge \$glbnet\$sclk_left: 1\.00 ns within 2\.80 ns' \
+    "$out/falling-early.json" "$table"
+
 # REPORTS THE CHECK CANNOT READ
 for kind in no-section bad-edge no-delay text-delay no-crossings; do
     python3 $case_dir/mutate_report.py "$kind" "$out/short-report.json" "$out/$kind.json"
