@@ -76,7 +76,7 @@ testbenches under both simulators).
 | Reference model bit-exact under Verilator and Icarus | met | 19 stimulus classes and a hand-worked event give identical outputs (`make model-check`) |
 | Model figures | measured | truncation efficiency 0.777 at half occupancy and 0.999 at 30 percent, no overflow from clusters (`runs/model-figures.md`) |
 | Murphi models under five minutes, faults found | met | 112 s and 111 s, 13 fault variants fail (`runs/murphi.md`) |
-| Main path word for word against the model, at the pins | met in simulation | top-level release set of cb5c2e9: 36 of 36 runs pass, every stimulus class among them (`tests/tb/README.rst`) |
+| Main path word for word against the model, at the pins | met in simulation | top-level release set: 36 of 36 runs pass under Verilator on cb5c2e9 and under Icarus on 9809e4b, every stimulus class among them (`tests/tb/README.rst`) |
 | Fixed latency of at most 48 crossings | met in simulation | 1,172.7 to 1,174.1 ns (46.91 to 46.96 crossings) over the release set of cb5c2e9; within a run it moves only with the modelled PLL phase spread and clock drift |
 | Recovery without host action | met in simulation | clock loss, clock loss with page 1, three relocks, a link slip, the first counter reset and domain resets pass at the pins |
 | Spy memories hold the triggering event and the same 96 events | met in simulation | `spy_trigger`: trigger on a truncated event, 864 ring slots read back over RGMII match word for word |
@@ -173,8 +173,6 @@ record or commit.
 
 **Verification**
 
-- The release set was run under Verilator only on the current design. Its
-  Icarus figures come from earlier designs (`tests/tb/README.rst`).
 - The top-level testbench loads tables by driving the register bus directly.
   Only `spy_trigger` goes through the host port over RGMII, and its host model
   never loses a datagram.
