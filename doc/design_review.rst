@@ -60,7 +60,7 @@ Findings
        setup and hold. The crossing check fails any cross-domain delay above
        7.0 ns.
      - Crossing check on every routed run, seen to fail on a long path
-     - check seen to fail on a routed 16.3 ns clk120 to clk80 path (``make crossings``, in CI); routed design without its formatter 9.1 to 11.2 ns before the bank captures were moved into clk80 flops, 1.4 to 2.8 ns after; top testbench asserts the schedule of the bank captures; whole design routed on three seeds of cb5c2e9, clk120 to clk80 1.80 to 2.84 ns and clk80 to clk120 4.37 to 5.10 ns, every pair within its bound (``runs/full-pnr/``); hold unchecked, since nextpnr 0.11.1 reports none
+     - check seen to fail on a routed 16.3 ns clk120 to clk80 path (``make crossings``, in CI); routed design without its formatter 9.1 to 11.2 ns before the bank captures were moved into clk80 flops, 1.4 to 2.8 ns after; top testbench asserts the schedule of the bank captures; whole design routed on three seeds of cb5c2e9, clk120 to clk80 1.80 to 2.84 ns and clk80 to clk120 4.37 to 5.10 ns, every pair within its bound (``runs/full-pnr/``); seed 1 of 5af36a8 puts the TX FIFO's falling-edge toggle at 3.62 ns against its 2.8 ns bound, open; hold unchecked, since nextpnr 0.11.1 reports none
    * - 5
      - ``clk_bx`` and the counter reset were planned as LVDS on banks 0 and 1,
        whose PIOs take single-ended inputs only, so the image cannot pack.

@@ -84,8 +84,8 @@ testbenches under both simulators).
 | Unit and core testbenches | met in simulation | both simulators: insertion bank 20 passed, formatter 44 (with four schedule jumps), core 22, link receiver 30, merge network 18, cell unpacker 24 on 9809e4b and later; host port 64 on acb8bf5; none failed |
 | Link receiver within its latency line | met in simulation | 3.0 to 4.0 clocks from the pins to the FIFO write over every SCLK phase (`tests/tb_link`, case `arrival_phases`) |
 | Whole design fits | routes, over budget | synthesis of cb5c2e9: 66,062 of 83,640 LUT cells (78 percent), 39,239 flip-flops, 2,046 distributed-RAM blocks (78 percent of the RAM LUTs), 179 EBRs against the requirement's 145, 5 multipliers (`runs/full-pnr/`) |
-| Whole design meets every clock | not met, clk120 only | routed on seeds 1 to 3 of cb5c2e9: clk120 103.2 to 108.7 MHz against 120; clk80 83.8 to 88.9, SCLK 120.7 to 139.6, clk_host 133.9 to 166.4 MHz, all met; bitstream packed (`runs/full-pnr/`) |
-| Crossing check on routed results | met | whole design, seeds 1 to 3 of cb5c2e9: 22 clock pairs within their bounds, clk120 to clk80 1.80 to 2.84 ns and clk80 to clk120 4.37 to 5.10 ns against 7.0 ns (`runs/full-pnr/`); seen to fail on a routed 16.3 ns path (`make crossings`) |
+| Whole design meets every clock | not met | routed on seeds 1 to 3 of cb5c2e9: clk120 103.2 to 108.7 MHz against 120, clk80 83.8 to 88.9, SCLK 120.7 to 139.6, clk_host 133.9 to 166.4 MHz. Best later run, seed 2 of 9809e4b: clk120 112.4 MHz, left SCLK 119.96 MHz against 120.02, every other clock met. Bitstreams packed (`runs/full-pnr/`) |
+| Crossing check on routed results | met on four of five routed runs | seeds 1 to 3 of cb5c2e9 and seed 2 of 9809e4b: 22 clock pairs within their bounds, clk120 to clk80 1.70 to 2.84 ns and clk80 to clk120 3.79 to 5.10 ns against 7.0 ns; seed 1 of 5af36a8 fails on the TX FIFO's falling-edge toggle, 3.62 ns against 2.8 ns (`runs/full-pnr/`); the check is seen to fail on a routed 16.3 ns path and on a 3.5 ns falling-edge path (`make crossings`) |
 | Planted faults caught in CI | met | m1, m3 and m4 caught, m2 listed as equivalent with its reasoning (`tests/cases/mutants/README.rst`) |
 
 ## Known issues
@@ -96,14 +96,20 @@ record or commit.
 **Timing and closure**
 
 - clk120 misses in the routed whole design: 103.2 to 108.7 MHz against 120 on
-  seeds 1 to 3 of cb5c2e9 (`runs/full-pnr/`). Each seed names a different
-  path, about 1 ns over: the formatter's block select behind `reset120`, the
-  link receivers' next-phase adder shared over the five links, and the
-  merge's place count. All three are changed since (5af36a8, 9809e4b) but not
-  yet routed, and nextpnr reports only the worst path of each clock, so the
-  next paths are unknown.
-- Routing the whole design takes close to two hours per run, with 78 percent
-  of the RAM-capable slices in use.
+  seeds 1 to 3 of cb5c2e9, and 112.4 MHz on seed 2 of 9809e4b after the three
+  worst paths of cb5c2e9 were changed (`runs/full-pnr/`). Its worst path is
+  now the offset generator's line sums into the rotations (8.89 ns), and on
+  5af36a8 the merge's lane arrival count (9.24 ns). nextpnr reports only the
+  worst path of each clock, so the paths behind these are unknown.
+- The TX FIFO takes its wrap toggle on the falling SCLK edge, which leaves
+  2.8 ns for the crossing from clk120 and half a clock for the flop after it.
+  The placer does not see either limit across two PLL outputs. Seed 1 of
+  5af36a8 placed the flops apart: 3.62 ns for the crossing and a left SCLK of
+  114.4 MHz. A placement constraint that keeps each toggle's flops together is
+  not written yet.
+- Routing the whole design takes 1.5 to 2 hours per run, with 78 percent of
+  the RAM-capable slices in use, and some seeds take longer still: four of six
+  runs of the later trees had not finished after 2.1 to 2.4 hours.
 - The EBR count is 179, over the requirement's 145. The formatter's 64 cell
   stores take one EBR each, the least for 64 writers of one cell per clock;
   the distributed-RAM FIFOs they replaced filled 98 percent of the RAM slices
@@ -114,8 +120,11 @@ record or commit.
   select. It is 15,063 LUT sites (12,281 LUT4, 959 carry cells, 144
   distributed-RAM blocks, 64 EBRs) against the specification's 9,000, and the
   whole design is 66,062 LUT cells against the budget's 55,500.
-- The left SCLK met by 0.6 percent on seed 3 (120.74 MHz), on the link
-  trainer's frame CRC behind the unregistered barrel and deskew.
+- The left SCLK met by 0.6 percent on seed 3 of cb5c2e9 (120.74 MHz) and
+  missed by 0.04 percent on seed 2 of 9809e4b (119.96 MHz), on the link
+  trainer's frame CRC behind the unregistered barrel and deskew. A register
+  ahead of that CRC moves its check to word 1, which the trainer's state
+  machine would have to follow.
 - Until the unit timing flow, units were timed alone without their port paths,
   which nextpnr does not time out of context. Three failing paths of the whole
   design sat there (`runs/context-pnr/`) and are fixed. The flow now shows every

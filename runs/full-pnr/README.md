@@ -55,6 +55,36 @@ requirement's 145. Taking the link verdict in the bank's stage 1 lifted clk80
 from 69 MHz (design without its formatter, `runs/context-pnr/`) to 84 to 89
 MHz.
 
+## Later netlists
+
+The same flow on two later trees, three seeds each, started together. The
+other four runs were still routing after 2.1 to 2.4 hours (10,000 to 52,000
+arcs left, clearing a few arcs a second) and were stopped unfinished, so each
+tree has one routed seed.
+
+| Tree | Seed | Place / route (s) | clk120 | clk80 | sclk_left | sclk_right | clk_host | Crossings |
+|---|---|---|---|---|---|---|---|---|
+| 5af36a8 (formatter block select registered) | 1 | 378 / 6,100 | **108.23** | 96.46 | **114.39** | 151.15 | 163.64 | TX FIFO toggle **3.62 ns** over 2.8 ns |
+| 9809e4b (and link next phase, merge place) | 2 | 384 / 5,456 | **112.44** | 84.52 | **119.96** | 137.80 | 160.77 | 22 within bounds |
+
+Both packed a bitstream. clk120 to clk80 was 1.70 and 1.81 ns, clk80 to
+clk120 3.79 and 3.82 ns, and clk_bx to clk120 1.17 and 1.14 ns.
+
+- On 5af36a8 seed 1 the left SCLK failed on a half-clock path inside the
+  formatter's TX FIFO, from the wrap toggle taken on the falling SCLK edge to
+  its rising-edge sample (4.37 ns of routing). The toggle's own crossing from
+  clk120 took 3.62 ns, which the TX FIFO's design allows no more than 2.8 ns
+  for. The crossing check judged it against the general 7.0 ns at the time,
+  and names falling-edge ends apart since 01a2b59, so it now fails this run.
+  The two flops of each toggle need a placement constraint that keeps them
+  together; the placer does not see the half clock across two PLL outputs.
+- On 9809e4b seed 2 the left SCLK missed by 0.04 percent on the link
+  trainer's frame CRC behind the barrel and deskew (8.34 ns), the path that
+  was thinnest on cb5c2e9 too.
+- The worst clk120 paths moved to the merge's lane arrival count into the
+  rank entry (9.24 ns, 5af36a8) and the offset generator's line sums into
+  the rotations (8.89 ns, 9809e4b). clk120 is 0.56 ns short on 9809e4b.
+
 ## What failed and what follows
 
 clk120 misses by 0.9 to 1.4 ns, and each seed names a different path:
