@@ -85,7 +85,7 @@ testbenches under both simulators).
 | Link receiver within its latency line | met in simulation | 3.0 to 4.0 clocks from the pins to the FIFO write over every SCLK phase (`tests/tb_link`, case `arrival_phases`) |
 | Whole design fits | routes, over budget | synthesis of cb5c2e9: 66,062 of 83,640 LUT cells (78 percent), 39,239 flip-flops, 2,046 distributed-RAM blocks (78 percent of the RAM LUTs), 179 EBRs against the requirement's 145, 5 multipliers (`runs/full-pnr/`) |
 | Whole design meets every clock | not met | routed on seeds 1 to 3 of cb5c2e9: clk120 103.2 to 108.7 MHz against 120, clk80 83.8 to 88.9, SCLK 120.7 to 139.6, clk_host 133.9 to 166.4 MHz. Best later run, seed 2 of 9809e4b: clk120 112.4 MHz, left SCLK 119.96 MHz against 120.02, every other clock met. Bitstreams packed (`runs/full-pnr/`) |
-| Crossing check on routed results | met on four of five routed runs | seeds 1 to 3 of cb5c2e9 and seed 2 of 9809e4b: 22 clock pairs within their bounds, clk120 to clk80 1.70 to 2.84 ns and clk80 to clk120 3.79 to 5.10 ns against 7.0 ns; seed 1 of 5af36a8 fails on the TX FIFO's falling-edge toggle, 3.62 ns against 2.8 ns (`runs/full-pnr/`); the check is seen to fail on a routed 16.3 ns path and on a 3.5 ns falling-edge path (`make crossings`) |
+| Crossing check on routed results | met on five of six routed runs | seeds 1 to 3 of cb5c2e9, seed 2 of 5af36a8 and seed 2 of 9809e4b: 22 clock pairs within their bounds, clk120 to clk80 1.70 to 2.84 ns and clk80 to clk120 3.79 to 5.10 ns against 7.0 ns; seed 1 of 5af36a8 fails on the TX FIFO's falling-edge toggle, 3.62 ns against 2.8 ns (`runs/full-pnr/`); the check is seen to fail on a routed 16.3 ns path and on a 3.5 ns falling-edge path (`make crossings`) |
 | Planted faults caught in CI | met | m1, m3 and m4 caught, m2 listed as equivalent with its reasoning (`tests/cases/mutants/README.rst`) |
 
 ## Known issues
@@ -99,7 +99,9 @@ record or commit.
   seeds 1 to 3 of cb5c2e9, and 112.4 MHz on seed 2 of 9809e4b after the three
   worst paths of cb5c2e9 were changed (`runs/full-pnr/`). Its worst path is
   now the offset generator's line sums into the rotations (8.89 ns), and on
-  5af36a8 the merge's lane arrival count (9.24 ns). nextpnr reports only the
+  5af36a8 the merge's lane arrival count (9.24 ns) and `reset120` into a
+  formatter bank reader (10.18 ns, 98.2 MHz). `reset120` leaves one flop for
+  the whole die. nextpnr reports only the
   worst path of each clock, so the paths behind these are unknown.
 - The TX FIFO takes its wrap toggle on the falling SCLK edge, which leaves
   2.8 ns for the crossing from clk120 and half a clock for the flop after it.
@@ -108,8 +110,8 @@ record or commit.
   114.4 MHz. A placement constraint that keeps each toggle's flops together is
   not written yet.
 - Routing the whole design takes 1.5 to 2 hours per run, with 78 percent of
-  the RAM-capable slices in use, and some seeds take longer still: four of six
-  runs of the later trees had not finished after 2.1 to 2.4 hours.
+  the RAM-capable slices in use, and some seeds take longer still: three of
+  six runs of the later trees had not finished after 2.5 to 2.7 hours.
 - The EBR count is 179, over the requirement's 145. The formatter's 64 cell
   stores take one EBR each, the least for 64 writers of one cell per clock;
   the distributed-RAM FIFOs they replaced filled 98 percent of the RAM slices

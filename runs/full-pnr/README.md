@@ -57,18 +57,18 @@ MHz.
 
 ## Later netlists
 
-The same flow on two later trees, three seeds each, started together. The
-other four runs were still routing after 2.1 to 2.4 hours (10,000 to 52,000
-arcs left, clearing a few arcs a second) and were stopped unfinished, so each
-tree has one routed seed.
+The same flow on two later trees, three seeds each, started together. Three
+runs were still routing after 2.5 to 2.7 hours (12,000 to 49,000 arcs left,
+clearing a few arcs a second) and were stopped unfinished.
 
 | Tree | Seed | Place / route (s) | clk120 | clk80 | sclk_left | sclk_right | clk_host | Crossings |
 |---|---|---|---|---|---|---|---|---|
 | 5af36a8 (formatter block select registered) | 1 | 378 / 6,100 | **108.23** | 96.46 | **114.39** | 151.15 | 163.64 | TX FIFO toggle **3.62 ns** over 2.8 ns |
+| 5af36a8 | 2 | 468 / 8,921 | **98.19** | 83.29 | 125.09 | 151.77 | 147.69 | 22 within bounds |
 | 9809e4b (and link next phase, merge place) | 2 | 384 / 5,456 | **112.44** | 84.52 | **119.96** | 137.80 | 160.77 | 22 within bounds |
 
-Both packed a bitstream. clk120 to clk80 was 1.70 and 1.81 ns, clk80 to
-clk120 3.79 and 3.82 ns, and clk_bx to clk120 1.17 and 1.14 ns.
+All three packed a bitstream. clk120 to clk80 was 1.70 to 2.10 ns, clk80 to
+clk120 3.79 to 3.83 ns, and clk_bx to clk120 1.14 to 1.17 ns.
 
 - On 5af36a8 seed 1 the left SCLK failed on a half-clock path inside the
   formatter's TX FIFO, from the wrap toggle taken on the falling SCLK edge to
@@ -82,8 +82,12 @@ clk120 3.79 and 3.82 ns, and clk_bx to clk120 1.17 and 1.14 ns.
   trainer's frame CRC behind the barrel and deskew (8.34 ns), the path that
   was thinnest on cb5c2e9 too.
 - The worst clk120 paths moved to the merge's lane arrival count into the
-  rank entry (9.24 ns, 5af36a8) and the offset generator's line sums into
-  the rotations (8.89 ns, 9809e4b). clk120 is 0.56 ns short on 9809e4b.
+  rank entry (9.24 ns, 5af36a8 seed 1), `reset120` into a formatter bank
+  reader's row register (10.18 ns, 5af36a8 seed 2) and the offset
+  generator's line sums into the rotations (8.89 ns, 9809e4b). clk120 is
+  0.56 ns short on 9809e4b. `reset120` comes from one flop and reaches
+  logic across the whole die, so a local copy per unit is the next step
+  there.
 
 ## What failed and what follows
 
