@@ -131,12 +131,24 @@ figures-smoke: $(VL_FIGURES) $(IV_FIGURES)
 	$(VL_FIGURES) +verilator+quiet +events=$(SMOKE_EVENTS) +report=$(BUILD)/figures/smoke.verilator.txt > /dev/null
 	$(VVP) -n $(IV_FIGURES) +events=$(SMOKE_EVENTS) +report=$(BUILD)/figures/smoke.icarus.txt > /dev/null
 	cmp $(BUILD)/figures/smoke.verilator.txt $(BUILD)/figures/smoke.icarus.txt
+	$(VL_FIGURES) +verilator+quiet +events=$(SMOKE_EVENTS) +fill=100 +hot=100 +shape=bank +cluster=60 \
+	    +report=$(BUILD)/figures/smoke_bank.verilator.txt > /dev/null
+	$(VVP) -n $(IV_FIGURES) +events=$(SMOKE_EVENTS) +fill=100 +hot=100 +shape=bank +cluster=60 \
+	    +report=$(BUILD)/figures/smoke_bank.icarus.txt > /dev/null
+	cmp $(BUILD)/figures/smoke_bank.verilator.txt $(BUILD)/figures/smoke_bank.icarus.txt
+	awk '$$1 == "overflow_fraction" { found = 1; if ($$2 != 1) exit 1 } END { if (!found) exit 1 }' \
+	    $(BUILD)/figures/smoke_bank.verilator.txt || { echo "hot-bank smoke: not every event overflowed"; exit 1; }
 	@echo "figures-smoke: $(SMOKE_EVENTS) events, Verilator and Icarus agree"
 
 figures: $(VL_FIGURES)
 	mkdir -p $(BUILD)/figures
 	time $(VL_FIGURES) +verilator+quiet +events=$(FIGURE_EVENTS) +fill=50 +report=$(BUILD)/figures/fill50.txt
 	time $(VL_FIGURES) +verilator+quiet +events=$(FIGURE_EVENTS) +fill=30 +report=$(BUILD)/figures/fill30.txt
+	time $(VL_FIGURES) +verilator+quiet +events=$(FIGURE_EVENTS) +fill=100 +report=$(BUILD)/figures/fill100.txt
+	time $(VL_FIGURES) +verilator+quiet +events=$(FIGURE_EVENTS) +fill=30 +shape=bank +cluster=48 \
+	    +report=$(BUILD)/figures/bank30.txt
+	time $(VL_FIGURES) +verilator+quiet +events=$(FIGURE_EVENTS) +fill=100 +hot=100 +shape=bank +cluster=60 \
+	    +report=$(BUILD)/figures/bank100.txt
 
 clean:
 	rm -rf $(VL) $(IV) $(BUILD)/hand $(BUILD)/stimulus $(BUILD)/expected $(BUILD)/figures

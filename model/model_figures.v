@@ -12,6 +12,8 @@ module model_figures;
     integer fill_percent;
     integer hot_percent;
     integer cluster_cells;
+    reg [8*16-1:0] shape;                // window or bank
+    reg bank_shape;
     reg [31:0] seed;
     reg [8*256-1:0] report_path;
     integer report_file;
@@ -76,8 +78,8 @@ module model_figures;
             draw(100, chance);
             if (chance < hot_percent) begin
                 hot_events = hot_events + 1;
-                draw(22, rz);
-                draw(10, phi);
+                draw(bank_shape ? 4 : 22, rz);
+                draw(bank_shape ? 4 : 10, phi);
                 for (position = 0; position < POSITIONS; position = position + 1)
                     position_order[position] = position;
                 for (pick = 0; pick < cluster_cells; pick = pick + 1) begin
@@ -86,9 +88,17 @@ module model_figures;
                     position = position_order[swap];
                     position_order[swap] = position_order[pick];
                     position_order[pick] = position;
-                    draw(3, row);
-                    draw(3, column);
-                    place_cell(position % 5, position / 5, 12 * (rz + row) + phi + column);
+                    // A bank holds every fourth row and column, so a hot bank
+                    // spreads its cells over 6 by 3 bins.
+                    if (bank_shape) begin
+                        draw(6, row);
+                        draw(3, column);
+                        place_cell(position % 5, position / 5, 12 * (rz + 4 * row) + phi + 4 * column);
+                    end else begin
+                        draw(3, row);
+                        draw(3, column);
+                        place_cell(position % 5, position / 5, 12 * (rz + row) + phi + column);
+                    end
                 end
             end
 
@@ -105,6 +115,9 @@ module model_figures;
             if (decimals == 0) begin
                 $display("%0s %0.0f", name, value);
                 $fdisplay(report_file, "%0s %0.0f", name, value);
+            end else if (decimals == 6) begin
+                $display("%0s %0.6f", name, value);
+                $fdisplay(report_file, "%0s %0.6f", name, value);
             end else begin
                 $display("%0s %0.4f", name, value);
                 $fdisplay(report_file, "%0s %0.4f", name, value);
@@ -123,10 +136,14 @@ module model_figures;
             cluster_cells = 40;
         if (!$value$plusargs("seed=%h", seed))
             seed = DEFAULT_SEED;
+        if (!$value$plusargs("shape=%s", shape))
+            shape = "window";
+        bank_shape = shape == "bank";
         if (!$value$plusargs("report=%s", report_path))
-            $fatal(1, "model_figures: usage +report=FILE [+events=N +fill=PERCENT +hot=PERCENT +cluster=N +seed=HEX]");
+            $fatal(1, "model_figures: usage +report=FILE [+events=N +fill=PERCENT +hot=PERCENT +cluster=N +shape=window|bank +seed=HEX]");
         if (events < 1 || fill_percent < 0 || fill_percent > 100 || hot_percent < 0 || hot_percent > 100
-            || cluster_cells < 0 || cluster_cells > POSITIONS || seed == 32'd0)
+            || cluster_cells < 0 || cluster_cells > POSITIONS || seed == 32'd0
+            || (shape != "window" && shape != "bank"))
             $fatal(1, "model_figures: setting out of range");
         report_file = $fopen(report_path, "w");
         if (report_file == 0)
@@ -169,11 +186,15 @@ module model_figures;
 
         $display("occupancy: each of the 255 slots holds a cell with probability %0d percent, bin uniform", fill_percent);
         $display("over the 288 bins, energy uniform 1 to 511. In %0d percent of events a hot cluster of", hot_percent);
-        $display("%0d cells lands in a 3 by 3 bin window placed uniformly, on slots drawn without repeat", cluster_cells);
+        if (bank_shape)
+            $display("%0d cells lands in the 18 bins of one bank drawn uniformly, on slots drawn without repeat", cluster_cells);
+        else
+            $display("%0d cells lands in a 3 by 3 bin window placed uniformly, on slots drawn without repeat", cluster_cells);
         $display("that replace the background there. xorshift32 (13, 17, 5), seed %h.", seed);
         $fdisplay(report_file, "fill_percent %0d", fill_percent);
         $fdisplay(report_file, "hot_percent %0d", hot_percent);
         $fdisplay(report_file, "cluster_cells %0d", cluster_cells);
+        $fdisplay(report_file, "shape %0s", bank_shape ? "bank" : "window");
         $fdisplay(report_file, "seed %h", seed);
         print_line("events", events, 0);
         print_line("hot_events", hot_events, 0);
@@ -182,6 +203,7 @@ module model_figures;
         print_line("truncation_efficiency", (total_kept == 0) ? 1.0 : 1.0 * total_sent / total_kept, 4);
         print_line("overflow_drops_per_event", 1.0 * overflow_drops / events, 4);
         print_line("overflow_fraction", 1.0 * overflow_events / events, 4);
+        print_line("drop_fraction_of_cells", (total_cells == 0) ? 0.0 : 1.0 * overflow_drops / total_cells, 6);
         print_line("mean_kept_cells", 1.0 * total_kept / events, 4);
         print_line("max_kept_cells", max_kept, 0);
         print_line("mean_sent_cells", 1.0 * total_sent / events, 4);
