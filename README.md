@@ -74,7 +74,7 @@ testbenches under both simulators).
 |---|---|---|
 | Pin and bank plan frozen, every port on its pin and standard | met | pin check passes and fails on 38 bad LPFs; I/O skeleton placed, routed and packed on seeds 1 to 4 |
 | Reference model bit-exact under Verilator and Icarus | met | 19 stimulus classes and a hand-worked event give identical outputs (`make model-check`) |
-| Model figures | measured | truncation efficiency 0.777 at half occupancy and 0.999 at 30 percent, no overflow from clusters (`runs/model-figures.md`) |
+| Model figures | measured | on c32a09f, 100,000 events per model: truncation efficiency 0.777 at half occupancy, 0.999 at 30 percent and 0.394 at full occupancy (255 cells), no drops from uniform bins or 3 by 3 clusters; with a 48-cell cluster in one bank in 10 percent of light events 2.0 percent of cells are dropped, and with a 60-cell cluster in one bank at full occupancy 14.2 percent (`runs/model-figures.md`) |
 | Murphi models under five minutes, faults found | met | 112 s and 111 s, 13 fault variants fail (`runs/murphi.md`) |
 | Main path word for word against the model, at the pins | met in simulation | top-level release set: 36 of 36 runs pass under Verilator on cb5c2e9 and under Icarus on 9809e4b, every stimulus class among them (`tests/tb/README.rst`) |
 | Fixed latency of at most 48 crossings | met in simulation | 1,172.7 to 1,174.1 ns (46.91 to 46.96 crossings) over the release set of cb5c2e9; within a run it moves only with the modelled PLL phase spread and clock drift |
