@@ -113,8 +113,11 @@ Code  Name           Meaning
 1     in reset       the target's clock domain is in reset, or its clock
                      stopped for about 256 ``clk_host`` clocks
 2     no target      no register at that address
-3     page active    table write to the active page refused
+3     page active    table write refused because its page is active or
+                     selected for the next event
 ====  =============  ====================================================
+
+Only an unpacker table write is answered with status 3, and it writes nothing.
 
 Network identity
 ~~~~~~~~~~~~~~~~
@@ -314,9 +317,8 @@ Offset  Name             Access  Content
 The tables (``0x0001_8000 + 0x800 l + 0x400 page + 8 entry``) are write only
 and read as zero. Word 0 stages bits 31:0 and word 1 writes bits 35:32 with the
 staged word. A write to the active page, or to the page already selected for
-the next event, is refused. Its answer carries read data 1 instead of 0, and
-bit 0 of ``table_status`` is set. The bridge does not yet turn the refusal into
-status 3 ("page active").
+the next event, is refused. It is answered with status 3 ("page active"), and
+bit 0 of ``table_status`` is set. A refused word 0 write stages nothing.
 
 Merge counters of bank *b* (``0x0001_2000 + 0x10 b``, ``clk120``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -625,6 +625,27 @@ and its outputs send idle frames. In the first clock after release a domain
 accepts register transfers, and the event pipeline waits for a synchronized
 crossing count before it marks any event valid.
 
+Each PLL-domain reset (``clk120``, ``clk80`` and the SCLK of each side)
+leaves its synchronizer in ``clock_reset`` and drives one registered copy
+(``reset_copy``) per unit instance, placed at the top level. The target side
+of each bridge and the output gearing of each output link have their own
+copies, and a link receiver shares its SCLK copy with the gearing of its four
+lanes. This gives 15 copies in ``clk120``, 18 in ``clk80``, 6 in the left SCLK
+and 5 in the right.
+
+Every copy is one flop below its synchronizer, so all units of a domain and
+its bridge leave reset in the same clock, one clock after the synchronizer.
+A copy is set asynchronously by its synchronizer. Assertion is not delayed
+and still reaches a unit whose clock is stopped for a relock (the output
+gearing then holds the pins low). A unit may pass its copy through at most
+one more flop inside, because a transfer reaches the units one clock after
+the bridge leaves reset.
+
+Only control state carries a reset: state machines, valid and request flags,
+handshake levels, schedule counters and pointers. Data and fields loaded
+together with a valid flag or a request have no reset and are used only
+under that flag.
+
 Clock loss and recovery
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -853,6 +874,7 @@ Signal                 Width  Meaning
 ``reg_write_data``     32     held until ack
 ``reg_ack``            1      one-clock strobe from the unit that owns the address,
                               within 8 clocks
+``reg_refused``        1      with ``reg_ack``, a refused table write (``clk120``)
 ``reg_read_data``      32     valid with ``reg_ack``, zero otherwise
 =====================  =====  =====================================================
 
@@ -883,6 +905,7 @@ Window                     Domain       Contents
 
 A table entry is written low word first and takes effect when its high word is
 written. A write to the active page, or to the page already selected for the
-next event, is refused, so a table can only change at a swap. The refusal is
-answered with read data 1 and a sticky flag (see the interface document); the
-status "page active" is planned for it but not yet given by the bridge.
+next event, is refused, so a table can only change at a swap. The unpacker
+raises ``reg_refused`` with its acknowledge and sets a sticky flag, and the
+bridge answers the write with status "page active" (see the interface
+document).

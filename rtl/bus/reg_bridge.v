@@ -19,13 +19,15 @@ module reg_bridge (
     output reg  [15:0] reg_address,
     output reg  [31:0] reg_write_data,
     input  wire        reg_ack,
+    input  wire        reg_refused,      // with reg_ack, a table write to an active page
     input  wire [31:0] reg_read_data
 );
 
     localparam [1:0]
-        OK        = 2'd0,
-        IN_RESET  = 2'd1,
-        NO_TARGET = 2'd2;
+        OK          = 2'd0,
+        IN_RESET    = 2'd1,
+        NO_TARGET   = 2'd2,
+        PAGE_ACTIVE = 2'd3;
 
     // HOST SIDE
     reg        call;                     // four-phase request level
@@ -133,40 +135,47 @@ module reg_bridge (
 
     always @(posedge target_clock or posedge target_reset)
         if (target_reset) begin
-            reg_request    <= 1'b0;
-            reg_write      <= 1'b0;
-            reg_address    <= 16'd0;
-            reg_write_data <= 32'd0;
-            busy           <= 1'b0;
-            waited         <= 5'd0;
-            answer         <= 1'b0;
-            answer_status  <= OK;
-            answer_data    <= 32'd0;
+            reg_request   <= 1'b0;
+            busy          <= 1'b0;
+            waited        <= 5'd0;
+            answer        <= 1'b0;
+            answer_status <= OK;
         end else begin
             reg_request <= 1'b0;
 
             if (start && !busy && !answer) begin
-                reg_request    <= 1'b1;
-                reg_write      <= hold_write;
-                reg_address    <= hold_address;
-                reg_write_data <= hold_data;
-                busy           <= 1'b1;
-                waited         <= 5'd0;
+                reg_request <= 1'b1;
+                busy        <= 1'b1;
+                waited      <= 5'd0;
             end else if (busy) begin
                 if (reg_ack) begin
                     busy          <= 1'b0;
                     answer        <= 1'b1;
-                    answer_status <= OK;
-                    answer_data   <= reg_read_data;
+                    answer_status <= reg_refused ? PAGE_ACTIVE : OK;
                 end else if (waited == 5'd16) begin
                     busy          <= 1'b0;
                     answer        <= 1'b1;
                     answer_status <= NO_TARGET;
-                    answer_data   <= 32'd0;
                 end else
                     waited <= waited + 5'd1;
             end else if (answer && !call_seen)
                 answer <= 1'b0;
         end
+
+    // TRANSFER FIELDS
+    // No reset here. The fields are loaded with the request and the answer
+    // data with the answer, and nothing reads them before that.
+    always @(posedge target_clock) begin
+        if (start && !busy && !answer) begin
+            reg_write      <= hold_write;
+            reg_address    <= hold_address;
+            reg_write_data <= hold_data;
+        end
+
+        if (busy && reg_ack)
+            answer_data <= reg_read_data;
+        else if (busy && waited == 5'd16)
+            answer_data <= 32'd0;
+    end
 
 endmodule

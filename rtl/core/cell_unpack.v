@@ -25,6 +25,7 @@ module cell_unpack #(
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire [31:0] reg_write_data,
     output reg         reg_ack,
+    output reg         reg_refused,      // with reg_ack
     output reg  [31:0] reg_read_data
 );
 
@@ -239,8 +240,10 @@ module cell_unpack #(
         else if (clearing && offset == 4'd2)
             refusal_seen <= 1'b0;
 
-        // A refused table write is answered with bit 0 of the read data set
+        // A refused table write is answered with reg_refused and bit 0 of
+        // the read data set
         reg_ack <= table_selected || counter_selected;
+        reg_refused <= refused;
         if (counter_selected && !reg_write)
             case (offset)
                 4'd0:    reg_read_data <= unmapped_total;

@@ -5,6 +5,7 @@ module merge_bank (
     input  wire         event_boundary,
     input  wire         cell_parity,
     input  wire [4:0]   cell_match,     // link l has a cell for this bank
+    input  wire [2:0]   cell_count,     // set bits of cell_match
     input  wire [24:0]  cell_prefix,    // one-hot place of link l among the bank's cells
     input  wire [144:0] cell_data,      // link l at [29l+28:29l]
 
@@ -21,8 +22,7 @@ module merge_bank (
     genvar place;
 
     // ARRIVALS THIS CLOCK
-    wire [2:0] arrivals = {2'b00, cell_match[0]} + {2'b00, cell_match[1]} + {2'b00, cell_match[2]}
-                        + {2'b00, cell_match[3]} + {2'b00, cell_match[4]};
+    wire [2:0] arrivals = cell_count;
 
     function [4:0] rotate;
         input [4:0] lane_hot;
@@ -132,9 +132,12 @@ module merge_bank (
     reg         parity_select;
     reg [144:0] data_select;
 
+    // Only the write enables of stages 3 and 4 take the reset. The select
+    // and accept flags are settled after two clocks of reset, so stage 3
+    // leaves reset with a defined enable.
     always @(posedge clk120) begin
         select <= select_next;
-        accept <= reset120 ? 5'd0 : accept_next;
+        accept <= accept_next;
         entry_select <= entry_next;
         parity_select <= cell_parity;
         data_select <= cell_data;

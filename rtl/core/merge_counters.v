@@ -75,11 +75,28 @@ module merge_counters #(
         for (bank = 0; bank < 16; bank = bank + 1)
             counters[bank] = 32'd0;
 
+    // The counter is fetched with its count, so the add starts at a flop.
+    // A clear of the fetched bank while it waits zeroes the fetched value,
+    // and a fetch in the clock after a clear of its bank takes zero rather
+    // than the RAM, which nextpnr does not time from its write clock.
+    reg [31:0] add_base;
+    reg        clear_last;
+    reg [3:0]  clear_bank;
+
+    always @(posedge clk120) begin
+        clear_last <= access_clear;
+        clear_bank <= access_bank;
+        if (!access_clear)
+            add_base <= (clear_last && clear_bank == sweep_bank) ? 32'd0 : counters[sweep_bank];
+        else if (access_bank == add_bank)
+            add_base <= 32'd0;
+    end
+
     always @(posedge clk120)
         if (access_clear)
             counters[access_bank] <= 32'd0;
         else if (adding)
-            counters[add_bank] <= counters[add_bank] + {24'd0, add_count};
+            counters[add_bank] <= add_base + {24'd0, add_count};
 
     // ANSWER
     always @(posedge clk120) begin

@@ -46,6 +46,28 @@ module merge_network #(
     genvar other;
     genvar bank;
 
+    // LOCAL RESETS
+    // One copy for the network's own control and one per bank, so that no
+    // flop drives all 16 banks, and the pipeline leaves reset a clock after
+    // reset120. The counters' register port stays on reset120 because the
+    // domain must answer a transfer in the first clock after release.
+    // A keep on a vector is lost when yosys splits it into bits, so every
+    // copy is its own flop with its own keep.
+    reg        control_reset;
+    reg [15:0] bank_reset;
+
+    (* keep *)
+    always @(posedge clk120)
+        control_reset <= reset120;
+
+    generate
+        for (bank = 0; bank < 16; bank = bank + 1) begin : reset_copies
+            (* keep *)
+            always @(posedge clk120)
+                bank_reset[bank] <= reset120;
+        end
+    endgenerate
+
     // EVENT CONTROL
     // Cells are taken in slot phases only. Slots 48 to 50 come in phases 0 to
     // 2 of the next event's count, which leaves phases 3 to 5 as the gap. The
@@ -59,19 +81,19 @@ module merge_network #(
 
     always @(posedge clk120) begin
         slot_phase <= event_phase < 6'd2 || event_phase > 6'd4;
-        if (reset120)
+        if (control_reset)
             cell_parity <= 1'b0;
         else if (event_phase == 6'd6)
             cell_parity <= event_number[0];
-        event_boundary <= !reset120 && event_phase == 6'd5;
-        overflow_add <= !reset120 && event_boundary;
+        event_boundary <= !control_reset && event_phase == 6'd5;
+        overflow_add <= !control_reset && event_boundary;
     end
 
     // LINK VERDICTS
     // Phase 55 of an event is phase 1 of the next one. A link without a
     // strobe there is taken as bad for the event.
     always @(posedge clk120)
-        if (reset120)
+        if (control_reset)
             link_good <= 10'd0;
         else if (event_phase == 6'd1) begin
             if (cell_parity)
@@ -90,6 +112,21 @@ module merge_network #(
             4'b1111:                                     place_of = 5'b10000;
             default:                                     place_of = 5'b00100;
         endcase
+    endfunction
+
+    // Number of set bits, for the bank's arrival count. It is written as
+    // gates because yosys maps a sum of bits to a carry chain.
+    function [2:0] count_of;
+        input [4:0] links;
+        reg [1:0] low;      // links 0 to 2
+        reg [1:0] high;     // links 3 and 4
+        reg       carry;
+        begin
+            low = {(links[0] & links[1]) | (links[2] & (links[0] ^ links[1])), links[0] ^ links[1] ^ links[2]};
+            high = {links[3] & links[4], links[3] ^ links[4]};
+            carry = low[0] & high[0];
+            count_of = {(low[1] & high[1]) | (carry & (low[1] ^ high[1])), low[1] ^ high[1] ^ carry, low[0] ^ high[0]};
+        end
     endfunction
 
     wire [144:0] data_next;
@@ -125,13 +162,24 @@ module merge_network #(
 
     reg [144:0] cell_data;
     reg [79:0]  cell_match;     // bank b, link l at [5b+l]
+    reg [47:0]  cell_count;     // bank b at [3b+2:3b], set bits of its cell_match
     reg [24:0]  cell_prefix;    // one-hot place of link l among its bank's cells
 
     always @(posedge clk120) begin
         cell_data <= data_next;
-        cell_match <= reset120 ? 80'd0 : match_next;
         cell_prefix <= prefix_next;
     end
+
+    // The bank's arrival count is summed here, a clock ahead of its use, so
+    // that the rank state loop starts at flops.
+    generate
+        for (bank = 0; bank < 16; bank = bank + 1) begin : arrivals
+            always @(posedge clk120) begin
+                cell_match[5*bank +: 5] <= bank_reset[bank] ? 5'd0 : match_next[5*bank +: 5];
+                cell_count[3*bank +: 3] <= bank_reset[bank] ? 3'd0 : count_of(match_next[5*bank +: 5]);
+            end
+        end
+    endgenerate
 
     // BANKS
     wire [15:0]  bank_overflow;
@@ -141,10 +189,11 @@ module merge_network #(
         for (bank = 0; bank < 16; bank = bank + 1) begin : banks
             merge_bank lanes (
                 .clk120         (clk120),
-                .reset120       (reset120),
+                .reset120       (bank_reset[bank]),
                 .event_boundary (event_boundary),
                 .cell_parity    (cell_parity),
                 .cell_match     (cell_match[5*bank +: 5]),
+                .cell_count     (cell_count[3*bank +: 3]),
                 .cell_prefix    (cell_prefix),
                 .cell_data      (cell_data),
                 .lane_write     (lane_write[5*bank +: 5]),
@@ -159,7 +208,7 @@ module merge_network #(
 
     // OVERFLOW FLAG
     always @(posedge clk120)
-        if (reset120)
+        if (control_reset)
             overflow_flag <= 2'b00;
         else if (event_boundary)
             overflow_flag[cell_parity] <= |bank_overflow;

@@ -59,6 +59,7 @@ module format_bank (
     // of their own, which keeps the decision short.
     reg       walking = 1'b0;
     reg [2:0] block = 3'd0;
+    reg       final_block = 1'b0;              // block 5
     reg [4:0] block_row = 5'd0;                // first row of the block
     reg [2:0] current = 3'd0;                  // rows of the block not yet read
     reg [2:0] upcoming = 3'd0;                 // rows of the next block
@@ -76,33 +77,40 @@ module format_bank (
     wire [2:0] first = current[0] ? 3'b001 : current[1] ? 3'b010 : current[2] ? 3'b100 : 3'b000;
     wire [1:0] first_row = current[0] ? 2'd0 : current[1] ? 2'd1 : 2'd2;
     wire [2:0] rest = current & ~first;
+    wire       last_row = !(current[0] && current[1]) && !(current[0] && current[2]) && !(current[1] && current[2]);
     wire       deciding = walking;
 
     // A read decided in the capture clock would land after the stores are
     // emptied, so the old walk issues none there.
     wire       issue = deciding && current != 3'd0 && !begin_walk;
 
-    always @(posedge clk120) begin
-        if (reset120) begin
+    // The reset stops the walk alone. Its position is reloaded by the next
+    // capture, so it need not hold through a reset.
+    always @(posedge clk120)
+        if (reset120)
             walking <= 1'b0;
-        end else if (begin_walk) begin
+        else if (begin_walk)
             walking <= 1'b1;
+        else if (deciding && last_row && final_block)
+            walking <= 1'b0;
+
+    always @(posedge clk120)
+        if (begin_walk) begin
             block <= 3'd0;
+            final_block <= 1'b0;
             block_row <= 5'd0;
             current <= present_next[2:0];
             upcoming <= present_next[5:3];
         end else if (deciding) begin
-            if (rest == 3'd0) begin
+            if (last_row) begin
                 block <= block + 3'd1;
+                final_block <= block == 3'd4;
                 block_row <= block_row + 5'd3;
                 current <= upcoming;
                 upcoming <= after_next;
-                if (block == 3'd5)
-                    walking <= 1'b0;
             end else
                 current <= rest;
         end
-    end
 
     // READ PIPELINE
     // The row is addressed in the clock after the decision and arrives two

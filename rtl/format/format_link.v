@@ -139,21 +139,15 @@ module format_link (
 
     // HEADER COUNTS
     reg        counted = 1'b0;
-    reg [23:0] counted_codes;
+    reg [23:0] kept_codes = 24'd0;      // codes of the bins that are sent
+    reg [7:0]  cut_bins = 8'd0;
 
-    always @(posedge clk120) begin
-        counted <= |read_select;
-        counted_codes <= header_read;
-    end
-
-    reg [23:0] kept_codes;              // codes of the bins that are sent
-    reg [7:0]  cut_bins;
-
-    always @* begin : header_flags
+    always @(posedge clk120) begin : header_flags
         integer index;
+        counted <= |read_select;
         for (index = 0; index < 8; index = index + 1) begin
-            cut_bins[index] = counted_codes[3*index +: 3] == 3'd7;
-            kept_codes[3*index +: 3] = cut_bins[index] ? 3'd0 : counted_codes[3*index +: 3];
+            cut_bins[index] <= header_read[3*index +: 3] == 3'd7;
+            kept_codes[3*index +: 3] <= header_read[3*index +: 3] == 3'd7 ? 3'd0 : header_read[3*index +: 3];
         end
     end
 
@@ -180,23 +174,50 @@ module format_link (
     reg  [15:0] crc = CRC_INIT;
     wire [15:0] crc_next;
 
-    crc16_word word_crc (
-        .crc_in  (crc),
-        .data    (word),
-        .crc_out (crc_next)
-    );
+    // CRC
+    // With a word as wide as the CRC, the next CRC depends on the CRC XOR the
+    // word alone. Each bit is written as a flat XOR of at most eight of those
+    // bits, which maps to two LUT levels where the shift form took five.
+    function automatic [15:0] crc_row;  // bits of the CRC XOR the word that feed CRC bit k
+        input [3:0] k;
+        integer column, step;
+        reg [15:0] value;
+        begin
+            crc_row = 16'd0;
+            for (column = 0; column < 16; column = column + 1) begin
+                value = 16'd1 << column;
+                for (step = 0; step < 16; step = step + 1)
+                    value = {value[14:0], 1'b0} ^ (value[15] ? 16'h1021 : 16'h0000);
+                crc_row[column] = value[k];
+            end
+        end
+    endfunction
+
+    wire [15:0] crc_state = crc ^ word;
+
+    genvar crc_bit;
+    generate
+        for (crc_bit = 0; crc_bit < 16; crc_bit = crc_bit + 1) begin : crc_bits
+            localparam [3:0]  BIT = crc_bit;
+            localparam [15:0] ROW = crc_row(BIT);
+            assign crc_next[crc_bit] = ^(crc_state & ROW);
+        end
+    endgenerate
 
     // SOURCE
-    // take is {low, half, first, CRC, idle second, second, marker}.
-    wire [15:0] word_next = ({16{take_late[0]}} & MARKER) | ({16{take_late[1]}} & second_delayed[1])
-                          | ({16{take_late[2]}} & IDLE_SECOND) | ({16{take_late[3]}} & crc_next)
+    // take is {low, half, first, CRC, idle second, second, marker}. The CRC
+    // is chosen last, because its own XOR tree is the deepest source.
+    wire [15:0] word_data = ({16{take_late[0]}} & MARKER) | ({16{take_late[1]}} & second_delayed[1])
+                          | ({16{take_late[2]}} & IDLE_SECOND)
                           | ({16{take_late[4]}} & link_word[23:8]) | ({16{take_late[5]}} & {first_low, link_word[23:16]})
                           | ({16{take_late[6]}} & second_low);
 
+    // The CRC takes no reset, because every frame loads it at its marker
+    // before its CRC word is sent.
     always @(posedge clk120) begin
-        word <= reset120 ? 16'd0 : word_next;
+        word <= reset120 ? 16'd0 : take_late[3] ? crc_next : word_data;
         word_start <= take_late[0];
-        crc <= reset120 || word_start ? CRC_INIT : crc_next;
+        crc <= word_start ? CRC_INIT : crc_next;
         if (read_now_delayed[1] && !read_high_delayed[1])
             first_low <= link_word[7:0];
         if (read_now_delayed[1] && read_high_delayed[1])

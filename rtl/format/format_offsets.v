@@ -38,7 +38,7 @@ module format_offsets (
 
     function automatic [6:0] saturated;
         input [8:0] value;
-        saturated = value > 9'd127 ? 7'd127 : value[6:0];
+        saturated = value[6:0] | {7{|value[8:7]}};
     endfunction
 
     // Sums modulo 4 are written out so that they map to LUTs, not carry chains.
@@ -57,29 +57,37 @@ module format_offsets (
     // it can still take a block, which stage 2 drops.
     reg  [5:0]   select = 6'd0;                // one-hot block
     reg  [5:0]   select_next = 6'd0;
+    reg          cut_selected = 1'b0;          // the cut is written to the block in select_next
 
-    always @(posedge clk120)
-        select_next <= reset120 ? 6'd0 : begin_soon ? 6'd1 : {select_next[4:0], 1'b0};
+    wire [5:0]   select_following = reset120 ? 6'd0 : begin_soon ? 6'd1 : {select_next[4:0], 1'b0};
+
+    // Only block 0 can meet a cut in its select clock, and only one left by
+    // an earlier event's generator. A capture stops that generator, so no
+    // cut is written in the next four clocks, and the new event's own cut of
+    // block b comes five clocks after its select.
+    always @(posedge clk120) begin
+        select_next <= select_following;
+        cut_selected <= select_following[0] && !begin_blocks && offset_write && offset_block == 3'd0;
+    end
     reg  [143:0] block_codes = 144'd0;
     reg  [2:0]   block_number = 3'd0;
     reg  [143:0] block_next;
     reg  [2:0]   number_next;
 
+    // The select is one-hot, so the cut of the selected block is applied
+    // once behind the multiplexer, decided with the select a clock ahead.
     always @* begin : block_mux
         integer index, position;
-        reg [143:0] source;
         block_next = 144'd0;
         number_next = 3'd0;
-        for (index = 0; index < 6; index = index + 1) begin
-            source = index == 0 ? capture_codes : codes[144*index +: 144];
-            for (position = 0; position < 48; position = position + 1)
-                if (cut_blocks[index] && cut[position])
-                    source[3*position +: 3] = 3'd7;
+        for (index = 0; index < 6; index = index + 1)
             if (select_next[index]) begin
-                block_next = block_next | source;
+                block_next = block_next | (index == 0 ? capture_codes : codes[144*index +: 144]);
                 number_next = number_next | index[2:0];
             end
-        end
+        for (position = 0; position < 48; position = position + 1)
+            if (cut_selected && cut[position])
+                block_next[3*position +: 3] = 3'd7;
     end
 
     always @(posedge clk120) begin
@@ -146,28 +154,34 @@ module format_offsets (
     end
 
     // The rotations run a clock ahead of the offsets, modulo 4, with their
-    // own carry of the blocks ahead.
+    // own carry of the blocks ahead. Each sum is a balanced tree of the quad
+    // sums, at most four additions deep, with the carry joined where the tree
+    // has room.
     reg [1:0] carry_low = 2'd0;
-    reg [7:0] line_low;                 // line g at [2g+1:2g]
-    reg [7:0] base_low;                 // line g at [2g+1:2g], with the blocks ahead
+    reg [1:0] carry_low_next;
     reg [95:0] rotation_next;
 
     always @* begin : rotations
         integer line, quad, index;
+        reg [23:0] low;                 // quad k at [2k+1:2k], its sum mod 4
+        reg [11:0] pair;                // quads 2k and 2k+1
+        reg [5:0]  four;                // quads 4k to 4k+3
+        reg [1:0] ahead;                // carry, lines ahead and place in the line
         reg [1:0] quad_base_low;
         reg [1:0] in_quad_low;
+        reg [1:0] in_line;
         integer head;
-        for (line = 0; line < 4; line = line + 1)
-            line_low[2*line +: 2] = add_mod4(add_mod4(stage2_quad[15*line +: 2], stage2_quad[15*line + 5 +: 2]),
-                                             stage2_quad[15*line + 10 +: 2]);
-        base_low[1:0] = carry_low;
-        base_low[3:2] = add_mod4(carry_low, line_low[1:0]);
-        base_low[5:4] = add_mod4(carry_low, add_mod4(line_low[1:0], line_low[3:2]));
-        base_low[7:6] = add_mod4(add_mod4(carry_low, line_low[1:0]), add_mod4(line_low[3:2], line_low[5:4]));
+        for (quad = 0; quad < 12; quad = quad + 1)
+            low[2*quad +: 2] = stage2_quad[5*quad +: 2];
+        for (index = 0; index < 6; index = index + 1)
+            pair[2*index +: 2] = add_mod4(low[4*index +: 2], low[4*index + 2 +: 2]);
+        for (index = 0; index < 3; index = index + 1)
+            four[2*index +: 2] = add_mod4(pair[4*index +: 2], pair[4*index + 2 +: 2]);
+        carry_low_next = add_mod4(add_mod4(four[1:0], four[3:2]), add_mod4(four[5:4], carry_low));
         for (line = 0; line < 4; line = line + 1)
             for (quad = 0; quad < 3; quad = quad + 1) begin
-                quad_base_low = quad == 0 ? 2'd0 : quad == 1 ? stage2_quad[15*line +: 2]
-                              : add_mod4(stage2_quad[15*line +: 2], stage2_quad[15*line + 5 +: 2]);
+                quad_base_low = quad == 0 ? 2'd0 : quad == 1 ? low[6*line +: 2]
+                              : add_mod4(low[6*line +: 2], low[6*line + 2 +: 2]);
                 head = 11 * (3*line + quad);
                 for (index = 0; index < 4; index = index + 1) begin
                     case (index)
@@ -176,8 +190,15 @@ module format_offsets (
                         2: in_quad_low = stage2_head[head + 3 +: 2];
                         default: in_quad_low = stage2_head[head + 7 +: 2];
                     endcase
-                    rotation_next[2*(12*line + 4*quad + index) +: 2] =
-                        add_mod4(base_low[2*line +: 2], add_mod4(quad_base_low, in_quad_low));
+                    in_line = add_mod4(quad_base_low, in_quad_low);
+                    case (line)
+                        0: ahead = add_mod4(carry_low, in_line);
+                        1: ahead = add_mod4(add_mod4(pair[1:0], add_mod4(carry_low, low[5:4])), in_line);
+                        2: ahead = add_mod4(add_mod4(four[1:0], in_line), add_mod4(carry_low, pair[5:4]));
+                        default: ahead = add_mod4(add_mod4(four[1:0], four[3:2]),
+                                                  add_mod4(add_mod4(carry_low, low[17:16]), in_line));
+                    endcase
+                    rotation_next[2*(12*line + 4*quad + index) +: 2] = ahead;
                 end
             end
     end
@@ -189,7 +210,7 @@ module format_offsets (
         if (reset120 || begin_blocks)
             carry_low <= 2'd0;
         else if (stage2_valid)
-            carry_low <= add_mod4(base_low[7:6], line_low[7:6]);
+            carry_low <= carry_low_next;
         rotation_write <= rotation_soon;
         rotation_block <= stage2_block;
         rotation <= rotation_next;
@@ -216,13 +237,20 @@ module format_offsets (
     // keeps one adder in its loop. Those sums follow the codes two clocks
     // behind, so block b's is taken in phase 125 + b, before its own cut
     // reaches the codes in phase 128 + b.
-    reg [6:0] carry = 7'd0;             // cells ahead of the block in stage 3, saturated
-    reg [7:0] block_sum;
+    //
+    // The room left under the cell limit is kept beside the carry, without
+    // saturation, so the cut compares against a register. It only needs its
+    // sign wherever the saturated base would reach 127.
+    reg [6:0]  carry = 7'd0;            // cells ahead of the block in stage 3, saturated
+    reg [11:0] carry_room = {4'd0, CELL_LIMIT};     // limit less the cells ahead, signed
+    reg [7:0]  block_sum;
     reg [27:0] base_next;
+    reg [47:0] room_next;               // line g at [12g+11:12g], limit less the cells ahead, signed
 
     always @* begin : bases
         integer index;
-        reg [7:0] after_first;
+        reg [7:0]  after_first;
+        reg [11:0] room_after_first;
         block_sum = 8'd0;
         for (index = 0; index < 6; index = index + 1)
             if (stage3_select[index])
@@ -232,18 +260,27 @@ module format_offsets (
         base_next[13:7] = saturated({1'b0, after_first});
         base_next[20:14] = saturated({1'b0, after_first} + {3'd0, stage3_line[11:6]});
         base_next[27:21] = saturated({1'b0, after_first} + ({3'd0, stage3_line[11:6]} + {3'd0, stage3_line[17:12]}));
+        room_after_first = carry_room - {6'd0, stage3_line[5:0]};
+        room_next[11:0] = carry_room;
+        room_next[23:12] = room_after_first;
+        room_next[35:24] = room_after_first - {6'd0, stage3_line[11:6]};
+        room_next[47:36] = room_after_first - ({5'd0, stage3_line[11:6]} + {5'd0, stage3_line[17:12]});
     end
 
     always @(posedge clk120)
-        if (reset120 || begin_blocks)
+        if (reset120 || begin_blocks) begin
             carry <= 7'd0;
-        else if (stage3_valid)
+            carry_room <= {4'd0, CELL_LIMIT};
+        end else if (stage3_valid) begin
             carry <= saturated({2'd0, carry} + {1'b0, block_sum});
+            carry_room <= carry_room - {4'd0, block_sum};
+        end
 
     assign offset_soon = !reset120 && !begin_blocks && stage3_valid;
     assign offset_soon_block = stage3_block;
 
     reg [23:0] stage4_line = 24'd0;
+    reg [47:0] stage4_room = 48'd0;
     reg [47:0] stage4_present = 48'd0;
 
     always @(posedge clk120) begin
@@ -252,6 +289,7 @@ module format_offsets (
         line_base <= base_next;
         line_ahead <= stage3_ahead;
         stage4_line <= stage3_line;
+        stage4_room <= room_next;
         stage4_present <= stage3_present;
     end
 
@@ -263,14 +301,16 @@ module format_offsets (
 
     always @* begin : cut_flags
         integer line, index;
-        reg [8:0] room;                 // cells the line may still take, negative when none
-        reg [5:0] through;
+        reg [11:0] room;                // cells the line may still take, negative when none
+        reg        room_wide;           // 64 or more, beyond any line
+        reg [5:0]  through;
         for (line = 0; line < 4; line = line + 1) begin
-            room = {1'b0, CELL_LIMIT} - {2'd0, line_base[7*line +: 7]};
+            room = stage4_room[12*line +: 12];
+            room_wide = !room[11] && room[10:6] != 5'd0;
             for (index = 0; index < 12; index = index + 1) begin
                 through = index == 11 ? stage4_line[6*line +: 6] : line_ahead[6*(12*line + index + 1) +: 6];
                 cut_next[12*line + index] = stage4_present[12*line + index]
-                                            && $signed({3'd0, through}) > $signed(room);
+                                            && (room[11] || !room_wide && through > room[5:0]);
             end
         end
     end

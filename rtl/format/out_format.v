@@ -54,6 +54,26 @@ module out_format #(
 
     genvar  bank_index, link_index;
 
+    // LOCAL RESETS
+    // Each group has its own copy of reset120, all one register deep, so the
+    // banks, links and schedule leave reset in the same clock. The register
+    // port and the counter hold take reset120 itself, which keeps the first
+    // clock after release open to transfers. Every copy is written in a
+    // process of its own marked keep, because synthesis would merge them.
+    reg        reset_control = 1'b1;    // schedule, capture, event history
+    reg        reset_offsets = 1'b1;
+    reg [15:0] reset_bank = 16'hFFFF;
+    reg [3:0]  reset_link = 4'hF;       // framer and TX FIFO
+
+    (* keep *) always @(posedge clk120) reset_control <= reset120;
+    (* keep *) always @(posedge clk120) reset_offsets <= reset120;
+
+    generate
+        for (link_index = 0; link_index < 4; link_index = link_index + 1) begin : link_resets
+            (* keep *) always @(posedge clk120) reset_link[link_index] <= reset120;
+        end
+    endgenerate
+
     // EVENT HISTORY
     // Each event's number and validity are taken at its phase 0. A
     // re-synchronization, a jump of the phase or a reset drops every event
@@ -68,7 +88,7 @@ module out_format #(
     reg       valid_before = 1'b0;
 
     wire phase_jump = event_phase != phase_expected;
-    wire drop = reset120 || phase_jump || resync;
+    wire drop = reset_control || phase_jump || resync;
 
     always @(posedge clk120) begin
         phase_expected <= event_phase == 6'd53 ? 6'd0 : event_phase + 6'd1;
@@ -77,7 +97,7 @@ module out_format #(
             number_last <= number_now;
             number_before <= number_last;
         end
-        if (reset120) begin
+        if (reset_control) begin
             valid_now <= 1'b0;
             valid_last <= 1'b0;
             valid_before <= 1'b0;
@@ -117,17 +137,44 @@ module out_format #(
     // The capture is decided a clock ahead, because it fans out to every
     // count. An event dropped in the capture clock itself is still captured,
     // at the usual distance from the frame in progress, and sent idle.
+    //
+    // At phase 13 there is no jump exactly when the phase before was 12,
+    // which a flag keeps, so the capture needs no compare with the expected
+    // phase.
     reg  frame_valid = 1'b0;            // the frame on the links carries an event
+    reg  capture_due = 1'b0;            // the last phase was 12
     reg  capture_phase = 1'b0;          // phase 122
     reg  capture = 1'b0;                // phase 122, the event is captured
     wire capture_parity = number_before[0];
 
-    wire capture_next = !reset120 && event_phase == CAPTURE_PHASE - 6'd1 && !drop && (valid_before || !frame_valid);
+    wire capture_clean = !reset_control && event_phase == CAPTURE_PHASE - 6'd1 && capture_due && !resync;
+    wire capture_next = capture_clean && (valid_before || !frame_valid);
+
+    // The capture and the event parity fan out to every count, so each bank
+    // has its own copies, along with its reset. The parity copies lag
+    // number_before by a clock, which is harmless because it changes only at
+    // phase 0.
+    reg        capture_offsets = 1'b0;
+    reg [15:0] capture_bank = 16'd0;
+    reg [15:0] parity_bank = 16'd0;
 
     always @(posedge clk120) begin
-        capture_phase <= !reset120 && event_phase == CAPTURE_PHASE - 6'd1 && !drop;
+        capture_due <= event_phase == CAPTURE_PHASE - 6'd2;
+        capture_phase <= capture_clean;
         capture <= capture_next;
     end
+
+    (* keep *) always @(posedge clk120) capture_offsets <= capture_next;
+
+    generate
+        for (bank_index = 0; bank_index < 16; bank_index = bank_index + 1) begin : bank_copies
+            (* keep *) always @(posedge clk120) begin
+                reset_bank[bank_index] <= reset120;
+                capture_bank[bank_index] <= capture_next;
+                parity_bank[bank_index] <= number_before[0];
+            end
+        end
+    endgenerate
 
     reg [863:0] counts = 864'd0;                 // bank b, row r at [54b+3r+2:54b+3r]
     reg         start = 1'b0;                  // phase 123, counts valid
@@ -158,19 +205,20 @@ module out_format #(
         for (bin_index = 0; bin_index < 288; bin_index = bin_index + 1) begin : capture_bins
             localparam integer PLACE = 54 * bank_of(bin_index) + 3 * row_of(bin_index);
             localparam integer SOURCE = 108 * bank_of(bin_index) + 3 * row_of(bin_index);
+            localparam integer BANK = bank_of(bin_index);
 
             always @(posedge clk120)
                 if (cut_blocks[bin_index / 48] && cut[bin_index % 48])
                     counts[PLACE +: 3] <= 3'd7;
-                else if (capture)
-                    counts[PLACE +: 3] <= capture_parity ? bin_count[SOURCE + 54 +: 3] : bin_count[SOURCE +: 3];
+                else if (capture_bank[BANK])
+                    counts[PLACE +: 3] <= parity_bank[BANK] ? bin_count[SOURCE + 54 +: 3] : bin_count[SOURCE +: 3];
         end
     endgenerate
 
     always @(posedge clk120) begin
         start <= capture;
-        start_next <= !reset120 && start;
-        empty_stores <= !reset120 && start_next;
+        start_next <= !reset_control && start;
+        empty_stores <= !reset_control && start_next;
         if (capture) begin
             event_slot <= modulo_three(number_before);
             captured_number <= number_before;
@@ -191,8 +239,8 @@ module out_format #(
             assign codes[3*bin_index +: 3] = counts[54*bank_of(bin_index) + 3*row_of(bin_index) +: 3];
             if (bin_index < 48) begin : first_block
                 localparam integer SOURCE = 108 * bank_of(bin_index) + 3 * row_of(bin_index);
-                assign capture_codes[3*bin_index +: 3] = capture_parity ? bin_count[SOURCE + 54 +: 3]
-                                                                        : bin_count[SOURCE +: 3];
+                assign capture_codes[3*bin_index +: 3] = parity_bank[bank_of(bin_index)] ? bin_count[SOURCE + 54 +: 3]
+                                                                                         : bin_count[SOURCE +: 3];
             end
         end
     endgenerate
@@ -225,9 +273,9 @@ module out_format #(
 
     format_offsets offsets (
         .clk120              (clk120),
-        .reset120            (reset120),
+        .reset120            (reset_offsets),
         .begin_soon          (capture_next),
-        .begin_blocks        (capture),
+        .begin_blocks        (capture_offsets),
         .codes               (codes),
         .capture_codes       (capture_codes),
         .block_sums          (block_sums),
@@ -260,11 +308,11 @@ module out_format #(
 
             format_bank reader (
                 .clk120              (clk120),
-                .reset120            (reset120),
-                .begin_walk          (capture),
+                .reset120            (reset_bank[bank_index]),
+                .begin_walk          (capture_bank[bank_index]),
                 .clear               (empty_stores),
                 .slot                (event_slot),
-                .parity              (capture_parity),
+                .parity              (parity_bank[bank_index]),
                 .bin_count           (bin_count[108*bank_index +: 108]),
                 .rotation_soon       (rotation_soon),
                 .rotation_soon_block (rotation_soon_block),
@@ -312,19 +360,19 @@ module out_format #(
     reg        word_two = 1'b0;
     reg        word_last = 1'b0;                // word 53
     reg        word_kept = 1'b0;                // word 17
-    wire       frame_due = !reset120 && event_phase == FRAME_PHASE;
+    wire       frame_due = !reset_control && event_phase == FRAME_PHASE;
     wire       gap_next = word_done && !frame_due;
     wire [5:0] word_next = !word_done ? word_index + 6'd1 : frame_due ? 6'd0 : GAP_WORD;
     wire       last_next = !word_done && word_index == 6'd52;
 
     always @(posedge clk120) begin
-        word_index <= reset120 ? GAP_WORD : word_next;
-        word_done <= reset120 || last_next || gap_next;
-        word_zero <= !reset120 && word_done && frame_due;
-        word_one <= !reset120 && word_zero;
-        word_two <= !reset120 && word_one;
-        word_last <= !reset120 && last_next;
-        word_kept <= !reset120 && !word_done && word_index == 6'd16;
+        word_index <= reset_control ? GAP_WORD : word_next;
+        word_done <= reset_control || last_next || gap_next;
+        word_zero <= !reset_control && word_done && frame_due;
+        word_one <= !reset_control && word_zero;
+        word_two <= !reset_control && word_one;
+        word_last <= !reset_control && last_next;
+        word_kept <= !reset_control && !word_done && word_index == 6'd16;
     end
 
     reg [4:0] ahead_pair = 5'd0;               // frame word + 4 is word 2 + 3 pair + part
@@ -415,7 +463,7 @@ module out_format #(
     // cells, complete three clocks after link word 8 is read. Before that the
     // bound from the total masks the same cells, because it differs only
     // above 96.
-    wire frame_valid_next = reset120 || gap_next ? 1'b0 : word_zero ? captured_valid && !drop : frame_valid;
+    wire frame_valid_next = reset_control || gap_next ? 1'b0 : word_zero ? captured_valid && !drop : frame_valid;
 
     always @(posedge clk120) begin
         frame_valid <= frame_valid_next;
@@ -467,18 +515,11 @@ module out_format #(
     wire [3:0] misaligned;
 
     // SOURCE OF THE FRAME WORD
-    // The framers' choice of the next frame word is registered here, one-hot.
-    wire marker_next = !reset120 && word_done && frame_due;
-    wire second_next = !reset120 && word_zero;
-    wire check_next = !reset120 && last_next;
-    wire middle_next = frame_valid_next && !marker_next && !second_next && !check_next;
-
-    reg [6:0] take = 7'd0;              // {low, half, first, CRC, idle second, second, marker}
-
-    always @(posedge clk120)
-        take <= {middle_next && !next_read, middle_next && next_read && next_high,
-                 middle_next && next_read && !next_high, check_next,
-                 second_next && !frame_valid_next, second_next && frame_valid_next, marker_next};
+    // The framers' one-hot choice of the frame word is decoded from the
+    // schedule registers and registered in each framer.
+    wire       middle = frame_valid && !word_zero && !word_one && !word_last;
+    wire [6:0] take = {middle && !read_now, middle && read_now && read_high, middle && read_now && !read_high,
+                       word_last, word_one && !frame_valid, word_one && frame_valid, word_zero};
 
     generate
         for (link_index = 0; link_index < 4; link_index = link_index + 1) begin : links
@@ -503,7 +544,7 @@ module out_format #(
 
             format_link framer (
                 .clk120       (clk120),
-                .reset120     (reset120),
+                .reset120     (reset_link[link_index]),
                 .take         (take),
                 .read_now     (read_now),
                 .read_high    (read_high),
@@ -527,7 +568,7 @@ module out_format #(
             if (link_index < 2) begin : left_side
                 format_tx_fifo fifo (
                     .clk120      (clk120),
-                    .reset120    (reset120),
+                    .reset120    (reset_link[link_index]),
                     .word        (link_word_out[16*link_index +: 16]),
                     .word_start  (link_word_start[link_index]),
                     .sclk        (sclk_left),
@@ -539,7 +580,7 @@ module out_format #(
             end else begin : right_side
                 format_tx_fifo fifo (
                     .clk120      (clk120),
-                    .reset120    (reset120),
+                    .reset120    (reset_link[link_index]),
                     .word        (link_word_out[16*link_index +: 16]),
                     .word_start  (link_word_start[link_index]),
                     .sclk        (sclk_right),
@@ -624,17 +665,19 @@ module out_format #(
         end
     end
 
+    // The read value is chosen apart from the decode, which then only gates
+    // it, so the address compare is not in front of the multiplexer.
+    // It is a continuous assignment, because Icarus would leave a
+    // combinational block unknown until one of its inputs moves.
+    wire        read_hit = !reset120 && register_hit && !reg_write;
+    wire [31:0] read_value = register == R_TRUNCATED      ? truncated_events
+                           : register == R_TRUNCATED_BINS ? truncated_bins
+                           : register == R_LATE_CELLS     ? late_count
+                           : {9'd0, status_kept, status_number, 5'd0, misaligned_seen, late_seen};
+
     always @(posedge clk120) begin
         reg_ack <= !reset120 && register_hit;
-        reg_read_data <= 32'd0;
-        if (!reset120 && register_hit && !reg_write)
-            case (register)
-                R_TRUNCATED:      reg_read_data <= truncated_events;
-                R_TRUNCATED_BINS: reg_read_data <= truncated_bins;
-                R_LATE_CELLS:     reg_read_data <= late_count;
-                default:          reg_read_data <= {9'd0, status_kept, status_number,
-                                                    5'd0, misaligned_seen, late_seen};
-            endcase
+        reg_read_data <= read_hit ? read_value : 32'd0;
     end
 
 endmodule

@@ -74,29 +74,33 @@ module link_train (
 
     // FRAME COUNTER AND CHECKS
     reg  [5:0]  word_index;
-    reg         at_word0, at_word1, at_word53;
+    reg         at_word1, at_word53;
     reg         parity;
+    reg  [15:0] crc_word;                // aligned word of the clock before
     reg  [15:0] crc;
     wire [15:0] crc_next;
-    wire        crc_ok;                  // previous frame, valid at word 0
+    wire        crc_ok;                  // previous frame, valid at word 1
     reg         markers_all;             // word 0 in every lane, valid at word 1
 
     wire [5:0] word_after = (word_index == 6'd53) ? 6'd0 : word_index + 6'd1;
 
     crc16_word frame_crc (
         .crc_in  (crc),
-        .data    (aligned_word),
+        .data    (crc_word),
         .crc_out (crc_next)
     );
 
+    // The CRC runs a word behind the frame counter on a registered copy of
+    // the aligned word, because the barrel and deskew in front of it have no
+    // register. Word 53 is taken in the clock of word 0 and the check falls
+    // at word 1, together with the marker check.
     always @(posedge sclk) begin
         markers_all <= (aligned_word == MARKER);
-        crc <= at_word0 ? 16'hFFFF : crc_next;
+        crc_word <= aligned_word;
+        crc <= at_word1 ? 16'hFFFF : crc_next;
     end
 
-    // Running the CRC on through word 53 leaves zero when word 53 matches.
-    // The register is tested at word 0 rather than the CRC logic at word 53,
-    // which would put the test behind the unregistered barrel and deskew.
+    // Running the CRC on through word 53 leaves zero when word 53 matches
     assign crc_ok = (crc == 16'd0);
 
     assign fifo_address = {parity, word_index[3:0]};
@@ -157,7 +161,7 @@ module link_train (
     always @(posedge sclk)
         label_position <= (found_position >= 6'd2) ? found_position - 6'd2 : found_position + 6'd52;
 
-    wire verify_fail = (at_word1 && !markers_all) || (at_word0 && clean && !crc_ok);
+    wire verify_fail = at_word1 && (!markers_all || (clean && !crc_ok));
 
     integer lane;
     always @(posedge sclk) begin
@@ -171,7 +175,6 @@ module link_train (
 
         // Word counter runs freely and is moved only by an accepted candidate
         word_index <= word_after;
-        at_word0 <= (word_after == 6'd0);
         at_word1 <= (word_after == 6'd1);
         at_word53 <= (word_after == 6'd53);
         if (at_word53)
@@ -271,7 +274,6 @@ module link_train (
             S_ALIGN:
                 if (timer >= 4'd4 && position == label_position) begin
                     word_index <= 6'd0;
-                    at_word0 <= 1'b1;
                     at_word1 <= 1'b0;
                     at_word53 <= 1'b0;
                     clean <= 1'b0;
@@ -284,13 +286,14 @@ module link_train (
                 if (verify_fail) begin
                     search_resume <= 1'b1;
                     state <= S_SEARCH;
-                end else if (at_word1)
+                end else if (at_word1) begin
                     clean <= 1'b1;
-                else if (at_word0 && clean) begin
-                    good_frames <= good_frames + 3'd1;
-                    if (good_frames == TEST_FRAMES - 3'd1) begin
-                        crc_failures <= 2'd0;
-                        state <= S_LOCKED;
+                    if (clean) begin
+                        good_frames <= good_frames + 3'd1;
+                        if (good_frames == TEST_FRAMES - 3'd1) begin
+                            crc_failures <= 2'd0;
+                            state <= S_LOCKED;
+                        end
                     end
                 end
 
@@ -301,7 +304,7 @@ module link_train (
                     sweeping <= 1'b1;
                     timer <= 4'd0;
                     state <= S_LOAD;
-                end else if (at_word0) begin
+                end else if (at_word1) begin
                     if (crc_ok)
                         crc_failures <= 2'd0;
                     else if (crc_failures == 2'd3) begin
@@ -334,7 +337,6 @@ module link_train (
             delay_loadn <= 4'b0000;
             delay_move <= 4'b0000;
             word_index <= 6'd0;
-            at_word0 <= 1'b1;
             at_word1 <= 1'b0;
             at_word53 <= 1'b0;
             parity <= 1'b0;

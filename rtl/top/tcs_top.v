@@ -178,11 +178,25 @@ module tcs_top #(
         .counter_reset_seen (counter_reset_seen)
     );
 
+    wire timer120_reset, timer80_reset;
+
+    reset_copy timer120_copy (
+        .clock        (clk120),
+        .domain_reset (clk120_reset),
+        .reset        (timer120_reset)
+    );
+
+    reset_copy timer80_copy (
+        .clock        (clk80),
+        .domain_reset (clk80_reset),
+        .reset        (timer80_reset)
+    );
+
     event_timer timer (
         .clk120             (clk120),
-        .clk120_reset       (clk120_reset),
+        .clk120_reset       (timer120_reset),
         .clk80              (clk80),
-        .clk80_reset        (clk80_reset),
+        .clk80_reset        (timer80_reset),
         .bx_toggle          (bx_toggle),
         .crossing_count     (crossing_count),
         .counter_reset_seen (counter_reset_seen),
@@ -294,7 +308,15 @@ module tcs_top #(
     wire [15:0] fast_address;
     wire [31:0] fast_write_data;
     wire [12:0] fast_ack;
+    wire [4:0]  fast_refused;
     wire [32*13-1:0] fast_read_data;
+    wire        bridge120_reset;
+
+    reset_copy bridge120_copy (
+        .clock        (clk120),
+        .domain_reset (clk120_reset),
+        .reset        (bridge120_reset)
+    );
 
     reg_bridge clk120_bridge (
         .clk_host       (clk_host),
@@ -307,12 +329,13 @@ module tcs_top #(
         .read_data      (clk120_read_data),
         .status         (clk120_status),
         .target_clock   (clk120),
-        .target_reset   (clk120_reset),
+        .target_reset   (bridge120_reset),
         .reg_request    (fast_request),
         .reg_write      (fast_write),
         .reg_address    (fast_address),
         .reg_write_data (fast_write_data),
         .reg_ack        (|fast_ack),
+        .reg_refused    (|fast_refused),
         .reg_read_data  (or_words13(fast_read_data))
     );
 
@@ -322,6 +345,13 @@ module tcs_top #(
     wire [31:0] slow_write_data;
     wire [15:0] slow_ack;
     wire [32*16-1:0] slow_read_data;
+    wire        bridge80_reset;
+
+    reset_copy bridge80_copy (
+        .clock        (clk80),
+        .domain_reset (clk80_reset),
+        .reset        (bridge80_reset)
+    );
 
     reg_bridge clk80_bridge (
         .clk_host       (clk_host),
@@ -334,12 +364,13 @@ module tcs_top #(
         .read_data      (clk80_read_data),
         .status         (clk80_status),
         .target_clock   (clk80),
-        .target_reset   (clk80_reset),
+        .target_reset   (bridge80_reset),
         .reg_request    (slow_request),
         .reg_write      (slow_write),
         .reg_address    (slow_address),
         .reg_write_data (slow_write_data),
         .reg_ack        (|slow_ack),
+        .reg_refused    (1'b0),
         .reg_read_data  (or_words16(slow_read_data))
     );
 
@@ -380,9 +411,28 @@ module tcs_top #(
         for (link = 0; link < 5; link = link + 1) begin : input_links
             wire        link_eclk       = (link < 3) ? eclk_left : eclk_right;
             wire        link_sclk       = (link < 3) ? sclk_left : sclk_right;
-            wire        link_sclk_reset = (link < 3) ? sclk_left_reset : sclk_right_reset;
+            wire        link_sclk_reset, link120_reset, unpack_reset;
             wire [15:0] iddr_data;
             wire [3:0]  delay_loadn, delay_move, delay_direction, delay_cflag;
+
+            // The gearing of the link's four lanes shares the receiver's copy
+            reset_copy sclk_copy (
+                .clock        (link_sclk),
+                .domain_reset ((link < 3) ? sclk_left_reset : sclk_right_reset),
+                .reset        (link_sclk_reset)
+            );
+
+            reset_copy receiver_copy (
+                .clock        (clk120),
+                .domain_reset (clk120_reset),
+                .reset        (link120_reset)
+            );
+
+            reset_copy unpacker_copy (
+                .clock        (clk120),
+                .domain_reset (clk120_reset),
+                .reset        (unpack_reset)
+            );
 
             for (lane = 0; lane < 4; lane = lane + 1) begin : lanes
                 wire [3:0] sample;
@@ -414,7 +464,7 @@ module tcs_top #(
                 .delay_direction (delay_direction),
                 .delay_cflag     (delay_cflag),
                 .clk120          (clk120),
-                .clk120_reset    (clk120_reset),
+                .clk120_reset    (link120_reset),
                 .event_phase     (event_phase),
                 .event_phase_ahead (event_phase_ahead),
                 .event_number    (event_number),
@@ -435,7 +485,7 @@ module tcs_top #(
                 .LINK (link)
             ) unpacker (
                 .clk120         (clk120),
-                .clk120_reset   (clk120_reset),
+                .clk120_reset   (unpack_reset),
                 .event_phase    (event_phase),
                 .event_valid    (event_valid),
                 .page_select    (page_select[link]),
@@ -451,6 +501,7 @@ module tcs_top #(
                 .reg_address    (fast_address),
                 .reg_write_data (fast_write_data),
                 .reg_ack        (fast_ack[5 + link]),
+                .reg_refused    (fast_refused[link]),
                 .reg_read_data  (fast_read_data[32*(5 + link) +: 32])
             );
         end
@@ -464,9 +515,17 @@ module tcs_top #(
     wire [9:0]        link_good;
     wire [1:0]        overflow_flag;
 
+    wire merge_reset;
+
+    reset_copy merge_copy (
+        .clock        (clk120),
+        .domain_reset (clk120_reset),
+        .reset        (merge_reset)
+    );
+
     merge_network merge (
         .clk120         (clk120),
-        .reset120       (clk120_reset),
+        .reset120       (merge_reset),
         .event_phase    (event_phase),
         .event_number   (event_number),
         .cell_valid     (cell_valid),
@@ -499,12 +558,20 @@ module tcs_top #(
 
     generate
         for (bank = 0; bank < 16; bank = bank + 1) begin : banks
+            wire bank_reset;
+
+            reset_copy bank_copy (
+                .clock        (clk80),
+                .domain_reset (clk80_reset),
+                .reset        (bank_reset)
+            );
+
             insert_bank #(
                 .BASE (BANK_BASE[16*bank +: 16])
             ) inserter (
                 .clk80          (clk80),
                 .clk120         (clk120),
-                .reset80        (clk80_reset),
+                .reset80        (bank_reset),
                 .lane_write     (lane_write[5*bank +: 5]),
                 .lane_address   (lane_address[20*bank +: 20]),
                 .lane_data      (lane_data[145*bank +: 145]),
@@ -533,9 +600,29 @@ module tcs_top #(
     wire        frame_start;
     wire [3:0]  frame_idle;
 
+    wire format_reset, format_left_reset, format_right_reset;
+
+    reset_copy format_copy (
+        .clock        (clk120),
+        .domain_reset (clk120_reset),
+        .reset        (format_reset)
+    );
+
+    reset_copy format_left_copy (
+        .clock        (sclk_left),
+        .domain_reset (sclk_left_reset),
+        .reset        (format_left_reset)
+    );
+
+    reset_copy format_right_copy (
+        .clock        (sclk_right),
+        .domain_reset (sclk_right_reset),
+        .reset        (format_right_reset)
+    );
+
     out_format formatter (
         .clk120           (clk120),
-        .reset120         (clk120_reset),
+        .reset120         (format_reset),
         .event_phase      (event_phase),
         .event_number     (event_number),
         .event_valid      (event_valid),
@@ -546,9 +633,9 @@ module tcs_top #(
         .list_address     (list_address),
         .list_data        (list_data),
         .sclk_left        (sclk_left),
-        .sclk_left_reset  (sclk_left_reset),
+        .sclk_left_reset  (format_left_reset),
         .sclk_right       (sclk_right),
-        .sclk_right_reset (sclk_right_reset),
+        .sclk_right_reset (format_right_reset),
         .tx_d             (tx_d),
         .tx_start         (tx_start),
         .frame_word       (frame_word),
@@ -564,9 +651,17 @@ module tcs_top #(
 
     // SPY MEMORIES
     // A link without a verdict strobe counts as bad, as in the merge
+    wire spy_reset;
+
+    reset_copy spy_copy (
+        .clock        (clk120),
+        .domain_reset (clk120_reset),
+        .reset        (spy_reset)
+    );
+
     spy spies (
         .clk120          (clk120),
-        .clk120_reset    (clk120_reset),
+        .clk120_reset    (spy_reset),
         .event_phase     (event_phase),
         .event_number    (event_number),
         .event_valid     (event_valid),
@@ -598,11 +693,20 @@ module tcs_top #(
     // Links 0 and 1 sit on the left side (banks 7 and 6), links 2 and 3 on the right.
     generate
         for (link = 0; link < 4; link = link + 1) begin : output_links
+            wire gearing_reset;
+
+            // The gearing reset also holds the pins low while SCLK is stopped
+            reset_copy gearing_copy (
+                .clock        ((link < 2) ? sclk_left : sclk_right),
+                .domain_reset ((link < 2) ? sclk_left_reset : sclk_right_reset),
+                .reset        (gearing_reset)
+            );
+
             for (lane = 0; lane < 4; lane = lane + 1) begin : lanes
                 lvds_tx_lane transmitter (
                     .eclk  ((link < 2) ? eclk_left : eclk_right),
                     .sclk  ((link < 2) ? sclk_left : sclk_right),
-                    .reset ((link < 2) ? sclk_left_reset : sclk_right_reset),
+                    .reset (gearing_reset),
                     .d     (tx_d[16*link + 4*lane +: 4]),
                     .pad   (tx_p[4*link + lane])
                 );

@@ -197,6 +197,9 @@ module tb_core;
     reg  [111:0] address120 = 112'd0;
     reg  [223:0] write_data120 = 224'd0;
     wire [6:0]   ack120;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [LINKS-1:0] refused120;         // refusals are judged from the read data
+    /* verilator lint_on UNUSEDSIGNAL */
     wire [223:0] read_data120;
 
     reg  [15:0]  request80 = 16'd0;
@@ -234,6 +237,7 @@ module tb_core;
                 .reg_address    (address120[16*link_index +: 16]),
                 .reg_write_data (write_data120[32*link_index +: 32]),
                 .reg_ack        (ack120[link_index]),
+                .reg_refused    (refused120[link_index]),
                 .reg_read_data  (read_data120[32*link_index +: 32])
             );
         end

@@ -381,6 +381,7 @@ module tb_host;
         .reg_address    (fast_address),
         .reg_write_data (fast_write_data),
         .reg_ack        (fast_ack),
+        .reg_refused    (1'b0),
         .reg_read_data  (fast_read_data)
     );
 
@@ -421,6 +422,7 @@ module tb_host;
         .reg_address    (slow_address),
         .reg_write_data (slow_write_data),
         .reg_ack        (slow_ack),
+        .reg_refused    (1'b0),
         .reg_read_data  (slow_read_data)
     );
 

@@ -73,6 +73,7 @@ module tb_unpack;
     reg  [15:0] reg_address = 16'd0;
     reg  [31:0] reg_write_data = 32'd0;
     wire        reg_ack;
+    wire        reg_refused;
     wire [31:0] reg_read_data;
 
     cell_unpack #(
@@ -95,6 +96,7 @@ module tb_unpack;
         .reg_address    (reg_address),
         .reg_write_data (reg_write_data),
         .reg_ack        (reg_ack),
+        .reg_refused    (reg_refused),
         .reg_read_data  (reg_read_data)
     );
 
