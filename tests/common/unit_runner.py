@@ -10,7 +10,10 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 
 # A bench gives: unit (title), module, top (bench module and file stem),
 # here (its folder), design (RTL file names), includes, build (folder under
-# build/), seed, cases, open_cases, selftests and icarus_only.
+# build/), seed, cases, open_cases, selftests and icarus_only. It may give
+# rtl (the folder under rtl/ that holds the design, core if not), models
+# (further source paths, compiled ahead of the bench), include_dirs and
+# verilator_options.
 
 VERILATOR_OPTIONS = ["--unroll-count", "1", "--unroll-stmts", "1", "-Wno-LATCH", "-Wno-WIDTHTRUNC", "-Wno-WIDTHEXPAND", "-Wno-INITIALDLY", "-Wno-BLKSEQ",
                      "-Wno-UNUSEDSIGNAL", "-Wno-UNUSEDPARAM", "-Wno-CASEINCOMPLETE"]
@@ -21,11 +24,14 @@ DIGEST = re.compile(r"^case \S+: .*digest ([0-9a-f]+)$")
 
 def compile_bench(bench, simulator, build, sources):
     build.mkdir(parents=True, exist_ok=True)
+    folders = [bench.here, *getattr(bench, "include_dirs", [])]
     if simulator == "icarus":
-        command = ["iverilog", "-g2012", "-s", bench.top, "-I", str(bench.here), "-o", str(build / f"{bench.top}.vvp")]
+        command = ["iverilog", "-g2012", "-s", bench.top, *[f"-I{folder}" for folder in folders],
+                   "-o", str(build / f"{bench.top}.vvp")]
     else:
         command = ["verilator", "--binary", "--timing", "--timescale", "1ps/1ps", "-j", "2", "--top-module",
-                   bench.top, f"-I{bench.here}", "--Mdir", str(build / "obj"), "-o", bench.top, *VERILATOR_OPTIONS]
+                   bench.top, *[f"-I{folder}" for folder in folders], "--Mdir", str(build / "obj"), "-o", bench.top,
+                   *VERILATOR_OPTIONS, *getattr(bench, "verilator_options", [])]
     command += [str(path) for path in sources]
     started = time.monotonic()
     result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
@@ -96,7 +102,7 @@ def simulate(bench, simulator, build, run, case, plusargs, timeout, pattern=None
 def main(bench):
     parser = argparse.ArgumentParser(description=f"{bench.unit} unit testbench runner")
     parser.add_argument("--simulator", choices=["icarus", "verilator", "both"], default="both")
-    parser.add_argument("--rtl", type=pathlib.Path, default=ROOT / "rtl" / "core",
+    parser.add_argument("--rtl", type=pathlib.Path, default=ROOT / "rtl" / getattr(bench, "rtl", "core"),
                         help="directory that holds " + ", ".join(bench.design))
     parser.add_argument("--build", type=pathlib.Path, default=ROOT / "build" / bench.build)
     parser.add_argument("--jobs", type=int, default=2)
@@ -124,7 +130,8 @@ def main(bench):
         return 0 if failed == 0 and passed > 0 else 1
 
     # SOURCES
-    sources = [arguments.rtl.resolve() / name for name in bench.design] + [bench.here / f"{bench.top}.sv"]
+    sources = [arguments.rtl.resolve() / name for name in bench.design] + list(getattr(bench, "models", []))
+    sources += [bench.here / f"{bench.top}.sv"]
     missing = [path for path in sources + [bench.here / name for name in bench.includes] if not path.is_file()]
     if missing:
         report(False, "setup", "missing " + ", ".join(str(path) for path in missing))
