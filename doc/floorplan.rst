@@ -1,0 +1,244 @@
+Floorplan and place-and-route flow
+==================================
+
+The whole design is placed and routed by nextpnr-ecp5 0.11.1 with the static
+placer on one thread, from ``scripts/pnr.sh``. A floorplan script runs inside
+nextpnr just before placement and pins down the few cells whose timing the
+placer cannot see. After placement the flow dumps the location of every cell
+and draws the die coloured by unit, so that each run shows where the units
+went.
+
+TX FIFO wrap toggles
+--------------------
+
+Each output link's TX FIFO hands its entry-0 marker from ``clk120`` to the side
+SCLK as a toggle. ``wrap_toggle`` is launched on ``clk120``, ``toggle_fall``
+takes it on the falling SCLK edge, and ``toggle_seen`` samples that on the
+next rising edge. The first step must stay within 2.8 ns (specification,
+section Crossings), and the second has half an SCLK clock. nextpnr does not
+relate the two PLL outputs, so the placer weighs neither step and can put the
+three flops anywhere.
+
+On one seed it did. The whole-design run record (section Later netlists,
+tree 5af36a8, seed 1) failed the left SCLK at 114.4 MHz on link 1, with
+these two routes in the nextpnr report (cell locations in brackets)::
+
+    routing 3.221 ns  ...links[1].left_side.fifo.wrap_toggle_TRELLIS_FF_Q [33,77]
+                   -> ...links[1].left_side.fifo.toggle_fall_TRELLIS_FF_Q [82,60]
+    routing 3.976 ns  ...links[1].left_side.fifo.toggle_fall_TRELLIS_FF_Q [82,60]
+                   -> ...links[1].left_side.fifo.toggle_seen_TRELLIS_FF_Q [23,86]
+
+The same run took 2.02 ns on link 3, with the flops 23 rows apart.
+
+We therefore fix the four flops of every link on three neighbouring logic
+tiles in one row beside its TX pins, the row nearest the mean row of the
+link's four TX pads. Each tile holds one clock edge: ``wrap_toggle`` with the
+LUT that feeds its DI input in the outer tile, ``toggle_fall`` in the middle
+one and both ``toggle_seen`` bits in the inner one.
+
+===============  ==============  =====================  ============================  =====
+Region           TX pads (rows)  Tiles (outer to inner)  Bels                          Cells
+===============  ==============  =====================  ============================  =====
+``tx_toggle_0``  14 to 35        X3, X4, X5 at Y23      outer SLICEA.K0 and FF0,      5
+                                                        middle SLICEA.FF0,
+                                                        inner SLICEA.FF0 and FF1
+``tx_toggle_1``  83 to 92        X3, X4, X5 at Y88      as link 0                     5
+``tx_toggle_2``  14 to 29        X123, X122, X121 at    as link 0                     5
+                                 Y20
+``tx_toggle_3``  83 to 92        X123, X122, X121 at    as link 0                     5
+                                 Y88
+===============  ==============  =====================  ============================  =====
+
+Row 22 of link 0 is a block-RAM row, so its tiles are one row lower.
+
+The cells are bound to their bels rather than left free in a small region,
+for three reasons seen on seed 1 of the current netlist:
+
+* Placed into a region of 4 by 5 tiles (and of 8 by 9 tiles) without a bel,
+  HeAP stopped with "Unable to find legal placement for cell
+  'formatter.links[3].right_side.fifo.toggle_fall_TRELLIS_FF_Q' of type
+  'TRELLIS_FF' after 10001 attempts". The static placer was still in its
+  strict legaliser after 15 minutes (8 by 9 tiles) and 10 minutes (4 by 5),
+  where it takes a few minutes without the regions.
+* A flop fed on DI must share its slice half with the LUT that drives it, and
+  nextpnr moves the two together. Binding the flop alone stopped the static
+  placer's refinement on an assertion ("slot == nullptr"), so that LUT is
+  bound one bel below its flop.
+* With ``toggle_fall`` in slice A and ``toggle_seen`` in slice B of one tile,
+  nextpnr failed its post-placement check ("post-placement validity check
+  failed for Bel 'X122/Y20/SLICEA.K0'"), so each clock edge has its own tile.
+
+The region is still created around the three tiles, and the flow checks
+after placement that every cell is inside it. The clock-enable LUT of
+``wrap_toggle`` is left to the placer, because its path has a full
+``clk120`` clock.
+
+The script matches the flops by register name and cell type, not by the
+full yosys name, so that added reset copies and pipeline registers do not
+move it. It stops nextpnr when a register matches no flip-flop or a
+different number of flip-flops than it has bels for, and when a bel is
+already taken.
+
+Regions not adopted
+-------------------
+
+The SCLK side of the link receivers is the next candidate. In five of the
+six routed reports we read (trees cb5c2e9, 5af36a8 and 9809e4b), the worst
+path of at least one SCLK runs from a receiver's lane nibbles into the lane 3
+barrel, and the receiver's SCLK
+logic sat up to 66 rows from its own pins (link 2 has lanes 0 to 2 at rows 50
+to 56 and lane 3 at row 83)::
+
+    routing 3.627 ns  input_links[2].receiver.nibbles_TRELLIS_FF_Q_14 [6,84]
+                   -> input_links[2].receiver.lanes[3].aligner.barrel_... [9,18]
+    routing 2.566 ns  input_links[2].receiver.nibbles_TRELLIS_FF_Q_14 [10,78]
+                   -> input_links[2].receiver.lanes[3].aligner.barrel_... [10,32]
+
+The first is tree cb5c2e9 seed 3, the second tree 9809e4b seed 2 (8.34 ns
+in all). A box of twelve columns over each link's RX pin rows, holding the
+aligners, trainer, search and positions (about 1,000 cells per link), was
+written but not placed to the end. It depends on the same region legaliser
+that did not finish for the toggles, so it is left out until a placement
+shows that it legalises. The other long routes in those reports are inside
+one unit (a bank's stage 1, a merge bank's arrivals) or come from the single
+``reset120`` flop, and no region was tried for them.
+
+Running the flow
+----------------
+
+``make pnr`` runs a release run of seed 1 into ``build/pnr``. The script
+itself takes these options:
+
+=====================================  =====================================================
+Option                                 Effect
+=====================================  =====================================================
+``--explore``                          adds ``--timing-allow-fail``, marks every output
+                                       "exploratory, not for release figures", and ends
+                                       with a zero status even when a clock or crossing
+                                       misses
+``--place-only``                       stops after placement (``--no-route``), implies
+                                       ``--explore``, clock figures are the placer's
+                                       estimates
+``--router router1|router2``           router, ``router1`` by default
+``--placer static|heap``               placer, ``static`` by default
+``--floorplan FILE|none``              pre-place script, ``scripts/floorplan.py`` by default
+``--netlist FILE``                     skips synthesis and takes this netlist
+``--lpf FILE``, ``--clocks "N=MHZ"``   pin constraints and the clock plan the targets are
+                                       held against
+=====================================  =====================================================
+
+For example, a placement-only comparison on an existing netlist::
+
+    scripts/pnr.sh --explore --place-only --netlist build/synth/tcs_top.json build/pnr_plan 1
+    scripts/pnr.sh --explore --place-only --floorplan none --netlist build/synth/tcs_top.json build/pnr_base 1
+
+A release run has no ``--timing-allow-fail`` and no
+``--lpf-allow-unconstrained``. nextpnr then exits with an error when a clock
+misses, and the script records the run as failed with the clock figures read
+from the log, which nextpnr writes in either case. Every run writes, under
+``OUT/PLACER-SEED``:
+
+==========================  ==================================================
+File                        Content
+==========================  ==================================================
+``-result.txt``             mode, times, floorplan, checks and the verdict
+``-clocks.txt``             each clock against its target and the clock plan
+``-crossings.txt``          the crossing check, or the placer's estimates
+``-regions.txt``            each region and how many of its cells are inside
+``-utilisation.txt``        LUTs, flip-flops, RAM, EBR, DSP, PLL, I/O
+``-report.json``            nextpnr report with the detailed net timing
+``-routed.json``, ``.sdf``  routed netlist and delays (routed runs)
+``-placed.json``            placed netlist (placement-only runs)
+``-cells.tsv``              cell, type, X, Y of every placed cell
+``-placement.png``          the placement picture
+``.bit``                    compressed bitstream (routed runs)
+==========================  ==================================================
+
+A run fails when nextpnr fails, a clock has no valid target or result, the
+crossing check cannot run, a region does not hold its cells or the picture
+cannot be drawn. A release run also fails on a missed clock or crossing. A
+placement-only run cannot check crossings, because nextpnr writes no paths
+for an unrouted design. Its crossing file says so and keeps the placer's
+estimate of every clock pair, and the run is always exploratory.
+
+``tests/cases/floorplan/run.sh NETLIST BUILD`` checks the floorplan script
+alone. It runs it on the netlist, stopping nextpnr before placement, and
+again on a copy in which link 3's ``toggle_fall`` is renamed, where it must
+stop nextpnr with the region and the pattern that matched nothing.
+
+Placement picture
+-----------------
+
+The picture is 672 by 384 pixels, four pixels per tile with X to the right and
+Y down, so the left I/O banks are on the left. Each tile takes the colour of
+the unit with most cells in it, and the legend gives each unit's cell count.
+nextpnr renames carry cells when it packs them, so they lose their unit and
+are drawn grey with the few cells outside every unit.
+
+==============================  ==============  ====================================
+Unit                            Colour          Cells (name prefix or type)
+==============================  ==============  ====================================
+clock and reset                 black           ``clocks``, ``timer``, ``crossings``, PLLs,
+                                                edge clocks, DCC and CLKDIV cells
+I/O                             dark grey       ``output_links``, ``input_links[N].lanes``,
+                                                ``host_pins``, I/O and IOLOGIC cells
+link receivers                  blue            ``input_links[N].receiver``
+cell unpackers                  cyan            ``input_links[N].unpacker``
+merge                           green           ``merge``
+banks, even                     orange          ``banks[0]``, ``banks[2]`` and so on
+banks, odd                      brown           ``banks[1]``, ``banks[3]`` and so on
+formatter TX FIFOs              red             ``formatter.links[N].left_side``,
+                                                ``right_side``
+formatter                       pink            the rest of ``formatter``
+spy                             purple          ``spies``
+host port                       dark brown      ``host``
+registers                       olive           ``configuration``, ``decode``, bridges
+carries and other               light grey      renamed carry cells and the rest
+==============================  ==============  ====================================
+
+Placement-only comparison
+-------------------------
+
+We placed the current netlist (synthesized from the tree with the stage-1
+link verdict and registered block select) on seeds 1 and 2, each with and
+without the floorplan, with ``--explore --place-only``. Seed 1 without the
+floorplan ran nextpnr directly with the same options. The figures are the
+placer's estimates in MHz, against 120, 80, 120 and 120.
+
+==========  =========  ======  =====  =========  ==========  ========  ============================
+Seed        Floorplan  clk120  clk80  sclk_left  sclk_right  clk_host  clk120 to falling SCLK (L/R)
+==========  =========  ======  =====  =========  ==========  ========  ============================
+1           none       76.18   69.58  87.67      102.93      137.14    1.82 / 2.13 ns
+1           toggles    85.47   67.54  84.45      132.33      139.63    0.89 / 0.89 ns
+2           none       72.75   65.12  92.17      122.38      136.48    0.89 / 2.07 ns
+2           toggles    79.57   66.16  84.45      69.31       142.51    0.89 / 0.89 ns
+==========  =========  ======  =====  =========  ==========  ========  ============================
+
+All four regions held their five cells on both seeds, each toggle one tile
+from the next. Without the floorplan the flops sat up to 16 tiles apart
+from ``wrap_toggle`` to ``toggle_fall`` and up to 23 tiles from
+``toggle_fall`` to ``toggle_seen``. The static placer took 482 s and 472 s
+with the floorplan against 335 s and 498 s without. Each picture is 672 by
+384 pixels and 7.1 to 7.3 kB.
+
+The crossing estimate drops to 0.89 ns on every side, but the SCLK figures
+do not follow. sclk_left is 84.45 MHz with the floorplan on both seeds,
+below both runs without it, and sclk_right falls to 69.31 MHz on seed 2.
+nextpnr gives no paths for an unrouted design, so we cannot yet say which
+path sets them. The likely cause is the route from ``toggle_seen``, now
+fixed at the pins, into the TX FIFO's read pointer and RAM, which the placer
+is free to put elsewhere. These are estimates only, and a routed run with
+the detailed report is needed before the floorplan is used for release
+figures.
+
+Open points
+-----------
+
+* The SCLK losses above must be explained from a routed run. If they come
+  from the read side, the rest of each TX FIFO (read pointer, entries, about
+  70 cells) should go near the pins too, which needs a region that the
+  placer legalises.
+* Neither placer legalised a small region with a falling-edge flop in it, so
+  no region in this flow is left to the placer. The receiver regions wait on
+  that.
+* HeAP was not run with the bound cells.
