@@ -47,6 +47,30 @@ so no input pair can move within that bank. Bank 2 has one more A/B pair in
 row 29, which has no C/D pins. Banks 6 and 3 each have a single A pin in row 77
 that cannot form a pair.
 
+Bank choice
+~~~~~~~~~~~
+
+Every bank in use runs at 2.5 V. The side banks need it for the true LVDS drivers of
+the output pairs, and the top banks carry the LVCMOS25 signals of the PHY and
+the timing system. Each bank was chosen as follows.
+
+* Bank 0 holds the two clock pins that the top side must give: ``clk_bx`` on
+  PCLKT0_0, a primary clock input, and ``clk_osc`` on ULC_GPLL1T_IN, the
+  dedicated input of the upper-left PLL, which is the holdover PLL.
+  ``bx_counter_reset`` is sampled on ``clk_bx`` and sits beside it.
+* Bank 1 holds ``rgmii_rx_clk`` on PCLKT1_0 with the rest of the RGMII port,
+  MDC and MDIO, so the receive data, its clock and the PHY signals share one
+  bank and one VCCIO.
+* Banks 6 and 3 each lose two of their eight C/D pairs to the lower PLL
+  inputs, in rows 47 and 92, which are kept free. Six pairs hold one input
+  link but not two, so each takes one input link and one output link.
+* Banks 7 and 2 keep all eight C/D pairs, so either can take two input links.
+  Five input links on four banks put two of them in one bank, and the plan
+  uses bank 7 for links 0 and 1. The left side then has three input links and
+  the right side two, and bank 2 takes one input link and one output link
+  like banks 6 and 3.
+* Bank 8 holds the configuration flash, and no design pin is placed there.
+
 Nextpnr sets a bank's VCCIO from the I/O standards of its outputs, and writes
 no setting for a bank of inputs only. ``phy_reset_n`` is placed in bank 0 for
 that reason, and all six banks come out as 2V5 in the bitstream.
