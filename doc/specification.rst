@@ -249,31 +249,50 @@ next events, so several events are in flight at once. Every unit holds its
 per-event state in two or three sets keyed by the event parity or the event
 number modulo 3.
 
-=========  ============================================================
-Phase      Step for event N
-=========  ============================================================
-0          elastic FIFOs deliver word 0 of every link
-1          word 1 (event number and status)
-2 to 52    cell slots 0 to 50, one word per link and clock
-6 to 56    unpacker outputs for slots 0 to 50 (four clocks)
-10 to 60   merge writes accepted cells into the burst buffers (four clocks)
-53         CRC word, link verdicts final at phase 55
-61         accepted counts final
-63         ``clk80`` window clock 0 (a crossing boundary)
-63 to 120  window clocks 0 to 37 at 80 MHz (1.5 phases each)
-120        last insertion written, bin counts final
-121.5      last block-RAM copy write
-123        formatter captures all 288 bin counts
-124        banks start to read their lists
-127        truncation cut known, the schedule forms output frame word 0
-129        the framers send output frame word 0
-132        output word 0 at the pins
-=========  ============================================================
+A write listed in a ``clk120`` phase lands at the edge that ends it, so the
+merge's last lane write (phase 60) lands at the edge that starts phase 61. A
+half phase is a ``clk80`` edge that ``clk120`` does not share, and a ``clk80``
+step is listed at the edge where its result lands.
 
-A window of 36 clocks reads ranks 0 to 35. Stage 0 reads rank *k* in window
-clock *k*, stage 1 reads the list in clock *k+1*, and stage 2 compares, shifts
-and writes in clock *k+2*, so the last two insertions of event N run in clocks 0
-and 1 of event N+1.
+=============  ============================================================
+Phase          Step for event N
+=============  ============================================================
+0              elastic FIFOs deliver word 0 of every link
+1              word 1 (event number and status)
+2 to 52        cell slots 0 to 50, one word per link and clock
+6 to 56        unpacker outputs for slots 0 to 50 (four clocks)
+10 to 60       merge writes accepted cells into the burst buffers (four clocks)
+53             CRC word, link verdicts final at phase 55, held per parity from 56
+61             accepted counts final
+62.5           ``clk80`` window clock 0
+62.5 to 119.5  window clocks 0 to 37 at 80 MHz (1.5 phases each)
+64             stage 0 takes rank 0 from its burst lane
+119.5          last insertion written, bin counts final (start of window clock 38)
+121            last block-RAM copy write (end of window clock 38)
+123            formatter captures all 288 bin counts
+124            banks start to read their lists (first block-RAM read at 125)
+127            truncation cut known, the schedule forms output frame word 0
+129            the framers send output frame word 0
+132            output word 0 at the pins
+=============  ============================================================
+
+``clk80`` shares every third ``clk120`` edge. Crossing phase 1 is the first
+``clk120`` edge after the ``clk_bx`` toggle arrives. It is the shared edge when
+the main PLL's outputs lag that arrival by less than one ``clk120`` clock, and
+the ``clk80`` edges then fall on crossing phases 1 and 2.5. The testbench
+models a lag of 4.0 ns and sweeps it from 0.5 to 8.0 ns with the same grid. The
+board's figure has not been measured. The window timer takes the first
+``clk80`` edge that sees the event timer's crossing toggle, launched at
+crossing phase 2, as its reference. It opens window clock 0 one crossing after
+a reference edge when the window mark, sampled at the edge between the two, is
+set. The reference is the unshared edge 4.17 ns after the launch, so window
+clock *k* of event N starts at phase 62.5 + 1.5 *k*.
+
+A window of 36 clocks reads ranks 0 to 35. Stage 0 takes rank *k* from its
+burst lane at the end of window clock *k* (phase 64 + 1.5 *k*), stage 1 reads
+the list in clock *k+1*, and stage 2 compares, shifts and writes in clock
+*k+2*, so the last two insertions of event N run in clocks 0 and 1 of event
+N+1.
 Windows alternate in parity, so a cell in flight at a window start always has
 the other parity. A cell of the same parity can only come from a window cut
 short by a jump of the schedule, and the window start drops it, because it
@@ -556,33 +575,76 @@ nextpnr does not relate two PLL outputs and reports paths between them only as
 maximum delays, so every transfer between related clocks is scheduled. A
 scheduled source changes only at a known phase and holds its value for at least
 one crossing, and the destination captures with an enable at a phase that
-leaves at least 8.33 ns of setup and of hold. The crossing check (a flow step)
-reads nextpnr's cross-domain maximum delays in both directions and fails any
-above 7.0 ns, which is 8.33 ns less 1.33 ns for PLL output skew and jitter
-(assumed). A capture on a falling edge has half a clock less, so its bound is
-2.8 ns, and the check names such an end apart.
+leaves at least 8.33 ns of setup and of hold. The window timer's toggle is the
+one exception (see below). The crossing check (a flow step) reads nextpnr's
+cross-domain maximum delays in both directions and fails any above 7.0 ns,
+which is 8.33 ns less 1.33 ns for PLL output skew and jitter (assumed). A
+capture on a falling edge has half a clock less, so its bound is 2.8 ns, and
+the check names such an end apart.
 
 Note that nextpnr reports flip-flop to flip-flop crossings only. A path that
 starts at a distributed RAM written in one clock and read asynchronously in
 another has no timing arc, and neither has a block-RAM write port in one clock
 and its read port in another. The burst buffers and the block-RAM copies are
-such crossings. They are bounded by the schedule alone (at least 29 ns from
-the last lane write to its first read, and 12.5 ns from the last block-RAM
-write to its first read), and the crossing check cannot see them.
+such crossings. The crossing check cannot see them, so they are bounded by the
+schedule and the testbench's RAM crossing monitor asserts the margins below on
+every read:
 
-=============================  ====================  =====================================================  ==========
+* The merge's last burst-lane write lands at the ``clk120`` edge that starts
+  phase 61, and stage 0 takes rank 0 at the ``clk80`` edge at phase 64, so a
+  lane entry is read at least three ``clk120`` clocks (25.0 ns) after its last
+  write. Of these, PLL output skew and jitter take 1.33 ns (assumed) and the
+  RAM's write clock to read data 0.72 ns (Project Trellis timing data, speed
+  grade 8). The route from the RAM output through the lane multiplexer to
+  stage 1 is part of the ``clk80`` path from the read address, so it is
+  shorter than 12.5 ns while ``clk80`` meets 80 MHz. At least 10.4 ns are
+  left. An entry is written again two events later, at least 9.5 ``clk120``
+  clocks (79 ns) after its last read.
+* The last block-RAM copy write of an event lands at the ``clk80`` edge at
+  phase 121 (end of window clock 38), and the block RAM registers the
+  formatter's first list address at the ``clk120`` edge at phase 125, four
+  ``clk120`` clocks (33.3 ns) later. The timing data we have gives no least
+  separation between a write and a read of one address on two clocks, so this
+  margin is not compared with a device figure.
+
+The window timer samples the crossing toggle and the window mark at every
+``clk80`` edge. Both leave the event timer at crossing phase 2, and the next
+two ``clk80`` edges come 4.17 ns and 16.67 ns later. The toggle must reach the
+first of them, so its bound is 4.17 ns less 1.33 ns, 2.8 ns as for a
+falling-edge capture. The mark, parity and slot are used from the second. A
+toggle that misses the first edge moves the reference by one ``clk80`` clock.
+If the mark still arrives early, window clock 0 opens at phase 61, before the
+accepted counts reach ``clk80``, and the banks read their lanes with the
+counts of the previous event of that parity. If the mark is late as well, the
+whole grid moves to phase 64, which works but leaves the block-RAM copies
+20.8 ns instead of 33.3 ns. The crossing check holds every ``clk120`` to
+``clk80`` path to 7.0 ns and cannot tell these paths apart, so the 2.8 ns
+bound is not checked on routed builds.
+
+Each bank copies the accepted counts and link verdicts into ``clk80`` at every
+``clk80`` edge except the two around their change. These are the ends of
+window clocks 33 and 34 of the window before (phases 59.5 and 61) for the
+accepted counts, which change at phase 61, and the ends of window clocks 30
+and 31 (phases 55 and 56.5) for the verdicts, which change at phase 56. The
+copies next to a change have at least 12.5 ns of setup and 20.8 ns of hold,
+and the new counts reach ``clk80`` at the edge that starts window clock 0.
+
+=============================  ====================  =====================================================  =================
 From, to                       Signals               Method                                                 Bound
-=============================  ====================  =====================================================  ==========
+=============================  ====================  =====================================================  =================
 clk_bx to clk120               crossing count        launched at the clk_bx edge, captured at clk120 phase  7.0 ns
                                                      2 (16.67 ns later, 8.33 ns before the next change)
-clk120 to clk80                40 MHz phase toggle   launched at clk120 phase 2, captured at both clk80     7.0 ns
-                                                     edges (8.33 and 20.83 ns later)
-clk120 to clk80                burst-buffer entries  written by phase 61, read from window clock 0          7.0 ns
-                                                     (phase 64.5 on)
-clk120 to clk80                accepted counts,      final at phases 55 and 61, held per parity, read from  7.0 ns
-                               link verdicts         phase 63 to phase 120
-clk80 to clk120                bin counts,           final at phase 120, held per parity, captured at       7.0 ns
-                               block-RAM slot        phase 123
+clk120 to clk80                crossing toggle,      launched at clk120 phase 2, toggle taken at the first  2.8 ns, unchecked
+                               window mark           clk80 edge (4.17 ns later), mark from the second
+                                                     (16.67 ns later)
+clk120 to clk80                burst-buffer entries  last write at phase 61, first read at phase 64         schedule
+                                                     (25.0 ns)
+clk120 to clk80                accepted counts,      change at phases 61 and 56, held per parity, copied    7.0 ns
+                               link verdicts         at every clk80 edge but the two around the change
+clk80 to clk120                bin counts            final at phase 119.5, held per parity, captured at     7.0 ns
+                                                     phase 123 (29.17 ns later)
+clk80 to clk120                block-RAM copies      last write at phase 121, first read at phase 125       schedule
+                                                     (33.3 ns)
 side SCLK to clk120            elastic FIFO          mesochronous, read 2 or more clocks after write         7.0 ns
 clk120 to side SCLK            TX FIFO               mesochronous, read 2 clocks after write                7.0 ns
 clk120 to side SCLK            TX FIFO wrap toggle   captured on the falling SCLK edge, half a clock later  2.8 ns
@@ -595,14 +657,118 @@ side SCLK to clk120            SCLK phase toggle     sampled on both clk120 edge
 register bridges               requests, answers     four-phase handshake, two-flop synchronizers            none
 clk_bx to clk_host             edge toggle           two-flop synchronizer (supervision)                    none
 rgmii_rx_clk to clk_host       receive FIFO          Gray-coded pointers                                    none
-=============================  ====================  =====================================================  ==========
+=============================  ====================  =====================================================  =================
 
 The ``clk120`` crossing phase is found after every lock by sampling a
 ``clk_bx`` toggle: the first ``clk120`` edge that sees it change is phase 1.
 This is deterministic while the launch-to-capture delay, clock skew included,
 lies between 1.0 ns and 7.0 ns, so the same crossing count is taken after every
-restart and the latency does not move. The ``clk80`` domain finds its aligned
-edge the same way from a ``clk120`` toggle launched at phase 2.
+restart and the latency does not move. The ``clk80`` domain takes its grid
+from a ``clk120`` toggle launched at phase 2, as described above.
+
+Routed hold and crossing check
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+nextpnr 0.11.1 has no hold analysis and reports only the worst path of each
+clock pair, so the SDF check times every register-to-register path of a routed
+run from the SDF that nextpnr writes with ``--sdf``. A path
+starts at a clock-to-output arc of a flip-flop, block RAM, distributed-RAM
+write port or I/O register and ends at a setup and hold check.
+
+* The SDF gives every delay as a min:typ:max triple. Hold and the minimum
+  bounds use the minimum of each triple, setup and the maximum bounds the
+  maximum, and the hold time of the capturing cell is the maximum of its
+  triple. A delay written as one value would be taken as the maximum, with 0.8
+  of it as the minimum (assumed), and the check says so when it meets one.
+* Clock insertion delays come from the same SDF. nextpnr gives the primary
+  clock networks, the edge-clock buffers, ECLKSYNCB and CLKDIVF no delay, so
+  inside one global clock the skew is zero and hold rests on the data path
+  alone. A clock on general routing, such as one passed through a LUT, shows
+  its full skew. The part of a clock path that all pins of a clock share is
+  counted once.
+* Two outputs of one PLL are taken at zero phase to each other. A PLL output
+  and the pin that drives the PLL's reference are related through the
+  reference route (see `Crossing-count phase`_), and their delay is taken
+  modulo the capture period. Any other pair is measured from each clock's own
+  source, as nextpnr does, and its bound holds the allowance for the phase.
+
+Every crossing endpoint is held to the bound of its pair in the table above
+and, for the scheduled crossings below, to a minimum. A minimum is compared
+with the shortest delay less the hold time of the capturing cell.
+
+==================================  =======  ====================================================
+From, to                            Minimum  Reason
+==================================  =======  ====================================================
+clk_bx to clk120                    1.0 ns   the crossing phase must come from the same edge
+                                             after every restart
+clk120 to falling side SCLK         -2.8 ns  the falling edge ahead of the launch lies half a
+                                             clock earlier, less 1.33 ns of PLL skew
+falling to rising side SCLK         -4.1 ns  half a clock inside one SCLK (``toggle_fall`` to
+                                             ``toggle_seen``)
+clk120 to clk80, clk80 to clk120    0.0 ns   hold at the aligned edge, with no phase between them
+==================================  =======  ====================================================
+
+The check fails on a negative hold slack or on a bound that is not met. It
+cannot pass on an unread SDF entry, a cell type it does not know, a clock that
+drives no global buffer to name it by, a flip-flop without timing checks or a
+missing file. Its self-test (``make sdf``) routes a small design in two
+variants and plants faults in copies of its SDF.
+
+Crossing-count phase
+^^^^^^^^^^^^^^^^^^^^
+
+The crossing count and the ``clk_bx`` toggle are launched by ``clk_bx``
+flip-flops and captured by ``clk120`` flip-flops. Both clocks start at the
+``clk_bx`` pin:
+
+* Launch: the pin, the route to the global buffer and the primary network to
+  the launching flip-flop, then clock-to-output and the data route.
+* Capture: the pin, general routing to the reference switch LUT, the LUT,
+  general routing to CLKI of the lower-left main PLL, then the PLL and the
+  ``clk120`` network to the capturing flip-flop.
+
+The main PLL feeds back its 40 MHz CLKOS3 divider internally (``FEEDBK_PATH``
+is ``INT_OS3``, ``CLKI_DIV`` and ``CLKFB_DIV`` are 1) and every output has
+``CPHASE`` equal to ``DIV`` - 1. We therefore take the ``clk120`` edge that
+coincides with a 40 MHz edge as leaving the PLL when the reference edge reaches
+CLKI (assumed). The data then lands after the last ``clk120`` edge by::
+
+    D = (launch insertion + clock-to-output + data route
+         - reference route - clk120 insertion) modulo 8.33 ns
+
+D less the hold time must be at least 1.0 ns and D with the setup time at most
+7.0 ns. The check bounds it with these margins, all assumed:
+
+* 15 percent of the typical value of every delay (the middle of its SDF
+  triple) for voltage and temperature, or the SDF's own minimum and maximum
+  where these are wider, with the launch and capture sides at opposite ends.
+* 0.3 ns of PLL static phase error, 0.2 ns of PLL output jitter and 0.1 ns of
+  ``clk_bx`` jitter (see `External timing budgets`_).
+* 0.3 ns for the difference between the ``clk_bx`` and ``clk120`` primary
+  networks, which the SDF gives no delay.
+
+These margins add about 1.6 ns on each side of the routed spread, so the
+routed D must lie within about 2.6 to 5.4 ns. The reference route takes 6.8 to
+7.7 ns in the self-test design, which has the production pin, reference switch
+and PLL site:
+
+==========================================  ==============
+Figure (self-test design, switched)         ns
+==========================================  ==============
+clk_bx pin to the switch LUT                up to 2.83
+LUT                                         up to 0.18
+LUT to PLL CLKI                             up to 4.72
+Reference route                             6.76 to 7.72
+clk_bx pin to launch flip-flops             0.25
+PLL to capture flip-flops                   0.15
+D from the SDF                              1.11 to 2.63
+D with margins                              -0.49 to 4.25
+==========================================  ==============
+
+There the window does not fit, because the data lands too close after a
+``clk120`` edge. At 15 percent, voltage and temperature alone move the
+reference route by more than 1 ns, so the route that the placer chooses
+decides the outcome.
 
 Reset plan
 ~~~~~~~~~~

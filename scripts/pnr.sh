@@ -183,6 +183,22 @@ else
     crossing_status=2
 fi
 
+# HOLD AND EVERY CROSSING PATH
+# The routed SDF gives every register-to-register path, so hold inside each
+# clock, every path of each clock pair and the named captures of the path
+# table are checked there.
+sdf_status=0
+if [ "$place_only" = yes ]; then
+    echo "hold and crossing paths unchecked: placement only" > "$run-sdf.txt"
+elif [ -f "$run.sdf" ] && [ -f "$run-report.json" ]; then
+    python3 scripts/check_sdf.py "$run.sdf" "$run-report.json" constraints/crossings.tsv \
+        constraints/crossings_min.tsv --paths constraints/crossings_paths.tsv \
+        > "$run-sdf.txt" || sdf_status=$?
+else
+    echo "FAIL no routed SDF or no report, so hold and the crossing paths are unchecked" > "$run-sdf.txt"
+    sdf_status=2
+fi
+
 # FLOORPLAN REGIONS
 # Every constrained cell must have been placed inside its own box.
 # A placement-only run never reaches the post-route hook, so its cells are
@@ -237,23 +253,26 @@ fi
 # RESULT
 cat "$run-mode.txt" "$run-time.txt" "$run-floorplan.txt" "$run-regions.txt" "$run-utilisation.txt" \
     "$run-clocks.txt" "$run-crossings.txt" "$run-picture.txt" > "$run-result.txt"
+grep -E "^(FAIL|ok  |window|read|delays|endpoints|[0-9]+ clocks)" "$run-sdf.txt" >> "$run-result.txt" || true
 reasons=""
 fault() {
     reasons="${reasons:+$reasons, }$1"
 }
 [ "$nextpnr_status" -eq 0 ] || fault "nextpnr exited with status $nextpnr_status"
 [ "$crossing_status" -le 1 ] || fault "the crossing check could not run"
+[ "$sdf_status" -le 1 ] || fault "the hold and crossing-path check could not run"
 [ "$unchecked" -eq 0 ] || fault "$unchecked clocks have no valid constraint or result"
 [ "$region_status" -eq 0 ] || fault "a floorplan region does not hold its cells"
 [ "$picture_status" -eq 0 ] || fault "no placement picture"
 if [ "$explore" = no ]; then
     [ "$missed" -eq 0 ] || fault "$missed clock checks failed"
     [ "$crossing_status" -ne 1 ] || fault "a crossing is over its bound or not in the table"
+    [ "$sdf_status" -ne 1 ] || fault "hold or a crossing path fails in the routed SDF"
 fi
 if [ -n "$reasons" ]; then
     echo "FAIL pnr $placer seed $seed ($mode): $reasons" >> "$run-result.txt"
     cat "$run-result.txt"
     exit 1
 fi
-echo "pnr $placer seed $seed ($mode): $missed clocks missed, crossing check status $crossing_status" >> "$run-result.txt"
+echo "pnr $placer seed $seed ($mode): $missed clocks missed, crossing check status $crossing_status, SDF check status $sdf_status" >> "$run-result.txt"
 cat "$run-result.txt"
