@@ -618,8 +618,9 @@ accepted counts reach ``clk80``, and the banks read their lanes with the
 counts of the previous event of that parity. If the mark is late as well, the
 whole grid moves to phase 64, which works but leaves the block-RAM copies
 20.8 ns instead of 33.3 ns. The crossing check holds every ``clk120`` to
-``clk80`` path to 7.0 ns and cannot tell these paths apart, so the 2.8 ns
-bound is not checked on routed builds.
+``clk80`` path to 7.0 ns, so the routed SDF check holds the window timer's
+toggle sample alone to 2.8 ns through its path table
+(``constraints/crossings_paths.tsv``).
 
 Each bank copies the accepted counts and link verdicts into ``clk80`` at every
 ``clk80`` edge except the two around their change. These are the ends of
