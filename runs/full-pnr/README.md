@@ -89,6 +89,24 @@ clk120 3.79 to 3.83 ns, and clk_bx to clk120 1.14 to 1.17 ns.
   logic across the whole die, so a local copy per unit is the next step
   there.
 
+## Router comparison
+
+router2 was run once on the netlist and seed of the best router1 run
+(9809e4b, seed 2, static placer, the same LPF and nextpnr 0.11.1), with
+`--router router2` as the only change. Its placement gave the same estimates
+as router1's run. Its overused wires fell to 21,700 by iteration 10 and then
+rose again, to 53,525 at iteration 24, after about 1 h 56 min of routing, and
+the run was stopped there. router1 routed the same placement completely in
+5,456 s (1 h 31 min).
+
+| Router | Routing time | State at the end |
+|---|---|---|
+| router1 | 5,456 s | routed, clk120 112.44 MHz |
+| router2 | about 7,000 s, stopped | iteration 24, 53,525 overused wires and rising |
+
+router1 stays the flow's router (`scripts/pnr.sh --router` still offers
+both).
+
 ## What failed and what follows
 
 clk120 misses by 0.9 to 1.4 ns, and each seed names a different path:
