@@ -17,6 +17,8 @@ CASES = [
     "random",
     "reset_midstream",
     "jump_same_parity",
+    "trace_shared_touched",
+    "trace_early_count_copy",
 ]
 
 # Runs on a question the specification leaves open. They are run with

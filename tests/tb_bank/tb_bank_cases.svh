@@ -174,6 +174,52 @@ task automatic make_case(input string name);
                 add_next(index, rank % 9, 1 + draw(16383));
             empty_events(3);
 
+        end else if (name == "trace_shared_touched") begin
+            // Murphi trace b: one cell of link 0 at rank 0 in row 1, then an
+            // empty event of the other parity, whose window start must leave
+            // the first event's count alone up to window clock 38. The trace
+            // is played as found, and once more with the cell at rank 33,
+            // whose insertion ends one clock before the next window as in the
+            // three-clock window of the model.
+            first_number = 0;
+            new_event(5'h1F, index);
+            add_cell(index, 0, 1, 1, 0);
+            empty_events(1);
+            new_event(5'h1F, index);
+            for (rank = 0; rank < 33; rank = rank + 1)
+                add_next(index, 2 + rank % 16, 100 + rank);
+            add_cell(index, 35, 1, 1, 7);
+            // The bank keeps its counts apart from the touched flags, so a
+            // shared flag shows as a stale list instead: rank 35 of event 4
+            // sets row 5 in clock 1 of event 5, whose rank 2 in row 5 must
+            // not see event 3's list there.
+            new_event(5'h1F, index);
+            add_next(index, 5, 50);
+            new_event(5'h1F, index);
+            for (rank = 0; rank < 35; rank = rank + 1)
+                add_next(index, rank % 5 == 0 ? 1 : 2 + rank % 3, 200 + rank);
+            add_next(index, 5, 300);
+            new_event(5'h1F, index);
+            add_next(index, 2, 20);
+            add_next(index, 3, 20);
+            add_next(index, 5, 10);
+            empty_events(4);
+
+        end else if (name == "trace_early_count_copy") begin
+            // Murphi trace d: ranks 0 and 1 in row 1 and rank 2 in row 0, all
+            // of energy 1 from link 0, filling the model's window. Here they
+            // are ranks 33 to 35 of a full window, so that the last insertion
+            // lands in window clock 1 of the next, empty event and the count
+            // of row 0 is final only at window clock 38.
+            first_number = 0;
+            new_event(5'h1F, index);
+            for (rank = 0; rank < 33; rank = rank + 1)
+                add_next(index, 2 + rank % 16, 100 + rank);
+            add_cell(index, 165, 1, 1, 33);
+            add_cell(index, 170, 1, 1, 34);
+            add_cell(index, 175, 0, 1, 35);
+            empty_events(4);
+
         end else if (name == "all_links_fail") begin
             for (first = 0; first < 10; first = first + 1) begin
                 new_event(5'h00, index);
@@ -275,6 +321,16 @@ task automatic check_hands(input string name);
                 hand_list(2, row, -1, -1, -1, -1);
             for (row = 0; row < ROWS; row = row + 1)
                 hand_list(6, row, -1, -1, -1, -1);
+        end else if (name == "trace_shared_touched") begin
+            hand_list(0, 1, 0, -1, -1, -1);
+            hand_list(0, 0, -1, -1, -1, -1);
+            hand_list(2, 1, 33, -1, -1, -1);
+            hand_list(2, 0, -1, -1, -1, -1);
+            hand_list(4, 5, 35, -1, -1, -1);
+            hand_list(5, 5, 2, -1, -1, -1);
+        end else if (name == "trace_early_count_copy") begin
+            hand_list(0, 1, 33, 34, -1, -1);
+            hand_list(0, 0, 35, -1, -1, -1);
         end else if (name == "review_crc_after_saturated") begin
             hand_skips(0, 0);
             hand_skips(1, 22);
