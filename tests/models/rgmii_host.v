@@ -15,6 +15,8 @@ module rgmii_host #(
     input  wire       phy_reset_n
 );
 
+`include "model_seed.vh"
+
     localparam [7:0]
         K_EXEC        = 8'h01,
         K_SYNC        = 8'h02,
@@ -23,20 +25,42 @@ module rgmii_host #(
 
     localparam integer MAX_COMMANDS = 32;
     localparam integer MAX_WORDS    = 346;   // answer body of 1,392 bytes less one status word
-    localparam integer QUEUE        = 8;
-
-    // An answer must arrive within this many PHY clocks. An EXEC of six
-    // block reads from the spy window takes about 4,800, request and answer
-    // included.
-    localparam integer ANSWER_CLOCKS = 20000;
+    localparam integer QUEUE        = 16;
+    localparam integer SERIALS      = 64;
 
     reg [47:0] host_mac  = 48'h02_00_00_00_00_A1;
     reg [31:0] host_ip   = 32'hC0A8_6401;
     reg [15:0] host_port = 16'd50000;
 
     initial begin
+        seed_random($sformatf("%m"));
         rgmii_rx_ctl = 1'b0;
         rgmii_rxd    = 4'd0;
+    end
+
+    // SETTINGS
+    // An answer must arrive within answer_clocks PHY clocks. An EXEC of six
+    // block reads from the spy window takes about 4,800, request and answer
+    // included.
+    integer answer_clocks;
+    integer max_tries;
+    reg     faults;                      // network faults on, in both directions
+    reg     accept_any;                  // planted fault: answers are not matched to the request
+    integer loss_percent;
+    integer duplicate_percent;
+    integer delay_percent;
+    real    delay_low, delay_high;       // ps, a delayed datagram is held this long
+
+    initial begin
+        answer_clocks     = 20000;
+        max_tries         = 3;
+        faults            = 1'b0;
+        accept_any        = 1'b0;
+        loss_percent      = 0;
+        duplicate_percent = 0;
+        delay_percent     = 0;
+        delay_low         = 0.0;
+        delay_high        = 0.0;
     end
 
     // COMMANDS AND RESULTS
@@ -51,6 +75,8 @@ module rgmii_host #(
     reg [7:0]  result_status [0:MAX_COMMANDS-1];
     integer    result_first [0:MAX_COMMANDS-1];
     reg [31:0] result_word [0:MAX_WORDS-1];
+    real       exec_started;             // the accepted EXEC left the queue for the pins
+    integer    exec_tries;               // requests sent by the last exec
 
     // STATISTICS
     integer execs;
@@ -58,6 +84,13 @@ module rgmii_host #(
     integer retries;
     integer discarded;                   // answers that did not match the request
     integer broken;                      // board frames with a bad preamble, FCS or length
+    integer lost;                        // datagrams dropped on purpose, both directions
+    integer duplicated;
+    integer delayed;
+    integer reordered;                   // datagrams delivered ahead of an older one
+    integer request_faults;
+    integer answer_faults;
+    integer restarts;
 
     // PROTOCOL STATE
     reg [15:0] epoch;
@@ -72,11 +105,45 @@ module rgmii_host #(
         retries = 0;
         discarded = 0;
         broken = 0;
+        lost = 0;
+        duplicated = 0;
+        delayed = 0;
+        reordered = 0;
+        request_faults = 0;
+        answer_faults = 0;
+        restarts = 0;
         epoch = 16'd0;
         sequence_number = 16'd0;
         nonce = 16'h3A51;
         synced = 1'b0;
+        exec_started = 0.0;
+        exec_tries = 0;
     end
+
+    // NETWORK FAULTS
+    // One draw per datagram picks loss, duplication, delay or nothing.
+    localparam [1:0] PASS = 2'd0, LOSE = 2'd1, DUPLICATE = 2'd2, DELAY = 2'd3;
+
+    function [1:0] draw_fault(input integer dummy);
+        real draw;
+        begin
+            draw = 50.0 * (uniform() + 1.0);
+            if (!faults)
+                draw_fault = PASS;
+            else if (draw < loss_percent)
+                draw_fault = LOSE;
+            else if (draw < loss_percent + duplicate_percent)
+                draw_fault = DUPLICATE;
+            else if (draw < loss_percent + duplicate_percent + delay_percent)
+                draw_fault = DELAY;
+            else
+                draw_fault = PASS;
+        end
+    endfunction
+
+    function real draw_delay(input integer dummy);
+        draw_delay = delay_low + (delay_high - delay_low) * 0.5 * (uniform() + 1.0);
+    endfunction
 
     // CRC-32
     function [31:0] crc32_step(input [31:0] crc, input [7:0] data);
@@ -92,11 +159,14 @@ module rgmii_host #(
 
     // BOARD FRAMES
     // Taken at the pins on both edges of rgmii_tx_clk, preamble and FCS
-    // checked, and queued without them.
+    // checked, and queued without them. A queued frame is handed out from
+    // its release time on, oldest arrival first.
     reg [7:0] queue_byte [0:QUEUE-1][0:2047];
     integer   queue_length [0:QUEUE-1];
-    integer   received;
-    integer   taken;
+    reg       queue_full [0:QUEUE-1];
+    real      queue_release [0:QUEUE-1];
+    integer   queue_order [0:QUEUE-1];
+    integer   arrivals;
 
     reg [7:0] raw [0:2047];
     integer   raw_length;
@@ -105,20 +175,44 @@ module rgmii_host #(
     reg [3:0] first_nibble;
     reg       first_enable;
 
-    initial begin
-        received = 0;
-        taken = 0;
+    initial begin : queue_start
+        integer k;
+        arrivals = 0;
         raw_length = 0;
         raw_error = 1'b0;
         in_frame = 1'b0;
         first_nibble = 4'd0;
         first_enable = 1'b0;
+        for (k = 0; k < QUEUE; k = k + 1)
+            queue_full[k] = 1'b0;
     end
+
+    task keep_frame(input real ready_time);
+        integer k, free;
+        begin
+            free = -1;
+            for (k = QUEUE - 1; k >= 0; k = k - 1)
+                if (!queue_full[k])
+                    free = k;
+            if (free < 0) begin
+                broken = broken + 1;
+            end else begin
+                queue_full[free] = 1'b1;
+                queue_release[free] = ready_time;
+                queue_order[free] = arrivals;
+                arrivals = arrivals + 1;
+                queue_length[free] = raw_length - 12;
+                for (k = 0; k < raw_length - 12; k = k + 1)
+                    queue_byte[free][k] = raw[k + 8];
+            end
+        end
+    endtask
 
     task close_frame;
         integer k;
         reg [31:0] crc;
         reg        good;
+        reg [1:0]  fault;
         begin
             good = raw_length >= 72 && raw_length <= 1526 && !raw_error && raw[7] == 8'hD5;
             for (k = 0; k < 7; k = k + 1)
@@ -130,14 +224,25 @@ module rgmii_host #(
                     crc = crc32_step(crc, raw[k]);
                 good = {raw[raw_length - 1], raw[raw_length - 2], raw[raw_length - 3], raw[raw_length - 4]} == ~crc;
             end
-            if (!good || received - taken >= QUEUE) begin
+            fault = draw_fault(0);
+            if (good && fault != PASS)
+                answer_faults = answer_faults + 1;
+            if (!good)
                 broken = broken + 1;
-            end else begin
-                queue_length[received % QUEUE] = raw_length - 12;
-                for (k = 0; k < raw_length - 12; k = k + 1)
-                    queue_byte[received % QUEUE][k] = raw[k + 8];
-                received = received + 1;
-            end
+            else
+                case (fault)
+                    LOSE: lost = lost + 1;
+                    DUPLICATE: begin
+                        duplicated = duplicated + 1;
+                        keep_frame($realtime);
+                        keep_frame($realtime + draw_delay(0));
+                    end
+                    DELAY: begin
+                        delayed = delayed + 1;
+                        keep_frame($realtime + draw_delay(0));
+                    end
+                    default: keep_frame($realtime);
+                endcase
         end
     endtask
 
@@ -247,6 +352,68 @@ module rgmii_host #(
         end
     endtask
 
+    // OUTGOING QUEUE
+    // Requests wait here until their release time and leave one at a time
+    // on the pins, earliest release first. Every request has a serial number
+    // so that the caller can find when it went out.
+    reg [7:0] out_byte [0:QUEUE-1][0:2047];
+    integer   out_length [0:QUEUE-1];
+    reg       out_full [0:QUEUE-1];
+    real      out_release [0:QUEUE-1];
+    integer   out_serial [0:QUEUE-1];
+    integer   serials;
+    real      serial_started [0:SERIALS-1];
+
+    initial begin : out_start
+        integer k;
+        serials = 0;
+        for (k = 0; k < QUEUE; k = k + 1)
+            out_full[k] = 1'b0;
+    end
+
+    task queue_copy(input real send_time, input integer serial);
+        integer k, free;
+        begin
+            free = -1;
+            for (k = QUEUE - 1; k >= 0; k = k - 1)
+                if (!out_full[k])
+                    free = k;
+            if (free < 0)
+                $fatal(1, "%m: more than %0d requests waiting to be sent", QUEUE);
+            out_full[free] = 1'b1;
+            out_release[free] = send_time;
+            out_serial[free] = serial;
+            out_length[free] = frame_length;
+            for (k = 0; k < frame_length; k = k + 1)
+                out_byte[free][k] = frame[k];
+        end
+    endtask
+
+    task queue_request(input real send_time, output integer serial);
+        reg [1:0] fault;
+        begin
+            serial = serials;
+            serials = serials + 1;
+            serial_started[serial % SERIALS] = -1.0;
+            fault = draw_fault(0);
+            if (fault != PASS)
+                request_faults = request_faults + 1;
+            case (fault)
+                LOSE: lost = lost + 1;
+                DUPLICATE: begin
+                    duplicated = duplicated + 1;
+                    queue_copy(send_time, serial);
+                    queue_copy(send_time + draw_delay(0), serial);
+                end
+                DELAY: begin
+                    delayed = delayed + 1;
+                    queue_copy(send_time + draw_delay(0), serial);
+                end
+                default: queue_copy(send_time, serial);
+            endcase
+        end
+    endtask
+
     // Data is centred on rgmii_rx_clk as from a PHY with its clock delay
     task put_byte(input [7:0] value, input valid);
         begin
@@ -261,25 +428,59 @@ module rgmii_host #(
         end
     endtask
 
-    task send_request;
+    task send_queued(input integer slot);
         integer k;
         reg [31:0] fcs;
         begin
             fcs = 32'hFFFF_FFFF;
-            for (k = 0; k < frame_length; k = k + 1)
-                fcs = crc32_step(fcs, frame[k]);
+            for (k = 0; k < out_length[slot]; k = k + 1)
+                fcs = crc32_step(fcs, out_byte[slot][k]);
             fcs = ~fcs;
+            if (serial_started[out_serial[slot] % SERIALS] < 0.0)
+                serial_started[out_serial[slot] % SERIALS] = $realtime;
             for (k = 0; k < 7; k = k + 1)
                 put_byte(8'h55, 1'b1);
             put_byte(8'hD5, 1'b1);
-            for (k = 0; k < frame_length; k = k + 1)
-                put_byte(frame[k], 1'b1);
+            for (k = 0; k < out_length[slot]; k = k + 1)
+                put_byte(out_byte[slot][k], 1'b1);
             for (k = 0; k < 4; k = k + 1)
                 put_byte(fcs[8 * k +: 8], 1'b1);
             for (k = 0; k < 12; k = k + 1)
                 put_byte(8'h00, 1'b0);
         end
     endtask
+
+    // The PHY passes nothing while phy_reset_n is low, nor for 100 clocks
+    // after it rises.
+    integer phy_up_clocks;
+
+    initial phy_up_clocks = 0;
+
+    always @(posedge rgmii_rx_clk)
+        if (phy_reset_n !== 1'b1)
+            phy_up_clocks <= 0;
+        else if (phy_up_clocks < 100)
+            phy_up_clocks <= phy_up_clocks + 1;
+
+    initial forever begin : sender
+        integer k, pick, older;
+        @(posedge rgmii_rx_clk);
+        pick = -1;
+        if (phy_up_clocks >= 100)
+            for (k = 0; k < QUEUE; k = k + 1)
+                if (out_full[k] && out_release[k] <= $realtime
+                    && (pick < 0 || out_release[k] < out_release[pick]))
+                    pick = k;
+        if (pick >= 0) begin
+            older = 0;
+            for (k = 0; k < QUEUE; k = k + 1)
+                if (out_full[k] && out_serial[k] < out_serial[pick])
+                    older = 1;
+            reordered = reordered + older;
+            send_queued(pick);
+            out_full[pick] = 1'b0;
+        end
+    end
 
     // ANSWERS
     // Only an IPv4 UDP datagram from the register port to this host counts
@@ -297,20 +498,29 @@ module rgmii_host #(
     endfunction
 
     task next_answer(output got);
-        integer waited, k, slot;
+        integer waited, k, pick, older;
         begin
             got = 1'b0;
             waited = 0;
-            while (!got && waited < ANSWER_CLOCKS) begin
-                if (received == taken) begin
+            while (!got && waited < answer_clocks) begin
+                pick = -1;
+                for (k = 0; k < QUEUE; k = k + 1)
+                    if (queue_full[k] && queue_release[k] <= $realtime
+                        && (pick < 0 || queue_order[k] < queue_order[pick]))
+                        pick = k;
+                if (pick < 0) begin
                     @(posedge rgmii_rx_clk);
                     waited = waited + 1;
                 end else begin
-                    slot = taken % QUEUE;
-                    answer_length = queue_length[slot];
+                    older = 0;
+                    for (k = 0; k < QUEUE; k = k + 1)
+                        if (queue_full[k] && queue_order[k] < queue_order[pick])
+                            older = 1;
+                    reordered = reordered + older;
+                    answer_length = queue_length[pick];
                     for (k = 0; k < answer_length; k = k + 1)
-                        answer[k] = queue_byte[slot][k];
-                    taken = taken + 1;
+                        answer[k] = queue_byte[pick][k];
+                    queue_full[pick] = 1'b0;
                     got = answer_length >= 50 && answer16(12) == 16'h0800 && answer[23] == 8'd17
                           && answer32(30) == host_ip && answer16(34) == REGISTER_PORT
                           && answer16(36) == host_port;
@@ -324,12 +534,26 @@ module rgmii_host #(
     // SYNC
     // The host adopts the epoch and next number of the answer that carries
     // the nonce it sent, and drops every other answer.
+    // A caller may set next_send_time to hold back the next request that is
+    // sent at once.
+    real next_send_time;
+
+    initial next_send_time = 0.0;
+
+    function real send_time_now(input integer dummy);
+        begin
+            send_time_now = next_send_time > $realtime ? next_send_time : $realtime;
+            next_send_time = 0.0;
+        end
+    endfunction
+
     task sync_board(output ok);
-        reg got;
+        reg     got;
+        integer serial;
         begin
             nonce = nonce + 16'd1;
             build_request(K_SYNC);
-            send_request;
+            queue_request(send_time_now(0), serial);
             syncs = syncs + 1;
             ok = 1'b0;
             got = 1'b1;
@@ -350,33 +574,34 @@ module rgmii_host #(
     // EXEC
     // A request that gets no matching answer is sent again under the next
     // number after a SYNC, which the protocol allows because every command
-    // here is idempotent.
-    task exec(output ok);
+    // here is idempotent. The first try leaves at release_time or at once.
+    task exec_at(input real release_time, output ok);
         reg     got, accepted, sync_ok;
-        integer tries, k, offset, words, word_index;
+        integer tries, k, offset, words, word_index, serial;
         begin
             ok = 1'b0;
             tries = 0;
-            while (!ok && tries < 3) begin
+            while (!ok && tries < max_tries) begin
                 if (!synced) begin
                     sync_board(sync_ok);
                 end
                 if (synced) begin
                     build_request(K_EXEC);
-                    send_request;
+                    queue_request(tries == 0 && release_time > $realtime ? release_time : $realtime, serial);
                     execs = execs + 1;
                     accepted = 1'b0;
                     got = 1'b1;
                     while (!accepted && got) begin
                         next_answer(got);
-                        accepted = got && answer[42] == K_EXEC_ANSWER && answer16(44) == epoch
-                                   && answer16(46) == sequence_number && answer16(48) == nonce;
+                        accepted = got && answer[42] == K_EXEC_ANSWER && (accept_any || answer16(44) == epoch
+                                   && answer16(46) == sequence_number && answer16(48) == nonce);
                         if (got && !accepted)
                             discarded = discarded + 1;
                     end
                     if (accepted) begin
                         sequence_number = sequence_number + 16'd1;
                         answer_status = answer[43];
+                        exec_started = serial_started[serial % SERIALS];
                         ok = 1'b1;
                     end else begin
                         synced = 1'b0;
@@ -385,6 +610,7 @@ module rgmii_host #(
                 end
                 tries = tries + 1;
             end
+            exec_tries = tries;
 
             // Results
             offset = 50;
@@ -409,6 +635,38 @@ module rgmii_host #(
         end
     endtask
 
+    task exec(output ok);
+        exec_at(0.0, ok);
+    endtask
+
+    // An EXEC that is never answered, such as one that sets the host soft
+    // reset. The host forgets it and syncs before the next request.
+    task send_unanswered;
+        integer serial;
+        begin
+            build_request(K_EXEC);
+            queue_request($realtime, serial);
+            execs = execs + 1;
+            synced = 1'b0;
+        end
+    endtask
+
+    // RESTART
+    // A new run of the host program forgets epoch, number and nonce, and its
+    // nonce counter starts from a random value. Datagrams of the old run
+    // still in flight stay in flight.
+    task restart;
+        reg [31:0] draw;
+        begin
+            draw = $random(random_state);
+            nonce = draw[15:0];
+            epoch = 16'd0;
+            sequence_number = 16'd0;
+            synced = 1'b0;
+            restarts = restarts + 1;
+        end
+    endtask
+
     // COMMAND LIST
     task clear;
         commands = 0;
@@ -424,13 +682,10 @@ module rgmii_host #(
         end
     endtask
 
-    // The PHY keeps its link down while phy_reset_n is low
+    // Callers that must not time out on the PHY reset wait for it here
     task wait_phy;
-        begin
-            while (phy_reset_n !== 1'b1)
-                @(posedge rgmii_rx_clk);
-            repeat (100) @(posedge rgmii_rx_clk);
-        end
+        while (phy_up_clocks < 100)
+            @(posedge rgmii_rx_clk);
     endtask
 
 endmodule

@@ -4,6 +4,7 @@ import concurrent.futures
 import os
 import pathlib
 import re
+import shlex
 import shutil
 import subprocess
 import sys
@@ -98,11 +99,13 @@ def design_sources(rtl, top_dir):
     return sources, sorted(str(p) for p in rtl.iterdir() if p.is_dir())
 
 
-def build(simulator, top, build_dir, rtl, top_dir, jobs):
+def build(simulator, top, build_dir, rtl, top_dir, jobs, coverage=False, extra=()):
     sources, includes = design_sources(rtl, top_dir) if top == "tb_top" else (
         sorted(str(p) for p in (rtl / "io").glob("*.v")), [])
     models = [str(MODELS / name) for name in MODEL_FILES]
     files = models + sources + [str(TESTBENCH / f"{top}.v")]
+    if top == "tb_top":
+        files.insert(-1, str(TESTBENCH / "ram_crossings.v"))
     include_dirs = includes + [str(TESTBENCH), str(MODELS)]
     out = build_dir / simulator / top
     shutil.rmtree(out, ignore_errors=True)
@@ -117,6 +120,9 @@ def build(simulator, top, build_dir, rtl, top_dir, jobs):
         # small enough to compile in well under a minute.
         arguments = ["verilator", "--binary", "--timing", "--unroll-count", "4", "--build-jobs", str(jobs),
                      "-Wall", "-Wno-fatal"] + VERILATOR_WAIVERS
+        if coverage:
+            arguments.append("--coverage-line")
+        arguments += list(extra)
         arguments += [f"-I{path}" for path in include_dirs]
         arguments += ["--top-module", top, "-Mdir", str(out / "obj")] + files
         binary = [str(out / "obj" / f"V{top}")]
@@ -148,10 +154,12 @@ def expected_files(build_dir, cases):
     return out
 
 
-def execute(run, binary, build_dir, expected, simulator, timeout, seed):
+def execute(run, binary, build_dir, expected, simulator, timeout, seed, coverage=False):
     arguments = list(binary)
     if simulator == "verilator":
         arguments.append("+verilator+quiet")
+        if coverage:
+            arguments.append(f"+verilator+coverage+file+{build_dir / simulator / run.name}.dat")
     if run.case:
         arguments += [f"+case={STIMULUS / run.case}.case", f"+expected={expected / run.case}.exp"]
     arguments += run.plusargs + [f"+seed={seed}"]
@@ -195,7 +203,13 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds per run")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--cases", type=pathlib.Path, help="folder of the case files, tests/cases/stimulus by default")
+    parser.add_argument("--coverage", action="store_true", help="Verilator line coverage, one file per run")
+    parser.add_argument("--verilator-flags", default="", help="more Verilator build flags, in one string")
     arguments = parser.parse_args()
+    global STIMULUS
+    if arguments.cases:
+        STIMULUS = arguments.cases.resolve()
 
     for tool in ("iverilog", "vvp", "verilator"):
         if shutil.which(tool) is None:
@@ -224,7 +238,7 @@ def main():
         binaries = {}
         for top in sorted({run.top for run in runs}):
             binaries[top] = build(arguments.simulator, top, build_dir, arguments.rtl.resolve(), arguments.top_dir,
-                                  arguments.jobs)
+                                  arguments.jobs, arguments.coverage, shlex.split(arguments.verilator_flags))
     except (OSError, RuntimeError) as error:
         print(error)
         return 1
@@ -237,7 +251,8 @@ def main():
                 results.append((run, False, None, None, 0.0, "build failed", None))
                 continue
             futures.append(pool.submit(execute, run, binaries[run.top], build_dir, expected,
-                                       arguments.simulator, arguments.timeout, arguments.seed))
+                                       arguments.simulator, arguments.timeout, arguments.seed,
+                                       arguments.coverage))
         for future in concurrent.futures.as_completed(futures):
             results.append(future.result())
 

@@ -11,7 +11,7 @@ module tb_top;
     localparam real    FRAME_TIME    = 18.0 * CROSSING;
     localparam real    UNIT_INTERVAL = CROSSING / 12.0;
     localparam real    LATENCY_LIMIT = 48.0 * CROSSING;
-    localparam integer MAX_EVENTS    = 64;
+    localparam integer MAX_EVENTS    = 1024;
     localparam integer MAX_WRITES    = 4096;
     localparam integer SLOTS         = 1024;
     localparam [15:0]  MARKER        = 16'hC5A3;
@@ -81,6 +81,92 @@ module tb_top;
         end
     end
 
+    // FORMATTER WALK AGAINST BLOCK-RAM WRITES
+    // A list that a bank writes into the copy after the formatter's walk has
+    // begun and before the walk reads it reaches the frame in place of the
+    // event's own list. Each such read for a valid frame is counted with the
+    // walk's event number, and no run may have one.
+    reg [127:0] walk_written [0:15];
+    integer     walk_hits;
+    integer     walk_hit_number;
+    real        walk_hit_time;
+
+    initial begin
+        walk_hits = 0;
+        walk_hit_number = -1;
+        walk_hit_time = 0.0;
+    end
+
+    // A re-synchronization clears the captured event's valid bit, and a
+    // frame that has started stays valid on the links.
+    function walk_for_valid_frame();
+        walk_for_valid_frame = `TB_WALK_FRAME_VALID || (`TB_FRAME_VALID && `TB_FRAME_NUMBER == `TB_WALK_NUMBER);
+    endfunction
+
+    genvar walk_bank;
+    generate
+        for (walk_bank = 0; walk_bank < 16; walk_bank = walk_bank + 1) begin : walk_checks
+            initial walk_written[walk_bank] = 128'd0;
+
+            always @(posedge dut.clk80)
+                if (`TB_COPY_WRITE(walk_bank))
+                    walk_written[walk_bank][`TB_COPY_ADDRESS(walk_bank)] = 1'b1;
+
+            always @(posedge dut.clk120) begin
+                if (`TB_WALK_BEGIN(walk_bank))
+                    walk_written[walk_bank] = 128'd0;
+                else if (`TB_WALK_READ(walk_bank) && walk_for_valid_frame()
+                         && walk_written[walk_bank][`TB_WALK_ADDRESS(walk_bank)]) begin
+                    walk_hits = walk_hits + 1;
+                    walk_hit_number = {24'd0, `TB_WALK_NUMBER};
+                    walk_hit_time = $realtime;
+                end
+            end
+        end
+    endgenerate
+
+    // The formatter's state at the last re-synchronization
+    integer resyncs_seen;
+    integer resync_frame_number;
+    reg     resync_frame_valid;
+    reg     resync_walking;
+    real    resync_walk_clocks;          // clk120 clocks from the last walk's begin
+    real    walk_begin_time;
+
+    always @(posedge dut.clk120)
+        if (`TB_WALK_BEGIN(0))
+            walk_begin_time = $realtime;
+
+    initial resyncs_seen = 0;
+
+    always @(posedge dut.clk120)
+        if (`TB_RESYNC) begin : resync_state
+            integer bank;
+            resyncs_seen = resyncs_seen + 1;
+            resync_frame_number = {24'd0, `TB_FRAME_NUMBER};
+            resync_frame_valid = `TB_FRAME_VALID;
+            resync_walk_clocks = ($realtime - walk_begin_time) / (CROSSING / 3.0);
+            resync_walking = 1'b0;
+            for (bank = 0; bank < 16; bank = bank + 1)
+                if (walk_active(bank))
+                    resync_walking = 1'b1;
+        end
+
+    function walk_active(input integer bank);
+        case (bank)
+            0: walk_active = `TB_WALK_ACTIVE(0);    1: walk_active = `TB_WALK_ACTIVE(1);
+            2: walk_active = `TB_WALK_ACTIVE(2);    3: walk_active = `TB_WALK_ACTIVE(3);
+            4: walk_active = `TB_WALK_ACTIVE(4);    5: walk_active = `TB_WALK_ACTIVE(5);
+            6: walk_active = `TB_WALK_ACTIVE(6);    7: walk_active = `TB_WALK_ACTIVE(7);
+            8: walk_active = `TB_WALK_ACTIVE(8);    9: walk_active = `TB_WALK_ACTIVE(9);
+            10: walk_active = `TB_WALK_ACTIVE(10);  11: walk_active = `TB_WALK_ACTIVE(11);
+            12: walk_active = `TB_WALK_ACTIVE(12);  13: walk_active = `TB_WALK_ACTIVE(13);
+            14: walk_active = `TB_WALK_ACTIVE(14);  default: walk_active = `TB_WALK_ACTIVE(15);
+        endcase
+    endfunction
+
+    ram_crossings ram_crossings ();
+
     // RESULTS
     integer passed;
     integer failed;
@@ -128,6 +214,7 @@ module tb_top;
     integer selftest_corrupt;            // case event whose output the self-test spoils
     real    selftest_shift;              // ps added to the self-test outputs from case event 3 on
     integer spy_k;                       // events recorded after the spy trigger
+    reg     latency_list;                // print the latency of every frame
 
     initial begin
         seed_random($sformatf("%m"));
@@ -151,6 +238,7 @@ module tb_top;
         selftest_corrupt  = plusarg_or("selftest_corrupt", -1);
         selftest_shift    = plusarg_or("selftest_shift_ps", 0);
         spy_k             = plusarg_or("spy_k", 30);
+        latency_list      = $test$plusargs("latency_list");
     end
 
     // BOARD CLOCKS
@@ -370,6 +458,12 @@ module tb_top;
         end
     endfunction
 
+    // With +swap_pages every table line and page line names the other page,
+    // so the case runs on page 1 and page 0 stays empty.
+    reg swap_pages;
+
+    initial swap_pages = $test$plusargs("swap_pages");
+
     task read_case;
         integer link_index, word_index, page_index, entry_index, frame_link;
         reg [63:0] value;
@@ -390,12 +484,14 @@ module tb_top;
                     entry_index = read_decimal("table entry", case_path);
                     value = read_hex("table value", case_path);
                     write_link[writes] = link_index;
-                    write_page[writes] = page_index;
+                    write_page[writes] = swap_pages ? 1 - page_index : page_index;
                     write_entry[writes] = entry_index;
                     write_value[writes] = value[35:0];
                     writes = writes + 1;
                 end else if (token == "page") begin
                     case_page[case_events] = read_decimal("page", case_path);
+                    if (swap_pages)
+                        case_page[case_events] = 1 - case_page[case_events];
                 end else if (token == "event") begin
                     if (case_events == MAX_EVENTS)
                         $fatal(1, "%0s: more than %0d events", case_path, MAX_EVENTS);
@@ -463,60 +559,102 @@ module tb_top;
     endtask
 
     // REGISTER ACCESS
-    reg        bus_busy;
-    reg        bus_write;
-    reg [31:0] bus_address;
-    reg [31:0] bus_data;
+    // Every transfer is an EXEC of the host model on the RGMII pins, and one
+    // process at a time owns the host. Idempotent commands only, because the
+    // host model sends a request again after a time-out.
+    reg     host_busy;
+    real    host_delay_low, host_delay_high;   // ps, a one-command EXEC from its send to the decoder request
+    integer host_delay_samples;
+    real    decoder_request_time;
+    reg [31:0] decoder_request_address;
 
-    initial bus_busy = 1'b0;
+    initial begin
+        host_busy = 1'b0;
+        host_delay_samples = 0;
+        host_delay_low = 0.0;
+        host_delay_high = 0.0;
+        decoder_request_time = 0.0;
+        decoder_request_address = 32'd0;
+    end
 
-    // Request lines are forced just after a host clock edge, so the decoder
-    // samples them on the next edge without a race.
-    task automatic bus_access(input write, input [31:0] address, input [31:0] data,
-                              output [31:0] read_data, output [1:0] status);
-        integer waited;
+    // Probe of the decoder input, which the host port drives
+    always @(posedge `TB_HOST_CLOCK)
+        if (`TB_HOST_REQUEST) begin
+            decoder_request_time = $realtime;
+            decoder_request_address = `TB_HOST_ADDRESS;
+        end
+
+    task host_lock;
         begin
-            while (bus_busy)
-                @(posedge `TB_HOST_CLOCK);
-            bus_busy = 1'b1;
-            @(posedge `TB_HOST_CLOCK);
-            #100;
-            bus_write = write;
-            bus_address = address;
-            bus_data = data;
-            force `TB_HOST_WRITE = bus_write;
-            force `TB_HOST_ADDRESS = bus_address;
-            force `TB_HOST_WRITE_DATA = bus_data;
-            force `TB_HOST_REQUEST = 1'b1;
-            @(posedge `TB_HOST_CLOCK);
-            #100;
-            force `TB_HOST_REQUEST = 1'b0;
-            waited = 0;
-            while (!`TB_HOST_ACK && waited < 256) begin
-                @(posedge `TB_HOST_CLOCK);
-                #100;
-                waited = waited + 1;
-            end
-            if (!`TB_HOST_ACK) begin
-                check(1'b0, $sformatf("no answer to the register access at %h", address));
-                read_data = 32'd0;
-                status = `TB_STATUS_NO_TARGET;
-            end else begin
-                read_data = `TB_HOST_READ_DATA;
-                status = `TB_HOST_STATUS;
-            end
-
-            // The host port drives the lines again between accesses
-            release `TB_HOST_REQUEST;
-            release `TB_HOST_WRITE;
-            release `TB_HOST_ADDRESS;
-            release `TB_HOST_WRITE_DATA;
-            bus_busy = 1'b0;
+            while (host_busy)
+                @(posedge rgmii_rx_clk);
+            host_busy = 1'b1;
         end
     endtask
 
-    // A refused table write is answered with status ok and read data 1, so
-    // the read data of every write must be zero as well.
+    task host_unlock;
+        begin
+            host_busy = 1'b0;
+        end
+    endtask
+
+    // The caller owns the host and has filled the command list
+    task automatic host_exec_at(input string what, input real send_time, output ok);
+        begin
+            register_host.exec_at(send_time, ok);
+            check(ok && register_host.answer_status == 8'h00,
+                  $sformatf("%0s answered over the host port (header status %0d, %0d tries)",
+                            what, register_host.answer_status, register_host.exec_tries));
+            ok = ok && register_host.answer_status == 8'h00;
+        end
+    endtask
+
+    task automatic host_exec(input string what);
+        reg ok;
+        host_exec_at(what, 0.0, ok);
+    endtask
+
+    // A one-command write that ran at the first try, with the network
+    // faults off, gives a sample of the delay from its send to the decoder
+    // request.
+    task automatic take_host_delay(input [31:0] address);
+        real delay;
+        begin
+            delay = decoder_request_time - register_host.exec_started;
+            if (register_host.exec_tries == 1 && decoder_request_address == address && !register_host.faults
+                && register_host.exec_started > 0.0 && delay > 0.0) begin
+                if (host_delay_samples == 0 || delay < host_delay_low)
+                    host_delay_low = delay;
+                if (host_delay_samples == 0 || delay > host_delay_high)
+                    host_delay_high = delay;
+                host_delay_samples = host_delay_samples + 1;
+            end
+        end
+    endtask
+
+    task automatic bus_access(input write, input [31:0] address, input [31:0] data,
+                              output [31:0] read_data, output [1:0] status);
+        reg ok;
+        begin
+            host_lock;
+            register_host.clear;
+            register_host.add(write ? 8'd2 : 8'd1, 8'd0, address, data);
+            host_exec_at($sformatf("%0s of %h", write ? "write" : "read", address), 0.0, ok);
+            if (ok && register_host.result_status[0] != 8'hFF) begin
+                read_data = register_host.result_word[0];
+                status = register_host.result_status[0][1:0];
+                if (write)
+                    take_host_delay(address);
+            end else begin
+                read_data = 32'd0;
+                status = `TB_STATUS_NO_TARGET;
+            end
+            host_unlock;
+        end
+    endtask
+
+    // A refused table write is answered with read data 1, so the read data
+    // of every write must be zero as well.
     task automatic register_write(input [31:0] address, input [31:0] data);
         reg [31:0] answer;
         reg [1:0]  status;
@@ -527,26 +665,98 @@ module tb_top;
         end
     endtask
 
-    task automatic table_write(input integer index);
+    task automatic host_read(input [31:0] address, output [31:0] value);
+        reg [1:0] status;
         begin
-            register_write(`TB_TABLE_ENTRY(write_link[index], write_page[index], write_entry[index]),
-                           write_value[index][31:0]);
-            register_write(`TB_TABLE_ENTRY(write_link[index], write_page[index], write_entry[index]) + 32'd4,
-                           {28'd0, write_value[index][35:32]});
+            bus_access(1'b0, address, 32'd0, value, status);
+            check(status == `TB_STATUS_OK,
+                  $sformatf("read of %h over the host port has status %0d", address, status));
+        end
+    endtask
+
+    task automatic host_write(input [31:0] address, input [31:0] data);
+        register_write(address, data);
+    endtask
+
+    // TIMED WRITE
+    // The write is released so that it reaches the decoder at land_time,
+    // from the shortest delay measured on earlier one-command writes. Faults are off
+    // for it, because a retry would land a microsecond late. The caller owns
+    // the host.
+    task automatic timed_write(input [31:0] address, input [31:0] data, input real land_time,
+                               output real landed);
+        reg  ok, faults;
+        real send_time;
+        begin
+            send_time = land_time - host_delay_low;
+            check(host_delay_samples > 0, "no host delay measured before a timed write");
+            check(send_time > $realtime, $sformatf("timed write to %h released %0.1f ns too late", address,
+                                                 ($realtime - send_time) / 1000.0));
+            faults = register_host.faults;
+            register_host.faults = 1'b0;
+            register_host.clear;
+            register_host.add(8'd2, 8'd0, address, data);
+            host_exec_at($sformatf("timed write of %h to %h", data, address), send_time, ok);
+            register_host.faults = faults;
+            check(ok && register_host.result_status[0] == 8'd0 && register_host.result_word[0] == 32'd0,
+                  $sformatf("timed write of %h to %h has status %0d, data %h", data, address,
+                            register_host.result_status[0], register_host.result_word[0]));
+            check(decoder_request_address == address,
+                  $sformatf("timed write to %h reached the decoder as %h", address, decoder_request_address));
+            landed = decoder_request_time;
+        end
+    endtask
+
+    // Table entries first to last-1 of one page (or any page for -1), 16
+    // entries of two writes per EXEC. An entry takes effect with its high
+    // word, so a retried EXEC writes the same entries again.
+    task automatic table_writes(input integer first, input integer last, input integer page);
+        integer index, entries, command;
+        reg     ok;
+        begin
+            index = first;
+            while (index < last) begin
+                host_lock;
+                register_host.clear;
+                entries = 0;
+                while (index < last && entries < 16) begin
+                    if (page < 0 || write_page[index] == page) begin
+                        register_host.add(8'd2, 8'd0, `TB_TABLE_ENTRY(write_link[index], write_page[index],
+                                                                      write_entry[index]), write_value[index][31:0]);
+                        register_host.add(8'd2, 8'd0, `TB_TABLE_ENTRY(write_link[index], write_page[index],
+                                                                      write_entry[index]) + 32'd4,
+                                          {28'd0, write_value[index][35:32]});
+                        entries = entries + 1;
+                    end
+                    index = index + 1;
+                end
+                if (entries > 0) begin
+                    host_exec_at($sformatf("table writes up to line %0d", index - 1), 0.0, ok);
+                    for (command = 0; command < 2 * entries; command = command + 1)
+                        check(register_host.result_status[command] == 8'd0 && register_host.result_word[command] == 32'd0,
+                              $sformatf("table write to %h has status %0d, data %h",
+                                        register_host.command_address[command], register_host.result_status[command],
+                                        register_host.result_word[command]));
+                end
+                host_unlock;
+            end
         end
     endtask
 
     task automatic links_locked(output all_locked);
         integer link_index;
-        reg [31:0] data;
-        reg [1:0]  status;
+        reg     ok;
         begin
-            all_locked = 1'b1;
-            for (link_index = 0; link_index < 5; link_index = link_index + 1) begin
-                bus_access(1'b0, `TB_LINK_STATUS(link_index), 32'd0, data, status);
-                if (status != `TB_STATUS_OK || !data[0])
+            host_lock;
+            register_host.clear;
+            for (link_index = 0; link_index < 5; link_index = link_index + 1)
+                register_host.add(8'd1, 8'd0, `TB_LINK_STATUS(link_index), 32'd0);
+            host_exec_at("link status reads", 0.0, ok);
+            all_locked = ok;
+            for (link_index = 0; link_index < 5; link_index = link_index + 1)
+                if (register_host.result_status[link_index] != 8'd0 || !register_host.result_word[link_index][0])
                     all_locked = 1'b0;
-            end
+            host_unlock;
         end
     endtask
 
@@ -593,6 +803,7 @@ module tb_top;
     // SLOTS
     // A slot is one frame period of the input links, numbered from power-up.
     real    slot_time [0:SLOTS-1];       // first bit of word 0, earliest link
+    real    slot_start_time [0:SLOTS-1]; // when the slot's frames were taken
     real    slot_link_time [0:SLOTS-1][0:4];
     reg [1:0] slot_kind [0:SLOTS-1];
     integer slot_case [0:SLOTS-1];
@@ -600,6 +811,7 @@ module tb_top;
     reg [4:0] slot_error_allowed [0:SLOTS-1];
     reg [3:0] slot_received [0:SLOTS-1];
     reg       slot_free_running [0:SLOTS-1];   // sent before the board's first counter reset
+    reg       slot_void [0:SLOTS-1];           // in flight at a re-synchronization, sent idle
     reg [3:0] slot_output_seen [0:SLOTS-1];      // any output frame with a good CRC, checked or not
     reg [863:0] received_frame [0:SLOTS-1][0:3];
 
@@ -649,6 +861,9 @@ module tb_top;
             if (latency_count == 0 || latency > latency_high)
                 latency_high = latency;
             latency_count = latency_count + 1;
+            if (latency_list)
+                $display("latency of slot %0d case event %0d output link %0d: %0.1f ps", slot,
+                         slot_case[slot % SLOTS], link_index, latency);
             check(absolute(steady - latency_first[link_index]) <= latency_tolerance,
                   $sformatf("latency less the PLL phase %0.0f ps in slot %0d on output link %0d, first was %0.0f ps",
                             steady, slot, link_index, latency_first[link_index]));
@@ -668,6 +883,23 @@ module tb_top;
     real    largest_gap [0:3];
     reg [3:0] grid_move;                 // output links that may show the gap of a grid move
     integer   grid_move_slot;
+
+    // Slots around a re-synchronization that moves the grid, whose frames
+    // are only counted and must be whole
+    integer quiet_from_slot, quiet_to_slot;
+    integer quiet_frames;
+
+    initial begin
+        quiet_from_slot = -1;
+        quiet_to_slot = -1;
+        quiet_frames = 0;
+    end
+
+    function in_quiet_window(input integer best);
+        in_quiet_window = quiet_from_slot >= 0
+                          && ((best >= quiet_from_slot && best <= quiet_to_slot)
+                              || (best < 0 && slots >= quiet_from_slot && slots <= quiet_to_slot + 8));
+    endfunction
 
     function integer first_difference(input [863:0] wanted, input [863:0] got);
         integer index;
@@ -725,6 +957,10 @@ module tb_top;
 
             if ((loopback && arrival < check_after) || (!loopback && (best < 0 ? slots : best) < check_from_slot)) begin
                 early_frames = early_frames + 1;
+            end else if (in_quiet_window(best)) begin
+                quiet_frames = quiet_frames + 1;
+                check(crc_ok, $sformatf("frame with a bad CRC around a re-synchronization on output link %0d",
+                                        link_index));
             end else if (!crc_ok && disturbed) begin
                 cut_frames = cut_frames + 1;
             end else begin
@@ -796,7 +1032,7 @@ module tb_top;
     // except one sent while the board ran unsynchronized, whose frame can
     // fall into the gap of the grid move.
     task check_complete(input integer slot);
-        if (slot_kind[slot % SLOTS] == PLAYED && !slot_free_running[slot % SLOTS])
+        if (slot_kind[slot % SLOTS] == PLAYED && !slot_free_running[slot % SLOTS] && !slot_void[slot % SLOTS])
             check(slot_received[slot % SLOTS] == 4'hF,
                   $sformatf("case event %0d (slot %0d) got frames on output links %b only",
                             slot_case[slot % SLOTS], slot, slot_received[slot % SLOTS]));
@@ -855,6 +1091,7 @@ module tb_top;
                 if (next_number == wanted) begin
                     next_kind = PLAYED;
                     next_case = case_index;
+                    last_case_slot = slots;
                     case_index = case_index + 1;
                     if (case_index == pause_after + 1) begin
                         hold_case = 1'b1;
@@ -893,19 +1130,111 @@ module tb_top;
         end
     endtask
 
-    // The page select of a case event is written in the slot before it, late
-    // enough that the board has started the previous event on the old page,
-    // and it must be done before that slot ends.
+    // The page select of a case event must reach the board 200 ns into the
+    // slot before it, after the board has started the previous event on the
+    // old page. A datagram takes longer than that to arrive, so the request
+    // is made a few slots ahead, for a target slot whose start is known, and
+    // the write is released to land there. The case event is held until the
+    // target slot has started.
     integer write_request;
     integer page_request;
-    integer page_slot;
+    integer page_target;                 // slot in which the page select lands
+    integer page_lead;                   // slots between the send decision and the target
+    integer pages_landed;
+    integer page_previous_slot;          // slot of the case event before it
+    real    page_offset_low, page_offset_high;   // ps from the target slot start
 
-    always begin
+    localparam real PAGE_OFFSET = 200000.0;
+    real    page_late;                   // ps, planted fault that moves every timed page select
+
+    initial page_late = 1000.0 * plusarg_or("page_late_ns", 0);
+
+    function integer orbit_events();
+        orbit_events = timing.orbit_length / 18;
+    endfunction
+
+    function integer events_ahead(input integer number);
+        events_ahead = ((number % orbit_events()) + orbit_events()) % orbit_events();
+    endfunction
+
+    function real slot_period();
+        slot_period = FRAME_TIME / (1.0 + timing.ppm * 1.0e-6);
+    endfunction
+
+    // Slots from the send decision to the target, enough to cover the
+    // datagram's delay with 100 ns to spare.
+    function integer lead_slots();
+        real reach;
+        begin
+            reach = (host_delay_samples > 0 ? host_delay_high : 1.0e6) - PAGE_OFFSET + 100000.0;
+            lead_slots = 0;
+            while (lead_slots * FRAME_TIME < reach)
+                lead_slots = lead_slots + 1;
+        end
+    endfunction
+
+    // Runs at a slot start once the next slot is chosen. The case events
+    // ahead go out in the first slot with their number as long as they need
+    // no table line, so the slot before each is known from here, and the
+    // page select of one of them can be sent early enough. If the page line
+    // belongs to the next case event and its slot is too close, the event
+    // waits an orbit.
+    task request_page;
+        integer ahead, target, previous_slot, previous_number, event_slot;
+        reg     predictable;
+        begin
+            previous_slot = slots;
+            previous_number = next_number;
+            predictable = play_enabled && !hold_case && page_request < 0;
+            for (ahead = case_index; ahead < case_events && ahead <= case_index + 8 && predictable;
+                 ahead = ahead + 1) begin
+                if (ahead == case_index ? writes_done_for < ahead && write_first[ahead] != write_first[ahead + 1]
+                                        : write_first[ahead] != write_first[ahead + 1])
+                    predictable = 1'b0;
+                if (predictable && case_page[ahead] >= 0 && page_done_for < ahead) begin
+                    target = previous_slot + events_ahead(case_number[ahead] - 1 - previous_number);
+                    if (target - lead_slots() >= slots - 1 || ahead == case_index) begin
+                        if (target - lead_slots() < slots - 1)
+                            target = target + orbit_events();
+                        page_lead = lead_slots();
+                        page_target = target;
+                        page_request = ahead;
+                    end
+                    predictable = 1'b0;
+                end
+                if (!board_synchronized || !case_valid[ahead] || case_number[ahead] == 0 || pause_after == ahead)
+                    predictable = 1'b0;
+                event_slot = previous_slot + events_ahead(case_number[ahead] - previous_number);
+                if (event_slot == previous_slot)
+                    event_slot = event_slot + orbit_events();
+                previous_slot = event_slot;
+                previous_number = case_number[ahead];
+            end
+        end
+    endtask
+
+    always begin : page_writer
+        real land, landed, offset;
         wait (page_request >= 0);
-        page_slot = slots;
-        #200000;
-        register_write(`TB_PAGE_SELECT, `TB_PAGE_VALUE(case_page[page_request]));
-        check(slots == page_slot, $sformatf("page select of case event %0d written after its slot", page_request));
+        host_lock;
+        while (slots - 1 < page_target - page_lead)
+            @(slot_started);
+        land = slot_start_time[(page_target - page_lead) % SLOTS] + page_lead * slot_period() + PAGE_OFFSET
+               + page_late;
+        timed_write(`TB_PAGE_SELECT, `TB_PAGE_VALUE(case_page[page_request]), land, landed);
+        host_unlock;
+        offset = landed - slot_start_time[page_target % SLOTS];
+        check(slots - 1 >= page_target && offset >= PAGE_OFFSET - 50000.0 && offset <= PAGE_OFFSET + 50000.0,
+              $sformatf("page select of case event %0d landed %0.1f ns into slot %0d, wanted %0.1f ns",
+                        page_request, offset / 1000.0, page_target, PAGE_OFFSET / 1000.0));
+        $display("page select of case event %0d landed %0.1f ns into slot %0d, sent from slot %0d, case event %0d in slot %0d",
+                 page_request, offset / 1000.0, page_target, page_target - page_lead, page_request - 1,
+                 page_previous_slot);
+        if (pages_landed == 0 || offset < page_offset_low)
+            page_offset_low = offset;
+        if (pages_landed == 0 || offset > page_offset_high)
+            page_offset_high = offset;
+        pages_landed = pages_landed + 1;
         page_request = -1;
     end
 
@@ -913,9 +1242,7 @@ module tb_top;
 
     always begin
         wait (write_request >= 0);
-        for (write_index = write_first[write_request]; write_index < write_first[write_request + 1];
-             write_index = write_index + 1)
-            table_write(write_index);
+        table_writes(write_first[write_request], write_first[write_request + 1], -1);
         writes_done_for = write_request;
         write_request = -1;
         writes_running = 1'b0;
@@ -931,6 +1258,9 @@ module tb_top;
         writes_running = 1'b0;
         writes_done_for = 0;
         page_done_for = 0;
+        page_target = -1;
+        page_lead = 0;
+        pages_landed = 0;
         last_case_slot = -1;
         pause_after = -2;
         write_request = -1;
@@ -962,15 +1292,29 @@ module tb_top;
         slot_error_allowed[slots % SLOTS] = slot_error_allowed_mask;
         slot_received[slots % SLOTS] = 4'd0;
         slot_free_running[slots % SLOTS] = !board_synchronized;
+        slot_void[slots % SLOTS] = 1'b0;
         slot_output_seen[slots % SLOTS] = 4'd0;
+        if (next_kind == PLAYED && next_case > 0 && case_page[next_case] >= 0)
+            check(page_target == slots - 1, $sformatf("case event %0d went out in slot %0d, its page select was for slot %0d",
+                                                      next_case, slots, page_target));
         if (next_kind == PLAYED) begin
             slot_error_allowed_mask = slot_error_allowed_mask | case_unlocked[next_case];
             check(slot_number[slots % SLOTS] == case_number[next_case],
                   $sformatf("case event %0d went out as event %0d", next_case, slot_number[slots % SLOTS]));
             last_case_slot = slots;
         end
+        slot_start_time[slots % SLOTS] = $realtime;
         slots = slots + 1;
         -> slot_started;
+
+        // A timed page select lands in this slot, after the event before
+        if (page_request >= 0 && page_target == slots - 1) begin
+            check(case_index >= page_request,
+                  $sformatf("page select of case event %0d lands before case event %0d was sent",
+                            page_request, page_request - 1));
+            page_done_for = page_request;
+            page_previous_slot = last_case_slot;
+        end
 
         // Table writes of the next case event start once the previous one
         // is on its way, and its page select follows them.
@@ -983,13 +1327,11 @@ module tb_top;
             end
         end
         if (play_enabled && case_index < case_events && writes_done_for >= case_index
-            && page_done_for < case_index) begin
-            if (case_page[case_index] >= 0)
-                page_request = case_index;
+            && page_done_for < case_index && case_page[case_index] < 0)
             page_done_for = case_index;
-        end
         choose_next_slot;
         prepare_next_frames;
+        request_page;
     end
 
     // MODEL SETTINGS
@@ -1017,6 +1359,7 @@ module tb_top;
             timing.ppm = plusarg_or("ts_ppm", 0);
             timing.jitter = plusarg_or("ts_jitter_ps", 0);
             timing.board_lag = {32'd0, plusarg_or("board_lag", 0)};
+            timing.orbit_length = plusarg_or("orbit_length", 3564);
             board_oscillator.ppm = plusarg_or("osc_ppm", 0);
             phy_oscillator.ppm = plusarg_or("phy_ppm", 0);
             tx_jitter = plusarg_or("tx_jitter_ps", 0);
@@ -1098,21 +1441,17 @@ module tb_top;
     endtask
 
     task load_tables;
-        integer index, first_page;
+        integer first_page;
         begin
             // A write to the active page is refused, so each page is loaded
             // while the other one is selected.
             register_write(`TB_PAGE_SELECT, `TB_PAGE_VALUE(1));
             #2000000;
-            for (index = 0; index < write_first[1]; index = index + 1)
-                if (write_page[index] == 0)
-                    table_write(index);
+            table_writes(0, write_first[1], 0);
             register_write(`TB_PAGE_SELECT, `TB_PAGE_VALUE(0));
             #2000000;
-            for (index = 0; index < write_first[1]; index = index + 1)
-                if (write_page[index] == 1)
-                    table_write(index);
-            first_page = case_page[0] >= 0 ? case_page[0] : 0;
+            table_writes(0, write_first[1], 1);
+            first_page = case_page[0] >= 0 ? case_page[0] : swap_pages ? 1 : 0;
             register_write(`TB_PAGE_SELECT, `TB_PAGE_VALUE(first_page));
             page_done_for = 0;
             writes_done_for = 0;
@@ -1120,9 +1459,15 @@ module tb_top;
         end
     endtask
 
-    // A host clock that never starts ends the run at the time-out.
+    // A host clock that never starts ends the run at the time-out. With
+    // +wait_phy the first access waits for the PHY reset to end, which a top
+    // with its default PHY_RESET_CLOCKS (the netlist) needs.
     task wait_host_clock;
-        repeat (16) @(posedge `TB_HOST_CLOCK);
+        begin
+            repeat (16) @(posedge `TB_HOST_CLOCK);
+            if ($test$plusargs("wait_phy"))
+                register_host.wait_phy;
+        end
     endtask
 
     // SCENARIOS
@@ -1195,10 +1540,15 @@ module tb_top;
         end
     endtask
 
-    // Each domain is reset alone between two plays of the case. A clk120 or
-    // clk80 access during the reset must be answered "in reset", and the
-    // access that starts in the first host clock after the domain's reset
-    // net falls must be answered either "in reset" or ok, the next one ok.
+    // RESETS ONE DOMAIN AT A TIME
+    // Each domain is reset alone between two plays of the case, while
+    // fillers flow. While a PLL domain is in reset its bridge answers "in
+    // reset" and the other bridge answers ok. In the first clock after the
+    // release the domain must take what reaches it: the target side of a
+    // bridge starts a transfer, and the gearing of an SCLK side loads lane
+    // data. The testbench cannot place a datagram on that clock, because the
+    // host side of a bridge sees the release two host clocks late, so it
+    // forces the bridge's synchronized call level for that clock alone.
     function domain_reset_level(input integer domain);
 `ifdef TB_DOMAIN_RESET_0
         case (domain)
@@ -1212,36 +1562,334 @@ module tb_top;
 `endif
     endfunction
 
+    integer first_clock_checks;
+    reg     plant_late;                  // planted fault: every first-clock access one clock late
+
+    initial begin
+        first_clock_checks = 0;
+        plant_late = $test$plusargs("plant_late_first_clock");
+    end
+
+    // The call is raised 1 ps after the edge that releases the bridge's
+    // target side, so the next edge is the first that can see it. The
+    // previous-call flop runs through the reset, so a call raised earlier
+    // would never start.
+    task automatic bridge_first_clock(input integer domain);
+        real released, started;
+        integer waited;
+        reg answered;
+        begin
+            if (domain == 0) begin
+                @(negedge `TB_BRIDGE_120.target_reset);
+                released = $realtime;
+                #1;
+                check(!`TB_BRIDGE_120.reg_request && !`TB_BRIDGE_120.busy,
+                      "clk120 bridge idle at the edge that releases it");
+                if (plant_late) begin
+                    @(posedge dut.clk120);
+                    #1;
+                end
+                force `TB_BRIDGE_120.call_seen = 1'b1;
+                @(posedge dut.clk120);
+                started = $realtime;
+                #1;
+                check(`TB_BRIDGE_120.reg_request && `TB_BRIDGE_120.busy && started - released < 1.5 * CROSSING / 3.0,
+                      $sformatf("clk120 bridge took no transfer in its first clock after the reset (%0.2f ns after the release)",
+                                (started - released) / 1000.0));
+                waited = 0;
+                while (!`TB_BRIDGE_120.answer && waited < 20) begin
+                    @(posedge dut.clk120);
+                    waited = waited + 1;
+                end
+                #1;
+                answered = `TB_BRIDGE_120.answer && `TB_BRIDGE_120.answer_status == `TB_STATUS_OK;
+                release `TB_BRIDGE_120.call_seen;
+            end else begin
+                @(negedge `TB_BRIDGE_80.target_reset);
+                released = $realtime;
+                #1;
+                check(!`TB_BRIDGE_80.reg_request && !`TB_BRIDGE_80.busy,
+                      "clk80 bridge idle at the edge that releases it");
+                if (plant_late) begin
+                    @(posedge dut.clk80);
+                    #1;
+                end
+                force `TB_BRIDGE_80.call_seen = 1'b1;
+                @(posedge dut.clk80);
+                started = $realtime;
+                #1;
+                check(`TB_BRIDGE_80.reg_request && `TB_BRIDGE_80.busy && started - released < 1.5 * CROSSING / 2.0,
+                      $sformatf("clk80 bridge took no transfer in its first clock after the reset (%0.2f ns after the release)",
+                                (started - released) / 1000.0));
+                waited = 0;
+                while (!`TB_BRIDGE_80.answer && waited < 20) begin
+                    @(posedge dut.clk80);
+                    waited = waited + 1;
+                end
+                #1;
+                answered = `TB_BRIDGE_80.answer && `TB_BRIDGE_80.answer_status == `TB_STATUS_OK;
+                release `TB_BRIDGE_80.call_seen;
+            end
+            check(answered, $sformatf("domain %0d answered the transfer of its first clock within 20 clocks", domain));
+            first_clock_checks = first_clock_checks + 1;
+            $display("domain %0d: bridge started a transfer %0.2f ns after its release, answered after %0d clocks",
+                     domain, (started - released) / 1000.0, waited);
+        end
+    endtask
+
+    // The lane gearing of an SCLK side is held at zero in reset. At the
+    // first SCLK edge after the release every lane of the side's first link
+    // and the formatter's side are out of reset and the gearing loads its
+    // first word of lane bits.
+    task automatic sclk_first_clock(input integer side);
+        reg [15:0] held, loaded, gathered;
+        reg [5:0]  in_reset;
+        real released, started;
+        begin
+            if (side == 0) begin
+                @(negedge `TB_LEFT_LINK.link_sclk_reset);
+                released = $realtime;
+                if (plant_late)
+                    force `TB_LEFT_LINK.lanes[3].receiver.reset = 1'b1;
+                #1;
+                in_reset = {`TB_LEFT_LINK.lanes[3].receiver.reset, `TB_LEFT_LINK.lanes[2].receiver.reset,
+                            `TB_LEFT_LINK.lanes[1].receiver.reset, `TB_LEFT_LINK.lanes[0].receiver.reset,
+                            `TB_LEFT_LINK.link_sclk_reset, dut.formatter.sclk_left_reset};
+                held = {`TB_LEFT_LINK.lanes[3].receiver.q, `TB_LEFT_LINK.lanes[2].receiver.q,
+                        `TB_LEFT_LINK.lanes[1].receiver.q, `TB_LEFT_LINK.lanes[0].receiver.q};
+                @(posedge `TB_LEFT_LINK.link_sclk);
+                started = $realtime;
+                loaded = {`TB_LEFT_LINK.lanes[3].receiver.gearing.word, `TB_LEFT_LINK.lanes[2].receiver.gearing.word,
+                          `TB_LEFT_LINK.lanes[1].receiver.gearing.word, `TB_LEFT_LINK.lanes[0].receiver.gearing.word};
+                #1;
+                gathered = {`TB_LEFT_LINK.lanes[3].receiver.q, `TB_LEFT_LINK.lanes[2].receiver.q,
+                            `TB_LEFT_LINK.lanes[1].receiver.q, `TB_LEFT_LINK.lanes[0].receiver.q};
+                if (plant_late)
+                    release `TB_LEFT_LINK.lanes[3].receiver.reset;
+            end else begin
+                @(negedge `TB_RIGHT_LINK.link_sclk_reset);
+                released = $realtime;
+                if (plant_late)
+                    force `TB_RIGHT_LINK.lanes[3].receiver.reset = 1'b1;
+                #1;
+                in_reset = {`TB_RIGHT_LINK.lanes[3].receiver.reset, `TB_RIGHT_LINK.lanes[2].receiver.reset,
+                            `TB_RIGHT_LINK.lanes[1].receiver.reset, `TB_RIGHT_LINK.lanes[0].receiver.reset,
+                            `TB_RIGHT_LINK.link_sclk_reset, dut.formatter.sclk_right_reset};
+                held = {`TB_RIGHT_LINK.lanes[3].receiver.q, `TB_RIGHT_LINK.lanes[2].receiver.q,
+                        `TB_RIGHT_LINK.lanes[1].receiver.q, `TB_RIGHT_LINK.lanes[0].receiver.q};
+                @(posedge `TB_RIGHT_LINK.link_sclk);
+                started = $realtime;
+                loaded = {`TB_RIGHT_LINK.lanes[3].receiver.gearing.word, `TB_RIGHT_LINK.lanes[2].receiver.gearing.word,
+                          `TB_RIGHT_LINK.lanes[1].receiver.gearing.word, `TB_RIGHT_LINK.lanes[0].receiver.gearing.word};
+                #1;
+                gathered = {`TB_RIGHT_LINK.lanes[3].receiver.q, `TB_RIGHT_LINK.lanes[2].receiver.q,
+                            `TB_RIGHT_LINK.lanes[1].receiver.q, `TB_RIGHT_LINK.lanes[0].receiver.q};
+                if (plant_late)
+                    release `TB_RIGHT_LINK.lanes[3].receiver.reset;
+            end
+            check(in_reset == 6'd0, $sformatf("SCLK side %0d units still in reset at its first edge: %b", side, in_reset));
+            check(held == 16'd0, $sformatf("SCLK side %0d gearing gave %h while in reset", side, held));
+            check(gathered == loaded && started - released < 1.5 * CROSSING / 3.0,
+                  $sformatf("SCLK side %0d gearing loaded %h in its first clock, %h was sampled", side, gathered, loaded));
+            first_clock_checks = first_clock_checks + 1;
+            $display("SCLK side %0d: gearing loaded lane bits %h at the first edge, %0.2f ns after the release",
+                     side, gathered, (started - released) / 1000.0);
+        end
+    endtask
+
+    // Input links of a side, which an SCLK reset may flag
+    function [4:0] side_links(input integer side);
+        side_links = side == 0 ? 5'b00111 : 5'b11000;
+    endfunction
+
     task automatic reset_domain(input integer domain);
-        reg [31:0] data, address;
+        reg [31:0] data, address, other;
         reg [1:0]  status;
+        reg [4:0]  disturbed_links;
         begin
             address = domain == 1 ? `TB_BANK_STATUS(0) : `TB_LINK_STATUS(0);
+            other = domain == 1 ? `TB_LINK_STATUS(0) : `TB_BANK_STATUS(0);
+            disturbed_links = domain < 2 ? 5'h1F : side_links(domain - 2);
             wait_outputs_of_last_case_event;
-            start_disturbance(5'h1F);
+            start_disturbance(disturbed_links);
             register_write(`TB_SOFT_RESET, 32'd1 << domain);
             $display("domain %0d held in reset", domain);
             #2000000;
             check(domain_reset_level(domain), $sformatf("reset net of domain %0d asserted", domain));
             if (domain < 2) begin
+                bus_access(1'b0, other, 32'd0, data, status);
+                check(status == `TB_STATUS_OK,
+                      $sformatf("access to the other PLL domain while domain %0d is in reset answered %0d", domain, status));
                 bus_access(1'b0, address, 32'd0, data, status);
                 check(status == `TB_STATUS_IN_RESET,
                       $sformatf("access to domain %0d in reset answered %0d", domain, status));
+            end else begin
+                bus_access(1'b0, `TB_LINK_STATUS(domain == 2 ? 3 : 0), 32'd0, data, status);
+                check(status == `TB_STATUS_OK && data[0],
+                      $sformatf("link %0d of the other side while SCLK side %0d is in reset: status %0d, %h",
+                                domain == 2 ? 3 : 0, domain - 2, status, data));
             end
-            register_write(`TB_SOFT_RESET, 32'd0);
-            // Icarus does not wake a wait on a function of other scopes, so
-            // the reset net is polled on the host clock.
-            while (domain_reset_level(domain))
-                @(posedge `TB_HOST_CLOCK);
+
+            // The bridge's hold fields keep the refused read, which the
+            // forced call then runs.
+            fork
+                if (domain < 2)
+                    bridge_first_clock(domain);
+                else
+                    sclk_first_clock(domain - 2);
+                register_write(`TB_SOFT_RESET, 32'd0);
+            join
             if (domain < 2) begin
                 bus_access(1'b0, address, 32'd0, data, status);
-                check(status == `TB_STATUS_IN_RESET || status == `TB_STATUS_OK,
-                      $sformatf("first access to domain %0d after its reset answered %0d", domain, status));
-                bus_access(1'b0, address, 32'd0, data, status);
                 check(status == `TB_STATUS_OK,
-                      $sformatf("second access to domain %0d after its reset answered %0d", domain, status));
+                      $sformatf("access to domain %0d after its reset answered %0d", domain, status));
             end
             wait_for_links($sformatf("after the reset of domain %0d", domain));
+            #(4.0 * FRAME_TIME);
+            disturbed = 1'b0;
+            slot_error_allowed_mask = 5'd0;
+        end
+    endtask
+
+    // HOST RESET
+    // The host soft reset is set by an EXEC that gets no answer, while the
+    // case plays, and no event may be disturbed. The decoder request is
+    // forced in the first host clock after the release and must be answered
+    // with the board identity; one forced in the reset must get no answer.
+    // The host's SYNC is released so that its first nibble is sampled in the
+    // first rgmii_rx_clk clock after the receive MAC's release, and its
+    // answer must carry the next epoch.
+    task automatic host_first_clock;
+        integer waited;
+        real released;
+        begin
+            @(posedge `TB_HOST_RESET);
+            @(posedge `TB_HOST_CLOCK);
+            #100;
+            force `TB_HOST_WRITE = 1'b0;
+            force `TB_HOST_ADDRESS = `TB_BOARD_IDENTITY;
+            force `TB_HOST_REQUEST = 1'b1;
+            @(posedge `TB_HOST_CLOCK);
+            #100;
+            force `TB_HOST_REQUEST = 1'b0;
+            waited = 0;
+            while (`TB_HOST_RESET) begin
+                check(!`TB_HOST_ACK, "decoder answered a request in the host reset");
+                @(posedge `TB_HOST_CLOCK);
+                #100;
+            end
+            released = $realtime;
+            if (plant_late) begin
+                @(posedge `TB_HOST_CLOCK);
+                #100;
+            end
+            force `TB_HOST_REQUEST = 1'b1;
+            @(posedge `TB_HOST_CLOCK);
+            #100;
+            force `TB_HOST_REQUEST = 1'b0;
+            check(`TB_HOST_LOCAL_REQUEST && $realtime - released < 12000.0,
+                  $sformatf("decoder passed no request to the clk_host window in the first host clock (%0.1f ns after the release)",
+                            ($realtime - released) / 1000.0));
+            while (!`TB_HOST_ACK && waited < 20) begin
+                @(posedge `TB_HOST_CLOCK);
+                #100;
+                waited = waited + 1;
+            end
+            check(`TB_HOST_ACK && `TB_HOST_STATUS == `TB_STATUS_OK && `TB_HOST_READ_DATA == `TB_IDENTITY_VALUE,
+                  $sformatf("decoder request of the first host clock answered %0d, status %0d, data %h",
+                            `TB_HOST_ACK, `TB_HOST_STATUS, `TB_HOST_READ_DATA));
+            release `TB_HOST_REQUEST;
+            release `TB_HOST_WRITE;
+            release `TB_HOST_ADDRESS;
+            first_clock_checks = first_clock_checks + 1;
+            $display("host domain: decoder took the request of its first clock, answered after %0d clocks", waited + 1);
+        end
+    endtask
+
+    // The receive synchronizer's first stage falls one edge ahead of its
+    // output, so a request released then leaves the queue at the releasing
+    // edge and its first nibble is sampled at the next one.
+    task automatic receive_first_clock(output real first_edge);
+        real released;
+        begin
+            @(negedge `TB_RX_RESET_SYNC.second);
+            released = $realtime;
+            @(posedge rgmii_rx_clk);
+            first_edge = $realtime;
+            #1;
+            check(rgmii_rx_ctl && rgmii_rxd == 4'h5,
+                  $sformatf("receive pins at the first rgmii_rx_clk edge after the release: control %b, data %h",
+                            rgmii_rx_ctl, rgmii_rxd));
+            first_clock_checks = first_clock_checks + 1;
+            $display("receive MAC: first preamble nibble sampled %0.2f ns after its release", (first_edge - released) / 1000.0);
+        end
+    endtask
+
+    task reset_host;
+        reg [15:0] epoch_before;
+        reg        ok;
+        real       first_edge;
+        begin
+            epoch_before = register_host.epoch;
+            host_lock;
+            register_host.clear;
+            register_host.add(8'd2, 8'd0, `TB_SOFT_RESET, `TB_HOST_SOFT_RESET);
+            fork
+                host_first_clock;
+                receive_first_clock(first_edge);
+                begin
+                    register_host.send_unanswered;
+                    @(negedge `TB_RX_RESET_SYNC.first);
+                    register_host.next_send_time = $realtime + 1000.0 + (plant_late ? 8000.0 : 0.0);
+                    register_host.sync_board(ok);
+                end
+            join
+            check(ok && register_host.epoch == epoch_before + 16'd1,
+                  $sformatf("SYNC after the host reset answered %0d with epoch %0d, before %0d", ok, register_host.epoch,
+                            epoch_before));
+            host_unlock;
+            $display("host reset: epoch %0d to %0d", epoch_before, register_host.epoch);
+        end
+    endtask
+
+    // CLK_BX LOSS WITH THE COUNTER RESET IN THE FIRST CLOCK
+    // The crossing clock stops for loss_ns and returns without a counter
+    // reset. The clk_bx domain leaves its reset on the second edge, and the
+    // counter reset is given so that the sampler takes it at the edge after,
+    // which the counter then takes two edges later with a count of 2.
+    task lose_clock_first_clock;
+        real released, sampled;
+        begin
+            wait_outputs_of_last_case_event;
+            @(posedge clk_clean);
+            #(7 * CROSSING + 3000.0);
+            timing.reset_on_return = 1'b0;
+            start_disturbance(5'h1F);
+            timing.stop;
+            $display("crossing clock lost for %0.1f ns", loss_time / 1000.0);
+            #(loss_time);
+            check(`TB_BX_RESET, "clk_bx domain in reset while the clock is lost");
+            timing.start;
+            @(negedge `TB_BX_RESET);
+            released = $realtime;
+            if (plant_late)
+                @(posedge clk_bx);
+            timing.counter_reset;
+            check(!`TB_COUNTER_PIN, "counter reset sampled before the first clk_bx clock after the release");
+            @(posedge clk_bx);
+            sampled = $realtime;
+            #1;
+            check(`TB_COUNTER_PIN && sampled - released < 1.1 * CROSSING,
+                  $sformatf("counter reset not sampled in the first clk_bx clock after the release (%0.2f ns after it)",
+                            (sampled - released) / 1000.0));
+            repeat (2) @(posedge clk_bx);
+            #1;
+            check(`TB_COUNTER_RESET_SEEN && `TB_CROSSING_COUNT == 12'd2,
+                  $sformatf("crossing counter after the counter reset of the first clock: seen %0d, count %0d",
+                            `TB_COUNTER_RESET_SEEN, `TB_CROSSING_COUNT));
+            first_clock_checks = first_clock_checks + 1;
+            $display("clk_bx domain: counter reset sampled %0.2f ns after the release", (sampled - released) / 1000.0);
+            wait_for_links("after the clock returned");
             #(4.0 * FRAME_TIME);
             disturbed = 1'b0;
             slot_error_allowed_mask = 5'd0;
@@ -1261,41 +1909,6 @@ module tb_top;
             #(4.0 * FRAME_TIME);
             disturbed = 1'b0;
             slot_error_allowed_mask = 5'd0;
-        end
-    endtask
-
-    // HOST PORT ACCESS
-    // The spy scenario reaches the registers through the host port, with the
-    // host model on the RGMII pins. Its EXECs hold only idempotent commands.
-    task automatic host_exec(input string what);
-        reg ok;
-        begin
-            register_host.exec(ok);
-            check(ok && register_host.answer_status == 8'h00,
-                  $sformatf("%0s answered over the host port (header status %0d, %0d retries)",
-                            what, register_host.answer_status, register_host.retries));
-        end
-    endtask
-
-    task automatic host_read(input [31:0] address, output [31:0] value);
-        begin
-            register_host.clear;
-            register_host.add(8'd1, 8'd0, address, 32'd0);
-            host_exec($sformatf("read of %h", address));
-            check(register_host.result_status[0] == 8'd0,
-                  $sformatf("read of %h over the host port has status %0d", address, register_host.result_status[0]));
-            value = register_host.result_word[0];
-        end
-    endtask
-
-    task automatic host_write(input [31:0] address, input [31:0] data);
-        begin
-            register_host.clear;
-            register_host.add(8'd2, 8'd0, address, data);
-            host_exec($sformatf("write of %h to %h", data, address));
-            check(register_host.result_status[0] == 8'd0 && register_host.result_word[0] == 32'd0,
-                  $sformatf("write of %h to %h over the host port has status %0d, data %h", data, address,
-                            register_host.result_status[0], register_host.result_word[0]));
         end
     endtask
 
@@ -1347,6 +1960,7 @@ module tb_top;
         begin
             for (ring = 0; ring < 9; ring = ring + 1)
                 for (first = 0; first < SPY_SLOTS; first = first + SPY_READS) begin
+                    host_lock;
                     register_host.clear;
                     for (read = 0; read < SPY_READS; read = read + 1)
                         register_host.add(8'd3, SPY_WORDS[7:0], `TB_SPY_WORD(ring, first + read, 0), 32'd0);
@@ -1364,6 +1978,7 @@ module tb_top;
                             spy_data[(ring * SPY_SLOTS + slot) * SPY_WORDS + word_index] = value[17:0];
                         end
                     end
+                    host_unlock;
                 end
         end
     endtask
@@ -1482,6 +2097,405 @@ module tb_top;
         end
     endtask
 
+    // RE-SYNCHRONIZATION DURING A WALK
+    // A counter reset lands at the end of the slot of case event M+1, and
+    // the board samples it resync_lag crossings later, so its grid moves and
+    // the numbering restarts while the formatter still walks the lists of M
+    // and the window of M+1, now void, still inserts cells.
+    // A second counter reset without the lag puts the grid back a few slots
+    // later, and the case goes on from M+2. The spy is armed on M and its
+    // output rings are read back to check the tags of the idle frames.
+    localparam integer SPY_TAG = 54;
+
+    // An idle output frame is tagged with the flags 0x80 and the schedule's
+    // number, and valid as its event was at phase 0, so the frame of the void
+    // event M+1 must carry {1, 0, 0x80, number}. The planted fault expects
+    // the flags 0x00 and M+1 tagged not valid.
+    task automatic check_output_ring_tags(input integer ring, input integer resync_event, output integer idle_slots);
+        integer first, read, slot, word_index, same, found, void_found;
+        reg [31:0] value, tag;
+        reg [863:0] words;
+        reg        idle, plant;
+        reg [7:0]  idle_flags;
+        begin
+            plant = $test$plusargs("spy_tag_plant");
+            idle_flags = plant ? 8'h00 : 8'h80;
+            idle_slots = 0;
+            found = 0;
+            void_found = 0;
+            for (first = 0; first < SPY_SLOTS; first = first + SPY_READS) begin
+                host_lock;
+                register_host.clear;
+                for (read = 0; read < SPY_READS; read = read + 1)
+                    register_host.add(8'd3, SPY_WORDS[7:0], `TB_SPY_WORD(ring, first + read, 0), 32'd0);
+                host_exec($sformatf("spy read of ring %0d slots %0d to %0d", ring, first, first + SPY_READS - 1));
+                for (read = 0; read < SPY_READS; read = read + 1) begin
+                    slot = first + read;
+                    check(register_host.result_status[read] == 8'd0,
+                          $sformatf("spy read of ring %0d slot %0d has status %0d", ring, slot,
+                                    register_host.result_status[read]));
+                    value = register_host.result_word[register_host.result_first[read]];
+                    idle = value[17];
+                    for (word_index = 0; word_index < 54; word_index = word_index + 1) begin
+                        value = register_host.result_word[register_host.result_first[read] + word_index];
+                        words[16 * word_index +: 16] = value[15:0];
+                    end
+                    tag = register_host.result_word[register_host.result_first[read] + SPY_TAG];
+                    if (words == idle_frame())
+                        check(idle, $sformatf("spy ring %0d slot %0d holds the idle frame without the idle flag",
+                                              ring, slot));
+                    if (idle) begin
+                        idle_slots = idle_slots + 1;
+                        check(tag[15:8] == idle_flags, $sformatf("spy ring %0d slot %0d holds an idle frame with the tag %h",
+                                                                 ring, slot, tag));
+                        if (tag[7:0] == case_number[resync_event + 1] && tag[17] != plant)
+                            void_found = void_found + 1;
+                    end
+                    same = words == expected_frame[resync_event][ring - 5];
+                    if (same && tag[17] && tag[7:0] == case_number[resync_event])
+                        found = found + 1;
+                end
+                host_unlock;
+            end
+            check(found == 1, $sformatf("spy ring %0d holds case event %0d tagged valid %0d times", ring,
+                                        resync_event, found));
+            check(void_found == 1, $sformatf("spy ring %0d holds the idle frame of the void case event %0d with its tag %0d times",
+                                             ring, resync_event + 1, void_found));
+        end
+    endtask
+
+    // Planted fault: from the re-synchronization on, bank 0 writes its
+    // copy into the walked slot for 40 clk80 clocks
+    task plant_copy_slot(input integer slot);
+        begin
+            wait (resyncs_seen > 0);
+            force `TB_COPY_SLOT(0) = slot[1:0];
+            repeat (40) @(posedge dut.clk80);
+            release `TB_COPY_SLOT(0);
+        end
+    endtask
+
+    task resync_walk_run;
+        integer resync_event, lag, ring, idle_slots, polls, hits_before;
+        reg [31:0] value;
+        begin
+            resync_event = plusarg_or("resync_event", 9);
+            lag = plusarg_or("resync_lag", 10);
+            pause_after = resync_event + 1;
+            hits_before = walk_hits;
+            host_write(`TB_SPY_K, spy_k);
+            fork
+                play_case_once;
+                begin
+                    // The spy is armed while the case runs, after the event
+                    // of the same number in the orbit before
+                    wait (case_index >= 1);
+                    host_write(`TB_SPY_ARM, `TB_SPY_ARM_VALUE(16'd3, `TB_SPY_NUMBER, case_number[resync_event]));
+                end
+                begin
+                    // Case event M+1 follows M and is void, so its frame is
+                    // only counted
+                    @(paused);
+                    wait (slots > last_case_slot);
+                    quiet_from_slot = slots - 1;
+                    quiet_to_slot = 1 << 30;
+                    slot_void[quiet_from_slot % SLOTS] = 1'b1;
+                    start_disturbance(5'h1F);
+                    timing.board_lag = lag;
+                    timing.counter_reset_at_frame_end;
+                    if ($test$plusargs("plant_copy_slot"))
+                        fork
+                            plant_copy_slot(case_number[resync_event] % 3);
+                        join_none
+                    repeat (3) @(slot_started);
+                    timing.board_lag = 0;
+                    check(resyncs_seen == 1 && resync_frame_valid && resync_frame_number == case_number[resync_event]
+                          && resync_walking,
+                          $sformatf("re-synchronization %0.1f clocks after the walk began, frame %0d on the links (%0s, %0s)",
+                                    resync_walk_clocks, resync_frame_number, resync_frame_valid ? "valid" : "idle",
+                                    resync_walking ? "walking" : "walk over"));
+                    $display("re-synchronization %0d crossings into slot %0d, %0.1f clocks after the walk began, frame of event %0d %0s and %0s",
+                             lag, quiet_from_slot + 1, resync_walk_clocks, resync_frame_number,
+                             resync_frame_valid ? "valid" : "idle", resync_walking ? "still walked" : "walked");
+                    repeat (3) @(slot_started);
+                    timing.counter_reset_at_frame_end;
+                    repeat (2) @(slot_started);
+                    quiet_to_slot = slots + 4;
+                    wait_for_links("after the re-synchronizations");
+                    #(4.0 * FRAME_TIME);
+                    disturbed = 1'b0;
+                    slot_error_allowed_mask = 5'd0;
+                    hold_case = 1'b0;
+                end
+            join
+            wait_outputs_of_last_case_event;
+            $display("%0d re-synchronizations seen, %0d list reads after a write into the walked slot",
+                     resyncs_seen, walk_hits - hits_before);
+            if ($test$plusargs("read_output_spy")) begin
+                polls = 0;
+                value = 32'd0;
+                while (value[3:2] != 2'b11 && polls < 200) begin
+                    #2000000;
+                    host_read(`TB_SPY_STATUS, value);
+                    polls = polls + 1;
+                end
+                check(value[3:0] == 4'b1110, $sformatf("spy status %h, the rings did not both stop", value));
+                for (ring = 5; ring < 9; ring = ring + 1) begin
+                    check_output_ring_tags(ring, resync_event, idle_slots);
+                    $display("spy ring %0d: %0d idle frames of 96", ring, idle_slots);
+                    check(idle_slots > 0, $sformatf("spy ring %0d holds no idle frame", ring));
+                end
+            end
+        end
+    endtask
+
+    // ACTIVE PAGE WRITE
+    // Both words of a table entry written to the active page must be refused
+    // with status 3 and set the sticky bit, which a write of zero clears. The
+    // value differs from the table, so an accepted write would show in the
+    // frames. The planted fault writes the inactive page instead.
+    task active_page_write;
+        reg [31:0] data, address;
+        reg [1:0]  status;
+        integer    page;
+        begin
+            page = swap_pages ? 1 : 0;
+            if ($test$plusargs("active_write_plant"))
+                page = 1 - page;
+            address = `TB_TABLE_ENTRY(0, page, 0);
+            bus_access(1'b1, address, 32'hFFFF_FFFF, data, status);
+            check(status == `TB_STATUS_PAGE_ACTIVE,
+                  $sformatf("write of word 0 of entry 0 of the active page answered status %0d, data %h", status, data));
+            bus_access(1'b1, address + 32'd4, 32'h0000_000F, data, status);
+            check(status == `TB_STATUS_PAGE_ACTIVE,
+                  $sformatf("write of word 1 of entry 0 of the active page answered status %0d, data %h", status, data));
+            host_read(`TB_TABLE_STATUS(0), data);
+            check(data[0] && data[1] == page[0],
+                  $sformatf("table status of link 0 after the refused write is %h", data));
+            register_write(`TB_TABLE_STATUS(0), 32'd0);
+            host_read(`TB_TABLE_STATUS(0), data);
+            check(!data[0], $sformatf("table status of link 0 after its clear is %h", data));
+            $display("write to the active page answered status %0d, table status cleared", status);
+        end
+    endtask
+
+    // SETTINGS KEPT
+    // Every setting is given a value other than its default, which the run's
+    // plusargs also give the models (+orbit_length, +rx_read_delay, +spy_k,
+    // +swap_pages). After each soft reset of a PLL domain, a restart of the
+    // relock sequence and a clock loss, every setting must read back and the
+    // case must play word for word at the same latency with no resync counted.
+    // The planted fault forces the page select back to its default after the
+    // first reset.
+    localparam [31:0] KEPT_ARM = `TB_SPY_ARM_VALUE(16'd9, `TB_SPY_NEVER, 8'h5A);
+
+    task automatic check_settings(input string when);
+        reg [31:0] value;
+        begin
+            host_read(`TB_PAGE_SELECT, value);
+            check(value == `TB_PAGE_VALUE(swap_pages ? 1 : 0), $sformatf("page select %h %0s", value, when));
+            host_read(`TB_READ_DELAY, value);
+            check(value == plusarg_or("rx_read_delay", 3), $sformatf("read delay %0d %0s", value, when));
+            host_read(`TB_ORBIT_LENGTH, value);
+            check(value == timing.orbit_length, $sformatf("orbit length %0d %0s", value, when));
+            host_read(`TB_SPY_K, value);
+            check(value == spy_k, $sformatf("spy_k %0d %0s", value, when));
+            host_read(`TB_SPY_ARM, value);
+            check(value == KEPT_ARM, $sformatf("spy arm %h %0s, written %h", value, when, KEPT_ARM));
+        end
+    endtask
+
+    task play_without_resync;
+        reg [31:0] resyncs_before, resyncs_after;
+        begin
+            host_read(`TB_RESYNCS, resyncs_before);
+            play_case_once;
+            wait_outputs_of_last_case_event;
+            host_read(`TB_RESYNCS, resyncs_after);
+            check(resyncs_after == resyncs_before,
+                  $sformatf("%0d resyncs counted over a play of the case", resyncs_after - resyncs_before));
+        end
+    endtask
+
+    task restart_relock;
+        begin
+            wait_outputs_of_last_case_event;
+            start_disturbance(5'h1F);
+            register_write(`TB_SOFT_RESET, `TB_RELOCK_RESTART);
+            $display("relock sequence restarted");
+            #(4.0 * FRAME_TIME);
+            wait_for_links("after the relock restart");
+            #(4.0 * FRAME_TIME);
+            disturbed = 1'b0;
+            slot_error_allowed_mask = 5'd0;
+        end
+    endtask
+
+    task settings_kept_run;
+        integer    step, polls, trigger, stop_number;
+        reg [31:0] value;
+        begin
+            host_write(`TB_SPY_K, spy_k);
+            host_write(`TB_SPY_ARM, KEPT_ARM);
+            check_settings("at the start");
+            play_without_resync;
+            for (step = 0; step < 6; step = step + 1) begin
+                if (step < 4)
+                    reset_domain(step);
+                if (step == 0 && $test$plusargs("plant_setting_lost"))
+                    force `TB_PAGE_SELECT_SETTING = 5'd0;
+                else if (step == 4)
+                    restart_relock;
+                else
+                    lose_clock;
+                if (step < 4)
+                    check_settings($sformatf("after the reset of domain %0d", step));
+                else if (step == 4)
+                    check_settings("after the relock restart");
+                else
+                    check_settings("after the clock loss");
+                play_without_resync;
+            end
+
+            // spy_k must still act: an immediate trigger stops the rings
+            // spy_k events later
+            host_write(`TB_SPY_ARM, `TB_SPY_ARM_VALUE(16'd10, `TB_SPY_IMMEDIATE, 8'd0));
+            polls = 0;
+            value = 32'd0;
+            while (value[3:2] != 2'b11 && polls < 100) begin
+                #2000000;
+                host_read(`TB_SPY_STATUS, value);
+                polls = polls + 1;
+            end
+            trigger = {24'd0, value[15:8]};
+            stop_number = (trigger + spy_k) % orbit_events();
+            check(value[3:0] == 4'b1110 && value[23:16] == stop_number[7:0] && value[31:24] == stop_number[7:0],
+                  $sformatf("spy status %h after an immediate trigger, stop expected at event %0d", value, stop_number));
+        end
+    endtask
+
+    // HOST FAULTS
+    // The case is played several times while a second process keeps the
+    // host busy through a network that loses, duplicates and delays
+    // datagrams both ways. Every EXEC writes spy_k to a value of its own and
+    // reads it back, so an answer taken for the wrong request shows. The
+    // host program restarts once with a request still in flight.
+    reg     traffic_running;
+    integer traffic_rounds;
+    integer syncs_at_restart;
+
+    task automatic traffic_round(input integer round);
+        reg        ok;
+        reg [31:0] spy_value, locked;
+        integer    read_delay;
+        begin
+            spy_value = 32'd3 + round % 93;
+            read_delay = plusarg_or("rx_read_delay", 3);
+            host_lock;
+            register_host.clear;
+            register_host.add(8'd1, 8'd0, `TB_BOARD_IDENTITY, 32'd0);
+            register_host.add(8'd1, 8'd0, `TB_VERSION, 32'd0);
+            register_host.add(8'd1, 8'd0, `TB_EPOCH, 32'd0);
+            register_host.add(8'd2, 8'd0, `TB_SPY_K, spy_value);
+            register_host.add(8'd1, 8'd0, `TB_SPY_K, 32'd0);
+            register_host.add(8'd2, 8'd0, `TB_READ_DELAY, read_delay);
+            register_host.add(8'd1, 8'd0, `TB_READ_DELAY, 32'd0);
+            register_host.add(8'd1, 8'd0, `TB_ORBIT_LENGTH, 32'd0);
+            register_host.add(8'd1, 8'd0, `TB_LINK_STATUS(round % 5), 32'd0);
+            register_host.add(8'd3, 8'd9, `TB_HOST_COUNTERS, 32'd0);
+            host_exec_at($sformatf("traffic round %0d", round), 0.0, ok);
+            if (ok) begin
+                locked = register_host.result_word[8];
+                check(register_host.result_word[0] == `TB_IDENTITY_VALUE
+                      && register_host.result_word[1] == `TB_VERSION_VALUE
+                      && register_host.result_word[2] == {16'd0, register_host.epoch}
+                      && register_host.result_word[3] == 32'd0 && register_host.result_word[4] == spy_value
+                      && register_host.result_word[5] == 32'd0 && register_host.result_word[6] == read_delay
+                      && register_host.result_word[7] == timing.orbit_length && locked[0],
+                      $sformatf("traffic round %0d read %h %h %h, spy_k %0d of %0d, read delay %0d, orbit %0d, link status %h",
+                                round, register_host.result_word[0], register_host.result_word[1],
+                                register_host.result_word[2], register_host.result_word[4], spy_value,
+                                register_host.result_word[6], register_host.result_word[7], locked));
+                for (read_delay = 0; read_delay < 10; read_delay = read_delay + 1)
+                    check(register_host.result_status[read_delay] == 8'd0,
+                          $sformatf("traffic round %0d command %0d has status %0d", round, read_delay,
+                                    register_host.result_status[read_delay]));
+            end
+            host_unlock;
+        end
+    endtask
+
+    // The old run's last request is sent and never waited for
+    task restart_host;
+        begin
+            host_lock;
+            register_host.clear;
+            register_host.add(8'd2, 8'd0, `TB_SPY_K, 32'd48);
+            register_host.send_unanswered;
+            register_host.restart;
+            syncs_at_restart = register_host.syncs;
+            host_unlock;
+            $display("host program restarted in round %0d", traffic_rounds);
+        end
+    endtask
+
+    task host_fault_run;
+        reg [31:0] value;
+        integer    pass;
+        begin
+            register_host.answer_clocks = plusarg_or("host_timeout_clocks", 2500);
+            register_host.max_tries = 12;
+            register_host.loss_percent = plusarg_or("host_loss_percent", 10);
+            register_host.duplicate_percent = plusarg_or("host_duplicate_percent", 10);
+            register_host.delay_percent = plusarg_or("host_delay_percent", 10);
+            register_host.delay_low = 5.0e6;
+            register_host.delay_high = 60.0e6;
+            register_host.accept_any = $test$plusargs("host_accept_any");
+            register_host.faults = 1'b1;
+            traffic_running = 1'b1;
+            traffic_rounds = 0;
+            syncs_at_restart = -1;
+            fork
+                begin
+                    for (pass = 0; pass < repeats; pass = pass + 1)
+                        play_case_once;
+                    wait_outputs_of_last_case_event;
+                    traffic_running = 1'b0;
+                end
+                while (traffic_running) begin
+                    traffic_round(traffic_rounds);
+                    traffic_rounds = traffic_rounds + 1;
+                    if (case_passes >= 1 && register_host.restarts == 0)
+                        restart_host;
+                end
+            join
+            register_host.faults = 1'b0;
+
+            $display("host under faults: %0d rounds, %0d EXECs, %0d SYNCs, %0d retries, %0d answers discarded",
+                     traffic_rounds, register_host.execs, register_host.syncs, register_host.retries,
+                     register_host.discarded);
+            $display("network: %0d lost, %0d duplicated, %0d delayed, %0d reordered; %0d requests and %0d answers hit",
+                     register_host.lost, register_host.duplicated, register_host.delayed, register_host.reordered,
+                     register_host.request_faults, register_host.answer_faults);
+            check(register_host.lost > 0 && register_host.duplicated > 0 && register_host.delayed > 0
+                  && register_host.reordered > 0 && register_host.request_faults > 0 && register_host.answer_faults > 0,
+                  "the network lost, duplicated, delayed and reordered datagrams both ways");
+            check(register_host.retries > 0, "the host sent a request again after a time-out");
+            check(register_host.restarts == 1 && syncs_at_restart >= 0 && register_host.syncs > syncs_at_restart,
+                  "the restarted host synchronized before its first EXEC");
+            host_read(`TB_REPLAYS, value);
+            $display("board: %0d replays", value);
+            check(value > 0, "the board replayed an answer to a repeated request");
+            host_read(`TB_REQUESTS_DROPPED, value);
+            $display("board: %0d requests dropped", value);
+            check(value > 0, "the board dropped a request by its rules");
+            host_read(`TB_EXEC_EXECUTED, value);
+            $display("board: %0d EXECs executed", value);
+            host_read(`TB_SYNCS, value);
+            $display("board: %0d SYNCs answered", value);
+        end
+    endtask
+
     // MAIN
     real    finish_time;
     integer index;
@@ -1507,7 +2521,8 @@ module tb_top;
         latency_seen = 4'd0;
         #1;
         if (scenario != "case" && scenario != "loopback" && scenario != "domain_resets"
-            && scenario != "spy_trigger") begin
+            && scenario != "spy_trigger" && scenario != "host_faults" && scenario != "resync_walk"
+            && scenario != "settings_kept") begin
             $fatal(1, "unknown scenario %0s", scenario);
         end
         if (!loopback) begin
@@ -1528,6 +2543,8 @@ module tb_top;
         wait_host_clock;
         if (!selftest)
             register_write(`TB_READ_DELAY, plusarg_or("rx_read_delay", 3));
+        if (!selftest && timing.orbit_length != 3564)
+            register_write(`TB_ORBIT_LENGTH, timing.orbit_length);
 
         // A counter reset moves the board's event grid and leaves a gap in
         // the output frames, so a case that starts synchronized is given its
@@ -1542,6 +2559,8 @@ module tb_top;
         if (!loopback && !selftest) begin
             wait_for_clk120;
             load_tables;
+            if ($test$plusargs("active_page_write"))
+                active_page_write;
         end
         if (!selftest)
             wait_for_links("before the case");
@@ -1567,7 +2586,14 @@ module tb_top;
         end else begin
             if (scenario == "spy_trigger")
                 spy_capture;
-            for (index = 0; index < repeats && scenario != "spy_trigger"; index = index + 1) begin
+            if (scenario == "host_faults")
+                host_fault_run;
+            if (scenario == "resync_walk")
+                resync_walk_run;
+            if (scenario == "settings_kept")
+                settings_kept_run;
+            for (index = 0; index < repeats && scenario != "spy_trigger" && scenario != "host_faults"
+                 && scenario != "resync_walk" && scenario != "settings_kept"; index = index + 1) begin
                 if (loss_after >= 0 && index == 0) begin
                     fork
                         play_case_once;
@@ -1586,11 +2612,23 @@ module tb_top;
                 relock_once(index);
                 play_case_once;
             end
-            if (scenario == "domain_resets")
+            if (scenario == "domain_resets") begin
                 for (index = 0; index < 4; index = index + 1) begin
                     reset_domain(index);
                     play_case_once;
                 end
+                wait_outputs_of_last_case_event;
+                fork
+                    play_case_once;
+                    begin
+                        wait (case_index >= 3);
+                        reset_host;
+                    end
+                join
+                lose_clock_first_clock;
+                play_case_once;
+                check(first_clock_checks == 7, $sformatf("%0d of 7 first-clock checks ran", first_clock_checks));
+            end
             wait_outputs_of_last_case_event;
             if ($test$plusargs("check_taps"))
                 sample_moves(1'b0);
@@ -1605,6 +2643,8 @@ module tb_top;
         for (index = slots - 8; index < slots; index = index + 1)
             if (index >= 0)
                 check_complete(index);
+        check(walk_hits == 0, $sformatf("%0d list reads of a valid frame found a row written after the walk began, the last for event %0d at %0.1f ns",
+                                        walk_hits, walk_hit_number, walk_hit_time / 1000.0));
         check(frames_checked > 0, "no output frame was received");
         check(latency_count > 0, "no latency was measured");
         if (latency_count > 0)
@@ -1612,8 +2652,16 @@ module tb_top;
                      latency_high / 1000.0, latency_count);
         $display("largest gap between checked frames on output links 0 to 3: %0.1f, %0.1f, %0.1f, %0.1f ns",
                  largest_gap[0] / 1000.0, largest_gap[1] / 1000.0, largest_gap[2] / 1000.0, largest_gap[3] / 1000.0);
+        $display("host port: %0d EXECs, %0d SYNCs, %0d retries, %0d answers discarded, %0d broken frames",
+                 register_host.execs, register_host.syncs, register_host.retries, register_host.discarded,
+                 register_host.broken);
+        if (host_delay_samples > 0)
+            $display("one-command write from its send to the decoder: %0.1f to %0.1f ns over %0d writes",
+                     host_delay_low / 1000.0, host_delay_high / 1000.0, host_delay_samples);
         $display("%0d frames taken, %0d idle, %0d idle outside any event, %0d cut, %0d before checking, %0d case passes",
                  frames_checked, idle_frames, unmatched_idle, cut_frames, early_frames, case_passes);
+        if (quiet_from_slot >= 0)
+            $display("%0d frames counted only around the re-synchronizations", quiet_frames);
         if (failed > message_limit)
             $display("last FAIL %0s", last_failure);
         $display("%0d passed, %0d failed", passed, failed);
