@@ -2,11 +2,12 @@ BUILD := build
 PYTHON := python3
 export TMPDIR := /tmp
 
-.PHONY: test lint pins model-check core host link top synth crossings bank format unpack merge \
-        model model-faults figures mutants mutants-selftest link-long top-release unit-timing pnr results
+.PHONY: test lint pins model-check core host link top synth crossings sdf bank format unpack merge spy clock \
+        model model-faults figures mutants mutants-selftest link-long top-release unit-timing pnr results \
+        long-run coverage netlist-smoke four-state release
 
 # CI
-test: lint pins model-check core host link top synth crossings bank format unpack merge mutants
+test: lint pins model-check core host link top synth crossings sdf bank format unpack merge spy clock mutants
 
 $(BUILD)/.dir:
 	mkdir -p $(BUILD)
@@ -31,9 +32,16 @@ format: $(BUILD)/.dir
 
 merge: $(BUILD)/.dir
 	$(PYTHON) tests/tb_merge/run.py --simulator both --build $(BUILD)/tbmerge
+	tests/tb_counters/run.sh --build $(BUILD)/tbcounters
 
 unpack: $(BUILD)/.dir
 	$(PYTHON) tests/tb_unpack/run.py --simulator both --build $(BUILD)/tbunpack
+
+spy: $(BUILD)/.dir
+	$(PYTHON) tests/tb_spy/run.py --simulator both --build $(BUILD)/tbspy
+
+clock: $(BUILD)/.dir
+	$(PYTHON) tests/tb_clock/run.py --simulator both --build $(BUILD)/tbclock
 
 core: $(BUILD)/.dir
 	tests/tb_core/run.sh --simulator both --build $(BUILD)/tbcore
@@ -52,6 +60,9 @@ synth: $(BUILD)/.dir
 
 crossings: $(BUILD)/.dir
 	tests/cases/crossings/run.sh $(BUILD)/crossings
+
+sdf: $(BUILD)/.dir
+	tests/cases/sdf/run.sh $(BUILD)/sdf
 
 # OUTSIDE CI
 model: $(BUILD)/.dir
@@ -86,3 +97,26 @@ pnr: $(BUILD)/.dir
 	scripts/pnr.sh $(BUILD)/pnr 1
 
 results: test model model-faults figures mutants link-long top-release unit-timing pnr
+
+# RELEASE
+long-run: $(BUILD)/.dir
+	$(PYTHON) tests/release/long_run.py --build $(BUILD)/long-run
+
+coverage: $(BUILD)/.dir
+	status=0; \
+	$(PYTHON) tests/tb/run_tb.py --set release --jobs 4 --coverage --build $(BUILD)/coverage/release || status=1; \
+	$(PYTHON) tests/release/long_run.py --coverage --build $(BUILD)/coverage/long || status=1; \
+	$(PYTHON) tests/release/coverage_report.py $(BUILD)/coverage/release/verilator \
+	    $(BUILD)/coverage/long/run/verilator --out $(BUILD)/coverage || status=1; \
+	[ $$status -eq 0 ]
+
+netlist-smoke: $(BUILD)/.dir
+	$(PYTHON) tests/release/check_primitives.py --build $(BUILD)/primitives
+	scripts/stage.sh synth-$(subst /,_,$(BUILD))_synth rtl constraints/tcs.lpf scripts/synth.sh -- scripts/synth.sh $(BUILD)/synth
+	$(PYTHON) tests/release/netlist_smoke.py --json $(BUILD)/synth/tcs_top.json --build $(BUILD)/netlist
+
+four-state: $(BUILD)/.dir
+	$(PYTHON) tests/release/four_state.py --build $(BUILD)/four-state
+
+release: $(BUILD)/.dir
+	scripts/release.sh $(BUILD)/release

@@ -857,6 +857,300 @@ def not_synchronized():
     return case
 
 
+# LONG MIXED CASE
+# One table for every event, loaded before traffic, so that the testbench
+# plays every event in the slot after the previous one. Page 0 maps every bin
+# twice (entries b and b + 288 over the links) and leaves link 4 from entry 64
+# up for special entries. Page 1 is a random map for the page swaps.
+
+LONG_EVENTS = 1000
+LONG_SPECIALS = {
+    64: entry(5, 5, 100, 2, valid=0),       # not valid
+    65: entry(24, 3, 100, 2),               # r/z out of range
+    66: entry(31, 3, 100, 2),
+    67: entry(3, 12, 100, 2),               # phi out of range
+    68: entry(31, 15, 100, 2),
+    69: entry(7, 7, 0, 0),                  # coef zero
+    70: entry(7, 8, 1, 15),                 # always zero after the shift
+    71: entry(8, 8, 3, 9),                  # zero below raw 171
+    72: entry(9, 9, 0, 0, valid=0),         # unmapped wins over zero energy
+    73: entry(23, 11, 4095, 0),             # last bin, saturates
+    74: entry(0, 0, 4095, 15),
+}
+LONG_UNMAPPED = [64, 65, 66, 67, 68, 72, 75]  # 75 is never written
+LONG_TIE_BIN = 12 * 9 + 5
+LONG_TIES = range(80, 88)                   # unit gain in the tie bin
+LONG_SATURATING = 88
+LONG_MIMIC = 98                             # c5a3 is address 98, raw 419
+
+
+def long_bank_cells(event, bank, count, links=range(LINKS), slots=None):
+    # each cell goes to a free position whose link maps a bin of the bank
+    rng = event.rng
+    positions = [p for p in event.free_positions(links) if slots is None or position_place(p)[1] in slots]
+    for position in sorted(rng.sample(positions, count)):
+        link, slot = position_place(position)
+        bins = [b for b in bank_bins(bank) if event.case.host_score(link, b, event.used[link]) >= 0]
+        event.cell(link, slot, rng.choice(bins))
+
+
+def long_in_order(event, bins):
+    # bins[k] takes a position after that of bins[k - 1] on a link that maps it
+    previous = -1
+    for bin_index in bins:
+        candidates = [p for p in event.free_positions() if p > previous
+                      and event.case.host_score(position_place(p)[0], bin_index, event.used[position_place(p)[0]]) >= 0]
+        if not candidates:
+            raise RuntimeError(f"{event.case.name}: no position for bin {bin_index}")
+        previous = event.rng.choice(candidates[:2])
+        event.cell(*position_place(previous), bin_index)
+
+
+def long_typical(case, count=20):
+    rng = case.rng
+    for _ in range(count):
+        fill = rng.uniform(0.05, 0.6)
+        event = case.event(note=f"typical, fill {fill:.2f}")
+        event.status = [rng.randrange(256) for _ in range(LINKS)]
+        event.background(fill)
+        for _ in range(2):
+            link, slot = position_place(rng.choice(event.free_positions()))
+            event.put(link, slot, rng.randrange(ENTRIES), 0)
+        slots = [s for s in range(SLOTS) if event.free(4, s)]
+        if slots:
+            event.put(4, rng.choice(slots), rng.choice(LONG_UNMAPPED), event.raw())
+
+
+def long_saturated(case):
+    plans = [({5: 37}, 0.2, "37 cells for bank 5"), ({5: 36}, 0.2, "36 cells for bank 5"),
+             ({10: 50}, 0.2, "50 cells for bank 10"), ({0: 100}, 0.3, "100 cells for bank 0"),
+             ({3: 45, 12: 45}, 0.2, "45 cells each for banks 3 and 12"), ({15: 255}, 0.0, "every slot for bank 15")]
+    for loads, fill, note in plans:
+        event = case.event(note=f"saturated bank, {note}")
+        for bank, count in loads.items():
+            long_bank_cells(event, bank, count)
+        event.background(fill, avoid_banks=loads.keys())
+    event = case.event(note="saturated bank, 40 cells for bank 7 in one bin")
+    event.cells_anywhere([bank_bins(7)[4]] * 40)
+    event.background(0.2, avoid_banks=(7,))
+
+
+def long_overflow(case):
+    rng = case.rng
+    bins = spread_bins(rng, 26, 4)
+    counts = {b: 4 for b in bins[:-1]}
+    counts[bins[-1]] = 1
+    case.event(note="output overflow, 101 kept").cells_anywhere(expand(counts))
+    counts = {b: 4 for b in spread_bins(rng, 25, 4)}
+    case.event(note="output overflow, exactly 100 kept").cells_anywhere(expand(counts))
+    case.event(note="output overflow, 101 one-cell bins").cells_anywhere(spread_bins(rng, 101))
+    counts = {b: 4 for b in spread_bins(rng, 25, 4, exclude=range(150, BINS))}
+    counts[287] = 1
+    case.event(note="output overflow, 100 kept below bin 150 and one in bin 287").cells_anywhere(expand(counts))
+    case.event(note="output overflow, 200 one-cell bins").cells_anywhere(spread_bins(rng, 200))
+    case.event(note="output overflow, fill 0.8").background(0.8)
+    counts = {b: 4 for b in spread_bins(rng, 30, 4)}
+    counts.update({b: 1 for b in spread_bins(rng, 30, exclude=counts)})
+    case.event(note="output overflow, 30 bins of 4 and 30 of 1").cells_anywhere(expand(counts))
+    case.event(note="output overflow, every slot filled").background(1.0)
+
+
+def long_sparse(case):
+    rng = case.rng
+    bins = [12 * rz + phi for rz in range(24) for phi in (0, 4, 8)]
+    case.event(note="phi 0, 4 and 8 of every row").cells_anywhere(rng.sample(bins, 72))
+    case.event(note="100 one-cell bins").cells_anywhere(spread_bins(rng, 100))
+    case.event(note="bank 0, every row").cells_anywhere(bank_bins(0))
+    case.event(note="banks 0 and 5, every row").cells_anywhere(bank_bins(0) + bank_bins(5))
+    case.event(note="bank 15, every row").cells_anywhere(bank_bins(15))
+
+
+def long_boundary(case):
+    rng = case.rng
+    x6 = bank_bins(6)[7]
+    event = case.event(note=f"bank 6 takes 36 cells, ranks 34 and 35 in bin {x6}")
+    long_in_order(event, tail_in_bin(rng, 6, x6, 36))
+    event.background(0.2, avoid_banks=(6,))
+    event = case.event(note=f"bank 6 rank 0 in bin {x6} and 10 more cells")
+    long_in_order(event, [x6] + [rng.choice(bank_bins(6)) for _ in range(10)])
+    event.background(0.2, avoid_banks=(6,))
+    for note, loads in (("bank 2 takes 20 cells (N-2)", {2: 20}), ("no cells in bank 2 (N-1)", {}),
+                        ("bank 2 takes 5 cells (N)", {2: 5}), ("bank 2 takes 35 cells", {2: 35}),
+                        ("bank 2 takes 1 cell", {2: 1})):
+        event = case.event(note=note)
+        for bank, count in loads.items():
+            long_bank_cells(event, bank, count)
+        event.background(0.2, avoid_banks=(2,))
+    bank4 = bank_bins(4)
+    event = case.event(note="bank 4 takes two cells in each row")
+    event.cells_anywhere(bank4 * 2)
+    event.background(0.2, avoid_banks=(4,))
+    case.event(note="nothing in bank 4").background(0.2, avoid_banks=(4,))
+    event = case.event(note="bank 4 takes one cell in each row")
+    event.cells_anywhere(bank4)
+    event.background(0.2, avoid_banks=(4,))
+
+
+def long_crc(case):
+    event = case.event(note="link 0 fails CRC with 30 cells for bank 3, link 1 has 12 good ones after them")
+    long_bank_cells(event, 3, 30, links=(0,), slots=range(30))
+    long_bank_cells(event, 3, 12, links=(1,), slots=range(30, 42))
+    event.background(0.3, avoid_banks=(3,))
+    event.bad_crc.add(0)
+    case.event(note="background only").background(0.3)
+    event = case.event(note="links 2 and 4 fail CRC, bank 3 saturated")
+    long_bank_cells(event, 3, 50)
+    event.background(0.3, avoid_banks=(3,))
+    event.bad_crc.update((2, 4))
+    event = case.event(note="link 1 fails CRC in the event after, 20 cells for bank 3")
+    long_bank_cells(event, 3, 20)
+    event.background(0.2, avoid_banks=(3,))
+    event.bad_crc.add(1)
+    case.event(note="background only").background(0.3)
+
+
+def long_specials(case):
+    rng = case.rng
+    for index in range(5):
+        event = case.event(note="marker word in slot 17 of every link" + (", link 3 fails CRC" if index == 3 else ""))
+        for link in range(LINKS):
+            event.put(link, 17, LONG_MIMIC, 419)
+        event.background(rng.uniform(0.1, 0.5))
+        if index == 3:
+            event.bad_crc.add(3)
+    event = case.event(note="every special entry on link 4")
+    for address, slot in zip(list(LONG_SPECIALS) + [75], rng.sample(range(SLOTS), len(LONG_SPECIALS) + 1)):
+        event.put(4, slot, address, rng.randrange(1, 512))
+    event.background(0.2)
+    event = case.event(note="special entries in empty slots, nothing counted")
+    for address, slot in zip(list(LONG_SPECIALS) + [75], rng.sample(range(SLOTS), len(LONG_SPECIALS) + 1)):
+        event.put(4, slot, address, 0)
+    event.background(0.2)
+    event = case.event(note="raw 170 and 171 on the coef 3, shift 9 entry, saturating entries")
+    event.put(4, 0, 71, 170)
+    event.put(4, 1, 71, 171)
+    event.put(4, 2, 73, 511)
+    event.put(4, 3, 74, 511)
+    event.put(4, 4, 73, 1)
+    event.background(0.1)
+    event = case.event(note="every slot of link 4 unmapped")
+    for slot in range(SLOTS):
+        event.put(4, slot, rng.choice(LONG_UNMAPPED), rng.randrange(1, 512))
+    event.background(0.2)
+
+
+def long_ties(case):
+    rng = case.rng
+    for raws, note in (([100] * 5, "five cells of energy 100"), ([100, 200, 100, 200, 150, 200], "energies 100 to 200"),
+                       ([300, 200, 100, 50, 50, 100], "list 300 200 100 50, then 50 and 100")):
+        event = case.event(note=f"ties in bin {LONG_TIE_BIN}, {note}")
+        for address, slot, raw in zip(rng.sample(LONG_TIES, len(raws)), sorted(rng.sample(range(SLOTS), len(raws))),
+                                      raws):
+            event.put(4, slot, address, raw)
+        event.background(0.2, avoid_banks=(bank_of(LONG_TIE_BIN),))
+    event = case.event(note=f"four saturated cells in bin {LONG_TIE_BIN} from two raw energies")
+    for index, slot in enumerate(sorted(rng.sample(range(SLOTS), 4))):
+        event.put(4, slot, LONG_SATURATING, 300 if index % 2 else 500)
+
+
+def long_pages(case, templates):
+    # The testbench sends a page select a few slots ahead of its event, and
+    # two selects closer than that would cost it an orbit of fillers, so
+    # each page holds six events.
+    for page, label in ((0, "page 0"), (1, "page 1"), (0, "page 0 again")):
+        if page != case.page:
+            case.swap_page(page)
+        for index, words in enumerate(templates + templates):
+            event = case.event(note=f"frames {index % len(templates)} on {label}")
+            event.words = [list(row) for row in words]
+
+
+def long_numbers(case):
+    case.event(note="link 3 sends the next number").background(0.3)
+    case.items[-1].sent_number[3] = (case.items[-1].number + 1) % ORBIT_EVENTS
+    case.event(note="link 0 sends the previous number").background(0.3)
+    case.items[-1].sent_number[0] = (case.items[-1].number - 1) % ORBIT_EVENTS
+    case.event(note="links 1 and 2 send the number with bit 7 flipped").background(0.3)
+    case.items[-1].sent_number[1] = case.items[-1].number ^ 0x80
+    case.items[-1].sent_number[2] = case.items[-1].number ^ 0x80
+
+
+def long_resync(case):
+    rng = case.rng
+    for _ in range(2):
+        event = case.event(valid=0, note="in flight at the re-synchronization")
+        long_bank_cells(event, 7, 40)
+        event.background(rng.uniform(0.2, 0.5))
+    case.event(number=0, note="first event after the re-synchronization").background(0.3)
+
+
+def long_mixed():
+    case = Case("long_mixed", 120, [f"At least {LONG_EVENTS} events back to back, every stimulus class in turn,",
+                                    "with one table for the whole run and link 2 lost at the end."],
+                copies=1)
+    rng = case.rng
+    case.add_coverage()
+    for address, value in LONG_SPECIALS.items():
+        case.set_entry(4, address, value)
+    for address in LONG_TIES:
+        shift = rng.randrange(0, 5)
+        case.set_entry(4, address, entry(9, 5, 1 << shift, shift))
+    case.set_entry(4, LONG_SATURATING, entry(9, 5, 4095, 0))
+    case.set_entry(4, LONG_MIMIC, case.mapped_entry(rng.randrange(BINS)))
+    for link in range(LINKS):
+        for address in range(ENTRIES):
+            value = (entry(rng.randrange(24), rng.randrange(12), 100, 1, valid=0) if rng.random() < 0.05
+                     else case.mapped_entry(rng.randrange(BINS)))
+            case.set_entry(link, address, value, page=1)
+    templates = []
+    for _ in range(3):
+        words = [[0] * SLOTS for _ in range(LINKS)]
+        for link in range(LINKS):
+            slots = [s for s in range(SLOTS) if rng.random() < 0.35]
+            for slot, address in zip(slots, rng.sample(range(64), len(slots))):
+                words[link][slot] = (address << 9) | rng.randrange(1, 512)
+        templates.append(words)
+
+    # The board starts unsynchronized, as in not_synchronized
+    for number in (196, 197):
+        event = case.event(valid=0, number=number, note="not synchronized")
+        event.background(rng.uniform(0.2, 0.5))
+    case.number = 0
+
+    blocks = [long_typical, long_saturated, long_typical, long_overflow, long_sparse, long_crc, long_typical,
+              long_boundary, long_specials, long_ties, lambda c: long_pages(c, templates), long_numbers,
+              long_resync]
+    events = 2
+    while events < LONG_EVENTS - 8:
+        for block in blocks:
+            block(case)
+            events = sum(isinstance(item, Event) for item in case.items)
+            if events >= LONG_EVENTS - 8:
+                break
+        if case.page != 0:
+            case.swap_page(0)
+
+    # Link 2 loses lock for good, so it goes last
+    for index in range(8):
+        event = case.event(lockmask=0x1B, note="link 2 not locked")
+        event.background(rng.uniform(0.2, 0.5))
+        event.no_marker.add(2)
+        if index == 3:
+            event.bad_crc.add(0)
+            event.note += ", link 0 fails CRC"
+    check_long(case)
+    return case
+
+
+def check_long(case):
+    events = [item for item in case.items if isinstance(item, Event)]
+    for previous, current in zip(events, events[1:]):
+        if previous.bad_crc & current.bad_crc:
+            raise RuntimeError(f"{case.name}: CRC failures in a row on links {previous.bad_crc & current.bad_crc}")
+    if any(not isinstance(item, Event) and item[0] == "table" for item in case.items):
+        raise RuntimeError(f"{case.name}: a table line between events would make the testbench send fillers")
+
+
 CLASSES = [typical, saturated_bank, overflow_by_one, overflow_by_many, phi_0_4_8,
            sparse_100_bins, one_bank_18_bins, back_to_back_boundary, dense_then_sparse, crc_fail_saturated,
            crc_after_saturated, dense_then_same_rows, marker_mimic, unmapped_and_zero, equal_energies, page_swap,
@@ -867,7 +1161,13 @@ def main():
     parser = argparse.ArgumentParser(description="Write the stimulus case files.")
     default = pathlib.Path(__file__).resolve().parent.parent / "cases" / "stimulus"
     parser.add_argument("--out", type=pathlib.Path, default=default, help="output directory")
+    parser.add_argument("--long", type=pathlib.Path, help="write only the long mixed case to this file")
     arguments = parser.parse_args()
+
+    if arguments.long:
+        arguments.long.parent.mkdir(parents=True, exist_ok=True)
+        arguments.long.write_text(long_mixed().text())
+        return
 
     arguments.out.mkdir(parents=True, exist_ok=True)
     names = set()

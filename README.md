@@ -26,6 +26,7 @@ The design is described in `doc/specification.rst`, its pins in
 | `tests/tb_core/`, `tests/tb/` | core and top-level testbenches |
 | `tests/tb_link/`, `tests/tb_host/`, `tests/tb_bank/`, `tests/tb_format/`, `tests/tb_merge/`, `tests/tb_unpack/` | unit testbenches of the link receiver, host port, insertion bank, output formatter, merge network and cell unpacker |
 | `tests/common/` | the runner shared by the bank, merge and unpacker testbenches |
+| `tests/release/` | release checks: the full-length run, the coverage report, the netlist smoke test with its primitive models, the four-state monitor |
 | `scripts/` | lint, synthesis, place and route, pin, crossing and unit-timing checks, planted faults |
 | `runs/` | records of runs that decided something |
 
@@ -61,8 +62,26 @@ Outside CI:
 | `make unit-timing` | places every unit alone with a flip-flop on each port bit, one third above its clocks |
 | `make pnr` | places and routes the whole design, runs the crossing check, packs the bitstream, draws the placement |
 | `make results` | every result above from the committed files |
+| `make long-run` | 1,019 events of every stimulus class back to back at the pins, with the latency of each |
+| `make coverage` | line coverage of the design over the top-level release set and the long run |
+| `make netlist-smoke` | `typical` at the pins of the synthesized netlist, with the project's primitive models |
+| `make four-state` | `typical` under Icarus, with no unknown on any output pin after 20 us |
 
 `build/` holds every output. Stages key on file content, not dates.
+
+A release is run from a clean checkout with an empty `build/`:
+
+    make release
+
+`scripts/release.sh` synthesizes the design, places and routes it on seeds 1
+to 4 side by side (`PNR_JOBS=2` runs two at a time), checks hold and the
+crossings on each routed SDF, packs the bitstream of seed 1, and then runs the
+top-level release set, the full-length run, line coverage, the netlist smoke
+test and the four-state run. It goes on past a failing item and exits
+non-zero if any item failed. The verdict and main figure of each item go to
+`build/release/record/summary.txt`, and `scripts/release_record.sh` copies
+the record to `runs/release-1.0/`. The items and their pass rules are
+described in `tests/release/README.rst`.
 
 ## Status
 
@@ -87,6 +106,10 @@ testbenches under both simulators).
 | Whole design meets every clock | not met | routed on seeds 1 to 3 of cb5c2e9: clk120 103.2 to 108.7 MHz against 120, clk80 83.8 to 88.9, SCLK 120.7 to 139.6, clk_host 133.9 to 166.4 MHz. Best later run, seed 2 of 9809e4b: clk120 112.4 MHz, left SCLK 119.96 MHz against 120.02, every other clock met. Bitstreams packed (`runs/full-pnr/`) |
 | Crossing check on routed results | met on five of six routed runs | seeds 1 to 3 of cb5c2e9, seed 2 of 5af36a8 and seed 2 of 9809e4b: 22 clock pairs within their bounds, clk120 to clk80 1.70 to 2.84 ns and clk80 to clk120 3.79 to 5.10 ns against 7.0 ns; seed 1 of 5af36a8 fails on the TX FIFO's falling-edge toggle, 3.62 ns against 2.8 ns (`runs/full-pnr/`); the check is seen to fail on a routed 16.3 ns path and on a 3.5 ns falling-edge path (`make crossings`) |
 | Planted faults caught in CI | met | m1, m3 and m4 caught, m2 listed as equivalent with its reasoning (`tests/cases/mutants/README.rst`) |
+| Full-length run at the pins | met in simulation | 1,019 events of every stimulus class in consecutive slots under Verilator, every word equal to the model's, latency 1,173.8 ns on every frame (`runs/release-checks.md`) |
+| Testbench covers 90 percent of the RTL's lines | met in simulation | 95.8 percent (3,039 of 3,171 lines) over the release set and the long run, working tree of 52733b9; five files under 90 percent (`runs/release-checks.md`) |
+| Smoke test on the synthesized netlist | met, one listed miss | `typical` at the pins of the netlist with the project's primitive models: every output word equal to the model's; two checks of the testbench's RAM crossing monitor read names that synthesis removed (`runs/release-checks.md`) |
+| No unknown control output after reset (Icarus) | met on 52733b9 | `typical`, no output pin unknown after 20 us; failed on a later working tree (`runs/release-checks.md`) |
 
 ## Known issues
 
@@ -100,8 +123,9 @@ record or commit.
   worst paths of cb5c2e9 were changed (`runs/full-pnr/`). Its worst path is
   now the offset generator's line sums into the rotations (8.89 ns), and on
   5af36a8 the merge's lane arrival count (9.24 ns) and `reset120` into a
-  formatter bank reader (10.18 ns, 98.2 MHz). `reset120` leaves one flop for
-  the whole die. nextpnr reports only the
+  formatter bank reader (10.18 ns, 98.2 MHz). Each domain reset now reaches
+  its units through one registered copy per unit, which no routed run has
+  timed yet. nextpnr reports only the
   worst path of each clock, so the paths behind these are unknown.
 - The TX FIFO takes its wrap toggle on the falling SCLK edge, which leaves
   2.8 ns for the crossing from clk120 and half a clock for the flop after it.
@@ -158,8 +182,6 @@ record or commit.
 - The reference switch is a LUT multiplexer, not the DCSC, because nextpnr
   0.11.1 routes no DCSC output. The phase of `clk120` to `clk_bx` therefore
   depends on the placement of that route.
-- A table write to an active page is refused with read data 1 and a sticky
-  bit, but the bridge does not turn it into status 3.
 - The link receiver is 994 LUTs against its 900 share. Its arrival line is met
   with close to no margin when SCLK lags `clk120` by nearly a clock, in models
   with no delay from the pins to the gearing.
@@ -194,9 +216,15 @@ record or commit.
   jump only through a reset.
 - The equivalence of planted fault m2 rests on an argument and a simulation
   probe, not a proof.
-- Line coverage, the smoke test on the synthesized netlist and the four-state
-  run at the top level have not been run. A netlist simulation also needs a
-  DP16KD model, which the repository does not have.
+- The release items ran only as a trial without place and route, on working
+  trees of 52733b9 that were still changing (`runs/release-checks.md`). The
+  four-state run passed on 52733b9, but on a later working tree the flags of
+  word 1 of every output frame were unknown from 27.7 us, which Verilator
+  cannot show.
+- The netlist smoke test reads six internal names that synthesis removed as
+  zero, so two checks of the RAM crossing monitor cannot pass on the netlist.
+  The primitive models follow the yosys mapping and were not compared with the
+  device documentation.
 - Insertion-pipeline counterexamples b and d have no directed case.
 - The testbenches repeat some code: the formatter and bank testbenches share
   register-bus tasks and runner code, and the RGMII host model repeats the
