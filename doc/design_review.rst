@@ -6,7 +6,8 @@ suspected fault through a concrete case. The table keeps every finding that
 was shown, with its fix and the test or run that covers it. A second reading
 of the plan added findings 16 to 19, and the review of the formatter's
 block-RAM cell stores, which replaced its distributed-RAM link FIFOs, added
-findings 20 to 25. The status column says whether that test
+findings 20 to 25. Hazards found later by reading the built design, and the
+testbench runs written for them, added findings 26 onward. The status column says whether that test
 or run exists and what it gave on the design as committed.
 
 Findings
@@ -31,8 +32,10 @@ Findings
      - Every piece of per-event state is keyed by event parity. Forwarding
        compares row and parity. Counts are final at window clock 38.
      - Murphi insertion model (fault variants a, b, d); stimulus
-       ``back_to_back_boundary`` through the model and the top-level testbench
-     - model passes, its fault variants fail; case passes in the core testbench (Verilator) and at the pins
+       ``back_to_back_boundary`` through the model and the top-level testbench;
+       bank testbench cases ``trace_shared_touched`` and
+       ``trace_early_count_copy`` (traces b and d)
+     - model passes, its fault variants fail; case passes in the core testbench (Verilator) and at the pins; both bank cases pass under both simulators and fail on a bank copy with the fault planted
    * - 2
      - Lanes are never cleared and an entry has no valid bit. A bank with 20
        cells in N-2 and 5 in N inserts ranks 5 to 19 of N-2 again in N.
@@ -170,9 +173,10 @@ Findings
        ``clk120`` phase 2, with the crossing phase found from a ``clk_bx``
        toggle. Launch-to-capture delay, skew included, bounded to 1.0 to
        7.0 ns.
-     - Crossing check on the ``clk_bx`` to ``clk120`` paths; top-level testbench
-       restarts with the PLL phase offset varied within the bound
-     - open: the scheduled capture is built, the 1.0 ns lower bound is checked by nothing
+     - Routed SDF check: every ``clk_bx`` to ``clk120`` path against 1.0 and
+       7.0 ns, and the window with stated margins; top-level runs
+       ``bx_phase_*`` restart three times at PLL phases of 0 to 8.33 ns
+     - open: latency is the same at every restart from 0.5 to 8.0 ns in simulation, but on a small routed design with the production pin, switch and PLL site the window with margins is -0.49 to 4.25 ns, outside 1.0 to 7.0 ns; the whole design's window is in the run record
    * - 17
      - After a reset of either end the host protocol drops every request:
        the board expects 1 while the host sends 501, and the host never
@@ -196,8 +200,10 @@ Findings
      - serious
      - Configuration lives in the ``clk_host`` domain and is reset only at
        power-up. Tables sit in EBR and are never cleared.
-     - Top-level testbench: clock loss with page 1 and non-default settings
-     - passes in the top-level release set under Verilator (``clock_loss_page``), which checks the page select only; other non-default registers across a clock loss are not yet checked
+     - Top-level testbench: clock loss with page 1 (``clock_loss_page``), and
+       ``settings_kept`` (orbit length, read delay, spy settings and page 1
+       through each PLL-domain reset, a relock and a clock loss)
+     - both pass in the release set under Verilator; ``settings_kept`` fails with the page select forced back to 0
    * - 20
      - The bin that straddles the cut starts below cell word 100. With 96
        cells in bins 0 to 23, 3 in bin 24 and 2 in bin 25, bin 25's first
@@ -258,3 +264,41 @@ Findings
        one cell per clock.
      - Synthesis of the whole design
      - open: 180 EBRs against 145
+   * - 26
+     - After a re-synchronization that renumbers events, a void event's
+       insertion window writes the block-RAM slot of its new number. If that
+       is the slot the formatter walks for the frame on the link, the frame
+       carries wrong cells with a good CRC.
+     - serious
+     - None needed on the design as built: the probe finds no list read of a
+       row written after its walk began.
+     - Top-level run ``resync_walk`` (counter reset lagged so that the
+       renumbering lands 10 clocks into the walk), with a probe in every run
+     - passes; ``resync_walk_planted`` (bank copy slot forced onto the walked slot) fails on word 24 with a good CRC
+   * - 27
+     - After a re-synchronization an idle output frame is tagged valid in the
+       output spy.
+     - minor
+     - The tag keeps the event's valid bit as it was at phase 0 and the idle
+       flag (``0x80``) marks the frame, as the interface document now states.
+     - Top-level run ``resync_spy_tags`` reads the output spy back over RGMII
+     - passes against the interface document; fails with a wrong tag expectation
+   * - 28
+     - The specification gave 29 ns from the last burst-lane write to its
+       first read, but window clock 0 starts at phase 62.5, not 63, so the
+       margin is 25.0 ns.
+     - moderate
+     - The schedule as built is kept, and the specification derives the
+       25.0 ns and the block-RAM copy's 33.3 ns with their budgets.
+     - RAM crossing monitor in every top-level run
+     - passes; each of its five crossings fails in a planted-fault run
+   * - 29
+     - The window timer must take the event timer's crossing toggle at the
+       ``clk80`` edge 4.17 ns after its launch, so it has 2.8 ns, while the
+       crossing check held the pair to 7.0 ns. A late toggle moves the window
+       grid and the banks read their lanes with stale counts.
+     - serious
+     - The routed SDF check holds that capture alone to 2.8 ns through its
+       path table.
+     - SDF check on every routed seed; self-test case ``path-tight``
+     - self-test fails on a tight bound and on a renamed cell; the whole design's figure is in the run record
