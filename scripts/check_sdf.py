@@ -599,6 +599,8 @@ def main():
     parser.add_argument("minimums", help="crossing table with the minimum delays")
     parser.add_argument("--paths", help="table of maximum delays for named capture cells inside a pair")
     parser.add_argument("--list", type=int, default=10, help="failing endpoints listed per group")
+    parser.add_argument("--setup-list", type=int, default=0,
+                        help="endpoints with the least setup slack listed per clock (report only)")
     arguments = parser.parse_args()
     started = time.time()
 
@@ -839,6 +841,8 @@ def main():
                     summary["hold"] = hold_slack
                     summary["worst"] = record
                 summary["setup"] = min(summary["setup"], setup_slack)
+                if arguments.setup_list:
+                    summary.setdefault("setups", []).append((setup_slack, record))
                 if hold_slack < 0:
                     summary["violations"].append((hold_slack, record))
                 if launch_edge != capture_edge:
@@ -869,6 +873,9 @@ def main():
             print(f"FAIL hold {name}: slack {slack:.3f} ns, {start_of(record, 3)} to {record[5]}")
         if summary["violations"]:
             faults += 1
+        least = sorted(summary.get("setups", []), key=lambda item: item[0])[:arguments.setup_list]
+        for slack, record in least:
+            print(f"setup {name}: slack {slack:.3f} ns, {start_of(record, 4)} to {record[5]}")
 
     # CROSSINGS
     window_pairs = []

@@ -192,7 +192,7 @@ if [ "$place_only" = yes ]; then
     echo "hold and crossing paths unchecked: placement only" > "$run-sdf.txt"
 elif [ -f "$run.sdf" ] && [ -f "$run-report.json" ]; then
     python3 scripts/check_sdf.py "$run.sdf" "$run-report.json" constraints/crossings.tsv \
-        constraints/crossings_min.tsv --paths constraints/crossings_paths.tsv \
+        constraints/crossings_min.tsv --paths constraints/crossings_paths.tsv --setup-list 40 \
         > "$run-sdf.txt" || sdf_status=$?
 else
     echo "FAIL no routed SDF or no report, so hold and the crossing paths are unchecked" > "$run-sdf.txt"
