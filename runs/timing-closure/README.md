@@ -19,7 +19,7 @@ took 12,598 s in all (3 h 30 min), the slowest run so far.
 | sclk_left | 120.02 | 125.71 | 0.359 | 3,685 |
 | sclk_right | 120.02 | 124.92 | 0.359 | 2,480 |
 | clk_host | 125.00 | 149.88 | 0.359 | 5,071 |
-| rgmii_rx_clk | 125.00 | not read | 0.361 | 394 |
+| rgmii_rx_clk | 125.00 | 198.02 | 0.361 | 394 |
 | clk_bx | 40.00 | 307.98 | 0.359 | 55 |
 
 The check read 107,592 cells and 240,504 timing checks in 27 s. Hold is met
