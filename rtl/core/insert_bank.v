@@ -144,14 +144,14 @@ module insert_bank #(
     end
 
     // STAGE 1: LIST READ AND FORWARDING
-    wire [4:0] stage1_row = stage1_cell[28:24];
+    wire [4:0]  stage1_row = stage1_cell[28:24];
 
-    // WORKING COPY BLOCKS
-    reg [95:0] working_even [0:15];    // {cell3, cell2, cell1, cell0}
-    reg [95:0] working_odd [0:15];
-    reg [95:0] working_high [0:3];     // rows 16 and 17, {parity, row[0]}
+    reg [95:0] working [0:47];     // {cell3, cell2, cell1, cell0}
     reg [17:0] touched_even;
     reg [17:0] touched_odd;
+
+    wire [95:0] stored_list = working[list_index(stage1_parity, stage1_row)];
+    wire        stored_touched = stage1_parity ? touched_odd[stage1_row] : touched_even[stage1_row];
 
     reg         stage2_insert;
     reg         stage2_skip;
@@ -163,8 +163,15 @@ module insert_bank #(
     wire [95:0] inserted_list;
 
     reg         copy_write;
+    reg         copy_parity;
     reg [6:0]   copy_address;      // {slot, row}
     reg [107:0] copy_data;
+
+    // nextpnr has no timing arc from a distributed RAM's write clock to its
+    // read data, so a list written in the previous clock is taken from the
+    // copy register instead of the working copy.
+    wire forward = stage2_insert && stage2_parity == stage1_parity && stage2_row == stage1_row;
+    wire forward_copy = copy_write && copy_parity == stage1_parity && copy_address[4:0] == stage1_row;
 
     // A window start of the same parity as a cell in flight means the grid
     // jumped and cut that cell's window short. The cell is dropped, because
@@ -181,52 +188,6 @@ module insert_bank #(
     wire       stage1_good = stage1_link < 3'd5 && stage1_verdicts[stage1_link];
     wire       stage1_going = !reset80 && stage1_valid && !stage1_stale;
 
-    // LIST SOURCE
-    // The list comes from stage 2's result, the copy register, one block of
-    // the working copy, or is empty. The copy register is forwarded because
-    // nextpnr has no timing arc from a distributed RAM's write clock to its
-    // read data. The source is chosen in stage 0 from the next cell's row,
-    // so that the list register sees an AND-OR of flops and RAM outputs.
-    wire [4:0]  rank_row = rank_cell[28:24];
-    wire [5:0]  rank_index = list_index(window_parity, rank_row);
-    wire [17:0] touched_now = window_parity ? touched_odd : touched_even;
-
-    // A row that stage 2 writes at this edge is taken from the copy
-    // register, so its touched flag is read before the write. A window start
-    // clears the flags of window_parity at this edge.
-    wire take_forward = stage1_going && stage1_good && stage1_parity == window_parity
-                        && stage1_row == rank_row;
-    wire take_copy = !reset80 && stage2_insert && !stage2_stale && stage2_parity == window_parity
-                     && stage2_row == rank_row;
-    wire take_stored = !reset80 && !window_start && touched_now[rank_row];
-
-    reg       source_forward;
-    reg       source_copy;
-    reg [2:0] source_block;        // working copy block 0 (even), 1 (odd) or 2 (rows 16 and 17)
-    reg [3:0] read_even;           // one read address per block
-    reg [3:0] read_odd;
-    reg [1:0] read_high;
-
-    (* keep *)
-    always @(posedge clk80) begin
-        source_forward <= take_forward;
-        source_copy <= take_copy;
-        source_block[0] <= take_stored && rank_index[5:4] == 2'd0;
-        source_block[1] <= take_stored && rank_index[5:4] == 2'd1;
-        source_block[2] <= take_stored && rank_index[5];
-        read_even <= rank_index[3:0];
-        read_odd <= rank_index[3:0];
-        read_high <= rank_index[1:0];
-    end
-
-    // The priority is applied after the flops, beside the RAM read
-    wire       use_copy = source_copy && !source_forward;
-    wire [2:0] use_block = source_block & {3{!source_forward && !source_copy}};
-
-    wire [95:0] stored_even = working_even[read_even];
-    wire [95:0] stored_odd = working_odd[read_odd];
-    wire [95:0] stored_high = working_high[read_high];
-
     (* keep *)
     always @(posedge clk80) begin
         stage2_insert <= stage1_going && stage1_good;
@@ -235,11 +196,9 @@ module insert_bank #(
         stage2_slot <= stage1_slot;
         stage2_row <= stage1_row;
         stage2_cell <= stage1_cell[23:0];
-        stage2_list <= ({96{source_forward}} & inserted_list)
-                     | ({96{use_copy}} & copy_data[95:0])
-                     | ({96{use_block[0]}} & stored_even)
-                     | ({96{use_block[1]}} & stored_odd)
-                     | ({96{use_block[2]}} & stored_high);
+        stage2_list <= forward ? inserted_list :
+                       forward_copy ? copy_data[95:0] :
+                       stored_touched ? stored_list : 96'd0;
     end
 
     // STAGE 2: COMPARE AND SHIFT
@@ -269,15 +228,9 @@ module insert_bank #(
     wire [2:0] inserted_count = filled[2] ? 3'd4 : filled[1] ? 3'd3 : filled[0] ? 3'd2 : 3'd1;
 
     // WORKING COPY WRITE
-    wire [5:0] write_index = list_index(stage2_parity, stage2_row);
-
     always @(posedge clk80)
         if (stage2_insert)
-            case (write_index[5:4])
-                2'd0:    working_even[write_index[3:0]] <= inserted_list;
-                2'd1:    working_odd[write_index[3:0]] <= inserted_list;
-                default: working_high[write_index[1:0]] <= inserted_list;
-            endcase
+            working[list_index(stage2_parity, stage2_row)] <= inserted_list;
 
     // TOUCHED FLAGS AND BIN COUNTS
     integer row;
@@ -314,6 +267,7 @@ module insert_bank #(
         // start, where the clear of the touched flags and counts overrides
         // it, but it must not reach the copy register, which is forwarded.
         copy_write <= !reset80 && stage2_insert && !stage2_stale;
+        copy_parity <= stage2_parity;
         copy_address <= {stage2_slot, stage2_row};
         copy_data <= {9'd0, inserted_count, inserted_list};
     end
