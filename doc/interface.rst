@@ -563,8 +563,7 @@ Concurrent requests
 
 This is the outcome wherever two requests, or a request and the hardware, meet
 on one register, memory or schedule. Every outcome is the behaviour of the
-design. Two rows depart from the specification (Reset plan), and there the
-table gives what the design does.
+design.
 
 .. list-table::
    :header-rows: 1
@@ -652,13 +651,19 @@ table gives what the design does.
        bridge's last answer still raised, because the clock stopped just
        after it, waits for the domain reset instead.
    * - ``clk80`` soft reset alone while the board is synchronized
-     - The events whose insertion windows overlap the reset are sent as valid
-       frames with every bin code 0, no cells and no flag. This departs from
-       the specification (Reset plan), which gives idle frames.
+     - The events whose insertion window or count capture meets the reset
+       are sent as idle frames, and so are those whose window would open
+       before the window timer is aligned again after the release (the exact
+       range is in the specification, Reset plan). The events before and
+       after are sent as usual.
    * - ``clk120`` soft reset alone
-     - The TX FIFOs are filled with zero words, so the output pins carry
-       zeros, not idle frames, until the release. This departs from the
-       specification (Reset plan).
+     - Each output link keeps its frame grid. From the clock after the
+       assertion it sends idle frames, with zero words from the cut frame up
+       to the first of them. After the release the idle frame in progress is
+       finished and zero words follow up to the framer's next frame start (0
+       to 53 words). A framer frame that starts inside that idle frame is
+       not sent, although the output spy may hold it. Such a frame is always
+       idle.
    * - ``bx_counter_reset`` at the counter's wrap while synchronized
      - Ignored and not counted.
    * - ``bx_counter_reset`` away from the wrap while synchronized

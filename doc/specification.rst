@@ -422,7 +422,9 @@ Output formatter
 ~~~~~~~~~~~~~~~~
 
 At phase 123 the formatter copies the bin counts of all banks and computes the
-cells in bin order, the truncation flag and the 36 header words.
+cells in bin order, the truncation flag and the 36 header words. The cell total
+takes a copy of its own a clock earlier, at phase 122, which gives its adder
+tree a second clock before the block sums are due.
 
 An offset generator then takes one block of bins per clock. Block *B* holds
 rows 3B to 3B+2 of every bank, which are bins 48B to 48B+47 in bin order, so a
@@ -458,7 +460,8 @@ Each link framer takes cell slot *s* two clocks before the schedule forms the
 first frame word that carries it, frame word ``w(s) = 15 + 3 (s div 2) + 2 (s
 mod 2)``, so at phase ``125 + w(s)`` (140, 142, 143, 145 and so on). Every
 bank's store of that link reads slot *s* in the clock after the pull and
-registers the cell a clock later, with its valid bit. The framer merges the
+registers the cell a clock later, with its valid bit, in the output register
+of its EBR. The framer merges the
 cells of all banks, four banks at a time with a register between, and sends
 the frame word two clocks after the schedule. A bank's *k*-th list,
 counted from 0, is in its stores by phase 128 + *k*, and its cells are cell
@@ -468,6 +471,13 @@ first. Its last list is cell word 17, slot 4, which is in its store from phase
 rows of such a bank through this schedule and finds the same least margin of
 one clock. A sent cell word whose valid bit no bank returns is counted as a
 late cell and sent as zero, which the testbenches check never happens.
+
+Synthesis does not infer the output register of an EBR, so each store is
+instantiated as a DP16KD for synthesis, with a 36-bit write on port A and a
+36-bit read on port B, and written as a behavioural memory with a register
+behind it for the simulators. ``tests/cases/format/ebr_pins.py`` checks that
+the instance has the pins yosys gives the behavioural memory and that both
+output registers are set.
 
 Events use the two halves of each store in turn, chosen at the capture. From
 phase 125 of a captured event, after the previous event's last pull (its phase
@@ -643,9 +653,10 @@ clk120 to clk80                burst-buffer entries  last write at phase 61, fir
 clk120 to clk80                accepted counts,      change at phases 61 and 56, held per parity, copied    7.0 ns
                                link verdicts         at every clk80 edge but the two around the change
 clk80 to clk120                bin counts            final at phase 119.5, held per parity, captured at     7.0 ns
-                                                     phase 123 (29.17 ns later)
+                                                     phases 122 and 123 (20.83 ns later at the earliest)
 clk80 to clk120                block-RAM copies      last write at phase 121, first read at phase 125       schedule
                                                      (33.3 ns)
+clk80 to clk120                window found          two-flop synchronizer (see `Reset plan`_)              7.0 ns
 side SCLK to clk120            elastic FIFO          mesochronous, read 2 or more clocks after write         7.0 ns
 clk120 to side SCLK            TX FIFO               mesochronous, read 2 clocks after write                7.0 ns
 clk120 to side SCLK            TX FIFO wrap toggle   captured on the falling SCLK edge, half a clock later  2.8 ns
@@ -791,6 +802,42 @@ is in reset its bridge refuses register transfers, its links deliver no cells
 and its outputs send idle frames. In the first clock after release a domain
 accepts register transfers, and the event pipeline waits for a synchronized
 crossing count before it marks any event valid.
+
+A ``clk120`` reset keeps the frame grid on the output pins. Each TX FIFO
+counts the frame words it writes, restarting at every frame start of its
+framer, and the count runs on through the reset. From the clock after the
+assertion the FIFO writes its own words, an idle frame from every word 0 of
+the count and zero words before the first of them, so the frame cut by the
+assertion is not completed. After the release it finishes the idle frame in
+progress and sends zero words up to the framer's next frame start, as at a
+schedule jump (see `Output formatter`_). A framer frame that starts inside
+that idle frame is not sent. It is always idle, because after a ``clk120``
+reset no event is valid before the next orbit start.
+
+A ``clk80`` reset alone leaves ``clk120`` running, so events keep arriving
+while the banks clear their counts and stop inserting. Those events are sent
+as idle frames:
+
+* ``window_found`` falls at the first ``clk80`` edge of the reset, which is
+  also the edge at which the banks clear their counts, and rises when the
+  window timer is aligned again after the release. A two-flop synchronizer
+  brings it into ``clk120``, where it is seen at the second or third
+  ``clk120`` edge after the ``clk80`` edge.
+* An event is void when it is seen low in any clock from the event's phase 63
+  to its phase 125. This takes every ``clk80`` edge from phase 61, whose
+  value decides the window start at 62.5, to phase 122.5, the last before the
+  count capture.
+* The formatter drops a void event at the end of its phase 125, before the
+  schedule forms frame word 0 at phase 127, and sends it idle. No clock is
+  added to the event path.
+* The window timer leaves reset with its counter parked at 63, above every
+  rank, and the banks insert nothing until a window mark opens a window. A
+  window run from the release would write the block-RAM slot of an event
+  whose lists the formatter may still be reading.
+
+Events whose counts were captured before the reset reached the banks, and
+events whose windows open after the window timer is aligned again, are sent
+as usual.
 
 Each PLL-domain reset (``clk120``, ``clk80`` and the SCLK of each side)
 leaves its synchronizer in ``clock_reset`` and drives one registered copy

@@ -30,7 +30,8 @@ module event_timer (
     output wire [5:0]  window_clock,
     output wire        window_parity,
     output wire [1:0]  window_slot,
-    output wire        window_found
+    output wire        window_found,
+    output wire        window_broken         // clk120 strobe in phase 125 of an event to send idle
 );
 
     // SETTINGS
@@ -200,6 +201,9 @@ module event_timer (
     window_timer windows (
         .clk80           (clk80),
         .clk80_reset     (clk80_reset),
+        .clk120          (clk120),
+        .clk120_reset    (clk120_reset),
+        .event_phase     (event_phase),
         .crossing_toggle (crossing_toggle),
         .window_mark     (window_mark),
         .mark_parity     (mark_parity),
@@ -208,7 +212,8 @@ module event_timer (
         .window_clock    (window_clock),
         .window_parity   (window_parity),
         .window_slot     (window_slot),
-        .window_found    (window_found)
+        .window_found    (window_found),
+        .window_broken   (window_broken)
     );
 
 endmodule

@@ -4,35 +4,37 @@
 /* verilator lint_off PROCASSINIT */
 module format_cut (
     input  wire         clk120,
-    input  wire [863:0] codes,          // bin b at [3b+2:3b]
-    output reg  [47:0]  block_sums = 48'd0, // block b (bins 48b to 48b+47) at [8b+7:8b], codes of two clocks before
+    input  wire [863:0] codes,          // bin b at [3b+2:3b], the copy taken in phase 121
+    output reg  [47:0]  block_sums = 48'd0, // block b (bins 48b to 48b+47) at [8b+7:8b], codes of three clocks before
     output reg          truncation = 1'b0,  // the event holds more than 100 cells
-    output reg  [6:0]   kept_bound = 7'd0   // cells sent, exact unless truncated (then 100)
+    output reg  [6:0]   kept_bound = 7'd0   // cells sent, exact unless truncated (then 100), a clock after the flag
 );
 
     // The total has its own adder tree so that the flag is ready for frame
-    // word 1, four clocks after the capture.
+    // word 1, four clocks after the capture, and the bound for word 2. Its
+    // copy of the codes comes a clock ahead of the capture.
 
-    // OCTET SUMS
-    reg [215:0] octet_sum = 216'd0;              // octet o at [6o+5:6o]
-    reg [215:0] octet_sum_next;
+    // QUAD SUMS
+    reg [359:0] quad_sum = 360'd0;               // quad q at [5q+4:5q]
 
-    always @* begin : octet_adder
-        integer octet, pair;
-        reg [15:0] pairs;
-        reg [9:0]  quads;
-        for (octet = 0; octet < 36; octet = octet + 1) begin
-            for (pair = 0; pair < 4; pair = pair + 1)
-                pairs[4*pair +: 4] = {1'b0, codes[3*(8*octet + 2*pair) +: 3]}
-                                     + {1'b0, codes[3*(8*octet + 2*pair + 1) +: 3]};
-            quads[4:0] = {1'b0, pairs[3:0]} + {1'b0, pairs[7:4]};
-            quads[9:5] = {1'b0, pairs[11:8]} + {1'b0, pairs[15:12]};
-            octet_sum_next[6*octet +: 6] = {1'b0, quads[4:0]} + {1'b0, quads[9:5]};
+    always @(posedge clk120) begin : quad_adder
+        integer quad;
+        reg [3:0] pair_low, pair_high;
+        for (quad = 0; quad < 72; quad = quad + 1) begin
+            pair_low = {1'b0, codes[12*quad +: 3]} + {1'b0, codes[12*quad + 3 +: 3]};
+            pair_high = {1'b0, codes[12*quad + 6 +: 3]} + {1'b0, codes[12*quad + 9 +: 3]};
+            quad_sum[5*quad +: 5] <= {1'b0, pair_low} + {1'b0, pair_high};
         end
     end
 
-    always @(posedge clk120)
-        octet_sum <= octet_sum_next;
+    // OCTET SUMS
+    reg [215:0] octet_sum = 216'd0;              // octet o at [6o+5:6o]
+
+    always @(posedge clk120) begin : octet_adder
+        integer octet;
+        for (octet = 0; octet < 36; octet = octet + 1)
+            octet_sum[6*octet +: 6] <= {1'b0, quad_sum[10*octet +: 5]} + {1'b0, quad_sum[10*octet + 5 +: 5]};
+    end
 
     // BLOCK SUMS
     always @(posedge clk120) begin : block_adder
@@ -56,10 +58,14 @@ module format_cut (
     end
 
     wire [10:0] total = {1'b0, total_low} + {1'b0, total_high};
+    reg  [10:0] total_sum = 11'd0;
 
+    // The bound is needed a clock after the flag, so it is taken from a
+    // registered total.
     always @(posedge clk120) begin
         truncation <= total > 11'd100;
-        kept_bound <= total > 11'd100 ? 7'd100 : total[6:0];
+        total_sum <= total;
+        kept_bound <= total_sum > 11'd100 ? 7'd100 : total_sum[6:0];
     end
 
 endmodule

@@ -49,14 +49,12 @@ module format_link (
     reg [1:0]  read_high_delayed = 2'd0;
     reg [1:0]  read_sent_delayed = 2'd0;
     reg [1:0]  frame_valid_delayed = 2'd0;
-    reg [15:0] second_delayed [0:1];
+    reg [15:0] second_delayed = 16'd0;
     reg [23:0] header_delayed [0:1];
 
     initial begin
         take_delayed[0] = 7'd0;
         take_delayed[1] = 7'd0;
-        second_delayed[0] = 16'd0;
-        second_delayed[1] = 16'd0;
         header_delayed[0] = 24'd0;
         header_delayed[1] = 24'd0;
     end
@@ -70,13 +68,15 @@ module format_link (
         read_high_delayed <= {read_high_delayed[0], read_high};
         read_sent_delayed <= {read_sent_delayed[0], read_sent};
         frame_valid_delayed <= {frame_valid_delayed[0], frame_valid};
-        second_delayed[0] <= frame_second;
-        second_delayed[1] <= second_delayed[0];
+        second_delayed <= frame_second;
         header_delayed[0] <= header_word;
         header_delayed[1] <= header_delayed[0];
     end
 
+    // Bits 1, 2 and 6 are taken a clock ahead, in the fixed part of the word.
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [6:0] take_late = take_delayed[1];
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // CELL PULL
     // At most one bank holds a slot and the others read zero, so the banks'
@@ -106,7 +106,8 @@ module format_link (
     // ahead. The cut of link words 0 and 1 can be written in that clock, so
     // it is applied on the way in, and later words are final by then. A
     // capture in that clock happens only during an idle frame, whose words
-    // are zero, so the header counts still read the codes of the read clock.
+    // are zero and whose header counts are not used, so the register holds
+    // the codes of the read clock in every valid frame.
     reg [23:0] header_early;
 
     always @* begin : header_load
@@ -126,17 +127,6 @@ module format_link (
     always @(posedge clk120)
         header_word <= header_early;
 
-    // The header counts read the codes in the clock of the read.
-    reg [23:0] header_read;
-
-    always @* begin : header_mux
-        integer index;
-        header_read = 24'd0;
-        for (index = 0; index < 9; index = index + 1)
-            if (read_select[index])
-                header_read = header_read | header_codes[24*index +: 24];
-    end
-
     // HEADER COUNTS
     reg        counted = 1'b0;
     reg [23:0] kept_codes = 24'd0;      // codes of the bins that are sent
@@ -146,28 +136,34 @@ module format_link (
         integer index;
         counted <= |read_select;
         for (index = 0; index < 8; index = index + 1) begin
-            cut_bins[index] <= header_read[3*index +: 3] == 3'd7;
-            kept_codes[3*index +: 3] <= header_read[3*index +: 3] == 3'd7 ? 3'd0 : header_read[3*index +: 3];
+            cut_bins[index] <= header_word[3*index +: 3] == 3'd7;
+            kept_codes[3*index +: 3] <= header_word[3*index +: 3] == 3'd7 ? 3'd0 : header_word[3*index +: 3];
         end
     end
 
-    wire [3:0] kept_pair0 = {1'b0, kept_codes[2:0]} + {1'b0, kept_codes[5:3]};
-    wire [3:0] kept_pair1 = {1'b0, kept_codes[8:6]} + {1'b0, kept_codes[11:9]};
-    wire [3:0] kept_pair2 = {1'b0, kept_codes[14:12]} + {1'b0, kept_codes[17:15]};
-    wire [3:0] kept_pair3 = {1'b0, kept_codes[20:18]} + {1'b0, kept_codes[23:21]};
-    wire [5:0] kept_sum = ({2'd0, kept_pair0} + {2'd0, kept_pair1}) + ({2'd0, kept_pair2} + {2'd0, kept_pair3});
-    wire [3:0] cut_count = ({3'd0, cut_bins[0]} + {3'd0, cut_bins[1]}) + ({3'd0, cut_bins[2]} + {3'd0, cut_bins[3]})
-                         + (({3'd0, cut_bins[4]} + {3'd0, cut_bins[5]}) + ({3'd0, cut_bins[6]} + {3'd0, cut_bins[7]}));
+    // The sums take two clocks, with the pairs registered between.
+    reg        pairs_counted = 1'b0;
+    reg [15:0] kept_pairs = 16'd0;      // codes 2k and 2k+1 at [4k+3:4k]
+    reg [5:0]  cut_halves = 6'd0;       // bins 4h to 4h+3 at [3h+2:3h]
+
+    always @(posedge clk120) begin : header_pairs
+        integer pair;
+        pairs_counted <= counted;
+        for (pair = 0; pair < 4; pair = pair + 1)
+            kept_pairs[4*pair +: 4] <= {1'b0, kept_codes[6*pair +: 3]} + {1'b0, kept_codes[6*pair + 3 +: 3]};
+        cut_halves[2:0] <= ({2'd0, cut_bins[0]} + {2'd0, cut_bins[1]}) + ({2'd0, cut_bins[2]} + {2'd0, cut_bins[3]});
+        cut_halves[5:3] <= ({2'd0, cut_bins[4]} + {2'd0, cut_bins[5]}) + ({2'd0, cut_bins[6]} + {2'd0, cut_bins[7]});
+    end
 
     always @(posedge clk120) begin
-        part_valid <= counted;
-        part_kept <= kept_sum;
-        part_cut <= cut_count;
+        part_valid <= pairs_counted;
+        part_kept <= ({2'd0, kept_pairs[3:0]} + {2'd0, kept_pairs[7:4]}) + ({2'd0, kept_pairs[11:8]} + {2'd0, kept_pairs[15:12]});
+        part_cut <= {1'b0, cut_halves[2:0]} + {1'b0, cut_halves[5:3]};
     end
 
     // FRAME WORDS
     // A header read takes no cell, so the two are merged with an OR.
-    wire [23:0] link_word = header_delayed[1] | cell_word;
+    wire [15:0] link_word = header_delayed[1][15:0] | cell_word[15:0];
 
     reg  [7:0]  first_low = 8'd0;              // low byte of the pair's first output word
     reg  [15:0] second_low = 16'd0;             // low half of the pair's second output word
@@ -207,10 +203,20 @@ module format_link (
     // SOURCE
     // take is {low, half, first, CRC, idle second, second, marker}. The CRC
     // is chosen last, because its own XOR tree is the deepest source.
-    wire [15:0] word_data = ({16{take_late[0]}} & MARKER) | ({16{take_late[1]}} & second_delayed[1])
-                          | ({16{take_late[2]}} & IDLE_SECOND)
-                          | ({16{take_late[4]}} & link_word[23:8]) | ({16{take_late[5]}} & {first_low, link_word[23:16]})
-                          | ({16{take_late[6]}} & second_low);
+    // Everything but the cells is known a clock ahead and merged into a
+    // register then, so only the cell merge is left in front of the word
+    // register.
+    wire [7:0]  first_low_next = read_now_delayed[1] && !read_high_delayed[1] ? link_word[7:0] : first_low;
+    wire [15:0] second_low_next = read_now_delayed[1] && read_high_delayed[1] ? link_word[15:0] : second_low;
+    reg  [15:0] fixed_word = 16'd0;
+
+    always @(posedge clk120)
+        fixed_word <= reset120 ? 16'd0 : ({16{take_delayed[0][0]}} & MARKER) | ({16{take_delayed[0][1]}} & second_delayed)
+                                         | ({16{take_delayed[0][2]}} & IDLE_SECOND) | ({16{take_delayed[0][4]}} & header_delayed[0][23:8])
+                                         | ({16{take_delayed[0][5]}} & {first_low_next, header_delayed[0][23:16]})
+                                         | ({16{take_delayed[0][6]}} & second_low_next);
+
+    wire [15:0] word_data = fixed_word | ({16{take_late[4]}} & cell_word[23:8]) | ({16{take_late[5]}} & {8'd0, cell_word[23:16]});
 
     // The CRC takes no reset, because every frame loads it at its marker
     // before its CRC word is sent.
@@ -218,10 +224,8 @@ module format_link (
         word <= reset120 ? 16'd0 : take_late[3] ? crc_next : word_data;
         word_start <= take_late[0];
         crc <= word_start ? CRC_INIT : crc_next;
-        if (read_now_delayed[1] && !read_high_delayed[1])
-            first_low <= link_word[7:0];
-        if (read_now_delayed[1] && read_high_delayed[1])
-            second_low <= link_word[15:0];
+        first_low <= first_low_next;
+        second_low <= second_low_next;
     end
 
 endmodule

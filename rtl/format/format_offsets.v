@@ -25,6 +25,7 @@ module format_offsets (
     output reg  [2:0]   offset_block = 3'd0,
     output reg  [27:0]  line_base = 28'd0,      // line g at [7g+6:7g], cells ahead of the line, saturated
     output reg  [287:0] line_ahead = 288'd0,    // position p at [6p+5:6p], cells ahead within its line
+    output reg  [95:0]  first_ahead = 96'd0,    // bank k at [6k+5:6k], cells ahead of its first non-empty row
 
     // CUT (phase 127 + b)
     output reg  [5:0]   cut_blocks = 6'd0,      // one-hot block, none when no cut is written
@@ -92,8 +93,20 @@ module format_offsets (
 
     always @(posedge clk120) begin
         select <= select_next;
-        block_codes <= block_next;
         block_number <= number_next;
+    end
+
+    // The rotations take the low code bits from a copy of their own, which
+    // keeps their logic apart from the adders. Both copies are written in
+    // processes marked keep, because synthesis would merge them.
+    reg [95:0] block_low = 96'd0;       // position p at [2p+1:2p]
+
+    (* keep *) always @(posedge clk120) block_codes <= block_next;
+
+    (* keep *) always @(posedge clk120) begin : low_copy
+        integer position;
+        for (position = 0; position < 48; position = position + 1)
+            block_low[2*position +: 2] <= block_next[3*position +: 2];
     end
 
     reg         stage2_valid = 1'b0;
@@ -122,6 +135,37 @@ module format_offsets (
         end
         for (position = 0; position < 48; position = position + 1)
             stage2_present[position] <= |block_codes[3*position +: 3];
+    end
+
+    // The rotations take their sums modulo 4 within each line here, so that
+    // stage 2 only adds the lines ahead and the carry.
+    reg [95:0] stage2_prefix = 96'd0;  // position p at [2p+1:2p], cells ahead of it in its line mod 4
+    reg [7:0]  stage2_line_low = 8'd0; // line g at [2g+1:2g], its cells mod 4
+
+    always @(posedge clk120) begin : line_prefix
+        integer line, quad, index;
+        reg [7:0] code_low;             // position 4k + i of the quad at [2i+1:2i]
+        reg [7:0] head_low;             // cells ahead of position i in the quad
+        reg [5:0] quad_low;             // quad k of the line at [2k+1:2k]
+        reg [1:0] quad_base;
+        for (line = 0; line < 4; line = line + 1) begin
+            for (quad = 0; quad < 3; quad = quad + 1) begin
+                for (index = 0; index < 4; index = index + 1)
+                    code_low[2*index +: 2] = block_low[2*(12*line + 4*quad + index) +: 2];
+                quad_low[2*quad +: 2] = add_mod4(add_mod4(code_low[1:0], code_low[3:2]),
+                                                 add_mod4(code_low[5:4], code_low[7:6]));
+            end
+            for (quad = 0; quad < 3; quad = quad + 1) begin
+                for (index = 0; index < 4; index = index + 1)
+                    code_low[2*index +: 2] = block_low[2*(12*line + 4*quad + index) +: 2];
+                head_low = {add_mod4(add_mod4(code_low[1:0], code_low[3:2]), code_low[5:4]),
+                            add_mod4(code_low[1:0], code_low[3:2]), code_low[1:0], 2'd0};
+                quad_base = quad == 0 ? 2'd0 : quad == 1 ? quad_low[1:0] : add_mod4(quad_low[1:0], quad_low[3:2]);
+                for (index = 0; index < 4; index = index + 1)
+                    stage2_prefix[2*(12*line + 4*quad + index) +: 2] <= add_mod4(quad_base, head_low[2*index +: 2]);
+            end
+            stage2_line_low[2*line +: 2] <= add_mod4(add_mod4(quad_low[1:0], quad_low[3:2]), quad_low[5:4]);
+        end
     end
 
     // STAGE 2: LINES (phase 124 + b)
@@ -154,53 +198,23 @@ module format_offsets (
     end
 
     // The rotations run a clock ahead of the offsets, modulo 4, with their
-    // own carry of the blocks ahead. Each sum is a balanced tree of the quad
-    // sums, at most four additions deep, with the carry joined where the tree
-    // has room.
-    reg [1:0] carry_low = 2'd0;
-    reg [1:0] carry_low_next;
+    // own carry of the blocks ahead.
+    reg [1:0]  carry_low = 2'd0;
+    reg [1:0]  carry_low_next;
     reg [95:0] rotation_next;
 
     always @* begin : rotations
-        integer line, quad, index;
-        reg [23:0] low;                 // quad k at [2k+1:2k], its sum mod 4
-        reg [11:0] pair;                // quads 2k and 2k+1
-        reg [5:0]  four;                // quads 4k to 4k+3
-        reg [1:0] ahead;                // carry, lines ahead and place in the line
-        reg [1:0] quad_base_low;
-        reg [1:0] in_quad_low;
-        reg [1:0] in_line;
-        integer head;
-        for (quad = 0; quad < 12; quad = quad + 1)
-            low[2*quad +: 2] = stage2_quad[5*quad +: 2];
-        for (index = 0; index < 6; index = index + 1)
-            pair[2*index +: 2] = add_mod4(low[4*index +: 2], low[4*index + 2 +: 2]);
-        for (index = 0; index < 3; index = index + 1)
-            four[2*index +: 2] = add_mod4(pair[4*index +: 2], pair[4*index + 2 +: 2]);
-        carry_low_next = add_mod4(add_mod4(four[1:0], four[3:2]), add_mod4(four[5:4], carry_low));
+        integer line, position;
+        reg [7:0] line_carry;           // line g at [2g+1:2g], carry and lines ahead of it
+        reg [1:0] first_two;
+        first_two = add_mod4(carry_low, stage2_line_low[1:0]);
+        line_carry = {add_mod4(first_two, add_mod4(stage2_line_low[3:2], stage2_line_low[5:4])),
+                      add_mod4(first_two, stage2_line_low[3:2]), first_two, carry_low};
+        carry_low_next = add_mod4(first_two, add_mod4(add_mod4(stage2_line_low[3:2], stage2_line_low[5:4]),
+                                                      stage2_line_low[7:6]));
         for (line = 0; line < 4; line = line + 1)
-            for (quad = 0; quad < 3; quad = quad + 1) begin
-                quad_base_low = quad == 0 ? 2'd0 : quad == 1 ? low[6*line +: 2]
-                              : add_mod4(low[6*line +: 2], low[6*line + 2 +: 2]);
-                head = 11 * (3*line + quad);
-                for (index = 0; index < 4; index = index + 1) begin
-                    case (index)
-                        0: in_quad_low = 2'd0;
-                        1: in_quad_low = stage2_head[head +: 2];
-                        2: in_quad_low = stage2_head[head + 3 +: 2];
-                        default: in_quad_low = stage2_head[head + 7 +: 2];
-                    endcase
-                    in_line = add_mod4(quad_base_low, in_quad_low);
-                    case (line)
-                        0: ahead = add_mod4(carry_low, in_line);
-                        1: ahead = add_mod4(add_mod4(pair[1:0], add_mod4(carry_low, low[5:4])), in_line);
-                        2: ahead = add_mod4(add_mod4(four[1:0], in_line), add_mod4(carry_low, pair[5:4]));
-                        default: ahead = add_mod4(add_mod4(four[1:0], four[3:2]),
-                                                  add_mod4(add_mod4(carry_low, low[17:16]), in_line));
-                    endcase
-                    rotation_next[2*(12*line + 4*quad + index) +: 2] = ahead;
-                end
-            end
+            for (position = 12 * line; position < 12 * line + 12; position = position + 1)
+                rotation_next[2*position +: 2] = add_mod4(line_carry[2*line +: 2], stage2_prefix[2*position +: 2]);
     end
 
     assign rotation_soon = !reset120 && !begin_blocks && stage2_valid;
@@ -218,15 +232,21 @@ module format_offsets (
 
     reg         stage3_valid = 1'b0;
     reg [2:0]   stage3_block = 3'd0;
-    reg [5:0]   stage3_select = 6'd0;
+    reg         stage3_first = 1'b0;     // block 0
     reg [23:0]  stage3_line = 24'd0;
     reg [287:0] stage3_ahead = 288'd0;
     reg [47:0]  stage3_present = 48'd0;
+    reg [7:0]   stage3_sum = 8'd0;      // block sum of blocks 1 to 5
 
-    always @(posedge clk120) begin
+    always @(posedge clk120) begin : stage3_registers
+        integer index;
         stage3_valid <= !reset120 && !begin_blocks && stage2_valid;
+        stage3_sum <= 8'd0;
+        for (index = 1; index < 6; index = index + 1)
+            if (stage2_select[index])
+                stage3_sum <= block_sums[8*index +: 8];
         stage3_block <= stage2_block;
-        stage3_select <= stage2_select;
+        stage3_first <= stage2_select[0];
         stage3_line <= line_sum;
         stage3_ahead <= ahead_in_line;
         stage3_present <= stage2_present;
@@ -234,9 +254,9 @@ module format_offsets (
 
     // STAGE 3: LINE BASES AND CARRY (phase 125 + b)
     // The carry adds whole block sums from the total's adder tree, which
-    // keeps one adder in its loop. Those sums follow the codes two clocks
-    // behind, so block b's is taken in phase 125 + b, before its own cut
-    // reaches the codes in phase 128 + b.
+    // keeps one adder in its loop. The tree holds the sums of the captured
+    // codes from phase 125, so blocks 1 to 5 are selected into a register a
+    // clock early, and only block 0 is taken from the tree in its own clock.
     //
     // The room left under the cell limit is kept beside the carry, without
     // saturation, so the cut compares against a register. It only needs its
@@ -248,13 +268,9 @@ module format_offsets (
     reg [47:0] room_next;               // line g at [12g+11:12g], limit less the cells ahead, signed
 
     always @* begin : bases
-        integer index;
         reg [7:0]  after_first;
         reg [11:0] room_after_first;
-        block_sum = 8'd0;
-        for (index = 0; index < 6; index = index + 1)
-            if (stage3_select[index])
-                block_sum = block_sum | block_sums[8*index +: 8];
+        block_sum = stage3_first ? block_sums[7:0] : stage3_sum;
         after_first = {1'b0, carry} + {2'd0, stage3_line[5:0]};
         base_next[6:0] = carry;
         base_next[13:7] = saturated({1'b0, after_first});
@@ -279,18 +295,40 @@ module format_offsets (
     assign offset_soon = !reset120 && !begin_blocks && stage3_valid;
     assign offset_soon_block = stage3_block;
 
-    reg [23:0] stage4_line = 24'd0;
-    reg [47:0] stage4_room = 48'd0;
-    reg [47:0] stage4_present = 48'd0;
+    reg [23:0]  stage4_line = 24'd0;
+    reg [47:0]  stage4_room = 48'd0;
+    reg [47:0]  stage4_present = 48'd0;
+    reg [287:0] stage4_ahead = 288'd0;
 
     always @(posedge clk120) begin
         offset_write <= offset_soon;
         offset_block <= stage3_block;
         line_base <= base_next;
-        line_ahead <= stage3_ahead;
         stage4_line <= stage3_line;
         stage4_room <= room_next;
         stage4_present <= stage3_present;
+    end
+
+    // The cut reads a copy of the cells ahead of its own, because the
+    // output register is placed toward the banks. Each copy is written in a
+    // process marked keep, because synthesis would merge them.
+    (* keep *) always @(posedge clk120) line_ahead <= stage3_ahead;
+    (* keep *) always @(posedge clk120) stage4_ahead <= stage3_ahead;
+
+    // A bank takes its offsets from these registers only for the first row
+    // it reads in a block, so each bank is also given the cells ahead of
+    // its first non-empty row, which spares it the row select. Row c of
+    // bank 4q + k is position 12q + 4c + k.
+    always @(posedge clk120) begin : first_rows
+        integer bank;
+        reg [5:0] row0, row1, row2;
+        for (bank = 0; bank < 16; bank = bank + 1) begin
+            row0 = stage3_ahead[6*(12*(bank/4) + bank%4) +: 6];
+            row1 = stage3_ahead[6*(12*(bank/4) + 4 + bank%4) +: 6];
+            row2 = stage3_ahead[6*(12*(bank/4) + 8 + bank%4) +: 6];
+            first_ahead[6*bank +: 6] <= stage3_present[12*(bank/4) + bank%4] ? row0
+                                      : stage3_present[12*(bank/4) + 4 + bank%4] ? row1 : row2;
+        end
     end
 
     // STAGE 4: CUT (phase 126 + b)
@@ -308,7 +346,7 @@ module format_offsets (
             room = stage4_room[12*line +: 12];
             room_wide = !room[11] && room[10:6] != 5'd0;
             for (index = 0; index < 12; index = index + 1) begin
-                through = index == 11 ? stage4_line[6*line +: 6] : line_ahead[6*(12*line + index + 1) +: 6];
+                through = index == 11 ? stage4_line[6*line +: 6] : stage4_ahead[6*(12*line + index + 1) +: 6];
                 cut_next[12*line + index] = stage4_present[12*line + index]
                                             && (room[11] || !room_wide && through > room[5:0]);
             end

@@ -19,6 +19,27 @@ module format_tx_fifo (
     // it writes entry 0, and the SCLK side sets its read pointer from the
     // toggle so that entry 0 is read two clocks after its write.
 
+    // IDLE FRAMES
+    // From the first clock after reset120 rises, the FIFO writes its own
+    // words in place of the framer's: an idle frame at every word 0 of the
+    // link's frame grid while reset120 is asserted, and zero words outside
+    // those frames. After the release the idle frame in progress is
+    // finished and zero words follow up to the framer's next frame start,
+    // so frames stay whole on the pins.
+    localparam [15:0] MARKER      = 16'hC5A3;
+    localparam [15:0] IDLE_SECOND = 16'h0080;
+    localparam [15:0] IDLE_CRC    = 16'h53A2;
+
+    // The word counter restarts at every frame start taken from the framer
+    // and otherwise runs on modulo 54, through the reset as well. Its next
+    // value is formed inside the process, because a continuous assignment
+    // can still be unknown at a clock edge at time zero and the counter has
+    // no reset to clear it.
+    reg [5:0]  word_count = 6'd0;       // frame word written in the last clock
+    reg        own_words = 1'b1;        // write own words, not the framer's
+    reg        idle_open = 1'b0;        // this clock writes a word of an own idle frame
+    reg [16:0] idle_entry = 17'd0;      // own entry for this clock, {start, word}
+
     // WRITE SIDE
     (* ram_style = "distributed" *)
     reg [16:0] entries [0:15];
@@ -30,11 +51,34 @@ module format_tx_fifo (
         for (entry = 0; entry < 16; entry = entry + 1)
             entries[entry] = 17'd0;
 
-    always @(posedge clk120) begin
-        entries[write_pointer] <= reset120 ? 17'd0 : {word_start, word};
+    // The own entry is set a clock ahead, so the count is one word behind it
+    always @(posedge clk120) begin : write_side
+        reg       take_framer;
+        reg [5:0] count_now;
+        reg       frame_end;
+        reg       open_ahead;
+
+        take_framer = !own_words || (word_start && !idle_open && !reset120);
+        count_now = take_framer && word_start ? 6'd0 : word_count == 6'd53 ? 6'd0 : word_count + 6'd1;
+        frame_end = count_now == 6'd53;
+        open_ahead = (reset120 && frame_end) || (idle_open && !frame_end);
+
+        entries[write_pointer] <= take_framer ? {word_start, word} : idle_entry;
         write_pointer <= write_pointer + 4'd1;
         if (write_pointer == 4'd0)
             wrap_toggle <= !wrap_toggle;
+
+        word_count <= count_now;
+        own_words <= reset120 || (own_words && !take_framer);
+        idle_open <= open_ahead;
+        if (open_ahead && frame_end)
+            idle_entry <= {1'b1, MARKER};
+        else if (open_ahead && count_now == 6'd0)
+            idle_entry <= {1'b0, IDLE_SECOND};
+        else if (open_ahead && count_now == 6'd52)
+            idle_entry <= {1'b0, IDLE_CRC};
+        else
+            idle_entry <= 17'd0;
     end
 
     // READ SIDE

@@ -13,6 +13,7 @@ module out_format #(
     input  wire [7:0]    event_number,
     input  wire          event_valid,
     input  wire          resync,         // one-clock strobe, events in flight are void
+    input  wire          window_broken,  // phase 125 strobe, the captured event is sent idle
 
     // MERGE STATE HELD PER PARITY
     input  wire [9:0]    link_good,      // parity p, link l at [5p+l]
@@ -157,6 +158,7 @@ module out_format #(
     reg        capture_offsets = 1'b0;
     reg [15:0] capture_bank = 16'd0;
     reg [15:0] parity_bank = 16'd0;
+    reg [15:0] total_load = 16'd0;      // phase 121, the total takes its copy of the counts
 
     always @(posedge clk120) begin
         capture_due <= event_phase == CAPTURE_PHASE - 6'd2;
@@ -171,12 +173,19 @@ module out_format #(
             (* keep *) always @(posedge clk120) begin
                 reset_bank[bank_index] <= reset120;
                 capture_bank[bank_index] <= capture_next;
+                total_load[bank_index] <= event_phase == CAPTURE_PHASE - 6'd2;
                 parity_bank[bank_index] <= number_before[0];
             end
         end
     endgenerate
 
+    // The cell total reads a copy of the counts of its own, placed beside
+    // its adder tree and taken in the clock before the capture, which gives
+    // the tree a second clock. The counts are final 2.5 clocks before that
+    // copy, and it is taken in every event, so it holds the counts of every
+    // captured event. The two share their input logic.
     reg [863:0] counts = 864'd0;                 // bank b, row r at [54b+3r+2:54b+3r]
+    reg [863:0] total_counts = 864'd0;
     reg         start = 1'b0;                  // phase 123, counts valid
     reg         empty_stores = 1'b0;           // phase 125
     reg         start_next = 1'b0;
@@ -207,11 +216,17 @@ module out_format #(
             localparam integer SOURCE = 108 * bank_of(bin_index) + 3 * row_of(bin_index);
             localparam integer BANK = bank_of(bin_index);
 
-            always @(posedge clk120)
-                if (cut_blocks[bin_index / 48] && cut[bin_index % 48])
-                    counts[PLACE +: 3] <= 3'd7;
-                else if (capture_bank[BANK])
-                    counts[PLACE +: 3] <= parity_bank[BANK] ? bin_count[SOURCE + 54 +: 3] : bin_count[SOURCE +: 3];
+            wire       cut_here = cut_blocks[bin_index / 48] && cut[bin_index % 48];
+            wire       load = cut_here || capture_bank[BANK];
+            wire [2:0] value = cut_here ? 3'd7 : parity_bank[BANK] ? bin_count[SOURCE + 54 +: 3] : bin_count[SOURCE +: 3];
+
+            (* keep *) always @(posedge clk120)
+                if (load)
+                    counts[PLACE +: 3] <= value;
+
+            (* keep *) always @(posedge clk120)
+                if (total_load[BANK])
+                    total_counts[PLACE +: 3] <= value;
         end
     endgenerate
 
@@ -225,18 +240,20 @@ module out_format #(
             captured_overflow <= overflow_flag[capture_parity];
             captured_errors <= ~link_good[5*capture_parity +: 5];
         end
-        if (drop)
+        if (drop || window_broken)
             captured_valid <= 1'b0;
         else if (capture_phase)
             captured_valid <= valid_before;
     end
 
     wire [863:0] codes;                 // bin b at [3b+2:3b]
+    wire [863:0] total_codes;
     wire [143:0] capture_codes;         // block 0 as captured in this clock, bin b at [3b+2:3b]
 
     generate
         for (bin_index = 0; bin_index < 288; bin_index = bin_index + 1) begin : bin_order
             assign codes[3*bin_index +: 3] = counts[54*bank_of(bin_index) + 3*row_of(bin_index) +: 3];
+            assign total_codes[3*bin_index +: 3] = total_counts[54*bank_of(bin_index) + 3*row_of(bin_index) +: 3];
             if (bin_index < 48) begin : first_block
                 localparam integer SOURCE = 108 * bank_of(bin_index) + 3 * row_of(bin_index);
                 assign capture_codes[3*bin_index +: 3] = parity_bank[bank_of(bin_index)] ? bin_count[SOURCE + 54 +: 3]
@@ -252,7 +269,7 @@ module out_format #(
 
     format_cut totals (
         .clk120     (clk120),
-        .codes      (codes),
+        .codes      (total_codes),
         .block_sums (block_sums),
         .truncation (truncation),
         .kept_bound (kept_bound)
@@ -270,6 +287,7 @@ module out_format #(
     wire [2:0]   offset_block;
     wire [27:0]  line_base;
     wire [287:0] line_ahead;
+    wire [95:0]  first_ahead;
 
     format_offsets offsets (
         .clk120              (clk120),
@@ -290,6 +308,7 @@ module out_format #(
         .offset_block        (offset_block),
         .line_base           (line_base),
         .line_ahead          (line_ahead),
+        .first_ahead         (first_ahead),
         .cut_blocks          (cut_blocks),
         .cut                 (cut)
     );
@@ -327,6 +346,7 @@ module out_format #(
                 .line_base           (line_base[7*LINE +: 7]),
                 .ahead_rows          ({line_ahead[6*(BASE_POSITION + 8) +: 6], line_ahead[6*(BASE_POSITION + 4) +: 6],
                                        line_ahead[6*BASE_POSITION +: 6]}),
+                .first_ahead         (first_ahead[6*bank_index +: 6]),
                 .list_address        (list_address[7*bank_index +: 7]),
                 .list_data           (list_data[108*bank_index +: 108]),
                 .pull_slot           (pull_slot),
@@ -359,7 +379,7 @@ module out_format #(
     reg        word_one = 1'b0;
     reg        word_two = 1'b0;
     reg        word_last = 1'b0;                // word 53
-    reg        word_kept = 1'b0;                // word 17
+    reg        word_kept = 1'b0;                // word 18
     wire       frame_due = !reset_control && event_phase == FRAME_PHASE;
     wire       gap_next = word_done && !frame_due;
     wire [5:0] word_next = !word_done ? word_index + 6'd1 : frame_due ? 6'd0 : GAP_WORD;
@@ -372,7 +392,7 @@ module out_format #(
         word_one <= !reset_control && word_zero;
         word_two <= !reset_control && word_one;
         word_last <= !reset_control && last_next;
-        word_kept <= !reset_control && !word_done && word_index == 6'd16;
+        word_kept <= !reset_control && !word_done && word_index == 6'd17;
     end
 
     reg [4:0] ahead_pair = 5'd0;               // frame word + 4 is word 2 + 3 pair + part
@@ -460,7 +480,7 @@ module out_format #(
     end
 
     // The exact count of cells sent is the sum of the header words' kept
-    // cells, complete three clocks after link word 8 is read. Before that the
+    // cells, complete four clocks after link word 8 is read. Before that the
     // bound from the total masks the same cells, because it differs only
     // above 96.
     wire frame_valid_next = reset_control || gap_next ? 1'b0 : word_zero ? captured_valid && !drop : frame_valid;
@@ -478,10 +498,10 @@ module out_format #(
             if (word_kept)
                 kept_known <= 1'b1;
         end
-        if (word_one) begin
+        if (word_one)
             frame_truncated <= truncation;
+        if (word_two)
             frame_bound <= kept_bound;
-        end
     end
 
     wire [15:0] frame_second = {frame_number, 1'b0, frame_errors, frame_overflow, truncation};
@@ -489,8 +509,8 @@ module out_format #(
 
     // CELL PULL
     // Whether a cell word is sent is decided in the clock before its pull.
-    // The kept count moves from the bound to the exact sum at word 18,
-    // between two pulls, so it gives the same answer there.
+    // The kept count moves from the bound to the exact sum at word 19. The
+    // two differ only from cell slot 24 on, which is pulled much later.
     reg [3:0] read_sent = 4'd0;         // link l reads a sent cell word in this clock
 
     always @(posedge clk120) begin : pull

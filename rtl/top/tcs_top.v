@@ -164,7 +164,7 @@ module tcs_top #(
     wire [7:0]  event_number;
     wire        event_valid, resync_toggle;
     wire        phase_found, board_synchronized;
-    wire        window_start, window_parity, window_found;
+    wire        window_start, window_parity, window_found, window_broken;
     wire [5:0]  window_clock;
     wire [1:0]  window_slot;
 
@@ -215,7 +215,8 @@ module tcs_top #(
         .window_clock       (window_clock),
         .window_parity      (window_parity),
         .window_slot        (window_slot),
-        .window_found       (window_found)
+        .window_found       (window_found),
+        .window_broken      (window_broken)
     );
 
     // HOST PORT
@@ -627,6 +628,7 @@ module tcs_top #(
         .event_number     (event_number),
         .event_valid      (event_valid),
         .resync           (resync),
+        .window_broken    (window_broken),
         .link_good        (link_good),
         .overflow_flag    (overflow_flag),
         .bin_count        (bin_count),

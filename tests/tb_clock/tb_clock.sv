@@ -273,7 +273,8 @@ module tb_clock;
         .window_clock       (),
         .window_parity      (),
         .window_slot        (),
-        .window_found       (window_found)
+        .window_found       (window_found),
+        .window_broken      ()
     );
     /* verilator lint_on PINCONNECTEMPTY */
 

@@ -337,6 +337,7 @@ module tb_core;
         .event_number     (event_number),
         .event_valid      (event_valid),
         .resync           (1'b0),
+        .window_broken    (1'b0),
         .link_good        (link_good),
         .overflow_flag    (overflow_flag),
         .bin_count        (bin_count),
