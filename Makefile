@@ -28,6 +28,7 @@ bank: $(BUILD)/.dir
 
 format: $(BUILD)/.dir
 	$(PYTHON) tests/cases/format/margin.py
+	$(PYTHON) tests/cases/format/ebr_pins.py --build $(BUILD)/ebr_pins
 	$(PYTHON) tests/tb_format/run.py --simulator both --build $(BUILD)/tbformat
 
 merge: $(BUILD)/.dir
