@@ -53,3 +53,56 @@ The endpoints of least clk120 setup slack, 280 of them negative:
 
 The clk80 endpoints of least slack (1.58 ns) are the bank's stage 1 into
 `stage2_list`, which ddb6e43 also changed.
+
+## ddb6e43, seeds 1 to 4
+
+The reset tree, the registered merge arrival count, the trainer CRC from a
+registered word, the bank's stage-0 list source and the formatter's first
+timing pass. Seeds 1 and 2 ran in release mode (no allow-fail), 3 and 4 in
+explore mode; seeds 2 and 4 carry the TX FIFO toggle floorplan, 1 and 3 none.
+All four started together with four other runs on the machine.
+
+Seed 2 routed in 7,307 s (placement 466 s, router1 6,422 s). nextpnr stopped
+on the missed clocks, after it had written the report, the SDF and the
+routed netlist, and the flow recorded the run as failed.
+
+| Clock | Target (MHz) | Seed 2 (MHz) | Worst hold slack (ns) |
+|---|---|---|---|
+| clk120 | 120.00 | **106.12** | 0.263 |
+| clk80 | 80.00 | **69.97** | 0.359 |
+| sclk_left | 120.02 | 145.29 | 0.359 |
+| sclk_right | 120.02 | 144.47 | 0.359 |
+| clk_host | 125.00 | 148.88 | 0.359 |
+| rgmii_rx_clk | 125.00 | 193.61 | 0.427 |
+| clk_bx | 40.00 | 321.23 | 0.402 |
+
+Utilisation after packing: 62,463 LUT cells (74 percent), 39,963
+flip-flops, 2,046 distributed-RAM blocks, 179 EBRs. The four toggle regions
+held their five cells each, and the toggles crossed in 0.85 and 0.92 ns.
+
+Both SCLKs gained about 25 MHz on 9809e4b: the trainer's CRC left the
+worst list, and the toggles sit beside their pins. clk120 has 43 failing
+endpoints against 280 on 9809e4b seed 1. The leaders are now the event
+timer's phase into the five link readers (-1.09 ns) and the timer's counter
+reset into its own phase register:
+
+    setup clk120: slack -1.090 ns, timer.event_phase_TRELLIS_FF_Q_1 to input_links[4].receiver.read.word_TRELLIS_FF_Q_10/DI
+    setup clk120: slack -1.074 ns, timer.seen_sample_TRELLIS_FF_Q to timer.event_phase_ahead_TRELLIS_FF_Q_3/LSR
+
+clk80 lost 22 MHz. The bank's new stage 0 chose the list source from the
+window timer's parity and start, two flops that reach all 16 banks, and every
+one of the 30 worst endpoints is on those nets:
+
+    setup clk80: slack -1.792 ns, timer.windows.window_parity_TRELLIS_FF_Q to banks[13].inserter.source_block_TRELLIS_FF_Q_1/DI
+
+The placer had already estimated clk80 at 52 to 61 MHz on all four seeds,
+against 62 to 70 MHz on 9809e4b, so two runs of ddb6e43 with the 9809e4b
+bank alone (seeds 1 and 2, explore mode) were started 30 minutes after the
+four. The bank went back to its 9809e4b form in 8442605.
+
+The crossing count fails here too: the reference reaches CLKI in 7.93 to
+9.14 ns, the count lands 8.03 to 9.86 ns after a `clk120` edge, and the
+window with margins is 6.36 to 11.54 ns against 1.0 to 7.0 ns.
+
+The placement picture of seed 2 is `placement.png` (colour by top-level
+unit, key in the picture).
