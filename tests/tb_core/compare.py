@@ -4,6 +4,7 @@ import sys
 
 FRAME_WORDS = 54
 HEADER_WORDS = 36
+IDLE_FRAME = ["c5a3", "0080"] + ["0000"] * 51 + ["53a2"]
 COUNTERS = ("unmapped", "zero_energy", "overflow", "crc_skip", "truncated", "truncated_bins")
 NOT_EXPOSED = ("link_error",)
 
@@ -51,7 +52,7 @@ def read_expected(path):
 
 
 def read_actual(path):
-    values, lists, errors, unknowns, notes = {}, {}, [], [], []
+    values, lists, errors, unknowns, notes, cuts = {}, {}, [], [], [], []
     done = False
     for number, fields in read_lines(path):
         kind = fields[0]
@@ -61,6 +62,9 @@ def read_actual(path):
             values[("verdict", int(fields[1]), int(fields[2]))] = fields[3]
         elif kind == "count" and len(fields) == 5 and fields[2] in COUNTERS:
             values[("count", int(fields[1]), fields[2], int(fields[3]))] = fields[4]
+        elif kind == "cut" and len(fields) == 4 + FRAME_WORDS and fields[3] in ("void", "sent"):
+            # frame of an event sent again after a clk80 reset, judged on its own
+            cuts.append((int(fields[1]), int(fields[2]), fields[3], fields[4:]))
         elif kind == "list" and 4 <= len(fields) <= 8:
             lists[(int(fields[1]), int(fields[2]))] = (int(fields[3]), fields[4:])
         elif kind == "error":
@@ -81,7 +85,7 @@ def read_actual(path):
             done = True
         else:
             raise FormatError(f"{path}, line {number}: unparsed line")
-    return values, lists, errors, unknowns, notes, done
+    return values, lists, errors, unknowns, notes, cuts, done
 
 
 def describe(key, wanted, actual):
@@ -159,7 +163,7 @@ def main():
 
     try:
         frames, verdicts, counts, order = read_expected(arguments.expected)
-        values, lists, errors, unknowns, notes, done = read_actual(arguments.actual)
+        values, lists, errors, unknowns, notes, cuts, done = read_actual(arguments.actual)
     except (FormatError, OSError, ValueError) as error:
         print(f"FAIL: {error}")
         return 2
@@ -175,6 +179,25 @@ def main():
     for key in values:
         if key not in wanted:
             mismatches.append(f"unexpected line for event {key[1]} ({key[0]})")
+
+    # A void event must be sent idle and any other event word for word
+    for event, link, verdict, words in cuts:
+        words = [word.lower() for word in words]
+        if verdict == "void":
+            if words != IDLE_FRAME:
+                word = next(index for index, (want, got) in enumerate(zip(IDLE_FRAME, words)) if want != got)
+                mismatches.append(f"void event {event} link {link} not idle, word {word} is {words[word]}")
+        elif ("out", event, link) not in frames:
+            mismatches.append(f"cut frame of event {event} link {link} has no expected frame")
+        else:
+            text = describe(("out", event, link), frames[("out", event, link)], words)
+            if text:
+                mismatches.append(f"{text} (sent in the clk80 reset)")
+    if cuts:
+        void = sum(1 for cut in cuts if cut[2] == "void")
+        notes.append(f"{len(cuts)} frames around the clk80 reset, {void} of them void")
+        if not void:
+            mismatches.append("no event void in the clk80 reset")
 
     events = sorted({key[1] for key in frames})
     list_differences = compare_lists(frames, lists, events)

@@ -32,7 +32,7 @@ EOF
 
 SOURCES=(rtl/core/cell_unpack.v rtl/core/merge_network.v rtl/core/merge_bank.v rtl/core/merge_counters.v
          rtl/core/insert_bank.v rtl/core/burst_lane.v rtl/core/insert_list_copy.v
-         rtl/common/crc16_word.v $(ls rtl/format/*.v))
+         rtl/common/crc16_word.v rtl/clock/window_timer.v $(ls rtl/format/*.v))
 
 build() {           # directory, replacement files
     local directory=$1 sources=("${SOURCES[@]}") replacement index
@@ -148,6 +148,51 @@ expect_text "$OUT/reset.act" "error unmapped 0 fell from" "counter cleared by th
 awk '$1 == "lost" && $2 == 5 { cut = 1 } !(cut && $1 ~ /^(out|count|list)$/ && $2 == 5) { print }' \
     "$OUT/reset_stock.act" > "$OUT/not_resent.act"
 
+# SINGLE-DOMAIN RESETS
+# Build A keeps window_found through a clk80 reset and reads the TX FIFOs
+# five clocks late. Build B finds the window only at a mark and lets a TX
+# FIFO take a framer frame that starts inside its own idle frame.
+settings_of() { awk -v name="$1" '$1 == name { $1 = ""; $2 = ""; print }' "$HERE/variants.txt"; }
+RESET80=$(settings_of reset80_phase24)
+JUMP120=$(settings_of reset120_jump)
+[ -n "$RESET80" ] && [ -n "$JUMP120" ] || { echo "FAIL negative.sh: single-domain reset variants missing"; exit 1; }
+mutate rtl/clock/window_timer.v "$OUT/single_a/window_timer.v" \
+    "second_half  <= 1'b0;
+            window_found <= 1'b0;" "second_half  <= 1'b0;"
+mutate rtl/format/format_tx_fifo.v "$OUT/single_a/format_tx_fifo.v" \
+    "read_pointer <= wrapped ? 4'd1 : read_pointer + 4'd1;" "read_pointer <= wrapped ? 4'd12 : read_pointer + 4'd1;"
+mutate rtl/clock/window_timer.v "$OUT/single_b/window_timer.v" \
+    "window_found <= !phase_fault;" "window_found <= !phase_fault && mark_sample;"
+mutate rtl/format/format_tx_fifo.v "$OUT/single_b/format_tx_fifo.v" \
+    "take_framer = !own_words || (word_start && !idle_open && !reset120);" \
+    "take_framer = !own_words || (word_start && !reset120);"
+TYPICAL_EXPECTED=$ROOT/build/tbcore/model/expected/typical.exp
+for build_name in single_a single_b; do
+    build "$OUT/$build_name/verilator" "$OUT/$build_name"/*.v
+    "$OUT/$build_name/verilator/Vtb_core" +stimulus="$OUT/typical" +actual="$OUT/$build_name.80.act" $RESET80 > /dev/null
+    "$OUT/$build_name/verilator/Vtb_core" +stimulus="$OUT/typical" +actual="$OUT/$build_name.120.act" $JUMP120 > /dev/null
+done
+expect_text "$OUT/single_a.80.act" "error window_found not low at the first clk80 edge" "window_found kept through a clk80 reset"
+expect_text "$OUT/single_a.120.act" "error TX FIFO delay of" "TX FIFO read late"
+expect_text "$OUT/single_b.80.act" "error window_found low in clk80 clock" "window found late"
+expect_text "$OUT/single_b.120.act" "error TX link 0 sends" "idle frame cut after a clk120 reset"
+
+# Cut frames on the comparison side, from a good clk80 run
+"$OUT/stock/Vtb_core" +stimulus="$OUT/typical" +actual="$OUT/reset80.act" $RESET80 > /dev/null
+awk '$1 == "cut" && $4 == "void" && !done { $4 = "sent"; done = 1 } { print }' "$OUT/reset80.act" > "$OUT/void_sent.act"
+awk '$1 == "cut" && $4 == "sent" && !done { $4 = "void"; done = 1 } { print }' "$OUT/reset80.act" > "$OUT/sent_void.act"
+awk '!($1 == "cut" && $4 == "void") { print }' "$OUT/reset80.act" > "$OUT/no_void.act"
+
+# Single-domain settings the testbench must refuse
+for settings in "+reset_event=7 +reset_domain=80" "+reset_event=7 +reset_domain=80 +reset_length80=2 +release_shift=3" \
+                "+reset_event=7 +reset_domain=120 +reset_phase=22" "+reset_event=7 +reset_domain=120 +release_shift=21"; do
+    if "$OUT/stock/Vtb_core" +stimulus="$OUT/typical" +actual="$OUT/refused_settings.act" $settings > "$OUT/settings.out" 2>&1; then
+        missed "testbench ran with $settings"
+    else
+        caught "testbench refuses $settings: $(grep -m1 -o 'tb_core: .*' "$OUT/settings.out")"
+    fi
+done
+
 # COMPARISON
 EXPECTED=$ROOT/build/tbcore/model/hand/verilator.exp
 "$OUT/stock/Vtb_core" +stimulus="$OUT/hand" +actual="$OUT/hand.act" > /dev/null
@@ -173,6 +218,10 @@ check_compare "$OUT/missing.exp" "$OUT/hand.act" "unexpected line for event 0 (o
 check_compare "$EXPECTED" "$OUT/unparsed.act" "unparsed line" "unparsed testbench line"
 check_compare "$EXPECTED" "$OUT/list.act" "event 0 bin 4 holds 2 02401f" "bank list differs from the frames"
 check_compare "$ROOT/build/tbcore/model/expected/typical.exp" "$OUT/not_resent.act" "FAIL: event 5 " "cut event not sent again"
+check_compare "$TYPICAL_EXPECTED" "$OUT/single_a.80.act" "(sent in the clk80 reset)" "event in a clk80 reset sent valid"
+check_compare "$TYPICAL_EXPECTED" "$OUT/void_sent.act" "(sent in the clk80 reset)" "idle frame of a void event taken as sent"
+check_compare "$TYPICAL_EXPECTED" "$OUT/sent_void.act" "not idle, word 1" "valid frame of an event taken as void"
+check_compare "$TYPICAL_EXPECTED" "$OUT/no_void.act" "no event void in the clk80 reset" "clk80 reset without a void event"
 
 # CASE CONVERTER
 sed '$s/ [0-9a-f]*$//' tests/cases/model/hand_event.case > "$OUT/short_frame.case"

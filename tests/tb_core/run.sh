@@ -10,6 +10,7 @@ BUILD=$ROOT/build/tbcore
 REPLACEMENTS=()
 SELECTED=()
 TIMEOUT=${TB_TIMEOUT:-60}
+SWEEP=0
 
 while [ $# -gt 0 ]; do
     case $1 in
@@ -22,7 +23,8 @@ while [ $# -gt 0 ]; do
             shift 2 ;;
         --replace) REPLACEMENTS+=("$(realpath "$2")"); shift 2 ;;
         --build) BUILD=$(realpath -m "$2"); shift 2 ;;
-        -*) echo "usage: run.sh [--simulator verilator|icarus|both] [--replace FILE]... [--build DIR] [CASE]..."
+        --reset-sweep) SWEEP=1; shift ;;
+        -*) echo "usage: run.sh [--simulator verilator|icarus|both] [--replace FILE]... [--build DIR] [--reset-sweep] [CASE]..."
             exit 2 ;;
         *) SELECTED+=("$1"); shift ;;
     esac
@@ -53,6 +55,28 @@ while read -r name base settings; do
     BASE[$name]=$base
     SETTINGS[$name]=$settings
 done < "$HERE/variants.txt"
+
+# RESET SWEEP
+# Single-domain resets of typical over the event phase, outside CI
+if [ $SWEEP -eq 1 ]; then
+    add_variant() {
+        CASE_FILE[$1]=${CASE_FILE[typical]}
+        BASE[$1]=typical
+        SETTINGS[$1]=$2
+    }
+    for phase in $(seq 0 3 51); do
+        for length in 2 3 12 37 100; do
+            add_variant "$(printf 'sweep80_%02d_%03d' "$phase" "$length")" \
+                "+reset_domain=80 +reset_event=7 +reset_phase=$phase +reset_length80=$length"
+        done
+    done
+    for phase in $(seq 25 3 52); do
+        for shift in 0 12 30 45; do
+            add_variant "$(printf 'sweep120_%02d_%02d' "$phase" "$shift")" \
+                "+reset_domain=120 +reset_event=7 +reset_phase=$phase +reset_events=4 +release_shift=$shift"
+        done
+    done
+fi
 [ ${#SELECTED[@]} -gt 0 ] || SELECTED=($(printf '%s\n' "${!CASE_FILE[@]}" | LC_ALL=C sort))
 for name in "${SELECTED[@]}"; do
     [ -n "${CASE_FILE[$name]:-}" ] || { echo "FAIL run.sh: no case named $name"; exit 2; }
@@ -69,7 +93,7 @@ expected_file() {
 # SOURCES
 SOURCES=(rtl/core/cell_unpack.v rtl/core/merge_network.v rtl/core/merge_bank.v rtl/core/merge_counters.v
          rtl/core/insert_bank.v rtl/core/burst_lane.v rtl/core/insert_list_copy.v
-         rtl/common/crc16_word.v $(ls rtl/format/*.v))
+         rtl/common/crc16_word.v rtl/clock/window_timer.v $(ls rtl/format/*.v))
 for replacement in "${REPLACEMENTS[@]}"; do
     matched=0
     for index in "${!SOURCES[@]}"; do

@@ -14,6 +14,7 @@ module tb_core;
     localparam integer TAIL_EVENTS    = 5;
     localparam integer ORBIT_EVENTS   = 198;
     localparam integer TIMEOUT_CLOCKS = 200000;   // default of +timeout_clocks
+    localparam integer NEVER          = 32'h7FFFFFFF;
 
     // Reset ends on an edge shared by clk120 and clk80, and that edge starts
     // phase 0 of the first scheduled event.
@@ -62,12 +63,27 @@ module tb_core;
         end
     endtask
 
+    // A clk120 reset alone can restart the schedule +release_shift clocks
+    // behind the old grid, as the event timer does after its release. The
+    // shift is a whole number of crossings, so the clk80 windows move with it.
+    integer grid_shift = 0;
+    integer shift_clock120 = NEVER;            // first clk120 clock on the moved grid
+    integer shift_clock80 = NEVER;
+
+    function integer grid_clock(input integer clock);
+        grid_clock = clock - FIRST_CLOCK - (clock >= shift_clock120 ? grid_shift : 0);
+    endfunction
+
+    function integer grid_clock80(input integer clock);
+        grid_clock80 = clock - FIRST_CLOCK80 - (clock >= shift_clock80 ? 2 * grid_shift / 3 : 0);
+    endfunction
+
     function integer clock_phase(input integer clock);
-        clock_phase = clock < FIRST_CLOCK ? -1 : (clock - FIRST_CLOCK) % FRAME_WORDS;
+        clock_phase = clock < FIRST_CLOCK ? -1 : grid_clock(clock) % FRAME_WORDS;
     endfunction
 
     function integer clock_event(input integer clock);
-        clock_event = clock < FIRST_CLOCK ? -1 : (clock - FIRST_CLOCK) / FRAME_WORDS;
+        clock_event = clock < FIRST_CLOCK ? -1 : grid_clock(clock) / FRAME_WORDS;
     endfunction
 
     task automatic wait_phase(input integer phase);
@@ -144,6 +160,7 @@ module tb_core;
     reg [4:0]   plan_lock   [0:MAX_SCHEDULE-1];
     reg [4:0]   plan_good   [0:MAX_SCHEDULE-1];
     reg         plan_lost   [0:MAX_SCHEDULE-1];  // cut by the reset, sent again later
+    reg         plan_void   [0:MAX_SCHEDULE-1];  // to be sent idle after a clk80 reset alone
     integer     case_start  [0:MAX_EVENTS-1];  // scheduled event of each case event
     integer     cases_started = 0;
     integer     loaded_through = -1;           // case events whose table lines are written
@@ -157,7 +174,9 @@ module tb_core;
     // With +reset_event=K the clk120 and clk80 resets are asserted in phase
     // +reset_phase of case event K and held for at least +reset_events whole
     // events. The clock numbers stay at NEVER without a reset.
-    localparam integer NEVER = 32'h7FFFFFFF;
+    //
+    // +reset_domain=120 or 80 resets that domain alone while the other runs
+    // on. A clk80 reset is held for +reset_length80 clk80 clocks.
 
     integer     reset_event = -1;
     integer     reset_phase = 48;
@@ -168,6 +187,11 @@ module tb_core;
     integer     release120 = NEVER;            // first clk120 clock with it low again
     integer     assert80 = NEVER;
     integer     release80 = NEVER;
+    integer     reset_domain = 0;              // 120, 80, or 0 for both
+    integer     reset_length80 = 0;
+    integer     planned_through = 0;           // last scheduled event planned
+    integer     lost_end = NEVER;              // first scheduled event after the lost ones
+    integer     resend_from = NEVER;           // first case event to send again
 
     // DESIGN INPUTS
     reg          reset120 = 1'b1;
@@ -184,6 +208,13 @@ module tb_core;
     reg  [5:0]   window_clock = 6'd0;
     reg          window_parity = 1'b0;
     reg  [1:0]   window_slot = 2'd0;
+    reg          reset_sclk = 1'b1;             // TX FIFO read sides
+
+    // event timer launch, phase 2 of every crossing
+    reg          crossing_toggle = 1'b0;
+    reg          window_mark = 1'b0;
+    reg          mark_parity = 1'b0;
+    reg  [1:0]   mark_slot = 2'd0;
 
     // REGISTER PORTS
     // Ports 0 to 4 are the unpackers, 5 the merge and 6 the formatter. Each
@@ -279,6 +310,41 @@ module tb_core;
         .reg_read_data  (read_data120[32*MERGE_PORT +: 32])
     );
 
+    // WINDOW TIMER
+    // With a clk80 reset alone the banks take their windows from the design's
+    // window timer, which also tells the formatter which events to send idle.
+    // Other runs play the windows on the grid.
+    wire       use_timer = reset_domain == 80;
+    wire       timer_start;
+    wire [5:0] timer_clock;
+    wire       timer_parity;
+    wire [1:0] timer_slot;
+    wire       timer_found;
+    wire       timer_broken;
+
+    window_timer timer (
+        .clk80           (clk80),
+        .clk80_reset     (reset80),
+        .clk120          (clk120),
+        .clk120_reset    (reset120),
+        .event_phase     (event_phase),
+        .crossing_toggle (crossing_toggle),
+        .window_mark     (window_mark),
+        .mark_parity     (mark_parity),
+        .mark_slot       (mark_slot),
+        .window_start    (timer_start),
+        .window_clock    (timer_clock),
+        .window_parity   (timer_parity),
+        .window_slot     (timer_slot),
+        .window_found    (timer_found),
+        .window_broken   (timer_broken)
+    );
+
+    wire       bank_start  = use_timer ? timer_start : window_start;
+    wire [5:0] bank_clock  = use_timer ? timer_clock : window_clock;
+    wire       bank_parity = use_timer ? timer_parity : window_parity;
+    wire [1:0] bank_slot   = use_timer ? timer_slot : window_slot;
+
     // BANKS
     wire [1727:0] bin_count;
     wire [111:0]  list_address;
@@ -300,10 +366,10 @@ module tb_core;
                 .lane_data      (lane_data[145*bank_index +: 145]),
                 .accepted_count (accepted_count[12*bank_index +: 12]),
                 .link_good      (link_good),
-                .window_start   (window_start),
-                .window_clock   (window_clock),
-                .window_parity  (window_parity),
-                .window_slot    (window_slot),
+                .window_start   (bank_start),
+                .window_clock   (bank_clock),
+                .window_parity  (bank_parity),
+                .window_slot    (bank_slot),
                 .bin_count      (bin_count[108*bank_index +: 108]),
                 .list_address   (list_address[7*bank_index +: 7]),
                 .list_data      (list_data[108*bank_index +: 108]),
@@ -337,16 +403,16 @@ module tb_core;
         .event_number     (event_number),
         .event_valid      (event_valid),
         .resync           (1'b0),
-        .window_broken    (1'b0),
+        .window_broken    (use_timer && timer_broken),
         .link_good        (link_good),
         .overflow_flag    (overflow_flag),
         .bin_count        (bin_count),
         .list_address     (list_address),
         .list_data        (list_data),
         .sclk_left        (clk120),
-        .sclk_left_reset  (reset120),
+        .sclk_left_reset  (reset_sclk),
         .sclk_right       (clk120),
-        .sclk_right_reset (reset120),
+        .sclk_right_reset (reset_sclk),
         .tx_d             (tx_d),
         .tx_start         (tx_start),
         .reg_request      (request120[FORMAT_PORT]),
@@ -381,7 +447,9 @@ module tb_core;
                 waited = waited + 1;
             end
             answer = read_data120[32*port +: 32];
-            if (ack120[port] !== 1'b1)
+
+            // An access cut by the reset has no answer. It reads a count of a lost event.
+            if (ack120[port] !== 1'b1 && !in_reset120(cycle120))
                 report_error(ACKNOWLEDGE, $sformatf("no acknowledge from port %0d for address %h", port, address));
         end
     endtask
@@ -448,8 +516,37 @@ module tb_core;
                 release_event = release_event + 1;
             release120 = FIRST_CLOCK + FRAME_WORDS * release_event;
             release80 = FIRST_CLOCK80 + 36 * release_event;
+            if (reset_domain == 120) begin
+                assert80 = NEVER;
+                release80 = NEVER;
+                release120 = release120 + grid_shift;
+                shift_clock120 = release120;
+                shift_clock80 = FIRST_CLOCK80 + 36 * release_event + 2 * grid_shift / 3;
+            end
             $fwrite(actual, "note reset from clk120 clock %0d, released at scheduled event %0d\n",
                     assert120 - FIRST_CLOCK, release_event);
+        end
+    endtask
+
+    // A clk80 reset alone is asserted in phase +reset_phase of the second
+    // event after the one planned here, so no line of this event or a later
+    // one has been written yet. These events and every event that starts
+    // less than a whole event after the release are lost and sent again.
+    // While clk120 runs on, their frames are written as cut, each with the
+    // void verdict of the reset plan.
+    task plan_reset80(input integer started);
+        integer release_clock;
+        begin
+            reset_scheduled = started + 2;
+            assert80 = (4 * (FIRST_CLOCK + FRAME_WORDS * reset_scheduled + reset_phase - 1) + 5) / 6 + 1;
+            release80 = assert80 + reset_length80;
+            release_clock = (6 * (release80 - 1) + 3) / 4 + 1;
+            lost_end = (release_clock + 2 * FRAME_WORDS - 1 - FIRST_CLOCK) / FRAME_WORDS;
+            resend_from = plan_case[started];
+            plan_lost[started] = 1'b1;
+            $fwrite(actual, "lost %0d\n", resend_from);
+            $fwrite(actual, "note clk80 reset from clk80 clock %0d for %0d clocks, scheduled events %0d to %0d sent again\n",
+                    assert80 - FIRST_CLOCK80, reset_length80, started, lost_end - 1);
         end
     endtask
 
@@ -457,10 +554,16 @@ module tb_core;
         integer index, following;
         reg [7:0] previous;
         begin
+            if (reset_domain == 80 && next == lost_end) begin
+                cases_started = resend_from;
+                last_event = -1;
+            end
             index = cases_started;
             previous = plan_number[next - 1];
             plan_lost[next] = 1'b0;
-            if (index < event_count && loaded_through >= index && (next < reset_scheduled || next > release_event)
+            plan_void[next] = 1'b0;
+            if (index < event_count && loaded_through >= index
+                && (reset_domain == 80 || next < reset_scheduled || next > release_event)
                 && ({24'd0, previous} + 1) % 6 == {24'd0, case_number(index)} % 6) begin
                 plan_case[next]   = index;
                 plan_number[next] = case_number(index);
@@ -484,6 +587,10 @@ module tb_core;
                     gap_noted = index;
                 end
             end
+            if (reset_domain == 80 && next >= reset_scheduled - 2 && next < lost_end && plan_case[next] >= 0) begin
+                plan_lost[next] = 1'b1;
+                $fwrite(actual, "lost %0d\n", plan_case[next]);
+            end
         end
     endtask
 
@@ -492,11 +599,12 @@ module tb_core;
     // phase 1 of the next event. While the reset is held, the timer and link
     // inputs take their reset values from the clock after the assertion.
     always @(posedge clk120) begin : schedule
-        integer phase, scheduled, link, index;
+        integer phase, scheduled, link, index, slot;
         #1;
         phase = clock_phase(cycle120);
         scheduled = clock_event(cycle120);
         reset120 = phase < 0 || (cycle120 >= assert120 && cycle120 < release120);
+        reset_sclk = reset_domain == 120 ? phase < 0 : reset120;
 
         if (cycle120 > assert120 && cycle120 < release120) begin
             event_phase = 6'd0;
@@ -506,6 +614,10 @@ module tb_core;
             word_valid = 5'd0;
             verdict_strobe = 5'd0;
             verdict = 5'd0;
+            crossing_toggle = 1'b0;
+            window_mark = 1'b0;
+            mark_parity = 1'b0;
+            mark_slot = 2'd0;
         end else if (phase >= 0) begin
             event_phase = phase[5:0];
             if (phase == 0) begin
@@ -520,6 +632,17 @@ module tb_core;
 
             verdict_strobe = phase == 1 && scheduled > 0 ? 5'h1F : 5'h00;
             verdict = phase == 1 && scheduled > 0 ? plan_good[scheduled - 1] : 5'h00;
+
+            // The mark for the window of event N leaves in phase 5 of event N+1
+            if (phase % 3 == 2) begin
+                crossing_toggle = !crossing_toggle;
+                window_mark = phase == 5 && scheduled > 0;
+                if (scheduled > 0) begin
+                    slot = {24'd0, plan_number[scheduled - 1]} % 3;
+                    mark_parity = plan_number[scheduled - 1][0];
+                    mark_slot = slot[1:0];
+                end
+            end
         end
 
         if (phase == 20) begin
@@ -528,9 +651,18 @@ module tb_core;
                 $fclose(actual);
                 $finish;
             end
-            if (reset_event >= 0 && reset_scheduled == NEVER && plan_case[scheduled] == reset_event)
-                plan_reset(scheduled);
-            plan_next(scheduled + 1);
+            if (reset_event >= 0 && reset_scheduled == NEVER && plan_case[scheduled] == reset_event) begin
+                if (reset_domain == 80)
+                    plan_reset80(scheduled);
+                else
+                    plan_reset(scheduled);
+            end
+
+            // A moved grid repeats the first phases of the release event
+            if (scheduled + 1 > planned_through) begin
+                plan_next(scheduled + 1);
+                planned_through = scheduled + 1;
+            end
             page_select = wanted_page;
         end
     end
@@ -542,7 +674,7 @@ module tb_core;
         integer window_count, window, position, slot;
         reg [7:0] number;
         #1;
-        window_count = cycle80 - FIRST_CLOCK80;
+        window_count = grid_clock80(cycle80);
         reset80 = window_count < 0 || (cycle80 >= assert80 && cycle80 < release80);
         if (cycle80 > assert80 && cycle80 < release80) begin
             window_start = 1'b0;
@@ -745,7 +877,7 @@ module tb_core;
             end
             if (!in_reset120(cycle120)) begin
                 access120(FORMAT_PORT, 1'b0, 16'h3008, 32'd0, value);
-                if (^value === 1'bx)
+                if (^value === 1'bx && !in_reset120(cycle120))
                     report_error(LATE, $sformatf("late-cell counter unknown after event %0d", scheduled));
                 else if (fresh)
                     check_kept("late-cell counter", 0, late_cells, value);
@@ -767,14 +899,14 @@ module tb_core;
         reg [31:0] value;
         reg [31:0] crc_skip [0:BANKS-1];
         #1;
-        window_count = cycle80 - FIRST_CLOCK80 - WINDOW_OFFSET;
+        window_count = grid_clock80(cycle80) - WINDOW_OFFSET;
         if (cycle80 >= assert80 && cycle80 <= release80) begin
             request80 = 16'h0000;
         end else if (window_count >= 0 && window_count % 36 == 2) begin
             for (bank = 0; bank < BANKS; bank = bank + 1)
                 address80[16*bank +: 16] = 16'h0020 * bank[15:0];
             request80 = 16'hFFFF;
-        end else if (window_count >= 0 && window_count % 36 == 3) begin
+        end else if (window_count >= 0 && window_count % 36 == 3 && request80 == 16'hFFFF) begin
             request80 = 16'h0000;
             window = window_count / 36 - 1;
             fresh = resumed(skip_read, cycle80, assert80);
@@ -807,6 +939,11 @@ module tb_core;
                 for (word = 0; word < FRAME_WORDS; word = word + 1)
                     $fwrite(actual, " %h", captured[link][word]);
                 $fwrite(actual, "\n");
+            end else if (scheduled >= 0 && plan_case[scheduled] >= 0 && reset_domain == 80) begin
+                $fwrite(actual, "cut %0d %0d %0s", plan_case[scheduled], link, plan_void[scheduled] ? "void" : "sent");
+                for (word = 0; word < FRAME_WORDS; word = word + 1)
+                    $fwrite(actual, " %h", captured[link][word]);
+                $fwrite(actual, "\n");
             end else begin
                 idle = captured[link][0] === MARKER && captured[link][1] === IDLE_WORD_1
                        && captured[link][53] === IDLE_CRC;
@@ -828,7 +965,7 @@ module tb_core;
         clock = cycle120 - 1;
         phase = clock_phase(clock);
         scheduled = clock_event(clock);
-        excused = scheduled - 2 >= reset_scheduled - 1 && scheduled - 2 < release_event;
+        excused = reset_domain != 80 && scheduled - 2 >= reset_scheduled - 1 && scheduled - 2 < release_event;
         if (clock == assert120 + 1)
             for (link = 0; link < OUTPUT_LINKS; link = link + 1)
                 capture_word[link] = FRAME_WORDS;
@@ -852,6 +989,146 @@ module tb_core;
                 end
             end
     end
+
+    // VOID EVENTS
+    // The value that window_found takes at a clk80 edge is seen in clk120
+    // from the second clk120 edge after it, not counting a shared edge. An
+    // event is void when a low value is seen in any clock from its phase 63
+    // to its phase 125.
+    // window_found must fall at the first clk80 edge of a clk80 reset and
+    // be high again within one crossing of the release.
+    always @(posedge clk80) begin : void_events
+        integer half, seen, scheduled;
+        #1;
+        half = 3 * (cycle80 - 1) + 2 - 2 * FIRST_CLOCK;
+        if (use_timer && half >= 0) begin
+            seen = half / 2 + 2;
+            if (timer_found !== 1'b1)
+                for (scheduled = seen / FRAME_WORDS - 3; scheduled <= seen / FRAME_WORDS; scheduled = scheduled + 1)
+                    if (scheduled >= 0 && seen >= FRAME_WORDS * scheduled + 63 && seen <= FRAME_WORDS * scheduled + 125)
+                        plan_void[scheduled] = 1'b1;
+
+            if (cycle80 == assert80 + 1 && timer_found !== 1'b0)
+                report_error(GENERAL, "window_found not low at the first clk80 edge of the reset");
+            if (half >= 4 * FRAME_WORDS && (cycle80 <= assert80 || cycle80 >= release80 + 3) && timer_found !== 1'b1)
+                report_error(GENERAL, $sformatf("window_found low in clk80 clock %0d, outside the reset", cycle80 - FIRST_CLOCK80));
+        end
+    end
+
+    // TX FIFO WORDS
+    // With a clk120 reset alone the words at the TX FIFO outputs are compared
+    // with the stream of the reset plan. Up to the assertion they are the
+    // framer's words. From the clock after it the FIFO sends its own words on
+    // the grid of the framer's last frame, an idle frame from every word 0
+    // and zero words before the first. After the release the idle frame in
+    // progress is finished and zero words follow up to a framer frame start,
+    // from which the framer's words are sent again. The FIFO may see the
+    // reset through one more flop of its own, so either delay is accepted.
+    localparam integer TX_HISTORY = 8;
+
+    reg [16:0] tx_expected [0:OUTPUT_LINKS-1][0:1][0:TX_HISTORY-1];
+    integer    tx_word [0:OUTPUT_LINKS-1][0:1];      // grid word of the clock, -1 before the first frame
+    reg        tx_own [0:OUTPUT_LINKS-1][0:1];
+    reg        tx_idle [0:OUTPUT_LINKS-1][0:1];
+    integer    tx_misses [0:OUTPUT_LINKS-1][0:1];
+    integer    tx_miss_clock [0:OUTPUT_LINKS-1][0:1];
+    reg [16:0] tx_miss_seen [0:OUTPUT_LINKS-1][0:1];
+    reg [16:0] tx_miss_wanted [0:OUTPUT_LINKS-1][0:1];
+    integer    tx_idle_frames [0:OUTPUT_LINKS-1];
+    integer    tx_first_write = -1;                  // clk120 clock of the first framer frame start
+    integer    tx_delay = -1;                        // clocks from a FIFO write to its word at the output
+
+    function [15:0] idle_word(input integer word);
+        idle_word = word == 0 ? MARKER : word == 1 ? IDLE_WORD_1 : word == FRAME_WORDS - 1 ? IDLE_CRC : 16'h0000;
+    endfunction
+
+    // lane k carries word bits 4k+3 down to 4k, the highest first
+    function [15:0] lane_word(input [15:0] lanes);
+        integer lane, position;
+        begin
+            for (lane = 0; lane < 4; lane = lane + 1)
+                for (position = 0; position < 4; position = position + 1)
+                    lane_word[4*lane + 3 - position] = lanes[4*lane + position];
+        end
+    endfunction
+
+    task tx_model(input integer link, input integer delay, input integer clock);
+        reg now, earlier, start;
+        begin
+            now = in_reset120(clock - delay);
+            earlier = in_reset120(clock - delay - 1);
+            start = frame_first === 1'b1;
+            if (tx_word[link][delay] >= 0)
+                tx_word[link][delay] = (tx_word[link][delay] + 1) % FRAME_WORDS;
+            if (!tx_own[link][delay] && earlier)
+                tx_own[link][delay] = 1'b1;
+            if (tx_own[link][delay] && tx_word[link][delay] == 0)
+                tx_idle[link][delay] = now;
+            if (tx_own[link][delay] && !tx_idle[link][delay] && !now && start)
+                tx_own[link][delay] = 1'b0;
+
+            if (!tx_own[link][delay]) begin
+                tx_expected[link][delay][clock % TX_HISTORY] = {start, frame_out[16*link +: 16]};
+                if (start)
+                    tx_word[link][delay] = 0;
+            end else if (tx_idle[link][delay]) begin
+                tx_expected[link][delay][clock % TX_HISTORY] = {tx_word[link][delay] == 0, idle_word(tx_word[link][delay])};
+            end else begin
+                tx_expected[link][delay][clock % TX_HISTORY] = 17'd0;
+            end
+        end
+    endtask
+
+    always @(posedge clk120) begin : tx_words
+        integer clock, link, delay;
+        reg [16:0] seen;
+        clock = cycle120 - 1;
+        if (reset_domain == 120 && clock >= FIRST_CLOCK) begin
+            if (tx_first_write < 0 && frame_first === 1'b1)
+                tx_first_write = clock;
+            if (tx_first_write >= 0 && tx_delay < 0 && tx_start[0] === 1'b1)
+                tx_delay = clock - tx_first_write;
+
+            for (link = 0; link < OUTPUT_LINKS; link = link + 1) begin
+                for (delay = 0; delay < 2; delay = delay + 1)
+                    if (tx_first_write >= 0)
+                        tx_model(link, delay, clock);
+
+                seen = {tx_start[link], lane_word(tx_d[16*link +: 16])};
+                if (tx_delay >= 0 && tx_delay < TX_HISTORY && clock - tx_delay >= tx_first_write) begin
+                    for (delay = 0; delay < 2; delay = delay + 1)
+                        if (seen !== tx_expected[link][delay][(clock - tx_delay) % TX_HISTORY]) begin
+                            if (tx_misses[link][delay] == 0) begin
+                                tx_miss_clock[link][delay] = clock;
+                                tx_miss_seen[link][delay] = seen;
+                                tx_miss_wanted[link][delay] = tx_expected[link][delay][(clock - tx_delay) % TX_HISTORY];
+                            end
+                            tx_misses[link][delay] = tx_misses[link][delay] + 1;
+                        end
+                    if (seen === {1'b1, MARKER} && in_reset120(clock - tx_delay - 2))
+                        tx_idle_frames[link] = tx_idle_frames[link] + 1;
+                end
+            end
+        end
+    end
+
+    task report_tx;
+        integer link;
+        begin
+            if (tx_delay < 1 || tx_delay > 4)
+                report_error(FRAME_TIMING, $sformatf("TX FIFO delay of %0d clocks from the framer's first frame", tx_delay));
+            for (link = 0; link < OUTPUT_LINKS; link = link + 1) begin
+                $fwrite(actual, "note TX link %0d: %0d idle frames started in the clk120 reset, %0d and %0d words off the plan\n",
+                        link, tx_idle_frames[link], tx_misses[link][0], tx_misses[link][1]);
+                if (tx_misses[link][0] != 0 && tx_misses[link][1] != 0)
+                    report_error(FRAME_TIMING, $sformatf("TX link %0d sends %h in clk120 clock %0d, reset plan gives %h",
+                                 link, tx_miss_seen[link][0], tx_miss_clock[link][0] - FIRST_CLOCK, tx_miss_wanted[link][0]));
+                if (tx_idle_frames[link] < (release120 - assert120) / FRAME_WORDS - 1)
+                    report_error(FRAME_TIMING, $sformatf("TX link %0d sends %0d idle frames in a reset of %0d clocks",
+                                 link, tx_idle_frames[link], release120 - assert120));
+            end
+        end
+    endtask
 
     // BANK LISTS
     // The counts and the block-RAM rows are read straight from the banks in
@@ -1030,12 +1307,26 @@ module tb_core;
         if ($value$plusargs("schedule_limit=%d", schedule_limit) && schedule_limit > MAX_SCHEDULE)
             $fatal(1, "tb_core: schedule limit above %0d", MAX_SCHEDULE);
 
-        // The reset is planned in phase 20 of its event, so it must come later
+        // The reset is planned in phase 20 of its event, so it must come
+        // later. A clk80 reset alone is planned two events ahead.
         if ($value$plusargs("reset_event=%d", reset_event)) begin
-            if ($value$plusargs("reset_phase=%d", reset_phase) && (reset_phase < 21 || reset_phase > 53))
-                $fatal(1, "tb_core: reset phase must be 21 to 53");
+            if ($value$plusargs("reset_domain=%d", reset_domain) && reset_domain != 80 && reset_domain != 120)
+                $fatal(1, "tb_core: reset domain must be 80 or 120");
+            if ($value$plusargs("reset_phase=%d", reset_phase)
+                && (reset_phase < (reset_domain == 80 ? 0 : 21) || reset_phase > 53))
+                $fatal(1, "tb_core: reset phase must be 21 to 53, or 0 to 53 for a clk80 reset alone");
             if ($value$plusargs("reset_events=%d", reset_events) && reset_events < 1)
                 $fatal(1, "tb_core: at least one whole event in reset");
+            if (reset_domain == 80 && (!$value$plusargs("reset_length80=%d", reset_length80)
+                                       || reset_length80 < 1 || reset_length80 > 200))
+                $fatal(1, "tb_core: a clk80 reset alone needs +reset_length80 of 1 to 200 clocks");
+            if ($value$plusargs("release_shift=%d", grid_shift)
+                && (reset_domain != 120 || grid_shift < 0 || grid_shift > 51 || grid_shift % 3 != 0))
+                $fatal(1, "tb_core: +release_shift must be a multiple of 3 below 54, with a clk120 reset alone");
+
+            // Frames start in phase 21, and the TX check needs both reset edges clear of that grid
+            if (reset_domain == 120 && (reset_phase < 25 || (75 - grid_shift) % 54 < 4 || (75 - grid_shift) % 54 > 50))
+                $fatal(1, "tb_core: a clk120 reset alone needs phase 25 or later and a release 4 clocks clear of the frame grid");
         end
 
         $readmemh({stimulus_path, "/sizes.hex"}, sizes);
@@ -1085,6 +1376,16 @@ module tb_core;
         plan_lock[0] = 5'd0;
         plan_good[0] = 5'd0;
         plan_lost[0] = 1'b0;
+        plan_void[0] = 1'b0;
+        for (link = 0; link < OUTPUT_LINKS; link = link + 1) begin
+            for (index = 0; index < 2; index = index + 1) begin
+                tx_word[link][index] = -1;
+                tx_own[link][index] = 1'b0;
+                tx_idle[link][index] = 1'b0;
+                tx_misses[link][index] = 0;
+            end
+            tx_idle_frames[link] = 0;
+        end
 
         // Run to the end of the tail, then check the late-cell flag
         while (last_event < 0 || clock_event(cycle120) <= last_event)
@@ -1092,6 +1393,8 @@ module tb_core;
         access120(FORMAT_PORT, 1'b0, 16'h300C, 32'd0, value);
         if (value[0] !== 1'b0)
             report_error(LATE, "late-cell flag set in the formatter status");
+        if (reset_domain == 120)
+            report_tx;
         report_unknowns;
         if (error_count > 0)
             $fwrite(actual, "error %0d errors in all\n", error_count);
