@@ -107,7 +107,7 @@ fixes and the insertion bank of 9809e4b.
 | Recovery without host action | met in simulation | clock loss, clock loss with page 1, relocks at PLL phases of 0.5 to 8.0 ns, a link slip, the first counter reset, each domain reset alone (`tests/tb/README.rst`) |
 | Spy memories hold the triggering event and the same 96 events | met in simulation | `spy_trigger` at the pins; spy testbench 12 cases under both simulators (`tests/tb_spy/`) |
 | Host protocol and host port | met in simulation | 64 runs under both simulators; `host_faults` at the pins |
-| Unit and core testbenches | met in simulation | both simulators: insertion bank 24, formatter 44, core 22 (ddb6e43), link receiver 30, merge network 18, cell unpacker 24, spy 24, clock and reset 18; none failed |
+| Unit and core testbenches | met in simulation | both simulators: insertion bank 24, formatter 44, core 27, link receiver 30, merge network 18, cell unpacker 24, spy 24, clock and reset 18; none failed |
 | Testbench covers 90 percent of the RTL's lines | met in simulation, earlier tree | 95.8 percent (3,039 of 3,171 lines) over the release set and the long run on a working tree of 52733b9; five files under 90 percent; not repeated on 6c21b1b (`runs/release-checks.md`) |
 | Smoke test on the synthesized netlist | met, one listed miss, earlier tree | `typical` at the pins of the netlist with the project's primitive models, every output word equal to the model's, on a working tree of 52733b9; not repeated on 6c21b1b (`runs/release-checks.md`) |
 | No unknown output after reset (Icarus) | met | 6c21b1b, `typical`: 158,856 output samples after 20 us, none unknown, 2,154 checks pass (`make four-state`) |
@@ -198,8 +198,13 @@ record or commit.
   (`tests/tb/README.rst`). The SCLK first-clock check cannot tell lane bits
   from zeros on a filler.
 - The two reset-plan departures fixed in 6c21b1b (a `clk80` reset alone sent
-  empty frames as valid, a `clk120` reset sent zero words) are not caught by
-  the top-level `domain_resets` run, which passed before and after the fix.
+  empty frames as valid, a `clk120` reset sent zero words) are caught by five
+  core testbench cases, but not by the top-level `domain_resets` run, which
+  passed before and after the fix. A `clk120` reset asserted before phase 25
+  is not covered.
+- `tests/tb_core/negative.sh`, outside CI, stops at its older fault plants,
+  whose text no longer matches the RTL; only its single-domain reset section
+  was run, from a copy.
 - The equivalence of planted fault m2 rests on an argument and a simulation
   probe, not a proof.
 - The spy and clock testbenches found gaps in the documents, now answered in
