@@ -302,3 +302,32 @@ Findings
        path table.
      - SDF check on every routed seed; self-test case ``path-tight``
      - self-test fails on a tight bound and on a renamed cell; the whole design's figure is in the run record
+   * - 30
+     - A ``clk80`` soft reset alone while synchronized sent the events whose
+       insertion windows it touched as valid frames with every bin code 0 and
+       no cells, where the reset plan gives idle frames.
+     - serious
+     - ``window_found`` reaches ``clk120`` through a synchronizer, an event
+       that sees it low from its phase 63 to 125 is void and sent idle, and
+       the window timer stays parked until the next window mark.
+     - Core testbench cases ``reset80_phase0``, ``reset80_phase24`` and
+       ``reset80_phase42``, and a sweep of 90 variants
+     - pass under both simulators on 6c21b1b; all fail on the RTL of 4765586
+   * - 31
+     - A ``clk120`` soft reset alone filled the TX FIFOs with zero words, so
+       the output links lost their frames instead of sending idle frames.
+     - moderate
+     - The TX FIFO write side writes idle frames at the frame period while
+       the formatter is in reset and finishes the frame in progress at the
+       release.
+     - Core testbench cases ``reset120_long`` and ``reset120_jump``, and a
+       sweep of 40 variants
+     - pass under both simulators on 6c21b1b; all fail on the RTL of 4765586; a reset asserted before phase 25 is not covered
+   * - 32
+     - A host soft reset while the PHY's receive clock is stopped clears the
+       receive side only when that clock returns, so the host side can read
+       old frames from the receive store again.
+     - minor
+     - None yet.
+     - None
+     - open: found by reading, no run covers it
