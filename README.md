@@ -115,7 +115,7 @@ fixes and the insertion bank of 9809e4b.
 | Whole design meets every clock | not met | seed 2 of ddb6e43 (TX toggle floorplan): clk120 106.12 MHz against 120 and clk80 69.97 against 80, both SCLKs 144.5 and 145.3, clk_host 148.9, rgmii_rx_clk 193.6. Seed 1 of 9809e4b: clk120 105.95, clk80 91.58, SCLKs 124.9 and 125.7 (`runs/timing-closure/`) |
 | Hold | met where routed | SDF check on seed 2 of ddb6e43 and seed 1 of 9809e4b: worst hold slack 0.263 ns (clk120) over about 118,000 endpoints, every clock met (`runs/timing-closure/`) |
 | Every crossing path within its bound | not met | every path of 21 of 22 clock pairs within its bound on both routed runs, the window timer's toggle 1.51 and 1.67 ns against 2.8 ns, the TX FIFO toggles 0.85 to 1.62 ns against 2.8 ns; the crossing count from `clk_bx` lands 6.77 to 9.86 ns after a `clk120` edge, outside 1.0 to 7.0 ns (review finding 16, `runs/timing-closure/`) |
-| Planted faults caught in CI | met | m1, m3 and m4 caught, m2 listed as equivalent with its reasoning (`tests/cases/mutants/README.rst`) |
+| Planted faults caught in CI | met | m3 (pins), m4 and m6 caught; m1 and m2 listed as equivalent with their reasoning (`tests/cases/mutants/README.rst`) |
 | Release 1.0 (`make release` from a clean checkout) | not run | the target exists; its place-and-route part has not run, and the clocks above are not met |
 
 ## Known issues
@@ -206,7 +206,7 @@ record or commit.
   whose text no longer matches the RTL; only its single-domain reset section
   was run, from a copy.
 - The equivalence of planted fault m2 rests on an argument and a simulation
-  probe, not a proof.
+  probe, and that of m1 on an argument alone, not a proof.
 - The spy and clock testbenches found gaps in the documents, now answered in
   `doc/interface.rst` from the RTL; most of those answers are not tested.
 - The testbenches repeat some code: the formatter and bank testbenches share
