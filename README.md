@@ -108,7 +108,7 @@ fixes and the insertion bank of 9809e4b.
 | Spy memories hold the triggering event and the same 96 events | met in simulation | `spy_trigger` at the pins; spy testbench 12 cases under both simulators (`tests/tb_spy/`) |
 | Host protocol and host port | met in simulation | 64 runs under both simulators; `host_faults` at the pins |
 | Unit and core testbenches | met in simulation | both simulators: insertion bank 24, formatter 44, core 27, link receiver 30, merge network 18, cell unpacker 24, spy 24, clock and reset 18; none failed |
-| Testbench covers 90 percent of the RTL's lines | met in simulation, earlier tree | 95.8 percent (3,039 of 3,171 lines) over the release set and the long run on a working tree of 52733b9; five files under 90 percent; not repeated on 6c21b1b (`runs/release-checks.md`) |
+| Testbench covers 90 percent of the RTL's lines | met in simulation | 6c21b1b: 95.8 percent (3,014 of 3,145 lines) over 72 release runs and the long run, no line excluded; every top-level instance at 90.4 percent or more; five files under 90 percent (`reg_bridge` 89.6, `merge_counters` 89.7, `format_link` 88.0, `link_train` 86.9, `mac_rx` 86.4) (`make coverage`) |
 | Smoke test on the synthesized netlist | met, one listed miss, earlier tree | `typical` at the pins of the netlist with the project's primitive models, every output word equal to the model's, on a working tree of 52733b9; not repeated on 6c21b1b (`runs/release-checks.md`) |
 | No unknown output after reset (Icarus) | met | 6c21b1b, `typical`: 158,856 output samples after 20 us, none unknown, 2,154 checks pass (`make four-state`) |
 | Whole design fits | routes, over budget | synthesis of 6c21b1b: 66,335 of 83,640 LUT cells (79 percent), 40,203 flip-flops, 2,046 distributed-RAM blocks, 179 EBRs against the requirement's 145, 5 multipliers |
@@ -188,8 +188,8 @@ record or commit.
 
 **Verification**
 
-- Coverage and the netlist smoke test ran on a working tree of 52733b9 and
-  were not repeated on 6c21b1b. The netlist smoke test reads six internal
+- The netlist smoke test ran on a working tree of 52733b9 and was not
+  repeated to its end on 6c21b1b. It reads six internal
   names that synthesis removed as zero, so two checks of the RAM crossing
   monitor cannot pass on the netlist. The primitive models follow the yosys
   mapping and were not compared with the device documentation.
