@@ -104,5 +104,29 @@ The crossing count fails here too: the reference reaches CLKI in 7.93 to
 9.14 ns, the count lands 8.03 to 9.86 ns after a `clk120` edge, and the
 window with margins is 6.36 to 11.54 ns against 1.0 to 7.0 ns.
 
+Seed 3 (explore mode, no floorplan) routed in 11,894 s (router1 10,928 s)
+and confirms both findings:
+
+| Clock | Target (MHz) | Seed 3 (MHz) | Worst hold slack (ns) |
+|---|---|---|---|
+| clk120 | 120.00 | **108.19** | 0.263 |
+| clk80 | 80.00 | **70.38** | 0.359 |
+| sclk_left | 120.02 | 151.86 | 0.359 |
+| sclk_right | 120.02 | 134.66 | 0.359 |
+| clk_host | 125.00 | 160.57 | 0.359 |
+| rgmii_rx_clk | 125.00 | 170.68 | 0.359 |
+| clk_bx | 40.00 | 300.75 | 0.361 |
+
+clk80 again fails on `timer.windows.window_parity` into a bank's
+`source_block` (-1.708 ns). clk120 has 31 failing endpoints, led by the event
+phase into the spy control's enables (-0.910 ns) and the offset generator's
+rotations (-0.852 ns), which the formatter's second pass (6c21b1b) cut from
+seven LUT levels to three. The window timer's toggle took 0.96 ns, and the
+crossing-count window with margins is 5.41 to 11.01 ns.
+
+Seeds 1 and 4 of ddb6e43 and the two runs with the 9809e4b bank were still
+routing when this record was written (10,000 and 9,000 s in), and nothing
+from them is recorded here.
+
 The placement picture of seed 2 is `placement.png` (colour by top-level
 unit, key in the picture).
