@@ -109,11 +109,11 @@ fixes and the insertion bank of 9809e4b.
 | Host protocol and host port | met in simulation | 64 runs under both simulators; `host_faults` at the pins |
 | Unit and core testbenches | met in simulation | both simulators: insertion bank 24, formatter 44, core 27, link receiver 30, merge network 18, cell unpacker 24, spy 24, clock and reset 18; none failed |
 | Testbench covers 90 percent of the RTL's lines | met in simulation | 6c21b1b: 95.8 percent (3,014 of 3,145 lines) over 72 release runs and the long run, no line excluded; every top-level instance at 90.4 percent or more; five files under 90 percent (`reg_bridge` 89.6, `merge_counters` 89.7, `format_link` 88.0, `link_train` 86.9, `mac_rx` 86.4) (`make coverage`) |
-| Smoke test on the synthesized netlist | met, one listed miss, earlier tree | `typical` at the pins of the netlist with the project's primitive models, every output word equal to the model's, on a working tree of 52733b9; not repeated on 6c21b1b (`runs/release-checks.md`) |
+| Smoke test on the synthesized netlist | met, one listed miss | 6c21b1b: `typical` at the pins of the yosys netlist with the project's primitive models, 2,155 checks pass, every output word equal to the model's, latency 1,173.833 ns as in the RTL; the RAM crossing monitor's two checks that read names removed by synthesis fail and are listed (`make netlist-smoke`, 2,307 s) |
 | No unknown output after reset (Icarus) | met | 6c21b1b, `typical`: 158,856 output samples after 20 us, none unknown, 2,154 checks pass (`make four-state`) |
 | Whole design fits | routes, over budget | synthesis of 6c21b1b: 66,335 of 83,640 LUT cells (79 percent), 40,203 flip-flops, 2,046 distributed-RAM blocks, 179 EBRs against the requirement's 145, 5 multipliers |
-| Whole design meets every clock | not met | seed 2 of ddb6e43 (TX toggle floorplan): clk120 106.12 MHz against 120 and clk80 69.97 against 80, both SCLKs 144.5 and 145.3, clk_host 148.9, rgmii_rx_clk 193.6. Seed 1 of 9809e4b: clk120 105.95, clk80 91.58, SCLKs 124.9 and 125.7 (`runs/timing-closure/`) |
-| Hold | met where routed | SDF check on seed 2 of ddb6e43 and seed 1 of 9809e4b: worst hold slack 0.263 ns (clk120) over about 118,000 endpoints, every clock met (`runs/timing-closure/`) |
+| Whole design meets every clock | not met | seed 2 of ddb6e43 (TX toggle floorplan): clk120 106.12 MHz against 120 and clk80 69.97 against 80, both SCLKs 144.5 and 145.3, clk_host 148.9, rgmii_rx_clk 193.6; seed 3: clk120 108.19, clk80 70.38, SCLKs 151.9 and 134.7. Seed 1 of 9809e4b: clk120 105.95, clk80 91.58, SCLKs 124.9 and 125.7 (`runs/timing-closure/`) |
+| Hold | met where routed | SDF check on seeds 2 and 3 of ddb6e43 and seed 1 of 9809e4b: worst hold slack 0.263 ns (clk120) over about 118,000 endpoints, every clock met (`runs/timing-closure/`) |
 | Every crossing path within its bound | not met | every path of 21 of 22 clock pairs within its bound on both routed runs, the window timer's toggle 1.51 and 1.67 ns against 2.8 ns, the TX FIFO toggles 0.85 to 1.62 ns against 2.8 ns; the crossing count from `clk_bx` lands 6.77 to 9.86 ns after a `clk120` edge, outside 1.0 to 7.0 ns (review finding 16, `runs/timing-closure/`) |
 | Planted faults caught in CI | met | m3 (pins), m4 and m6 caught; m1 and m2 listed as equivalent with their reasoning (`tests/cases/mutants/README.rst`) |
 | Release 1.0 (`make release` from a clean checkout) | not run | the target exists; its place-and-route part has not run, and the clocks above are not met |
@@ -188,8 +188,7 @@ record or commit.
 
 **Verification**
 
-- The netlist smoke test ran on a working tree of 52733b9 and was not
-  repeated to its end on 6c21b1b. It reads six internal
+- The netlist smoke test reads five internal
   names that synthesis removed as zero, so two checks of the RAM crossing
   monitor cannot pass on the netlist. The primitive models follow the yosys
   mapping and were not compared with the device documentation.
