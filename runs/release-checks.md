@@ -116,3 +116,20 @@ without finishing, and was stopped. At `-O0` the whole build takes 420 to
 - Place and route of four seeds, the SDF check and packing, left to the
   release itself.
 - `make coverage` and `make four-state` on the final tree of this release.
+
+## Repeated on 6c21b1b
+
+The release items but place and route were run again on the RTL of 6c21b1b
+(formatter second pass, reset-plan fixes, the 9809e4b bank), one make target
+each, with the machine busy with six place-and-route runs:
+
+| Item | Result |
+|---|---|
+| release set (`run_tb.py --set release --jobs 5`) | 72 of 72 as expected, latency 1,172.65 to 1,174.07 ns at the default read delay |
+| `make long-run` | pass: 1,019 events, 4,012 frames, latency 1,173.833 ns on every frame |
+| `make coverage` | pass: 3,014 of 3,145 design lines, 95.8 percent, 73 runs merged, no line excluded |
+| `make netlist-smoke` | pass with the listed miss: 2,155 checks pass, latency 1,173.833 ns; the RAM crossing monitor's burst-buffer and elastic-FIFO checks fail on removed names; 2,307 s |
+| `make four-state` | pass: 158,856 output samples after 20 us, none unknown, 619 s under Icarus |
+
+The earlier four-state failure (unknown word-1 flags) came from a formatter
+working tree of that hour and does not occur on 6c21b1b.
