@@ -40,7 +40,7 @@ def fail(message):
 
 
 def references():
-    # Every name under dut that the top-level testbench and its helper
+    # Every name under dut that the top-level testbench and its monitor
     # files use, after their macros
     sources = [path for path in sorted((ROOT / "tests" / "tb").glob("*.v")) if path.name != "tb_models.v"]
     text = ""
