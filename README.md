@@ -112,7 +112,7 @@ fixes and the insertion bank of 9809e4b.
 | Smoke test on the synthesized netlist | met, one listed miss | 6c21b1b: `typical` at the pins of the yosys netlist with the project's primitive models, 2,155 checks pass, every output word equal to the model's, latency 1,173.833 ns as in the RTL; the RAM crossing monitor's two checks that read names removed by synthesis fail and are listed (`make netlist-smoke`, 2,307 s) |
 | No unknown output after reset (Icarus) | met | 6c21b1b, `typical`: 158,856 output samples after 20 us, none unknown, 2,154 checks pass (`make four-state`) |
 | Whole design fits | routes, over budget | synthesis of 6c21b1b: 66,335 of 83,640 LUT cells (79 percent), 40,203 flip-flops, 2,046 distributed-RAM blocks, 179 EBRs against the requirement's 145, 5 multipliers |
-| Whole design meets every clock | not met | seed 2 of ddb6e43 (TX toggle floorplan): clk120 106.12 MHz against 120 and clk80 69.97 against 80, both SCLKs 144.5 and 145.3, clk_host 148.9, rgmii_rx_clk 193.6; seed 3: clk120 108.19, clk80 70.38, SCLKs 151.9 and 134.7. Seed 1 of 9809e4b: clk120 105.95, clk80 91.58, SCLKs 124.9 and 125.7 (`runs/timing-closure/`) |
+| Whole design meets every clock | not met | seed 2 of ddb6e43 (TX toggle floorplan): clk120 106.12 MHz against 120 and clk80 69.97 against 80, both SCLKs 144.5 and 145.3, clk_host 148.9, rgmii_rx_clk 193.6; seed 3: clk120 108.19, clk80 70.38, SCLKs 151.9 and 134.7. ddb6e43 with the 9809e4b bank (the bank of 6c21b1b), seed 2: clk120 113.78, clk80 106.87, SCLKs 146.0 and 143.0, clk_host 148.0, every crossing in nextpnr's report within bounds, hold not checked on that run. Seed 1 of 9809e4b: clk120 105.95, clk80 91.58, SCLKs 124.9 and 125.7 (`runs/timing-closure/`) |
 | Hold | met where routed | SDF check on seeds 2 and 3 of ddb6e43 and seed 1 of 9809e4b: worst hold slack 0.263 ns (clk120) over about 118,000 endpoints, every clock met (`runs/timing-closure/`) |
 | Every crossing path within its bound | not met | every path of 21 of 22 clock pairs within its bound on both routed runs, the window timer's toggle 1.51 and 1.67 ns against 2.8 ns, the TX FIFO toggles 0.85 to 1.62 ns against 2.8 ns; the crossing count from `clk_bx` lands 6.77 to 9.86 ns after a `clk120` edge, outside 1.0 to 7.0 ns (review finding 16, `runs/timing-closure/`) |
 | Planted faults caught in CI | met | m3 (pins), m4 and m6 caught; m1 and m2 listed as equivalent with their reasoning (`tests/cases/mutants/README.rst`) |
@@ -136,8 +136,8 @@ record or commit.
 - clk80 missed on ddb6e43 (69.97 MHz): its bank stage 0 took the window
   timer's parity and start across the die into every bank. 6c21b1b returns to
   the 9809e4b bank, which routed at 84.5 and 91.6 MHz but is about 2,900 LUT4
-  larger. Runs of ddb6e43 with that bank alone were still routing at this
-  landing.
+  larger. ddb6e43 with that bank alone routed clk80 at 106.87 MHz and clk120
+  at 113.78 MHz on seed 2.
 - The crossing count fails review finding 16 on the routed design. The
   `clk_bx` reference reaches the main PLL's CLKI through the switch LUT in
   7.9 to 10.4 ns, most of it the route from the LUT to the PLL, so the count

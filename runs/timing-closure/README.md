@@ -124,9 +124,32 @@ rotations (-0.852 ns), which the formatter's second pass (6c21b1b) cut from
 seven LUT levels to three. The window timer's toggle took 0.96 ns, and the
 crossing-count window with margins is 5.41 to 11.01 ns.
 
-Seeds 1 and 4 of ddb6e43 and the two runs with the 9809e4b bank were still
-routing when this record was written (10,000 and 9,000 s in), and nothing
-from them is recorded here.
+## ddb6e43 with the 9809e4b bank, seed 2
+
+The bank alone returned to its 9809e4b form, the rest of ddb6e43 unchanged,
+placed and routed with the flow of ddb6e43 (explore mode, no floorplan, no
+SDF, so hold was not checked on this run). It routed in about 3 h 30 min:
+
+| Clock | Target (MHz) | Achieved (MHz) |
+|---|---|---|
+| clk120 | 120.00 | **113.78** |
+| clk80 | 80.00 | 106.87 |
+| sclk_left | 120.02 | 146.03 |
+| sclk_right | 120.02 | 143.00 |
+| clk_host | 125.00 | 147.99 |
+| rgmii_rx_clk | 125.00 | 202.80 |
+| clk_bx | 40.00 | 307.03 |
+
+clk80 is met with a third to spare, against 69.97 and 70.38 MHz with the
+bank of ddb6e43, which confirms the revert of 8442605. All 22 clock pairs of
+nextpnr's report are within their bounds. clk120 is the best of every run so
+far, 0.55 ns short, and its worst path starts at the event timer's
+`seen_sample`, the counter-reset sample that also leads the failing list of
+seed 2 above.
+
+Seeds 1 and 4 of ddb6e43 and two runs with the 9809e4b bank and the newer
+flow were still routing when this record was written, and nothing from them
+is recorded here.
 
 The placement picture of seed 2 is `placement.png` (colour by top-level
 unit, key in the picture).
