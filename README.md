@@ -125,8 +125,9 @@ record or commit.
 
 **Timing and closure**
 
-- clk120 misses in the routed whole design: 106.12 MHz on seed 2 of ddb6e43
-  and 105.95 MHz on seed 1 of 9809e4b, 112.4 MHz at best on an earlier seed
+- clk120 misses in the routed whole design: 113.78 MHz at best (ddb6e43 with
+  the 9809e4b bank, seed 2), 106.12 MHz on seed 2 of ddb6e43 and 105.95 MHz
+  on seed 1 of 9809e4b
   (`runs/timing-closure/`, `runs/full-pnr/`). On ddb6e43 the 43 failing
   endpoints are the event timer's phase into the five link readers (-1.09
   ns) and the timer's own counter reset. The merge arrival count, the offset

@@ -128,7 +128,7 @@ crossing-count window with margins is 5.41 to 11.01 ns.
 
 The bank alone returned to its 9809e4b form, the rest of ddb6e43 unchanged,
 placed and routed with the flow of ddb6e43 (explore mode, no floorplan, no
-SDF, so hold was not checked on this run). It routed in about 3 h 30 min:
+SDF, so hold was not checked on this run). It took 12,293 s (router1 11,168 s):
 
 | Clock | Target (MHz) | Achieved (MHz) |
 |---|---|---|
