@@ -65,13 +65,15 @@ a replay buffer holding that EXEC's whole answer.
 * Every other EXEC is dropped without an answer.
 * Every release of the host-domain reset, whatever its cause, counts the epoch
   up by one, sets the last executed number to zero and empties the replay
-  buffer. Frames still waiting in the receive store are discarded.
+  buffer, so an EXEC numbered 0 is then dropped. Frames still waiting in the
+  receive store are discarded.
 
 Frames are taken one at a time in the order they arrive, and a frame is taken
 only when the board has finished the one before, its answer sent. A frame that
 arrives while an EXEC runs waits in the receive store, which has 2,048 entries
-of one byte, and a frame takes its length with the FCS plus two. A frame that
-does not fit is dropped by the MAC.
+of one byte, and a frame takes its length with the FCS plus two. A frame keeps
+its entries until the board has finished it, so the frame being executed takes
+room from those waiting. A frame that does not fit is dropped by the MAC.
 
 Host rules
 ~~~~~~~~~~
@@ -145,7 +147,10 @@ Parameter             Default                 Use
 ``BOARD_IP``          ``192.168.100.20``      IPv4 address
 ``REGISTER_PORT``     ``0x5443`` (21571)      UDP port of the register protocol
 ``COUNTER_BASE``      ``0x0100``              counter window in the ``clk_host`` window
-``PHY_RESET_CLOCKS``  1,250,000               ``phy_reset_n`` low for 10 ms of ``clk_host``
+``PHY_RESET_CLOCKS``  1,250,000               ``phy_reset_n`` low for 10 ms of ``clk_host``,
+                                              counted from the host PLL's first lock after
+                                              configuration; no reset pulses
+                                              ``phy_reset_n`` again
 ====================  ======================  ============================================
 
 The board answers ARP requests for its address and ICMP echo requests to it.
@@ -267,8 +272,10 @@ Offset  Name                  Access  Counts
 ======  ====================  ======  ==================================================
 0x00    ``frames_received``   RW0     frames with a good FCS taken from the receive store
 0x04    ``crc_errors``        RW0     frames with a bad FCS
-0x08    ``frames_dropped``    RW0     frames dropped by the MAC (RX_ER, under 64 or over
-                                      1,518 bytes, store full) or by the dispatch
+0x08    ``frames_dropped``    RW0     frames dropped by the MAC (RX_ER after the
+                                      start-of-frame delimiter, under 64 or over 1,518
+                                      bytes, store full) or by the dispatch. RX_ER in
+                                      the preamble is ignored.
 0x0C    ``arp_replies``       RW0     ARP replies sent
 0x10    ``icmp_replies``      RW0     echo replies sent
 0x14    ``exec_executed``     RW0     EXECs run or refused with the next number, except
@@ -521,8 +528,9 @@ event number, so the first serial must be non-zero and a new condition needs
 a new serial.
 
 The trigger clears the armed bit and sets the triggered bit, and both rings
-stop after event *T* + *K*, with *K* taken from ``spy_k`` when the trigger
-fires. The event numbers in bits 31:8 of ``status`` keep their last values
+stop *K* events after the trigger, which is event *T* + *K* unless a reset or
+a re-synchronization renumbered the events in between. *K* is taken from
+``spy_k`` when the trigger fires. The event numbers in bits 31:8 of ``status`` keep their last values
 after an arm and are valid only while their bit 1, 2 or 3 is set.
 
 An input slot counts in ``slots`` when its last word is written. The slot of
@@ -530,7 +538,9 @@ the event in progress at the arm counts when the rings were running at the
 arm, and does not when they had stopped, because a stopped ring starts again
 with the next event. In the same way an output ring counts from the frame
 that ends after the arm when it was running, and from the first frame that
-starts after the arm when it had stopped.
+starts after the arm when it had stopped. After an arm that restarts stopped
+rings, a slot not written since the arm keeps the earlier capture, so the rings
+agree only on the slots written since the arm.
 
 The capture survives a ``clk120`` reset, so a stopped capture can still be read
 after a clock loss.
@@ -611,7 +621,7 @@ design.
        progress at the arm
      - No trigger. Only events that start after the arm can trigger.
    * - Trigger condition met again after the trigger
-     - Ignored. The capture runs on to event *T* + *K*.
+     - Ignored. The capture runs on to the event *K* after the trigger.
    * - ``spy_k`` written while armed or while a capture runs
      - A write before the trigger sets *K* of this capture, a later one that
        of the next.

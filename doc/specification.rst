@@ -152,6 +152,9 @@ Bits     Field         Meaning
 35:26    reserved      zero; holds the threshold and mask of the later release
 =======  ============  ====================================================
 
+Every entry is zero at configuration, so a cell is unmapped until its entry is
+written.
+
 The calibrated energy is ``(raw_energy * coef) >> shift``, saturated to 14 bits
 (16,383). A cell is removed before the merge, and counted for its link, when
 
@@ -208,7 +211,9 @@ Counters
 
 The reference model and the design produce these counts per event. The design
 accumulates each into a 32-bit register that wraps and is cleared by writing
-zero to it.
+zero to it. An event sent idle after its phase 0 (a re-synchronization or a
+``clk80`` reset) may be left out of any counter, each on its own, and is never
+counted twice.
 
 =================  ========  ============================================
 Counter            Per       Counts
@@ -244,7 +249,13 @@ Event schedule
 Time inside the core is counted as the event phase *p* in ``clk120`` clocks.
 Event N's phase 0 is the ``clk120`` edge at which the crossing count equals
 ``18 N + rx_read_delay`` with the crossing phase at 0 (see `Clock plan`_), where
-``rx_read_delay`` is a register in crossings. Phases beyond 53 run on into the
+``rx_read_delay`` is a register in crossings. Crossing 0 is the crossing whose
+``clk_bx`` rising edge samples the counter reset. Word 0 of event N is due at
+the pins 8 ``clk120`` clocks before its phase 0 (the nominal arrival) and
+leaves as output word 0 140 ``clk120`` clocks after it. The nominal arrival
+lies 62.5 ns before the ``clk_bx`` rising edge that starts crossing
+18 N + ``rx_read_delay`` when the main PLL's outputs lag ``clk_bx`` by 4.0 ns,
+as in the testbench, and moves with that lag. Phases beyond 53 run on into the
 next events, so several events are in flight at once. Every unit holds its
 per-event state in two or three sets keyed by the event parity or the event
 number modulo 3.
@@ -319,6 +330,9 @@ Total                                          140     1,166.7
 =============================================  ======  ========
 
 The total is 46.7 crossings, which is the fixed latency of the design. The
+48-crossing limit holds from the earliest link's first word when
+``rx_read_delay`` places that word no more than 4 ``clk120`` clocks before the
+nominal arrival. The
 margin to the 48-crossing limit is 1.3 crossings, so no unit may exceed its
 line. Compared with the architecture's budget, the window alignment and the
 count capture each lose 12.5 ns to the 40 MHz grid. The formatter line holds
@@ -370,8 +384,10 @@ The elastic FIFO holds 32 words. Word *w* of a frame is written at address
 ``w div 16``, and read at phase *w* in the ``clk120`` domain. A word read with
 the wrong tag gives the link an error for the event. A word is overwritten by
 the word 16 places later in the same frame at the earliest, so the read may
-trail the write by 2 to 15 clocks. The read point is set by ``rx_read_delay``, so the FIFO also
-absorbs the link-to-link arrival skew.
+trail the write by 2 to 15 clocks. At the nominal arrival the read trails by 4
+clocks, so word 0 may arrive from 11 clocks early to 2 clocks late. The read
+point is set by ``rx_read_delay``, so the FIFO also absorbs the link-to-link
+arrival skew.
 
 Merge network
 ~~~~~~~~~~~~~
@@ -524,10 +540,13 @@ The host arms a trigger with a serial number and a condition (immediate, any
 link error, truncation, overflow, or a given event number). Link errors are
 known at phase 55 of the triggering event T, overflow at phase 61, and
 truncation from word 1 of the event's output frame. Both rings stop after
-writing event T+K, where K is a register between 3 and 95. The input ring has
+writing the event K events after T (event T+K unless a reset or a
+re-synchronization renumbered the events in between), where K is a register
+between 3 and 95. The input ring has
 written at most T+2 when the trigger is known, and both rings stop on the same
 event number, so they hold the same 96 events, the triggering event among
-them. Only events that start after the arm can trigger.
+them, when both ran through the arm. After an arm that restarts stopped rings,
+they agree only on the slots written since the arm. Only events that start after the arm can trigger.
 
 Host port
 ~~~~~~~~~
@@ -886,7 +905,10 @@ frame, and the frame already on the link is finished.
 
 The event timer keeps its own crossing counter and numbers events by
 comparing it with ``18 N + rx_read_delay``, so after a lock the first valid
-event is event 0 of the next orbit, up to 89 us later. The orbit length must
+event is event 0 of the next orbit, up to 89 us later. A frame that would
+leave while an SCLK domain is still in reset is lost with the pins held low, so
+with an orbit shorter than the gearing restart the first frame at the pins can
+be a later event. The orbit length must
 be a multiple of 108 crossings (3,564 is 33 times 108) so that the event
 parity and the block-RAM slot keep alternating across the orbit wrap.
 
@@ -922,6 +944,12 @@ Drift after training, temperature and      300
 voltage (a)
 Margin left                                820
 =========================================  ===========
+
+The sweep covers 128 taps (3.2 ns, 1.54 unit intervals), so for some lane
+phases it holds no whole eye. A lane whose eye the sweep cuts is set to the
+centre of the part inside it, up to (w - 1,117 ps)/4 from the centre of an
+open eye of w ps. That is 4 ps with the eye above, and about 240 ps at most on
+a clean eye, whose margin is then larger.
 
 Lane-to-lane skew within a link is assumed to be under 4 ns (a), which the
 0-to-3 word deskew covers. Link-to-link arrival skew is assumed to be under
