@@ -79,6 +79,33 @@ move it. It stops nextpnr when a register matches no flip-flop or a
 different number of flip-flops than it has bels for, and when a bel is
 already taken.
 
+SCLK phase checks
+-----------------
+
+Each side's SCLK phase check in ``clock_reset`` samples an SCLK toggle
+(``sclk_toggle``) with ``rise_sample`` on the rising and ``fall_sample`` on
+the falling ``clk120`` edge. Both samplers must see the toggle flip at
+nearly the same time and soon after its SCLK edge (specification, section
+Crossings), but the placer sees neither route. We fix the three flops of each
+side on three neighbouring tiles of one row, the toggle with the LUT that
+feeds its DI input in the middle tile and a sampler on either side, one tile
+per clock edge as for the TX toggles.
+
+====================  ========================  ======================================  =====
+Region                Tiles                     Bels                                    Cells
+====================  ========================  ======================================  =====
+``sclk_check_left``   X3, X4, X5 at Y50         ``rise_sample`` X3 SLICEA.FF0,          4
+                                                ``sclk_toggle`` X4 SLICEA.K0 and FF0,
+                                                ``fall_sample`` X5 SLICEA.FF0
+``sclk_check_right``  X121, X122, X123 at Y50   as on the left                          4
+====================  ========================  ======================================  =====
+
+The row lies between the block-RAM rows 46 and 58 and clear of the TX
+toggles. Any other logic row would do, because both clocks reach it on
+primary networks. The routed SDF check holds each sampler to 2.8 ns and the
+two to within 1.0 ns of each other, and checks the SCLK phase that the
+decision accepts.
+
 Regions not adopted
 -------------------
 
@@ -163,8 +190,9 @@ estimate of every clock pair, and the run is always exploratory.
 
 ``tests/cases/floorplan/run.sh NETLIST BUILD`` checks the floorplan script
 alone. It runs it on the netlist, stopping nextpnr before placement, and
-again on a copy in which link 3's ``toggle_fall`` is renamed, where it must
-stop nextpnr with the region and the pattern that matched nothing.
+again on copies in which link 3's ``toggle_fall`` or the right phase check's
+``fall_sample`` is renamed, where it must stop nextpnr with the region and the
+pattern that matched nothing.
 
 Placement picture
 -----------------

@@ -77,21 +77,7 @@ def bind(region, cell, place):
     ctx.bindBel(bels[place], cell, STRENGTH_USER)
 
 
-for link in range(4):
-    side = "left_side" if link < 2 else "right_side"
-    rows = pin_rows([f"tx_p[{4 * link + lane}]" for lane in range(4)])
-    row = round(sum(rows) / len(rows))
-    if row in LOGIC_GAPS:
-        row += 1
-    outer, middle, inner = (3, 4, 5) if link < 2 else (123, 122, 121)
-    box = (min(outer, inner), row, max(outer, inner), row)
-    prefix = f"formatter.links[{link}].{side}.fifo."
-    fixed = {
-        "wrap_toggle": [(outer, row, 1)],                   # SLICEA.FF0
-        "toggle_fall": [(middle, row, 1)],                  # SLICEA.FF0
-        "toggle_seen": [(inner, row, 1), (inner, row, 5)],   # SLICEA.FF0, FF1
-    }
-    region = f"tx_toggle_{link}"
+def fix_flops(region, box, prefix, fixed):
     taken = constrain(region, box, [re.escape(prefix) + register + r"(_|$)" for register in fixed],
                       flops_only=True)
     for register, places in fixed.items():
@@ -107,11 +93,42 @@ for link in range(4):
             for port, info in taken[name].ports:
                 if port == "DI" and info.net is not None and info.net.driver.cell is not None:
                     lut = info.net.driver.cell
+                    if lut.type != "TRELLIS_COMB":
+                        continue
                     ctx.constrainCellToRegion(lut.name, region)
                     listing.append(f"{region}\t{box[0]}\t{box[1]}\t{box[2]}\t{box[3]}\t{lut.name}\n")
                     bind(region, lut, (place[0], place[1], place[2] - 1))
     count = sum(1 for line in listing if line.startswith(region + "\t"))
     print(f"floorplan: region {region} X{box[0]}..{box[2]} Y{box[1]} takes {count} cells, fixed on their bels")
+
+
+for link in range(4):
+    side = "left_side" if link < 2 else "right_side"
+    rows = pin_rows([f"tx_p[{4 * link + lane}]" for lane in range(4)])
+    row = round(sum(rows) / len(rows))
+    if row in LOGIC_GAPS:
+        row += 1
+    outer, middle, inner = (3, 4, 5) if link < 2 else (123, 122, 121)
+    fix_flops(f"tx_toggle_{link}", (min(outer, inner), row, max(outer, inner), row),
+              f"formatter.links[{link}].{side}.fifo.", {
+                  "wrap_toggle": [(outer, row, 1)],                   # SLICEA.FF0
+                  "toggle_fall": [(middle, row, 1)],                  # SLICEA.FF0
+                  "toggle_seen": [(inner, row, 1), (inner, row, 5)],   # SLICEA.FF0, FF1
+              })
+
+# SCLK phase checks
+# Both samplers must see the SCLK toggle flip at nearly the same time and
+# soon after its edge, or the check accepts the divider start 4.17 ns off
+# the chosen one. The toggle sits in the middle tile with a sampler on
+# each side, one tile per clock edge as above.
+PHASE_CHECK_ROW = 50
+for side, (first, middle, last) in (("left", (3, 4, 5)), ("right", (121, 122, 123))):
+    fix_flops(f"sclk_check_{side}", (first, PHASE_CHECK_ROW, last, PHASE_CHECK_ROW),
+              f"clocks.{side}_check.", {
+                  "rise_sample": [(first, PHASE_CHECK_ROW, 1)],        # SLICEA.FF0
+                  "sclk_toggle": [(middle, PHASE_CHECK_ROW, 1)],       # SLICEA.FF0
+                  "fall_sample": [(last, PHASE_CHECK_ROW, 1)],         # SLICEA.FF0
+              })
 
 if listing_path:
     with open(listing_path, "w") as output:

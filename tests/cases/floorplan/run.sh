@@ -23,7 +23,9 @@ run_floorplan() {
 # INTACT NETLIST
 run_floorplan intact "$netlist"
 regions=$(grep -c "^floorplan: region .* takes [1-9][0-9]* cells" "$build/intact.txt" || true)
-if [ "$status" -eq 0 ] && [ "$regions" -ge 4 ] && grep -q "stopped before placement" "$build/intact.txt"; then
+phase_checks=$(grep -c "^floorplan: region sclk_check_\(left\|right\) .* takes 4 cells" "$build/intact.txt" || true)
+if [ "$status" -eq 0 ] && [ "$regions" -ge 6 ] && [ "$phase_checks" -eq 2 ] &&
+        grep -q "stopped before placement" "$build/intact.txt"; then
     echo "ok   intact netlist: $regions regions constrained"
 else
     echo "FAIL intact netlist: status $status, $regions regions constrained"
@@ -41,6 +43,18 @@ if [ "$status" -ne 0 ] && grep -q 'no flip-flop matches .*links\\\[3\\\].*toggle
     echo "ok   renamed toggle: floorplan stopped, $(grep -o 'region tx_toggle_3: .*' "$build/renamed.txt")"
 else
     echo "FAIL renamed toggle: status $status, the floorplan did not stop on the missing cell"
+    failures=$((failures + 1))
+fi
+
+# RENAMED SAMPLER
+python3 tests/cases/floorplan/rename_cell.py "$netlist" "$build/renamed-sampler.json" \
+    "clocks.right_check.fall_sample" "clocks.right_check.late_sample"
+run_floorplan renamed-sampler "$build/renamed-sampler.json"
+if [ "$status" -ne 0 ] && grep -q 'no flip-flop matches clocks\\.right_check\\.fall_sample' "$build/renamed-sampler.txt" &&
+        ! grep -q "stopped before placement" "$build/renamed-sampler.txt"; then
+    echo "ok   renamed sampler: floorplan stopped, $(grep -o 'region sclk_check_right: .*' "$build/renamed-sampler.txt")"
+else
+    echo "FAIL renamed sampler: status $status, the floorplan did not stop on the missing cell"
     failures=$((failures + 1))
 fi
 
