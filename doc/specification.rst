@@ -640,36 +640,43 @@ and 31 (phases 55 and 56.5) for the verdicts, which change at phase 56. The
 copies next to a change have at least 12.5 ns of setup and 20.8 ns of hold,
 and the new counts reach ``clk80`` at the edge that starts window clock 0.
 
-=============================  ====================  =====================================================  =================
-From, to                       Signals               Method                                                 Bound
-=============================  ====================  =====================================================  =================
-clk_bx to clk120               crossing count        launched at the clk_bx edge, captured at clk120 phase  7.0 ns
-                                                     2 (16.67 ns later, 8.33 ns before the next change)
-clk120 to clk80                crossing toggle,      launched at clk120 phase 2, toggle taken at the first  2.8 ns, unchecked
-                               window mark           clk80 edge (4.17 ns later), mark from the second
-                                                     (16.67 ns later)
-clk120 to clk80                burst-buffer entries  last write at phase 61, first read at phase 64         schedule
-                                                     (25.0 ns)
-clk120 to clk80                accepted counts,      change at phases 61 and 56, held per parity, copied    7.0 ns
-                               link verdicts         at every clk80 edge but the two around the change
-clk80 to clk120                bin counts            final at phase 119.5, held per parity, captured at     7.0 ns
-                                                     phases 122 and 123 (20.83 ns later at the earliest)
-clk80 to clk120                block-RAM copies      last write at phase 121, first read at phase 125       schedule
-                                                     (33.3 ns)
-clk80 to clk120                window found          two-flop synchronizer (see `Reset plan`_)              7.0 ns
-side SCLK to clk120            elastic FIFO          mesochronous, read 2 or more clocks after write         7.0 ns
-clk120 to side SCLK            TX FIFO               mesochronous, read 2 clocks after write                7.0 ns
-clk120 to side SCLK            TX FIFO wrap toggle   captured on the falling SCLK edge, half a clock later  2.8 ns
-clk_host to any PLL domain     configuration, reset  quasi-static, two-flop synchronizer, used at event     none
-                               requests              boundaries only
-PLL domains to clk_host        status, counters,     two-flop synchronizers, toggles for strobes            none
-                               resync toggle
-side SCLK to clk120            SCLK phase toggle     sampled on both clk120 edges and filtered (phase       none
-                                                     check)
-register bridges               requests, answers     four-phase handshake, two-flop synchronizers            none
-clk_bx to clk_host             edge toggle           two-flop synchronizer (supervision)                    none
-rgmii_rx_clk to clk_host       receive FIFO          Gray-coded pointers                                    none
-=============================  ====================  =====================================================  =================
+=============================  ======================  =====================================================  ====================
+From, to                       Signals                 Method                                                 Bound
+=============================  ======================  =====================================================  ====================
+clk_bx to clk120               crossing count          launched at the clk_bx edge, captured at clk120 phase  7.0 ns
+                                                       2 (16.67 ns later, 8.33 ns before the next change)
+clk120 to clk80                crossing toggle,        launched at clk120 phase 2, toggle taken at the first  2.8 ns, unchecked
+                               window mark             clk80 edge (4.17 ns later), mark from the second
+                                                       (16.67 ns later)
+clk120 to clk80                burst-buffer entries    last write at phase 61, first read at phase 64         schedule
+                                                       (25.0 ns)
+clk120 to clk80                accepted counts, link   change at phases 61 and 56, held per parity, copied    7.0 ns
+                               verdicts                at every clk80 edge but the two around the change
+clk80 to clk120                bin counts              final at phase 119.5, held per parity, captured at     7.0 ns
+                                                       phases 122 and 123 (20.83 ns later at the earliest)
+clk80 to clk120                block-RAM copies        last write at phase 121, first read at phase 125       schedule
+                                                       (33.3 ns)
+clk80 to clk120                window found            two-flop synchronizer (see `Reset plan`_)              7.0 ns
+side SCLK to clk120            elastic FIFO            mesochronous, read 2 or more clocks after write        7.0 ns
+clk120 to side SCLK            TX FIFO                 mesochronous, read 2 clocks after write                7.0 ns
+clk120 to side SCLK            TX FIFO wrap toggle     captured on the falling SCLK edge, half a clock later  2.8 ns
+side SCLK to clk120            SCLK phase toggle       sampled on both clk120 edges, must land in the first   2.8 ns, 1.0 ns apart
+                                                       half of the clk120 period (see below)
+side SCLK to clk120            link snapshot (48       held between answers, copied two clk120 periods after  8.3 ns
+                               bits)                   the answer toggle
+clk_host to clk120, clk80      bridge request fields   held from before the call, loaded two periods after    8.3 ns, 12.5 ns
+                               (49 bits)               the call
+clk120, clk80 to clk_host      bridge answer fields    loaded with the answer, read two periods after it      8.0 ns
+                               (34 bits)
+rgmii_rx_clk, clk_host         receive store pointers  Gray coded, two-flop synchronizers                     8.0 ns skew
+                               (8 and 12 bits)
+clk_host to any PLL domain     configuration, reset    quasi-static, two-flop synchronizer, used at event     none, settled long
+                               requests                boundaries only                                        before use
+PLL domains, rgmii_rx_clk to   status, resync and      two-flop synchronizers, toggles for strobes            none, one bit each
+clk_host                       frame event toggles
+register bridges               handshake levels        four-phase handshake, two-flop synchronizers           none, one bit each
+clk_bx to clk_host             edge toggle             two-flop synchronizer (supervision)                    none, one bit
+=============================  ======================  =====================================================  ====================
 
 The ``clk120`` crossing phase is found after every lock by sampling a
 ``clk_bx`` toggle: the first ``clk120`` edge that sees it change is phase 1.
@@ -677,6 +684,28 @@ This is deterministic while the launch-to-capture delay, clock skew included,
 lies between 1.0 ns and 7.0 ns, so the same crossing count is taken after every
 restart and the latency does not move. The ``clk80`` domain takes its grid
 from a ``clk120`` toggle launched at phase 2, as described above.
+
+The SCLK phase check (see `Clock loss and recovery`_) accepts the divider start
+whose SCLK toggle reaches both samplers in the first half of the ``clk120``
+period. The other bounds of the table assume an SCLK phase within 1.33 ns of
+``clk120``, so at a phase of +1.33 ns the toggle must still land before the
+falling edge, which gives each sampler 4.17 - 1.33 = 2.8 ns. The two samples
+are compared, so the difference of their routes narrows the half period that
+the decision has. A side whose PLL is not the ``clk120`` PLL carries 1.1 ns of
+phase allowance each way (see `Routed hold and crossing check`_). That leaves
+about 2 ns of the 4.17 ns half period, and the two samplers get 1.0 ns of it.
+The floorplan places the toggle and both samplers of each side on
+neighbouring tiles.
+
+The bridges hold their request fields (write flag, address and data, 49 bits)
+from before the call and load their answer fields (status and read data, 34
+bits) with the answer. The other side takes them one edge after the
+handshake level leaves its two-flop synchronizer, at least two destination
+periods after the level changed. A bound of one destination period leaves the
+other period to the synchronizer. The link snapshot holds its 48 bits the same
+way between answers. The receive store's pointers are Gray coded and step at
+most once per 8 ns clock, so the bits of each pointer must arrive within one
+8 ns clock of each other.
 
 Routed hold and crossing check
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -719,6 +748,13 @@ falling to rising side SCLK         -4.1 ns  half a clock inside one SCLK (``tog
                                              ``toggle_seen``)
 clk120 to clk80, clk80 to clk120    0.0 ns   hold at the aligned edge, with no phase between them
 ==================================  =======  ====================================================
+
+Captures that need a bound of their own are named in the check's path table
+by clock pair and cell. A line holds each of its captures to a maximum delay,
+or holds the spread from the earliest arrival less hold to the latest with
+setup over all its captures (the Gray pointers, the phase check's samplers).
+It applies inside a pair marked ``sync`` as well. A line that matches no
+capture stops the check, because its cell was renamed.
 
 The check fails on a negative hold slack or on a bound that is not met. It
 cannot pass on an unread SDF entry, a cell type it does not know, a clock that
@@ -781,6 +817,47 @@ There the window does not fit, because the data lands too close after a
 ``clk120`` edge. At 15 percent, voltage and temperature alone move the
 reference route by more than 1 ns, so the route that the placer chooses
 decides the outcome.
+
+SCLK phase
+^^^^^^^^^^
+
+Each side's SCLK comes from a CLKDIVF behind the edge-clock buffer of its
+main PLL. The check follows it back to that PLL and takes the phase of the
+SCLK to ``clk120`` where both leave their PLLs:
+
+* Left side: the ``clk120`` PLL itself, so the phase is the delay from the
+  PLL output through ECLKSYNCB to the CLKDIVF.
+* Right side: the difference of the two PLLs' reference routes from the pin
+  where they part, plus that delay. Both routes cross one die at one voltage
+  and temperature, so the difference is taken at matching ends of the SDF
+  triples and widened by 15 percent of its typical value.
+
+To this it adds each way 0.2 ns of PLL jitter, 0.3 ns for the global
+networks, and 0.3 ns of static phase error per PLL when the PLLs differ, 0.5
+ns on the left and 1.1 ns on the right in all (assumed). The toggle lands at
+that phase plus the delay to the samplers, whose launch and capture sides are
+widened as for the crossing-count window. Of the two divider starts, 4.17 ns
+apart, the check takes the one for which the whole landing span lies in the
+first half of a ``clk120`` period. It fails when neither does, because the
+decision could then change from one restart to the next, and when the
+accepted start's phase lies outside 1.33 ns either way.
+
+With the samplers beside the toggle, the toggle lands 0.3 to 1.0 ns after
+its SCLK edge, so the check accepts phases from about -0.3 to +3.2 ns rather
+than phases around zero. The right side's allowance then reaches across the
+rising ``clk120`` edge even with equal reference routes, and the right side
+fails. These are the figures of the self-test design (direct variant):
+
+=========================================  ==============  ==============
+Figure                                     Left            Right
+=========================================  ==============  ==============
+Toggle to samplers (ns)                    0.32 to 0.86    0.33 to 1.04
+SCLK phase from the SDF (ns)               0.25            0.25
+Allowance each way (ns)                    0.50            1.10
+Landing after the rising edge (ns)         0.07 to 1.61    -0.52 to 2.39
+Result                                     accepted phase  no clean start
+                                           -0.25 to 0.75
+=========================================  ==============  ==============
 
 Reset plan
 ~~~~~~~~~~

@@ -563,8 +563,13 @@ def period_or_none(periods, name):
 
 
 # A path rule bounds the captures of one named cell inside a clock pair, where
-# the pair's own bound is looser. A rule that matches no capture means the cell
-# was renamed, so the check cannot run.
+# the pair's own bound is looser or absent. A rule that matches no capture
+# means the cell was renamed, so the check cannot run. A "skew" rule bounds
+# the spread of arrival over all its captures, and a "phase" rule names the
+# two samplers of an SCLK phase check and bounds the SCLK phase they accept.
+PATH_KINDS = ("skew", "phase")
+
+
 def load_path_table(path):
     rules = []
     with open(path) as table:
@@ -573,13 +578,21 @@ def load_path_table(path):
             if not text:
                 continue
             fields = text.split()
-            if len(fields) != 4:
-                raise Unparsed(f"{path}: line {number} is not 'FROM TO CELL BOUND'")
+            if len(fields) == 4:
+                kind = "maximum"
+            elif len(fields) == 5 and fields[3] in PATH_KINDS:
+                kind = fields.pop(3)
+            else:
+                raise Unparsed(f"{path}: line {number} is not 'FROM TO CELL [skew|phase] BOUND'")
             try:
                 bound = float(fields[3])
             except ValueError:
                 raise Unparsed(f"{path}: line {number}: bound '{fields[3]}' is not a number")
-            rules.append((re.compile(fields[0]), re.compile(fields[1]), re.compile(fields[2]), bound, number))
+            try:
+                patterns = [re.compile(field) for field in fields[:3]]
+            except re.error as error:
+                raise Unparsed(f"{path}: line {number}: {error}")
+            rules.append((*patterns, bound, number, kind))
     return rules
 
 
@@ -797,6 +810,124 @@ def main():
             trunk_memo[root] = high - low
         return trunk_memo[root]
 
+    # SCLK PHASE CHECK
+    # A side's SCLK comes from a CLKDIVF behind the edge-clock buffers of a
+    # main PLL, and the divider starts on either of two 240 MHz edges, half
+    # a clk120 period apart. The phase check accepts the start whose toggle
+    # reaches both samplers in the first half of the clk120 period. The
+    # phase of the side's PLL to the clk120 PLL is the difference of their
+    # reference routes.
+    def divider_source(root):
+        if clocks.kind(root) not in DIVIDER_TYPES:
+            raise CannotRun(f"{design.name(root)} is no CLKDIVF output")
+        cell = design.pin_cell[root]
+        pin = design.pin_index.get((cell, "CLKI"))
+        if pin is None or pin not in design.driver:
+            raise CannotRun(f"CLKDIVF {cell} has no CLKI connection")
+        found = clocks.origins(pin)
+        if len(found) != 1 or clocks.pll_of(found[0][0]) is None:
+            raise CannotRun(f"CLKDIVF {cell} is not fed by one PLL output")
+        origin, steps = found[0]
+        return clocks.pll_of(origin), total(steps)
+
+    def route_difference(first, second):
+        # Both routes cross one die at one voltage and temperature, so their
+        # difference is taken at matching ends of the SDF triples and widened
+        # by the voltage and temperature fraction of its typical value.
+        shared = 0
+        while (shared < min(len(first), len(second)) and first[shared][0] == second[shared][0]):
+            shared += 1
+        first, second = total(first[shared:]), total(second[shared:])
+        typical = (first[0] + first[1]) / 2 - (second[0] + second[1]) / 2
+        ends = (first[0] - second[0], first[1] - second[1],
+                typical - abs(typical) * VOLTAGE_TEMPERATURE, typical + abs(typical) * VOLTAGE_TEMPERATURE)
+        return first, second, (min(ends), max(ends))
+
+    def phase_spans(launch_root, capture_root):
+        # (origin, phase low, phase high, allowance, description) per reference origin
+        side_pll, divider = divider_source(launch_root)
+        clock_pll = clocks.pll_of(capture_root)
+        if clock_pll is None:
+            raise CannotRun(f"capture clock {root_names[capture_root]} is no PLL output")
+        if side_pll == clock_pll:
+            allowance = PLL_JITTER + GLOBAL_NETWORK
+            return [(None, divider[0], divider[1], allowance, f"same PLL {side_pll}")]
+        allowance = 2 * PLL_STATIC_PHASE + PLL_JITTER + GLOBAL_NETWORK
+        clock_routes = dict(reference_of(clock_pll))
+        spans = []
+        for origin, steps in reference_of(side_pll):
+            if origin not in clock_routes:
+                continue
+            side_route, clock_route, difference = route_difference(steps, clock_routes[origin])
+            spans.append((origin, difference[0] + divider[0], difference[1] + divider[1], allowance,
+                          f"from {design.name(origin)}, {side_pll} reference {side_route[0]:.3f} to "
+                          f"{side_route[1]:.3f} ns, {clock_pll} reference {clock_route[0]:.3f} to "
+                          f"{clock_route[1]:.3f} ns"))
+        if not spans:
+            raise CannotRun(f"PLLs {side_pll} and {clock_pll} share no reference origin")
+        return spans
+
+    def check_sclk_phase(rule, captures):
+        launch_roots = {capture[1] for capture in captures}
+        capture_roots = {capture[2] for capture in captures}
+        edges = {capture[3] for capture in captures}
+        if len(launch_roots) != 1 or len(capture_roots) != 1 or edges != {"posedge", "negedge"}:
+            raise CannotRun("the samplers must share one launch and one capture clock and use both "
+                            "of its edges")
+        launch_root = launch_roots.pop()
+        capture_root = capture_roots.pop()
+        period = period_of(periods, root_names[capture_root])
+        half = period / 2
+        label = f"{root_names[launch_root]} -> {root_names[capture_root]}"
+
+        # Landing of the toggle after the SCLK edge, each side widened.
+        lows = []
+        highs = []
+        for record, *_ in captures:
+            launch_side, capture_side, hold, setup = record[6:10]
+            launch_side = widen(launch_side)
+            capture_side = widen(capture_side)
+            lows.append((launch_side[0] - capture_side[1] - hold, record[5]))
+            highs.append((launch_side[1] - capture_side[0] + setup, record[5]))
+        land_low = min(lows)
+        land_high = max(highs)
+        print(f"phase {label}: toggle reaches the samplers {land_low[0]:.3f} ns less hold ({land_low[1]}) "
+              f"to {land_high[0]:.3f} ns with setup ({land_high[1]}) after its SCLK edge")
+
+        failed = 0
+        for origin, phase_low, phase_high, allowance, text in phase_spans(launch_root, capture_root):
+            phase_low -= allowance
+            phase_high += allowance
+            accepted = None
+            for start in (0, 1):
+                low = phase_low + start * half + land_low[0]
+                high = phase_high + start * half + land_high[0]
+                fold = math.floor(low / period) * period
+                if low - fold >= 0 and high - fold <= half:
+                    accepted = (start * half - fold, low - fold, high - fold)
+            print(f"phase {label}: SCLK root to clk120 root {phase_low + allowance:.3f} to "
+                  f"{phase_high - allowance:.3f} ns ({text}), {allowance:.2f} ns of PLL and network "
+                  f"allowance (assumed) each way")
+            if accepted is None:
+                print(f"FAIL phase {label}: for either divider start the toggle lands across a clk120 edge "
+                      f"({phase_low + land_low[0]:.2f} to {phase_high + land_high[0]:.2f} ns after a rising "
+                      f"edge, or {half:.2f} ns later), so the check may accept a different start after each restart")
+                failed = 1
+                continue
+            # The accepted phase is folded into one period around zero.
+            shift, low, high = accepted
+            shift -= math.floor(((phase_low + phase_high) / 2 + shift + half) / period) * period
+            accepted_low = phase_low + shift
+            accepted_high = phase_high + shift
+            inside_bound = -rule[3] <= accepted_low and accepted_high <= rule[3]
+            print(f"{'ok  ' if inside_bound else 'FAIL'} phase {label}: accepted SCLK phase "
+                  f"{accepted_low:.2f} to {accepted_high:.2f} ns against +-{rule[3]:.2f} ns (path line "
+                  f"{rule[4]}), toggle lands {low:.2f} to {high:.2f} ns into the first half, "
+                  f"{low:.2f} ns after the rising and {half - high:.2f} ns before the falling edge")
+            if not inside_bound:
+                failed = 1
+        return failed
+
     # ENDPOINTS
     inside = {}                          # root -> summary
     pairs = {}                           # (launch root, launch edge, capture root, capture edge) -> list
@@ -880,6 +1011,7 @@ def main():
     # CROSSINGS
     window_pairs = []
     path_hits = {}
+    groups = {}                          # skew or phase rule line -> captures
     for key in sorted(pairs, key=lambda k: (root_names[k[0]], k[1], root_names[k[2]], k[3])):
         launch_root, launch_edge, capture_root, capture_edge, kind, route = key
         records = pairs[key]
@@ -925,13 +1057,17 @@ def main():
                     print(f"ok   {label}: longest {high:.2f} ns within {maximum[2]:.2f} ns "
                           f"(rule line {maximum[3]}, {start_of(latest, 4)} to {latest[5]})")
 
-        for source_pattern, destination_pattern, cell_pattern, bound, number in path_rules:
+        for source_pattern, destination_pattern, cell_pattern, bound, number, rule_kind in path_rules:
             if not (source_pattern.fullmatch(source) and destination_pattern.fullmatch(destination)):
                 continue
             named = [r for r in records if cell_pattern.search(r[5])]
             if not named:
                 continue
             path_hits[number] = path_hits.get(number, 0) + len(named)
+            if rule_kind != "maximum":
+                groups.setdefault(number, []).extend(
+                    (record, launch_root, capture_root, capture_edge, shift) for record in named)
+                continue
             over = [r for r in named if r[1] - shift > bound]
             worst = max(named, key=lambda r: r[1])
             if over:
@@ -1007,6 +1143,34 @@ def main():
     for rule in path_rules:
         if rule[4] not in path_hits:
             print(f"FAIL SDF check cannot run: path line {rule[4]} matches no capture cell")
+            return CANNOT_RUN
+
+    # SKEW OF NAMED CAPTURES
+    # The spread runs from the earliest arrival less hold to the latest with
+    # setup over every capture of the rule.
+    for rule in path_rules:
+        if rule[5] != "skew":
+            continue
+        captures = groups[rule[4]]
+        earliest = min(captures, key=lambda c: c[0][0] - c[4])
+        latest = max(captures, key=lambda c: c[0][1] - c[4])
+        low = earliest[0][0] - earliest[4]
+        high = latest[0][1] - latest[4]
+        status = "FAIL" if high - low > rule[3] else "ok  "
+        print(f"{status} skew of path line {rule[4]}: {len(captures)} captures, {high - low:.2f} ns "
+              f"{'above' if status == 'FAIL' else 'within'} {rule[3]:.2f} ns (earliest {low:.2f} ns at "
+              f"{earliest[0][5]}, latest {high:.2f} ns at {latest[0][5]})")
+        if status == "FAIL":
+            faults += 1
+
+    # SCLK PHASE
+    for rule in path_rules:
+        if rule[5] != "phase":
+            continue
+        try:
+            faults += check_sclk_phase(rule, groups[rule[4]])
+        except CannotRun as error:
+            print(f"FAIL SDF check cannot run: path line {rule[4]}: {error}")
             return CANNOT_RUN
     print(f"{len(inside)} clocks checked for hold, {sum(1 for k in pairs if k[4] != 'same')} crossing pairs, "
           f"{faults} failing groups, {time.time() - started:.0f} s")

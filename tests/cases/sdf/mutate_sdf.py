@@ -31,6 +31,14 @@ def main():
         changed = add_delay(lines, r" pll\.pll/CLKI ", 2000)
     elif kind == "hold":
         changed = add_delay(lines, r"CLKO shift80_TRELLIS_FF_Q_1/CLK ", 2000)
+    elif kind == "sampler-unequal":
+        changed = add_delay(lines, r"left_check\.sclk_toggle_TRELLIS_FF_Q/Q left_check\.fall_sample\S*/M ", 1500)
+    elif kind == "sampler-late":
+        changed = add_delay(lines, r"left_check\.sclk_toggle_TRELLIS_FF_Q/Q left_check\.(rise|fall)_sample", 2500)
+    elif kind == "sclk-phase":
+        changed = add_delay(lines, r"CLKOP left_edge\.sync/ECLKI ", 2000)
+    elif kind == "gray-skew":
+        changed = add_delay(lines, r"/Q gray_first_TRELLIS_FF_Q_1/M ", 9000)
     elif kind == "unknown-entry":
         index = next(i for i, line in enumerate(lines) if "(IOPATH" in line)
         lines.insert(index, "        (PATHPULSE A F (50))\n")

@@ -36,17 +36,18 @@ expect() {
 # PLACE AND ROUTE
 # The direct variant moves clk_bx to pin A6 beside the upper-left PLL, which
 # nextpnr feeds from the clk_bx global network, and lengthens the
-# crossing-count paths so that their window fits. The switched variant has
-# the production reference switch and a late clk80 capture clock.
+# crossing-count paths so that their window fits. Its right-side PLL sits in
+# the upper-right corner on the same network. The switched variant has the
+# production reference switch and PLL sites and a late clk80 capture clock.
 sources="rtl/io/pll_main.v rtl/io/reference_switch.v rtl/io/edge_clock_side.v rtl/io/lvds_tx_lane.v"
-sources="$sources rtl/format/format_tx_fifo.v $case_dir/sdf_pair.v"
+sources="$sources rtl/format/format_tx_fifo.v rtl/clock/sclk_phase_check.v $case_dir/sdf_pair.v"
 sed -e 's/SITE "B11"/SITE "swap"/' -e 's/SITE "A6"/SITE "B11"/' -e 's/SITE "swap"/SITE "A6"/' \
     "$case_dir/sdf_pair.lpf" > "$out/direct.lpf"
 cp "$case_dir/sdf_pair.lpf" "$out/switched.lpf"
 
 for variant in direct switched; do
     if [ "$variant" = direct ]; then
-        parameters='-set REFERENCE_SWITCH 0 -set PLL_SITE "X1/Y4/EHXPLL_UL" -set COUNT_LUTS 8'
+        parameters='-set REFERENCE_SWITCH 0 -set PLL_SITE "X1/Y4/EHXPLL_UL" -set RIGHT_PLL_SITE "X125/Y4/EHXPLL_UR" -set COUNT_LUTS 8'
     else
         parameters='-set REFERENCE_SWITCH 1 -set LATE_CLOCK 1'
     fi
@@ -73,7 +74,8 @@ expect switched-hold 1 '^FAIL hold clk80: slack -[0-9.]+ ns, shift80_TRELLIS_FF_
 
 # PLANTED FAULTS
 for kind in crossing-late crossing-early count-early hold unknown-entry bad-delay \
-        no-timingcheck no-checks no-interconnect unknown-cell unnamed-clock single-values truncated; do
+        no-timingcheck no-checks no-interconnect unknown-cell unnamed-clock single-values truncated \
+        sampler-unequal sampler-late sclk-phase gray-skew; do
     python3 $case_dir/mutate_sdf.py "$kind" "$out/direct.sdf" "$out/$kind.sdf"
 done
 report="$out/direct-report.json"
@@ -100,6 +102,47 @@ expect path-tight 1 '^FAIL clk120 -> clk80: [0-9.]+ ns above 0\.10 ns \(path lin
     "$out/direct.sdf" "$report" "$maximums" "$minimums" --paths "$out/path-tight.tsv"
 expect path-renamed 2 'path line 1 matches no capture cell' \
     "$out/direct.sdf" "$report" "$maximums" "$minimums" --paths "$out/path-renamed.tsv"
+
+# SCLK PHASE CHECK AND GRAY POINTER
+# The phase check rows are those of the whole design. The left side shares
+# the clk120 PLL and passes. The right side comes from a second PLL, whose
+# allowance is more than the samplers beside the toggle leave before the
+# rising clk120 edge, so it fails on the routed design as it is.
+grep -E '^\S+ +\S+ +(left|right)_check' constraints/crossings_paths.tsv > "$out/phase.tsv"
+grep -E '^\S+ +\S+ +left_check' constraints/crossings_paths.tsv > "$out/phase-left.tsv"
+printf '%s\n' '(\$glbnet\$)?clk120 (\$glbnet\$)?sclk_left gray_first skew 8.0' >> "$out/phase-left.tsv"
+expect phase-left 0 '^ok   phase sclk_left -> clk120: accepted SCLK phase -?[0-9.]+ to [0-9.]+ ns against \+-1\.33 ns' \
+    "$out/direct.sdf" "$report" "$maximums" "$minimums" --paths "$out/phase-left.tsv"
+expect sampler-skew 0 '^ok   skew of path line 3: 2 captures, 0\.[0-9]+ ns within 1\.00 ns' \
+    "$out/direct.sdf" "$report" "$maximums" "$minimums" --paths "$out/phase-left.tsv"
+expect gray 0 '^ok   skew of path line 5: 4 captures, [0-9.]+ ns within 8\.00 ns' \
+    "$out/direct.sdf" "$report" "$maximums" "$minimums" --paths "$out/phase-left.tsv"
+expect phase-right 1 '^FAIL phase sclk_right -> clk120: for either divider start the toggle lands across' \
+    "$out/direct.sdf" "$report" "$maximums" "$minimums" --paths "$out/phase.tsv"
+expect sampler-unequal 1 '^FAIL skew of path line 3: 2 captures, [0-9.]+ ns above 1\.00 ns' \
+    "$out/sampler-unequal.sdf" "$report" "$maximums" "$minimums" --paths "$out/phase-left.tsv"
+expect sampler-late 1 '^FAIL sclk_left -> clk120: [0-9.]+ ns above 2\.80 ns \(path line 1' \
+    "$out/sampler-late.sdf" "$report" "$maximums" "$minimums" --paths "$out/phase-left.tsv"
+expect sampler-late-falling 1 '^FAIL sclk_left -> negedge clk120: [0-9.]+ ns above 2\.80 ns \(rule line' \
+    "$out/sampler-late.sdf" "$report" "$maximums" "$minimums"
+expect sclk-phase 1 '^FAIL phase sclk_left -> clk120: accepted SCLK phase [0-9.]+ to [0-9.]+ ns against \+-1\.33 ns' \
+    "$out/sclk-phase.sdf" "$report" "$maximums" "$minimums" --paths "$out/phase-left.tsv"
+expect gray-skew 1 '^FAIL skew of path line 5: 4 captures, [0-9.]+ ns above 8\.00 ns' \
+    "$out/gray-skew.sdf" "$report" "$maximums" "$minimums" --paths "$out/phase-left.tsv"
+grep -E 'left_check.*phase' constraints/crossings_paths.tsv | sed 's/(rise|fall)/rise/' > "$out/phase-one-edge.tsv"
+expect phase-one-edge 2 'path line 1: the samplers must share one launch and one capture clock and use both' \
+    "$out/direct.sdf" "$report" "$maximums" "$minimums" --paths "$out/phase-one-edge.tsv"
+printf '%s\n' '(\$glbnet\$)?clk120 (\$glbnet\$)?sclk_left no_such_pointer skew 8.0' > "$out/gray-renamed.tsv"
+expect gray-renamed 2 'path line 1 matches no capture cell' \
+    "$out/direct.sdf" "$report" "$maximums" "$minimums" --paths "$out/gray-renamed.tsv"
+
+# A pair marked sync still holds the named cells of a path line to their bound.
+awk '$1 ~ /clk120$/ && $2 ~ /^\(.*sclk_left$/ { $3 = "sync" } { print }' "$maximums" > "$out/sync-pair.tsv"
+printf '%s\n' '(\$glbnet\$)?clk120 (\$glbnet\$)?sclk_left gray_first 0.1' > "$out/sync-tight.tsv"
+expect sync-pair 0 '^ok   clk120 -> sclk_left: synchronized' \
+    "$out/direct.sdf" "$report" "$out/sync-pair.tsv" "$minimums"
+expect sync-tight 1 '^FAIL clk120 -> sclk_left: [0-9.]+ ns above 0\.10 ns \(path line 1' \
+    "$out/direct.sdf" "$report" "$out/sync-pair.tsv" "$minimums" --paths "$out/sync-tight.tsv"
 
 # SDF FILES THE CHECK CANNOT READ
 expect unknown-entry 2 'unparsed SDF: line [0-9]+: unknown entry: \(PATHPULSE' \

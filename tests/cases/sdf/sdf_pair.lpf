@@ -28,3 +28,7 @@ IOBUF PORT "tx_p[0]" IO_TYPE=LVDS;
 IOBUF PORT "tx_p[1]" IO_TYPE=LVDS;
 IOBUF PORT "tx_p[2]" IO_TYPE=LVDS;
 IOBUF PORT "tx_p[3]" IO_TYPE=LVDS;
+
+# RIGHT OUTPUT LANE, BANK 2
+LOCATE COMP "tx_right" SITE "D18";
+IOBUF PORT "tx_right" IO_TYPE=LVDS;

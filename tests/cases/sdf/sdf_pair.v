@@ -1,7 +1,8 @@
-// Routed test case for the SDF timing check: scheduled crossings, a falling-edge toggle and a late clock.
+// Routed test case for the SDF timing check: scheduled crossings, falling-edge toggles, SCLK phase checks, a Gray pointer and a late clock.
 module sdf_pair #(
     parameter integer REFERENCE_SWITCH = 1,
     parameter         PLL_SITE         = "X2/Y94/EHXPLL_LL",
+    parameter         RIGHT_PLL_SITE   = "X124/Y94/EHXPLL_LR",
     parameter integer COUNT_LUTS       = 0,
     parameter integer LATE_CLOCK       = 0,
     parameter integer CLOCK_LUTS       = 6
@@ -11,6 +12,7 @@ module sdf_pair #(
     input  wire       use_alternate,
     input  wire       stimulus,
     output wire [3:0] tx_p,
+    output wire       tx_right,
     output wire       result80,
     output wire       result120
 );
@@ -19,6 +21,8 @@ module sdf_pair #(
     wire clk_ref40;
     wire clk240, clk120, clk80, locked;
     wire eclk, sclk_left;
+    wire clk240_right, right_locked;
+    wire eclk_right, sclk_right;
 
     // With the switch, the reference reaches the PLL on general routing as in
     // the production image. Without it, nextpnr feeds the PLL from the clk_bx
@@ -48,7 +52,27 @@ module sdf_pair #(
         .clk40         (),
         .locked        (locked)
     );
+
+    pll_main #(
+        .PLL_SITE (RIGHT_PLL_SITE)
+    ) right_pll (
+        .clk_reference (clk_ref40),
+        .reset         (1'b0),
+        .clk240        (clk240_right),
+        .clk120        (),
+        .clk80         (),
+        .clk40         (),
+        .locked        (right_locked)
+    );
     /* verilator lint_on PINCONNECTEMPTY */
+
+    edge_clock_side right_edge (
+        .pll_clock     (clk240_right),
+        .stop          (1'b0),
+        .divider_reset (1'b0),
+        .eclk          (eclk_right),
+        .sclk          (sclk_right)
+    );
 
     edge_clock_side left_edge (
         .pll_clock     (clk240),
@@ -169,6 +193,39 @@ module sdf_pair #(
         end
     endgenerate
 
+    // SCLK PHASE CHECKS
+    wire left_valid, left_early, right_valid, right_early;
+
+    sclk_phase_check left_check (
+        .sclk   (sclk_left),
+        .clk120 (clk120),
+        .valid  (left_valid),
+        .early  (left_early)
+    );
+
+    sclk_phase_check right_check (
+        .sclk   (sclk_right),
+        .clk120 (clk120),
+        .valid  (right_valid),
+        .early  (right_early)
+    );
+
+    // GRAY POINTER INTO THE LEFT SCLK
+    reg [3:0] pointer120;
+    reg [3:0] gray120;
+    reg [3:0] gray_first;
+    reg [3:0] gray_second;
+
+    always @(posedge clk120) begin
+        pointer120 <= pointer120 + 4'd1;
+        gray120    <= pointer120 ^ {1'b0, pointer120[3:1]};
+    end
+
+    always @(posedge sclk_left) begin
+        gray_first  <= gray120;
+        gray_second <= gray_first;
+    end
+
     // TX FIFO AND ONE OUTPUT LANE
     wire [15:0] lanes;
     wire        lanes_start;
@@ -199,7 +256,15 @@ module sdf_pair #(
         end
     endgenerate
 
-    assign result80 = phase_sample ^ late_sample ^ (&count80);
-    assign result120 = return_sample ^ toggle_sample[1] ^ (^count_sample) ^ (&count120);
+    lvds_tx_lane right_transmitter (
+        .eclk  (eclk_right),
+        .sclk  (sclk_right),
+        .reset (1'b0),
+        .d     ({right_locked, right_valid, right_early, 1'b0}),
+        .pad   (tx_right)
+    );
+
+    assign result80 = phase_sample ^ late_sample ^ (&count80) ^ (^gray_second);
+    assign result120 = return_sample ^ toggle_sample[1] ^ (^count_sample) ^ (&count120) ^ left_valid ^ left_early;
 
 endmodule
