@@ -65,7 +65,9 @@ a replay buffer holding that EXEC's whole answer.
 * Every other EXEC is dropped without an answer.
 * Every release of the host-domain reset, whatever its cause, counts the epoch
   up by one, sets the last executed number to zero and empties the replay
-  buffer. Frames still waiting in the receive store are discarded.
+  buffer. Frames still waiting in the receive store are discarded, also
+  while the PHY holds ``rgmii_rx_clk`` stopped, and no frame is taken until
+  that clock runs again.
 
 Frames are taken one at a time in the order they arrive, and a frame is taken
 only when the board has finished the one before, its answer sent. A frame that

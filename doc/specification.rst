@@ -669,6 +669,7 @@ side SCLK to clk120            SCLK phase toggle     sampled on both clk120 edge
 register bridges               requests, answers     four-phase handshake, two-flop synchronizers            none
 clk_bx to clk_host             edge toggle           two-flop synchronizer (supervision)                    none
 rgmii_rx_clk to clk_host       receive FIFO          Gray-coded pointers                                    none
+rgmii_rx_clk to clk_host       receive MAC reset     reset synchronizer (see `Reset plan`_)                 none
 =============================  ====================  =====================================================  =================
 
 The ``clk120`` crossing phase is found after every lock by sampling a
@@ -790,11 +791,19 @@ Domain              Reset by                                 Effect
 ==================  =======================================  =====================================================
 configuration       power-up only                            registers, page select, read delay, orbit length
 clk_host            power-up, host soft reset                host port, protocol state (new epoch), bridges
-rgmii_rx_clk        with clk_host                            receive MAC
+rgmii_rx_clk        with clk_host, asserted without a clock  receive MAC, write end of the frame store
 clk_bx              loss of ``clk_bx``                       crossing counter, counter-reset sampler
 side SCLK           gearing restart                          link receivers write side, TX FIFO read side
 clk120, clk80       main PLL unlock, soft reset              all event pipeline state, counters keep their values
 ==================  =======================================  =====================================================
+
+The PHY can hold ``rgmii_rx_clk`` stopped while it is in reset or has lost
+its link. The receive MAC's state, pointers and frame count are therefore
+cleared asynchronously by its reset, together with the ``clk_host`` end of
+the frame store, and the reset is released on the second ``rgmii_rx_clk`` edge
+after the host reset. A second reset synchronizer brings that release back
+into ``clk_host``, and the ``clk_host`` end takes no frame until it has seen
+it.
 
 Configuration registers and the unpacker tables are never touched by a reset
 of a PLL domain, so the board resumes with the settings it had. While a domain

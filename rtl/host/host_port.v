@@ -73,12 +73,21 @@ module host_port #(
     wire        crc_error_toggle;
     wire        drop_toggle;
 
-    // The host reset enters rgmii_rx_clk asynchronously and leaves it on
-    // that clock, so both ends of the frame store are cleared together.
+    // The host reset clears the receive MAC at once, with or without
+    // rgmii_rx_clk, and leaves it on that clock. The clk_host end of the
+    // frame store takes no frame until that release has come back.
     reset_synchronizer rx_reset_sync (
         .clock         (rgmii_rx_clk),
         .reset_request (host_reset),
         .reset         (rx_reset)
+    );
+
+    wire receive_mac_reset;
+
+    reset_synchronizer rx_reset_return (
+        .clock         (clk_host),
+        .reset_request (rx_reset),
+        .reset         (receive_mac_reset)
     );
 
     mac_rx receive_mac (
@@ -150,6 +159,7 @@ module host_port #(
     ) receive (
         .clk_host        (clk_host),
         .host_reset      (host_reset),
+        .mac_reset       (receive_mac_reset),
         .store_address   (store_read_address),
         .store_data      (store_read_data),
         .committed_gray  (committed_gray),

@@ -6,6 +6,7 @@ module host_receive #(
 ) (
     input  wire        clk_host,
     input  wire        host_reset,
+    input  wire        mac_reset,        // receive MAC in reset, released two clocks after it
 
     // FRAME STORE
     output reg  [10:0] store_address,
@@ -284,7 +285,7 @@ module host_receive #(
 
             case (state)
                 S_WAIT:
-                    if (committed_seen != taken_gray) begin
+                    if (!mac_reset && committed_seen != taken_gray) begin
                         state           <= S_FETCH;
                         issue_index     <= 6'd0;
                         received_strobe <= 1'b1;

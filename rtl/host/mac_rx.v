@@ -69,15 +69,14 @@ module mac_rx #(
     reg [11:0] released;
     reg [11:0] used;
 
-    initial begin
-        released = 12'd0;
-        used     = 12'd0;
-    end
-
-    always @(posedge rgmii_rx_clk) begin
-        released <= released_binary;
-        used     <= write_pointer - released;
-    end
+    always @(posedge rgmii_rx_clk or posedge rx_reset)
+        if (rx_reset) begin
+            released <= 12'd0;
+            used     <= 12'd0;
+        end else begin
+            released <= released_binary;
+            used     <= write_pointer - released;
+        end
 
     wire room = used < 12'd2040;
 
@@ -103,14 +102,6 @@ module mac_rx #(
         .next (crc_next)
     );
 
-    // The event toggles are never reset, because the clk_host edge detectors
-    // are not reset either and a reset of one side alone would count a
-    // false event.
-    initial begin
-        crc_error_toggle = 1'b0;
-        drop_toggle      = 1'b0;
-    end
-
     // The frame end is judged a clock after RX_DV drops, on registered
     // tests of the final CRC and length.
     always @(posedge rgmii_rx_clk) begin
@@ -118,7 +109,18 @@ module mac_rx #(
         short     <= frame_bytes < MIN_FRAME[10:0];
     end
 
-    always @(posedge rgmii_rx_clk)
+    // The reset is asynchronous, because rgmii_rx_clk can be stopped while
+    // clk_host clears its own end of the store. Configuration leaves the
+    // same state.
+    initial begin
+        state          = S_IDLE;
+        write_pointer  = 12'd0;
+        frame_start    = 12'd0;
+        committed      = 8'd0;
+        committed_gray = 8'd0;
+    end
+
+    always @(posedge rgmii_rx_clk or posedge rx_reset)
         if (rx_reset) begin
             state          <= S_IDLE;
             write_pointer  <= 12'd0;
@@ -167,14 +169,9 @@ module mac_rx #(
                         state <= S_CHECK;
 
                 S_CHECK:
-                    if (bad || (crc_match && short)) begin
+                    if (bad || !crc_match || short) begin
                         state         <= S_IDLE;
                         write_pointer <= frame_start;
-                        drop_toggle   <= !drop_toggle;
-                    end else if (!crc_match) begin
-                        state            <= S_IDLE;
-                        write_pointer    <= frame_start;
-                        crc_error_toggle <= !crc_error_toggle;
                     end else begin
                         state         <= S_LENGTH_HIGH;
                         store_write   <= 1'b1;
@@ -202,6 +199,23 @@ module mac_rx #(
                     committed_gray <= committed_next ^ {1'b0, committed_next[7:1]};
                 end
             endcase
+        end
+
+    // EVENTS
+    // The event toggles are never reset, because the clk_host edge detectors
+    // are not reset either and a reset of one side alone would count a
+    // false event.
+    initial begin
+        crc_error_toggle = 1'b0;
+        drop_toggle      = 1'b0;
+    end
+
+    always @(posedge rgmii_rx_clk)
+        if (state == S_CHECK) begin
+            if (bad || (crc_match && short))
+                drop_toggle <= !drop_toggle;
+            else if (!crc_match)
+                crc_error_toggle <= !crc_error_toggle;
         end
 
 endmodule

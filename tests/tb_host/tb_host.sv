@@ -122,10 +122,17 @@ module tb_host;
         forever #4000 clk_host90 = ~clk_host90;
     end
 
-    // The PHY clock runs 250 ppm fast against clk_host
+    // The PHY clock runs 250 ppm fast against clk_host. Clearing
+    // rx_clock_run stops it low, as a PHY does in reset or at a link loss.
+    reg rx_clock_run = 1'b1;
+
     initial begin
         #1300;
-        forever #3999 rgmii_rx_clk = ~rgmii_rx_clk;
+        forever begin
+            #3999;
+            if (rx_clock_run || rgmii_rx_clk)
+                rgmii_rx_clk = ~rgmii_rx_clk;
+        end
     end
 
     always #4167 clk120 = ~clk120;
@@ -171,6 +178,25 @@ module tb_host;
             host_locked = 1'b1;
             lock_loss   = 1'b0;
         end
+
+    // FRAMES TAKEN WITHOUT A RECEIVE CLOCK
+    // A host reset while rgmii_rx_clk is stopped empties the frame store, so
+    // the clk_host end must take no frame until the clock runs again.
+    integer resets_rx_clock_stopped = 0;
+    reg     rx_store_empty          = 1'b0;
+
+    always @(posedge host_reset)
+        if (!rx_clock_run) begin
+            resets_rx_clock_stopped = resets_rx_clock_stopped + 1;
+            rx_store_empty          = 1'b1;
+        end
+
+    always @(posedge rx_clock_run)
+        rx_store_empty = 1'b0;
+
+    always @(posedge clk_host)
+        if (rx_store_empty && host.received_strobe === 1'b1)
+            fail("a frame was taken from the store after a host reset while rgmii_rx_clk was stopped");
 
     // DOMAIN RESETS
     // A domain is reset by its soft reset bit or by the bench, which stands
@@ -1217,6 +1243,10 @@ module tb_host;
     initial begin
         if (!$value$plusargs("case=%s", case_name))
             case_name = "";
+        if (case_name == "rx_clock_after_phy_reset") begin
+            rx_clock_run   = 1'b0;
+            rx_store_empty = 1'b1;
+        end
         if ($test$plusargs("list")) begin
             list_cases;
             $finish;

@@ -26,6 +26,8 @@
             $display("CASE store_full");
             $display("CASE reset_mid_frame");
             $display("CASE host_reset_mid_transfer");
+            $display("CASE reset_rx_clock_stopped");
+            $display("CASE rx_clock_after_phy_reset");
             $display("CASE phy_pins");
             $display("CASE trace_plan");
             $display("CASE trace_no_sync");
@@ -62,6 +64,8 @@
         else if (case_name == "store_full")                case_store_full;
         else if (case_name == "reset_mid_frame")           case_reset_mid_frame;
         else if (case_name == "host_reset_mid_transfer")   case_host_reset_mid_transfer;
+        else if (case_name == "reset_rx_clock_stopped")    case_reset_rx_clock_stopped;
+        else if (case_name == "rx_clock_after_phy_reset")  case_rx_clock_after_phy_reset;
         else if (case_name == "phy_pins")                  case_phy_pins;
         else if (case_name == "trace_plan")                case_trace_plan;
         else if (case_name == "trace_no_sync")             case_trace_no_sync;
@@ -1063,6 +1067,95 @@
             exec_expect(8'h00);
             expect_result(1, 8'h00, 32'h0000_8080, "clk80 register 3");
             expect_result(2, 8'h00, 32'h1200_0003, "clk120 register 3");
+        end
+    endtask
+
+    // RECEIVE CLOCK STOPPED
+    // The EXEC that sets the host soft reset reads six registers first, so
+    // the reset lands after rgmii_rx_clk has stopped 200 ns past the frame
+    // and well before it returns.
+    // The clock returns 3 us after the stop in the first round and 10 us
+    // after it in the second, and the host sends its SYNC 20 us after it.
+    task case_reset_rx_clock_stopped;
+        reg [15:0] first_epoch;
+        integer round;
+        integer k;
+        integer releases;
+        time    stopped_at;
+        begin
+            sync_with(16'h2701);
+            first_epoch = host_epoch;
+
+            // Some frames through the store first
+            for (k = 0; k < 24; k = k + 1) begin
+                build_arp(48'hFFFF_FFFF_FFFF, 16'd1, BOARD_IP);
+                send_frame;
+                check_arp_reply;
+            end
+            read_counters;
+
+            for (round = 0; round < 2; round = round + 1) begin
+                releases = host_reset_releases;
+                clear_body;
+                for (k = 0; k < 6; k = k + 1)
+                    add_read(4 * k);
+                add_write(32'h0000_000C, 32'h8000_0000);
+                send_exec;
+                #104000;
+                rx_clock_run = 1'b0;
+                stopped_at   = $time;
+
+                k = 0;
+                while (host_reset_releases == releases && k < 2000) begin
+                    @(posedge clk_host);
+                    k = k + 1;
+                end
+                expect_value(host_reset_releases, releases + 1, "host reset releases");
+                expect_value(resets_rx_clock_stopped, round + 1, "host resets with rgmii_rx_clk stopped");
+
+                if ($time - stopped_at > 2500000)
+                    fail("the host reset came more than 2.5 us after rgmii_rx_clk stopped");
+                while ($time < stopped_at + (round == 0 ? 3000000 : 10000000))
+                    @(posedge clk_host);
+                rx_clock_run = 1'b1;
+                while ($time < stopped_at + 20000000)
+                    @(posedge clk_host);
+                sync_with(16'h2702 + round);
+                expect_value(host_epoch, first_epoch + round + 1, "epoch after the clock returned");
+                expect_value(host_seq, 16'd1, "next number after the host soft reset");
+            end
+
+            clear_body;
+            add_read(32'h0000_0000);
+            add_read(FAST_BASE + 32'h08);
+            exec_expect(8'h00);
+            expect_result(0, 8'h00, 32'h4154_4353, "board_identity");
+            expect_result(1, 8'h00, 32'h1200_0002, "clk120 register 2");
+
+            read_counters;
+            expect_counted(FRAMES_DROPPED, 0, "frames_dropped");
+            expect_counted(CRC_ERRORS, 0, "crc_errors");
+        end
+    endtask
+
+    // The PHY drives no rgmii_rx_clk until well after it and the host port
+    // have left reset (see the bench's main process), so the receive end of
+    // the store must be clear before its first clock edge.
+    task case_rx_clock_after_phy_reset;
+        begin
+            repeat (500) @(posedge clk_host);
+            expect_value(rgmii_rx_clk, 1'b0, "rgmii_rx_clk before it starts");
+            expect_value(host.committed_gray, 8'd0, "committed frames before rgmii_rx_clk starts");
+            expect_value(host.receive_mac.write_pointer, 12'd0, "store write pointer before rgmii_rx_clk starts");
+            rx_clock_run = 1'b1;
+
+            sync_with(16'h2801);
+            expect_value(host_epoch, 16'd1, "epoch after power-up");
+            expect_value(host_seq, 16'd1, "next number after power-up");
+            clear_body;
+            add_read(32'h0000_0000);
+            exec_expect(8'h00);
+            expect_result(0, 8'h00, 32'h4154_4353, "board_identity");
         end
     endtask
 
