@@ -940,9 +940,83 @@ between write and read.
 LVDS outputs are launched by ODDRX2F from the edge clock with no further
 budget on the board side than the receiving stage's own training.
 
-RGMII receive uses the PHY's clock delay (a, 2.0 ns), so data is centred on
-``rgmii_rx_clk`` and sampled by IDDRX1F. RGMII transmit launches data with
-``clk_host`` and the clock with ``clk_host90``.
+RGMII runs at 125 MHz on both clock edges, a unit interval of 4 ns. On
+receive the PHY delays its clock by 2.0 ns (a), which centres the data on
+``rgmii_rx_clk`` at the PHY pins. The data goes from its pin straight into the
+IOLOGIC, but the clock reaches the IDDRX1F through its global buffer and the
+primary clock network. The sample therefore lands late by the insertion delay
+of that network. The timing data has no figure for it and nextpnr gives it no
+delay, so we take 1.5 to 2.5 ns (a). Without a data delay the hold side is
+short by 1.85 ns, and every data and control pin goes through a DELAYG.
+
+We write S for the clock delay less the data delay at the IDDRX1F, from the
+pins on. The data is good at the IDDRX1F for S between -0.745 ns and
++0.853 ns, the PHY window less board skew, buffer spread, setup and hold. The
+centre is +0.054 ns. The routes give S = 0.25 + I - 0.15 - D for an insertion
+delay I and a DELAYG delay D, so with I at 2.0 ns the centre needs D =
+2.046 ns, which is 82 taps.
+
+Receive, in ns, against the ``rgmii_rx_clk`` edge at the PHY pins:
+
+=================================================  ======  ======
+Item                                               Setup   Hold
+=================================================  ======  ======
+PHY output window around its clock edge (a)        1.200   1.200
+Board skew, clock to data (a)                      -0.100  -0.100
+Input buffer spread between pins                   -0.050  -0.050
+Clock pin to global buffer                         0.250   -0.250
+Data pin to IOLOGIC and delay line to IDDRX1F      -0.150  0.150
+Primary network insertion, 1.5 to 2.5 (a)          1.500   -2.500
+DELAYG, 82 taps of 25 ps (a)                       -2.050  2.050
+DELAYG spread, 10 percent (a)                      -0.205  -0.205
+IDDRX1F setup and hold                             -0.305  -0.197
+Margin                                             0.090   0.098
+Margin without the DELAYG                          2.445   -1.847
+=================================================  ======  ======
+
+* The PHY window is TsetupT and TholdT of the RGMII specification (version
+  2.0, timing specifics) for a PHY with its clock delay on.
+* The input buffer (LVCMOS25, 0.826 to 0.876 ns from pad to PADDI) and the
+  IDDRX1F setup (0.305 ns) and hold (0.197 ns) come from the Project Trellis
+  timing data, speed grade 8. Clock and data pass through the same buffer
+  type, so only its spread is counted. The data gives setup and hold against
+  the rising edge only, and we take the same for the falling edge (a).
+* The routes come from the routed SDF of the I/O skeleton, which has the
+  production pins and I/O cells: 0.25 ns from the ``rgmii_rx_clk`` pin to its
+  global buffer, 0.05 ns from a data pin to its IOLOGIC and, with the delay
+  line in place, 0.10 ns from it to the IDDRX1F. The delay line itself has no
+  figure in either source.
+
+The receive margin is under 0.1 ns on each side and rests mostly on the
+assumed insertion range.
+
+On transmit, data leaves on ``clk_host`` and ``rgmii_tx_clk`` on
+``clk_host90``, 2.0 ns later. Every pin goes through an ODDRX1F and an
+LVCMOS25 output buffer, and the SDF gives each the same 0.10 ns between them,
+so the clock and data paths differ only by the spread of those cells and by
+the two clock networks. The PHY's own transmit clock delay must be off.
+
+Transmit, in ns, against the ``rgmii_tx_clk`` edge at the PHY pins:
+
+=================================================  ======  ======
+Item                                               Setup   Hold
+=================================================  ======  ======
+``clk_host90`` after ``clk_host``, before the      2.000   2.000
+next data edge
+ODDRX1F clock to output spread                     -0.004  -0.004
+Output buffer spread between pins                  -0.030  -0.030
+PLL output jitter (a)                              -0.200  -0.200
+``clk_host`` and ``clk_host90`` networks (a)       -0.300  -0.300
+Board skew, clock to data (a)                      -0.100  -0.100
+PHY setup and hold, clock delay off (a)            -1.000  -1.000
+Margin                                             0.366   0.366
+=================================================  ======  ======
+
+The ODDRX1F (0.739 to 0.743 ns from clock to IOLDO) and the output buffer
+(1.736 to 1.766 ns from PADDO to pad) come from the Project Trellis timing
+data, speed grade 8. The PHY figures are TsetupR and TholdR of the RGMII
+specification (version 2.0, timing specifics). The PLL and network figures
+are those of `Crossing-count phase`_. No delay is needed on transmit.
 
 ``clk_bx`` is LVCMOS25 with jitter under 100 ps (a). The counter reset is
 sampled on ``clk_bx`` by an input register and must be stable 2 ns before and

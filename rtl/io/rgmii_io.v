@@ -20,12 +20,29 @@ module rgmii_io (
     genvar bit_index;
 
     // RECEIVE
+    // The data is delayed by 82 taps (2.05 ns) to cancel the insertion delay
+    // of the primary clock network that rgmii_rx_clk takes to the IDDRX1F,
+    // which would otherwise move the sample off the centre that the PHY's
+    // clock delay sets up.
+    localparam integer RX_DELAY_TAPS = 82;
+
+    wire [3:0] rxd_delayed;
+    wire       rx_ctl_delayed;
+
     generate
         for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : rx_bit
+            DELAYG #(
+                .DEL_MODE  ("USER_DEFINED"),
+                .DEL_VALUE (RX_DELAY_TAPS)
+            ) align (
+                .A (rxd_pin[bit_index]),
+                .Z (rxd_delayed[bit_index])
+            );
+
             IDDRX1F #(
                 .GSR ("DISABLED")
             ) capture (
-                .D    (rxd_pin[bit_index]),
+                .D    (rxd_delayed[bit_index]),
                 .SCLK (rx_clk),
                 .RST  (rx_reset),
                 .Q0   (rx_data[bit_index]),
@@ -34,10 +51,18 @@ module rgmii_io (
         end
     endgenerate
 
+    DELAYG #(
+        .DEL_MODE  ("USER_DEFINED"),
+        .DEL_VALUE (RX_DELAY_TAPS)
+    ) rx_ctl_align (
+        .A (rx_ctl_pin),
+        .Z (rx_ctl_delayed)
+    );
+
     IDDRX1F #(
         .GSR ("DISABLED")
     ) rx_ctl_capture (
-        .D    (rx_ctl_pin),
+        .D    (rx_ctl_delayed),
         .SCLK (rx_clk),
         .RST  (rx_reset),
         .Q0   (rx_control[0]),

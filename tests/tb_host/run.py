@@ -21,7 +21,7 @@ DESIGN = sorted((ROOT / "rtl" / "host").glob("*.v")) + [
     ROOT / "rtl" / "clock" / "level_synchronizer.v",
     ROOT / "rtl" / "clock" / "reset_synchronizer.v",
 ]
-MODELS = [ROOT / "tests" / "models" / "IDDRX1F.v", ROOT / "tests" / "models" / "ODDRX1F.v"]
+MODELS = [ROOT / "tests" / "models" / name for name in ("DELAYG.v", "IDDRX1F.v", "ODDRX1F.v")]
 BENCH = [HERE / "tb_register_target.sv", HERE / "tb_host.sv"]
 INCLUDES = [HERE / "tb_host_cases.svh"]
 
