@@ -16,7 +16,7 @@ TESTBENCH = ROOT / "tests" / "tb"
 STIMULUS = ROOT / "tests" / "cases" / "stimulus"
 CLOSING = re.compile(r"^(\d+) passed, (\d+) failed$")
 
-MODEL_FILES = ["EHXPLLL.v", "DCSC.v", "ECLKSYNCB.v", "CLKDIVF.v", "DELAYF.v", "IDDRX2F.v", "ODDRX2F.v",
+MODEL_FILES = ["EHXPLLL.v", "DCSC.v", "ECLKSYNCB.v", "CLKDIVF.v", "DELAYF.v", "DELAYG.v", "IDDRX2F.v", "ODDRX2F.v",
                "IDDRX1F.v", "ODDRX1F.v", "transport_line.v", "oscillator.v", "timing_system.v",
                "link_transmitter.v", "link_receiver.v", "rgmii_host.v", "capture_window.v"]
 
