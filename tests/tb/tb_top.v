@@ -2496,6 +2496,342 @@ module tb_top;
         end
     endtask
 
+    // CLK120 RESET AND THE OUTPUT GRID
+    // The grid of each output link is the start of its last frame before a
+    // clk120 soft reset. From the assertion to the end of the next play
+    // every frame must start on that grid, after at most 53 zero words, and
+    // from 100 ns after the assertion up to the first valid frame after the
+    // release every frame must be the idle frame. A frame that starts at the
+    // pins within 100 ns of the assertion can be the one it cuts, because
+    // the FIFO and gearing are about six clocks deep.
+    localparam real WORD_TIME = CROSSING / 3.0;
+    localparam real CUT_ROOM  = 100000.0;
+
+    reg     grid_watch;
+    real    grid_reference [0:3];
+    real    grid_asserted, grid_released;
+    reg [3:0] grid_valid_seen;
+    real    grid_first_valid [0:3];
+    integer grid_frames, grid_off_frames, grid_zero_runs;
+    integer grid_largest_shift, grid_longest_zeros;
+
+    initial begin
+        grid_watch = 1'b0;
+        grid_asserted = 0.0;
+        grid_released = 0.0;
+        grid_valid_seen = 4'd0;
+    end
+
+    task automatic grid_frame(input integer link_index, input [863:0] words, input real start, input real gap,
+                              input crc_ok);
+        real    offset, late;
+        integer shift, zeros;
+        begin
+            if (!grid_watch) begin
+                if (crc_ok)
+                    grid_reference[link_index] = start;
+            end else begin
+                grid_frames = grid_frames + 1;
+
+                // Start against the grid, as words late (negative: early)
+                offset = start - grid_reference[link_index];
+                late = offset - $floor(offset / slot_period() + 0.5) * slot_period();
+                shift = $rtoi(late / WORD_TIME + (late < 0.0 ? -0.5 : 0.5));
+                if (shift != 0) begin
+                    grid_off_frames = grid_off_frames + 1;
+                    if ((shift < 0 ? -shift : shift) > (grid_largest_shift < 0 ? -grid_largest_shift : grid_largest_shift))
+                        grid_largest_shift = shift;
+                end
+                check(shift == 0,
+                      $sformatf("output link %0d: frame start at %0.1f ns, expected on the grid at %0.1f ns, %0d words %0s",
+                                link_index, start / 1000.0, (start - late) / 1000.0, shift < 0 ? -shift : shift,
+                                shift < 0 ? "early" : "late"));
+
+                // Zero words before it
+                if (gap >= 0.0) begin
+                    zeros = $rtoi(gap / WORD_TIME + 0.5);
+                    if (zeros > 0)
+                        grid_zero_runs = grid_zero_runs + 1;
+                    if (zeros > grid_longest_zeros)
+                        grid_longest_zeros = zeros;
+                    check(zeros <= 53, $sformatf("output link %0d: %0d zero words before the frame at %0.1f ns, at most 53",
+                                                 link_index, zeros, start / 1000.0));
+                end
+
+                // Idle up to the first valid frame after the release
+                if (start >= grid_asserted + CUT_ROOM && !grid_valid_seen[link_index]) begin
+                    if (crc_ok && words != idle_frame() && grid_released > grid_asserted && start > grid_released) begin
+                        grid_valid_seen[link_index] = 1'b1;
+                        grid_first_valid[link_index] = start;
+                    end else begin
+                        check(crc_ok && words == idle_frame(),
+                              $sformatf("output link %0d: frame at %0.1f ns %0s is not idle (word 1 %h, CRC %0s)",
+                                        link_index, start / 1000.0,
+                                        grid_released > grid_asserted ? "after the release" : "in the reset",
+                                        words[31:16], crc_ok ? "good" : "bad"));
+                    end
+                end
+            end
+        end
+    endtask
+
+    generate
+        for (output_link = 0; output_link < 4; output_link = output_link + 1) begin : grid_side
+            always @(frame_ready[output_link])
+                if (output_side[output_link].receiver.frames > 0)
+                    grid_frame(output_link, received[output_link], output_side[output_link].receiver.frame_time,
+                               output_side[output_link].receiver.gap, output_side[output_link].receiver.crc_ok);
+        end
+    endgenerate
+
+    // Planted faults at the output pins: one frame blanked after the
+    // release (gap), word 1 of an idle frame in the reset blanked (word),
+    // or every link blanked from the release to the end of the watch
+    // (silent). A blank starts a quarter bit into the frame's first bit.
+    string grid_plant;
+
+    initial
+        if (!$value$plusargs("grid_plant=%s", grid_plant))
+            grid_plant = "";
+
+    task automatic blank_outputs(input real from, input real length);
+        begin
+            #(from - $realtime);
+            force output_lanes = 16'd0;
+            #(length);
+            release output_lanes;
+        end
+    endtask
+
+    task automatic grid_plant_fault;
+        real next_start;
+        begin
+            if (grid_plant == "word") begin
+                wait (grid_asserted < 1.0e17);
+                #(CUT_ROOM);
+                @(frame_ready[0]);
+                next_start = output_side[0].receiver.frame_time + FRAME_TIME;
+                blank_outputs(next_start + WORD_TIME + WORD_TIME / 16.0, WORD_TIME);
+            end else begin
+                wait (grid_released > grid_asserted);
+                @(frame_ready[0]);
+                if (grid_plant == "gap") begin
+                    next_start = output_side[0].receiver.frame_time + FRAME_TIME;
+                    blank_outputs(next_start + WORD_TIME / 16.0, FRAME_TIME);
+                end else begin
+                    force output_lanes = 16'd0;
+                    wait (!grid_watch);
+                    release output_lanes;
+                end
+            end
+            $display("planted fault: output links blanked (%0s)", grid_plant);
+        end
+    endtask
+
+    // The release write lands 2 to 6 us after the assertion, drawn per
+    // reset. With +grid_release_word it is moved on to that word of the
+    // output grid, counted at the pins from a frame start.
+    integer grid_release_word;
+
+    initial grid_release_word = plusarg_or("grid_release_word", -1);
+
+    task automatic grid_reset(input integer index);
+        real    wanted, land, landed, phase;
+        integer link_index;
+        begin
+            wait_outputs_of_last_case_event;
+            @(slot_started);
+            #(FRAME_TIME * (uniform() + 1.0) / 2.0);
+            start_disturbance(5'h1F);
+            grid_frames = 0;
+            grid_off_frames = 0;
+            grid_zero_runs = 0;
+            grid_largest_shift = 0;
+            grid_longest_zeros = 0;
+            grid_valid_seen = 4'd0;
+            grid_asserted = 1.0e18;
+            grid_released = 0.0;
+            grid_watch = 1'b1;
+            if (grid_plant != "")
+                fork
+                    grid_plant_fault;
+                join_none
+
+            register_write(`TB_SOFT_RESET, 32'd1);
+`ifdef TB_DOMAIN_RESET_0
+            check(`TB_DOMAIN_RESET_0, "clk120 reset net asserted after the write");
+`else
+            check(1'b0, "the clk120 reset net cannot be watched, TB_DOMAIN_RESET_0 is not defined");
+`endif
+            wanted = 2.0e6 + 4.0e6 * (uniform() + 1.0) / 2.0;
+            land = grid_asserted + wanted;
+            if (land < $realtime + host_delay_low + 50000.0)
+                land = $realtime + host_delay_low + 50000.0;
+            if (grid_release_word >= 0) begin
+                phase = land - grid_reference[0] - grid_release_word * WORD_TIME;
+                land = land + slot_period() - (phase - $floor(phase / slot_period()) * slot_period());
+            end
+            host_lock;
+            timed_write(`TB_SOFT_RESET, 32'd0, land, landed);
+            host_unlock;
+            wait (grid_released > grid_asserted);
+            phase = landed - grid_reference[0];
+            phase = phase - $floor(phase / slot_period()) * slot_period();
+            $display("clk120 reset %0d held %0.2f us, release written at word %0d of the output grid, net released %0.1f ns later",
+                     index, (grid_released - grid_asserted) / 1.0e6, $rtoi(phase / WORD_TIME + 0.5) % 54,
+                     (grid_released - landed) / 1000.0);
+
+            wait_for_links($sformatf("after clk120 reset %0d", index));
+            #(4.0 * FRAME_TIME);
+            disturbed = 1'b0;
+            slot_error_allowed_mask = 5'd0;
+            play_case_once;
+            wait_outputs_of_last_case_event;
+            grid_watch = 1'b0;
+
+            check(grid_frames > 0, $sformatf("no output frame watched around clk120 reset %0d", index));
+            for (link_index = 0; link_index < 4; link_index = link_index + 1)
+                check(grid_valid_seen[link_index],
+                      $sformatf("output link %0d sent no valid frame after clk120 reset %0d", link_index, index));
+            if (grid_valid_seen == 4'hF)
+                $display("clk120 reset %0d: first valid frame %0.1f, %0.1f, %0.1f, %0.1f ns after the release on output links 0 to 3",
+                         index, (grid_first_valid[0] - grid_released) / 1000.0, (grid_first_valid[1] - grid_released) / 1000.0,
+                         (grid_first_valid[2] - grid_released) / 1000.0, (grid_first_valid[3] - grid_released) / 1000.0);
+            $display("clk120 reset %0d: %0d frames watched, %0d off the grid (largest %0d words), %0d zero runs, longest %0d words",
+                     index, grid_frames, grid_off_frames, grid_largest_shift, grid_zero_runs, grid_longest_zeros);
+        end
+    endtask
+
+`ifdef TB_DOMAIN_RESET_0
+    always @(`TB_DOMAIN_RESET_0)
+        if (grid_watch) begin
+            if (`TB_DOMAIN_RESET_0)
+                grid_asserted = $realtime;
+            else
+                grid_released = $realtime;
+        end
+`endif
+
+    task reset_grid_run;
+        integer resets, round;
+        begin
+            resets = plusarg_or("grid_resets", 4);
+            play_case_once;
+            for (round = 1; round <= resets; round = round + 1)
+                grid_reset(round);
+        end
+    endtask
+
+    // ORBIT CHANGE WHILE SYNCHRONIZED
+    // The board runs on the orbit of +orbit_length with a counter reset at
+    // every wrap. orbit_length is then written to +new_orbit_length so that
+    // the write reaches the decoder with the crossing count between
+    // +orbit_write_low and +orbit_write_high, and the timing system takes
+    // the new orbit at its own next wrap. The board's count then wraps early
+    // and the next counter reset moves its grid back, which may count one
+    // re-synchronization. The frames from the write to four slots after
+    // that counter reset are only counted, because the board numbers them
+    // on the new orbit while the links still send the old one. Two planted
+    // faults: +orbit_write_aim moves the landing off the middle of the
+    // range, and +orbit_plant_stay keeps the timing system on the old orbit.
+    integer orbit_write_count;           // crossing count at the last decoder request
+    integer orbit_resyncs;
+    integer orbit_resync_counts [0:7];   // crossing count at each re-synchronization
+    real    orbit_resync_times [0:7];
+
+    initial orbit_resyncs = 0;
+
+    always @(posedge `TB_HOST_CLOCK)
+        if (`TB_HOST_REQUEST)
+            orbit_write_count = {20'd0, `TB_CROSSING_COUNT};
+
+    always @(posedge dut.clk120)
+        if (`TB_RESYNC) begin
+            if (orbit_resyncs < 8) begin
+                orbit_resync_counts[orbit_resyncs] = {20'd0, `TB_CROSSING_COUNT};
+                orbit_resync_times[orbit_resyncs] = $realtime;
+            end
+            orbit_resyncs = orbit_resyncs + 1;
+        end
+
+    task orbit_change_run;
+        integer    new_orbit, low, high, old_orbit, seen_before, resync_index, aim, landed_count;
+        real       orbit_start, land, landed;
+        reg [31:0] resyncs_before, resyncs_after;
+        begin
+            new_orbit = plusarg_or("new_orbit_length", 108);
+            low = plusarg_or("orbit_write_low", 108);
+            high = plusarg_or("orbit_write_high", 215);
+            old_orbit = timing.orbit_length;
+            if (low < 0 || high >= old_orbit || low > high || new_orbit % 108 != 0)
+                $fatal(1, "orbit change from %0d to %0d with the write at counts %0d to %0d", old_orbit, new_orbit,
+                       low, high);
+            play_without_resync;
+
+            // Aim at the middle of the range, in the first orbit that leaves
+            // time for the datagram
+            aim = plusarg_or("orbit_write_aim", (low + high) / 2);
+            host_read(`TB_RESYNCS, resyncs_before);
+            seen_before = orbit_resyncs;
+            host_lock;
+            wait (timing.crossing == 12'd1);
+            wait (timing.crossing == 12'd0);
+            orbit_start = $realtime;
+            land = orbit_start + aim * CROSSING + CROSSING / 2.0;
+            while (land - host_delay_low < $realtime + 10000.0)
+                land = land + old_orbit * CROSSING;
+            quiet_from_slot = slots;
+            quiet_to_slot = 1 << 30;
+            start_disturbance(5'h1F);
+
+            // The timing system takes the new orbit at its next wrap after
+            // the landing, which can come before the write's answer.
+            fork
+                begin
+                    timed_write(`TB_ORBIT_LENGTH, new_orbit, land, landed);
+                    landed_count = orbit_write_count;
+                    host_unlock;
+                end
+                begin
+                    #(land - $realtime);
+                    wait (timing.crossing == old_orbit - 1);
+                    @(posedge clk_clean);
+                    if (!$test$plusargs("orbit_plant_stay"))
+                        timing.orbit_length = new_orbit;
+                    $display("timing system on the orbit of %0d from %0.1f ns", timing.orbit_length,
+                             $realtime / 1000.0);
+                end
+            join
+            check(landed_count >= low && landed_count <= high,
+                  $sformatf("orbit_length write landed at crossing count %0d, wanted %0d to %0d", landed_count,
+                            low, high));
+            $display("orbit_length %0d written at crossing count %0d, %0.1f ns", new_orbit, landed_count,
+                     landed / 1000.0);
+
+            #(20.0 * CROSSING);
+            if ($realtime < landed + 2.0e6)
+                #(landed + 2.0e6 - $realtime);
+            host_read(`TB_RESYNCS, resyncs_after);
+            for (resync_index = seen_before; resync_index < orbit_resyncs && resync_index < 8;
+                 resync_index = resync_index + 1)
+                $display("re-synchronization at %0.1f ns, crossing counter at %0d", orbit_resync_times[resync_index] / 1000.0,
+                         orbit_resync_counts[resync_index]);
+            $display("resyncs %0d before the orbit change, %0d after", resyncs_before, resyncs_after);
+            check(resyncs_after - resyncs_before <= 1,
+                  $sformatf("%0d re-synchronizations counted for one orbit_length change, at most 1",
+                            resyncs_after - resyncs_before));
+
+            repeat (2) @(slot_started);
+            quiet_to_slot = slots + 4;
+            wait_for_links("after the orbit change");
+            #(4.0 * FRAME_TIME);
+            disturbed = 1'b0;
+            slot_error_allowed_mask = 5'd0;
+            play_without_resync;
+            play_without_resync;
+        end
+    endtask
+
     // MAIN
     real    finish_time;
     integer index;
@@ -2522,7 +2858,8 @@ module tb_top;
         #1;
         if (scenario != "case" && scenario != "loopback" && scenario != "domain_resets"
             && scenario != "spy_trigger" && scenario != "host_faults" && scenario != "resync_walk"
-            && scenario != "settings_kept") begin
+            && scenario != "settings_kept"
+            && scenario != "reset_grid" && scenario != "orbit_change") begin
             $fatal(1, "unknown scenario %0s", scenario);
         end
         if (!loopback) begin
@@ -2592,8 +2929,13 @@ module tb_top;
                 resync_walk_run;
             if (scenario == "settings_kept")
                 settings_kept_run;
+            if (scenario == "reset_grid")
+                reset_grid_run;
+            if (scenario == "orbit_change")
+                orbit_change_run;
             for (index = 0; index < repeats && scenario != "spy_trigger" && scenario != "host_faults"
-                 && scenario != "resync_walk" && scenario != "settings_kept"; index = index + 1) begin
+                 && scenario != "resync_walk" && scenario != "settings_kept"
+                 && scenario != "reset_grid" && scenario != "orbit_change"; index = index + 1) begin
                 if (loss_after >= 0 && index == 0) begin
                     fork
                         play_case_once;
