@@ -9,8 +9,9 @@ module link_positions (
     input  wire        dwell,            // this clock writes one observation
     input  wire        dwell_first,      // first frame of the dwell
     input  wire        dwell_last,       // fourth frame of the dwell
-    output reg  [3:0]  kept,             // lane set shares a position with the set before
-    output reg  [3:0]  shifted,          // a position of the lane set is one bit later than one before
+    input  wire [3:0]  continuing,       // lane's last tap was good, so its reference carries on
+    output reg  [3:0]  kept,             // lane set shares a position with the reference
+    output reg  [3:0]  shifted,          // a position of the lane set is one bit later than one of the reference
 
     // SCAN
     input  wire        scan,
@@ -18,11 +19,12 @@ module link_positions (
     output wire [15:0] marks             // set at the scan address, two clocks later
 );
 
-    // Bits 15:0 hold the markers seen in every frame of the dwell so far, bits
-    // 33:18 the set of the last complete dwell. The two fields sit in separate
-    // byte lanes of the block RAM, so the set is written by its byte enables
-    // alone. Reads run two positions ahead of writes and never meet a write to
-    // the same word.
+    // Bits 15:0 hold the markers seen in every frame of the dwell so far, and
+    // the set of the tap once the dwell is complete. Bits 33:18 hold each
+    // lane's reference, the positions found at every tap of its run. The two
+    // fields sit in separate byte lanes of the block RAM, so each is written
+    // by its byte enables alone. Reads run two positions ahead of writes and
+    // never meet a write to the same word.
     (* no_rw_check *)
     reg [33:0] map [0:63];
 
@@ -58,17 +60,22 @@ module link_positions (
     end
 
     // UPDATE
-    wire [15:0] seen     = read_second[15:0];
-    wire [15:0] last_set = read_second[33:18];
-    wire [15:0] repeated = dwell_first ? match_second : seen & match_second;
-    reg  [3:0]  slip0_before;            // lane k slip 0 of the last set one word earlier
+    wire [15:0] seen      = read_second[15:0];
+    wire [15:0] reference = read_second[33:18];
+    wire [15:0] repeated  = dwell_first ? match_second : seen & match_second;
+    reg  [3:0]  slip0_before;            // lane k slip 0 of the reference one word earlier
+
+    // The first frame of a dwell brings the reference up to the tap before.
+    // A lane whose tap was good narrows it to that tap's set, and any other
+    // lane starts again from the whole set.
+    wire [15:0] carried = {{4{continuing[3]}}, {4{continuing[2]}}, {4{continuing[1]}}, {4{continuing[0]}}};
 
     always @(posedge sclk) begin
-        slip0_before <= {last_set[12], last_set[8], last_set[4], last_set[0]};
+        slip0_before <= {reference[12], reference[8], reference[4], reference[0]};
         if (dwell)
             map[address_second][17:0] <= {2'b00, repeated};
-        if (dwell && dwell_last)
-            map[address_second][33:18] <= repeated;
+        if (dwell && dwell_first)
+            map[address_second][33:18] <= seen & (reference | ~carried);
     end
 
     // LANE FLAGS
@@ -80,7 +87,7 @@ module link_positions (
     genvar g;
     generate
         for (g = 0; g < 4; g = g + 1) begin : neighbours
-            assign earlier[4*g +: 4] = {slip0_before[g], last_set[4*g + 1 +: 3]};
+            assign earlier[4*g +: 4] = {slip0_before[g], reference[4*g + 1 +: 3]};
         end
     endgenerate
 
@@ -91,12 +98,12 @@ module link_positions (
             shifted <= 4'd0;
         end else if (dwell && dwell_last)
             for (lane = 0; lane < 4; lane = lane + 1) begin
-                if ((repeated[4*lane +: 4] & last_set[4*lane +: 4]) != 4'd0)
+                if ((repeated[4*lane +: 4] & reference[4*lane +: 4]) != 4'd0)
                     kept[lane] <= 1'b1;
                 if ((repeated[4*lane +: 4] & earlier[4*lane +: 4]) != 4'd0)
                     shifted[lane] <= 1'b1;
             end
 
-    assign marks = last_set;
+    assign marks = seen;
 
 endmodule

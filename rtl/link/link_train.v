@@ -13,6 +13,7 @@ module link_train (
     output wire        dwell,
     output wire        dwell_first,
     output wire        dwell_last,
+    output reg  [3:0]  continuing,       // lane k had a good tap and its reference carries on
     input  wire [3:0]  kept,
     input  wire [3:0]  shifted,
 
@@ -46,6 +47,7 @@ module link_train (
     localparam [3:0]  LOAD_CLOCKS = 4'd7;
     localparam [3:0]  SETTLE      = 4'd8;  // covers the gearing and map pipeline after a move
     localparam [2:0]  TEST_FRAMES = 3'd4;
+    localparam [6:0]  MATURE_RUN  = 7'd4;
 
     localparam [3:0]
         S_LOAD    = 4'd0,
@@ -126,20 +128,31 @@ module link_train (
     assign dwell_last  = (dwell_frame == 2'd3);
 
     // RUNS OF GOOD TAPS
+    wire [6:0]  run;
     wire [6:0]  best;
     wire [6:0]  last;
     wire [1:0]  head = timer[1:0];
     reg         empty;                   // a lane had no good tap
 
+    // A nibble of the event number repeats for up to 16 frames and can step
+    // one bit later inside the eye. It can stay in the reference until the
+    // run is four taps long, so a shift ends a run only from then on.
+    wire good = (state == S_RUNS) && common != 7'd0 && kept[head] && (!shifted[head] || run < MATURE_RUN);
+
     link_runs tap_runs (
         .sclk   (sclk),
         .rotate (state == S_RUNS || (state == S_CENTRE && timer[3:2] == 2'd0)),
-        .good   (state == S_RUNS && common != 7'd0 && kept[head] && !shifted[head]),
+        .good   (good),
         .first  (state == S_RUNS && common == 7'd0),
         .tap    (common),
+        .run    (run),
         .best   (best),
         .last   (last)
     );
+
+    always @(posedge sclk)
+        if (state == S_RUNS)
+            continuing[head] <= good;
 
     // A lane is centred when the common tap lies half its longest run below the run's end
     wire centred = (common + {1'b0, best[6:1]} == last);
