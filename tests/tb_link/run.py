@@ -27,6 +27,10 @@ INCLUDES = [HERE / "tb_link_setup.svh", HERE / "tb_link_runs.svh", MODELS / "mod
 # and the bench wait for delays computed at run time.
 VERILATOR_WAIVERS = ["-Wno-WIDTHTRUNC", "-Wno-WIDTHEXPAND", "-Wno-ZERODLY"]
 
+# The eye centre run places its bit edges between taps, which a sampling
+# window would blur.
+RUN_PLUSARGS = {"centres": ["+iddr_window_ps=0"]}
+
 TOOLS = {"icarus": ["iverilog", "vvp"], "verilator": ["verilator"]}
 VERDICT = re.compile(r"^(PASS|FAIL) (\S+?)(?:: (.*))?$")
 
@@ -98,7 +102,8 @@ def simulate(simulator, build, run, cases, plusargs, timeout):
     started = time.monotonic()
     ending = ""
     try:
-        result = subprocess.run(simulation_command(simulator, build, [f"+run={run}", *plusargs]),
+        result = subprocess.run(simulation_command(simulator, build,
+                                                   [f"+run={run}", *plusargs, *RUN_PLUSARGS.get(run, [])]),
                                 stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=timeout)
         output = result.stdout
         if result.returncode != 0:
@@ -218,7 +223,7 @@ def main():
 
     # RUNS
     # The longest runs go first so the two workers finish together.
-    order = ["phases", "loss", "long", "cold", "single"]
+    order = ["phases", "loss", "long", "centres", "cold", "single"]
     jobs = []
     for simulator, cases in case_lists.items():
         selected = [name for name in cases if not arguments.cases or name in arguments.cases]

@@ -107,6 +107,7 @@ module tb_link;
     integer fake_slot   [0:LINKS-1];       // slot carrying the marker in every frame, or -1
     reg     idle_frames [0:LINKS-1];
     reg [7:0] status_byte [0:LINKS-1];
+    reg       cells_empty = 1'b0;
 
     // EVENT TIMER
     // Phase 0 of event k is the clk120 edge numbered event_origin + 54 k,
@@ -238,7 +239,7 @@ module tb_link;
             state = cell_state[link];
             for (slot = 0; slot < cell_slots; slot = slot + 1) begin
                 cell_word = $random(state);
-                if (idle_frames[link] || cell_word[15:14] == 2'b00)
+                if (idle_frames[link] || cells_empty || cell_word[15:14] == 2'b00)
                     cell_word = 16'h0000;
                 if (slot == fake_slot[link])
                     cell_word = MARKER;

@@ -1,6 +1,7 @@
     // CASES
     task list_cases;
         begin
+            $display("CASE eye_centres centres");
             $display("CASE cold_lock cold");
             $display("CASE lock_time cold");
             $display("CASE idle_lock cold");
@@ -115,6 +116,111 @@
                         seen_bad = seen_bad + 1;
                 end
             end
+        end
+    endtask
+
+    // EYE CENTRES
+    // Twenty lanes without jitter, in a run whose gearing models have no
+    // sampling window. Lane i of the twenty has a bit edge half a tap before
+    // tap 2i + 1, so its eye spans taps 2i + 1 to 2i + 83 inside the sweep.
+    // Cell slots are empty and the event number runs over its orbit during
+    // the sweep. Every lane must end on the tap nearest its eye centre, after
+    // the cold start and after side SCLK resets released 2 and 33 frames
+    // later in the orbit, where the event number meets other taps.
+    localparam real CENTRE_LIMIT_PS = 13.0;
+
+    integer centre_misses;
+    string  misplaced;
+
+    task check_centres(input string when);
+        integer link, lane, index;
+        real    off;
+        begin
+            for (link = 0; link < LINKS; link = link + 1)
+                if (lock_ps[link] < 0.0)
+                    fail_with($sformatf("%s: link %0d did not lock in %0d us", when, link, LOCK_WAIT_NS / 1000));
+                else begin
+                    check_training(link);
+                    if (training_failures != 0)
+                        fail_with($sformatf("%s: link %0d: %s", when, link, training_error));
+                    for (lane = 0; lane < 4; lane = lane + 1) begin
+                        index = 4 * link + lane;
+                        off = (sample_point(link, lane) - 0.5) * UNIT_INTERVAL;
+                        $display("%s: link %0d lane %0d: eye centre at tap %0.1f, trained tap %0d, %0.0f ps off", when,
+                                 link, lane, 2 * index + 0.5 + UNIT_INTERVAL / TAP_PS / 2.0, taps_word[8 * lane +: 7],
+                                 off);
+                        if (off > CENTRE_LIMIT_PS || off < -CENTRE_LIMIT_PS) begin
+                            centre_misses = centre_misses + 1;
+                            misplaced = {misplaced, $sformatf(" %s link %0d lane %0d tap %0d (%0.0f ps);", when, link,
+                                                              lane, taps_word[8 * lane +: 7], off)};
+                        end
+                    end
+                end
+        end
+    endtask
+
+    // The release falls at the same point of the frame and of the orbit as
+    // a cold start the given number of frames later.
+    task restart_side(input real first_release, input integer frames);
+        integer link, orbits;
+        real    orbit_ps, due, released;
+        begin
+            orbit_ps = ORBIT_EVENTS * FRAME_BITS * UNIT_INTERVAL;
+            orbits = $rtoi(($realtime - first_release) / orbit_ps) + 1;
+            due = first_release + orbits * orbit_ps + frames * FRAME_BITS * UNIT_INTERVAL;
+            #(due - 30.0 * CLOCK_PERIOD - $realtime);
+            @(negedge sclk);
+            sclk_reset = 1'b1;
+            #(due - CLOCK_PERIOD / 2.0 - $realtime);
+            @(negedge sclk);
+            sclk_reset = 1'b0;
+            released = $realtime;
+            for (link = 0; link < LINKS; link = link + 1)
+                first_valid[link] = -1.0;
+            for (link = 0; link < LINKS; link = link + 1)
+                wait_lock(link, released, LOCK_WAIT_NS, lock_ps[link]);
+            wait_events(2);
+        end
+    endtask
+
+    task run_centres;
+        integer link, lane, index, window_ps;
+        real    phase, first_release;
+        begin
+            start_case;
+            centre_misses = 0;
+            misplaced = "";
+            if (!$value$plusargs("iddr_window_ps=%d", window_ps) || window_ps != 0)
+                fail_with("the run needs +iddr_window_ps=0");
+            else begin
+                cells_empty = 1'b1;
+                for (link = 0; link < LINKS; link = link + 1)
+                    for (lane = 0; lane < 4; lane = lane + 1) begin
+                        lane_offset[4 * link + lane] = 4.0 * square_skew(link, lane) + square_slip(link, lane);
+                        lane_jitter[4 * link + lane] = 0.0;
+                    end
+                set_arrival(8.0);
+
+                // Phase of each lane after the arrival is set, which moves the arrival by under a bit
+                for (index = 0; index < 4 * LINKS; index = index + 1) begin
+                    phase = (eclk_shift - tx_delay[index / 4] - (2 * index + 0.5) * TAP_PS) / UNIT_INTERVAL;
+                    lane_offset[index] = lane_offset[index] + phase - $floor(phase);
+                end
+                lock_links(LINKS);
+                first_release = cold_start;
+                wait_events(2);
+                check_centres("cold start");
+                restart_side(first_release, 2);
+                check_centres("2 frames later");
+                restart_side(first_release, 33);
+                check_centres("33 frames later");
+                if (centre_misses != 0)
+                    fail_with($sformatf("%0d lanes more than %0.0f ps off their eye centre:%s", centre_misses,
+                                        CENTRE_LIMIT_PS, misplaced));
+            end
+            if (register_errors != 0)
+                fail_with(register_error);
+            verdict("eye_centres", failures, reason);
         end
     endtask
 
@@ -912,7 +1018,7 @@
     endtask
 
     function automatic integer run_links(input string name);
-        if (name == "cold")
+        if (name == "cold" || name == "centres")
             run_links = 5;
         else if (name == "loss")
             run_links = 2;
@@ -927,6 +1033,8 @@
             use_links(run_links(run_name));
             if (run_name == "cold")
                 run_cold;
+            else if (run_name == "centres")
+                run_centres;
             else if (run_name == "single")
                 run_single;
             else if (run_name == "loss")
