@@ -338,11 +338,13 @@ Training runs on live frames, every lane on its own:
 
 1. Each lane sweeps its tap from 0 to 127 in steps of one. At each tap it
    records the bit positions at which its marker nibble repeats at the 54-word
-   period for 4 consecutive frames. A tap is good when that set shares a
-   position with the set at the previous tap and no position has moved one bit
-   later. Plain equality of the two sets is not used, because a bit window of
-   a live frame that is mostly constant (the status byte, the event number)
-   joins the set now and then and would break the run inside the eye. The
+   period for 4 consecutive frames. The lane keeps a reference, the positions
+   found at every tap of its current run, and a bad tap restarts it from its
+   own set. A tap is good when its set shares a position with the reference
+   and, from the fifth tap of the run on, no position of the reference has
+   moved one bit later. A bit window of a live frame that holds for a few
+   frames (a nibble of the event number holds for at most 16 frames) leaves
+   the reference within four taps, so it cannot end a run inside the eye. The
    four marker nibbles never match themselves shifted by one bit, so a step
    across a bit edge leaves no shared position.
 2. The lane is set to the centre of its longest run of good taps. This needs
