@@ -25,6 +25,17 @@
 // Leave it undefined if the top names its lanes otherwise.
 `define TB_DELAYF(link, lane) dut.input_links[link].lanes[lane].receiver.delay
 
+// LINK TRAINING
+// The 240 MHz output of each side's main PLL, whose edges the edge clock of
+// the input gearing keeps, and the link registers that show the training.
+// Links 0 to 2 are on the left side.
+`define TB_SAMPLE_CLOCK_LEFT      dut.clk240_left
+`define TB_SAMPLE_CLOCK_RIGHT     dut.clk240_right
+`define TB_LINK_ON_LEFT(link)     ((link) < 3)
+`define TB_LINK_TAPS(link)        (32'h0001_0004 + 32'h100 * (link))
+`define TB_LINK_CRC_ERRORS(link)  (32'h0001_0008 + 32'h100 * (link))
+`define TB_LINK_LOCK_LOSSES(link) (32'h0001_000C + 32'h100 * (link))
+
 // REGISTERS
 // The page select holds one bit per input link, and the testbench moves all
 // links together.

@@ -1422,6 +1422,236 @@ module tb_top;
         end
     endtask
 
+    // EYE CENTRES
+    // With +eye_phases the bit edge of lane j (4 link + lane) meets the
+    // sample point two thirds of a tap before tap 1 + 2j, so every eye lies
+    // wholly inside the sweep and its run of good taps is centred exactly on
+    // a tap. With +eye_skews every lane also arrives a random whole number
+    // of bits late, 0 or 1 within its link and 0 to 6 between links, which
+    // keeps the phases.
+    localparam real TAP_PS = 25.0;
+
+    reg     eye_phases;
+    reg     eye_skews;
+    reg     eye_phases_late;             // set after a side's gearing had left reset
+    real    eye_bound;                   // ps from the trained tap to the eye centre, checked when not negative
+    real    eye_window;                  // ps, the gearing model's window before a sampling edge
+    real    drift_total;                 // ps added to every link's delay after the first lock
+    real    drift_time;                  // ps the drift takes
+    reg     drift_done;
+    event   drift_start;
+    real    clean_rise;
+    real    sample_rise [0:1];           // last edges of the left and right 240 MHz clocks
+    real    sample_fall [0:1];
+    integer crc_errors_at_lock [0:4];
+    integer lock_losses_at_lock [0:4];
+
+    initial begin
+        eye_phases      = $test$plusargs("eye_phases");
+        eye_skews       = $test$plusargs("eye_skews");
+        eye_phases_late = 1'b0;
+        eye_bound       = plusarg_or("eye_bound_ps", -1);
+        eye_window      = plusarg_or("iddr_window_ps", 300);
+        drift_total     = plusarg_or("drift_ps", 0);
+        drift_time      = 1.0e6 * plusarg_or("drift_us", 40);
+        drift_done      = 1'b0;
+        clean_rise      = 0.0;
+        sample_rise[0]  = 0.0;
+        sample_rise[1]  = 0.0;
+        sample_fall[0]  = 0.0;
+        sample_fall[1]  = 0.0;
+    end
+
+    always @(posedge clk_clean) clean_rise = $realtime;
+    always @(posedge `TB_SAMPLE_CLOCK_LEFT) sample_rise[0] = $realtime;
+    always @(negedge `TB_SAMPLE_CLOCK_LEFT) sample_fall[0] = $realtime;
+    always @(posedge `TB_SAMPLE_CLOCK_RIGHT) sample_rise[1] = $realtime;
+    always @(negedge `TB_SAMPLE_CLOCK_RIGHT) sample_fall[1] = $realtime;
+
+    function real within_bit(input real value);
+        within_bit = value - UNIT_INTERVAL * $floor(value / UNIT_INTERVAL);
+    endfunction
+
+    function integer link_side(input integer link_number);
+        link_side = `TB_LINK_ON_LEFT(link_number) ? 0 : 1;
+    endfunction
+
+    // ps from a mean bit edge of the lane at its pin to the next sampling
+    // edge. The transmitter puts its mean edges one jitter amplitude late.
+    function real sample_after_edge(input integer link_number, input integer lane_number);
+        sample_after_edge = within_bit(sample_rise[link_side(link_number)] - clean_rise - link_delays[link_number]
+                                       - lane_skews[link_number][lane_number] - tx_jitter);
+    endfunction
+
+    function integer whole_ps(input real value);
+        whole_ps = $rtoi(value >= 0.0 ? value + 0.5 : value - 0.5);
+    endfunction
+
+    function real edge_setting(input integer pair);
+        edge_setting = 1 + 2 * pair - 2.0 / 3.0;
+    endfunction
+
+    // The main PLLs lock first on the holdover reference and again on
+    // clk_bx, so the phases are set once clk120 leaves reset, and they must
+    // be in place before the gearing does.
+    initial begin : set_eye_phases
+        integer link_number, lane_number, tries;
+        real    offset, lowest, highest;
+        @(configured);
+        if (eye_phases) begin
+            wait (!`TB_DOMAIN_RESET_0);
+            repeat (8) @(posedge `TB_SAMPLE_CLOCK_LEFT);
+            repeat (8) @(posedge `TB_SAMPLE_CLOCK_RIGHT);
+            @(posedge clk_clean);
+            $display("240 MHz edges after a crossing edge, within the bit: left %0.1f and %0.1f ps, right %0.1f and %0.1f ps",
+                     within_bit(sample_rise[0] - clean_rise), within_bit(sample_fall[0] - clean_rise),
+                     within_bit(sample_rise[1] - clean_rise), within_bit(sample_fall[1] - clean_rise));
+            for (link_number = 0; link_number < 5; link_number = link_number + 1) begin
+                link_delays[link_number] = link_delay;
+                if (eye_skews)
+                    link_delays[link_number] = link_delay + $floor((uniform() + 1.0) * 3.5) * UNIT_INTERVAL;
+                tries = 0;
+                do begin
+                    for (lane_number = 0; lane_number < 4; lane_number = lane_number + 1) begin
+                        lane_skews[link_number][lane_number] = 0.0;
+                        offset = sample_after_edge(link_number, lane_number)
+                                 - TAP_PS * edge_setting(4 * link_number + lane_number);
+                        lane_skews[link_number][lane_number] = within_bit(offset);
+                        if (eye_skews && tries < 100 && uniform() >= 0.0)
+                            lane_skews[link_number][lane_number] = lane_skews[link_number][lane_number] + UNIT_INTERVAL;
+                    end
+                    lowest = lane_skews[link_number][0];
+                    highest = lane_skews[link_number][0];
+                    for (lane_number = 1; lane_number < 4; lane_number = lane_number + 1) begin
+                        if (lane_skews[link_number][lane_number] < lowest)
+                            lowest = lane_skews[link_number][lane_number];
+                        if (lane_skews[link_number][lane_number] > highest)
+                            highest = lane_skews[link_number][lane_number];
+                    end
+                    tries = tries + 1;
+                end while (highest - lowest >= 4000.0);
+                $display("input link %0d: delay %0.1f ps, lane skews %0.1f, %0.1f, %0.1f, %0.1f ps", link_number,
+                         link_delays[link_number], lane_skews[link_number][0], lane_skews[link_number][1],
+                         lane_skews[link_number][2], lane_skews[link_number][3]);
+            end
+            -> configured;
+
+            // Edges already queued keep the old phases for one crossing
+            #(2.0 * CROSSING);
+            eye_phases_late = !`TB_DOMAIN_RESET_2 || !`TB_DOMAIN_RESET_3;
+        end
+    end
+
+    // Drift of every input link from the first lock, in steps of a crossing
+    initial begin : drift_links
+        integer link_number;
+        real    started, fraction;
+        real    base [0:4];
+        @(drift_start);
+        started = $realtime;
+        for (link_number = 0; link_number < 5; link_number = link_number + 1)
+            base[link_number] = link_delays[link_number];
+        fraction = 0.0;
+        while (fraction < 1.0) begin
+            @(posedge clk_clean);
+            fraction = ($realtime - started) / drift_time;
+            if (fraction > 1.0)
+                fraction = 1.0;
+            for (link_number = 0; link_number < 5; link_number = link_number + 1)
+                link_delays[link_number] = base[link_number] + drift_total * fraction;
+            -> configured;
+        end
+        $display("input links drifted by %0.0f ps from %0.1f to %0.1f us", drift_total, started / 1.0e6,
+                 $realtime / 1.0e6);
+        drift_done = 1'b1;
+    end
+
+    // Status, taps and both error counters of every link in one EXEC
+    task automatic read_link_registers(input string what, output ok);
+        integer link_number;
+        begin
+            register_host.clear;
+            for (link_number = 0; link_number < 5; link_number = link_number + 1) begin
+                register_host.add(8'd1, 8'd0, `TB_LINK_STATUS(link_number), 32'd0);
+                register_host.add(8'd1, 8'd0, `TB_LINK_TAPS(link_number), 32'd0);
+                register_host.add(8'd1, 8'd0, `TB_LINK_CRC_ERRORS(link_number), 32'd0);
+                register_host.add(8'd1, 8'd0, `TB_LINK_LOCK_LOSSES(link_number), 32'd0);
+            end
+            host_exec_at(what, 0.0, ok);
+            for (link_number = 0; link_number < 20; link_number = link_number + 1)
+                if (register_host.result_status[link_number] != 8'd0)
+                    ok = 1'b0;
+        end
+    endtask
+
+    function [31:0] link_register(input integer link_number, input integer item);
+        link_register = register_host.result_word[register_host.result_first[4 * link_number + item]];
+    endfunction
+
+    // The eye is the part of the bit outside the gearing model's window, and
+    // its centre follows from the sample phase at tap 0.
+    task check_eye_centres;
+        integer    link_number, lane_number, pair, tap;
+        real       edge_tap, centre, offset;
+        reg [31:0] taps;
+        reg        ok, placed;
+        begin
+            host_lock;
+            read_link_registers("the taps at the first lock", ok);
+            for (link_number = 0; link_number < 5; link_number = link_number + 1) begin
+                crc_errors_at_lock[link_number] = link_register(link_number, 2);
+                lock_losses_at_lock[link_number] = link_register(link_number, 3);
+                taps = link_register(link_number, 1);
+                for (lane_number = 0; lane_number < 4; lane_number = lane_number + 1) begin
+                    pair = 4 * link_number + lane_number;
+                    tap = {25'd0, taps[8 * lane_number +: 7]};
+                    edge_tap = sample_after_edge(link_number, lane_number) / TAP_PS;
+                    centre = edge_tap + (UNIT_INTERVAL - eye_window) / (2.0 * TAP_PS);
+                    offset = (tap - centre) * TAP_PS;
+                    placed = !eye_phases || (!eye_phases_late && absolute(edge_tap - edge_setting(pair)) < 0.1);
+                    $display("input link %0d lane %0d: tap %0d, bit edge at tap %0.2f, eye centre %0.2f, %0d ps off",
+                             link_number, lane_number, tap, edge_tap, centre, whole_ps(offset));
+                    check(ok && placed && absolute(offset) <= eye_bound,
+                          $sformatf("link %0d lane %0d trained at tap %0d, its eye centre is tap %0.2f (%0d ps off, %0.0f allowed)%0s%0s%0s",
+                                    link_number, lane_number, tap, centre, whole_ps(offset), eye_bound,
+                                    ok ? "" : ", but the link registers did not read",
+                                    eye_phases_late ? ", but the phases were set after the gearing left reset" : "",
+                                    placed || eye_phases_late ? "" : $sformatf(", but its bit edge is at tap %0.2f, set for %0.2f",
+                                                                                edge_tap, edge_setting(pair))));
+                end
+            end
+            host_unlock;
+        end
+    endtask
+
+    // No CRC error and no lock loss from the first lock to the end of the
+    // run, which lasts at least 20 slots past the end of any drift
+    task check_link_errors;
+        integer    link_number;
+        reg [31:0] status, crc_errors, lock_losses;
+        reg        ok;
+        begin
+            if (drift_total != 0.0) begin
+                wait (drift_done);
+                repeat (20) @(slot_started);
+            end
+            host_lock;
+            read_link_registers("the link counters at the end", ok);
+            for (link_number = 0; link_number < 5; link_number = link_number + 1) begin
+                status = link_register(link_number, 0);
+                crc_errors = link_register(link_number, 2) - crc_errors_at_lock[link_number];
+                lock_losses = link_register(link_number, 3) - lock_losses_at_lock[link_number];
+                $display("input link %0d: %0d CRC errors and %0d lock losses after the first lock, status %08h",
+                         link_number, crc_errors, lock_losses, status);
+                check(ok && status[0] && crc_errors == 32'd0 && lock_losses == 32'd0,
+                      $sformatf("link %0d took %0d CRC errors and %0d lock losses after the first lock and ends with status %08h%0s",
+                                link_number, crc_errors, lock_losses, status,
+                                ok ? "" : ", but the link registers did not read"));
+            end
+            host_unlock;
+        end
+    endtask
+
     // STARTUP
     // The clk120 bridge answers "in reset" until the relock sequence has
     // released the domain, which it polls for through a link status register.
@@ -2566,6 +2796,10 @@ module tb_top;
             wait_for_links("before the case");
         if (!selftest)
             sample_moves(1'b1);
+        if (!selftest && eye_bound >= 0.0)
+            check_eye_centres;
+        if (drift_total != 0.0)
+            -> drift_start;
         if (!loopback)
             check_from_slot = slots + 1;
 
@@ -2632,6 +2866,8 @@ module tb_top;
             wait_outputs_of_last_case_event;
             if ($test$plusargs("check_taps"))
                 sample_moves(1'b0);
+            if (eye_bound >= 0.0)
+                check_link_errors;
         end
 
         // FINAL CHECKS
