@@ -2496,6 +2496,205 @@ module tb_top;
         end
     endtask
 
+    // RECEIVE STORE
+    // Frames the clk_host reader takes from the receive store and frames the
+    // receive MAC drops, counted over the whole run.
+    integer rx_frames_taken;
+    integer rx_mac_drops;
+    real    host_reset_rise, host_reset_fall;
+
+    initial begin
+        rx_frames_taken = 0;
+        rx_mac_drops = 0;
+        host_reset_rise = 0.0;
+        host_reset_fall = 0.0;
+    end
+
+    always @(posedge `TB_HOST_CLOCK)
+        if (`TB_RX_TAKEN)
+            rx_frames_taken = rx_frames_taken + 1;
+
+    // The start value of the toggle can show as a change at time 0
+    always @(`TB_RX_DROP_TOGGLE)
+        if ($realtime > 0.0)
+            rx_mac_drops = rx_mac_drops + 1;
+
+    always @(posedge `TB_HOST_RESET)
+        host_reset_rise = $realtime;
+
+    always @(negedge `TB_HOST_RESET)
+        host_reset_fall = $realtime;
+
+    function [11:0] gray_to_binary(input [11:0] gray);
+        integer index;
+        begin
+            gray_to_binary[11] = gray[11];
+            for (index = 10; index >= 0; index = index - 1)
+                gray_to_binary[index] = gray_to_binary[index + 1] ^ gray[index];
+        end
+    endfunction
+
+    task automatic register_access_check(input string when);
+        reg [31:0] value;
+        begin
+            host_read(`TB_BOARD_IDENTITY, value);
+            check(value == `TB_IDENTITY_VALUE, $sformatf("board identity reads %h %0s", value, when));
+            host_write(`TB_SPY_K, 32'd57);
+            host_read(`TB_SPY_K, value);
+            check(value == 32'd57, $sformatf("spy_k reads %0d %0s, written 57", value, when));
+        end
+    endtask
+
+    // PHY RECEIVE CLOCK FROM THE PHY RESET
+    // With +phy_clock_at_reset the PHY drives no rgmii_rx_clk until
+    // phy_reset_n rises. The oscillator is stopped 1 ps after its own start,
+    // ahead of its first edge. The planted fault holds the committed count
+    // at 0x1A until the clock starts, as a receive MAC whose registers start
+    // out of step with the clk_host reader.
+    reg     phy_clock_at_reset;
+    integer rx_edges_in_phy_reset;
+    integer rx_taken_before_clock;
+    real    phy_clock_start_time;
+
+    initial begin
+        phy_clock_at_reset = $test$plusargs("phy_clock_at_reset");
+        rx_edges_in_phy_reset = 0;
+        rx_taken_before_clock = -1;
+        phy_clock_start_time = 0.0;
+        if (phy_clock_at_reset) begin
+            #1;
+            phy_oscillator.running = 1'b0;
+            if ($test$plusargs("plant_committed_start"))
+                force `TB_RX_COMMITTED = 8'h1A;
+            wait (phy_reset_n === 1'b1);
+            rx_taken_before_clock = rx_frames_taken;
+            phy_oscillator.running = 1'b1;
+            phy_clock_start_time = $realtime;
+            release `TB_RX_COMMITTED;
+            $display("PHY receive clock started with phy_reset_n at %0.1f ns, %0d frames taken from the store before it",
+                     $realtime / 1000.0, rx_taken_before_clock);
+        end
+    end
+
+    always @(posedge rgmii_rx_clk)
+        if (phy_reset_n !== 1'b1)
+            rx_edges_in_phy_reset = rx_edges_in_phy_reset + 1;
+
+    task phy_power_up_check;
+        begin
+            register_access_check("after the PHY clock started");
+            check(phy_clock_start_time > 0.0 && rx_edges_in_phy_reset == 0,
+                  $sformatf("%0d rgmii_rx_clk edges while phy_reset_n was low", rx_edges_in_phy_reset));
+            check(rx_taken_before_clock == 0,
+                  $sformatf("%0d frames taken from the receive store before rgmii_rx_clk started", rx_taken_before_clock));
+            $display("after power-up: %0d frames taken, %0d dropped by the MAC, committed %0d, released %0d",
+                     rx_frames_taken, rx_mac_drops, gray_to_binary({4'd0, `TB_RX_COMMITTED}),
+                     gray_to_binary(`TB_RX_RELEASED));
+        end
+    endtask
+
+    // HOST RESET WITH THE RECEIVE CLOCK STOPPED
+    // While the case plays, one EXEC reads six registers and sets the host
+    // soft reset. The PHY's receive clock stops 200 ns after the last byte
+    // of that frame, as at a link loss, and runs again rx_stop_ns later. The
+    // host reset must lie inside the stop, or after it with
+    // +rx_reset_after_return, and no frame may be taken from the receive
+    // store while the clock is stopped. The host sends a SYNC every 20 us
+    // from the end of that frame, and the first one after the clock returns
+    // must be answered with epoch 2 within its 20 us. A read and a write
+    // that reads back follow.
+    localparam real SYNC_PERIOD = 20.0e6;
+
+    task rx_clock_stop_reset;
+        reg [15:0] epoch_before;
+        reg        ok;
+        integer    saved_clocks, sync_index, answered, taken_at_stop, taken_at_start, drops_at_start;
+        real       frame_end, stop_time, start_time, stop_length, sync_time;
+        begin
+            stop_length = 1000.0 * plusarg_or("rx_stop_ns", 5000);
+            epoch_before = register_host.epoch;
+            host_lock;
+            register_host.clear;
+            register_host.add(8'd1, 8'd0, `TB_BOARD_IDENTITY, 32'd0);
+            register_host.add(8'd1, 8'd0, `TB_VERSION, 32'd0);
+            register_host.add(8'd1, 8'd0, `TB_EPOCH, 32'd0);
+            register_host.add(8'd1, 8'd0, `TB_READ_DELAY, 32'd0);
+            register_host.add(8'd1, 8'd0, `TB_ORBIT_LENGTH, 32'd0);
+            register_host.add(8'd1, 8'd0, `TB_SPY_K, 32'd0);
+            register_host.add(8'd2, 8'd0, `TB_SOFT_RESET, `TB_HOST_SOFT_RESET);
+            register_host.send_unanswered;
+            @(posedge rgmii_rx_ctl);
+            @(negedge rgmii_rx_ctl);
+            frame_end = $realtime;
+
+            // Link loss at the PHY
+            #(200000.0);
+            phy_oscillator.running = 1'b0;
+            stop_time = $realtime;
+            taken_at_stop = rx_frames_taken;
+            #(stop_length);
+            phy_oscillator.running = 1'b1;
+            start_time = $realtime;
+            taken_at_start = rx_frames_taken;
+            drops_at_start = rx_mac_drops;
+            check(taken_at_start == taken_at_stop,
+                  $sformatf("%0d frames taken from the receive store while rgmii_rx_clk was stopped",
+                            taken_at_start - taken_at_stop));
+
+            // SYNCs on the 20 us grid
+            saved_clocks = register_host.answer_clocks;
+            register_host.answer_clocks = 2400;
+            answered = 0;
+            sync_time = frame_end + SYNC_PERIOD;
+            while (sync_time < start_time)
+                sync_time = sync_time + SYNC_PERIOD;
+            for (sync_index = 1; sync_index <= 5 && answered == 0; sync_index = sync_index + 1) begin
+                if (sync_time > $realtime)
+                    #(sync_time - $realtime);
+                register_host.sync_board(ok);
+                if (ok)
+                    answered = sync_index;
+                sync_time = sync_time + SYNC_PERIOD;
+            end
+            $display("SYNCs after the clock returned: %0d sent, answer to SYNC %0d, epoch %0d before and %0d after",
+                     sync_index - 1, answered, epoch_before, register_host.epoch);
+            $display("receive store since the clock returned: %0d frames taken, %0d dropped by the MAC, %0d answers discarded; committed %0d, released %0d",
+                     rx_frames_taken - taken_at_start, rx_mac_drops - drops_at_start, register_host.discarded,
+                     gray_to_binary({4'd0, `TB_RX_COMMITTED}), gray_to_binary(`TB_RX_RELEASED));
+            $display("rgmii_rx_clk stopped %0.1f ns after the reset EXEC for %0.1f us, host reset from %0.1f to %0.1f ns into the stop",
+                     (stop_time - frame_end) / 1000.0, stop_length / 1.0e6, (host_reset_rise - stop_time) / 1000.0,
+                     (host_reset_fall - stop_time) / 1000.0);
+            if ($test$plusargs("rx_reset_after_return"))
+                check(host_reset_rise > start_time && host_reset_fall > host_reset_rise,
+                      "host reset asserted and released after rgmii_rx_clk returned");
+            else
+                check(host_reset_rise > stop_time && host_reset_fall > host_reset_rise && host_reset_fall < start_time,
+                      "host reset asserted and released while rgmii_rx_clk was stopped");
+            check(answered == 1, $sformatf("first SYNC after rgmii_rx_clk returned answered (answer to SYNC %0d of 5)",
+                                           answered));
+            check(answered > 0 && register_host.epoch == 16'd2,
+                  $sformatf("SYNC answer after the host reset carries epoch %0d, expected 2", register_host.epoch));
+            host_unlock;
+
+            register_access_check("after rgmii_rx_clk returned");
+            register_host.answer_clocks = saved_clocks;
+        end
+    endtask
+
+    task rx_clock_stop_run;
+        begin
+            fork
+                play_case_once;
+                begin
+                    wait (case_index >= 3);
+                    rx_clock_stop_reset;
+                end
+            join
+            wait_outputs_of_last_case_event;
+            play_case_once;
+        end
+    endtask
+
     // MAIN
     real    finish_time;
     integer index;
@@ -2522,7 +2721,7 @@ module tb_top;
         #1;
         if (scenario != "case" && scenario != "loopback" && scenario != "domain_resets"
             && scenario != "spy_trigger" && scenario != "host_faults" && scenario != "resync_walk"
-            && scenario != "settings_kept") begin
+            && scenario != "settings_kept" && scenario != "rx_clock_stop") begin
             $fatal(1, "unknown scenario %0s", scenario);
         end
         if (!loopback) begin
@@ -2541,6 +2740,8 @@ module tb_top;
             $fatal(1, "%0s: a case with table writes between events cannot be played twice", case_path);
 
         wait_host_clock;
+        if (phy_clock_at_reset)
+            phy_power_up_check;
         if (!selftest)
             register_write(`TB_READ_DELAY, plusarg_or("rx_read_delay", 3));
         if (!selftest && timing.orbit_length != 3564)
@@ -2592,8 +2793,11 @@ module tb_top;
                 resync_walk_run;
             if (scenario == "settings_kept")
                 settings_kept_run;
+            if (scenario == "rx_clock_stop")
+                rx_clock_stop_run;
             for (index = 0; index < repeats && scenario != "spy_trigger" && scenario != "host_faults"
-                 && scenario != "resync_walk" && scenario != "settings_kept"; index = index + 1) begin
+                 && scenario != "resync_walk" && scenario != "settings_kept" && scenario != "rx_clock_stop";
+                 index = index + 1) begin
                 if (loss_after >= 0 && index == 0) begin
                     fork
                         play_case_once;
