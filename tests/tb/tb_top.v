@@ -3059,6 +3059,9 @@ module tb_top;
             slot_error_allowed_mask = 5'd0;
             play_without_resync;
             play_without_resync;
+        end
+    endtask
+
     // RECEIVE STORE
     // Frames the clk_host reader takes from the receive store and frames the
     // receive MAC drops, counted over the whole run.
