@@ -3,7 +3,7 @@ module crossing_counter (
     input  wire        clk_bx,
     input  wire        bx_reset,             // asserted at clock loss, released on clk_bx
     input  wire        bx_counter_reset,
-    input  wire [11:0] orbit_length,         // clk_host, quasi-static
+    input  wire [11:0] orbit_last,           // from the settings crossing, changes at a clk_bx edge
     output reg  [11:0] crossing_count,
     output reg         bx_toggle,
     output reg         counter_reset_seen
@@ -21,21 +21,6 @@ module crossing_counter (
         counter_reset_pin    <= bx_counter_reset;
         counter_reset_sample <= counter_reset_pin;
     end
-
-    // ORBIT LENGTH
-    wire [11:0] orbit_setting;
-    reg  [11:0] orbit_last;
-
-    level_synchronizer #(
-        .WIDTH (12)
-    ) orbit_sync (
-        .clock (clk_bx),
-        .in    (orbit_length),
-        .out   (orbit_setting)
-    );
-
-    always @(posedge clk_bx)
-        orbit_last <= orbit_setting - 12'd1;
 
     // COUNT
     always @(posedge clk_bx or posedge bx_reset)

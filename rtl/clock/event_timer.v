@@ -5,15 +5,15 @@ module event_timer (
     input  wire        clk80,
     input  wire        clk80_reset,
 
-    // CROSSING COUNTER (clk_bx)
+    // CROSSING COUNTER AND SETTINGS (clk_bx)
     input  wire        bx_toggle,
     input  wire [11:0] crossing_count,
     input  wire        counter_reset_seen,
+    input  wire [11:0] bx_orbit_last,
+    input  wire [11:0] bx_delay_before,
 
-    // CONFIGURATION (clk_host, quasi-static)
+    // REFERENCE SELECT (clk_host)
     input  wire        use_local,
-    input  wire [11:0] orbit_length,
-    input  wire [11:0] rx_read_delay,
 
     // EVENT SCHEDULE (clk120)
     output reg  [5:0]  event_phase,
@@ -34,26 +34,14 @@ module event_timer (
     output wire        window_broken         // clk120 strobe in phase 125 of an event to send idle
 );
 
-    // SETTINGS
-    wire        local_setting;
-    wire [11:0] orbit_setting;
-    wire [11:0] delay_setting;
+    // REFERENCE SELECT
+    wire local_setting;
 
-    level_synchronizer #(
-        .WIDTH (25)
-    ) settings (
+    level_synchronizer local_sync (
         .clock (clk120),
-        .in    ({use_local, orbit_length, rx_read_delay}),
-        .out   ({local_setting, orbit_setting, delay_setting})
+        .in    (use_local),
+        .out   (local_setting)
     );
-
-    reg [11:0] orbit_last;
-    reg [11:0] delay_before;             // crossing ahead of the first event of an orbit
-
-    always @(posedge clk120) begin
-        orbit_last   <= orbit_setting - 12'd1;
-        delay_before <= (delay_setting == 12'd0 ? orbit_setting : delay_setting) - 12'd1;
-    end
 
     // CROSSING PHASE
     // bx_toggle flips at every clk_bx edge. The first clk120 edge that sees
@@ -87,14 +75,20 @@ module event_timer (
         end
 
     // COUNT CAPTURE AT PHASE 2
+    // The settings come from clk_bx with the count, so the timer counts
+    // every crossing with the orbit that the crossing counter used.
     reg [11:0] count_sample;
     reg        seen_sample;
+    reg [11:0] orbit_last;
+    reg [11:0] delay_before;             // crossing ahead of the first event of an orbit
     reg        fresh;
 
     always @(posedge clk120) begin
         if (toggle_change) begin
             count_sample <= crossing_count;
             seen_sample  <= counter_reset_seen;
+            orbit_last   <= bx_orbit_last;
+            delay_before <= bx_delay_before;
         end
         fresh <= !clk120_reset && toggle_change && !phase_fault;
     end
@@ -136,6 +130,93 @@ module event_timer (
             end
         end
 
+    // PHASE RECOVERY
+    // After a reset, a lock or a lost crossing phase the event phase runs
+    // free from 0. The first count taken then gives the phase and number of
+    // the event three crossings on, which are loaded at the crossing end
+    // ahead of it, nine clocks after the count. That is before the free
+    // phase reaches 17, where the formatter would start a frame off the grid
+    // that the TX FIFOs kept. The events stay void up to the orbit start.
+    reg        phase_known;              // event phase follows the crossing count
+    reg  [8:1] recover_step;             // one-hot, clocks since the count was taken
+    reg [13:0] recover_offset;           // crossing three on, from the first crossing of event 0
+    reg [11:0] orbit_size;
+    reg [11:0] recover_wrapped;          // the same within the orbit
+    reg [11:0] recover_rest;
+    reg [11:0] divisor_one;              // 18, 36 and 54 times a power of 4
+    reg [11:0] divisor_two;
+    reg [11:0] divisor_three;
+    reg  [7:0] recover_number;
+    reg  [5:0] recover_phase;
+    reg  [5:0] recover_ahead;
+    reg  [1:0] recover_slot;
+    reg  [1:0] recover_previous;         // slot of the event before
+
+    wire recover_start = phase_found && crossing_phase == 2'd0 && board_synchronized
+                         && !phase_known && recover_step == 8'd0;
+    wire recover_load  = recover_step[8] && crossing_end;
+
+    wire [12:0] less_one   = {1'b0, recover_rest} - {1'b0, divisor_one};
+    wire [12:0] less_two   = {1'b0, recover_rest} - {1'b0, divisor_two};
+    wire [12:0] less_three = {1'b0, recover_rest} - {1'b0, divisor_three};
+    wire  [1:0] digit      = !less_three[12] ? 2'd3 : !less_two[12] ? 2'd2 : !less_one[12] ? 2'd1 : 2'd0;
+
+    function automatic [1:0] modulo_three;
+        input [7:0] number;
+        integer step;
+        reg [2:0] rest;
+        begin
+            rest = 3'd0;
+            for (step = 7; step >= 0; step = step - 1) begin
+                rest = {rest[1:0], number[step]};
+                if (rest >= 3'd3)
+                    rest = rest - 3'd3;
+            end
+            modulo_three = rest[1:0];
+        end
+    endfunction
+
+    always @(posedge clk120) begin
+        recover_offset <= {2'd0, crossing} + 14'd2 - {2'd0, delay_before};
+        orbit_size <= orbit_last + 12'd1;
+        recover_wrapped <= recover_offset[13] ? recover_offset[11:0] + orbit_size
+                         : recover_offset > {2'd0, orbit_last} ? recover_offset[11:0] - orbit_size
+                         : recover_offset[11:0];
+
+        if (clk120_reset || !phase_found || !board_synchronized || resync || phase_known)
+            recover_step <= 8'd0;
+        else
+            recover_step <= {recover_step[7:1], recover_start};
+
+        // Two quotient bits per clock over 18
+        if (recover_step[2]) begin
+            recover_rest   <= recover_wrapped;
+            recover_number <= 8'd0;
+            divisor_one    <= 12'd1152;
+            divisor_two    <= 12'd2304;
+            divisor_three  <= 12'd3456;
+        end else if (recover_step[6:3] != 4'd0) begin
+            recover_rest   <= digit == 2'd3 ? less_three[11:0] : digit == 2'd2 ? less_two[11:0]
+                            : digit == 2'd1 ? less_one[11:0] : recover_rest;
+            recover_number <= {recover_number[5:0], digit};
+            divisor_one    <= {2'd0, divisor_one[11:2]};
+            divisor_two    <= {2'd0, divisor_two[11:2]};
+            divisor_three  <= {2'd0, divisor_three[11:2]};
+        end
+
+        if (recover_step[7]) begin
+            recover_phase    <= {recover_rest[4:0], 1'b0} + {1'b0, recover_rest[4:0]};
+            recover_ahead    <= {recover_rest[4:0], 1'b0} + {1'b0, recover_rest[4:0]} + 6'd1;
+            recover_slot     <= modulo_three(recover_number);
+            recover_previous <= modulo_three(recover_number + 8'd2);
+        end
+
+        if (clk120_reset || !phase_found)
+            phase_known <= 1'b0;
+        else if (recover_load)
+            phase_known <= 1'b1;
+    end
+
     // EVENT SCHEDULE
     reg  [1:0] event_slot;               // event number mod 3
     reg        previous_parity;
@@ -143,6 +224,11 @@ module event_timer (
 
     wire event_end   = event_phase == 6'd53;
     wire event_begin = orbit_start || event_end;
+
+    // The recovered values come from registers, so only the select of the
+    // event phase waits for the orbit start.
+    wire [5:0] first_phase = recover_load ? recover_phase : 6'd0;
+    wire [5:0] first_ahead = recover_load ? recover_ahead : 6'd1;
 
     always @(posedge clk120)
         if (clk120_reset) begin
@@ -154,17 +240,26 @@ module event_timer (
             previous_parity <= 1'b0;
             previous_slot   <= 2'd0;
         end else begin
-            if (event_begin) begin
-                event_phase     <= 6'd0;
-                event_phase_ahead <= 6'd1;
+            if (recover_load) begin
+                previous_parity <= !recover_number[0];
+                previous_slot   <= recover_previous;
+            end else if (event_begin) begin
                 previous_parity <= event_number[0];
                 previous_slot   <= event_slot;
+            end
+
+            if (event_begin || recover_load) begin
+                event_phase     <= first_phase;
+                event_phase_ahead <= first_ahead;
             end else begin
                 event_phase <= event_phase + 6'd1;
                 event_phase_ahead <= event_phase == 6'd52 ? 6'd0 : event_phase + 6'd2;
             end
 
-            if (orbit_start) begin
+            if (recover_load) begin
+                event_number <= recover_number;
+                event_slot   <= recover_slot;
+            end else if (orbit_start) begin
                 event_number <= 8'd0;
                 event_slot   <= 2'd0;
             end else if (event_end) begin

@@ -22,10 +22,12 @@ module format_tx_fifo (
     // IDLE FRAMES
     // From the first clock after reset120 rises, the FIFO writes its own
     // words in place of the framer's: an idle frame at every word 0 of the
-    // link's frame grid while reset120 is asserted, and zero words outside
-    // those frames. After the release the idle frame in progress is
-    // finished and zero words follow up to the framer's next frame start,
-    // so frames stay whole on the pins.
+    // link's frame grid that follows a clock of reset120, and zero words
+    // outside those frames. The framer needs about 20 clocks after the
+    // release for its first frame, so the word 0 after the release still
+    // opens an idle frame unless the framer starts one there. A framer start
+    // on a word 0 is always taken, and one inside an idle frame is passed
+    // over, so frames stay whole on the pins.
     localparam [15:0] MARKER      = 16'hC5A3;
     localparam [15:0] IDLE_SECOND = 16'h0080;
     localparam [15:0] IDLE_CRC    = 16'h53A2;
@@ -38,6 +40,7 @@ module format_tx_fifo (
     reg [5:0]  word_count = 6'd0;       // frame word written in the last clock
     reg        own_words = 1'b1;        // write own words, not the framer's
     reg        idle_open = 1'b0;        // this clock writes a word of an own idle frame
+    reg        idle_again = 1'b0;       // reset120 was seen since the last word 53
     reg [16:0] idle_entry = 17'd0;      // own entry for this clock, {start, word}
 
     // WRITE SIDE
@@ -54,14 +57,16 @@ module format_tx_fifo (
     // The own entry is set a clock ahead, so the count is one word behind it
     always @(posedge clk120) begin : write_side
         reg       take_framer;
+        reg       taken_now;
         reg [5:0] count_now;
         reg       frame_end;
         reg       open_ahead;
 
-        take_framer = !own_words || (word_start && !idle_open && !reset120);
+        take_framer = !own_words || (word_start && !reset120 && (!idle_open || word_count == 6'd53));
+        taken_now = own_words && take_framer;
         count_now = take_framer && word_start ? 6'd0 : word_count == 6'd53 ? 6'd0 : word_count + 6'd1;
         frame_end = count_now == 6'd53;
-        open_ahead = (reset120 && frame_end) || (idle_open && !frame_end);
+        open_ahead = !taken_now && (((reset120 || idle_again) && frame_end) || (idle_open && !frame_end));
 
         entries[write_pointer] <= take_framer ? {word_start, word} : idle_entry;
         write_pointer <= write_pointer + 4'd1;
@@ -71,6 +76,7 @@ module format_tx_fifo (
         word_count <= count_now;
         own_words <= reset120 || (own_words && !take_framer);
         idle_open <= open_ahead;
+        idle_again <= reset120 || (idle_again && !frame_end && !taken_now);
         if (open_ahead && frame_end)
             idle_entry <= {1'b1, MARKER};
         else if (open_ahead && count_now == 6'd0)

@@ -168,11 +168,22 @@ module tcs_top #(
     wire [5:0]  window_clock;
     wire [1:0]  window_slot;
 
+    wire [11:0] bx_orbit_last, bx_delay_before;
+
+    settings_crossing settings (
+        .clk_host      (clk_host),
+        .orbit_length  (orbit_length),
+        .rx_read_delay (rx_read_delay),
+        .clk_bx        (clk_bx),
+        .orbit_last    (bx_orbit_last),
+        .delay_before  (bx_delay_before)
+    );
+
     crossing_counter crossings (
         .clk_bx             (clk_bx),
         .bx_reset           (bx_reset),
         .bx_counter_reset   (bx_counter_reset),
-        .orbit_length       (orbit_length),
+        .orbit_last         (bx_orbit_last),
         .crossing_count     (crossing_count),
         .bx_toggle          (bx_toggle),
         .counter_reset_seen (counter_reset_seen)
@@ -200,9 +211,9 @@ module tcs_top #(
         .bx_toggle          (bx_toggle),
         .crossing_count     (crossing_count),
         .counter_reset_seen (counter_reset_seen),
+        .bx_orbit_last      (bx_orbit_last),
+        .bx_delay_before    (bx_delay_before),
         .use_local          (use_local),
-        .orbit_length       (orbit_length),
-        .rx_read_delay      (rx_read_delay),
         .event_phase        (event_phase),
         .event_phase_ahead  (event_phase_ahead),
         .event_number       (event_number),

@@ -16,6 +16,8 @@ CASES = [
     "reset_order",
     "loss_during_relock",
     "counter_reset_return",
+    "reset120_grid",
+    "orbit_change",
 ]
 
 OPEN_CASES = []
@@ -106,6 +108,11 @@ SELFTESTS = [
     ("restart_time", "power_up", ["+plant=restart_time"], "SEQUENCE", r"gearing restart took"),
     ("return_window", "power_up", ["+plant=return_window"], "RETURN", r"references moved back"),
     ("sequences_short_by_name", "power_up", ["+plant=sequences_short"], "GUARD", r"sequences closed"),
+    ("grid", "reset120_grid", ["+plant=grid"], "COUNTER", r"reaches phase 17"),
+    ("grid_short", "reset120_grid", ["+plant=grid_short"], "GUARD", r"events judged on the grid"),
+    ("orbit_settled", "orbit_change", ["+plant=orbit_settled"], "GUARD", r"orbit of 216"),
+    ("orbit_resyncs", "orbit_change", ["+plant=orbit_resyncs"], "COUNTER", r"re-synchronizations after an orbit"),
+    ("orbit_synchronized", "orbit_change", ["+plant=orbit_synchronized"], "GUARD", r"after the orbit length change"),
 ]
 
 ICARUS_ONLY = {"status_unknown"}
@@ -116,7 +123,7 @@ IO = unit_runner.ROOT / "rtl" / "io"
 BENCH = types.SimpleNamespace(
     unit="Clock and reset", module="clock_reset", top="tb_clock", here=pathlib.Path(__file__).resolve().parent,
     rtl="clock", design=["clock_reset.v", "reset_synchronizer.v", "level_synchronizer.v", "sclk_phase_check.v",
-                         "crossing_counter.v", "event_timer.v", "window_timer.v"],
+                         "settings_crossing.v", "crossing_counter.v", "event_timer.v", "window_timer.v"],
     models=[IO / "reference_switch.v", IO / "pll_main.v", MODELS / "EHXPLLL.v", MODELS / "ECLKSYNCB.v"],
     include_dirs=[MODELS], verilator_options=["-Wno-ZERODLY"], includes=["tb_clock_cases.svh"], build="tbclock", seed=1,
     cases=CASES, open_cases=OPEN_CASES, selftests=SELFTESTS, icarus_only=ICARUS_ONLY)

@@ -237,13 +237,25 @@ module tb_clock;
     wire        bx_toggle, counter_reset_seen;
     wire [5:0]  event_phase;
     wire [7:0]  event_number;
-    wire        event_valid, phase_found, board_synchronized, window_found;
+    wire        event_valid, phase_found, board_synchronized, window_found, resync;
+
+    wire [11:0] bx_orbit_last, bx_delay_before;
+    reg  [11:0] orbit_length = ORBIT;           // changed on clk_host falling edges only
+
+    settings_crossing settings (
+        .clk_host      (clk_host),
+        .orbit_length  (orbit_length),
+        .rx_read_delay (12'd0),
+        .clk_bx        (clk_bx),
+        .orbit_last    (bx_orbit_last),
+        .delay_before  (bx_delay_before)
+    );
 
     crossing_counter crossings (
         .clk_bx             (clk_bx),
         .bx_reset           (bx_reset),
         .bx_counter_reset   (bx_counter_reset),
-        .orbit_length       (ORBIT),
+        .orbit_last         (bx_orbit_last),
         .crossing_count     (crossing_count),
         .bx_toggle          (bx_toggle),
         .counter_reset_seen (counter_reset_seen)
@@ -258,14 +270,14 @@ module tb_clock;
         .bx_toggle          (bx_toggle),
         .crossing_count     (crossing_count),
         .counter_reset_seen (counter_reset_seen),
+        .bx_orbit_last      (bx_orbit_last),
+        .bx_delay_before    (bx_delay_before),
         .use_local          (use_local),
-        .orbit_length       (ORBIT),
-        .rx_read_delay      (12'd0),
         .event_phase        (event_phase),
         .event_phase_ahead  (),
         .event_number       (event_number),
         .event_valid        (event_valid),
-        .resync             (),
+        .resync             (resync),
         .resync_toggle      (),
         .phase_found        (phase_found),
         .board_synchronized (board_synchronized),
@@ -883,6 +895,38 @@ module tb_clock;
         end
     end
 
+    // EVENT GRID
+    // Once the reference is taken, every event that reaches phase 17, where
+    // the formatter forms frame word 0, must lie on the grid of the valid
+    // events, valid or not, so a clk120 reset cannot move the output frames.
+    reg     grid_judging = 1'b0;
+    integer grid_checks;
+    integer resyncs;
+
+    always @(posedge clk120) begin : grid
+        real elapsed, latency;
+        reg [8*200-1:0] text;
+        #1;
+        if (grid_judging && reference_taken && event_phase == 6'd17 && !clk120_reset) begin
+            elapsed = $realtime - 1.0 - 17.0 * BX_PERIOD / 3.0 - counter_reset_time;
+            latency = elapsed - 18.0 * BX_PERIOD * event_number;
+            while (latency > ORBIT * BX_PERIOD / 2.0)
+                latency = latency - ORBIT * BX_PERIOD;
+            while (latency < -(ORBIT * BX_PERIOD / 2.0))
+                latency = latency + ORBIT * BX_PERIOD;
+            grid_checks = grid_checks + 1;
+            if ((latency > reference_latency + 100.0 || latency < reference_latency - 100.0) ^ planted("grid")) begin
+                $sformat(text, "event %0d (valid %0d) reaches phase 17 %0.3f ns from its grid", event_number,
+                         event_valid, (latency - reference_latency) / 1000.0);
+                fail("COUNTER", text);
+            end
+        end
+    end
+
+    always @(posedge clk120)
+        if (resync)
+            resyncs = resyncs + 1;
+
     // Held from 5 ns before the sampling edge to the falling edge after it.
     task automatic counter_reset_at_next_edge;
         begin
@@ -1042,6 +1086,7 @@ module tb_clock;
         switch_checks = 0; relocks_due = 0; relocks_seen = 0;
         status_checks = 0; steady_checks = 0; counter_checks = 0;
         counter_reported = 0; reference_taken = 1'b0; reference_latency = 0.0; counter_reset_time = 0.0;
+        grid_checks = 0; resyncs = 0;
         longest_retries = 0;
         longest_restart = 0.0;
         loss_strobes = 0; return_strobes = 0; unlock_strobes = 0; unlock_episodes = 0; unlock_falls = 0;

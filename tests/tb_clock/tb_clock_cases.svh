@@ -47,6 +47,8 @@ endtask
 task automatic run_case;
     reg [8*200-1:0] text;
     integer losses_before;
+    integer checks_before;
+    integer step;
     begin
         planned_sequences = 2;
         planned_counter_checks = 0;
@@ -215,6 +217,58 @@ task automatic run_case;
             wait_counted(20, 130.0);
             planned_counter_checks = 60;
             planned_sequences = 6;
+        end else if (case_name == "reset120_grid") begin
+            wait_steady(150.0);
+            counter_judging = 1'b1;
+            counter_reset_at_next_edge;
+            wait_counted(20, 120.0);
+            grid_judging = 1'b1;
+
+            // The release moves by one clk_host clock each time, which
+            // walks it over the crossing phases and the event phases.
+            for (step = 0; step < 9; step = step + 1) begin
+                @(negedge clk_host);
+                soft_reset = 4'b0001;
+                wait_us(3.0);
+                repeat (step) @(negedge clk_host);
+                soft_reset = 4'b0000;
+                checks_before = grid_checks;
+                wait_us(3.0);
+                if ((grid_checks - checks_before < 6) ^ planted("grid_short")) begin
+                    $sformat(text, "%0d events judged on the grid in 3 us after the clk120 reset", grid_checks - checks_before);
+                    fail("GUARD", text);
+                end
+            end
+            wait_counted(20, 120.0);
+            planned_counter_checks = 40;
+        end else if (case_name == "orbit_change") begin
+            // An orbit of 216 with a counter reset at every wrap, then 108
+            // written while the count lies between 108 and 215
+            @(negedge clk_host);
+            orbit_length = 12'd216;
+            wait_steady(150.0);
+            fork
+                forever begin
+                    counter_reset_at_next_edge;
+                    repeat (215) @(posedge clk_bx);
+                end
+            join_none
+            wait_us(30.0);
+            if ((!board_synchronized || resyncs != 0) ^ planted("orbit_settled"))
+                fail("GUARD", "board not synchronized on an orbit of 216 without re-synchronizations");
+            wait (crossing_count == 12'd173);
+            @(negedge clk_host);
+            orbit_length = 12'd108;
+            wait_us(10.0);
+            $display("NOTE %0d re-synchronizations after the orbit length changed from 216 to 108", resyncs);
+            if ((resyncs > 1) ^ planted("orbit_resyncs")) begin
+                $sformat(text, "%0d re-synchronizations after an orbit length change, at most 1 allowed", resyncs);
+                fail("COUNTER", text);
+            end
+            if ((!board_synchronized || !event_valid) ^ planted("orbit_synchronized"))
+                fail("GUARD", "board not synchronized with valid events 10 us after the orbit length change");
+            disable fork;
+            bx_counter_reset = 1'b0;
         end else begin
             fail("GUARD", "no such case");
             planned_sequences = 0;

@@ -1020,16 +1020,17 @@ module tb_core;
     // with the stream of the reset plan. Up to the assertion they are the
     // framer's words. From the clock after it the FIFO sends its own words on
     // the grid of the framer's last frame, an idle frame from every word 0
-    // and zero words before the first. After the release the idle frame in
-    // progress is finished and zero words follow up to a framer frame start,
-    // from which the framer's words are sent again. The FIFO may see the
-    // reset through one more flop of its own, so either delay is accepted.
+    // that follows a clock in reset, and zero words outside them. The framer's
+    // words are sent again from its first frame start after the release that
+    // falls on a word 0 or outside an idle frame. The FIFO may see the reset
+    // through one more flop of its own, so either delay is accepted.
     localparam integer TX_HISTORY = 8;
 
     reg [16:0] tx_expected [0:OUTPUT_LINKS-1][0:1][0:TX_HISTORY-1];
     integer    tx_word [0:OUTPUT_LINKS-1][0:1];      // grid word of the clock, -1 before the first frame
     reg        tx_own [0:OUTPUT_LINKS-1][0:1];
     reg        tx_idle [0:OUTPUT_LINKS-1][0:1];
+    reg        tx_again [0:OUTPUT_LINKS-1][0:1];     // reset seen since the last word 0
     integer    tx_misses [0:OUTPUT_LINKS-1][0:1];
     integer    tx_miss_clock [0:OUTPUT_LINKS-1][0:1];
     reg [16:0] tx_miss_seen [0:OUTPUT_LINKS-1][0:1];
@@ -1062,10 +1063,15 @@ module tb_core;
                 tx_word[link][delay] = (tx_word[link][delay] + 1) % FRAME_WORDS;
             if (!tx_own[link][delay] && earlier)
                 tx_own[link][delay] = 1'b1;
-            if (tx_own[link][delay] && tx_word[link][delay] == 0)
-                tx_idle[link][delay] = now;
-            if (tx_own[link][delay] && !tx_idle[link][delay] && !now && start)
+            if (tx_own[link][delay] && tx_word[link][delay] == 0) begin
+                tx_idle[link][delay] = now || tx_again[link][delay];
+                tx_again[link][delay] = now;
+            end else
+                tx_again[link][delay] = tx_again[link][delay] || now;
+            if (tx_own[link][delay] && (!tx_idle[link][delay] || tx_word[link][delay] == 0) && !now && start) begin
                 tx_own[link][delay] = 1'b0;
+                tx_again[link][delay] = 1'b0;
+            end
 
             if (!tx_own[link][delay]) begin
                 tx_expected[link][delay][clock % TX_HISTORY] = {start, frame_out[16*link +: 16]};
@@ -1382,6 +1388,7 @@ module tb_core;
                 tx_word[link][index] = -1;
                 tx_own[link][index] = 1'b0;
                 tx_idle[link][index] = 1'b0;
+                tx_again[link][index] = 1'b0;
                 tx_misses[link][index] = 0;
             end
             tx_idle_frames[link] = 0;
