@@ -38,6 +38,7 @@ module format_tx_fifo (
     // can still be unknown at a clock edge at time zero and the counter has
     // no reset to clear it.
     reg [5:0]  word_count = 6'd0;       // frame word written in the last clock
+    reg        word_last = 1'b0;        // that word was word 53
     reg        own_words = 1'b1;        // write own words, not the framer's
     reg        idle_open = 1'b0;        // this clock writes a word of an own idle frame
     reg        idle_again = 1'b0;       // reset120 was seen since the last word 53
@@ -57,16 +58,14 @@ module format_tx_fifo (
     // The own entry is set a clock ahead, so the count is one word behind it
     always @(posedge clk120) begin : write_side
         reg       take_framer;
-        reg       taken_now;
         reg [5:0] count_now;
         reg       frame_end;
         reg       open_ahead;
 
-        take_framer = !own_words || (word_start && !reset120 && (!idle_open || word_count == 6'd53));
-        taken_now = own_words && take_framer;
-        count_now = take_framer && word_start ? 6'd0 : word_count == 6'd53 ? 6'd0 : word_count + 6'd1;
+        take_framer = !own_words || (word_start && !reset120 && (!idle_open || word_last));
+        count_now = take_framer && word_start ? 6'd0 : word_last ? 6'd0 : word_count + 6'd1;
         frame_end = count_now == 6'd53;
-        open_ahead = !taken_now && (((reset120 || idle_again) && frame_end) || (idle_open && !frame_end));
+        open_ahead = ((reset120 || idle_again) && frame_end) || (idle_open && own_words && !frame_end);
 
         entries[write_pointer] <= take_framer ? {word_start, word} : idle_entry;
         write_pointer <= write_pointer + 4'd1;
@@ -74,9 +73,10 @@ module format_tx_fifo (
             wrap_toggle <= !wrap_toggle;
 
         word_count <= count_now;
+        word_last <= frame_end;
         own_words <= reset120 || (own_words && !take_framer);
         idle_open <= open_ahead;
-        idle_again <= reset120 || (idle_again && !frame_end && !taken_now);
+        idle_again <= reset120 || (idle_again && own_words && !frame_end);
         if (open_ahead && frame_end)
             idle_entry <= {1'b1, MARKER};
         else if (open_ahead && count_now == 6'd0)
