@@ -659,11 +659,14 @@ design.
    * - ``clk120`` soft reset alone
      - Each output link keeps its frame grid. From the clock after the
        assertion it sends idle frames, with zero words from the cut frame up
-       to the first of them. After the release the idle frame in progress is
-       finished and zero words follow up to the framer's next frame start (0
-       to 53 words). A framer frame that starts inside that idle frame is
-       not sent, although the output spy may hold it. Such a frame is always
-       idle.
+       to the first of them. While the board is synchronized the link goes on
+       sending idle frames on the same grid after the release, without a gap,
+       and valid events follow from the next orbit start. Without a crossing
+       count the framers' grid is free, so after the idle frame that follows
+       the release zero words follow up to the framer's next frame start (0
+       to 53 words). A framer frame that starts inside an idle frame of the
+       link is then not sent, although the output spy may hold it. Such a
+       frame is always idle.
    * - ``bx_counter_reset`` at the counter's wrap while synchronized
      - Ignored and not counted.
    * - ``bx_counter_reset`` away from the wrap while synchronized
@@ -681,7 +684,11 @@ design.
      - Taken by the crossing counter, so the board synchronizes from it after
        the relock without a count in ``resyncs``.
    * - ``rx_read_delay`` or ``orbit_length`` written while synchronized
-     - The event grid moves when the crossing count next meets the new
-       setting. Events in flight are then sent idle. Until then events can
-       carry numbers the links do not send, which gives link errors, and an
-       ``orbit_length`` change can count one re-synchronization.
+     - Both settings reach the crossing counter and the event timer as one
+       word, in the same crossing, a few crossings after the write or after
+       ``clk_bx`` returns if it is stopped. The event grid moves when the
+       crossing count next meets the new setting. Events in flight are then
+       sent idle. Until then events can carry numbers the links do not send,
+       which gives link errors, and an ``orbit_length`` change can count one
+       re-synchronization, at the timing system's next counter reset on the
+       old orbit.

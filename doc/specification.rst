@@ -249,6 +249,18 @@ next events, so several events are in flight at once. Every unit holds its
 per-event state in two or three sets keyed by the event parity or the event
 number modulo 3.
 
+The event timer counts the crossings itself and checks its count against the
+one taken at every crossing. Normally the phase runs on and event 0 starts at
+the orbit start. After a ``clk120`` reset, a lock or a lost crossing phase the
+phase runs free from 0 until a count is taken. The timer then works out the
+phase and number of the event three crossings on and loads them at the
+crossing end before it, nine clocks after the count. After a reset the loaded
+phase is in effect at most 13 clocks after the release, while the free phase
+is still below 17, so the framers never start a frame off the grid that the
+count gives. The events stay void up to the next orbit start. A counter reset
+away from the wrap or a new setting moves the grid only at the next orbit
+start.
+
 A write listed in a ``clk120`` phase lands at the edge that ends it, so the
 merge's last lane write (phase 60) lands at the edge that starts phase 61. A
 half phase is a ``clk80`` edge that ``clk120`` does not share, and a ``clk80``
@@ -643,8 +655,8 @@ and the new counts reach ``clk80`` at the edge that starts window clock 0.
 =============================  ====================  =====================================================  =================
 From, to                       Signals               Method                                                 Bound
 =============================  ====================  =====================================================  =================
-clk_bx to clk120               crossing count        launched at the clk_bx edge, captured at clk120 phase  7.0 ns
-                                                     2 (16.67 ns later, 8.33 ns before the next change)
+clk_bx to clk120               crossing count,       launched at the clk_bx edge, captured at clk120 phase  7.0 ns
+                               orbit and delay copy  2 (16.67 ns later, 8.33 ns before the next change)
 clk120 to clk80                crossing toggle,      launched at clk120 phase 2, toggle taken at the first  2.8 ns, unchecked
                                window mark           clk80 edge (4.17 ns later), mark from the second
                                                      (16.67 ns later)
@@ -660,6 +672,8 @@ clk80 to clk120                window found          two-flop synchronizer (see 
 side SCLK to clk120            elastic FIFO          mesochronous, read 2 or more clocks after write         7.0 ns
 clk120 to side SCLK            TX FIFO               mesochronous, read 2 clocks after write                7.0 ns
 clk120 to side SCLK            TX FIFO wrap toggle   captured on the falling SCLK edge, half a clock later  2.8 ns
+clk_host to clk_bx             orbit length, read    held copy, toggle handshake, loaded whole at a         none
+                               delay                 clk_bx edge
 clk_host to any PLL domain     configuration, reset  quasi-static, two-flop synchronizer, used at event     none
                                requests              boundaries only
 PLL domains to clk_host        status, counters,     two-flop synchronizers, toggles for strobes            none
@@ -670,6 +684,15 @@ register bridges               requests, answers     four-phase handshake, two-f
 clk_bx to clk_host             edge toggle           two-flop synchronizer (supervision)                    none
 rgmii_rx_clk to clk_host       receive FIFO          Gray-coded pointers                                    none
 =============================  ====================  =====================================================  =================
+
+The orbit length and the read delay reach ``clk_bx`` as one word. The
+``clk_host`` side keeps a copy, which it changes only after ``clk_bx`` has
+acknowledged the last one with a toggle, and ``clk_bx`` loads the orbit's last
+crossing and the crossing ahead of event 0 from it at one edge. The crossing
+counter wraps with that copy, and the event timer captures it together with
+the count at crossing phase 2, so both domains take a new setting at the same
+crossing and never use a value that was not written. A word sent while
+``clk_bx`` is stopped is loaded when the clock returns.
 
 The ``clk120`` crossing phase is found after every lock by sampling a
 ``clk_bx`` toggle: the first ``clk120`` edge that sees it change is phase 1.
@@ -807,12 +830,20 @@ A ``clk120`` reset keeps the frame grid on the output pins. Each TX FIFO
 counts the frame words it writes, restarting at every frame start of its
 framer, and the count runs on through the reset. From the clock after the
 assertion the FIFO writes its own words, an idle frame from every word 0 of
-the count and zero words before the first of them, so the frame cut by the
-assertion is not completed. After the release it finishes the idle frame in
-progress and sends zero words up to the framer's next frame start, as at a
-schedule jump (see `Output formatter`_). A framer frame that starts inside
-that idle frame is not sent. It is always idle, because after a ``clk120``
-reset no event is valid before the next orbit start.
+the count that follows a clock in reset and zero words before the first of
+them, so the frame cut by the assertion is not completed. The event timer
+takes up the grid of the crossing count before the framers start a frame (see
+`Event schedule`_), so the framers' frames after the release lie on the same
+grid. The first of them comes about 20 clocks after the release, which is why
+the word 0 after the release still opens an idle frame. The FIFO takes the
+framer's words again from the first frame start on a word 0, or outside an
+idle frame, and sends zero words up to it. While synchronized the link
+therefore sends idle frames on its grid without a gap up to the first valid
+event at the next orbit start. Without a crossing count (holdover, or no
+counter reset seen) the framers' grid is free, and a framer frame that starts
+inside an idle frame of the FIFO is not sent, which leaves a gap of 0 to 53
+words. Such a frame is always idle, because after a ``clk120`` reset no event
+is valid before the next orbit start.
 
 A ``clk80`` reset alone leaves ``clk120`` running, so events keep arriving
 while the banks clear their counts and stop inserting. Those events are sent
