@@ -151,7 +151,9 @@ awk '$1 == "lost" && $2 == 5 { cut = 1 } !(cut && $1 ~ /^(out|count|list)$/ && $
 # SINGLE-DOMAIN RESETS
 # Build A keeps window_found through a clk80 reset and reads the TX FIFOs
 # five clocks late. Build B finds the window only at a mark and lets a TX
-# FIFO take a framer frame that starts inside its own idle frame.
+# FIFO take a framer frame that starts inside its own idle frame. Build C
+# sends zero words in place of the idle frame at the first word 0 after a
+# clk120 release.
 settings_of() { awk -v name="$1" '$1 == name { $1 = ""; $2 = ""; print }' "$HERE/variants.txt"; }
 RESET80=$(settings_of reset80_phase24)
 JUMP120=$(settings_of reset120_jump)
@@ -164,7 +166,7 @@ mutate rtl/format/format_tx_fifo.v "$OUT/single_a/format_tx_fifo.v" \
 mutate rtl/clock/window_timer.v "$OUT/single_b/window_timer.v" \
     "window_found <= !phase_fault;" "window_found <= !phase_fault && mark_sample;"
 mutate rtl/format/format_tx_fifo.v "$OUT/single_b/format_tx_fifo.v" \
-    "take_framer = !own_words || (word_start && !idle_open && !reset120);" \
+    "take_framer = !own_words || (word_start && !reset120 && (!idle_open || word_last));" \
     "take_framer = !own_words || (word_start && !reset120);"
 TYPICAL_EXPECTED=$ROOT/build/tbcore/model/expected/typical.exp
 for build_name in single_a single_b; do
@@ -176,6 +178,11 @@ expect_text "$OUT/single_a.80.act" "error window_found not low at the first clk8
 expect_text "$OUT/single_a.120.act" "error TX FIFO delay of" "TX FIFO read late"
 expect_text "$OUT/single_b.80.act" "error window_found low in clk80 clock" "window found late"
 expect_text "$OUT/single_b.120.act" "error TX link 0 sends" "idle frame cut after a clk120 reset"
+mutate rtl/format/format_tx_fifo.v "$OUT/single_c/format_tx_fifo.v" \
+    "open_ahead = ((reset120 || idle_again) && frame_end)" "open_ahead = (reset120 && frame_end)"
+build "$OUT/single_c/verilator" "$OUT/single_c"/*.v
+"$OUT/single_c/verilator/Vtb_core" +stimulus="$OUT/typical" +actual="$OUT/single_c.120.act" $JUMP120 > /dev/null
+expect_text "$OUT/single_c.120.act" "error TX link 0 sends" "no idle frame after a clk120 release"
 
 # Cut frames on the comparison side, from a good clk80 run
 "$OUT/stock/Vtb_core" +stimulus="$OUT/typical" +actual="$OUT/reset80.act" $RESET80 > /dev/null
