@@ -113,6 +113,7 @@ SELFTESTS = [
     ("orbit_settled", "orbit_change", ["+plant=orbit_settled"], "GUARD", r"orbit of 216"),
     ("orbit_resyncs", "orbit_change", ["+plant=orbit_resyncs"], "COUNTER", r"re-synchronizations after an orbit"),
     ("orbit_synchronized", "orbit_change", ["+plant=orbit_synchronized"], "GUARD", r"after the orbit length change"),
+    ("orbit_stopped", "orbit_change", ["+plant=orbit_stopped"], "COUNTER", r"written while clk_bx was stopped"),
 ]
 
 ICARUS_ONLY = {"status_unknown"}

@@ -49,6 +49,7 @@ task automatic run_case;
     integer losses_before;
     integer checks_before;
     integer step;
+    integer counted_to;
     begin
         planned_sequences = 2;
         planned_counter_checks = 0;
@@ -269,6 +270,25 @@ task automatic run_case;
                 fail("GUARD", "board not synchronized with valid events 10 us after the orbit length change");
             disable fork;
             bx_counter_reset = 1'b0;
+
+            // 216 written while clk_bx is stopped must be in use after the return
+            stop_bx(5.0);
+            @(negedge clk_host);
+            orbit_length = 12'd216;
+            wait_us(2.0);
+            counted_to = 0;
+            return_bx;
+            repeat (300) begin
+                @(posedge clk_bx);
+                if (crossing_count > counted_to)
+                    counted_to = crossing_count;
+            end
+            if ((counted_to != 215) ^ planted("orbit_stopped")) begin
+                $sformat(text, "the crossing count reached %0d after an orbit of 216 was written while clk_bx was stopped",
+                         counted_to);
+                fail("COUNTER", text);
+            end
+            planned_sequences = 6;
         end else begin
             fail("GUARD", "no such case");
             planned_sequences = 0;
