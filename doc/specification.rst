@@ -1031,9 +1031,11 @@ be a later event. The orbit length must
 be a multiple of 108 crossings (3,564 is 33 times 108) so that the event
 parity and the block-RAM slot keep alternating across the orbit wrap.
 
-When the timer takes up a new schedule (after a reset, a lock, the first
-counter reset or a re-synchronization that moves the grid), phase 0 of the new
-schedule can follow any phase of the old one. A link receiver reads word 0 a
+After a reset, a lock or a lost crossing phase the timer loads the phase that
+the crossing count gives (see `Event schedule`_), which can follow any phase,
+and the events stay void up to the next orbit start. When the first counter
+reset or a re-synchronization moves the grid, phase 0 of the new schedule can
+follow any phase of the old one. A link receiver reads word 0 a
 clock ahead, so at such a jump it picks the FIFO half by the tag of word 1 and
 skips the marker check for that event. The first event of the new schedule is
 therefore read in full and can be valid.

@@ -78,10 +78,21 @@ module spy_control #(
         .out   (k_value)
     );
 
+    // The bits of a new K can leave the synchronizer up to two clocks apart,
+    // so K is taken only once three samples in a row agree, and a part-taken
+    // value is never used.
+    reg [6:0] k_previous;
+    reg [6:0] k_older;
+    reg [6:0] k_setting;
+
     always @(posedge clk120) begin
-        k_less_one   <= k_value - 7'd1;
-        k_less_two   <= k_value - 7'd2;
-        k_less_three <= k_value - 7'd3;
+        k_previous <= k_value;
+        k_older    <= k_previous;
+        if (k_value == k_previous && k_previous == k_older)
+            k_setting <= k_value;
+        k_less_one   <= k_setting - 7'd1;
+        k_less_two   <= k_setting - 7'd2;
+        k_less_three <= k_setting - 7'd3;
     end
 
     // BUS DECODE
