@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
+import contextlib
 import pathlib
+import re
 import sys
 import types
 
@@ -19,6 +21,9 @@ CASES = [
     "read_running",
     "rearm",
     "registers",
+    "k_split_immediate",
+    "k_split_error",
+    "k_split_truncation",
 ]
 
 # Runs on a question the specification leaves open. They are run with
@@ -82,6 +87,8 @@ SELFTESTS = [
     ("arm_zero", "registers", ["+plant=arm_zero"], "ARM", r"before the first arm"),
     ("empty_offsets", "registers", ["+plant=empty_offsets"], "REG", r"offset \w+ reads"),
     ("ring_8_ack", "registers", ["+plant=ring_8_ack"], "ACK", r"last word of ring 8"),
+    ("k_split_stop", "k_split_error", ["+plant=k_split_stop"], "STOP", r"K change -?\d+ clocks from the trigger"),
+    ("k_split_sides", "k_split_truncation", ["+plant=k_split_sides"], "GUARD", r"with the new one, want both"),
 ]
 
 # Verilator has two-state values, so a check for an unknown bit cannot
@@ -95,5 +102,91 @@ BENCH = types.SimpleNamespace(
     includes=["tb_spy_cases.svh"], build="tbspy", seed=1,
     cases=CASES, open_cases=OPEN_CASES, selftests=SELFTESTS, icarus_only=ICARUS_ONLY)
 
+# KNOWN MISSES
+# A listed case may fail under both simulators without failing the run, and
+# the run fails once it passes, so the list is kept up to date.
+KNOWN_MISSES = BENCH.here / "known_misses.txt"
+VERDICT = re.compile(r"^(PASS|FAIL) (\S+) \((icarus|verilator)\): ")
+
+
+def read_known():
+    known = {}
+    for number, line in enumerate(KNOWN_MISSES.read_text().splitlines(), 1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        parts = text.split(None, 1)
+        if len(parts) < 2:
+            raise ValueError(f"{KNOWN_MISSES.name} line {number}: no reason given")
+        if parts[0] not in CASES:
+            raise ValueError(f"{KNOWN_MISSES.name} line {number}: {parts[0]} is not a case")
+        known[parts[0]] = parts[1]
+    return known
+
+
+CLOSING = re.compile(r"^\d+ passed, \d+ failed$")
+
+
+# Passes the runner's output through and holds its closing line back, so
+# the notes on known misses come before it.
+class Tee:
+    def __init__(self, stream):
+        self.stream = stream
+        self.partial = ""
+        self.lines = []
+        self.closing = None
+
+    def write(self, text):
+        self.partial += text
+        *done, self.partial = self.partial.split("\n")
+        for line in done:
+            if CLOSING.match(line):
+                self.closing = line
+            else:
+                self.lines.append(line)
+                self.stream.write(line + "\n")
+        return len(text)
+
+    def flush(self):
+        self.stream.flush()
+
+
+def main():
+    if "--selftest" in sys.argv or "--open" in sys.argv:
+        return unit_runner.main(BENCH)
+    try:
+        known = read_known()
+    except (OSError, ValueError) as error:
+        print(f"FAIL setup: {error}")
+        print("0 passed, 1 failed")
+        return 1
+
+    tee = Tee(sys.stdout)
+    with contextlib.redirect_stdout(tee):
+        unit_runner.main(BENCH)
+    if tee.partial:
+        tee.write("\n")
+
+    # every failure must be a listed case, and every listed case run must fail
+    if tee.closing is None:
+        print("FAIL runner: no closing line")
+        return 1
+    passed, failed = (int(word) for word in re.findall(r"\d+", tee.closing))
+    verdicts = [(line, VERDICT.match(line)) for line in tee.lines if line.startswith(("PASS ", "FAIL "))]
+    unexpected = [line for line, match in verdicts
+                  if line.startswith("FAIL ") and not (match and match.group(2) in known)]
+    for line, match in verdicts:
+        if match and match.group(2) in known:
+            if line.startswith("PASS "):
+                unexpected.append(line)
+                passed -= 1
+                failed += 1
+                print(f"FAIL {match.group(2)} ({match.group(3)}): known miss now passes, update {KNOWN_MISSES.name}")
+            else:
+                print(f"known miss {match.group(2)} ({match.group(3)}): {known[match.group(2)]}")
+    print(f"{passed} passed, {failed} failed")
+    return 0 if not unexpected else 1
+
+
 if __name__ == "__main__":
-    sys.exit(unit_runner.main(BENCH))
+    sys.exit(main())

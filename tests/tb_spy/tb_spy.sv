@@ -59,6 +59,7 @@ module tb_spy;
     reg          frame_start = 1'b0;
     reg  [3:0]   frame_idle = 4'hF;
     reg  [6:0]   spy_k = 7'd48;
+    reg  [6:0]   k_input = 7'd48;             // spy_k as the spy control receives it
     reg          reg_request = 1'b0;
     reg          reg_write = 1'b0;
     reg  [15:0]  reg_address = 16'd0;
@@ -88,7 +89,7 @@ module tb_spy;
         .frame_word      (frame_word),
         .frame_start     (frame_start),
         .frame_idle      (frame_idle),
-        .spy_k           (spy_k),
+        .spy_k           (k_input),
         .reg_request     (reg_request),
         .reg_write       (reg_write),
         .reg_address     (reg_address),
@@ -321,12 +322,28 @@ module tb_spy;
         mix = xorshift(value ^ word ^ 32'h9E37_79B9);
     endfunction
 
+    // SPLIT K
+    // A new spy_k reaches the spy control in two groups of bits, the first
+    // group at split_clock and the rest split_skew clocks later.
+    integer   split_clock = -1;
+    integer   split_skew = 1;
+    reg [6:0] split_first = 7'd0;
+    reg [6:0] split_to = 7'd0;
+
     always @(posedge clk120) begin : drive
         integer k, p, j, w, l, o;
         reg [79:0] words;
         reg [63:0] frames;
         reg [4:0]  valid_words;
+        reg [6:0]  moved;
         clock = clock + 1;
+        moved = 7'd0;
+        if (split_clock >= 0 && clock >= split_clock)
+            moved = split_first;
+        if (split_clock >= 0 && clock >= split_clock + split_skew)
+            moved = 7'h7F;
+        k_input <= (spy_k & ~moved) | (split_to & moved);
+
         k = clock / EVENT_CLOCKS;
         p = clock % EVENT_CLOCKS;
         if (k < MAX_EVENTS) begin

@@ -6,6 +6,10 @@
 
 integer planned_captures;
 
+// K before and after the split change, every bit moves
+localparam [6:0] K_OLD = 7'd95;         // 1011111
+localparam [6:0] K_NEW = 7'd32;         // 0100000
+
 function automatic integer now_event(input integer ahead);
     now_event = clock / EVENT_CLOCKS + ahead;
 endfunction
@@ -139,6 +143,13 @@ task automatic plan_case;
             events = 30;
             spy_k = 3;
             plan_noise(2, events - 1);
+        end else if (case_name == "k_split_immediate" || case_name == "k_split_error"
+                     || case_name == "k_split_truncation") begin
+            events = MAX_EVENTS;
+            spy_k = K_OLD;
+            for (k = 2; k < events; k = k + 1)
+                plan_all_sources(k);
+            planned_captures = 0;
         end else begin
             fail("GUARD", "no such case");
             events = 10;
@@ -191,6 +202,83 @@ task automatic read_completed_slots(input integer first, input integer last);
                 fail("TAG", text);
             end
         end
+    end
+endtask
+
+// K change split in two groups of bits, the first group placed from 7
+// clocks before to the clock of the trigger, the second one or two clocks
+// after it. Every event has every trigger source, so the event after the
+// arm triggers and fire_phase is the phase of event T that fires it.
+task automatic run_k_split(input [2:0] condition, input integer fire_phase);
+    integer skew, offset, t, limit, runs, old_count, new_count;
+    reg [31:0] status, slots;
+    reg [7:0] stop_number;
+    reg [8*200-1:0] text;
+    begin
+        runs = 0;
+        old_count = 0;
+        new_count = 0;
+        for (skew = 1; skew <= 2; skew = skew + 1)
+            for (offset = -7; offset <= 0; offset = offset + 1) begin
+                spy_k = K_OLD;
+                arm(now_event(2), 16'h5000 + arms + 1, condition, 8'd0);
+                t = trigger_event(arm_event, arm_value);
+                if (t != arm_event) begin
+                    $sformat(text, "run %0d triggers on event %0d, the case plans %0d", runs, t, arm_event);
+                    fail("GUARD", text);
+                    t = arm_event;
+                end
+
+                // staggered change
+                split_skew = skew;
+                split_first = skew == 1 ? 7'b1100000 : 7'b0011111;
+                split_to = K_NEW;
+                if (clock >= EVENT_CLOCKS * t + fire_phase + offset) begin
+                    $sformat(text, "run %0d: clock %0d is past the planned K change", runs, clock);
+                    fail("GUARD", text);
+                end
+                split_clock = EVENT_CLOCKS * t + fire_phase + offset;
+                wait_clock(split_clock + skew);
+                spy_k = K_NEW;
+                split_clock = -1;
+
+                // stop
+                limit = EVENT_CLOCKS * (t + K_OLD + 3) + 60;
+                status = 32'd0;
+                while (clock < limit && !status[3]) begin
+                    wait_clock(clock + 200 < limit ? clock + 200 : limit);
+                    read_status(status, slots);
+                end
+                wait_clock(clock + 40);
+                read_status(status, slots);
+                rings_running = 1'b0;
+                if (!status[1] || status[15:8] != number_of(t)) begin
+                    $sformat(text, "run %0d: status %h, want triggered on event number %0d", runs, status,
+                             number_of(t));
+                    fail("TRIGGER", text);
+                end
+                stop_number = status[23:16];
+                if ((status[3:2] != 2'b11 || status[31:24] != stop_number
+                     || (stop_number != number_of(t + K_OLD) && stop_number != number_of(t + K_NEW)))
+                    ^ planted("k_split_stop")) begin
+                    $sformat(text, "run %0d (K change %0d clocks from the trigger, groups %0d apart): status %h, want both rings stopped on event number %0d (K %0d) or %0d (K %0d)",
+                             runs, offset, skew, status, number_of(t + K_OLD), K_OLD, number_of(t + K_NEW), K_NEW);
+                    fail("STOP", text);
+                end
+                if (stop_number == number_of(t + K_OLD))
+                    old_count = old_count + 1;
+                if (stop_number == number_of(t + K_NEW))
+                    new_count = new_count + 1;
+                runs = runs + 1;
+            end
+
+        // the runs must straddle the change
+        if ((old_count == 0 || new_count == 0) ^ planted("k_split_sides")) begin
+            $sformat(text, "%0d runs stopped with the old K and %0d with the new one, want both", old_count,
+                     new_count);
+            fail("GUARD", text);
+        end
+        $display("k split: %0d runs, %0d with K %0d, %0d with K %0d", runs, old_count, K_OLD, new_count, K_NEW);
     end
 endtask
 
@@ -335,6 +423,12 @@ task automatic run_case;
                 fail("ACK", "no acknowledge for the last word of ring 8");
             arm(now_event(2), 16'h0005, 3'd0, 8'd0);
             check_capture(SLOTS);
+        end else if (case_name == "k_split_immediate") begin
+            run_k_split(3'd0, 0);
+        end else if (case_name == "k_split_error") begin
+            run_k_split(3'd1, VERDICT_PHASE);
+        end else if (case_name == "k_split_truncation") begin
+            run_k_split(3'd2, FRAME_LAG);
         end
     end
 endtask
