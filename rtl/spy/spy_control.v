@@ -147,7 +147,7 @@ module spy_control #(
     wire [7:0] fired_number = fire_frame ? frame_number
                             : fire_previous ? previous_number : event_number;
     wire [6:0] fired_left   = fire_frame ? k_less_two
-                            : fire_previous ? k_less_one : k_value;
+                            : fire_previous ? k_less_one : k_setting;
     wire [6:0] ended_left   = fire_frame ? k_less_three
                             : fire_previous ? k_less_two : k_less_one;
     wire       input_stop   = event_end && counting && left == 7'd0;

@@ -134,6 +134,7 @@
 // MAC and the clk_host reader, as Gray codes, and the strobes that count the
 // frames each side drops or takes.
 `define TB_RX_COMMITTED   dut.host.committed_gray
+`define TB_RX_MAC_RESET   dut.host.receive_mac_reset
 `define TB_RX_RELEASED    dut.host.released_gray
 `define TB_RX_DROP_TOGGLE dut.host.drop_toggle
 `define TB_RX_TAKEN       dut.host.received_strobe

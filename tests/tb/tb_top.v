@@ -3130,13 +3130,18 @@ module tb_top;
         if (phy_clock_at_reset) begin
             #1;
             phy_oscillator.running = 1'b0;
-            if ($test$plusargs("plant_committed_start"))
+            // The plant also opens the reader's wait for the receive MAC's
+            // reset, which is what keeps the design from the stale count.
+            if ($test$plusargs("plant_committed_start")) begin
                 force `TB_RX_COMMITTED = 8'h1A;
+                force `TB_RX_MAC_RESET = 1'b0;
+            end
             wait (phy_reset_n === 1'b1);
             rx_taken_before_clock = rx_frames_taken;
             phy_oscillator.running = 1'b1;
             phy_clock_start_time = $realtime;
             release `TB_RX_COMMITTED;
+            release `TB_RX_MAC_RESET;
             $display("PHY receive clock started with phy_reset_n at %0.1f ns, %0d frames taken from the store before it",
                      $realtime / 1000.0, rx_taken_before_clock);
         end
