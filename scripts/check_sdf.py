@@ -566,7 +566,8 @@ def period_or_none(periods, name):
 # the pair's own bound is looser or absent. A rule that matches no capture
 # means the cell was renamed, so the check cannot run. A "skew" rule bounds
 # the spread of arrival over all its captures, and a "phase" rule names the
-# two samplers of an SCLK phase check and bounds the SCLK phase they accept.
+# SCLK and clk120 samplers of an SCLK phase check and bounds the SCLK phase
+# that the check accepts.
 PATH_KINDS = ("skew", "phase")
 
 
@@ -813,9 +814,11 @@ def main():
     # SCLK PHASE CHECK
     # A side's SCLK comes from a CLKDIVF behind the edge-clock buffers of a
     # main PLL, and the divider starts on either of two 240 MHz edges, half
-    # a clk120 period apart. The phase check accepts the start whose toggle
-    # reaches both samplers in the first half of the clk120 period. The
-    # phase of the side's PLL to the clk120 PLL is the difference of their
+    # a clk120 period apart. The phase check samples the SCLK toggle and a
+    # clk120 toggle on falling clk80 edges, a quarter clk120 period before
+    # and after a rising clk120 edge in turn, and accepts the start whose
+    # toggle lands between the same two falling edges as the clk120 toggle.
+    # The phase of the side's PLL to the clk80 PLL is the difference of their
     # reference routes.
     def divider_source(root):
         if clocks.kind(root) not in DIVIDER_TYPES:
@@ -868,33 +871,63 @@ def main():
         return spans
 
     def check_sclk_phase(rule, captures):
-        launch_roots = {capture[1] for capture in captures}
         capture_roots = {capture[2] for capture in captures}
         edges = {capture[3] for capture in captures}
-        if len(launch_roots) != 1 or len(capture_roots) != 1 or edges != {"posedge", "negedge"}:
-            raise CannotRun("the samplers must share one launch and one capture clock and use both "
-                            "of its edges")
-        launch_root = launch_roots.pop()
+        launch_roots = {capture[1] for capture in captures}
+        if len(capture_roots) != 1 or edges != {"negedge"}:
+            raise CannotRun("the samplers must share one capture clock and take its falling edge")
         capture_root = capture_roots.pop()
-        period = period_of(periods, root_names[capture_root])
+        sclk_roots = [root for root in launch_roots if clocks.kind(root) in DIVIDER_TYPES]
+        reference_roots = [root for root in launch_roots if clocks.kind(root) not in DIVIDER_TYPES]
+        if len(sclk_roots) != 1 or len(reference_roots) != 1:
+            raise CannotRun("the samplers must take one SCLK toggle and one clk120 toggle")
+        launch_root = sclk_roots[0]
+        reference_root = reference_roots[0]
+        capture_pll = clocks.pll_of(capture_root)
+        if capture_pll is None or clocks.pll_of(reference_root) != capture_pll:
+            raise CannotRun(f"the reference toggle clock {root_names[reference_root]} and the capture clock "
+                            f"{root_names[capture_root]} are not outputs of one PLL")
+        period = period_of(periods, root_names[reference_root])
+        capture_period = period_of(periods, root_names[capture_root])
+        if abs(capture_period - 1.5 * period) > 0.01 * period:
+            raise CannotRun(f"the capture period {capture_period:.2f} ns is not 1.5 periods of "
+                            f"{root_names[reference_root]} ({period:.2f} ns)")
         half = period / 2
-        label = f"{root_names[launch_root]} -> {root_names[capture_root]}"
+        quarter = period / 4
+        label = f"{root_names[launch_root]} -> {edge_label(root_names[capture_root], 'negedge')}"
 
-        # Landing of the toggle after the SCLK edge, each side widened.
-        lows = []
-        highs = []
-        for record, *_ in captures:
-            launch_side, capture_side, hold, setup = record[6:10]
-            launch_side = widen(launch_side)
-            capture_side = widen(capture_side)
-            lows.append((launch_side[0] - capture_side[1] - hold, record[5]))
-            highs.append((launch_side[1] - capture_side[0] + setup, record[5]))
-        land_low = min(lows)
-        land_high = max(highs)
-        print(f"phase {label}: toggle reaches the samplers {land_low[0]:.3f} ns less hold ({land_low[1]}) "
-              f"to {land_high[0]:.3f} ns with setup ({land_high[1]}) after its SCLK edge")
+        # Landing of each toggle after its edge, both sides widened.
+        def landing(root):
+            lows = []
+            highs = []
+            for record, launch, *_ in captures:
+                if launch != root:
+                    continue
+                launch_side, capture_side, hold, setup = record[6:10]
+                launch_side = widen(launch_side)
+                capture_side = widen(capture_side)
+                lows.append((launch_side[0] - capture_side[1] - hold, record[5]))
+                highs.append((launch_side[1] - capture_side[0] + setup, record[5]))
+            return min(lows), max(highs)
 
         failed = 0
+        reference_low, reference_high = landing(reference_root)
+        reference_allowance = PLL_JITTER + GLOBAL_NETWORK
+        inside = (reference_low[0] - reference_allowance >= -quarter
+                  and reference_high[0] + reference_allowance <= quarter)
+        print(f"{'ok  ' if inside else 'FAIL'} phase {label}: {root_names[reference_root]} toggle lands "
+              f"{reference_low[0]:.3f} ns less hold ({reference_low[1]}) to {reference_high[0]:.3f} ns with "
+              f"setup ({reference_high[1]}) after its edge, {reference_allowance:.2f} ns of PLL and network "
+              f"allowance (assumed) each way, against +-{quarter:.2f} ns")
+        if not inside:
+            print(f"FAIL phase {label}: the {root_names[reference_root]} toggle may land across a falling "
+                  f"{root_names[capture_root]} edge, so the check may take the wrong pair of edges")
+            failed = 1
+
+        land_low, land_high = landing(launch_root)
+        print(f"phase {label}: SCLK toggle lands {land_low[0]:.3f} ns less hold ({land_low[1]}) "
+              f"to {land_high[0]:.3f} ns with setup ({land_high[1]}) after its SCLK edge")
+
         for origin, phase_low, phase_high, allowance, text in phase_spans(launch_root, capture_root):
             phase_low -= allowance
             phase_high += allowance
@@ -902,28 +935,29 @@ def main():
             for start in (0, 1):
                 low = phase_low + start * half + land_low[0]
                 high = phase_high + start * half + land_high[0]
-                fold = math.floor(low / period) * period
-                if low - fold >= 0 and high - fold <= half:
+                fold = round((low + high) / 2 / period) * period
+                if low - fold >= -quarter and high - fold <= quarter:
                     accepted = (start * half - fold, low - fold, high - fold)
-            print(f"phase {label}: SCLK root to clk120 root {phase_low + allowance:.3f} to "
+            print(f"phase {label}: SCLK root to {root_names[capture_root]} root {phase_low + allowance:.3f} to "
                   f"{phase_high - allowance:.3f} ns ({text}), {allowance:.2f} ns of PLL and network "
                   f"allowance (assumed) each way")
             if accepted is None:
-                print(f"FAIL phase {label}: for either divider start the toggle lands across a clk120 edge "
-                      f"({phase_low + land_low[0]:.2f} to {phase_high + land_high[0]:.2f} ns after a rising "
-                      f"edge, or {half:.2f} ns later), so the check may accept a different start after each restart")
+                print(f"FAIL phase {label}: for either divider start the toggle lands across a falling "
+                      f"{root_names[capture_root]} edge ({phase_low + land_low[0]:.2f} to "
+                      f"{phase_high + land_high[0]:.2f} ns after a rising clk120 edge, or {half:.2f} ns later, "
+                      f"against +-{quarter:.2f} ns), so the check may accept a different start after each restart")
                 failed = 1
                 continue
             # The accepted phase is folded into one period around zero.
             shift, low, high = accepted
-            shift -= math.floor(((phase_low + phase_high) / 2 + shift + half) / period) * period
             accepted_low = phase_low + shift
             accepted_high = phase_high + shift
             inside_bound = -rule[3] <= accepted_low and accepted_high <= rule[3]
             print(f"{'ok  ' if inside_bound else 'FAIL'} phase {label}: accepted SCLK phase "
                   f"{accepted_low:.2f} to {accepted_high:.2f} ns against +-{rule[3]:.2f} ns (path line "
-                  f"{rule[4]}), toggle lands {low:.2f} to {high:.2f} ns into the first half, "
-                  f"{low:.2f} ns after the rising and {half - high:.2f} ns before the falling edge")
+                  f"{rule[4]}), toggle lands {low:.2f} to {high:.2f} ns around the rising clk120 edge, "
+                  f"{low + quarter:.2f} ns after the earlier and {quarter - high:.2f} ns before the later "
+                  f"falling {root_names[capture_root]} edge")
             if not inside_bound:
                 failed = 1
         return failed

@@ -7,6 +7,13 @@ iodb_path = os.environ.get(
     "FLOORPLAN_IODB", "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json")
 listing_path = os.environ.get("FLOORPLAN_LISTING")
 
+# The small routed test designs take only the parts whose cells they have.
+PARTS = ("tx_toggles", "phase_checks", "reference_switch")
+parts = os.environ.get("FLOORPLAN_PARTS", " ".join(PARTS)).split()
+unknown = [part for part in parts if part not in PARTS]
+if unknown or not parts:
+    raise RuntimeError(f"floorplan: unknown parts {' '.join(unknown)} (known: {' '.join(PARTS)})")
+
 # PIN ROWS
 sites = {}
 with open(lpf_path) as lpf:
@@ -102,7 +109,7 @@ def fix_flops(region, box, prefix, fixed):
     print(f"floorplan: region {region} X{box[0]}..{box[2]} Y{box[1]} takes {count} cells, fixed on their bels")
 
 
-for link in range(4):
+for link in range(4 if "tx_toggles" in parts else 0):
     side = "left_side" if link < 2 else "right_side"
     rows = pin_rows([f"tx_p[{4 * link + lane}]" for lane in range(4)])
     row = round(sum(rows) / len(rows))
@@ -117,18 +124,60 @@ for link in range(4):
               })
 
 # SCLK phase checks
-# Both samplers must see the SCLK toggle flip at nearly the same time and
-# soon after its edge, or the check accepts the divider start 4.17 ns off
-# the chosen one. The toggle sits in the middle tile with a sampler on
-# each side, one tile per clock edge as above.
+# Each check samples its SCLK toggle and a clk120 toggle on falling clk80
+# edges, which fall a quarter clk120 period from the rising clk120 edges.
+# Both toggles must land soon after their edges, or the accepted SCLK phase
+# moves away from zero. The samplers share the middle tile and each toggle
+# takes a tile beside them, one tile per clock edge as above.
 PHASE_CHECK_ROW = 50
-for side, (first, middle, last) in (("left", (3, 4, 5)), ("right", (121, 122, 123))):
-    fix_flops(f"sclk_check_{side}", (first, PHASE_CHECK_ROW, last, PHASE_CHECK_ROW),
-              f"clocks.{side}_check.", {
-                  "rise_sample": [(first, PHASE_CHECK_ROW, 1)],        # SLICEA.FF0
-                  "sclk_toggle": [(middle, PHASE_CHECK_ROW, 1)],       # SLICEA.FF0
-                  "fall_sample": [(last, PHASE_CHECK_ROW, 1)],         # SLICEA.FF0
-              })
+PHASE_CHECK_TILES = {"left": (3, 4, 5), "right": (123, 122, 121)}   # SCLK toggle, samplers, clk120 toggle
+
+
+def place_phase_check(side):
+    first, middle, last = PHASE_CHECK_TILES[side]
+    row = PHASE_CHECK_ROW
+    fix_flops(f"sclk_check_{side}", (min(first, last), row, max(first, last), row), f"clocks.{side}_check.", {
+        "sclk_toggle": [(first, row, 1)],                    # SLICEA.FF0
+        "sclk_sample": [(middle, row, 1)],                   # SLICEA.FF0
+        "clock_sample": [(middle, row, 5)],                  # SLICEA.FF1
+        "clock_toggle": [(last, row, 1)],                    # SLICEA.FF0
+    })
+
+
+if "phase_checks" in parts:
+    place_phase_check("left")
+    place_phase_check("right")
+
+# Reference switch
+# The LUT that drives clk_ref40 feeds CLKI of both main PLLs on general
+# routing, and the right side's SCLK phase follows the difference of the two
+# routes. At this bel the route to the lower-right PLL is about 0.4 ns
+# shorter, which offsets the 0.25 ns that the right SCLK takes through its
+# edge-clock buffers and the quarter-period decision's lean towards early
+# phases.
+REFERENCE_SWITCH_BEL = (69, 92, 0)   # SLICEA.K0
+
+
+def place_reference_switch():
+    reference = None
+    for name, net in ctx.nets:
+        if name == "clk_ref40":
+            reference = net
+    if reference is None or reference.driver.cell is None:
+        raise RuntimeError("floorplan: region reference_switch: no driver of net clk_ref40")
+    switch = reference.driver.cell
+    if switch.type != "TRELLIS_COMB":
+        raise RuntimeError(f"floorplan: region reference_switch: clk_ref40 comes from {switch.type} {switch.name}, not a LUT")
+    x, y, _ = REFERENCE_SWITCH_BEL
+    ctx.createRectangularRegion("reference_switch", x, y, x, y)
+    ctx.constrainCellToRegion(switch.name, "reference_switch")
+    bind("reference_switch", switch, REFERENCE_SWITCH_BEL)
+    listing.append(f"reference_switch\t{x}\t{y}\t{x}\t{y}\t{switch.name}\n")
+    print(f"floorplan: region reference_switch X{x} Y{y} takes 1 cells, {switch.name} fixed on its bel")
+
+
+if "reference_switch" in parts:
+    place_reference_switch()
 
 if listing_path:
     with open(listing_path, "w") as output:

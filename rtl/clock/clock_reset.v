@@ -5,7 +5,7 @@ module clock_reset #(
     parameter integer STEP_CLOCKS        = 8,
     parameter integer SETTLE_CLOCKS      = 64,
     parameter integer MAX_RETRIES        = 31,
-    parameter         SCLK_EARLY         = 1'b1      // accepted result of the SCLK phase check
+    parameter         SCLK_ALIGNED       = 1'b1      // accepted result of the SCLK phase check
 ) (
     // HOST CLOCK
     input  wire        clk_host,
@@ -155,22 +155,24 @@ module clock_reset #(
     );
 
     // LOCKS AND PHASE CHECKS INTO CLK_HOST
-    wire left_valid, left_early, right_valid, right_early;
-    wire left_valid_sync, left_early_sync, right_valid_sync, right_early_sync;
+    wire left_valid, left_aligned, right_valid, right_aligned;
+    wire left_valid_sync, left_aligned_sync, right_valid_sync, right_aligned_sync;
     wire holdover_locked_sync, left_locked_sync, right_locked_sync;
 
     sclk_phase_check left_check (
-        .sclk   (sclk_left),
-        .clk120 (clk120),
-        .valid  (left_valid),
-        .early  (left_early)
+        .sclk    (sclk_left),
+        .clk120  (clk120),
+        .clk80   (clk80),
+        .valid   (left_valid),
+        .aligned (left_aligned)
     );
 
     sclk_phase_check right_check (
-        .sclk   (sclk_right),
-        .clk120 (clk120),
-        .valid  (right_valid),
-        .early  (right_early)
+        .sclk    (sclk_right),
+        .clk120  (clk120),
+        .clk80   (clk80),
+        .valid   (right_valid),
+        .aligned (right_aligned)
     );
 
     level_synchronizer #(
@@ -178,9 +180,9 @@ module clock_reset #(
     ) status_sync (
         .clock (clk_host),
         .in    ({holdover_locked, left_locked, right_locked,
-                 left_valid, left_early, right_valid, right_early}),
+                 left_valid, left_aligned, right_valid, right_aligned}),
         .out   ({holdover_locked_sync, left_locked_sync, right_locked_sync,
-                 left_valid_sync, left_early_sync, right_valid_sync, right_early_sync})
+                 left_valid_sync, left_aligned_sync, right_valid_sync, right_aligned_sync})
     );
 
     wire both_locked = left_locked_sync && right_locked_sync;
@@ -211,8 +213,8 @@ module clock_reset #(
 
     wire       switch_reference = loss_strobe || return_strobe || restart_request;
     wire       after_lock = state != S_PLL_RESET && state != S_LOCK_WAIT;
-    wire [1:0] side_ok = {right_valid_sync && right_early_sync == SCLK_EARLY,
-                          left_valid_sync && left_early_sync == SCLK_EARLY};
+    wire [1:0] side_ok = {right_valid_sync && right_aligned_sync == SCLK_ALIGNED,
+                          left_valid_sync && left_aligned_sync == SCLK_ALIGNED};
     wire [1:0] exhausted = {right_retries == MAX_RETRIES[4:0], left_retries == MAX_RETRIES[4:0]};
     wire [1:0] retry = pending & ~side_ok & ~exhausted;
 

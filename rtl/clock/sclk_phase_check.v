@@ -1,43 +1,62 @@
-// SCLK phase check: which half of the clk120 period the divided edge clock falls in.
+// SCLK phase check: whether the divided edge clock lands within a quarter clk120 period of clk120.
 module sclk_phase_check (
     input  wire sclk,
     input  wire clk120,
-    output reg  valid,                   // clk120, steady result for 16 clocks
-    output reg  early                    // clk120, SCLK toggle flips in the first half
+    input  wire clk80,
+    output reg  valid,                   // clk80, steady result for 16 clocks
+    output reg  aligned                  // clk80, SCLK toggle flips within 2.08 ns of the clk120 edge
 );
 
-    // SCLK TOGGLE
+    // TOGGLES
     reg sclk_toggle;
+    reg clock_toggle;                    // clk120 reference
 
-    initial sclk_toggle = 1'b0;
+    initial begin
+        sclk_toggle  = 1'b0;
+        clock_toggle = 1'b0;
+    end
 
     always @(posedge sclk)
         sclk_toggle <= ~sclk_toggle;
 
-    // SAMPLES AT BOTH CLK120 EDGES
-    // SCLK and clk120 run at one frequency, so the toggle flips once per
-    // clk120 period. Comparing the rising-edge sample with the falling-edge
-    // sample of the same period tells which half holds the flip. The
-    // falling-edge sample is moved to the rising edge over a half-period path.
-    reg rise_sample;
-    reg fall_sample;
-    reg rise_previous;
-    reg fall_previous;
+    always @(posedge clk120)
+        clock_toggle <= ~clock_toggle;
 
-    always @(negedge clk120)
-        fall_sample <= sclk_toggle;
+    // SAMPLES AT FALLING CLK80 EDGES
+    // clk80 falls 2.08 ns before and 2.08 ns after a clk120 rising edge in
+    // turn. Both toggles flip once per clk120 period, and the clk120 toggle
+    // flips just after its edge, so the two samples differ by the same value
+    // at every falling edge exactly when the SCLK toggle flips between the
+    // same pair of falling edges. The samples are moved to the rising edge
+    // over a half-period path.
+    reg sclk_sample;
+    reg clock_sample;
 
-    always @(posedge clk120) begin
-        rise_sample   <= sclk_toggle;
-        rise_previous <= rise_sample;
-        fall_previous <= fall_sample;
+    always @(negedge clk80) begin
+        sclk_sample  <= sclk_toggle;
+        clock_sample <= clock_toggle;
     end
 
-    wire period_early = rise_previous != fall_previous;
-    wire period_valid = rise_previous != rise_sample;
+    reg sclk_held;
+    reg clock_held;
+    reg sclk_previous;
+    reg clock_previous;
+    reg sclk_older;
+
+    always @(posedge clk80) begin
+        sclk_held      <= sclk_sample;
+        clock_held     <= clock_sample;
+        sclk_previous  <= sclk_held;
+        clock_previous <= clock_held;
+        sclk_older     <= sclk_previous;
+    end
+
+    // A running SCLK flips its toggle three times in two clk80 periods.
+    wire pair_aligned = (sclk_held ^ clock_held) == (sclk_previous ^ clock_previous);
+    wire pair_valid   = sclk_held != sclk_older;
 
     // FILTER
-    reg       last_early;
+    reg       last_aligned;
     reg [3:0] steady;
 
     initial begin
@@ -45,14 +64,14 @@ module sclk_phase_check (
         valid  = 1'b0;
     end
 
-    always @(posedge clk120) begin
-        last_early <= period_early;
-        if (!period_valid || period_early != last_early)
+    always @(posedge clk80) begin
+        last_aligned <= pair_aligned;
+        if (!pair_valid || pair_aligned != last_aligned)
             steady <= 4'd0;
         else if (steady != 4'd15)
             steady <= steady + 4'd1;
-        valid <= steady == 4'd15;
-        early <= last_early;
+        valid   <= steady == 4'd15;
+        aligned <= last_aligned;
     end
 
 endmodule

@@ -23,8 +23,9 @@ run_floorplan() {
 # INTACT NETLIST
 run_floorplan intact "$netlist"
 regions=$(grep -c "^floorplan: region .* takes [1-9][0-9]* cells" "$build/intact.txt" || true)
-phase_checks=$(grep -c "^floorplan: region sclk_check_\(left\|right\) .* takes 4 cells" "$build/intact.txt" || true)
-if [ "$status" -eq 0 ] && [ "$regions" -ge 6 ] && [ "$phase_checks" -eq 2 ] &&
+phase_checks=$(grep -c "^floorplan: region sclk_check_\(left\|right\) .* takes 6 cells" "$build/intact.txt" || true)
+switch=$(grep -c "^floorplan: region reference_switch X69 Y92 takes 1 cells" "$build/intact.txt" || true)
+if [ "$status" -eq 0 ] && [ "$regions" -ge 7 ] && [ "$phase_checks" -eq 2 ] && [ "$switch" -eq 1 ] &&
         grep -q "stopped before placement" "$build/intact.txt"; then
     echo "ok   intact netlist: $regions regions constrained"
 else
@@ -48,13 +49,26 @@ fi
 
 # RENAMED SAMPLER
 python3 tests/cases/floorplan/rename_cell.py "$netlist" "$build/renamed-sampler.json" \
-    "clocks.right_check.fall_sample" "clocks.right_check.late_sample"
+    "clocks.right_check.sclk_sample" "clocks.right_check.late_sample"
 run_floorplan renamed-sampler "$build/renamed-sampler.json"
-if [ "$status" -ne 0 ] && grep -q 'no flip-flop matches clocks\\.right_check\\.fall_sample' "$build/renamed-sampler.txt" &&
+if [ "$status" -ne 0 ] && grep -q 'no flip-flop matches clocks\\.right_check\\.sclk_sample' "$build/renamed-sampler.txt" &&
         ! grep -q "stopped before placement" "$build/renamed-sampler.txt"; then
     echo "ok   renamed sampler: floorplan stopped, $(grep -o 'region sclk_check_right: .*' "$build/renamed-sampler.txt")"
 else
     echo "FAIL renamed sampler: status $status, the floorplan did not stop on the missing cell"
+    failures=$((failures + 1))
+fi
+
+# RENAMED REFERENCE NET
+# Without the net name the switch LUT cannot be found, and a switch left to
+# the placer lands wherever its inputs pull it.
+python3 tests/cases/floorplan/rename_net.py "$netlist" "$build/renamed-switch.json" clk_ref40 clk_reference
+run_floorplan renamed-switch "$build/renamed-switch.json"
+if [ "$status" -ne 0 ] && grep -q 'region reference_switch: no driver of net clk_ref40' "$build/renamed-switch.txt" &&
+        ! grep -q "stopped before placement" "$build/renamed-switch.txt"; then
+    echo "ok   renamed reference net: floorplan stopped, $(grep -o 'region reference_switch: .*' "$build/renamed-switch.txt" | tail -n 1)"
+else
+    echo "FAIL renamed reference net: status $status, the floorplan did not stop on the missing net"
     failures=$((failures + 1))
 fi
 

@@ -31,12 +31,16 @@ def main():
         changed = add_delay(lines, r" pll\.pll/CLKI ", 2000)
     elif kind == "hold":
         changed = add_delay(lines, r"CLKO shift80_TRELLIS_FF_Q_1/CLK ", 2000)
-    elif kind == "sampler-unequal":
-        changed = add_delay(lines, r"left_check\.sclk_toggle_TRELLIS_FF_Q/Q left_check\.fall_sample\S*/M ", 1500)
     elif kind == "sampler-late":
-        changed = add_delay(lines, r"left_check\.sclk_toggle_TRELLIS_FF_Q/Q left_check\.(rise|fall)_sample", 2500)
+        changed = add_delay(lines, r"left_check\.sclk_toggle_TRELLIS_FF_Q/Q \S*left_check\.sclk_sample", 2500)
+    elif kind == "reference-late":
+        changed = add_delay(lines, r"left_check\.clock_toggle_TRELLIS_FF_Q/Q \S*left_check\.clock_sample", 1200)
     elif kind == "sclk-phase":
         changed = add_delay(lines, r"CLKOP left_edge\.sync/ECLKI ", 2000)
+    elif kind == "sclk-across":
+        changed = add_delay(lines, r"CLKOP left_edge\.sync/ECLKI ", 1400)
+    elif kind == "reference-apart":
+        changed = add_delay(lines, r"clk_reference\S*/F right_pll\.pll/CLKI ", 600)
     elif kind == "gray-skew":
         changed = add_delay(lines, r"/Q gray_first_TRELLIS_FF_Q_1/M ", 9000)
     elif kind == "unknown-entry":

@@ -33,17 +33,34 @@ expect() {
     fi
 }
 
+# Fails when an earlier run printed a line matching the pattern.
+expect_absent() {
+    name=$1
+    pattern=$2
+    if grep -Eq "$pattern" "$out/$name.txt"; then
+        echo "FAIL $name: a line matches '$pattern'"
+        grep -E "$pattern" "$out/$name.txt" | sed 's/^/    /'
+        failures=$((failures + 1))
+    else
+        echo "ok   $name: no line matches '$pattern'"
+    fi
+}
+
 # PLACE AND ROUTE
 # The direct variant moves clk_bx to pin A6 beside the upper-left PLL, which
 # nextpnr feeds from the clk_bx global network, and lengthens the
 # crossing-count paths so that their window fits. Its right-side PLL sits in
 # the upper-right corner on the same network. The switched variant has the
 # production reference switch and PLL sites and a late clk80 capture clock.
+# Every variant takes the floorplan's SCLK phase checks, and the switched
+# one its reference switch as well. The unbound variant is the switched
+# netlist with the switch LUT left to the placer.
 sources="rtl/io/pll_main.v rtl/io/reference_switch.v rtl/io/edge_clock_side.v rtl/io/lvds_tx_lane.v"
 sources="$sources rtl/format/format_tx_fifo.v rtl/clock/sclk_phase_check.v $case_dir/sdf_pair.v"
 sed -e 's/SITE "B11"/SITE "swap"/' -e 's/SITE "A6"/SITE "B11"/' -e 's/SITE "swap"/SITE "A6"/' \
     "$case_dir/sdf_pair.lpf" > "$out/direct.lpf"
 cp "$case_dir/sdf_pair.lpf" "$out/switched.lpf"
+cp "$case_dir/sdf_pair.lpf" "$out/unbound.lpf"
 
 for variant in direct switched; do
     if [ "$variant" = direct ]; then
@@ -56,8 +73,15 @@ for variant in direct switched; do
         chparam $parameters sdf_pair
         synth_ecp5 -top sdf_pair -json $out/$variant.json
     "
-    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --seed 1 --threads 1 -q \
-        --json "$out/$variant.json" --lpf "$out/$variant.lpf" \
+done
+cp "$out/switched.json" "$out/unbound.json"
+
+for variant in direct switched unbound; do
+    parts="phase_checks"
+    [ "$variant" = switched ] && parts="phase_checks reference_switch"
+    FLOORPLAN_PARTS=$parts FLOORPLAN_LPF=$out/$variant.lpf \
+        nextpnr-ecp5 --85k --package CABGA381 --speed 8 --seed 1 --threads 1 -q \
+        --json "$out/$variant.json" --lpf "$out/$variant.lpf" --pre-place scripts/floorplan.py \
         --report "$out/$variant-report.json" --sdf "$out/$variant.sdf" \
         --log "$out/$variant-nextpnr.log"
 done
@@ -75,9 +99,10 @@ expect switched-hold 1 '^FAIL hold clk80: slack -[0-9.]+ ns, shift80_TRELLIS_FF_
 # PLANTED FAULTS
 for kind in crossing-late crossing-early count-early hold unknown-entry bad-delay \
         no-timingcheck no-checks no-interconnect unknown-cell unnamed-clock single-values truncated \
-        sampler-unequal sampler-late sclk-phase gray-skew; do
+        sampler-late reference-late sclk-phase sclk-across gray-skew; do
     python3 $case_dir/mutate_sdf.py "$kind" "$out/direct.sdf" "$out/$kind.sdf"
 done
+python3 $case_dir/mutate_sdf.py reference-apart "$out/switched.sdf" "$out/reference-apart.sdf"
 report="$out/direct-report.json"
 expect crossing-late 1 '^FAIL clk120 -> clk80: [0-9.]+ ns above 7\.00 ns' \
     "$out/crossing-late.sdf" "$report" "$maximums" "$minimums"
@@ -105,33 +130,45 @@ expect path-renamed 2 'path line 1 matches no capture cell' \
 
 # SCLK PHASE CHECK AND GRAY POINTER
 # The phase check rows are those of the whole design. The left side shares
-# the clk120 PLL and passes. The right side comes from a second PLL, whose
-# allowance is more than the samplers beside the toggle leave before the
-# rising clk120 edge, so it fails on the routed design as it is.
+# the clk80 PLL and passes. In the direct variant the right PLL takes its
+# reference from the clk_bx network, so its SCLK is 0.25 ns late, and its
+# allowance then reaches across the falling clk80 edge after the rising
+# clk120 edge. The switched variant has the reference switch at its
+# floorplan bel and the right side passes, and the unbound variant has the
+# switch wherever the placer put it.
 grep -E '^\S+ +\S+ +(left|right)_check' constraints/crossings_paths.tsv > "$out/phase.tsv"
 grep -E '^\S+ +\S+ +left_check' constraints/crossings_paths.tsv > "$out/phase-left.tsv"
 printf '%s\n' '(\$glbnet\$)?clk120 (\$glbnet\$)?sclk_left gray_first skew 8.0' >> "$out/phase-left.tsv"
-expect phase-left 0 '^ok   phase sclk_left -> clk120: accepted SCLK phase -?[0-9.]+ to [0-9.]+ ns against \+-1\.33 ns' \
+expect phase-left 0 '^ok   phase sclk_left -> negedge clk80: accepted SCLK phase -?[0-9.]+ to [0-9.]+ ns against \+-1\.33 ns' \
     "$out/direct.sdf" "$report" "$maximums" "$minimums" --paths "$out/phase-left.tsv"
-expect sampler-skew 0 '^ok   skew of path line 3: 2 captures, 0\.[0-9]+ ns within 1\.00 ns' \
+expect phase-reference 0 '^ok   phase sclk_left -> negedge clk80: clk120 toggle lands [0-9.]+ ns .* against \+-2\.08 ns' \
     "$out/direct.sdf" "$report" "$maximums" "$minimums" --paths "$out/phase-left.tsv"
-expect gray 0 '^ok   skew of path line 5: 4 captures, [0-9.]+ ns within 8\.00 ns' \
+expect gray 0 '^ok   skew of path line 4: 4 captures, [0-9.]+ ns within 8\.00 ns' \
     "$out/direct.sdf" "$report" "$maximums" "$minimums" --paths "$out/phase-left.tsv"
-expect phase-right 1 '^FAIL phase sclk_right -> clk120: for either divider start the toggle lands across' \
+expect phase-right 1 '^FAIL phase sclk_right -> negedge clk80: for either divider start the toggle lands across' \
     "$out/direct.sdf" "$report" "$maximums" "$minimums" --paths "$out/phase.tsv"
-expect sampler-unequal 1 '^FAIL skew of path line 3: 2 captures, [0-9.]+ ns above 1\.00 ns' \
-    "$out/sampler-unequal.sdf" "$report" "$maximums" "$minimums" --paths "$out/phase-left.tsv"
-expect sampler-late 1 '^FAIL sclk_left -> clk120: [0-9.]+ ns above 2\.80 ns \(path line 1' \
+expect switched-phase-right 1 '^ok   phase sclk_right -> negedge clk80: accepted SCLK phase -?[0-9.]+ to [0-9.]+ ns against \+-1\.33 ns' \
+    "$out/switched.sdf" "$out/switched-report.json" "$maximums" "$minimums" --paths "$out/phase.tsv"
+expect_absent switched-phase-right '^FAIL phase'
+expect unbound-phase-right 1 '^FAIL phase sclk_right -> negedge clk80: for either divider start the toggle lands across' \
+    "$out/unbound.sdf" "$out/unbound-report.json" "$maximums" "$minimums" --paths "$out/phase.tsv"
+expect reference-apart 1 '^FAIL phase sclk_right -> negedge clk80: for either divider start the toggle lands across' \
+    "$out/reference-apart.sdf" "$out/switched-report.json" "$maximums" "$minimums" --paths "$out/phase.tsv"
+expect sampler-late 1 '^FAIL sclk_left -> negedge clk80: [0-9.]+ ns above 1\.50 ns \(path line 1' \
     "$out/sampler-late.sdf" "$report" "$maximums" "$minimums" --paths "$out/phase-left.tsv"
-expect sampler-late-falling 1 '^FAIL sclk_left -> negedge clk120: [0-9.]+ ns above 2\.80 ns \(rule line' \
+expect sampler-late-table 1 '^FAIL sclk_left -> negedge clk80: [0-9.]+ ns above 1\.50 ns \(rule line' \
     "$out/sampler-late.sdf" "$report" "$maximums" "$minimums"
-expect sclk-phase 1 '^FAIL phase sclk_left -> clk120: accepted SCLK phase [0-9.]+ to [0-9.]+ ns against \+-1\.33 ns' \
+expect reference-late 1 '^FAIL phase sclk_left -> negedge clk80: the clk120 toggle may land across a falling clk80 edge' \
+    "$out/reference-late.sdf" "$report" "$maximums" "$minimums" --paths "$out/phase-left.tsv"
+expect sclk-phase 1 '^FAIL phase sclk_left -> negedge clk80: accepted SCLK phase -[0-9.]+ to -?[0-9.]+ ns against \+-1\.33 ns' \
     "$out/sclk-phase.sdf" "$report" "$maximums" "$minimums" --paths "$out/phase-left.tsv"
-expect gray-skew 1 '^FAIL skew of path line 5: 4 captures, [0-9.]+ ns above 8\.00 ns' \
+expect sclk-across 1 '^FAIL phase sclk_left -> negedge clk80: for either divider start the toggle lands across' \
+    "$out/sclk-across.sdf" "$report" "$maximums" "$minimums" --paths "$out/phase-left.tsv"
+expect gray-skew 1 '^FAIL skew of path line 4: 4 captures, [0-9.]+ ns above 8\.00 ns' \
     "$out/gray-skew.sdf" "$report" "$maximums" "$minimums" --paths "$out/phase-left.tsv"
-grep -E 'left_check.*phase' constraints/crossings_paths.tsv | sed 's/(rise|fall)/rise/' > "$out/phase-one-edge.tsv"
-expect phase-one-edge 2 'path line 1: the samplers must share one launch and one capture clock and use both' \
-    "$out/direct.sdf" "$report" "$maximums" "$minimums" --paths "$out/phase-one-edge.tsv"
+grep -E 'left_check.*phase' constraints/crossings_paths.tsv | sed 's/(sclk|clock)/sclk/' > "$out/phase-one-sampler.tsv"
+expect phase-one-sampler 2 'path line 1: the samplers must take one SCLK toggle and one clk120 toggle' \
+    "$out/direct.sdf" "$report" "$maximums" "$minimums" --paths "$out/phase-one-sampler.tsv"
 printf '%s\n' '(\$glbnet\$)?clk120 (\$glbnet\$)?sclk_left no_such_pointer skew 8.0' > "$out/gray-renamed.tsv"
 expect gray-renamed 2 'path line 1 matches no capture cell' \
     "$out/direct.sdf" "$report" "$maximums" "$minimums" --paths "$out/gray-renamed.tsv"

@@ -194,21 +194,29 @@ module sdf_pair #(
     endgenerate
 
     // SCLK PHASE CHECKS
-    wire left_valid, left_early, right_valid, right_early;
+    // The block takes the production instance name, so that the floorplan
+    // finds the checks.
+    wire left_valid, left_aligned, right_valid, right_aligned;
 
-    sclk_phase_check left_check (
-        .sclk   (sclk_left),
-        .clk120 (clk120),
-        .valid  (left_valid),
-        .early  (left_early)
-    );
+    generate
+        if (1) begin : clocks
+            sclk_phase_check left_check (
+                .sclk    (sclk_left),
+                .clk120  (clk120),
+                .clk80   (clk80),
+                .valid   (left_valid),
+                .aligned (left_aligned)
+            );
 
-    sclk_phase_check right_check (
-        .sclk   (sclk_right),
-        .clk120 (clk120),
-        .valid  (right_valid),
-        .early  (right_early)
-    );
+            sclk_phase_check right_check (
+                .sclk    (sclk_right),
+                .clk120  (clk120),
+                .clk80   (clk80),
+                .valid   (right_valid),
+                .aligned (right_aligned)
+            );
+        end
+    endgenerate
 
     // GRAY POINTER INTO THE LEFT SCLK
     reg [3:0] pointer120;
@@ -260,11 +268,11 @@ module sdf_pair #(
         .eclk  (eclk_right),
         .sclk  (sclk_right),
         .reset (1'b0),
-        .d     ({right_locked, right_valid, right_early, 1'b0}),
+        .d     ({right_locked, 3'd0}),
         .pad   (tx_right)
     );
 
-    assign result80 = phase_sample ^ late_sample ^ (&count80) ^ (^gray_second);
-    assign result120 = return_sample ^ toggle_sample[1] ^ (^count_sample) ^ (&count120) ^ left_valid ^ left_early;
+    assign result80 = phase_sample ^ late_sample ^ (&count80) ^ (^gray_second) ^ right_valid ^ right_aligned;
+    assign result120 = return_sample ^ toggle_sample[1] ^ (^count_sample) ^ (&count120) ^ left_valid ^ left_aligned;
 
 endmodule
