@@ -82,29 +82,84 @@ already taken.
 SCLK phase checks
 -----------------
 
-Each side's SCLK phase check in ``clock_reset`` samples an SCLK toggle
-(``sclk_toggle``) with ``rise_sample`` on the rising and ``fall_sample`` on
-the falling ``clk120`` edge. Both samplers must see the toggle flip at
-nearly the same time and soon after its SCLK edge (specification, section
-Crossings), but the placer sees neither route. We fix the three flops of each
-side on three neighbouring tiles of one row, the toggle with the LUT that
-feeds its DI input in the middle tile and a sampler on either side, one tile
-per clock edge as for the TX toggles.
+Each side's SCLK phase check in ``clock_reset`` has an SCLK toggle
+(``sclk_toggle``) and a ``clk120`` toggle (``clock_toggle``), and samples
+both on falling ``clk80`` edges (``sclk_sample``, ``clock_sample``). The
+delay from each toggle to its sampler moves the SCLK phase that the check
+accepts (specification, section Crossings), but the placer sees neither
+route. We fix the four flops of each side on three neighbouring tiles of one
+row, both samplers in the middle tile and each toggle with the LUT that feeds
+its DI input in a tile beside them, one tile per clock as for the TX toggles.
 
 ====================  ========================  ======================================  =====
 Region                Tiles                     Bels                                    Cells
 ====================  ========================  ======================================  =====
-``sclk_check_left``   X3, X4, X5 at Y50         ``rise_sample`` X3 SLICEA.FF0,          4
-                                                ``sclk_toggle`` X4 SLICEA.K0 and FF0,
-                                                ``fall_sample`` X5 SLICEA.FF0
-``sclk_check_right``  X121, X122, X123 at Y50   as on the left                          4
+``sclk_check_left``   X3, X4, X5 at Y50         ``sclk_toggle`` X3 SLICEA.K0 and FF0,   6
+                                                ``sclk_sample`` X4 SLICEA.FF0,
+                                                ``clock_sample`` X4 SLICEA.FF1,
+                                                ``clock_toggle`` X5 SLICEA.K0 and FF0
+``sclk_check_right``  X123, X122, X121 at Y50   as on the left, outer to inner          6
 ====================  ========================  ======================================  =====
 
 The row lies between the block-RAM rows 46 and 58 and clear of the TX
-toggles. Any other logic row would do, because both clocks reach it on
-primary networks. The routed SDF check holds each sampler to 2.8 ns and the
-two to within 1.0 ns of each other, and checks the SCLK phase that the
-decision accepts.
+toggles. Any other logic row would do, because all three clocks reach it on
+primary networks. The routed SDF check holds each toggle to 1.5 ns and checks
+the SCLK phase that the decision accepts. On the SDF self-test design the
+toggles land 0.32 to 1.02 ns after their edges, setup and hold included. A
+layout with the samplers in slice C of the SCLK toggle's tile failed
+nextpnr's post-placement check ("post-placement validity check failed for
+Bel 'X122/Y50/SLICEC.RAMW'"), so each clock keeps its own tile.
+
+Reference switch
+----------------
+
+The LUT that drives ``clk_ref40`` feeds CLKI of both main PLLs on general
+routing, and the right SCLK phase follows the difference of the two routes.
+Left to the placer, the LUT went next to the holdover PLL in the I/O
+skeleton (seed 1), 4.01 to 4.51 ns from the lower-left PLL and 8.02 to 8.78 ns
+from the lower-right one. The floorplan fixes it on SLICEA.K0 of tile X69/Y92,
+between the two lower PLLs, and stops nextpnr when net ``clk_ref40`` is
+missing or is not driven by a LUT.
+
+We chose the bel on the I/O skeleton (``tests/cases/io_skeleton``), routed
+with the switch fixed by a pre-place script at each candidate bel. The right
+SCLK passes 0.25 ns of edge-clock buffers, so the right route should be about
+0.4 ns shorter than the left one (specification, section SCLK phase). The sweep ran 45
+tiles between columns 40 and 86 and rows 5 and 92 on seed 1, then columns 66
+to 72 and rows 86 to 92 on seeds 1 to 4. The difference moves by up to
+0.25 ns from one column to the next, not steadily, and by at most 0.12 ns
+between seeds on one tile. At X69/Y92 over seeds 1 to 4:
+
+=================================  ==============
+Route                              ns
+=================================  ==============
+clk_bx pin to the switch LUT       4.16 to 5.11
+Holdover PLL to the switch LUT     6.19 to 7.20
+LUT to lower-left PLL CLKI         2.86 to 3.12
+LUT to lower-right PLL CLKI        2.50 to 2.72
+Difference, right less left        -0.39 to -0.37 (typical values)
+=================================  ==============
+
+The skeleton's build script takes the floorplan parts as its fourth
+argument, and ``switch_routes.py`` reads the routes from its SDF and fails
+when the lower-right route is not 0.3 to 0.5 ns shorter (typical values)::
+
+    tests/cases/io_skeleton/build.sh build/io_skeleton/switch constraints/tcs.lpf 1 reference_switch
+    tests/cases/io_skeleton/switch_routes.py build/io_skeleton/switch/io_skeleton.sdf
+
+It passed on seeds 1 and 2 with the floorplan (0.388 ns on both) and failed
+on seed 1 without it (the lower-right route 4.142 ns longer).
+
+The pin and CLKI routes to the lower-left PLL add up to 7.5 to 7.8 ns
+(typical values), close to the 7.3 ns of the unconstrained switch in the
+skeleton. On the routed whole design of tree 9809e4b the unconstrained switch
+was 9.23 ns from CLKI, so there the bel shortens the reference route and
+moves the crossing-count window (specification, section Crossing-count
+phase). No bel brings that window into its bounds.
+
+One switch per PLL was not tried. Its two routes would part at the pin and
+each be about 7 ns long, so they would vary more than the two 3 ns routes
+from one shared switch.
 
 Regions not adopted
 -------------------
@@ -191,8 +246,14 @@ estimate of every clock pair, and the run is always exploratory.
 ``tests/cases/floorplan/run.sh NETLIST BUILD`` checks the floorplan script
 alone. It runs it on the netlist, stopping nextpnr before placement, and
 again on copies in which link 3's ``toggle_fall`` or the right phase check's
-``fall_sample`` is renamed, where it must stop nextpnr with the region and the
-pattern that matched nothing.
+``sclk_sample`` is renamed, where it must stop nextpnr with the region and the
+pattern that matched nothing, and on a copy in which net ``clk_ref40`` is
+renamed, where it must stop on the missing reference switch.
+
+The SDF self-test (``make sdf``) runs the floorplan on its small design with
+``FLOORPLAN_PARTS`` set to ``phase_checks`` and ``reference_switch``. The
+variable names the parts of the floorplan to apply and defaults to all three
+(``tx_toggles`` as well).
 
 Placement picture
 -----------------

@@ -560,21 +560,21 @@ domain is in reset and never accepts the transfer.
 Clock plan
 ----------
 
-=================  ===========  ====================================  =====================================================
-Clock              Rate         Source                                Loads
-=================  ===========  ====================================  =====================================================
-``clk_bx``         40 MHz       timing system, top-bank PCLK input    main PLL references (through the reference switch), crossing counter
-``clk_osc``        125 MHz      board oscillator, upper PLL input     holdover PLL and host PLL references
-``clk_host``       125 MHz      host PLL                              host port, register bus, configuration, supervision
-``clk_host90``     125 MHz      host PLL, 90 degrees                  ``rgmii_tx_clk``
-``clk_local40``    40 MHz       holdover PLL                          main PLL reference while ``clk_bx`` is lost
-``eclk_left``      240 MHz      lower-left main PLL                   left edge clock (banks 6 and 7)
-``eclk_right``     240 MHz      lower-right main PLL                  right edge clock (banks 2 and 3)
-``sclk_left/right`` 120 MHz     CLKDIVF of each edge clock            gearing, elastic FIFO write, TX FIFO read
-``clk120``         120 MHz      lower-left main PLL                   unpackers, merge write side, formatter, spies
-``clk80``          80 MHz       lower-left main PLL                   insertion banks, merge read side
-``rgmii_rx_clk``   125 MHz      PHY                                   RGMII receive
-=================  ===========  ====================================  =====================================================
+====================  ===========  ====================================  =====================================================
+Clock                 Rate         Source                                Loads
+====================  ===========  ====================================  =====================================================
+``clk_bx``            40 MHz       timing system, top-bank PCLK input    main PLL references (through the reference switch), crossing counter
+``clk_osc``           125 MHz      board oscillator, upper PLL input     holdover PLL and host PLL references
+``clk_host``          125 MHz      host PLL                              host port, register bus, configuration, supervision
+``clk_host90``        125 MHz      host PLL, 90 degrees                  ``rgmii_tx_clk``
+``clk_local40``       40 MHz       holdover PLL                          main PLL reference while ``clk_bx`` is lost
+``eclk_left``         240 MHz      lower-left main PLL                   left edge clock (banks 6 and 7)
+``eclk_right``        240 MHz      lower-right main PLL                  right edge clock (banks 2 and 3)
+``sclk_left/right``   120 MHz      CLKDIVF of each edge clock            gearing, elastic FIFO write, TX FIFO read
+``clk120``            120 MHz      lower-left main PLL                   unpackers, merge write side, formatter, spies
+``clk80``             80 MHz       lower-left main PLL                   insertion banks, merge read side, SCLK phase checks
+``rgmii_rx_clk``      125 MHz      PHY                                   RGMII receive
+====================  ===========  ====================================  =====================================================
 
 The main PLLs divide a 720 MHz VCO by 3 (240 MHz), 6 (120 MHz), 9 (80 MHz) and
 18 (40 MHz). The 40 MHz output is the feedback, so every output has a fixed
@@ -586,11 +586,13 @@ The reference switch is a LUT multiplexer (net ``clk_ref40``) rather than the
 DCSC, because nextpnr 0.11.1 cannot route a DCSC output to any sink. Like the
 DCSC in its asynchronous mode it can cut a pulse when it switches, which is
 harmless because the main PLLs relock after every switch. The reference
-reaches the PLL inputs on general routing, 4.4 to 4.9 ns from the multiplexer
-to the lower-left PLL and 8.8 to 9.0 ns to the lower-right one in the I/O
-skeleton runs. The phase of ``clk120`` to ``clk_bx`` therefore depends on
-placement, and the ``clk_bx`` to ``clk120`` crossing must be checked on every
-routed build with that route delay included (see `Crossings`_).
+reaches the PLL inputs on general routing. The floorplan fixes the
+multiplexer between the two lower PLLs (tile X69/Y92), where its route to
+the lower-right PLL is about 0.4 ns shorter than the one to the lower-left
+PLL, because the right SCLK phase follows their difference (see `SCLK
+phase`_). The phase of ``clk120`` to ``clk_bx`` depends on the whole
+reference route, and the ``clk_bx`` to ``clk120`` crossing must be checked on
+every routed build with that route delay included (see `Crossings`_).
 
 Each side has one edge-clock tree, driven by ECLKSYNC0 of banks 7 and 2 and
 shared by the two banks of the side, and one CLKDIVF. Receive and transmit
@@ -679,8 +681,8 @@ clk80 to clk120                window found            two-flop synchronizer (se
 side SCLK to clk120            elastic FIFO            mesochronous, read 2 or more clocks after write        7.0 ns
 clk120 to side SCLK            TX FIFO                 mesochronous, read 2 clocks after write                7.0 ns
 clk120 to side SCLK            TX FIFO wrap toggle     captured on the falling SCLK edge, half a clock later  2.8 ns
-side SCLK to clk120            SCLK phase toggle       sampled on both clk120 edges, must land in the first   2.8 ns, 1.0 ns apart
-                                                       half of the clk120 period (see below)
+side SCLK, clk120 to clk80     SCLK phase toggles      sampled on falling clk80 edges, a quarter clk120       1.5 ns each
+                                                       period from the rising clk120 edges (see below)
 side SCLK to clk120            link snapshot (48       held between answers, copied two clk120 periods after  8.3 ns
                                bits)                   the answer toggle
 clk_host to clk120, clk80      bridge request fields   held from before the call, loaded two periods after    8.3 ns, 12.5 ns
@@ -704,17 +706,37 @@ lies between 1.0 ns and 7.0 ns, so the same crossing count is taken after every
 restart and the latency does not move. The ``clk80`` domain takes its grid
 from a ``clk120`` toggle launched at phase 2, as described above.
 
-The SCLK phase check (see `Clock loss and recovery`_) accepts the divider start
-whose SCLK toggle reaches both samplers in the first half of the ``clk120``
-period. The other bounds of the table assume an SCLK phase within 1.33 ns of
-``clk120``, so at a phase of +1.33 ns the toggle must still land before the
-falling edge, which gives each sampler 4.17 - 1.33 = 2.8 ns. The two samples
-are compared, so the difference of their routes narrows the half period that
-the decision has. A side whose PLL is not the ``clk120`` PLL carries 1.1 ns of
-phase allowance each way (see `Routed hold and crossing check`_). That leaves
-about 2 ns of the 4.17 ns half period, and the two samplers get 1.0 ns of it.
-The floorplan places the toggle and both samplers of each side on
-neighbouring tiles.
+The other bounds of the table assume an SCLK phase within 1.33 ns of
+``clk120``. The SCLK phase check (see `Clock loss and recovery`_) picks the
+divider start that comes nearest, as follows:
+
+* Each side's check has an SCLK toggle and a ``clk120`` toggle, and samples
+  both on every falling ``clk80`` edge. Because ``clk80`` shares every third
+  ``clk120`` edge, its falling edges lie 2.08 ns before and 2.08 ns after a
+  rising ``clk120`` edge in turn.
+* Both toggles flip once per ``clk120`` period. The ``clk120`` toggle flips
+  just after its edge, between the falling edge before it and the one after
+  it. The difference of the two samples therefore stays the same from one
+  falling edge to the next exactly when the SCLK toggle flips between the
+  same two falling edges, that is, within 2.08 ns of a rising ``clk120`` edge.
+  The check accepts such a start.
+* The two divider starts lie 4.17 ns apart, so exactly one of them lands in
+  that window. A toggle that lands *d* after its SCLK edge is accepted for an
+  SCLK phase from -2.08 - *d* to 2.08 - *d*.
+* A running SCLK flips its toggle three times in two ``clk80`` periods, so the
+  check sees a stopped SCLK as well.
+
+Both boundaries come from the one SCLK sampler, so no difference of routes
+narrows the window. Each toggle must reach its sampler before the later
+falling edge. ``clk120``, ``clk80`` and the left SCLK leave one PLL, and the
+routed check gives them 0.5 ns of jitter and network allowance (see `Routed
+hold and crossing check`_), which leaves 2.08 - 0.5 = 1.5 ns to each toggle.
+The 1.33 ns of the scheduled crossings is not used here, because 2.08 - 1.33
+= 0.75 ns is less than a clock-to-output time and one route. The floorplan
+places both toggles and their samplers on three neighbouring tiles, where a
+toggle lands 0.3 to 1.0 ns after its edge, so the accepted phase lies from
+about -2.4 to +1.1 ns. The routed check holds the accepted phase to 1.33 ns
+(see `SCLK phase`_).
 
 The bridges hold their request fields (write flag, address and data, 49 bits)
 from before the call and load their answer fields (status and read data, 34
@@ -771,7 +793,7 @@ clk120 to clk80, clk80 to clk120    0.0 ns   hold at the aligned edge, with no p
 Captures that need a bound of their own are named in the check's path table
 by clock pair and cell. A line holds each of its captures to a maximum delay,
 or holds the spread from the earliest arrival less hold to the latest with
-setup over all its captures (the Gray pointers, the phase check's samplers).
+setup over all its captures (the Gray pointers).
 It applies inside a pair marked ``sync`` as well. A line that matches no
 capture stops the check, because its cell was renamed.
 
@@ -815,21 +837,21 @@ D less the hold time must be at least 1.0 ns and D with the setup time at most
   networks, which the SDF gives no delay.
 
 These margins add about 1.6 ns on each side of the routed spread, so the
-routed D must lie within about 2.6 to 5.4 ns. The reference route takes 6.8 to
-7.7 ns in the self-test design, which has the production pin, reference switch
-and PLL site:
+routed D must lie within about 2.6 to 5.4 ns. The reference route takes 7.2 to
+8.3 ns in the self-test design, which has the production pin and PLL sites and
+the reference switch on its floorplan bel:
 
 ==========================================  ==============
 Figure (self-test design, switched)         ns
 ==========================================  ==============
-clk_bx pin to the switch LUT                up to 2.83
+clk_bx pin to the switch LUT                up to 4.95
 LUT                                         up to 0.18
-LUT to PLL CLKI                             up to 4.72
-Reference route                             6.76 to 7.72
+LUT to PLL CLKI                             up to 3.12
+Reference route                             7.24 to 8.25
 clk_bx pin to launch flip-flops             0.25
 PLL to capture flip-flops                   0.15
-D from the SDF                              1.11 to 2.63
-D with margins                              -0.49 to 4.25
+D from the SDF                              0.72 to 2.13
+D with margins                              -0.95 to 3.80
 ==========================================  ==============
 
 There the window does not fit, because the data lands too close after a
@@ -837,12 +859,27 @@ There the window does not fit, because the data lands too close after a
 reference route by more than 1 ns, so the route that the placer chooses
 decides the outcome.
 
+The bel of the reference switch is chosen for the SCLK phase, and no bel
+serves this window as well. With the switch fixed on 45 tiles between rows 5
+and 92 and columns 40 and 86, its route from the pin and its route to the
+lower-left PLL added up to 7.0 to 9.2 ns in the I/O skeleton (typical
+values), 7.5 to 7.8 ns on the chosen bel. The routed whole design of tree
+9809e4b took 8.96 to 10.40 ns for the reference route and landed D at 6.77 to
+8.77 ns (Timing closure of the whole design, section 9809e4b, seed 1, with
+SDF). D falls as the route grows, so the window would need 3.4 to 4.2 ns more
+route than that run had, which no bel between the pin and the PLL gives, and
+a longer route also widens the voltage and temperature margin by 15 percent
+of the added delay. The shorter route of the chosen bel moves D about 1 to 2
+ns later than in that run, to around the next ``clk120`` edge (estimated, not
+yet routed on the whole design).
+
 SCLK phase
 ^^^^^^^^^^
 
 Each side's SCLK comes from a CLKDIVF behind the edge-clock buffer of its
 main PLL. The check follows it back to that PLL and takes the phase of the
-SCLK to ``clk120`` where both leave their PLLs:
+SCLK to ``clk80``, the sampling clock, where both leave their PLLs. ``clk80``
+leaves the ``clk120`` PLL at zero phase to ``clk120``.
 
 * Left side: the ``clk120`` PLL itself, so the phase is the delay from the
   PLL output through ECLKSYNCB to the CLKDIVF.
@@ -853,30 +890,50 @@ SCLK to ``clk120`` where both leave their PLLs:
 
 To this it adds each way 0.2 ns of PLL jitter, 0.3 ns for the global
 networks, and 0.3 ns of static phase error per PLL when the PLLs differ, 0.5
-ns on the left and 1.1 ns on the right in all (assumed). The toggle lands at
-that phase plus the delay to the samplers, whose launch and capture sides are
-widened as for the crossing-count window. Of the two divider starts, 4.17 ns
-apart, the check takes the one for which the whole landing span lies in the
-first half of a ``clk120`` period. It fails when neither does, because the
-decision could then change from one restart to the next, and when the
-accepted start's phase lies outside 1.33 ns either way.
+ns on the left and 1.1 ns on the right in all (assumed). The SCLK toggle lands
+at that phase plus the delay to its sampler, whose launch and capture sides
+are widened as for the crossing-count window. Of the two divider starts, 4.17
+ns apart, the check takes the one for which the whole landing span lies
+within 2.08 ns of a rising ``clk120`` edge. It fails when neither does,
+because the decision could then change from one restart to the next, and
+when the accepted start's phase lies outside 1.33 ns either way. It also
+fails when the ``clk120`` toggle, with 0.5 ns each way, can land more than
+2.08 ns from its edge, because the check would then pair the wrong falling
+edges.
 
-With the samplers beside the toggle, the toggle lands 0.3 to 1.0 ns after
-its SCLK edge, so the check accepts phases from about -0.3 to +3.2 ns rather
-than phases around zero. The right side's allowance then reaches across the
-rising ``clk120`` edge even with equal reference routes, and the right side
-fails. These are the figures of the self-test design (direct variant):
+The two conditions leave the right side a narrow band. With 1.1 ns each way
+and a toggle that lands up to 1.0 ns after its edge, the accepted phase stays
+within 1.33 ns for a routed phase of -0.23 ns or more, and the landing stays
+inside the window for a routed phase of about -0.06 ns or less. The right
+SCLK passes 0.25 ns of edge-clock buffers, so the reference route to the
+lower-right PLL must be 0.3 to 0.5 ns shorter than the one to the
+lower-left PLL. The floorplan fixes the reference switch where it is (see
+Floorplan and place-and-route flow, section Reference switch).
 
-=========================================  ==============  ==============
-Figure                                     Left            Right
-=========================================  ==============  ==============
-Toggle to samplers (ns)                    0.32 to 0.86    0.33 to 1.04
-SCLK phase from the SDF (ns)               0.25            0.25
-Allowance each way (ns)                    0.50            1.10
-Landing after the rising edge (ns)         0.07 to 1.61    -0.52 to 2.39
-Result                                     accepted phase  no clean start
-                                           -0.25 to 0.75
-=========================================  ==============  ==============
+These are the figures of the self-test design. The direct variant feeds both
+PLLs from the ``clk_bx`` global network, the switched variant has the
+production PLL sites with the reference switch on its floorplan bel, and the
+unbound variant is the switched netlist with the switch left to the placer:
+
+=========================================  ==============  ==============  ==============  ==============
+Figure                                     Left, direct    Right, direct   Right,          Right,
+                                                                           switched        unbound
+=========================================  ==============  ==============  ==============  ==============
+clk120 toggle to its sampler (ns)          0.32 to 0.85    0.33 to 0.86    0.33 to 0.86    0.33 to 0.86
+SCLK toggle to its sampler (ns)            0.38 to 0.93    0.44 to 1.02    0.44 to 1.02    0.44 to 1.02
+Switch to right PLL CLKI (ns)                              no switch       2.50 to 2.72    6.97 to 7.70
+Switch to left PLL CLKI (ns)                               no switch       2.87 to 3.12    5.18 to 5.81
+SCLK phase from the SDF (ns)               0.25            0.25            -0.20 to -0.08  1.82 to 2.37
+Allowance each way (ns)                    0.50            1.10            1.10            1.10
+Landing around the rising edge (ns)        0.13 to 1.68    -0.41 to 2.37   -0.86 to 2.04   1.16 to 4.48
+Result                                     accepted phase  no clean start  accepted phase  no clean start
+                                           -0.25 to 0.75                   -1.30 to 1.02
+=========================================  ==============  ==============  ==============  ==============
+
+The switched right side passes by 0.03 ns on the phase and 0.05 ns on the
+landing. The SCLK toggle and the samplers in one tile would shorten the
+landing, but nextpnr rejected them in slices A and C of one tile
+("post-placement validity check failed" on the tile's RAMW bel).
 
 Reset plan
 ~~~~~~~~~~
