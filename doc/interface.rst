@@ -369,9 +369,9 @@ loss and recovery). At the registers they show as follows.
   that drops its lock when ``clk_bx`` stops, before the loss is declared, is
   counted, so a loss can also count one unlock. With the PLL model of the
   clock testbench every loss counted one.
-* The chosen SCLK edge is the divider start whose SCLK rising edge falls in
-  the first half of the ``clk120`` period, less than 4.17 ns after a ``clk120``
-  rising edge. ``divider_retries`` counts every restart after a start on the
+* The chosen SCLK edge is the divider start whose SCLK toggle flips within
+  2.08 ns of a ``clk120`` rising edge, as the phase check sees it on falling
+  ``clk80`` edges. ``divider_retries`` counts every restart after a start on the
   other edge, on either side. A side that is still off the chosen edge after
   31 retries goes into service as it is, with bit 8 or 9 set.
 

@@ -1100,9 +1100,10 @@ therefore read in full and can be valid.
 Each gearing restart attempt takes about 0.65 us. The sequencer retries a side
 up to 31 times until its SCLK lands on the chosen edge, so the restart takes
 up to 21 us, and a side that still fails goes into service flagged. The SCLK
-phase check samples an SCLK toggle on both clk120 edges, which decides
-cleanly while the toggle lands more than the flip-flop window away from either
-clk120 edge (a margin of at most 2.08 ns).
+phase check samples an SCLK toggle and a ``clk120`` toggle on falling ``clk80``
+edges (see `Crossings`_), which decides cleanly while the SCLK toggle lands
+more than the flip-flop window away from 2.08 ns before or after a ``clk120``
+edge.
 
 External timing budgets
 -----------------------
