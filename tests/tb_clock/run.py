@@ -114,6 +114,11 @@ SELFTESTS = [
     ("orbit_resyncs", "orbit_change", ["+plant=orbit_resyncs"], "COUNTER", r"re-synchronizations after an orbit"),
     ("orbit_synchronized", "orbit_change", ["+plant=orbit_synchronized"], "GUARD", r"after the orbit length change"),
     ("orbit_stopped", "orbit_change", ["+plant=orbit_stopped"], "COUNTER", r"written while clk_bx was stopped"),
+    ("probe_stopped", "phase_check", ["+plant=probe_stopped"], "PHASE", r"valid with its SCLK stopped"),
+    ("probe_valid", "phase_check", ["+plant=probe_valid"], "PHASE", r"not valid throughout"),
+    ("probe_steady", "phase_check", ["+plant=probe_steady"], "PHASE", r"decision changed at launch phase"),
+    ("probe_aligned", "phase_check", ["+plant=probe_aligned"], "PHASE", r"probe SCLK at [\d.]+ ns from clk120"),
+    ("probe_judged", "phase_check", ["+plant=probe_judged"], "GUARD", r"probe sweep judged"),
 ]
 
 ICARUS_ONLY = {"status_unknown"}

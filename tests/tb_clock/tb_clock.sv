@@ -3,8 +3,8 @@
 
 // Stands in for a side's CLKDIVF. After each release it starts on the edge
 // the bench plans, so the phase check sees a known SCLK phase. A start is on
-// the chosen edge when the SCLK rising edge falls in the first half of a
-// clk120 clock.
+// the chosen edge when the SCLK rising edge lies within a quarter clk120
+// period of a rising clk120 edge.
 module planned_divider (
     input  wire eclk,
     input  wire reset,
@@ -60,7 +60,7 @@ module planned_divider (
                     phase = $realtime + delay - last_rise;
                     while (phase >= period)
                         phase = phase - period;
-                    if ((phase > 0.0 && phase < period / 2.0) == (bad_starts == 0)) begin
+                    if ((phase < period / 4.0 || phase > period * 3.0 / 4.0) == (bad_starts == 0)) begin
                         good = bad_starts == 0;
                         if (bad_starts > 0)
                             bad_starts = bad_starts - 1;
@@ -289,6 +289,30 @@ module tb_clock;
         .window_broken      ()
     );
     /* verilator lint_on PINCONNECTEMPTY */
+
+    // PHASE CHECK PROBE
+    // A third phase check on the left PLL clocks, fed by an SCLK of the
+    // bench whose phase the phase_check case sets.
+    reg  probe_running = 1'b0;
+    reg  probe_sclk = 1'b0;
+    reg  probe_inverted = 1'b0;                 // probe SCLK rises after a falling clk120 edge
+    real probe_delay = 0.0;                     // ps from that clk120 edge, under half a period
+    wire probe_valid, probe_aligned;
+
+    // A delay of more than half a period put the probe SCLK half a period
+    // off under Verilator, so the delay stays below that and the later
+    // phases follow the inverted clk120.
+    always @(posedge clk120 or negedge clk120)
+        if (probe_running)
+            probe_sclk <= #(probe_delay) clk120 ^ probe_inverted;
+
+    sclk_phase_check probe_check (
+        .sclk    (probe_sclk),
+        .clk120  (clk120),
+        .clk80   (clk80),
+        .valid   (probe_valid),
+        .aligned (probe_aligned)
+    );
 
     // PLL SETTINGS
     initial begin

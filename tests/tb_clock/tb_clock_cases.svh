@@ -44,6 +44,104 @@ task automatic wait_sequence(input integer side, input integer least_attempts, i
     end
 endtask
 
+// PHASE SWEEP
+// The probe SCLK edge comes LAUNCH_DELAY after a launch edge that moves over
+// the clk120 period in 100 ps steps, so the probe must be accepted for a
+// launch phase within a quarter period less LAUNCH_DELAY of a rising clk120
+// edge. Steps within GUARD_BAND of a boundary are not judged, because there
+// the SCLK toggle and the falling clk80 edge meet in one time step and the
+// simulator picks their order. Each step starts from a stopped SCLK.
+localparam real SWEEP_STEP   = 100.0;
+localparam real LAUNCH_DELAY = 600.0;
+localparam real GUARD_BAND   = 100.0;
+localparam integer SWEEP_STEPS = 84;
+
+task automatic sweep_probe;
+    real period, quarter, launch, phase, distance;
+    reg  accept, seen, flapped, invalid_seen;
+    reg  decision [0:SWEEP_STEPS-1];
+    integer step, sample, judged, guarded;
+    reg [8*200-1:0] text;
+    begin
+        period = BX_PERIOD / 3.0;
+        quarter = period / 4.0;
+        judged = 0;
+        guarded = 0;
+        for (step = 0; step < SWEEP_STEPS; step = step + 1) begin
+            // stopped high and low in turn
+            if (step % 2 == 1)
+                @(posedge clk120);
+            else
+                @(negedge clk120);
+            #1;
+            probe_running = 1'b0;
+            wait_us(0.2);
+            if ((probe_valid) ^ planted("probe_stopped")) begin
+                $sformat(text, "probe phase check valid with its SCLK stopped %0s for 200 ns", probe_sclk ? "high" : "low");
+                fail("PHASE", text);
+            end
+
+            launch = SWEEP_STEP * step;
+            phase = launch + LAUNCH_DELAY;
+            while (phase >= period)
+                phase = phase - period;
+            accept = phase < quarter || phase > period - quarter;
+            distance = phase < period / 2.0 ? phase - quarter : phase - (period - quarter);
+            if (distance < 0.0)
+                distance = -distance;
+            probe_inverted = phase >= period / 2.0;
+            probe_delay = probe_inverted ? phase - period / 2.0 : phase;
+            probe_running = 1'b1;
+            wait_us(0.4);
+
+            // 16 clk80 clocks of a steady decision
+            flapped = 1'b0;
+            invalid_seen = 1'b0;
+            @(posedge clk80);
+            #1;
+            seen = probe_aligned;
+            for (sample = 0; sample < 16; sample = sample + 1) begin
+                if (!probe_valid)
+                    invalid_seen = 1'b1;
+                if (probe_aligned != seen)
+                    flapped = 1'b1;
+                @(posedge clk80);
+                #1;
+            end
+            decision[step] = seen;
+            if (distance <= GUARD_BAND)
+                guarded = guarded + 1;
+            else begin
+                judged = judged + 1;
+                if ((invalid_seen) ^ planted("probe_valid")) begin
+                    $sformat(text, "probe phase check not valid throughout at launch phase %0.1f ns", launch / 1000.0);
+                    fail("PHASE", text);
+                end
+                if ((flapped) ^ planted("probe_steady")) begin
+                    $sformat(text, "probe phase check decision changed at launch phase %0.1f ns", launch / 1000.0);
+                    fail("PHASE", text);
+                end
+                if ((seen != accept) ^ planted("probe_aligned")) begin
+                    $sformat(text, "probe SCLK at %0.1f ns from clk120 (launch phase %0.1f ns) %0s, want %0s", phase / 1000.0,
+                             launch / 1000.0, seen ? "accepted" : "refused", accept ? "accepted" : "refused");
+                    fail("PHASE", text);
+                end
+            end
+        end
+        probe_running = 1'b0;
+
+        for (step = 1; step < SWEEP_STEPS; step = step + 1)
+            if (decision[step] != decision[step - 1])
+                $display("NOTE probe %0s between launch phases %0.1f and %0.1f ns", decision[step] ? "accepted" : "refused",
+                         SWEEP_STEP * (step - 1) / 1000.0, SWEEP_STEP * step / 1000.0);
+        $display("NOTE probe sweep: %0d steps judged, %0d in the guard band", judged, guarded);
+        if ((judged + guarded != SWEEP_STEPS || judged < SWEEP_STEPS - 4) ^ planted("probe_judged")) begin
+            $sformat(text, "probe sweep judged %0d of %0d steps", judged, SWEEP_STEPS);
+            fail("GUARD", text);
+        end
+    end
+endtask
+
 task automatic run_case;
     reg [8*200-1:0] text;
     integer losses_before;
@@ -126,23 +224,19 @@ task automatic run_case;
             planned_sequences = 8;
         end else if (case_name == "phase_check") begin
             wait_steady(150.0);
-            set_delays(400.0, 400.0);
-            plan_starts(1, 1);
-            host_strobe;
-            wait_steady(100.0);
-            set_delays(2083.0, 3000.0);
-            plan_starts(2, 0);
-            host_strobe;
-            wait_steady(100.0);
-            set_delays(3700.0, 2000.0);
-            plan_starts(0, 3);
-            host_strobe;
-            wait_steady(100.0);
-            set_delays(1200.0, 100.0);
-            plan_starts(4, 4);
-            host_strobe;
-            wait_steady(100.0);
-            planned_sequences = 10;
+            sweep_probe;
+
+            // Divider starts across the period, each side first off the
+            // chosen edge. Every SCLK phase lies at least 117 ps from a
+            // boundary on both sides.
+            for (step = 0; step < 12; step = step + 1) begin
+                set_delays(150.0 + 350.0 * step, 150.0 + 350.0 * step);
+                plan_starts(1, 1);
+                host_strobe;
+                wait_steady(100.0);
+            end
+            set_delays(600.0, 600.0);
+            planned_sequences = 26;
         end else if (case_name == "reset_order") begin
             wait_steady(150.0);
             if ((!(released_at[0] < released_at[1] && released_at[0] < released_at[2])) ^ planted("release_order_again"))
