@@ -35,7 +35,9 @@ module IDDRX2F #(
         {Q3, Q2, Q1, Q0} = 4'd0;
     end
 
-    always @(D)
+    // Both edges are named because Verilator never runs a plain @(D)
+    // block whose body reads no signal.
+    always @(posedge D or negedge D)
         last_change = $realtime;
 
     // A bit that moved inside the window is read as a random value, which

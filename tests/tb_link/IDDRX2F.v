@@ -1,4 +1,4 @@
-// Behavioural ECP5 4:1 input gearing with a sampling window that holds under Verilator as well.
+// Behavioural ECP5 4:1 input gearing, Q0 the first bit received.
 `timescale 1ps/1ps
 
 /* verilator lint_off UNUSEDPARAM */
@@ -35,11 +35,13 @@ module IDDRX2F #(
         {Q3, Q2, Q1, Q0} = 4'd0;
     end
 
-    // The change time is taken on both edges of D. A plain @(D) block whose
-    // body does not read D never runs in Verilator.
+    // Both edges are named because Verilator never runs a plain @(D)
+    // block whose body reads no signal.
     always @(posedge D or negedge D)
         last_change = $realtime;
 
+    // A bit that moved inside the window is read as a random value, which
+    // stands for the receiver's setup and hold window.
     function sample(input level);
         if ($realtime - last_change < window)
             sample = ($random(random_state) & 1) != 0;
@@ -47,8 +49,12 @@ module IDDRX2F #(
             sample = level;
     endfunction
 
-    // A low SCLK at a rising edge-clock edge starts a new word with the
-    // next sample, because SCLK trails the edge that divides it.
+    always @(ALIGNWD)
+        if (ALIGNWD)
+            $display("%m: warning, ALIGNWD is not modelled");
+
+    // SCLK trails the edge-clock edge that divides it, so at an edge-clock
+    // rising edge a low SCLK means a new word starts with the next sample.
     always @(posedge ECLK or posedge RST)
         if (RST) begin
             samples = 4'd0;
