@@ -13,10 +13,7 @@ HERE = ROOT / "tests" / "tb_link"
 MODELS = ROOT / "tests" / "models"
 KNOWN_MISSES = HERE / "known_misses.txt"
 
-# The gearing model of tests/models takes no sampling window under Verilator,
-# so the bench brings its own.
-MODEL_FILES = [MODELS / name for name in ("DELAYF.v", "ECLKSYNCB.v", "CLKDIVF.v", "transport_line.v")] + [
-    HERE / "IDDRX2F.v"]
+MODEL_FILES = [MODELS / name for name in ("DELAYF.v", "ECLKSYNCB.v", "CLKDIVF.v", "IDDRX2F.v", "transport_line.v")]
 DESIGN = [ROOT / "rtl" / "io" / "lvds_rx_lane.v", ROOT / "rtl" / "io" / "edge_clock_side.v",
           ROOT / "rtl" / "common" / "crc16_word.v"] + sorted((ROOT / "rtl" / "link").glob("*.v"))
 BENCH = HERE / "tb_link.sv"
