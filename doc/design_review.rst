@@ -7,7 +7,8 @@ was shown, with its fix and the test or run that covers it. A second reading
 of the plan added findings 16 to 19, and the review of the formatter's
 block-RAM cell stores, which replaced its distributed-RAM link FIFOs, added
 findings 20 to 25. Hazards found later by reading the built design, and the
-testbench runs written for them, added findings 26 onward. The status column says whether that test
+testbench runs written for them, added findings 26 onward, and faults seen
+at the pins of the built design added findings 33 to 36. The status column says whether that test
 or run exists and what it gave on the design as committed.
 
 Findings
@@ -325,9 +326,57 @@ Findings
      - pass under both simulators on 6c21b1b; all fail on the RTL of 4765586; a reset asserted before phase 25 is not covered
    * - 32
      - A host soft reset while the PHY's receive clock is stopped clears the
-       receive side only when that clock returns, so the host side can read
-       old frames from the receive store again.
-     - minor
-     - None yet.
-     - None
-     - open: found by reading, no run covers it
+       receive side only when that clock returns. The host side reads stale
+       frames from the receive store, and after the return the MAC's used
+       count is over its limit, so every frame is dropped and the host port
+       stays deaf.
+     - serious
+     - The receive MAC clears asynchronously with its reset and starts
+       cleared, and the reader takes no frame until the MAC's reset release
+       is seen in ``clk_host``.
+     - Top-level runs ``rx_stop_reset_*`` and ``phy_clock_power_up``; host
+       port cases ``reset_rx_clock_stopped`` and ``rx_clock_after_phy_reset``
+     - pass on 13245bd; the stops of 3 to 10 us fail on d3e004e
+   * - 33
+     - With an orbit of 3,564 the event number's high nibble in word 1 adds
+       marker positions to lane 3 during the tap sweep and moves the ends of
+       its run of good taps. Lane 3 was set up to 496 ps off its eye centre.
+     - serious
+     - Each lane keeps a reference set over its run, and the shift test waits
+       until the run is four taps long.
+     - Top-level runs ``eye_centres``, ``eye_centres_window`` and
+       ``eye_centres_drift`` on three seeds; link case ``eye_centres``
+     - pass on 13245bd; fail on d3e004e; a status byte change is not run
+   * - 34
+     - After a ``clk120`` reset the event timer ran its phase free until the
+       next orbit start, so the output frames left the grid that the TX FIFOs
+       kept, by up to 25 words, and came back at the orbit start.
+     - moderate
+     - The timer derives the event phase from the first count it takes, and
+       the TX FIFO takes a framer start on a word 0 of its own idle frame.
+     - Top-level runs ``reset_grid`` and ``reset_grid_seed_2``; clock case
+       ``reset120_grid``; core clk120 sweep
+     - pass on 13245bd; fail on d3e004e
+   * - 35
+     - ``orbit_length`` and ``rx_read_delay`` crossed bit by bit into
+       ``clk120`` and ``clk_bx`` through separate synchronizers, so an orbit
+       change counted three re-synchronizations, and a part-taken word could
+       move the grid to a count never written. ``spy_k`` crossed the same
+       way.
+     - moderate
+     - One held word into ``clk_bx`` over a toggle handshake, captured by the
+       timer with the count; K taken once three samples agree.
+     - Top-level runs ``orbit_change_*``; clock case ``orbit_change``; spy
+       cases ``k_split_*``
+     - pass on 13245bd; fail on d3e004e (K on 2659d80 as well)
+   * - 36
+     - The SCLK phase check's samplers had no route bound, and its decision
+       (which half of the ``clk120`` period holds the flip) accepted SCLK
+       phases up to 3.2 ns, against the 1.33 ns that the crossing bounds
+       assume.
+     - moderate
+     - Samplers bound beside the toggle, decision a quarter period each side
+       of the ``clk120`` edge on falling ``clk80`` edges, reference switch
+       fixed between the lower PLLs, phase and skew lines in the SDF check.
+     - SDF check self-test; clock case ``phase_check``; routed SDF check
+     - see the run record for the routed figures

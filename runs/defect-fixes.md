@@ -1,0 +1,113 @@
+# Design defects found at the pins, and unbounded crossings
+
+Five faults were reported from top-level runs at the pins and from a reading
+of the constraints and flow. Each was reproduced by a new testbench case that
+fails on d3e004e, mended at its cause, and the case passes on the merged tree.
+The cases were written apart from the mends, from the specification and the
+interface document. Figures below are Verilator runs unless a line says
+otherwise. The routed figures of the corrected tree are in
+`runs/timing-closure/`.
+
+## Lane training with the event number over its range
+
+The good-tap test compared each tap's set of marker positions with the set of
+the tap before. On lane 3 a window of word 1 (the event number's high nibble)
+can stay constant over a dwell and then move one bit later when the nibble
+steps, which read as a bit edge inside the eye and broke the run. Each lane
+now keeps a reference, the positions seen at every tap of its current run, and
+a tap is good when its set shares a position with the reference and, once the
+run is four taps long, none has moved one bit later.
+
+| Run | d3e004e | After |
+|---|---|---|
+| link unit `eye_centres` (20 lanes, eyes inside the sweep, event numbers 0 to 197) | 13 lanes off, all lane 3, 229 to 496 ps | 60 lane checks within 4 ps |
+| top level `eye_centres` (bound 13 ps) | lane 3 of links 0 to 4 off by 275, 175, 75, 0 and -25 ps | pass, 3,849 checks |
+| top level `eye_centres_drift`, seeds 4, 22, 35 (650 ps jitter, 300 ps drift, bound 175 ps) | lane 3 off by up to 376 ps | pass, 7,442 to 7,458 checks |
+| top level `eye_drift_planted` (1,000 ps drift) | fails | fails, 1,515 checks (CRC errors and a lock loss) |
+| link receiver placed alone, side SCLK / clk120 (MHz) | 169.2 / 210.2 | 187.9 / 191.1 |
+
+With 42 seeds of the drift case on d3e004e, 12 missed the bound, all on lane
+3. No seed took a CRC error, so the lock loss of the report was not seen in
+these runs. The status byte is constant in every stimulus, so its lanes were
+not exercised.
+
+## Receive store after a host reset with the PHY clock stopped
+
+The receive MAC cleared its write pointer and committed count on
+`rgmii_rx_clk` edges only, while the `clk_host` reader cleared at once. It now
+clears asynchronously with its reset, starts cleared from configuration, and
+the reader waits until the MAC's reset release has come back into
+`clk_host`.
+
+| Run | d3e004e | After |
+|---|---|---|
+| top level `rx_stop_reset_3us`, `_5us`, `_10us` | fail, 11 checks each: 2, 6 and 16 stale frames taken during the stop, no SYNC answered | pass, 5,534 checks each |
+| top level `phy_clock_power_up` (clock only after `phy_reset_n`) | pass under Verilator and Icarus | pass |
+| host unit `reset_rx_clock_stopped` | fails under both simulators | pass |
+| host unit `rx_clock_after_phy_reset` | fails under Icarus (committed count unknown) | pass |
+| host port placed alone, clk_host / rgmii_rx_clk (MHz) | | 185.4 / 211.9 |
+
+The top-level planted power-up run forced only the committed count and passed
+on the mended store, because the reader now waits for the MAC's reset. The
+plant now forces that wait open as well and fails again (12 checks).
+
+## Output grid after a clk120 reset
+
+After the release the event timer ran its phase free from 0 until the next
+orbit start, and the TX FIFO passed over a framer frame start on word 0 of its
+own idle frame. The timer now derives the phase and number of the event three
+crossings on from the first count it takes (a radix-4 division by 18 over four
+clocks, behind registers) and loads them before the free phase reaches the
+formatter's frame phase. The TX FIFO takes a framer start on a word 0 of its
+grid and sends one more idle frame at the first word 0 after the release.
+
+| Run | d3e004e | After |
+|---|---|---|
+| top level `reset_grid` (four releases, orbit 108) | frames off the grid by up to 17, 13, -7 and -7 words until the orbit start | pass, 3,440 checks |
+| top level `reset_grid_seed_2` | 12 to 25 words off | pass, 3,284 checks |
+| core testbench clk120 sweep (40 variants) | old TX FIFO fails 30 and `reset120_jump` | 40 of 40 |
+| clock unit `reset120_grid` | fails with 120 errors without the recovery | pass |
+
+The 54-zero-word outcome of the report was not seen in these runs. The
+boundary-take part of the TX FIFO mend cannot be told apart at the pins,
+because the framer's frame there is idle and equal to the FIFO's own.
+
+## Orbit length and read delay crossing
+
+Both settings now cross into `clk_bx` as one held word over a toggle
+handshake, and the event timer captures the `clk_bx` copy together with the
+crossing count at crossing phase 2. The same cause was found in `spy_k`, whose
+seven bits crossed one by one into `clk120`; K is now taken once three
+synchronized samples agree.
+
+| Run | d3e004e | After |
+|---|---|---|
+| top level `orbit_change_late` (216 to 108 written at count 161) | 3 re-synchronizations | pass |
+| top level `orbit_change_early` (written at count 53) | pass | pass |
+| clock unit `orbit_change` | 2 with the copy taken one crossing late | pass |
+| spy unit `k_split_immediate`, `_error`, `_truncation` (K 95 to 32 split over the trigger clock) | 3 of 16 runs stop on K 63 or 64 in each | pass, both simulators |
+
+The first mend of K left the immediate and event-number triggers reading the
+synchronizer output, which the split case caught (3 of 16 runs).
+
+## Bounds of the crossings and the RGMII budget
+
+- SCLK phase check: the samplers and the toggle are bound on neighbouring
+  tiles, and the SDF check gained phase and skew lines. Its self-test showed
+  the old decision (which half of the `clk120` period holds the flip)
+  accepted SCLK phases from about -0.3 to +3.2 ns, so the right side failed
+  even with equal reference routes. The check now samples on falling `clk80`
+  edges and accepts a start within 2.08 ns of a `clk120` edge, and the
+  reference switch LUT is fixed between the lower PLLs, where the I/O skeleton
+  routes it 2.86 to 3.12 ns to the lower-left CLKI and 2.50 to 2.72 ns to the
+  lower-right one (4.01 to 4.51 and 8.02 to 8.78 ns when placed freely). The
+  clock unit's `phase_check` sweeps the SCLK phase in 100 ps steps and fails
+  on the old rule with 71 errors.
+- Synchronized pairs: the bridges' held fields, the link snapshot, the held
+  settings word and K have a maximum delay of one destination period, and the
+  receive store's Gray pointers a skew of one `clk_host` clock, in the SDF
+  check's path table. The self-test fails on each planted fault.
+- RGMII: the receive data goes through an 82-tap DELAYG, which leaves 0.090 ns
+  of setup and 0.098 ns of hold over an assumed clock insertion of 1.5 to 2.5
+  ns (1.847 ns short on hold without it). Transmit closes with 0.366 ns on
+  each side.
