@@ -153,3 +153,43 @@ is recorded here.
 
 The placement picture of seed 2 is `placement.png` (colour by top-level
 unit, key in the picture).
+
+## 6c21b1b, seed 2
+
+The tree before the defect mends (formatter second pass, both reset-plan
+fixes, the 9809e4b bank), in release mode with the TX toggle floorplan and
+SDF. Placement took 311 s and routing 13,439 s (3 h 44 min). nextpnr stopped
+with an error on the right SCLK, after writing its report and SDF:
+
+| Clock | Target (MHz) | Achieved (MHz) | Worst hold slack (ns) |
+|---|---|---|---|
+| clk120 | 120.00 | **121.82** | 0.358 |
+| clk80 | 80.00 | 84.21 | 0.359 |
+| sclk_left | 120.02 | 140.00 | 0.359 |
+| sclk_right | 120.02 | **99.99** | 0.359 |
+| clk_host | 125.00 | 161.24 | 0.359 |
+| rgmii_rx_clk | 125.00 | 170.47 | 0.359 |
+| clk_bx | 40.00 | 291.21 | 0.361 |
+
+This is the first whole-design run to meet clk120. Its least slack, 0.124
+ns, is the merge's lane data select into bank 15, then the event timer's
+phase into the formatter's select and `fresh` into `event_phase_ahead`.
+
+The right SCLK misses by 1.67 ns in the word-0 search of links 3 and 4:
+
+    setup sclk_right: slack -1.669 ns, input_links[4].receiver.search.cycle_TRELLIS_FF_Q_2 to input_links[4].receiver.search.chosen_TRELLIS_FF_Q_4/LSR
+    setup sclk_right: slack -1.351 ns, input_links[3].receiver.search.bound_TRELLIS_FF_Q_15 to input_links[3].receiver.search.chosen_TRELLIS_FF_Q_13/LSR
+
+The search compares its cycle and bound and loads `chosen` through six logic
+levels, which met the unit flow on its own. The other right-side paths have
+room.
+
+The checks ran with the crossing tables of the corrected tree, whose phase
+check lines name cells that this netlist does not have, so the SDF check
+stopped on a path line that matches nothing and the report check lists the
+old phase check's falling-edge sampler as a pair not in the table. Of what it
+did check, hold is met in every clock, every bounded pair is within its
+bound, and the crossing count fails as before (review finding 16): the
+reference route is 10.59 to 11.83 ns, and the count lands up to 7.13 ns after
+a `clk120` edge, 3.28 to 9.20 ns with the margins, against 1.0 to 7.0 ns.
+Seed 1 of the same tree was still routing when this record was written.
