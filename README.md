@@ -89,11 +89,12 @@ described in `tests/release/README.rst`.
 
 Figures come from the run records in `runs/` and from testbench runs of the
 commits named per line (release set and CI set under Verilator, the unit
-testbenches under both simulators). The RTL of 6c21b1b is the tree at the
-head of this landing. No whole-design run of that tree was routed yet: the
-routed figures below come from ddb6e43, 9809e4b and earlier, and 6c21b1b
-differs from ddb6e43 in the formatter's second timing pass, the two reset-plan
-fixes and the insertion bank of 9809e4b.
+testbenches under both simulators). The RTL of 13245bd is the RTL at the head
+of this landing; later commits change testbenches, models, documents and run
+records only. Six seeds of 13245bd were placed in release mode with its
+floorplan and were still routing when this landing was made, so no routed
+figure of the corrected tree is recorded. The routed figures below come from
+6c21b1b, the tree before the defect mends, and earlier trees.
 
 | Target | State | Figure and source |
 |---|---|---|
@@ -101,20 +102,20 @@ fixes and the insertion bank of 9809e4b.
 | Reference model bit-exact under Verilator and Icarus | met | 19 stimulus classes and a hand-worked event give identical outputs (`make model-check`) |
 | Model figures | measured | on c32a09f, 100,000 events per model: truncation efficiency 0.777 at half occupancy, 0.999 at 30 percent and 0.394 at full occupancy (255 cells), no drops from uniform bins or 3 by 3 clusters; with a 48-cell cluster in one bank in 10 percent of light events 2.0 percent of cells are dropped, and with a 60-cell cluster in one bank at full occupancy 14.2 percent (`runs/model-figures.md`) |
 | Murphi models under five minutes, faults found | met | 112 s and 111 s, 13 fault variants fail; traces b and d are now directed bank cases (`runs/murphi.md`) |
-| Main path word for word against the model, at the pins | met in simulation | top-level release set on 6c21b1b: 72 of 72 runs as expected under Verilator, every stimulus class, every register transfer over RGMII, a lossy host network with a host restart, each domain reset alone (`tests/tb/README.rst`) |
-| Fixed latency of at most 48 crossings | met in simulation | 1,172.65 to 1,174.07 ns (46.91 to 46.96 crossings) over the release set of 6c21b1b at the default read delay; the same after every reset; 1,198.83 ns (47.95 crossings) with a read delay of 4 |
-| Full-length run at the pins | met in simulation | 6c21b1b: 1,019 events of every stimulus class in consecutive slots, every word equal to the model's, latency 1,173.833 ns on every frame (`make long-run`) |
-| Recovery without host action | met in simulation | clock loss, clock loss with page 1, relocks at PLL phases of 0.5 to 8.0 ns, a link slip, the first counter reset, each domain reset alone (`tests/tb/README.rst`) |
-| Spy memories hold the triggering event and the same 96 events | met in simulation | `spy_trigger` at the pins; spy testbench 12 cases under both simulators (`tests/tb_spy/`) |
-| Host protocol and host port | met in simulation | 64 runs under both simulators; `host_faults` at the pins |
-| Unit and core testbenches | met in simulation | both simulators: insertion bank 24, formatter 44, core 27, link receiver 30, merge network 18, cell unpacker 24, spy 24, clock and reset 18; none failed |
-| Testbench covers 90 percent of the RTL's lines | met in simulation | 6c21b1b: 95.8 percent (3,014 of 3,145 lines) over 72 release runs and the long run, no line excluded; every top-level instance at 90.4 percent or more; five files under 90 percent (`reg_bridge` 89.6, `merge_counters` 89.7, `format_link` 88.0, `link_train` 86.9, `mac_rx` 86.4) (`make coverage`) |
-| Smoke test on the synthesized netlist | met, one listed miss | 6c21b1b: `typical` at the pins of the yosys netlist with the project's primitive models, 2,155 checks pass, every output word equal to the model's, latency 1,173.833 ns as in the RTL; the RAM crossing monitor's two checks that read names removed by synthesis fail and are listed (`make netlist-smoke`, 2,307 s) |
-| No unknown output after reset (Icarus) | met | 6c21b1b, `typical`: 158,856 output samples after 20 us, none unknown, 2,154 checks pass (`make four-state`) |
-| Whole design fits | routes, over budget | synthesis of 6c21b1b: 66,335 of 83,640 LUT cells (79 percent), 40,203 flip-flops, 2,046 distributed-RAM blocks, 179 EBRs against the requirement's 145, 5 multipliers |
-| Whole design meets every clock | not met | seed 2 of ddb6e43 (TX toggle floorplan): clk120 106.12 MHz against 120 and clk80 69.97 against 80, both SCLKs 144.5 and 145.3, clk_host 148.9, rgmii_rx_clk 193.6; seed 3: clk120 108.19, clk80 70.38, SCLKs 151.9 and 134.7. ddb6e43 with the 9809e4b bank (the bank of 6c21b1b), seed 2: clk120 113.78, clk80 106.87, SCLKs 146.0 and 143.0, clk_host 148.0, every crossing in nextpnr's report within bounds, hold not checked on that run. Seed 1 of 9809e4b: clk120 105.95, clk80 91.58, SCLKs 124.9 and 125.7 (`runs/timing-closure/`) |
-| Hold | met where routed | SDF check on seeds 2 and 3 of ddb6e43 and seed 1 of 9809e4b: worst hold slack 0.263 ns (clk120) over about 118,000 endpoints, every clock met (`runs/timing-closure/`) |
-| Every crossing path within its bound | not met | every path of 21 of 22 clock pairs within its bound on both routed runs, the window timer's toggle 1.51 and 1.67 ns against 2.8 ns, the TX FIFO toggles 0.85 to 1.62 ns against 2.8 ns; the crossing count from `clk_bx` lands 6.77 to 9.86 ns after a `clk120` edge, outside 1.0 to 7.0 ns (review finding 16, `runs/timing-closure/`) |
+| Main path word for word against the model, at the pins | met in simulation | top-level release set on 13245bd: 92 of 92 runs as expected under Verilator, every stimulus class, every register transfer over RGMII, a lossy host network with a host restart, each domain reset alone, lane training with the event number over its range, the output grid across `clk120` resets, an orbit change while synchronized, a host reset with the PHY clock stopped (`tests/tb/README.rst`, `runs/defect-fixes.md`) |
+| Fixed latency of at most 48 crossings | met in simulation | 1,172.65 to 1,174.07 ns (46.91 to 46.96 crossings) over the release set of 13245bd at the default read delay; the same after every reset; 1,198.83 ns (47.95 crossings) with a read delay of 4; the eye-centre drift runs, which delay the links by up to 12.5 ns, measure 1,166.9 to 1,173.5 ns from the earliest first word |
+| Full-length run at the pins | met in simulation | 13245bd: 1,019 events of every stimulus class in consecutive slots, every word equal to the model's, latency 1,173.833 ns on every frame, 23,343 checks (`make long-run`) |
+| Recovery without host action | met in simulation | clock loss, clock loss with page 1, relocks at PLL phases of 0.5 to 8.0 ns, a link slip, the first counter reset, each domain reset alone, `clk120` resets with the output grid kept, host resets with the PHY's receive clock stopped for 2 to 10 us (`tests/tb/README.rst`) |
+| Spy memories hold the triggering event and the same 96 events | met in simulation | `spy_trigger` at the pins; spy testbench 15 cases under both simulators, K changes split bit by bit among them (`tests/tb_spy/`) |
+| Host protocol and host port | met in simulation | 68 runs under both simulators; `host_faults` and `rx_stop_reset_*` at the pins |
+| Unit and core testbenches | met in simulation | both simulators, on the RTL of 13245bd: insertion bank 24, formatter 44, core 27, link receiver 32, merge network 18, cell unpacker 24, spy 30, clock and reset 22, host port 68; none failed (`make test`, CI dry run of bb7efcc in 12 min 1 s) |
+| Testbench covers 90 percent of the RTL's lines | met in simulation | 13245bd: 96.4 percent (3,121 of 3,236 lines) over 92 release runs and the long run, no line excluded; every top-level instance at 89.6 percent or more; four files under 90 percent (`reg_bridge` 89.6, `merge_counters` 89.7, `format_link` 88.0, `link_train` 87.2) (`make coverage`) |
+| Smoke test on the synthesized netlist | met, one listed miss | 13245bd: `typical` at the pins of the yosys netlist with the project's primitive models, 2,155 checks pass, every output word equal to the model's, latency 1,173.833 ns as in the RTL; the RAM crossing monitor's two checks that read names removed by synthesis fail and are listed (`make netlist-smoke`, 2,952 s) |
+| No unknown output after reset (Icarus) | met | 13245bd, `typical`: 158,856 output samples after 20 us, none unknown, 2,154 checks pass (`make four-state`, 531 s) |
+| Whole design fits | routes, over budget | 13245bd: 66,565 of 83,640 LUT cells (79 percent) after packing, 40,326 flip-flops, 2,046 distributed-RAM blocks, 179 EBRs against the requirement's 145, 5 multipliers |
+| Whole design meets every clock | not met | 13245bd: not measured, no seed finished routing. 6c21b1b seed 2 (release mode): clk120 121.82 MHz, met for the first time, clk80 84.21, left SCLK 140.00, clk_host 161.24, rgmii_rx_clk 170.47, but the right SCLK 99.99 MHz against 120.02 in the word-0 search of links 3 and 4. Earlier trees: clk120 105.95 to 113.78 MHz (`runs/timing-closure/`) |
+| Hold | met where routed | 13245bd: not measured. SDF check on 6c21b1b seed 2: worst hold slack 0.358 ns over 121,594 endpoints, every clock met; seeds 2 and 3 of ddb6e43 and seed 1 of 9809e4b: 0.263 ns at worst (`runs/timing-closure/`) |
+| Every crossing path within its bound | not met | 13245bd: not measured; its SCLK phase, skew and settings lines have run only in the SDF check's self-test. 6c21b1b seed 2: every bounded pair within its bound, the bridges' fields 2.25 ns at most against 8.3 and 12.5 ns, the link snapshot 2.60 ns against 8.3 ns, the window timer's toggle 1.43 ns and the TX FIFO toggles 0.85 to 0.92 ns against 2.8 ns; the crossing count lands up to 7.13 ns after a `clk120` edge, 3.28 to 9.20 ns with its margins against 1.0 to 7.0 ns (review finding 16); the new SCLK phase lines name cells of the corrected tree and were not checked on that netlist (`runs/timing-closure/`) |
 | Planted faults caught in CI | met | m3 (pins), m4 and m6 caught; m1 and m2 listed as equivalent with their reasoning (`tests/cases/mutants/README.rst`) |
 | Release 1.0 (`make release` from a clean checkout) | not run | the target exists; its place-and-route part has not run, and the clocks above are not met |
 
@@ -125,39 +126,39 @@ record or commit.
 
 **Timing and closure**
 
-- clk120 misses in the routed whole design: 113.78 MHz at best (ddb6e43 with
-  the 9809e4b bank, seed 2), 106.12 MHz on seed 2 of ddb6e43 and 105.95 MHz
-  on seed 1 of 9809e4b
-  (`runs/timing-closure/`, `runs/full-pnr/`). On ddb6e43 the 43 failing
-  endpoints are the event timer's phase into the five link readers (-1.09
-  ns) and the timer's own counter reset. The merge arrival count, the offset
-  generator's rotations and the spy control's reset, which led on 9809e4b,
-  are gone from that list. A registered copy of the event phase per link is
-  the next change.
-- clk80 missed on ddb6e43 (69.97 MHz): its bank stage 0 took the window
-  timer's parity and start across the die into every bank. 6c21b1b returns to
-  the 9809e4b bank, which routed at 84.5 and 91.6 MHz but is about 2,900 LUT4
-  larger. ddb6e43 with that bank alone routed clk80 at 106.87 MHz and clk120
-  at 113.78 MHz on seed 2.
-- The crossing count fails review finding 16 on the routed design. The
+- No routed run of the corrected tree (13245bd) finished before this
+  landing. Six seeds placed in about ten minutes each and were still routing
+  after 3 h 15 min, the furthest with about 22,000 overused wires. Its clocks,
+  hold, crossing paths, SCLK phase lines and switch routes are not measured
+  on the whole design, and the release needs them.
+- 6c21b1b, the tree before the defect mends, met clk120 for the first time on
+  seed 2 (121.82 MHz, least slack 0.124 ns in the merge's lane data select),
+  with clk80 at 84.21 MHz, but missed the right SCLK at 99.99 MHz: the word-0
+  search of links 3 and 4 loads `chosen` from its cycle and bound compare
+  through six logic levels (-1.67 ns). That compare needs a register.
+  Earlier trees routed clk120 at 105.95 to 113.78 MHz.
+- The crossing count fails review finding 16 on every routed design: the
   `clk_bx` reference reaches the main PLL's CLKI through the switch LUT in
-  7.9 to 10.4 ns, most of it the route from the LUT to the PLL, so the count
-  lands 6.77 to 9.86 ns after a `clk120` edge and the capture edge sits inside
-  its spread. With the stated voltage, temperature, PLL and jitter margins the
-  window is 5.0 to 11.5 ns against 1.0 to 7.0 ns. A phase that follows a 9 ns
-  route cannot be held in a 6 ns window by placement alone; the capture must
-  measure the `clk_bx` phase at lock (both `clk120` edges) and steer the main
-  PLL's phase, or the reference must reach CLKI on a dedicated path.
-- The output formatter is 152.3 MHz placed alone on seed 1 of the unit flow
-  (6c21b1b), against 160 MHz; seed 2 did not finish routing. It is about
+  7.9 to 11.8 ns, so the count lands 3.3 to 9.2 ns after a `clk120` edge with
+  the stated margins, against 1.0 to 7.0 ns. The corrected tree fixes the
+  switch LUT between the lower PLLs for the SCLK phase, and no LUT site
+  serves this window as well (I/O skeleton routes in `doc/specification.rst`,
+  Crossing-count phase). A phase that follows a 7 to 12 ns route cannot be
+  held in a 6 ns window by placement alone; the capture must measure the
+  `clk_bx` phase at lock (both `clk120` edges) and steer the main PLL's
+  phase, or the reference must reach CLKI on a dedicated path.
+- The output formatter is 154.0 MHz placed alone on seed 1 of the unit flow
+  (the RTL of 13245bd), against 160 MHz, its worst path in the offset
+  generator's count sums; other seeds were not run. It is about
   15,800 LUT cells against the specification's 9,000.
-- Routing the whole design takes 2 to 3.5 hours per run with router1, and
-  some seeds longer (seed 4 of ddb6e43 was still routing after 2.3 hours).
+- Routing the whole design takes 2 to 4 hours per run with router1, and
+  some seeds longer (6c21b1b seed 2 took 3 h 44 min).
   router2 did not converge in the time router1 took on the same placement
   (`runs/full-pnr/`).
 - The EBR count is 179, over the requirement's 145. The formatter's 64 cell
   stores take one EBR each, the least for 64 writers of one cell per clock.
-  The whole design is 66,335 LUT cells against the requirement's 49,200.
+  The whole design is 66,565 LUT cells (13245bd) against the requirement's
+  49,200.
 - The TX FIFO wrap-toggle flops are bound to fixed tiles beside their pins,
   because neither placer legalised a small region around them. Placement-only
   runs estimated the SCLKs lower with the binding; routed, seed 2 of ddb6e43
@@ -175,15 +176,31 @@ record or commit.
 - The link receiver is 994 LUTs against its 900 share.
 - The DP16KD instance with its output register is written out four times
   (host frame store, replay buffer, spy block, formatter cell store), because
-  yosys does not infer the output register. The link testbench keeps its own
-  corrected copy of the IDDRX2F model.
+  yosys does not infer the output register.
 - After a re-synchronization an idle output frame is tagged valid in the
   output spy, with its idle flag set, as the interface document states.
 - After a re-synchronization that moves the grid, a stage-2 receiver sees the
   marker move once, by up to 53 words.
-- A host soft reset while the PHY's receive clock is stopped would leave the
-  receive store's two sides out of step. This was found by reading; no run
-  covers it.
+- The RGMII receive budget closes with 0.090 ns of setup and 0.098 ns of hold
+  margin, and only over an assumed clock insertion delay of 1.5 to 2.5 ns,
+  for which neither the device data nor nextpnr give a figure. The 82-tap
+  DELAYG that centres the sample is passed through undelayed by the
+  testbenches' model.
+- The link trainer's good-tap test still ends a run of four taps or more when
+  a data window that looks like the marker moves exactly one bit later
+  between two dwells (for example the status byte's high nibble changing from
+  A to 5 on lane 1, or a cell slot holding a marker-like nibble for 20 frames
+  or more). In the first four taps of a run the shift test is off. No
+  stimulus changes the status byte, so neither case is run.
+- After a `clk120` reset the event timer needs nine clocks after its first
+  count to load the recovered phase. A counter reset or a settings write in
+  those clocks delays the load by a crossing, and the free phase could then
+  reach the formatter's frame phase and start one idle frame off the grid.
+  No run covers this.
+- The SCLK phase check accepts SCLK phases from about -2.4 to +1.1 ns, not
+  centred on zero, because the toggle lands 0.3 to 1.0 ns after its edge and
+  every fabric clock edge lies on a 2.08 ns grid. In the SDF self-test the
+  right side passes its 1.33 ns phase bound by 0.03 ns.
 - The window grid rests on the testbench's 4.0 ns PLL lag; the board's lag
   has not been measured.
 
@@ -193,6 +210,13 @@ record or commit.
   names that synthesis removed as zero, so two checks of the RAM crossing
   monitor cannot pass on the netlist. The primitive models follow the yosys
   mapping and were not compared with the device documentation.
+- A setting taken in part by a synchronizer cannot be shown in simulation,
+  where every bit crosses in the same clock. The held settings word and K
+  are tested with their bits split by the testbench, not through the
+  synchronizers themselves.
+- The 54 zero words after a `clk120` reset that the TX FIFO could send were
+  not seen in any run, and the part of its mend that takes a framer start on
+  a word 0 of its own idle frame cannot be told apart at the pins.
 - The first-clock checks of the bridges and the host decoder force a request
   line for one clock, because a datagram cannot be placed on a given clock
   (`tests/tb/README.rst`). The SCLK first-clock check cannot tell lane bits

@@ -151,8 +151,7 @@ Seeds 1 and 4 of ddb6e43 and two runs with the 9809e4b bank and the newer
 flow were still routing when this record was written, and nothing from them
 is recorded here.
 
-The placement picture of seed 2 is `placement.png` (colour by top-level
-unit, key in the picture).
+
 
 ## 6c21b1b, seed 2
 
@@ -193,3 +192,7 @@ bound, and the crossing count fails as before (review finding 16): the
 reference route is 10.59 to 11.83 ns, and the count lands up to 7.13 ns after
 a `clk120` edge, 3.28 to 9.20 ns with the margins, against 1.0 to 7.0 ns.
 Seed 1 of the same tree was still routing when this record was written.
+
+The placement picture of this run is `placement.png` (colour by top-level
+unit, key in the picture). The right SCLK's failing search sits in the link
+receivers at the upper right, beside the formatter.
