@@ -196,3 +196,25 @@ Seed 1 of the same tree was still routing when this record was written.
 The placement picture of this run is `placement.png` (colour by top-level
 unit, key in the picture). The right SCLK's failing search sits in the link
 receivers at the upper right, beside the formatter.
+
+## 13245bd, seeds 1 to 6 (not finished)
+
+The corrected tree (lane training, receive store, output grid, held settings
+word, quarter-period SCLK phase check) in release mode, with the floorplan
+that now also fixes both phase checks and the reference switch:
+
+    floorplan: region sclk_check_left X3..5 Y50 takes 6 cells, fixed on their bels
+    floorplan: region sclk_check_right X121..123 Y50 takes 6 cells, fixed on their bels
+    floorplan: region reference_switch X69 Y92 takes 1 cells, left_pll.clk_reference_LUT4_Z fixed on its bel
+
+Placement took 417 to 745 s per seed. Routing was still running when this
+record was written, after about 11,000 to 11,500 s, with these overused
+wires left:
+
+| Seed | 1 | 2 | 3 | 4 | 5 | 6 |
+|---|---|---|---|---|---|---|
+| Overused wires | 21,913 | 73,335 | 54,644 | 23,381 | 69,936 | 80,274 |
+
+Seed 1 went from 27,200 to 21,900 in the last 20 minutes, so none was near
+its end. No clock, hold, crossing or phase figure of this tree exists yet.
+Seed 1 of 6c21b1b was at 22,500 after 17,300 s and had not finished either.
