@@ -3,7 +3,7 @@ set -eu
 cd "$(dirname "$0")/.."
 
 usage() {
-    echo 'usage: pnr.sh [--explore] [--place-only] [--placer heap|static] [--router router1|router2]' >&2
+    echo 'usage: pnr.sh [--explore] [--place-only] [--placer heap|static] [--router router1|router2] [--threads N]' >&2
     echo '              [--floorplan FILE|none] [--netlist FILE] [--lpf FILE] [--clocks "NAME=MHZ ..."] [OUT [SEED]]' >&2
     exit 2
 }
@@ -21,6 +21,7 @@ place_only=no
 # still places.
 placer=static
 router=router1
+threads=1
 floorplan=scripts/floorplan.py
 netlist=""
 lpf=constraints/tcs.lpf
@@ -31,6 +32,7 @@ while [ $# -gt 0 ]; do
         --place-only) place_only=yes; shift ;;
         --placer)     [ $# -ge 2 ] || usage; placer=$2; shift 2 ;;
         --router)     [ $# -ge 2 ] || usage; router=$2; shift 2 ;;
+        --threads)    [ $# -ge 2 ] || usage; threads=$2; shift 2 ;;
         --floorplan)  [ $# -ge 2 ] || usage; floorplan=$2; shift 2 ;;
         --netlist)    [ $# -ge 2 ] || usage; netlist=$2; shift 2 ;;
         --lpf)        [ $# -ge 2 ] || usage; lpf=$2; shift 2 ;;
@@ -42,6 +44,7 @@ done
 [ $# -le 2 ] || usage
 case $placer in heap|static) ;; *) usage ;; esac
 case $router in router1|router2) ;; *) usage ;; esac
+case $threads in ''|*[!0-9]*) usage ;; esac
 [ "$floorplan" = none ] || [ -f "$floorplan" ] || { echo "FAIL pnr: floorplan $floorplan missing"; exit 1; }
 for tool in yosys nextpnr-ecp5 ecppack jq convert python3; do
     command -v $tool > /dev/null || { echo "FAIL pnr: missing tool $tool"; exit 1; }
@@ -68,7 +71,7 @@ fi
 
 # PLACE AND ROUTE
 set -- --85k --package CABGA381 --speed 8 --json "$netlist" --lpf "$lpf" \
-    --placer "$placer" --seed "$seed" --threads 1 \
+    --placer "$placer" --seed "$seed" --threads "$threads" \
     --report "$run-report.json" --detailed-timing-report --log "$run.log" -q
 [ "$explore" = no ] || set -- "$@" --timing-allow-fail
 [ "$floorplan" = none ] || set -- "$@" --pre-place "$floorplan"

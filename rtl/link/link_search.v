@@ -24,12 +24,16 @@ module link_search (
     reg [15:0] bound;                    // lowest delay each lane may offer
     reg [3:0]  lane_found;
     reg [3:0]  more;                     // lane offers a delay above the chosen one
+    reg        judging;                  // cycle is 3 to 6, registered from the cycle before
+    reg [1:0]  age;                      // age judged in this cycle, registered from the cycle before
+    reg [15:0] allowed;                  // lane k slip s may be offered at this age and bound
 
     initial begin
         state = S_IDLE;
         cycle = 3'd7;
         found = 1'b0;
         exhausted = 1'b0;
+        judging = 1'b0;
     end
 
     assign scan = (state != S_IDLE);
@@ -43,8 +47,12 @@ module link_search (
                                                    : position + 6'd54 - {4'd0, back};
 
     // ONE AGE OF ALL LANES
-    wire       judging = (cycle >= 3'd3) && (cycle != 3'd7);
-    wire [1:0] age     = cycle[1:0] + 2'd1;
+    // Cycle c (3 to 6) judges age c - 3. The judging flag, the age and the
+    // delays each lane may offer are registered in cycle c - 1 from the cycle
+    // count and the bound, which holds from cycle 0 of a position on, so the
+    // marks meet only flops on their way into the chosen delays. A start
+    // returns the count to 0 and is not followed by a judging cycle.
+    wire [1:0] next_age = cycle[1:0] + 2'd2;
 
     function [1:0] lowest;               // slip 3 when none of 2 to 0 is set
         input [2:0] bits;
@@ -60,6 +68,7 @@ module link_search (
         end
     endfunction
 
+    wire [15:0] next_allowed;
     wire [15:0] offer;
     wire [3:0]  latest_lanes;
     genvar g;
@@ -68,13 +77,15 @@ module link_search (
             // Delay 4 age + slip is offered when it is at least the lane's bound
             wire [1:0] high    = bound[4*g + 2 +: 2];
             wire [1:0] low     = bound[4*g +: 2];
-            wire       beyond  = (age > high);
-            wire       reached = (age >= high);
+            wire       beyond  = (next_age > high);
+            wire       reached = (next_age >= high);
 
-            assign offer[4*g]     = marks[4*g] && (beyond || (reached && low == 2'd0));
-            assign offer[4*g + 1] = marks[4*g + 1] && (beyond || (reached && !low[1]));
-            assign offer[4*g + 2] = marks[4*g + 2] && (beyond || (reached && low != 2'd3));
-            assign offer[4*g + 3] = marks[4*g + 3] && reached;
+            assign next_allowed[4*g]     = beyond || (reached && low == 2'd0);
+            assign next_allowed[4*g + 1] = beyond || (reached && !low[1]);
+            assign next_allowed[4*g + 2] = beyond || (reached && low != 2'd3);
+            assign next_allowed[4*g + 3] = reached;
+
+            assign offer[4*g +: 4] = marks[4*g +: 4] & allowed[4*g +: 4];
             assign latest_lanes[g] = (chosen[4*g + 2 +: 2] == 2'd0);
         end
     endgenerate
@@ -104,6 +115,9 @@ module link_search (
     integer lane;
     always @(posedge sclk) begin
         exhausted <= 1'b0;
+        judging <= (cycle >= 3'd2) && (cycle <= 3'd5) && !start;
+        age <= next_age;
+        allowed <= next_allowed;
 
         if (cycle != 3'd7)
             cycle <= cycle + 3'd1;
