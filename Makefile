@@ -52,6 +52,7 @@ host: $(BUILD)/.dir
 
 link: $(BUILD)/.dir
 	$(PYTHON) tests/tb_link/run.py --simulator both --build $(BUILD)/tblink
+	tests/cases/link_search/run.sh $(BUILD)/link_search
 
 top: $(BUILD)/.dir
 	$(PYTHON) tests/tb/run_tb.py --set ci --build $(BUILD)/tbtop
