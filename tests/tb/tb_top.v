@@ -375,7 +375,11 @@ module tb_top;
     endgenerate
 
     // OUTPUT LINKS
-    wire [15:0]  output_lanes = selftest ? selftest_lanes : tx_p;
+    reg          output_shift;               // planted fault of recover_window
+    reg  [15:0]  output_late;
+    wire [15:0]  output_lanes = output_shift ? output_late : selftest ? selftest_lanes : tx_p;
+
+    initial output_shift = 1'b0;
     wire [863:0] received [0:3];
     wire [3:0]   frame_ready;
 
@@ -2952,6 +2956,437 @@ module tb_top;
         end
     endtask
 
+    // COUNTER RESET OR ORBIT WRITE IN THE RECOVERY WINDOW
+    // After a clk120 release the event timer takes its first count (window
+    // crossing 0) and loads the recovered phase at window crossing 3, nine
+    // clocks later. recover_window aims each release so that a counter reset
+    // or an orbit_length write reaches the timer at a chosen crossing of that
+    // window, reads back where it came, and checks the output pins as
+    // reset_grid does. The counter reset lies on a slot boundary, at the
+    // orbit wrap (+recover_reset=wrap) or away from it (slot), which the
+    // front end takes as well, so the grid stays and only an off-wrap counter
+    // reset restarts the numbering. The release is a timed write, so a
+    // crossing that was missed is aimed at again, up to +recover_tries resets.
+    // The orbit write (+recover_write) shares the release's EXEC, and the
+    // commands between them (+recover_write_gap, negative for the write
+    // first) set its place.
+    localparam integer RECOVER_CROSSINGS = 16;
+
+    reg     recover_watch;
+    integer recover_ends;                        // fresh crossing ends since the release
+    integer recover_count [0:RECOVER_CROSSINGS-1];
+    integer recover_orbit [0:RECOVER_CROSSINGS-1];
+    reg     recover_mismatch [0:RECOVER_CROSSINGS-1];
+    real    recover_first_end;
+    real    recover_load_time;
+    integer recover_load_phase;                  // free event phase in the clock of the load
+    real    recover_frame_time;                  // first framer word 0 after the release
+    integer recover_frame_phase;
+    integer recover_resyncs;
+    real    recover_release_request, recover_orbit_request;
+    real    recover_settings_load;               // clk_bx load of the last settings word
+    reg     recover_load_toggle;
+
+    initial recover_load_toggle = 1'b0;
+
+    always @(posedge clk_bx)
+        if (dut.settings.load_toggle != recover_load_toggle) begin
+            recover_load_toggle = dut.settings.load_toggle;
+            recover_settings_load = $realtime;
+        end
+
+    initial begin
+        recover_watch = 1'b0;
+        recover_ends = 0;
+    end
+
+    always @(posedge dut.clk120)
+        if (recover_watch && grid_released > grid_asserted) begin
+            if (dut.timer.crossing_end && dut.timer.fresh) begin
+                if (recover_ends == 0)
+                    recover_first_end = $realtime;
+                if (recover_ends < RECOVER_CROSSINGS) begin
+                    recover_count[recover_ends] = {20'd0, dut.timer.count_sample};
+                    recover_orbit[recover_ends] = {20'd0, dut.timer.orbit_last} + 1;
+                    recover_mismatch[recover_ends] = dut.timer.mismatch;
+                end
+                recover_ends = recover_ends + 1;
+            end
+            if (dut.timer.recover_load && recover_load_time < grid_released) begin
+                recover_load_time = $realtime;
+                recover_load_phase = {26'd0, dut.timer.event_phase};
+            end
+            if (dut.formatter.word_zero && recover_frame_time < grid_released) begin
+                recover_frame_time = $realtime;
+                recover_frame_phase = {26'd0, dut.timer.event_phase};
+            end
+            if (dut.resync)
+                recover_resyncs = recover_resyncs + 1;
+        end
+
+    always @(posedge `TB_HOST_CLOCK)
+        if (`TB_HOST_REQUEST && `TB_HOST_ADDRESS == `TB_SOFT_RESET)
+            recover_release_request = $realtime;
+        else if (`TB_HOST_REQUEST && `TB_HOST_ADDRESS == `TB_ORBIT_LENGTH)
+            recover_orbit_request = $realtime;
+
+    // Front-end rising edges at which the count passes 2 after a wrap or a
+    // slot boundary, the edges at which a counter reset there sets the
+    // board's count to 2
+    real recover_wrap_two, recover_slot_two;
+
+    always @(posedge clk_clean) begin
+        if (crossing == 12'd2)
+            recover_wrap_two = $realtime;
+        if ({20'd0, crossing} % 18 == 2)
+            recover_slot_two = $realtime;
+    end
+
+    function real clocks_after_release(input real time_point);
+        clocks_after_release = (time_point - grid_released) / WORD_TIME;
+    endfunction
+
+    // Window crossing of the counter reset: the crossing end whose count is
+    // 2, or before the window when the first count is already 3 or more.
+    function integer counter_reset_crossing();
+        integer index;
+        begin
+            counter_reset_crossing = -99;
+            for (index = RECOVER_CROSSINGS - 1; index >= 0; index = index - 1)
+                if (index < recover_ends && recover_count[index] == 2)
+                    counter_reset_crossing = index;
+            if (counter_reset_crossing == -99 && recover_ends > 0 && recover_count[0] >= 3 && recover_count[0] <= 8)
+                counter_reset_crossing = 2 - recover_count[0];
+        end
+    endfunction
+
+    // Window crossing of the orbit write: the first crossing end that
+    // carries the new orbit, or before the window when the first already does
+    function integer orbit_write_crossing(input integer old_orbit);
+        integer index;
+        begin
+            orbit_write_crossing = -99;
+            for (index = RECOVER_CROSSINGS - 1; index >= 1; index = index - 1)
+                if (index < recover_ends && recover_orbit[index] != old_orbit && recover_orbit[index - 1] == old_orbit)
+                    orbit_write_crossing = index;
+            if (recover_ends > 0 && recover_orbit[0] != old_orbit)
+                orbit_write_crossing = -1;
+        end
+    endfunction
+
+    // Planted fault: the first frame on output link 0 that starts after the
+    // release is sent three words late on every link, and the frame after
+    // it is blanked, so only the grid check can see it. The late copy is
+    // sampled every eighth of a bit and replayed 96 samples (12 bits) later.
+    localparam integer LATE_SAMPLES = 96;
+
+    reg [15:0] late_samples [0:LATE_SAMPLES-1];
+    reg        late_copy_on;
+    real       late_time;
+    integer    late_index;
+
+    initial late_copy_on = 1'b0;
+
+    always begin : late_copy
+        wait (late_copy_on);
+        for (late_index = 0; late_index < LATE_SAMPLES; late_index = late_index + 1)
+            late_samples[late_index] = tx_p;
+        late_index = 0;
+        late_time = $realtime;
+        while (late_copy_on) begin
+            late_time = late_time + UNIT_INTERVAL / 8.0;
+            #(late_time - $realtime);
+            output_late = late_samples[late_index];
+            late_samples[late_index] = tx_p;
+            late_index = (late_index + 1) % LATE_SAMPLES;
+        end
+    end
+
+    task automatic recover_plant_fault;
+        real next_start;
+        begin
+            wait (grid_released > grid_asserted);
+            @(frame_ready[0]);
+            next_start = output_side[0].receiver.frame_time + FRAME_TIME + WORD_TIME / 16.0;
+            late_copy_on = 1'b1;
+            #(next_start - $realtime);
+            force output_lanes = 16'd0;
+            #(3.0 * WORD_TIME);
+            release output_lanes;
+            output_shift = 1'b1;
+            #(FRAME_TIME);
+            output_shift = 1'b0;
+            force output_lanes = 16'd0;
+            late_copy_on = 1'b0;
+            #(FRAME_TIME - 3.0 * WORD_TIME);
+            release output_lanes;
+            $display("planted fault: frame at %0.1f ns sent 3 words late on every output link",
+                     (next_start - WORD_TIME / 16.0) / 1000.0);
+        end
+    endtask
+
+    // The write lands from the middle of what the resets so far leave for
+    // the lead of the counter-reset edge over the landing at window crossing
+    // 0 (recover_lead_low to recover_lead_high).
+    real recover_lead_low, recover_lead_high;
+
+    task automatic recover_aim_update(input real lead, input integer position);
+        real low, high;
+        begin
+            low = lead - (position + 1) * CROSSING;
+            high = lead - position * CROSSING;
+            if (low < recover_lead_high && high > recover_lead_low) begin
+                if (low > recover_lead_low)
+                    recover_lead_low = low;
+                if (high < recover_lead_high)
+                    recover_lead_high = high;
+            end else begin
+                recover_lead_low = low;
+                recover_lead_high = high;
+            end
+        end
+    endtask
+
+    // The off-wrap counter reset is requested half a slot ahead of its slot
+    // end, which the timing system turns into a counter reset at that end.
+    real recover_request_at;
+
+    initial recover_request_at = 0.0;
+
+    always begin
+        wait (recover_request_at > 0.0);
+        #(recover_request_at - $realtime);
+        timing.counter_reset_at_frame_end;
+        recover_request_at = 0.0;
+    end
+
+    // One clk120 reset with its release aimed at window crossing wanted.
+    // The orbit write, when there is one, goes in the EXEC of the release,
+    // recover_write_gap reads after it, or before it for a negative gap.
+    string  recover_reset_kind;
+    integer recover_write_value;
+    integer recover_write_gap;
+    real    recover_exec_extra;                  // landing of a longer EXEC after the one-command aim
+
+    task automatic recover_reset(input integer index, input integer wanted, output integer position);
+        real    hold, lead, target, land, landed, orbit_time, request_lead;
+        integer link_index, old_orbit, new_orbit, command;
+        reg     ok, toggle_before;
+        string  what, mismatches;
+        begin
+            wait_outputs_of_last_case_event;
+            @(slot_started);
+            #(FRAME_TIME * (uniform() + 1.0) / 2.0);
+            start_disturbance(5'h1F);
+            grid_frames = 0;
+            grid_off_frames = 0;
+            grid_zero_runs = 0;
+            grid_largest_shift = 0;
+            grid_longest_zeros = 0;
+            grid_valid_seen = 4'd0;
+            grid_asserted = 1.0e18;
+            grid_released = 0.0;
+            recover_ends = 0;
+            for (command = 0; command < RECOVER_CROSSINGS; command = command + 1) begin
+                recover_count[command] = -1;
+                recover_orbit[command] = -1;
+                recover_mismatch[command] = 1'b0;
+            end
+            recover_load_time = 0.0;
+            recover_frame_time = 0.0;
+            recover_resyncs = 0;
+            recover_watch = 1'b1;
+            grid_watch = 1'b1;
+            if (grid_plant == "shift" && index == 1)
+                fork
+                    recover_plant_fault;
+                join_none
+
+            register_write(`TB_SOFT_RESET, 32'd1);
+            check(`TB_DOMAIN_RESET_0, "clk120 reset net asserted after the write");
+
+            // Counter-reset edge the release is aimed at, 2.0 to 3.2 us into
+            // the reset at the earliest
+            hold = 2.0e6 + 1.2e6 * (uniform() + 1.0) / 2.0;
+            lead = (recover_lead_low + recover_lead_high) / 2.0 + (wanted + 0.5) * CROSSING;
+            orbit_time = timing.orbit_length * slot_period() / 18.0;
+            old_orbit = timing.orbit_length;
+            new_orbit = old_orbit;
+            if (recover_write_value >= 0) begin
+                // The orbit write reaches the timer about 30 crossings after a wrap
+                target = recover_wrap_two + 28.0 * CROSSING;
+                while (target - lead < grid_asserted + hold)
+                    target = target + orbit_time;
+            end else if (recover_reset_kind == "wrap") begin
+                target = recover_wrap_two;
+                while (target - lead < grid_asserted + hold)
+                    target = target + orbit_time;
+            end else if (recover_reset_kind == "slot") begin
+                // A slot boundary that is not the wrap, requested in the slot before it
+                target = recover_slot_two;
+                while (target - lead < grid_asserted + hold
+                       || absolute(target - recover_wrap_two - $floor((target - recover_wrap_two) / orbit_time + 0.5) * orbit_time)
+                          < CROSSING)
+                    target = target + slot_period();
+                recover_request_at = target - 2.0 * CROSSING - slot_period() / 2.0;
+            end
+            land = target - lead;
+
+            host_lock;
+            if (recover_write_value < 0) begin
+                timed_write(`TB_SOFT_RESET, 32'd0, land, landed);
+            end else begin
+                new_orbit = recover_write_value == 216 && old_orbit == 216 ? 108 : recover_write_value;
+                toggle_before = dut.settings.send_toggle ^ $test$plusargs("recover_plant_toggle");
+                register_host.faults = 1'b0;
+                register_host.clear;
+                register_host.add(8'd2, 8'd0, recover_write_gap < 0 ? `TB_ORBIT_LENGTH : `TB_SOFT_RESET,
+                                  recover_write_gap < 0 ? new_orbit : 0);
+                for (command = 0; command < (recover_write_gap < 0 ? -recover_write_gap - 1 : recover_write_gap);
+                     command = command + 1)
+                    register_host.add(8'd1, 8'd0, `TB_BOARD_IDENTITY, 32'd0);
+                register_host.add(8'd2, 8'd0, recover_write_gap < 0 ? `TB_SOFT_RESET : `TB_ORBIT_LENGTH,
+                                  recover_write_gap < 0 ? 0 : new_orbit);
+                host_exec_at("release with an orbit_length write", land - host_delay_low - recover_exec_extra, ok);
+                for (command = 0; command < (recover_write_gap < 0 ? -recover_write_gap + 1 : recover_write_gap + 2);
+                     command = command + 1)
+                    check(ok && register_host.result_status[command] == 8'd0,
+                          $sformatf("command %0d of the release EXEC has status %0d", command,
+                                    register_host.result_status[command]));
+                landed = recover_release_request;
+                recover_exec_extra = recover_exec_extra + landed - land;
+            end
+            host_unlock;
+            wait (grid_released > grid_asserted);
+            #(20.0 * CROSSING);
+
+            // The front end takes a new orbit while both counts are still
+            // below the shorter orbit's wrap, so both wrap at the same crossing.
+            if (new_orbit != old_orbit) begin
+                check(timing.crossing < 100, $sformatf("front-end count %0d at the orbit change", timing.crossing));
+                timing.orbit_length = new_orbit;
+            end
+
+            // Where the counter reset or the write came in the window
+            lead = target - landed;
+            if (recover_write_value < 0) begin
+                position = counter_reset_crossing();
+                what = recover_reset_kind == "wrap" ? "counter reset at the wrap" : "counter reset at a slot end";
+            end else begin
+                what = $sformatf("orbit_length write of %0d", new_orbit);
+                position = new_orbit != old_orbit ? orbit_write_crossing(old_orbit) : -99;
+                request_lead = (recover_orbit_request - recover_first_end) / CROSSING;
+                $display("clk120 reset %0d: orbit_length %0d taken by the decoder %0.2f crossings after window crossing 0, %0d commands %0s the release",
+                         index, new_orbit, request_lead, recover_write_gap < 0 ? -recover_write_gap : recover_write_gap + 1,
+                         recover_write_gap < 0 ? "before" : "after");
+                check((dut.settings.send_toggle != toggle_before) == (new_orbit != old_orbit),
+                      $sformatf("orbit_length write of %0d over %0d %0s a transfer into clk_bx", new_orbit, old_orbit,
+                                new_orbit != old_orbit ? "did not start" : "started"));
+                if (new_orbit != old_orbit)
+                    $display("clk120 reset %0d: orbit of %0d loaded in clk_bx %0.2f crossings after window crossing 0",
+                             index, new_orbit, (recover_settings_load - recover_first_end) / CROSSING);
+                // A write of the same value starts no transfer, so its place
+                // is the crossing in which the decoder takes it
+                else
+                    position = $rtoi($floor(request_lead));
+            end
+            if (position > -99 && recover_write_value < 0)
+                recover_aim_update(lead, position);
+            mismatches = "";
+            for (command = 0; command < RECOVER_CROSSINGS; command = command + 1)
+                if (recover_mismatch[command])
+                    mismatches = {mismatches, $sformatf(" %0d", command)};
+            $display("clk120 reset %0d held %0.2f us: %0s at window crossing %0d (wanted %0d), first counts %0d %0d %0d %0d %0d %0d, count mismatch at window crossings%0s",
+                     index, (grid_released - grid_asserted) / 1.0e6, what, position, wanted, recover_count[0],
+                     recover_count[1], recover_count[2], recover_count[3], recover_count[4], recover_count[5],
+                     mismatches == "" ? " none" : mismatches);
+            $display("clk120 reset %0d: window crossing 0 %0.1f clocks after the release, load %0.1f clocks after it with the free phase at %0d, first framer word 0 %0.1f clocks after it at phase %0d, %0d re-synchronizations",
+                     index, clocks_after_release(recover_first_end),
+                     recover_load_time > grid_released ? clocks_after_release(recover_load_time) : -1.0,
+                     recover_load_phase, clocks_after_release(recover_frame_time), recover_frame_phase,
+                     recover_resyncs);
+            check(recover_load_time > grid_released, $sformatf("no phase load after clk120 reset %0d", index));
+            if (recover_write_value >= 0 && new_orbit != old_orbit)
+                check(position > -99, $sformatf("the orbit of %0d did not reach the event timer after clk120 reset %0d",
+                                                new_orbit, index));
+            recover_watch = 1'b0;
+
+            wait_for_links($sformatf("after clk120 reset %0d", index));
+            #(4.0 * FRAME_TIME);
+            disturbed = 1'b0;
+            slot_error_allowed_mask = 5'd0;
+            play_case_once;
+            wait_outputs_of_last_case_event;
+            grid_watch = 1'b0;
+
+            check(grid_frames > 0, $sformatf("no output frame watched around clk120 reset %0d", index));
+            for (link_index = 0; link_index < 4; link_index = link_index + 1)
+                check(grid_valid_seen[link_index],
+                      $sformatf("output link %0d sent no valid frame after clk120 reset %0d", link_index, index));
+            if (grid_valid_seen == 4'hF)
+                $display("clk120 reset %0d: first valid frame %0.1f, %0.1f, %0.1f, %0.1f ns after the release on output links 0 to 3",
+                         index, (grid_first_valid[0] - grid_released) / 1000.0, (grid_first_valid[1] - grid_released) / 1000.0,
+                         (grid_first_valid[2] - grid_released) / 1000.0, (grid_first_valid[3] - grid_released) / 1000.0);
+            $display("clk120 reset %0d: %0d frames watched, %0d off the grid (largest %0d words), %0d zero runs, longest %0d words",
+                     index, grid_frames, grid_off_frames, grid_largest_shift, grid_zero_runs, grid_longest_zeros);
+        end
+    endtask
+
+    // Every window crossing from +recover_low to +recover_high must be hit
+    // once, the missing ones aimed at again.
+    task recover_window_run;
+        integer low, high, tries, round, wanted, position, hits, gap_first, gap_step, gap_repeat;
+        reg [31:0] covered;
+        begin
+            if (!$value$plusargs("recover_reset=%s", recover_reset_kind))
+                recover_reset_kind = "wrap";
+            recover_write_value = plusarg_or("recover_write", -1);
+            gap_first = plusarg_or("recover_write_gap", 0);
+            gap_step = plusarg_or("recover_write_step", 0);
+            gap_repeat = plusarg_or("recover_write_repeat", 1);
+            low = plusarg_or("recover_low", -1);
+            high = plusarg_or("recover_high", 5);
+            tries = plusarg_or("recover_tries", 2 * (high - low + 1));
+            if ((recover_reset_kind != "wrap" && recover_reset_kind != "slot") || low < -1 || high > 8 || low > high)
+                $fatal(1, "recover_window with +recover_reset=%0s, crossings %0d to %0d", recover_reset_kind, low, high);
+            recover_lead_low = 20000.0;
+            recover_lead_high = 70000.0;
+            recover_exec_extra = 0.0;
+            covered = 32'd0;
+            play_case_once;
+
+            // An orbit write goes a whole command before or after the
+            // release, so it is placed by the command order and not aimed.
+            if (recover_write_value >= 0) begin
+                for (round = 1; round <= tries; round = round + 1) begin
+                    recover_write_gap = gap_first + gap_step * ((round - 1) / gap_repeat);
+                    recover_reset(round, 0, position);
+                end
+                $display("recover_window: %0d clk120 resets with an orbit_length write", tries);
+            end else begin
+                round = 0;
+                wanted = low;
+                while (round < tries && wanted <= high) begin
+                    round = round + 1;
+                    recover_reset(round, wanted, position);
+                    if (position >= low && position <= high)
+                        covered[position - low] = 1'b1;
+                    wanted = low;
+                    while (wanted <= high && covered[wanted - low])
+                        wanted = wanted + 1;
+                end
+                hits = 0;
+                for (wanted = low; wanted <= high; wanted = wanted + 1) begin
+                    check(covered[wanted - low], $sformatf("window crossing %0d not reached in %0d clk120 resets",
+                                                           wanted, round));
+                    hits = hits + covered[wanted - low];
+                end
+                $display("recover_window: %0d of %0d window crossings reached in %0d clk120 resets", hits,
+                         high - low + 1, round);
+            end
+        end
+    endtask
+
     // ORBIT CHANGE WHILE SYNCHRONIZED
     // The board runs on the orbit of +orbit_length with a counter reset at
     // every wrap. orbit_length is then written to +new_orbit_length so that
@@ -3293,7 +3728,7 @@ module tb_top;
         if (scenario != "case" && scenario != "loopback" && scenario != "domain_resets"
             && scenario != "spy_trigger" && scenario != "host_faults" && scenario != "resync_walk"
             && scenario != "settings_kept" && scenario != "reset_grid" && scenario != "orbit_change"
-            && scenario != "rx_clock_stop") begin
+            && scenario != "rx_clock_stop" && scenario != "recover_window") begin
             $fatal(1, "unknown scenario %0s", scenario);
         end
         if (!loopback) begin
@@ -3375,9 +3810,12 @@ module tb_top;
                 orbit_change_run;
             if (scenario == "rx_clock_stop")
                 rx_clock_stop_run;
+            if (scenario == "recover_window")
+                recover_window_run;
             for (index = 0; index < repeats && scenario != "spy_trigger" && scenario != "host_faults"
                  && scenario != "resync_walk" && scenario != "settings_kept"
-                 && scenario != "reset_grid" && scenario != "orbit_change" && scenario != "rx_clock_stop";
+                 && scenario != "reset_grid" && scenario != "orbit_change" && scenario != "rx_clock_stop"
+                 && scenario != "recover_window";
                  index = index + 1) begin
                 if (loss_after >= 0 && index == 0) begin
                     fork
