@@ -79,6 +79,7 @@ figures: $(BUILD)/.dir
 mutants: $(BUILD)/.dir
 	$(PYTHON) tests/cases/mutants/run_selftest.py --quick
 	$(PYTHON) scripts/mutants/run.py --build $(BUILD)/mutants
+	tests/cases/mutants/equivalence/run.sh $(BUILD)/mutants/equivalence
 
 unit-timing: $(BUILD)/.dir
 	tests/cases/unit_timing/run_selftest.sh $(BUILD)/unit_timing/selftest

@@ -3,6 +3,11 @@ set -eu
 cd "$(dirname "$0")/../../../.."
 case_dir=$(pwd)/tests/cases/mutants/equivalence
 out=${1:-build/mutant_equivalence}
+every_bank=${2:-}
+case $every_bank in
+    ''|--every-bank) ;;
+    *) echo "usage: run.sh [BUILD_DIR [--every-bank]]" >&2; exit 2 ;;
+esac
 mkdir -p "$out/plants"
 out=$(cd "$out" && pwd)
 export TMPDIR=${TMPDIR:-/tmp}
@@ -142,6 +147,16 @@ start_state m2 0
 configure m1 m1 "$out/mutants/m1/merge_network.v" ""
 prove m1 PASS
 start_state m1 0
+
+# The lane writes of one bank at a time, since all 16 at once do not finish
+if [ -n "$every_bank" ]; then
+    bank=1
+    while [ $bank -le 15 ]; do
+        configure "m1_bank_$bank" m1 "$out/mutants/m1/merge_network.v" " -chparam BANKS $((1 << bank))"
+        prove "m1_bank_$bank" PASS
+        bank=$((bank + 1))
+    done
+fi
 
 # PLANTED FAULTS
 # m2 with its value held after the release as well
