@@ -8,7 +8,7 @@ of the plan added findings 16 to 19, and the review of the formatter's
 block-RAM cell stores, which replaced its distributed-RAM link FIFOs, added
 findings 20 to 25. Hazards found later by reading the built design, and the
 testbench runs written for them, added findings 26 onward, and faults seen
-at the pins of the built design added findings 33 to 36. The status column says whether that test
+at the pins of the built design added findings 33 to 37. The status column says whether that test
 or run exists and what it gave on the design as committed.
 
 Findings
@@ -380,3 +380,15 @@ Findings
        fixed between the lower PLLs, phase and skew lines in the SDF check.
      - SDF check self-test; clock case ``phase_check``; routed SDF check
      - see the run record for the routed figures
+   * - 37
+     - A ``clk120`` reset is released, and a counter reset on a slot end away
+       from the orbit wrap reaches the event timer in the clock of its phase
+       load, three crossings after the first count. The load wins over the
+       orbit start, so the next six events carry the old orbit's numbers (2
+       to 7) with all five links flagged, up to the following orbit start.
+     - moderate
+     - None yet. The orbit start must take priority over the recovered phase
+       and number in that clock.
+     - top-level ``recover_slot`` (listed miss); ``recover_wrap``,
+       ``recover_slot_early`` and ``recover_slot_late`` pass
+     - open, fails on 5e00164

@@ -102,21 +102,21 @@ figure of the corrected tree is recorded. The routed figures below come from
 | Reference model bit-exact under Verilator and Icarus | met | 19 stimulus classes and a hand-worked event give identical outputs (`make model-check`) |
 | Model figures | measured | on c32a09f, 100,000 events per model: truncation efficiency 0.777 at half occupancy, 0.999 at 30 percent and 0.394 at full occupancy (255 cells), no drops from uniform bins or 3 by 3 clusters; with a 48-cell cluster in one bank in 10 percent of light events 2.0 percent of cells are dropped, and with a 60-cell cluster in one bank at full occupancy 14.2 percent (`runs/model-figures.md`) |
 | Murphi models under five minutes, faults found | met | 112 s and 111 s, 13 fault variants fail; traces b and d are now directed bank cases (`runs/murphi.md`) |
-| Main path word for word against the model, at the pins | met in simulation | top-level release set on 13245bd: 92 of 92 runs as expected under Verilator, every stimulus class, every register transfer over RGMII, a lossy host network with a host restart, each domain reset alone, lane training with the event number over its range, the output grid across `clk120` resets, an orbit change while synchronized, a host reset with the PHY clock stopped (`tests/tb/README.rst`, `runs/defect-fixes.md`) |
-| Fixed latency of at most 48 crossings | met in simulation | 1,172.65 to 1,174.07 ns (46.91 to 46.96 crossings) over the release set of 13245bd at the default read delay; the same after every reset; 1,198.83 ns (47.95 crossings) with a read delay of 4; the eye-centre drift runs, which delay the links by up to 12.5 ns, measure 1,166.9 to 1,173.5 ns from the earliest first word |
-| Full-length run at the pins | met in simulation | 13245bd: 1,019 events of every stimulus class in consecutive slots, every word equal to the model's, latency 1,173.833 ns on every frame, 23,343 checks (`make long-run`) |
+| Main path word for word against the model, at the pins | met in simulation, one listed miss | top-level release set on the RTL of 5e00164: 102 runs, 101 as expected under Verilator and `recover_slot` failing as listed (review finding 37); every stimulus class, every register transfer over RGMII, a lossy host network with a host restart, each domain reset alone, lane training with the event number over its range, the output grid across `clk120` resets, an orbit change while synchronized, a host reset with the PHY clock stopped, counter resets and orbit writes at the phase recovery after a `clk120` reset (`tests/tb/README.rst`, `runs/defect-fixes.md`) |
+| Fixed latency of at most 48 crossings | met in simulation | 1,172.65 to 1,173.91 ns (46.91 to 46.96 crossings) over the release set of 5e00164 at the default read delay and PLL lag; the same after every reset; 1,170.44 to 1,177.95 ns over PLL lags of 0.5 to 8.0 ns; 1,198.83 ns (47.95 crossings) with a read delay of 4; the eye-centre drift runs, which delay the links by up to 12.5 ns, measure 1,167.2 to 1,173.5 ns from the earliest first word |
+| Full-length run at the pins | met in simulation | 5e00164: 1,019 events of every stimulus class in consecutive slots, every word equal to the model's, latency 1,173.833 ns on every frame, 23,343 checks (`make long-run`) |
 | Recovery without host action | met in simulation | clock loss, clock loss with page 1, relocks at PLL phases of 0.5 to 8.0 ns, a link slip, the first counter reset, each domain reset alone, `clk120` resets with the output grid kept, host resets with the PHY's receive clock stopped for 2 to 10 us (`tests/tb/README.rst`) |
 | Spy memories hold the triggering event and the same 96 events | met in simulation | `spy_trigger` at the pins; spy testbench 15 cases under both simulators, K changes split bit by bit among them (`tests/tb_spy/`) |
 | Host protocol and host port | met in simulation | 68 runs under both simulators; `host_faults` and `rx_stop_reset_*` at the pins |
 | Unit and core testbenches | met in simulation | both simulators, on the RTL of 13245bd: insertion bank 24, formatter 44, core 27, link receiver 32, merge network 18, cell unpacker 24, spy 30, clock and reset 22, host port 68; none failed (`make test`, CI dry run of bb7efcc in 12 min 1 s) |
 | Testbench covers 90 percent of the RTL's lines | met in simulation | 13245bd: 96.4 percent (3,121 of 3,236 lines) over 92 release runs and the long run, no line excluded; every top-level instance at 89.6 percent or more; four files under 90 percent (`reg_bridge` 89.6, `merge_counters` 89.7, `format_link` 88.0, `link_train` 87.2) (`make coverage`) |
-| Smoke test on the synthesized netlist | met, one listed miss | 13245bd: `typical` at the pins of the yosys netlist with the project's primitive models, 2,155 checks pass, every output word equal to the model's, latency 1,173.833 ns as in the RTL; the RAM crossing monitor's two checks that read names removed by synthesis fail and are listed (`make netlist-smoke`, 2,952 s) |
-| No unknown output after reset (Icarus) | met | 13245bd, `typical`: 158,856 output samples after 20 us, none unknown, 2,154 checks pass (`make four-state`, 531 s) |
+| Smoke test on the synthesized netlist | met, one listed miss | 5e00164: `typical` at the pins of the yosys netlist with the project's primitive models, 2,155 checks pass, every output word equal to the model's, latency 1,173.833 ns as in the RTL; the RAM crossing monitor's two checks that read names removed by synthesis fail and are listed (`make netlist-smoke`, 3,734 s) |
+| No unknown output after reset (Icarus) | met | 5e00164, `typical`: 158,856 output samples after 20 us, none unknown, 2,154 checks pass (`make four-state`, 602 s) |
 | Whole design fits | routes, over budget | 13245bd: 66,565 of 83,640 LUT cells (79 percent) after packing, 40,326 flip-flops, 2,046 distributed-RAM blocks, 179 EBRs against the requirement's 145, 5 multipliers |
 | Whole design meets every clock | not met | 13245bd: not measured, no seed finished routing. 6c21b1b seed 2 (release mode): clk120 121.82 MHz, met for the first time, clk80 84.21, left SCLK 140.00, clk_host 161.24, rgmii_rx_clk 170.47, but the right SCLK 99.99 MHz against 120.02 in the word-0 search of links 3 and 4. Earlier trees: clk120 105.95 to 113.78 MHz (`runs/timing-closure/`) |
 | Hold | met where routed | 13245bd: not measured. SDF check on 6c21b1b seed 2: worst hold slack 0.358 ns over 121,594 endpoints, every clock met; seeds 2 and 3 of ddb6e43 and seed 1 of 9809e4b: 0.263 ns at worst (`runs/timing-closure/`) |
 | Every crossing path within its bound | not met | 13245bd: not measured; its SCLK phase, skew and settings lines have run only in the SDF check's self-test. 6c21b1b seed 2: every bounded pair within its bound, the bridges' fields 2.25 ns at most against 8.3 and 12.5 ns, the link snapshot 2.60 ns against 8.3 ns, the window timer's toggle 1.43 ns and the TX FIFO toggles 0.85 to 0.92 ns against 2.8 ns; the crossing count lands up to 7.13 ns after a `clk120` edge, 3.28 to 9.20 ns with its margins against 1.0 to 7.0 ns (review finding 16); the new SCLK phase lines name cells of the corrected tree and were not checked on that netlist (`runs/timing-closure/`) |
-| Planted faults caught in CI | met | m3 (pins), m4 and m6 caught; m1 and m2 listed as equivalent with their reasoning (`tests/cases/mutants/README.rst`) |
+| Planted faults caught in CI | met | m3 (pins), m4 and m6 caught; m1 and m2 proved equivalent with `abc pdr` under three reset-plan assumptions, m1 on bank 0 in CI and on every bank outside it (`tests/cases/mutants/README.rst`) |
 | Release 1.0 (`make release` from a clean checkout) | not run | the target exists; its place-and-route part has not run, and the clocks above are not met |
 
 ## Known issues
@@ -192,11 +192,19 @@ record or commit.
   A to 5 on lane 1, or a cell slot holding a marker-like nibble for 20 frames
   or more). In the first four taps of a run the shift test is off. No
   stimulus changes the status byte, so neither case is run.
+- A counter reset on a slot end away from the orbit wrap that reaches the
+  event timer in the clock of its phase load after a `clk120` reset loses to
+  the load, so the next six events carry the old orbit's numbers with every
+  link flagged, up to the following orbit start (review finding 37, top-level
+  `recover_slot`, a listed miss). The orbit start must take priority in that
+  clock. Counter resets one crossing earlier or later pass.
 - After a `clk120` reset the event timer needs nine clocks after its first
-  count to load the recovered phase. A counter reset or a settings write in
-  those clocks delays the load by a crossing, and the free phase could then
-  reach the formatter's frame phase and start one idle frame off the grid.
-  No run covers this.
+  count to load the recovered phase. Counter resets on slot ends in those
+  clocks delay the load to 19 and 21 clocks after the release, and the grid
+  holds because the reset's own orbit start sets the phase (`recover_window`
+  runs). A settings write in those clocks is not run, because the host port
+  cannot place one there (nearest 1.9 crossings after the load), and a
+  counter reset off a slot end is not run either.
 - The SCLK phase check accepts SCLK phases from about -2.4 to +1.1 ns, not
   centred on zero, because the toggle lands 0.3 to 1.0 ns after its edge and
   every fabric clock edge lies on a 2.08 ns grid. In the SDF self-test the
@@ -229,8 +237,13 @@ record or commit.
 - `tests/tb_core/negative.sh`, outside CI, stops at its older fault plants,
   whose text no longer matches the RTL; only its single-domain reset section
   was run, from a copy.
-- The equivalence of planted fault m2 rests on an argument and a simulation
-  probe, and that of m1 on an argument alone, not a proof.
+- The proofs that planted faults m1 and m2 are equivalent assume three
+  properties of the merge's surroundings under the reset plan (no cell and no
+  link verdict before phase 6 after a release, an event phase that steps by
+  one or restarts at 0) instead of proving them, and a recovered phase that
+  the event timer loads away from the one it would have reached lies outside
+  them. CI proves m1 on bank 0 alone, because all 16 banks in one proof did
+  not finish in 600 s; `--every-bank` proves the others one at a time.
 - The spy and clock testbenches found gaps in the documents, now answered in
   `doc/interface.rst` from the RTL; most of those answers are not tested.
 - The testbenches repeat some code: the formatter and bank testbenches share
