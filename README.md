@@ -108,11 +108,11 @@ figure of the corrected tree is recorded. The routed figures below come from
 | Recovery without host action | met in simulation | clock loss, clock loss with page 1, relocks at PLL phases of 0.5 to 8.0 ns, a link slip, the first counter reset, each domain reset alone, `clk120` resets with the output grid kept, host resets with the PHY's receive clock stopped for 2 to 10 us (`tests/tb/README.rst`) |
 | Spy memories hold the triggering event and the same 96 events | met in simulation | `spy_trigger` at the pins; spy testbench 15 cases under both simulators, K changes split bit by bit among them (`tests/tb_spy/`) |
 | Host protocol and host port | met in simulation | 68 runs under both simulators; `host_faults` and `rx_stop_reset_*` at the pins |
-| Unit and core testbenches | met in simulation | both simulators, on the RTL of 13245bd: insertion bank 24, formatter 44, core 27, link receiver 32, merge network 18, cell unpacker 24, spy 30, clock and reset 22, host port 68; none failed (`make test`, CI dry run of bb7efcc in 12 min 1 s) |
-| Testbench covers 90 percent of the RTL's lines | met in simulation | 13245bd: 96.4 percent (3,121 of 3,236 lines) over 92 release runs and the long run, no line excluded; every top-level instance at 89.6 percent or more; four files under 90 percent (`reg_bridge` 89.6, `merge_counters` 89.7, `format_link` 88.0, `link_train` 87.2) (`make coverage`) |
+| Unit and core testbenches | met in simulation | both simulators, on the RTL of 5e00164: insertion bank 24, formatter 44, core 27, link receiver 32, merge network 18, cell unpacker 24, spy 30, clock and reset 22, host port 68; none failed; the link search's registered judging proved equivalent to the combinational search with `abc pdr` (`make test`, CI dry run of 1839f0a in 17 min 15 s beside six routing runs) |
+| Testbench covers 90 percent of the RTL's lines | met in simulation | 5e00164: 96.5 percent (3,125 of 3,240 lines) over 102 release runs and the long run, no line excluded; every top-level instance at 89.6 percent or more; four files under 90 percent (`reg_bridge` 89.6, `merge_counters` 89.7, `format_link` 88.0, `link_train` 87.2) (`make coverage`) |
 | Smoke test on the synthesized netlist | met, one listed miss | 5e00164: `typical` at the pins of the yosys netlist with the project's primitive models, 2,155 checks pass, every output word equal to the model's, latency 1,173.833 ns as in the RTL; the RAM crossing monitor's two checks that read names removed by synthesis fail and are listed (`make netlist-smoke`, 3,734 s) |
 | No unknown output after reset (Icarus) | met | 5e00164, `typical`: 158,856 output samples after 20 us, none unknown, 2,154 checks pass (`make four-state`, 602 s) |
-| Whole design fits | routes, over budget | 13245bd: 66,565 of 83,640 LUT cells (79 percent) after packing, 40,326 flip-flops, 2,046 distributed-RAM blocks, 179 EBRs against the requirement's 145, 5 multipliers |
+| Whole design fits | routes, over budget | 5e00164: 66,522 of 83,640 LUT cells (79 percent) after packing, 40,421 flip-flops, 2,046 distributed-RAM blocks, 179 EBRs against the requirement's 145, 5 multipliers |
 | Whole design meets every clock | not met | 13245bd: not measured, no seed finished routing. 6c21b1b seed 2 (release mode): clk120 121.82 MHz, met for the first time, clk80 84.21, left SCLK 140.00, clk_host 161.24, rgmii_rx_clk 170.47, but the right SCLK 99.99 MHz against 120.02 in the word-0 search of links 3 and 4. Earlier trees: clk120 105.95 to 113.78 MHz (`runs/timing-closure/`) |
 | Hold | met where routed | 13245bd: not measured. SDF check on 6c21b1b seed 2: worst hold slack 0.358 ns over 121,594 endpoints, every clock met; seeds 2 and 3 of ddb6e43 and seed 1 of 9809e4b: 0.263 ns at worst (`runs/timing-closure/`) |
 | Every crossing path within its bound | not met | 13245bd: not measured; its SCLK phase, skew and settings lines have run only in the SDF check's self-test. 6c21b1b seed 2: every bounded pair within its bound, the bridges' fields 2.25 ns at most against 8.3 and 12.5 ns, the link snapshot 2.60 ns against 8.3 ns, the window timer's toggle 1.43 ns and the TX FIFO toggles 0.85 to 0.92 ns against 2.8 ns; the crossing count lands up to 7.13 ns after a `clk120` edge, 3.28 to 9.20 ns with its margins against 1.0 to 7.0 ns (review finding 16); the new SCLK phase lines name cells of the corrected tree and were not checked on that netlist (`runs/timing-closure/`) |
@@ -157,7 +157,7 @@ record or commit.
   (`runs/full-pnr/`).
 - The EBR count is 179, over the requirement's 145. The formatter's 64 cell
   stores take one EBR each, the least for 64 writers of one cell per clock.
-  The whole design is 66,565 LUT cells (13245bd) against the requirement's
+  The whole design is 66,522 LUT cells (5e00164) against the requirement's
   49,200.
 - The TX FIFO wrap-toggle flops are bound to fixed tiles beside their pins,
   because neither placer legalised a small region around them. Placement-only
