@@ -218,3 +218,75 @@ wires left:
 Seed 1 went from 27,200 to 21,900 in the last 20 minutes, so none was near
 its end. No clock, hold, crossing or phase figure of this tree exists yet.
 Seed 1 of 6c21b1b was at 22,500 after 17,300 s and had not finished either.
+
+Three of these seeds (1, 4 and 7) were placed and routed again from the same
+netlist alongside the runs of 5e00164 below, and were stopped when seed 5 of
+5e00164 finished, after about 11,400 s of routing, with 42,766 and 68,441
+arcs left to route on seeds 1 and 7 (seed 4 was stopped earlier).
+
+## 5e00164, seeds 1 to 6
+
+The corrected tree with the word-0 search's judging terms registered a cycle
+ahead (`link_search`), which removes the six levels in front of `chosen` that
+missed the right SCLK on 6c21b1b. The floorplan is that of 13245bd. Release
+mode, router1, one thread per run, seven runs side by side with the release
+checks and two testbenches on the same machine. Placement took 547 to 716 s.
+
+Seed 5 finished first. Placement took 547 s and routing 10,575 s (2 h 56
+min), and nextpnr ended with status 0, every clock met:
+
+| Clock | Target (MHz) | Achieved (MHz) | Worst hold slack (ns) | Worst setup slack (ns) |
+|---|---|---|---|---|
+| clk120 | 120.00 | 120.53 | 0.263 | 0.036 |
+| clk80 | 80.00 | 87.70 | 0.359 | 1.097 |
+| sclk_left | 120.02 | 137.08 | 0.359 | 1.037 |
+| sclk_right | 120.02 | 142.76 | 0.359 | 1.327 |
+| clk_host | 125.00 | 161.92 | 0.359 | 1.824 |
+| rgmii_rx_clk | 125.00 | 210.75 | 0.359 | 3.255 |
+| clk_bx | 40.00 | 307.69 | 0.361 | 21.750 |
+
+The bitstream packed. clk120 has 0.036 ns to spare, on the formatter's word
+start into the left TX FIFO's idle entry (LSR), then a bank reader's walk
+flag and the offset block. The search's `chosen` now starts the left SCLK's
+least-slack path with 1.04 ns to spare.
+
+    setup clk120: slack 0.036 ns, formatter.links[0].framer.word_start_TRELLIS_FF_Q to formatter.links[0].left_side.fifo.idle_entry_TRELLIS_FF_Q_3/LSR
+    setup sclk_left: slack 1.037 ns, input_links[0].receiver.positions.read_second_TRELLIS_FF_Q_1 to input_links[0].receiver.search.chosen_TRELLIS_FF_Q_1/LSR
+
+The SDF check gives hold met in every clock, and every bounded pair within
+its bound: the TX FIFO toggles 0.85 and 0.92 ns against 2.8 ns, the window
+timer's toggle 1.11 ns against 2.8 ns, the bridges' fields 1.98 ns at most
+against 8.3 and 12.5 ns, the link snapshots 2.19 ns against 8.3 ns, the held
+settings word into `clk_bx` 5.04 ns against 25 ns, K 1.31 ns against 8.3 ns,
+and the Gray pointers of the receive store with 0.61 and 0.66 ns of skew
+against 8 ns. Three groups fail:
+
+    FAIL clk_bx$TRELLIS_IO_IN -> clk120: 38 of 38 endpoints above 7.00 ns
+    FAIL window clk_bx$TRELLIS_IO_IN -> clk120: 5.78 to 11.30 ns with margins against 1.00 to 7.00 ns, 4.78 ns above the minimum and -4.30 ns under the maximum
+    FAIL phase sclk_right -> negedge clk80: for either divider start the toggle lands across a falling clk80 edge (-0.07 to 2.82 ns after a rising clk120 edge, or 4.17 ns later, against +-2.08 ns), so the check may accept a different start after each restart
+
+* The crossing count and the held settings word that is captured with it
+  land 7.53 to 9.53 ns after the launching `clk_bx` edge, folded into the
+  `clk120` period, because the reference reaches the main PLL in 8.43 to
+  9.64 ns (6.20 ns from the pin to the switch LUT, 3.27 ns on to CLKI). This
+  is review finding 16 as before.
+* The left SCLK phase check passes: accepted phase -0.25 to 0.75 ns against
+  1.33 ns, toggle landing 0.13 to 1.68 ns around its `clk120` edge.
+* The right SCLK phase check fails. The router took the switch LUT's route
+  to the lower-right PLL in 3.33 to 3.72 ns and to the lower-left PLL in 2.99
+  to 3.27 ns, so the right PLL lags where the specification needs it 0.3 to
+  0.5 ns ahead. The I/O skeleton, with the switch on the same bel, routed
+  them in 2.50 to 2.72 and 2.87 to 3.12 ns. Fixing the bel does not fix the
+  routes, so both reference nets need their wires bound before routing.
+
+| Run | Result |
+|---|---|
+| seed 5 | every clock met, hold met, crossing count and right SCLK phase fail |
+| seed 4 | routing, 12,363 arcs left after 10,766 s when this record was written |
+| seeds 1 and 6 | routing, 67,694 and 61,706 arcs left after 10,753 s |
+| seed 2 | stopped after 10,925 s with 127,596 arcs left |
+| seed 3 | stopped after 2,804 s with 231,739 arcs left, the slowest |
+| seed 1, router2 with three threads | stopped at iteration 11, its overused wires rising from 46,999 (iteration 6) to 62,183 |
+
+The placement picture of seed 5 is `placement.png`.
+
