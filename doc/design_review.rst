@@ -177,7 +177,7 @@ Findings
      - Routed SDF check: every ``clk_bx`` to ``clk120`` path against 1.0 and
        7.0 ns, and the window with stated margins; top-level runs
        ``bx_phase_*`` restart three times at PLL phases of 0 to 8.33 ns
-     - open: latency is the same at every restart from 0.5 to 8.0 ns in simulation, but on a small routed design with the production pin, switch and PLL site the window with margins is -0.49 to 4.25 ns, outside 1.0 to 7.0 ns; the whole design's window is in the run record
+     - open: latency is the same at every restart from 0.5 to 8.0 ns in simulation, but on a small routed design with the production pin, switch and PLL site the window with margins is -0.49 to 4.25 ns, outside 1.0 to 7.0 ns, and on the routed whole design of 5e00164 (seed 5) 5.78 to 11.30 ns
    * - 17
      - After a reset of either end the host protocol drops every request:
        the board expects 1 while the host sends 501, and the host never
@@ -379,7 +379,10 @@ Findings
        of the ``clk120`` edge on falling ``clk80`` edges, reference switch
        fixed between the lower PLLs, phase and skew lines in the SDF check.
      - SDF check self-test; clock case ``phase_check``; routed SDF check
-     - see the run record for the routed figures
+     - open: on 5e00164 seed 5 the left side passes (accepted phase -0.25 to
+       0.75 ns) and the right side fails, its toggle landing -0.07 to 2.82 ns
+       from the edge, because the router made the right PLL's reference
+       route longer than the left one
    * - 37
      - A ``clk120`` reset is released, and a counter reset on a slot end away
        from the orbit wrap reaches the event timer in the clock of its phase

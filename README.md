@@ -89,12 +89,11 @@ described in `tests/release/README.rst`.
 
 Figures come from the run records in `runs/` and from testbench runs of the
 commits named per line (release set and CI set under Verilator, the unit
-testbenches under both simulators). The RTL of 13245bd is the RTL at the head
-of this landing; later commits change testbenches, models, documents and run
-records only. Six seeds of 13245bd were placed in release mode with its
-floorplan and were still routing when this landing was made, so no routed
-figure of the corrected tree is recorded. The routed figures below come from
-6c21b1b, the tree before the defect mends, and earlier trees.
+testbenches under both simulators). The RTL of 5e00164 is the RTL at the head
+of this landing; later commits change testbenches, proofs, documents and run
+records only. The routed figures come from seed 5 of 5e00164 in release mode
+(`runs/timing-closure/`, section 5e00164), the first routed run of the tree
+with the defect mends.
 
 | Target | State | Figure and source |
 |---|---|---|
@@ -113,11 +112,11 @@ figure of the corrected tree is recorded. The routed figures below come from
 | Smoke test on the synthesized netlist | met, one listed miss | 5e00164: `typical` at the pins of the yosys netlist with the project's primitive models, 2,155 checks pass, every output word equal to the model's, latency 1,173.833 ns as in the RTL; the RAM crossing monitor's two checks that read names removed by synthesis fail and are listed (`make netlist-smoke`, 3,734 s) |
 | No unknown output after reset (Icarus) | met | 5e00164, `typical`: 158,856 output samples after 20 us, none unknown, 2,154 checks pass (`make four-state`, 602 s) |
 | Whole design fits | routes, over budget | 5e00164: 66,522 of 83,640 LUT cells (79 percent) after packing, 40,421 flip-flops, 2,046 distributed-RAM blocks, 179 EBRs against the requirement's 145, 5 multipliers |
-| Whole design meets every clock | not met | 13245bd: not measured, no seed finished routing. 6c21b1b seed 2 (release mode): clk120 121.82 MHz, met for the first time, clk80 84.21, left SCLK 140.00, clk_host 161.24, rgmii_rx_clk 170.47, but the right SCLK 99.99 MHz against 120.02 in the word-0 search of links 3 and 4. Earlier trees: clk120 105.95 to 113.78 MHz (`runs/timing-closure/`) |
-| Hold | met where routed | 13245bd: not measured. SDF check on 6c21b1b seed 2: worst hold slack 0.358 ns over 121,594 endpoints, every clock met; seeds 2 and 3 of ddb6e43 and seed 1 of 9809e4b: 0.263 ns at worst (`runs/timing-closure/`) |
-| Every crossing path within its bound | not met | 13245bd: not measured; its SCLK phase, skew and settings lines have run only in the SDF check's self-test. 6c21b1b seed 2: every bounded pair within its bound, the bridges' fields 2.25 ns at most against 8.3 and 12.5 ns, the link snapshot 2.60 ns against 8.3 ns, the window timer's toggle 1.43 ns and the TX FIFO toggles 0.85 to 0.92 ns against 2.8 ns; the crossing count lands up to 7.13 ns after a `clk120` edge, 3.28 to 9.20 ns with its margins against 1.0 to 7.0 ns (review finding 16); the new SCLK phase lines name cells of the corrected tree and were not checked on that netlist (`runs/timing-closure/`) |
+| Whole design meets every clock | met on one seed | 5e00164 seed 5 (release mode, no allow-fail, bitstream packed): clk120 120.53 MHz (0.036 ns of slack), clk80 87.70, left SCLK 137.08, right SCLK 142.76, clk_host 161.92, rgmii_rx_clk 210.75, clk_bx 307.69. The release also needs a second of seeds 1 to 4 to meet them; seed 4 had not finished routing at this landing (`runs/timing-closure/`) |
+| Hold | met | 5e00164 seed 5: worst hold slack 0.263 ns over 122,028 endpoints, every clock met (SDF check) |
+| Every crossing path within its bound | not met | 5e00164 seed 5: every bounded pair within its bound (TX FIFO toggles 0.85 and 0.92 ns and the window timer's toggle 1.11 ns against 2.8 ns, bridges' fields 1.98 ns at most against 8.3 and 12.5 ns, link snapshots 2.19 ns against 8.3 ns, held settings word into `clk_bx` 5.04 ns against 25 ns, K 1.31 ns against 8.3 ns, receive store Gray pointers 0.61 and 0.66 ns of skew against 8 ns), left SCLK phase passes. Two fail: the crossing count and the held settings word captured with it, 5.78 to 11.30 ns with margins against 1.0 to 7.0 ns (review finding 16); the right SCLK phase check, whose toggle lands -0.07 to 2.82 ns from its edge against 2.08 ns (review finding 36) |
 | Planted faults caught in CI | met | m3 (pins), m4 and m6 caught; m1 and m2 proved equivalent with `abc pdr` under three reset-plan assumptions, m1 on bank 0 in CI and on every bank outside it (`tests/cases/mutants/README.rst`) |
-| Release 1.0 (`make release` from a clean checkout) | not run | the target exists; its place-and-route part has not run, and the clocks above are not met |
+| Release 1.0 (`make release` from a clean checkout) | not run | the target exists and has not run; the crossing count, the right SCLK phase and the resources fail |
 
 ## Known issues
 
@@ -126,21 +125,25 @@ record or commit.
 
 **Timing and closure**
 
-- No routed run of the corrected tree (13245bd) finished before this
-  landing. Six seeds placed in about ten minutes each and were still routing
-  after 3 h 15 min, the furthest with about 22,000 overused wires. Its clocks,
-  hold, crossing paths, SCLK phase lines and switch routes are not measured
-  on the whole design, and the release needs them.
-- 6c21b1b, the tree before the defect mends, met clk120 for the first time on
-  seed 2 (121.82 MHz, least slack 0.124 ns in the merge's lane data select),
-  with clk80 at 84.21 MHz, but missed the right SCLK at 99.99 MHz: the word-0
-  search of links 3 and 4 loads `chosen` from its cycle and bound compare
-  through six logic levels (-1.67 ns). That compare needs a register.
-  Earlier trees routed clk120 at 105.95 to 113.78 MHz.
+- 5e00164 meets every clock on seed 5 alone so far, clk120 with 0.036 ns
+  to spare on the formatter's word start into the left TX FIFO. Seed 4 was
+  still routing at this landing with 12,363 arcs left, seeds 1 and 6 with
+  about 62,000 to 68,000, so the second seed that the release needs has not
+  been shown.
+- The right SCLK phase check fails on 5e00164 seed 5. The router took the
+  switch LUT's route to the lower-right PLL in 3.33 to 3.72 ns and to the
+  lower-left PLL in 2.99 to 3.27 ns, where the specification needs the right
+  one 0.3 to 0.5 ns shorter (the I/O skeleton, with the switch on the same
+  bel, routed them in 2.50 to 2.72 and 2.87 to 3.12 ns). The toggle then
+  lands -0.07 to 2.82 ns from its `clk120` edge, across a falling `clk80`
+  edge, so the check may take a different divider start after each restart.
+  Binding the LUT's bel does not bind its routes, and both reference nets
+  need their wires fixed before routing.
 - The crossing count fails review finding 16 on every routed design: the
   `clk_bx` reference reaches the main PLL's CLKI through the switch LUT in
-  7.9 to 11.8 ns, so the count lands 3.3 to 9.2 ns after a `clk120` edge with
-  the stated margins, against 1.0 to 7.0 ns. The corrected tree fixes the
+  7.9 to 11.8 ns (8.43 to 9.64 ns on 5e00164 seed 5), so the count, and the
+  held settings word captured with it, land 3.3 to 11.3 ns after a `clk120`
+  edge with the stated margins, against 1.0 to 7.0 ns. The corrected tree fixes the
   switch LUT between the lower PLLs for the SCLK phase, and no LUT site
   serves this window as well (I/O skeleton routes in `doc/specification.rst`,
   Crossing-count phase). A phase that follows a 7 to 12 ns route cannot be
@@ -152,9 +155,10 @@ record or commit.
   generator's count sums; other seeds were not run. It is about
   15,800 LUT cells against the specification's 9,000.
 - Routing the whole design takes 2 to 4 hours per run with router1, and
-  some seeds longer (6c21b1b seed 2 took 3 h 44 min).
-  router2 did not converge in the time router1 took on the same placement
-  (`runs/full-pnr/`).
+  some seeds longer (6c21b1b seed 2 took 3 h 44 min, 5e00164 seed 5 2 h 56
+  min). router2 did not converge in the time router1 took on the same
+  placement (`runs/full-pnr/`), and with three threads on seed 1 of 5e00164
+  its overused wires rose from 46,999 to 62,183 between iterations 6 and 11.
 - The EBR count is 179, over the requirement's 145. The formatter's 64 cell
   stores take one EBR each, the least for 64 writers of one cell per clock.
   The whole design is 66,522 LUT cells (5e00164) against the requirement's
@@ -196,8 +200,11 @@ record or commit.
   event timer in the clock of its phase load after a `clk120` reset loses to
   the load, so the next six events carry the old orbit's numbers with every
   link flagged, up to the following orbit start (review finding 37, top-level
-  `recover_slot`, a listed miss). The orbit start must take priority in that
-  clock. Counter resets one crossing earlier or later pass.
+  `recover_slot`, a listed miss). Counter resets one crossing earlier or
+  later pass. Letting an orbit start in the clock of the load take the phase
+  and number made `recover_slot` pass, with the CI set and the release set
+  otherwise unchanged, in a trial on a copy of this tree; it is not in this
+  tree because that change has not been placed and routed.
 - After a `clk120` reset the event timer needs nine clocks after its first
   count to load the recovered phase. Counter resets on slot ends in those
   clocks delay the load to 19 and 21 clocks after the release, and the grid

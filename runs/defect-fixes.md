@@ -102,7 +102,10 @@ synchronizer output, which the split case caught (3 of 16 runs).
   routes it 2.86 to 3.12 ns to the lower-left CLKI and 2.50 to 2.72 ns to the
   lower-right one (4.01 to 4.51 and 8.02 to 8.78 ns when placed freely). The
   clock unit's `phase_check` sweeps the SCLK phase in 100 ps steps and fails
-  on the old rule with 71 errors.
+  on the old rule with 71 errors. On the routed whole design (5e00164 seed 5)
+  the left side passes and the right side fails, because the router took
+  3.33 to 3.72 ns to the lower-right CLKI and 2.99 to 3.27 ns to the
+  lower-left one from the same bel.
 - Synchronized pairs: the bridges' held fields, the link snapshot, the held
   settings word and K have a maximum delay of one destination period, and the
   receive store's Gray pointers a skew of one `clk_host` clock, in the SDF
