@@ -202,9 +202,10 @@ record or commit.
   link flagged, up to the following orbit start (review finding 37, top-level
   `recover_slot`, a listed miss). Counter resets one crossing earlier or
   later pass. Letting an orbit start in the clock of the load take the phase
-  and number made `recover_slot` pass, with the CI set and the release set
-  otherwise unchanged, in a trial on a copy of this tree; it is not in this
-  tree because that change has not been placed and routed.
+  and number made `recover_slot` pass in a trial on a copy of this tree,
+  where `make test` passed and the other release runs kept their results and
+  latencies. It is not in this tree because it has not been placed and
+  routed.
 - After a `clk120` reset the event timer needs nine clocks after its first
   count to load the recovered phase. Counter resets on slot ends in those
   clocks delay the load to 19 and 21 clocks after the release, and the grid
