@@ -112,9 +112,9 @@ with the defect mends.
 | Smoke test on the synthesized netlist | met, one listed miss | 5e00164: `typical` at the pins of the yosys netlist with the project's primitive models, 2,155 checks pass, every output word equal to the model's, latency 1,173.833 ns as in the RTL; the RAM crossing monitor's two checks that read names removed by synthesis fail and are listed (`make netlist-smoke`, 3,734 s) |
 | No unknown output after reset (Icarus) | met | 5e00164, `typical`: 158,856 output samples after 20 us, none unknown, 2,154 checks pass (`make four-state`, 602 s) |
 | Whole design fits | routes, over budget | 5e00164: 66,522 of 83,640 LUT cells (79 percent) after packing, 40,421 flip-flops, 2,046 distributed-RAM blocks, 179 EBRs against the requirement's 145, 5 multipliers |
-| Whole design meets every clock | met on one seed | 5e00164 seed 5 (release mode, no allow-fail, bitstream packed): clk120 120.53 MHz (0.036 ns of slack), clk80 87.70, left SCLK 137.08, right SCLK 142.76, clk_host 161.92, rgmii_rx_clk 210.75, clk_bx 307.69. The release also needs a second of seeds 1 to 4 to meet them; seed 4 had not finished routing at this landing (`runs/timing-closure/`) |
-| Hold | met | 5e00164 seed 5: worst hold slack 0.263 ns over 122,028 endpoints, every clock met (SDF check) |
-| Every crossing path within its bound | not met | 5e00164 seed 5: every bounded pair within its bound (TX FIFO toggles 0.85 and 0.92 ns and the window timer's toggle 1.11 ns against 2.8 ns, bridges' fields 1.98 ns at most against 8.3 and 12.5 ns, link snapshots 2.19 ns against 8.3 ns, held settings word into `clk_bx` 5.04 ns against 25 ns, K 1.31 ns against 8.3 ns, receive store Gray pointers 0.61 and 0.66 ns of skew against 8 ns), left SCLK phase passes. Two fail: the crossing count and the held settings word captured with it, 5.78 to 11.30 ns with margins against 1.0 to 7.0 ns (review finding 16); the right SCLK phase check, whose toggle lands -0.07 to 2.82 ns from its edge against 2.08 ns (review finding 36) |
+| Whole design meets every clock | met on two seeds | 5e00164 in release mode (no allow-fail, bitstreams packed). Seed 5: clk120 120.53 MHz (0.036 ns of slack), clk80 87.70, left SCLK 137.08, right SCLK 142.76, clk_host 161.92, rgmii_rx_clk 210.75, clk_bx 307.69. Seed 4: clk120 127.93, clk80 81.47 (0.226 ns of slack), left SCLK 140.43, right SCLK 127.57, clk_host 166.94, rgmii_rx_clk 201.49, clk_bx 318.88. `make release` takes seed 1 as the committed seed, and seeds 1 and 6 were still routing at this landing (`runs/timing-closure/`) |
+| Hold | met | 5e00164 seeds 4 and 5: worst hold slack 0.263 ns over 122,028 endpoints, every clock met (SDF check) |
+| Every crossing path within its bound | not met | 5e00164 seed 5 (seed 4 alike): every bounded pair within its bound (TX FIFO toggles 0.85 and 0.92 ns and the window timer's toggle 1.11 ns against 2.8 ns, bridges' fields 1.98 ns at most against 8.3 and 12.5 ns, link snapshots 2.19 ns against 8.3 ns, held settings word into `clk_bx` 5.04 ns against 25 ns, K 1.31 ns against 8.3 ns, receive store Gray pointers 0.61 and 0.66 ns of skew against 8 ns), left SCLK phase passes. Two fail: the crossing count and the held settings word captured with it, 5.78 to 11.30 ns with margins against 1.0 to 7.0 ns (4.25 to 10.23 ns on seed 4, review finding 16); the right SCLK phase check, whose toggle lands -0.07 to 2.82 ns from its edge against 2.08 ns (-0.48 to 2.38 ns on seed 4, review finding 36) |
 | Planted faults caught in CI | met | m3 (pins), m4 and m6 caught; m1 and m2 proved equivalent with `abc pdr` under three reset-plan assumptions, m1 on bank 0 in CI and on every bank outside it (`tests/cases/mutants/README.rst`) |
 | Release 1.0 (`make release` from a clean checkout) | not run | the target exists and has not run; the crossing count, the right SCLK phase and the resources fail |
 
@@ -125,12 +125,12 @@ record or commit.
 
 **Timing and closure**
 
-- 5e00164 meets every clock on seed 5 alone so far, clk120 with 0.036 ns
-  to spare on the formatter's word start into the left TX FIFO. Seed 4 was
-  still routing at this landing with 12,363 arcs left, seeds 1 and 6 with
-  about 62,000 to 68,000, so the second seed that the release needs has not
-  been shown.
-- The right SCLK phase check fails on 5e00164 seed 5. The router took the
+- 5e00164 meets every clock on seeds 4 and 5, with thin margins: clk120 has
+  0.036 ns to spare on seed 5 (the formatter's word start into the left TX
+  FIFO) and clk80 0.226 ns on seed 4 (a bank's stage 1 into its list).
+  `make release` names seed 1 the committed seed, and seed 1 had not
+  finished routing at this landing.
+- The right SCLK phase check fails on 5e00164 seeds 4 and 5. On seed 5 the router took the
   switch LUT's route to the lower-right PLL in 3.33 to 3.72 ns and to the
   lower-left PLL in 2.99 to 3.27 ns, where the specification needs the right
   one 0.3 to 0.5 ns shorter (the I/O skeleton, with the switch on the same

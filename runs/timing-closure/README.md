@@ -279,10 +279,32 @@ against 8 ns. Three groups fail:
   them in 2.50 to 2.72 and 2.87 to 3.12 ns. Fixing the bel does not fix the
   routes, so both reference nets need their wires bound before routing.
 
+Seed 4 finished next, after 716 s of placement and 11,671 s of routing (3 h
+15 min), also with status 0 and every clock met:
+
+| Clock | Achieved (MHz) | Worst setup slack (ns) |
+|---|---|---|
+| clk120 | 127.93 | 0.516 |
+| clk80 | 81.47 | 0.226 |
+| sclk_left | 140.43 | 1.211 |
+| sclk_right | 127.57 | 0.493 |
+| clk_host | 166.94 | 2.010 |
+| rgmii_rx_clk | 201.49 | 3.037 |
+| clk_bx | 318.88 | 21.864 |
+
+Hold is met (0.263 ns at worst, in clk120), and every bounded pair is within
+its bound (bridges 2.47 ns at most, held settings word 4.89 ns, K 2.31 ns,
+Gray pointer skew 0.72 and 0.62 ns). The same three groups fail. The
+reference route is 9.69 to 11.04 ns, so the count lands 4.25 to 10.23 ns
+after a `clk120` edge with the margins. The two reference routes from the
+switch came out nearly equal (3.30 to 3.75 ns to the right CLKI, 3.38 to 3.73
+ns to the left), and the right toggle lands -0.48 to 2.38 ns from its edge,
+again outside 2.08 ns.
+
 | Run | Result |
 |---|---|
 | seed 5 | every clock met, hold met, crossing count and right SCLK phase fail |
-| seed 4 | routing, 12,363 arcs left after 10,766 s when this record was written |
+| seed 4 | every clock met, hold met, crossing count and right SCLK phase fail |
 | seeds 1 and 6 | routing, 67,694 and 61,706 arcs left after 10,753 s |
 | seed 2 | stopped after 10,925 s with 127,596 arcs left |
 | seed 3 | stopped after 2,804 s with 231,739 arcs left, the slowest |
