@@ -255,8 +255,9 @@ record or commit.
 - The spy and clock testbenches found gaps in the documents, now answered in
   `doc/interface.rst` from the RTL; most of those answers are not tested.
 - The testbenches repeat some code: the formatter and bank testbenches share
-  register-bus tasks and runner code, and the RGMII host model repeats the
-  host port testbench's framing.
+  register-bus tasks and runner code, the RGMII host model repeats the
+  host port testbench's framing, the `recover_window` scenario repeats parts
+  of `reset_grid`, and the two proof runners repeat their sby wrapper.
 
 **Specification and figures**
 
