@@ -161,6 +161,59 @@ One switch per PLL was not tried. Its two routes would part at the pin and
 each be about 7 ns long, so they would vary more than the two 3 ns routes
 from one shared switch.
 
+Bound reference routes
+~~~~~~~~~~~~~~~~~~~~~~
+
+Fixing the bel does not fix the routes. On the routed whole design of tree
+5e00164 router1 took 3.33 to 3.72 ns to the lower-right CLKI and 2.99 to
+3.27 ns to the lower-left one on seed 5, and 3.30 to 3.75 and 3.38 to 3.73 ns
+on seed 4, so the right SCLK phase failed in the SDF check on both.
+
+``scripts/pnr.sh --bind-references`` therefore adds the pre-route script
+``scripts/reference_routes.py``. It binds the skeleton's two branches of
+``clk_ref40`` to the net with locked strength before the router runs,
+starting at the switch LUT's F wire and ending at each PLL's CLKI wire. The
+pin-to-LUT route and the holdover branch are left to the router. The script
+walks each chain downhill from the LUT output and stops nextpnr when the
+net, its driver or a sink is missing, when the switch is not on X69/Y92
+SLICEA.K0, or when a pip does not leave the wire reached so far, is held by
+another net or leaves the chain short of CLKI. It prints one line per sink
+with the pips bound.
+
+The pips are listed in ``constraints/reference_routes.txt``, grouped by sink,
+which ``scripts/reference_routes_extract.py`` writes from the ``ROUTING``
+attribute of a routed netlist. The committed list comes from the I/O
+skeleton routed on seed 1 with the switch fixed and its routes free::
+
+    tests/cases/io_skeleton/build.sh DIR constraints/tcs.lpf 1 reference_switch
+    scripts/reference_routes_extract.py DIR/io_skeleton-routed.json --seed 1
+
+The lower-left chain has 21 pips and the lower-right one 19, sharing the
+first (F0_SLICE to F0). The skeleton build takes a route list as its fifth
+argument and then binds it.
+
+The option is off in every recorded run and has been run on the I/O skeleton
+only. ``tests/cases/io_skeleton/reference_routes.sh BUILD`` routes the
+skeleton with the bound list on seeds 1 to 4. On every seed
+``switch_routes.py`` passed and both delays equalled those of the extracted
+run, and all 39 listed pips were routed with locked strength:
+
+=================================  ==============
+Route                              ns
+=================================  ==============
+LUT to lower-left PLL CLKI         2.870 to 3.122
+LUT to lower-right PLL CLKI        2.496 to 2.720
+Right shorter than left (typical)  0.388
+=================================  ==============
+
+On the skeleton the free router found the same routes on seeds 1 to 4, so
+these runs show that the binding holds and not that it changes a delay. The
+runner also checks that nextpnr stops on a list with a renamed pip, with a
+skipped pip, with the last pip of a chain missing and with one sink missing,
+and on a run without the floorplan part, where the placer put the switch on
+X2/Y4 SLICED.K1. Whether the whole design routes with the bound pips, and how
+the router treats them with ``--router router2``, has not been run.
+
 Regions not adopted
 -------------------
 
@@ -204,6 +257,8 @@ Option                                 Effect
 ``--router router1|router2``           router, ``router1`` by default
 ``--placer static|heap``               placer, ``static`` by default
 ``--floorplan FILE|none``              pre-place script, ``scripts/floorplan.py`` by default
+``--bind-references``                  binds the reference routes before routing (see
+                                       Bound reference routes), off by default
 ``--netlist FILE``                     skips synthesis and takes this netlist
 ``--lpf FILE``, ``--clocks "N=MHZ"``   pin constraints and the clock plan the targets are
                                        held against

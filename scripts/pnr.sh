@@ -4,7 +4,8 @@ cd "$(dirname "$0")/.."
 
 usage() {
     echo 'usage: pnr.sh [--explore] [--place-only] [--placer heap|static] [--router router1|router2] [--threads N]' >&2
-    echo '              [--floorplan FILE|none] [--netlist FILE] [--lpf FILE] [--clocks "NAME=MHZ ..."] [OUT [SEED]]' >&2
+    echo '              [--floorplan FILE|none] [--bind-references] [--netlist FILE] [--lpf FILE]' >&2
+    echo '              [--clocks "NAME=MHZ ..."] [OUT [SEED]]' >&2
     exit 2
 }
 
@@ -23,6 +24,7 @@ placer=static
 router=router1
 threads=1
 floorplan=scripts/floorplan.py
+bind_references=no
 netlist=""
 lpf=constraints/tcs.lpf
 clocks="clk120=120 clk80=80 sclk_left=120 sclk_right=120 clk_host=125 rgmii_rx_clk=125 clk_bx=40"
@@ -34,6 +36,7 @@ while [ $# -gt 0 ]; do
         --router)     [ $# -ge 2 ] || usage; router=$2; shift 2 ;;
         --threads)    [ $# -ge 2 ] || usage; threads=$2; shift 2 ;;
         --floorplan)  [ $# -ge 2 ] || usage; floorplan=$2; shift 2 ;;
+        --bind-references) bind_references=yes; shift ;;
         --netlist)    [ $# -ge 2 ] || usage; netlist=$2; shift 2 ;;
         --lpf)        [ $# -ge 2 ] || usage; lpf=$2; shift 2 ;;
         --clocks)     [ $# -ge 2 ] || usage; clocks=$2; shift 2 ;;
@@ -45,7 +48,13 @@ done
 case $placer in heap|static) ;; *) usage ;; esac
 case $router in router1|router2) ;; *) usage ;; esac
 case $threads in ''|*[!0-9]*) usage ;; esac
+[ "$place_only" = no ] || [ "$bind_references" = no ] || usage
 [ "$floorplan" = none ] || [ -f "$floorplan" ] || { echo "FAIL pnr: floorplan $floorplan missing"; exit 1; }
+if [ "$bind_references" = yes ]; then
+    for file in scripts/reference_routes.py constraints/reference_routes.txt; do
+        [ -f "$file" ] || { echo "FAIL pnr: $file missing"; exit 1; }
+    done
+fi
 for tool in yosys nextpnr-ecp5 ecppack jq convert python3; do
     command -v $tool > /dev/null || { echo "FAIL pnr: missing tool $tool"; exit 1; }
 done
@@ -60,6 +69,7 @@ rm -f "$run"-* "$run.log" "$run.config" "$run.bit" "$run.sdf"
 mode="release"
 [ "$explore" = no ] || mode="exploratory, not for release figures"
 [ "$place_only" = no ] || mode="$mode, placement only (clock figures are the placer's estimates)"
+[ "$bind_references" = no ] || mode="$mode, reference routes bound"
 echo "$mode" > "$run-mode.txt"
 
 # SYNTHESIS AND PACKING
@@ -80,6 +90,7 @@ if [ "$place_only" = yes ]; then
 else
     set -- "$@" --router "$router" --sdf "$run.sdf" --write "$run-routed.json" \
         --textcfg "$run.config" --post-route scripts/placement_dump.py
+    [ "$bind_references" = no ] || set -- "$@" --pre-route scripts/reference_routes.py
 fi
 start=$(date +%s)
 nextpnr_status=0
@@ -87,7 +98,7 @@ FLOORPLAN_LPF=$lpf FLOORPLAN_LISTING=$run-regions.tsv PLACEMENT_DUMP=$run-cells.
     nextpnr-ecp5 "$@" > "$run-console.txt" 2>&1 || nextpnr_status=$?
 echo "nextpnr wall time $(( $(date +%s) - start )) s, exit status $nextpnr_status" > "$run-time.txt"
 grep -E "^Info: (HeAP Placer Time|SA placement time|Router[12] time)" "$run.log" >> "$run-time.txt" || true
-grep "^floorplan:" "$run-console.txt" > "$run-floorplan.txt" || true
+grep -E "^(floorplan|reference routes):" "$run-console.txt" > "$run-floorplan.txt" || true
 
 # nextpnr 0.11.1 ends a placement-only run with a zero status even when its
 # post-placement validity check fails, so any error in the log counts.
