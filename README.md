@@ -137,8 +137,12 @@ record or commit.
   bel, routed them in 2.50 to 2.72 and 2.87 to 3.12 ns). The toggle then
   lands -0.07 to 2.82 ns from its `clk120` edge, across a falling `clk80`
   edge, so the check may take a different divider start after each restart.
-  Binding the LUT's bel does not bind its routes, and both reference nets
-  need their wires fixed before routing.
+  Binding the LUT's bel does not bind its routes. `scripts/pnr.sh
+  --bind-references` now binds both routes as the I/O skeleton routed them
+  (`constraints/reference_routes.txt`, 0.388 ns shorter to the right PLL),
+  and keeps them on the skeleton over seeds 1 to 4
+  (`tests/cases/io_skeleton/reference_routes.sh`), but it is off in the
+  recorded runs and no whole design has been routed with it.
 - The crossing count fails review finding 16 on every routed design: the
   `clk_bx` reference reaches the main PLL's CLKI through the switch LUT in
   7.9 to 11.8 ns (8.43 to 9.64 ns on 5e00164 seed 5), so the count, and the
