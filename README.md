@@ -129,7 +129,7 @@ record or commit.
   0.036 ns to spare on seed 5 (the formatter's word start into the left TX
   FIFO) and clk80 0.226 ns on seed 4 (a bank's stage 1 into its list).
   `make release` names seed 1 the committed seed, and seed 1 had not
-  finished routing at this landing.
+  finished routing at this landing (22,836 arcs left after 4 h 50 min).
 - The right SCLK phase check fails on 5e00164 seeds 4 and 5. On seed 5 the router took the
   switch LUT's route to the lower-right PLL in 3.33 to 3.72 ns and to the
   lower-left PLL in 2.99 to 3.27 ns, where the specification needs the right

@@ -305,7 +305,7 @@ again outside 2.08 ns.
 |---|---|
 | seed 5 | every clock met, hold met, crossing count and right SCLK phase fail |
 | seed 4 | every clock met, hold met, crossing count and right SCLK phase fail |
-| seeds 1 and 6 | routing, 67,694 and 61,706 arcs left after 10,753 s |
+| seeds 1 and 6 | still routing when this record was last written, 22,836 and 14,249 arcs left after 17,410 s |
 | seed 2 | stopped after 10,925 s with 127,596 arcs left |
 | seed 3 | stopped after 2,804 s with 231,739 arcs left, the slowest |
 | seed 1, router2 with three threads | stopped at iteration 11, its overused wires rising from 46,999 (iteration 6) to 62,183 |
