@@ -1090,7 +1090,9 @@ parity and the block-RAM slot keep alternating across the orbit wrap.
 
 After a reset, a lock or a lost crossing phase the timer loads the phase that
 the crossing count gives (see `Event schedule`_), which can follow any phase,
-and the events stay void up to the next orbit start. When the first counter
+and the events stay void up to the next orbit start. An orbit start in the
+clock of that load takes precedence, because the load comes from the count
+before its counter reset. When the first counter
 reset or a re-synchronization moves the grid, phase 0 of the new schedule can
 follow any phase of the old one. A link receiver reads word 0 a
 clock ahead, so at such a jump it picks the FIFO half by the tag of word 1 and

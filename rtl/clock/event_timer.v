@@ -225,10 +225,13 @@ module event_timer (
     wire event_end   = event_phase == 6'd53;
     wire event_begin = orbit_start || event_end;
 
-    // The recovered values come from registers, so only the select of the
-    // event phase waits for the orbit start.
-    wire [5:0] first_phase = recover_load ? recover_phase : 6'd0;
-    wire [5:0] first_ahead = recover_load ? recover_ahead : 6'd1;
+    // An orbit start in the clock of the load wins over the load for the
+    // phase, number and slot and for the event before, as at any orbit start:
+    // its counter reset numbers the events from 0, and the recovered values
+    // come from the count before it.
+    wire       phase_load  = recover_load && !orbit_start;
+    wire [5:0] first_phase = phase_load ? recover_phase : 6'd0;
+    wire [5:0] first_ahead = phase_load ? recover_ahead : 6'd1;
 
     always @(posedge clk120)
         if (clk120_reset) begin
@@ -240,7 +243,7 @@ module event_timer (
             previous_parity <= 1'b0;
             previous_slot   <= 2'd0;
         end else begin
-            if (recover_load) begin
+            if (phase_load) begin
                 previous_parity <= !recover_number[0];
                 previous_slot   <= recover_previous;
             end else if (event_begin) begin
@@ -248,7 +251,7 @@ module event_timer (
                 previous_slot   <= event_slot;
             end
 
-            if (event_begin || recover_load) begin
+            if (event_begin || phase_load) begin
                 event_phase     <= first_phase;
                 event_phase_ahead <= first_ahead;
             end else begin
@@ -256,7 +259,7 @@ module event_timer (
                 event_phase_ahead <= event_phase == 6'd52 ? 6'd0 : event_phase + 6'd2;
             end
 
-            if (recover_load) begin
+            if (phase_load) begin
                 event_number <= recover_number;
                 event_slot   <= recover_slot;
             end else if (orbit_start) begin
