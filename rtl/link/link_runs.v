@@ -5,7 +5,6 @@ module link_runs (
     input  wire        good,             // head lane's tap was good
     input  wire        first,            // head lane starts a new sweep
     input  wire [6:0]  tap,
-    output wire [6:0]  run,              // head lane's current run
     output wire [6:0]  best,             // head lane's longest run
     output wire [6:0]  last              // tap at the end of the head lane's longest run
 );
@@ -16,7 +15,8 @@ module link_runs (
     reg [27:0] bests;                    // longest run length
     reg [27:0] ends;                     // tap at the end of the longest run
 
-    assign run  = runs[6:0];
+    wire [6:0] run = runs[6:0];
+
     assign best = bests[6:0];
     assign last = ends[6:0];
 

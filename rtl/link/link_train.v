@@ -47,7 +47,7 @@ module link_train (
     localparam [3:0]  LOAD_CLOCKS = 4'd7;
     localparam [3:0]  SETTLE      = 4'd8;  // covers the gearing and map pipeline after a move
     localparam [2:0]  TEST_FRAMES = 3'd4;
-    localparam [6:0]  MATURE_RUN  = 7'd4;
+    localparam [1:0]  RECHECKS    = 2'd3;
 
     localparam [3:0]
         S_LOAD    = 4'd0,
@@ -112,9 +112,10 @@ module link_train (
     reg [6:0]  common;                   // tap of every lane still moving
     reg [27:0] tap_lanes;
     reg [3:0]  move_lanes;
+    reg        back;                     // the step removes a tap
 
     assign taps = tap_lanes;
-    assign delay_direction = 4'b0000;    // every move adds delay
+    assign delay_direction = {4{back}};
 
     // DWELL
     // A dwell starts at any word position and takes 216 clocks, so every
@@ -128,30 +129,37 @@ module link_train (
     assign dwell_last  = (dwell_frame == 2'd3);
 
     // RUNS OF GOOD TAPS
-    wire [6:0]  run;
     wire [6:0]  best;
     wire [6:0]  last;
     wire [1:0]  head = timer[1:0];
     reg         empty;                   // a lane had no good tap
 
-    // A nibble of the event number repeats for up to 16 frames and can step
-    // one bit later inside the eye. It can stay in the reference until the
-    // run is four taps long, so a shift ends a run only from then on.
-    wire good = (state == S_RUNS) && common != 7'd0 && kept[head] && (!shifted[head] || run < MATURE_RUN);
+    // A window of live data that held through the run and then moved one bit
+    // later looks like a step across a bit edge, in which the marker moved and
+    // the data held. Such a tap is measured again after a fresh reference is
+    // taken one tap below, which already sees the moved data, and a bit edge
+    // then shows as a shift with nothing kept.
+    reg  [1:0] recheck;                  // 1 on the tap below, 2 back on the tap
+    reg  [1:0] rechecks;                 // at this tap
+
+    wire doubtful = (state == S_RUNS) && common != 7'd0 && (kept & shifted) != 4'd0 && rechecks != RECHECKS;
+    wire judging  = (state == S_RUNS) && !doubtful;
+    wire good     = judging && common != 7'd0 && kept[head] && !shifted[head];
 
     link_runs tap_runs (
         .sclk   (sclk),
-        .rotate (state == S_RUNS || (state == S_CENTRE && timer[3:2] == 2'd0)),
+        .rotate (judging || (state == S_CENTRE && timer[3:2] == 2'd0)),
         .good   (good),
         .first  (state == S_RUNS && common == 7'd0),
         .tap    (common),
-        .run    (run),
         .best   (best),
         .last   (last)
     );
 
     always @(posedge sclk)
-        if (state == S_RUNS)
+        if (doubtful)
+            continuing <= 4'b0000;
+        else if (state == S_RUNS)
             continuing[head] <= good;
 
     // A lane is centred when the common tap lies half its longest run below the run's end
@@ -201,6 +209,9 @@ module link_train (
                 common <= 7'd0;
                 tap_lanes <= 28'd0;
                 move_lanes <= 4'b1111;
+                back <= 1'b0;
+                recheck <= 2'd0;
+                rechecks <= 2'd0;
                 empty <= 1'b0;
                 if (timer == LOAD_CLOCKS) begin
                     timer <= 4'd0;
@@ -220,30 +231,42 @@ module link_train (
                 timer <= 4'd0;
                 if (dwell_turn)
                     dwell_frame <= dwell_frame + 2'd1;
-                if (dwell_turn && dwell_last) begin
+                if (dwell_turn && dwell_last && recheck == 2'd1) begin
+                    recheck <= 2'd2;
+                    state <= S_STEP;
+                end else if (dwell_turn && dwell_last) begin
                     search_start <= !sweeping;
                     passes <= 2'd0;
+                    recheck <= 2'd0;
                     state <= sweeping ? S_RUNS : S_SEARCH;
                 end
             end
 
             S_RUNS:
-                if (timer == 4'd3) begin
+                if (doubtful) begin
                     timer <= 4'd0;
+                    back <= 1'b1;
+                    recheck <= 2'd1;
+                    rechecks <= rechecks + 2'd1;
+                    state <= S_STEP;
+                end else if (timer == 4'd3) begin
+                    timer <= 4'd0;
+                    rechecks <= 2'd0;
                     sweeping <= (common != LAST_TAP);
                     state <= (common == LAST_TAP) ? S_LOAD : S_STEP;
                 end
 
-            // ONE TAP UP, DIRECTION STEADY AROUND THE MOVE PULSE
+            // ONE TAP UP OR DOWN, DIRECTION STEADY AROUND THE MOVE PULSE
             S_STEP: begin
                 if (timer == 4'd1 || timer == 4'd2)
                     delay_move <= move_lanes;
                 if (timer == 4'd5) begin
                     timer <= 4'd0;
-                    common <= common + 7'd1;
+                    back <= 1'b0;
+                    common <= back ? common - 7'd1 : common + 7'd1;
                     for (lane = 0; lane < 4; lane = lane + 1)
                         if (move_lanes[lane])
-                            tap_lanes[7*lane +: 7] <= common + 7'd1;
+                            tap_lanes[7*lane +: 7] <= back ? common - 7'd1 : common + 7'd1;
                     state <= sweeping ? S_SETTLE : S_CENTRE;
                 end
             end
