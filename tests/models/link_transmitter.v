@@ -25,6 +25,7 @@ module link_transmitter #(
     real    jitter;                      // ps, every edge moves by up to this much either way of its mean
     integer slip;                        // bits to insert (or drop, if negative) at the next crossing
     integer crc_corruptions;             // frames still to be sent with a wrong CRC
+    integer status_byte;                 // word 1 bits 7..0 of every frame from the next start, -1 keeps the frame's own
 
     // STATE
     reg  [863:0] sending;
@@ -49,6 +50,7 @@ module link_transmitter #(
     integer lane_index, bit_index, word_index;
     reg [15:0] word;
     reg        bit_level;
+    reg [15:0] crc_error;
     real       edge_time;
     real       earliest;
 
@@ -62,6 +64,7 @@ module link_transmitter #(
         jitter          = 0.0;
         slip            = 0;
         crc_corruptions = 0;
+        status_byte     = -1;
         sending         = 864'd0;
         scheduled       = 4'd0;
         bit_offset      = 0;
@@ -99,6 +102,14 @@ module link_transmitter #(
                 sending[16 * 53 +: 16] = frame_crc(sending);
             end else begin
                 sending = frame;
+            end
+
+            // The CRC is computed again over the new byte, and a case frame
+            // sent with a wrong CRC keeps exactly its error.
+            if (status_byte >= 0) begin
+                crc_error = sending[16 * 53 +: 16] ^ frame_crc(sending);
+                sending[23:16] = status_byte[7:0];
+                sending[16 * 53 +: 16] = frame_crc(sending) ^ crc_error;
             end
             if (crc_corruptions > 0) begin
                 sending[16 * 53] = !sending[16 * 53];

@@ -270,7 +270,9 @@ module tb_top;
     real    lane_skews [0:4][0:3];
     real    tx_jitter;
     real    word0_times [0:4];
+    integer status_now;                  // status byte of every input frame, -1 keeps each frame's own
     event   configured;
+    event   status_set;
     event   slip_now;
 
     genvar link;
@@ -293,6 +295,9 @@ module tb_top;
                 transmitter.lane_skew[2] = lane_skews[link][2];
                 transmitter.lane_skew[3] = lane_skews[link][3];
             end
+
+            always @(status_set)
+                transmitter.status_byte = status_now;
 
             always @(slip_now)
                 if (slip_link == link)
@@ -1426,6 +1431,57 @@ module tb_top;
         end
     endtask
 
+    // LINK STATUS BYTE
+    // The change time and the drift start are drawn from a stream of their
+    // own, so a run keeps its other draws whether or not it asks for them.
+    integer status_first, status_second;
+    real    status_change_time;
+    real    drift_start_time;            // ps after power-up, or negative to drift from the first lock
+    integer schedule_state;
+
+    function real schedule_uniform();
+        schedule_uniform = $itor($random(schedule_state)) / 2147483648.0;
+    endfunction
+
+    function real schedule_time(input string low_name, input string high_name, input string fixed_name);
+        real low, high;
+        begin
+            low = plusarg_or(low_name, -1);
+            high = plusarg_or(high_name, low);
+            schedule_time = 1.0e6 * (low + (high - low) * (schedule_uniform() + 1.0) / 2.0);
+            if (low < 0.0)
+                schedule_time = 1.0e6 * plusarg_or(fixed_name, -1);
+        end
+    endfunction
+
+    initial begin : status_schedule
+        reg [7:0] value;
+        if (!$value$plusargs("seed=%d", schedule_state))
+            schedule_state = 1;
+        schedule_state = schedule_state * 31 + 40503;
+        status_first = -1;
+        status_second = -1;
+        if ($value$plusargs("status_byte=%h", value))
+            status_first = {24'd0, value};
+        if ($value$plusargs("status_change=%h", value))
+            status_second = {24'd0, value};
+        status_change_time = schedule_time("status_change_low_us", "status_change_high_us", "status_change_us");
+        drift_start_time = schedule_time("drift_start_low_us", "drift_start_high_us", "drift_start_us");
+
+        // The transmitters wait on the event from time 0 on
+        #1;
+        status_now = status_first;
+        -> status_set;
+        if (status_second >= 0) begin
+            if (status_change_time < 0.0)
+                $fatal(1, "+status_change needs +status_change_us or +status_change_low_us");
+            #(status_change_time - $realtime);
+            status_now = status_second;
+            -> status_set;
+            $display("input status byte %02h from %0.3f us on", status_second[7:0], $realtime / 1.0e6);
+        end
+    end
+
     // EYE CENTRES
     // With +eye_phases the bit edge of lane j (4 link + lane) meets the
     // sample point two thirds of a tap before tap 1 + 2j, so every eye lies
@@ -1443,6 +1499,8 @@ module tb_top;
     real    drift_total;                 // ps added to every link's delay after the first lock
     real    drift_time;                  // ps the drift takes
     reg     drift_done;
+    reg     drift_started;
+    real    sweep_delays [0:4];          // link delays before the drift, for a drift that starts in the sweep
     event   drift_start;
     real    clean_rise;
     real    sample_rise [0:1];           // last edges of the left and right 240 MHz clocks
@@ -1459,6 +1517,7 @@ module tb_top;
         drift_total     = plusarg_or("drift_ps", 0);
         drift_time      = 1.0e6 * plusarg_or("drift_us", 40);
         drift_done      = 1'b0;
+        drift_started   = 1'b0;
         clean_rise      = 0.0;
         sample_rise[0]  = 0.0;
         sample_rise[1]  = 0.0;
@@ -1482,8 +1541,10 @@ module tb_top;
 
     // ps from a mean bit edge of the lane at its pin to the next sampling
     // edge. The transmitter puts its mean edges one jitter amplitude late.
+    // Once a drift has started the eye is taken where the sweep found it.
     function real sample_after_edge(input integer link_number, input integer lane_number);
-        sample_after_edge = within_bit(sample_rise[link_side(link_number)] - clean_rise - link_delays[link_number]
+        sample_after_edge = within_bit(sample_rise[link_side(link_number)] - clean_rise
+                                       - (drift_started ? sweep_delays[link_number] : link_delays[link_number])
                                        - lane_skews[link_number][lane_number] - tx_jitter);
     endfunction
 
@@ -1551,10 +1612,19 @@ module tb_top;
         integer link_number;
         real    started, fraction;
         real    base [0:4];
-        @(drift_start);
+        #1;
+        if (drift_start_time >= 0.0 && drift_total != 0.0)
+            #(drift_start_time - $realtime);
+        else
+            @(drift_start);
         started = $realtime;
-        for (link_number = 0; link_number < 5; link_number = link_number + 1)
+        for (link_number = 0; link_number < 5; link_number = link_number + 1) begin
             base[link_number] = link_delays[link_number];
+            sweep_delays[link_number] = link_delays[link_number];
+        end
+        drift_started = 1'b1;
+        $display("input links drift by %0.0f ps over %0.1f us from %0.3f us on", drift_total, drift_time / 1.0e6,
+                 started / 1.0e6);
         fraction = 0.0;
         while (fraction < 1.0) begin
             @(posedge clk_clean);
@@ -1653,6 +1723,15 @@ module tb_top;
                                 ok ? "" : ", but the link registers did not read"));
             end
             host_unlock;
+
+            // Status byte recorded by each link
+            if (status_now >= 0)
+                for (link_number = 0; link_number < 5; link_number = link_number + 1) begin
+                    host_read(`TB_LINK_STATUS(link_number) + 32'h18, status);
+                    check(status == {24'd0, status_now[7:0]},
+                          $sformatf("link_status of link %0d reads %h, the transmitters send %02h",
+                                    link_number, status, status_now[7:0]));
+                end
         end
     endtask
 
