@@ -363,24 +363,33 @@ lane.
 Training runs on live frames, every lane on its own:
 
 1. Each lane sweeps its tap from 0 to 127 in steps of one. At each tap it
-   records the bit positions at which its marker nibble repeats at the 54-word
-   period for 4 consecutive frames. The lane keeps a reference, the positions
-   found at every tap of its current run, and a bad tap restarts it from its
-   own set. A tap is good when its set shares a position with the reference
-   and, from the fifth tap of the run on, no position of the reference has
-   moved one bit later. A bit window of a live frame that holds for a few
-   frames (a nibble of the event number holds for at most 16 frames) leaves
-   the reference within four taps, so it cannot end a run inside the eye. The
-   four marker nibbles never match themselves shifted by one bit, so a step
-   across a bit edge leaves no shared position.
-2. The lane is set to the centre of its longest run of good taps. This needs
+   records its set, the bit positions at which its marker nibble repeats at
+   the 54-word period for 4 consecutive frames. A tap is good when its set
+   shares a position with the set of the tap before and no position of that
+   set has moved one bit later. The four marker nibbles never match
+   themselves shifted by one bit, so across a bit edge the marker's position
+   moves and is not kept. Inside the eye the marker's position is in every
+   set, so live data that appears or vanishes changes no judgement. The
+   reference is the tap before rather than the whole run, because a position
+   that one tap at the edge of the eye misses under jitter would be gone for
+   the rest of the run and leave the run to live data alone.
+2. Live data can move one bit later between two dwells (the status byte's
+   high nibble going from A to 5 on lane 1 ahead of a zero bit, say). The
+   tap then keeps the marker's position and shows a shift, as a bit edge does
+   when live data happens to hold across it. Such a tap is measured again:
+   every lane steps one tap back, takes its set there as a fresh reference,
+   steps forward and judges the tap against it. The fresh reference already
+   holds the moved data, so only a bit edge still shows a shift. A tap is
+   measured at most four times, and the fourth judgement stands.
+3. The lane is set to the centre of its longest run of good taps. This needs
    no tap at which all four lanes are in their eyes at once, which need not
    exist when the lanes' phases are spread over the bit.
-3. The link searches the word-0 position common to all four lanes after
+4. The link searches the word-0 position common to all four lanes after
    deskew, verifies it with four good CRCs and goes into service.
 
 A sweep takes 128 taps of 4 frames and 18 clocks (250 us), with all lanes in
-parallel. A cold link locks in about 265 us.
+parallel, and each tap measured again adds two taps' time (about 4 us). A
+cold link locks in about 265 us.
 
 Lock needs the marker in all four lanes at one word position after deskew,
 repeating every 54 words, with a good CRC on four consecutive frames. A

@@ -9,7 +9,6 @@ module link_positions (
     input  wire        dwell,            // this clock writes one observation
     input  wire        dwell_first,      // first frame of the dwell
     input  wire        dwell_last,       // fourth frame of the dwell
-    input  wire [3:0]  continuing,       // lane's last tap was good, so its reference carries on
     output reg  [3:0]  kept,             // lane set shares a position with the reference
     output reg  [3:0]  shifted,          // a position of the lane set is one bit later than one of the reference
 
@@ -20,8 +19,8 @@ module link_positions (
 );
 
     // Bits 15:0 hold the markers seen in every frame of the dwell so far, and
-    // the set of the tap once the dwell is complete. Bits 33:18 hold each
-    // lane's reference, the positions found at every tap of its run. The two
+    // the set of the tap once the dwell is complete. Bits 33:18 hold the
+    // reference, the set of the dwell before, copied in the first frame. The two
     // fields sit in separate byte lanes of the block RAM, so each is written
     // by its byte enables alone. Reads run two positions ahead of writes and
     // never meet a write to the same word.
@@ -65,17 +64,12 @@ module link_positions (
     wire [15:0] repeated  = dwell_first ? match_second : seen & match_second;
     reg  [3:0]  slip0_before;            // lane k slip 0 of the reference one word earlier
 
-    // The first frame of a dwell brings the reference up to the tap before.
-    // A lane whose tap was good narrows it to that tap's set, and any other
-    // lane starts again from the whole set.
-    wire [15:0] carried = {{4{continuing[3]}}, {4{continuing[2]}}, {4{continuing[1]}}, {4{continuing[0]}}};
-
     always @(posedge sclk) begin
         slip0_before <= {reference[12], reference[8], reference[4], reference[0]};
         if (dwell)
             map[address_second][17:0] <= {2'b00, repeated};
         if (dwell && dwell_first)
-            map[address_second][33:18] <= seen & (reference | ~carried);
+            map[address_second][33:18] <= seen;
     end
 
     // LANE FLAGS

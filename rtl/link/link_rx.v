@@ -67,7 +67,6 @@ module link_rx #(
     wire        dwell;
     wire        dwell_first;
     wire        dwell_last;
-    wire [3:0]  continuing;
     wire [3:0]  kept;
     wire [3:0]  shifted;
     wire        scan;
@@ -82,7 +81,6 @@ module link_rx #(
         .dwell        (dwell),
         .dwell_first  (dwell_first),
         .dwell_last   (dwell_last),
-        .continuing   (continuing),
         .kept         (kept),
         .shifted      (shifted),
         .scan         (scan),
@@ -131,7 +129,6 @@ module link_rx #(
         .dwell           (dwell),
         .dwell_first     (dwell_first),
         .dwell_last      (dwell_last),
-        .continuing      (continuing),
         .kept            (kept),
         .shifted         (shifted),
         .search_enable   (search_enable),

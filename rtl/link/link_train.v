@@ -13,7 +13,6 @@ module link_train (
     output wire        dwell,
     output wire        dwell_first,
     output wire        dwell_last,
-    output reg  [3:0]  continuing,       // lane k had a good tap and its reference carries on
     input  wire [3:0]  kept,
     input  wire [3:0]  shifted,
 
@@ -134,11 +133,10 @@ module link_train (
     wire [1:0]  head = timer[1:0];
     reg         empty;                   // a lane had no good tap
 
-    // A window of live data that held through the run and then moved one bit
-    // later looks like a step across a bit edge, in which the marker moved and
-    // the data held. Such a tap is measured again after a fresh reference is
-    // taken one tap below, which already sees the moved data, and a bit edge
-    // then shows as a shift with nothing kept.
+    // A window of live data that moved one bit later between two dwells looks
+    // like a step across a bit edge in which other live data held. Such a tap
+    // is measured again against a reference taken afresh one tap below, which
+    // already holds the moved data, so only a bit edge still shows a shift.
     reg  [1:0] recheck;                  // 1 on the tap below, 2 back on the tap
     reg  [1:0] rechecks;                 // at this tap
 
@@ -155,12 +153,6 @@ module link_train (
         .best   (best),
         .last   (last)
     );
-
-    always @(posedge sclk)
-        if (doubtful)
-            continuing <= 4'b0000;
-        else if (state == S_RUNS)
-            continuing[head] <= good;
 
     // A lane is centred when the common tap lies half its longest run below the run's end
     wire centred = (common + {1'b0, best[6:1]} == last);
