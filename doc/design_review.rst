@@ -8,7 +8,7 @@ of the plan added findings 16 to 19, and the review of the formatter's
 block-RAM cell stores, which replaced its distributed-RAM link FIFOs, added
 findings 20 to 25. Hazards found later by reading the built design, and the
 testbench runs written for them, added findings 26 onward, and faults seen
-at the pins of the built design added findings 33 to 37. The status column says whether that test
+at the pins of the built design added findings 33 to 38. The status column says whether that test
 or run exists and what it gave on the design as committed.
 
 Findings
@@ -342,11 +342,12 @@ Findings
        marker positions to lane 3 during the tap sweep and moves the ends of
        its run of good taps. Lane 3 was set up to 496 ps off its eye centre.
      - serious
-     - Each lane keeps a reference set over its run, and the shift test waits
-       until the run is four taps long.
+     - A tap that keeps a position while another moved one bit later is
+       measured again against a fresh reference one tap below (see finding
+       38).
      - Top-level runs ``eye_centres``, ``eye_centres_window`` and
        ``eye_centres_drift`` on three seeds; link case ``eye_centres``
-     - pass on 13245bd; fail on d3e004e; a status byte change is not run
+     - pass on 2513e72; fail on d3e004e
    * - 34
      - After a ``clk120`` reset the event timer ran its phase free until the
        next orbit start, so the output frames left the grid that the TX FIFOs
@@ -390,8 +391,24 @@ Findings
        orbit start, so the next six events carry the old orbit's numbers (2
        to 7) with all five links flagged, up to the following orbit start.
      - moderate
-     - None yet. The orbit start must take priority over the recovered phase
-       and number in that clock.
-     - top-level ``recover_slot`` (listed miss); ``recover_wrap``,
-       ``recover_slot_early`` and ``recover_slot_late`` pass
-     - open, fails on 5e00164
+     - An orbit start in the clock of the load takes the phase, number and
+       slot and the previous event's parity and slot, as at any orbit start.
+     - top-level ``recover_slot``; ``recover_wrap``, ``recover_slot_early``
+       and ``recover_slot_late``
+     - pass on 2513e72; ``recover_slot`` fails on 5e00164
+   * - 38
+     - Every transmitter sends status byte A0 during the tap sweep and 50 from
+       then on. Lane 1's window of the status nibble, which matched its marker
+       nibble A at every tap, moves one bit later ahead of a zero bit, and the
+       shift ends lane 1's run inside the eye. Lane 1 was trained up to 500 ps
+       off its centre without jitter, and under the budget's jitter and drift
+       23 of 32 seeds missed the 175 ps bound. The status byte is the
+       transmitter's own, so the input is legal.
+     - serious
+     - Each tap is judged against the set of the tap before, and a tap that
+       keeps a position while another moved one bit later is measured again
+       against a fresh reference one tap below, up to four times.
+     - Top-level ``status_change_120``, ``_156``, ``_165``, ``_168`` and
+       ``status_drift_*`` (27 seeds)
+     - pass on 2513e72; ``status_change_120`` and ``_165`` and 23 of the 27
+       seeds fail on ed90f34

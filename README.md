@@ -101,8 +101,8 @@ with the defect mends.
 | Reference model bit-exact under Verilator and Icarus | met | 19 stimulus classes and a hand-worked event give identical outputs (`make model-check`) |
 | Model figures | measured | on c32a09f, 100,000 events per model: truncation efficiency 0.777 at half occupancy, 0.999 at 30 percent and 0.394 at full occupancy (255 cells), no drops from uniform bins or 3 by 3 clusters; with a 48-cell cluster in one bank in 10 percent of light events 2.0 percent of cells are dropped, and with a 60-cell cluster in one bank at full occupancy 14.2 percent (`runs/model-figures.md`) |
 | Murphi models under five minutes, faults found | met | 112 s and 111 s, 13 fault variants fail; traces b and d are now directed bank cases (`runs/murphi.md`) |
-| Main path word for word against the model, at the pins | met in simulation, one listed miss | top-level release set on the RTL of 5e00164: 102 runs, 101 as expected under Verilator and `recover_slot` failing as listed (review finding 37); every stimulus class, every register transfer over RGMII, a lossy host network with a host restart, each domain reset alone, lane training with the event number over its range, the output grid across `clk120` resets, an orbit change while synchronized, a host reset with the PHY clock stopped, counter resets and orbit writes at the phase recovery after a `clk120` reset (`tests/tb/README.rst`, `runs/defect-fixes.md`) |
-| Fixed latency of at most 48 crossings | met in simulation | 1,172.65 to 1,173.91 ns (46.91 to 46.96 crossings) over the release set of 5e00164 at the default read delay and PLL lag; the same after every reset; 1,170.44 to 1,177.95 ns over PLL lags of 0.5 to 8.0 ns; 1,198.83 ns (47.95 crossings) with a read delay of 4; the eye-centre drift runs, which delay the links by up to 12.5 ns, measure 1,167.2 to 1,173.5 ns from the earliest first word |
+| Main path word for word against the model, at the pins | met in simulation | top-level release set on the RTL of 2513e72: 133 runs, all as expected under Verilator, none listed; every stimulus class, every register transfer over RGMII, a lossy host network with a host restart, each domain reset alone, lane training with the event number over its range and with the status byte changed in the sweep (27 seeds with jitter and drift), the output grid across `clk120` resets, an orbit change while synchronized, a host reset with the PHY clock stopped, counter resets and orbit writes at the phase recovery after a `clk120` reset (`tests/tb/README.rst`, `runs/defect-fixes.md`) |
+| Fixed latency of at most 48 crossings | met in simulation | 1,172.65 to 1,173.91 ns (46.91 to 46.96 crossings) over the release set of 2513e72 at the default read delay and PLL lag; the same after every reset; 1,170.44 to 1,177.95 ns over PLL lags of 0.5 to 8.0 ns; 1,198.83 ns (47.95 crossings) with a read delay of 4; the eye-centre and status-change drift runs, which delay the links by up to 12.5 ns, measure 1,164.4 to 1,173.5 ns from the earliest first word |
 | Full-length run at the pins | met in simulation | 5e00164: 1,019 events of every stimulus class in consecutive slots, every word equal to the model's, latency 1,173.833 ns on every frame, 23,343 checks (`make long-run`) |
 | Recovery without host action | met in simulation | clock loss, clock loss with page 1, relocks at PLL phases of 0.5 to 8.0 ns, a link slip, the first counter reset, each domain reset alone, `clk120` resets with the output grid kept, host resets with the PHY's receive clock stopped for 2 to 10 us (`tests/tb/README.rst`) |
 | Spy memories hold the triggering event and the same 96 events | met in simulation | `spy_trigger` at the pins; spy testbench 15 cases under both simulators, K changes split bit by bit among them (`tests/tb_spy/`) |
@@ -194,22 +194,6 @@ record or commit.
   for which neither the device data nor nextpnr give a figure. The 82-tap
   DELAYG that centres the sample is passed through undelayed by the
   testbenches' model.
-- The link trainer's good-tap test still ends a run of four taps or more when
-  a data window that looks like the marker moves exactly one bit later
-  between two dwells (for example the status byte's high nibble changing from
-  A to 5 on lane 1, or a cell slot holding a marker-like nibble for 20 frames
-  or more). In the first four taps of a run the shift test is off. No
-  stimulus changes the status byte, so neither case is run.
-- A counter reset on a slot end away from the orbit wrap that reaches the
-  event timer in the clock of its phase load after a `clk120` reset loses to
-  the load, so the next six events carry the old orbit's numbers with every
-  link flagged, up to the following orbit start (review finding 37, top-level
-  `recover_slot`, a listed miss). Counter resets one crossing earlier or
-  later pass. Letting an orbit start in the clock of the load take the phase
-  and number made `recover_slot` pass in a trial on a copy of this tree,
-  where `make test` passed and the other release runs kept their results and
-  latencies. It is not in this tree because it has not been placed and
-  routed.
 - After a `clk120` reset the event timer needs nine clocks after its first
   count to load the recovered phase. Counter resets on slot ends in those
   clocks delay the load to 19 and 21 clocks after the release, and the grid
@@ -217,6 +201,14 @@ record or commit.
   runs). A settings write in those clocks is not run, because the host port
   cannot place one there (nearest 1.9 crossings after the load), and a
   counter reset off a slot end is not run either.
+- The link trainer tells live data that moved one bit later from a bit edge
+  by measuring the tap again against a fresh reference one tap below, at
+  most four times. Live data that moved one bit later again before each of
+  those measurements (about every four frames) would still end a run inside
+  the eye, and no stimulus does this. A cell slot that holds a marker-like
+  nibble and then moves is not run on its own. Each tap measured again adds
+  about 4 us to the sweep, and `eye_centres` locks 12.4 us later than on
+  ed90f34 (179.0 against 166.6 us, 2513e72).
 - The SCLK phase check accepts SCLK phases from about -2.4 to +1.1 ns, not
   centred on zero, because the toggle lands 0.3 to 1.0 ns after its edge and
   every fabric clock edge lies on a 2.08 ns grid. In the SDF self-test the

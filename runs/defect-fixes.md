@@ -114,3 +114,55 @@ synchronizer output, which the split case caught (3 of 16 runs).
   of setup and 0.098 ns of hold over an assumed clock insertion of 1.5 to 2.5
   ns (1.847 ns short on hold without it). Transmit closes with 0.366 ns on
   each side.
+
+## Status byte change during the tap sweep
+
+The good-tap test compared each tap's set with a reference kept over the
+whole run, and from the fifth tap of a run on a position one bit later than
+a reference position ended the run. With status byte A0 during the sweep,
+lane 1's window of the status nibble equals its marker nibble A at every tap
+and stays in the reference. When the byte becomes 50 the matching window
+starts one bit later (0101 ahead of a zero bit), and the run ended inside the
+eye. The new top-level runs `status_change_*` (no jitter, bound 13 ps) and
+`status_drift_*` (650 ps of jitter, skews, 300 ps of drift, bound 175 ps)
+show it.
+
+A first mend (cdcf7b3) measured such a tap again against a fresh reference
+one tap below, but kept the run-long reference. Under jitter a tap at the
+edge of the eye can miss the marker's position while the status window stays,
+and the reference then held the status window alone for the rest of the run.
+When it moved, nothing was kept and the run ended without a second
+measurement (a debug trace showed lane 1 at tap 43 with kept clear and
+shifted set). 21 of the 27 `status_drift` seeds still failed on cdcf7b3,
+always on lane 1, 176 to 1,700 ps off. In 2513e72 the reference is the set of the tap before, so the
+marker's position returns one tap after a miss, and the second measurement
+stays.
+
+| Run (Verilator) | ed90f34 | cdcf7b3 | 2513e72 |
+|---|---|---|---|
+| `status_change_120`, `_165` | lane 1 of every link 150 to 500 ps off | pass | pass, 0 ps off |
+| `status_change_156`, `_168` | pass | pass | pass, 0 ps off |
+| `status_drift_*`, 27 seeds | 23 fail on lane 1 (175 to 1,700 ps off) | 21 fail on lane 1 | pass, every lane within 74 ps |
+| `eye_centres`, `eye_centres_drift` (3 seeds) | pass | pass | pass, lock 12.4 us later in `eye_centres` |
+| link unit testbench | 16 of 16 | 16 of 16 | 16 of 16, lock 267.2 to 267.7 us |
+| link receiver alone, left SCLK | 183.9 MHz (same RTL as 5e00164) | 166.4 MHz | 169.8 MHz (needs 160) |
+
+No run took a CRC error or a lock loss, on any tree, so the CRC errors after
+the drift that a system with this fault can take were not reproduced here.
+The case of a cell slot holding a marker-like nibble and then moving is not
+run on its own.
+
+## Counter reset in the clock of the phase load
+
+After a `clk120` reset the event timer loads the phase, number and slot that
+it recovers from its first count. A counter reset on a slot end away from the
+wrap whose orbit start fell in the clock of that load lost to it, so the six
+events up to the next orbit start carried the old count's numbers with every
+link flagged. The orbit start now wins in that clock for the phase, number
+and slot and for the previous event's parity and slot (4ad13b3).
+
+| Run (Verilator) | ed90f34 | 2513e72 |
+|---|---|---|
+| `recover_slot` (counter reset at window crossing 3) | fails, 24 checks | pass, 5,951 checks |
+| `recover_wrap`, `recover_slot_early`, `recover_slot_late` | pass | pass |
+| release set | 102 runs, `recover_slot` listed | 133 runs as expected, none listed, latency 1,172.65 to 1,173.91 ns at the default read delay and PLL lag |
