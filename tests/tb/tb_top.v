@@ -3375,10 +3375,12 @@ module tb_top;
             for (command = 0; command < RECOVER_CROSSINGS; command = command + 1)
                 if (recover_mismatch[command])
                     mismatches = {mismatches, $sformatf(" %0d", command)};
+            if (mismatches == "")
+                mismatches = " none";
             $display("clk120 reset %0d held %0.2f us: %0s at window crossing %0d (wanted %0d), first counts %0d %0d %0d %0d %0d %0d, count mismatch at window crossings%0s",
                      index, (grid_released - grid_asserted) / 1.0e6, what, position, wanted, recover_count[0],
                      recover_count[1], recover_count[2], recover_count[3], recover_count[4], recover_count[5],
-                     mismatches == "" ? " none" : mismatches);
+                     mismatches);
             $display("clk120 reset %0d: window crossing 0 %0.1f clocks after the release, load %0.1f clocks after it with the free phase at %0d, first framer word 0 %0.1f clocks after it at phase %0d, %0d re-synchronizations",
                      index, clocks_after_release(recover_first_end),
                      recover_load_time > grid_released ? clocks_after_release(recover_load_time) : -1.0,
