@@ -103,14 +103,14 @@ with the defect mends.
 | Murphi models under five minutes, faults found | met | 112 s and 111 s, 13 fault variants fail; traces b and d are now directed bank cases (`runs/murphi.md`) |
 | Main path word for word against the model, at the pins | met in simulation | top-level release set on the RTL of 2513e72: 133 runs, all as expected under Verilator, none listed; every stimulus class, every register transfer over RGMII, a lossy host network with a host restart, each domain reset alone, lane training with the event number over its range and with the status byte changed in the sweep (27 seeds with jitter and drift), the output grid across `clk120` resets, an orbit change while synchronized, a host reset with the PHY clock stopped, counter resets and orbit writes at the phase recovery after a `clk120` reset (`tests/tb/README.rst`, `runs/defect-fixes.md`) |
 | Fixed latency of at most 48 crossings | met in simulation | 1,172.65 to 1,173.91 ns (46.91 to 46.96 crossings) over the release set of 2513e72 at the default read delay and PLL lag; the same after every reset; 1,170.44 to 1,177.95 ns over PLL lags of 0.5 to 8.0 ns; 1,198.83 ns (47.95 crossings) with a read delay of 4; the eye-centre and status-change drift runs, which delay the links by up to 12.5 ns, measure 1,164.4 to 1,173.5 ns from the earliest first word |
-| Full-length run at the pins | met in simulation | 5e00164: 1,019 events of every stimulus class in consecutive slots, every word equal to the model's, latency 1,173.833 ns on every frame, 23,343 checks (`make long-run`) |
+| Full-length run at the pins | met in simulation | 2513e72: 1,019 events of every stimulus class in consecutive slots, every word equal to the model's, latency 1,173.833 ns on every frame, 23,343 checks (`make long-run`) |
 | Recovery without host action | met in simulation | clock loss, clock loss with page 1, relocks at PLL phases of 0.5 to 8.0 ns, a link slip, the first counter reset, each domain reset alone, `clk120` resets with the output grid kept, host resets with the PHY's receive clock stopped for 2 to 10 us (`tests/tb/README.rst`) |
 | Spy memories hold the triggering event and the same 96 events | met in simulation | `spy_trigger` at the pins; spy testbench 15 cases under both simulators, K changes split bit by bit among them (`tests/tb_spy/`) |
 | Host protocol and host port | met in simulation | 68 runs under both simulators; `host_faults` and `rx_stop_reset_*` at the pins |
-| Unit and core testbenches | met in simulation | both simulators, on the RTL of 5e00164: insertion bank 24, formatter 44, core 27, link receiver 32, merge network 18, cell unpacker 24, spy 30, clock and reset 22, host port 68; none failed; the link search's registered judging proved equivalent to the combinational search with `abc pdr` (`make test`, CI dry run of ce4bb9c in 12 min 53 s beside two routing runs) |
+| Unit and core testbenches | met in simulation | both simulators, on the RTL of 2513e72: insertion bank 24, formatter 44, core 27, link receiver 32, merge network 18, cell unpacker 24, spy 30, clock and reset 22, host port 68; none failed; the link search's registered judging proved equivalent to the combinational search with `abc pdr` (`make test` on 2513e72 passed beside eight routing runs) |
 | Testbench covers 90 percent of the RTL's lines | met in simulation | 5e00164: 96.5 percent (3,125 of 3,240 lines) over 102 release runs and the long run, no line excluded; every top-level instance at 89.6 percent or more; four files under 90 percent (`reg_bridge` 89.6, `merge_counters` 89.7, `format_link` 88.0, `link_train` 87.2) (`make coverage`) |
 | Smoke test on the synthesized netlist | met, one listed miss | 5e00164: `typical` at the pins of the yosys netlist with the project's primitive models, 2,155 checks pass, every output word equal to the model's, latency 1,173.833 ns as in the RTL; the RAM crossing monitor's two checks that read names removed by synthesis fail and are listed (`make netlist-smoke`, 3,734 s) |
-| No unknown output after reset (Icarus) | met | 5e00164, `typical`: 158,856 output samples after 20 us, none unknown, 2,154 checks pass (`make four-state`, 602 s) |
+| No unknown output after reset (Icarus) | met | 2513e72 (with the testbench of this landing, which builds under Icarus again), `typical`: 158,857 output samples after 20 us, none unknown, 2,154 checks pass (`make four-state`, 854 s beside eight routing runs) |
 | Whole design fits | routes, over budget | 5e00164: 66,522 of 83,640 LUT cells (79 percent) after packing, 40,421 flip-flops, 2,046 distributed-RAM blocks, 179 EBRs against the requirement's 145, 5 multipliers |
 | Whole design meets every clock | met on two seeds | 5e00164 in release mode (no allow-fail, bitstreams packed). Seed 5: clk120 120.53 MHz (0.036 ns of slack), clk80 87.70, left SCLK 137.08, right SCLK 142.76, clk_host 161.92, rgmii_rx_clk 210.75, clk_bx 307.69. Seed 4: clk120 127.93, clk80 81.47 (0.226 ns of slack), left SCLK 140.43, right SCLK 127.57, clk_host 166.94, rgmii_rx_clk 201.49, clk_bx 318.88. `make release` takes seed 1 as the committed seed, and seeds 1 and 6 were still routing at this landing (`runs/timing-closure/`) |
 | Hold | met | 5e00164 seeds 4 and 5: worst hold slack 0.263 ns over 122,028 endpoints, every clock met (SDF check) |
