@@ -108,10 +108,10 @@ with the defect mends.
 | Spy memories hold the triggering event and the same 96 events | met in simulation | `spy_trigger` at the pins; spy testbench 15 cases under both simulators, K changes split bit by bit among them (`tests/tb_spy/`) |
 | Host protocol and host port | met in simulation | 68 runs under both simulators; `host_faults` and `rx_stop_reset_*` at the pins |
 | Unit and core testbenches | met in simulation | both simulators, on the RTL of 2513e72: insertion bank 24, formatter 44, core 27, link receiver 32, merge network 18, cell unpacker 24, spy 30, clock and reset 22, host port 68; none failed; the link search's registered judging proved equivalent to the combinational search with `abc pdr` (`make test` on 2513e72 passed beside eight routing runs) |
-| Testbench covers 90 percent of the RTL's lines | met in simulation | 5e00164: 96.5 percent (3,125 of 3,240 lines) over 102 release runs and the long run, no line excluded; every top-level instance at 89.6 percent or more; four files under 90 percent (`reg_bridge` 89.6, `merge_counters` 89.7, `format_link` 88.0, `link_train` 87.2) (`make coverage`) |
-| Smoke test on the synthesized netlist | met, one listed miss | 5e00164: `typical` at the pins of the yosys netlist with the project's primitive models, 2,155 checks pass, every output word equal to the model's, latency 1,173.833 ns as in the RTL; the RAM crossing monitor's two checks that read names removed by synthesis fail and are listed (`make netlist-smoke`, 3,734 s) |
+| Testbench covers 90 percent of the RTL's lines | met in simulation | 2513e72: 96.5 percent (3,138 of 3,252 lines) over 133 release runs and the long run, no line excluded; every top-level instance at 89.6 percent or more; four files under 90 percent (`reg_bridge` 89.6, `merge_counters` 89.7, `format_link` 88.0, `link_train` 88.1) (`make coverage`) |
+| Smoke test on the synthesized netlist | met, one listed miss | 2513e72: `typical` at the pins of the yosys netlist with the project's primitive models, 2,155 checks pass, every output word equal to the model's, latency 1,173.833 ns as in the RTL; the RAM crossing monitor's two checks that read names removed by synthesis fail and are listed (`make netlist-smoke`, 4,623 s beside seven routing runs) |
 | No unknown output after reset (Icarus) | met | 2513e72 (with the testbench of this landing, which builds under Icarus again), `typical`: 158,857 output samples after 20 us, none unknown, 2,154 checks pass (`make four-state`, 854 s beside eight routing runs) |
-| Whole design fits | routes, over budget | 5e00164: 66,522 of 83,640 LUT cells (79 percent) after packing, 40,421 flip-flops, 2,046 distributed-RAM blocks, 179 EBRs against the requirement's 145, 5 multipliers |
+| Whole design fits | routes, over budget | 2513e72: 66,570 of 83,640 LUT cells (79 percent) after packing, 40,421 flip-flops, 2,046 distributed-RAM blocks, 179 EBRs against the requirement's 145, 5 multipliers |
 | Whole design meets every clock | met on two seeds | 5e00164 in release mode (no allow-fail, bitstreams packed). Seed 5: clk120 120.53 MHz (0.036 ns of slack), clk80 87.70, left SCLK 137.08, right SCLK 142.76, clk_host 161.92, rgmii_rx_clk 210.75, clk_bx 307.69. Seed 4: clk120 127.93, clk80 81.47 (0.226 ns of slack), left SCLK 140.43, right SCLK 127.57, clk_host 166.94, rgmii_rx_clk 201.49, clk_bx 318.88. `make release` takes seed 1 as the committed seed, and seeds 1 and 6 were still routing at this landing (`runs/timing-closure/`) |
 | Hold | met | 5e00164 seeds 4 and 5: worst hold slack 0.263 ns over 122,028 endpoints, every clock met (SDF check) |
 | Every crossing path within its bound | not met | 5e00164 seed 5 (seed 4 alike): every bounded pair within its bound (TX FIFO toggles 0.85 and 0.92 ns and the window timer's toggle 1.11 ns against 2.8 ns, bridges' fields 1.98 ns at most against 8.3 and 12.5 ns, link snapshots 2.19 ns against 8.3 ns, held settings word into `clk_bx` 5.04 ns against 25 ns, K 1.31 ns against 8.3 ns, receive store Gray pointers 0.61 and 0.66 ns of skew against 8 ns), left SCLK phase passes. Two fail: the crossing count and the held settings word captured with it, 5.78 to 11.30 ns with margins against 1.0 to 7.0 ns (4.25 to 10.23 ns on seed 4, review finding 16); the right SCLK phase check, whose toggle lands -0.07 to 2.82 ns from its edge against 2.08 ns (-0.48 to 2.38 ns on seed 4, review finding 36) |
