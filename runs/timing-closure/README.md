@@ -312,3 +312,24 @@ again outside 2.08 ns.
 
 The placement picture of seed 5 is `placement.png`.
 
+## 2513e72, seeds 1 to 8
+
+The tree with the link trainer's new tap judgement and the event timer's
+orbit start at the phase load. Synthesis gives 66,570 LUT cells, 40,421
+flip-flops, 2,046 distributed-RAM blocks and 179 EBRs. Release mode, router1,
+one thread per run, floorplan of 13245bd. Seeds 1 to 4 route as before, and
+seeds 5 to 8 bind the switch LUT's two reference routes before routing
+(`--bind-references`), which nextpnr confirmed on each:
+
+    reference routes: left_pll.pll CLKI, 21 pips from X69/Y92/F0_SLICE to X2/Y94/CLKI_PLL, 21 bound here and 0 shared
+    reference routes: right_pll.pll CLKI, 19 pips from X69/Y92/F0_SLICE to X124/Y94/CLKI_PLL, 18 bound here and 1 shared
+
+Placement took 363 to 585 s. The runs shared the machine with the release
+set, `make test`, the coverage run, the netlist smoke test and a CI dry run.
+Seeds 3 and 4 were stopped to leave the others more of the machine. At about
+13,200 s of routing the arcs left to route were:
+
+| Seed | 1 | 2 | 3 | 4 | 5 (bound) | 6 (bound) | 7 (bound) | 8 (bound) |
+|---|---|---|---|---|---|---|---|---|
+| Arcs left | 53,191 | 44,672 | 103,313 (stopped at 9,389 s) | 163,176 (stopped at 7,278 s) | 13,133 | 31,154 | 33,217 | 22,345 |
+
