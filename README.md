@@ -91,9 +91,10 @@ Figures come from the run records in `runs/` and from testbench runs of the
 commits named per line (release set and CI set under Verilator, the unit
 testbenches under both simulators). The RTL of 2513e72 is the RTL at the head
 of this landing; later commits change testbenches, documents and run records
-only. No routed run of 2513e72 had finished at this landing
-(`runs/timing-closure/`, section 2513e72). The routed figures come from seed
-5 of 5e00164 in release mode, whose RTL differs from 2513e72 in the link
+only. One routed run of 2513e72 finished at this landing, seed 5 with the
+reference routes bound, and it misses clk120 by 0.041 ns
+(`runs/timing-closure/`, section 2513e72). The figures that meet every clock
+come from seeds 4 and 5 of 5e00164, whose RTL differs from 2513e72 in the link
 trainer's tap judgement and the event timer's orbit start at the phase load.
 
 | Target | State | Figure and source |
@@ -113,7 +114,7 @@ trainer's tap judgement and the event timer's orbit start at the phase load.
 | Smoke test on the synthesized netlist | met, one listed miss | 2513e72: `typical` at the pins of the yosys netlist with the project's primitive models, 2,155 checks pass, every output word equal to the model's, latency 1,173.833 ns as in the RTL; the RAM crossing monitor's two checks that read names removed by synthesis fail and are listed (`make netlist-smoke`, 4,623 s beside seven routing runs) |
 | No unknown output after reset (Icarus) | met | 2513e72 (with the testbench of this landing, which builds under Icarus again), `typical`: 158,857 output samples after 20 us, none unknown, 2,154 checks pass (`make four-state`, 854 s beside eight routing runs) |
 | Whole design fits | routes, over budget | 2513e72: 66,570 of 83,640 LUT cells (79 percent) after packing, 40,421 flip-flops, 2,046 distributed-RAM blocks, 179 EBRs against the requirement's 145, 5 multipliers |
-| Whole design meets every clock | met on two seeds of 5e00164, open on 2513e72 | 2513e72: six seeds still routing after about 13,200 s (13,133 to 53,191 arcs left). 5e00164 in release mode (no allow-fail, bitstreams packed). Seed 5: clk120 120.53 MHz (0.036 ns of slack), clk80 87.70, left SCLK 137.08, right SCLK 142.76, clk_host 161.92, rgmii_rx_clk 210.75, clk_bx 307.69. Seed 4: clk120 127.93, clk80 81.47 (0.226 ns of slack), left SCLK 140.43, right SCLK 127.57, clk_host 166.94, rgmii_rx_clk 201.49, clk_bx 318.88. `make release` takes seed 1 as the committed seed, and seeds 1 and 6 were still routing at this landing (`runs/timing-closure/`) |
+| Whole design meets every clock | met on two seeds of 5e00164, not met on 2513e72 | 2513e72 seed 5 (references bound, release mode): clk120 119.42 MHz (-0.041 ns, the merge's bank 0 lane select routed 6.78 ns across the device), clk80 93.16, left SCLK 134.23, right SCLK 121.12, clk_host 157.08, rgmii_rx_clk 186.43, clk_bx 292.31, hold met (0.317 ns), both SCLK phase checks pass, the crossing count fails (finding 16); five more seeds still routing. 5e00164 in release mode (no allow-fail, bitstreams packed). Seed 5: clk120 120.53 MHz (0.036 ns of slack), clk80 87.70, left SCLK 137.08, right SCLK 142.76, clk_host 161.92, rgmii_rx_clk 210.75, clk_bx 307.69. Seed 4: clk120 127.93, clk80 81.47 (0.226 ns of slack), left SCLK 140.43, right SCLK 127.57, clk_host 166.94, rgmii_rx_clk 201.49, clk_bx 318.88. `make release` takes seed 1 as the committed seed, and seeds 1 and 6 were still routing at this landing (`runs/timing-closure/`) |
 | Hold | met | 5e00164 seeds 4 and 5: worst hold slack 0.263 ns over 122,028 endpoints, every clock met (SDF check) |
 | Every crossing path within its bound | not met | 5e00164 seed 5 (seed 4 alike): every bounded pair within its bound (TX FIFO toggles 0.85 and 0.92 ns and the window timer's toggle 1.11 ns against 2.8 ns, bridges' fields 1.98 ns at most against 8.3 and 12.5 ns, link snapshots 2.19 ns against 8.3 ns, held settings word into `clk_bx` 5.04 ns against 25 ns, K 1.31 ns against 8.3 ns, receive store Gray pointers 0.61 and 0.66 ns of skew against 8 ns), left SCLK phase passes. Two fail: the crossing count and the held settings word captured with it, 5.78 to 11.30 ns with margins against 1.0 to 7.0 ns (4.25 to 10.23 ns on seed 4, review finding 16); the right SCLK phase check, whose toggle lands -0.07 to 2.82 ns from its edge against 2.08 ns (-0.48 to 2.38 ns on seed 4, review finding 36) |
 | Planted faults caught in CI | met | m3 (pins), m4 and m6 caught; m1 and m2 proved equivalent with `abc pdr` under three reset-plan assumptions, m1 on bank 0 in CI and on every bank outside it (`tests/cases/mutants/README.rst`) |
@@ -126,11 +127,11 @@ record or commit.
 
 **Timing and closure**
 
-- 2513e72, the RTL at the head, has not been routed to the end. Six seeds,
-  four of them with the reference routes bound, were still routing after
-  about 13,200 s with 13,133 to 53,191 arcs left, so its clock, hold,
-  crossing and SCLK phase figures do not exist. The figures in this README
-  come from 5e00164, whose link trainer and event timer differ.
+- 2513e72, the RTL at the head, misses clk120 by 0.041 ns (119.42 MHz) on
+  the one seed that finished routing (seed 5, reference routes bound, 14,729
+  s of routing). The worst path is one 6.78 ns route from the merge's bank 0
+  lane select to the far corner. Five more seeds were still routing at this
+  landing. Every other clock, hold and both SCLK phase checks pass there.
 - 5e00164 meets every clock on seeds 4 and 5, with thin margins: clk120 has
   0.036 ns to spare on seed 5 (the formatter's word start into the left TX
   FIFO) and clk80 0.226 ns on seed 4 (a bank's stage 1 into its list).
@@ -148,8 +149,9 @@ record or commit.
   (`constraints/reference_routes.txt`, 0.388 ns shorter to the right PLL),
   and keeps them on the skeleton over seeds 1 to 4
   (`tests/cases/io_skeleton/reference_routes.sh`). It is off by default.
-  On 2513e72 seeds 5 to 8 nextpnr kept both routes bound through placement,
-  and none of them had finished routing at this landing.
+  On 2513e72 seed 5, with both routes bound, the right SCLK phase check
+  passes (toggle -0.86 to 2.04 ns against 2.08 ns) and so does the left one.
+  It is not yet the default because that run misses clk120.
 - The crossing count fails review finding 16 on every routed design: the
   `clk_bx` reference reaches the main PLL's CLKI through the switch LUT in
   7.9 to 11.8 ns (8.43 to 9.64 ns on 5e00164 seed 5), so the count, and the

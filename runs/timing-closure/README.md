@@ -333,3 +333,36 @@ Seeds 3 and 4 were stopped to leave the others more of the machine. At about
 |---|---|---|---|---|---|---|---|---|
 | Arcs left | 53,191 | 44,672 | 103,313 (stopped at 9,389 s) | 163,176 (stopped at 7,278 s) | 13,133 | 31,154 | 33,217 | 22,345 |
 
+Seed 5 (references bound) finished after 585 s of placement and 14,729 s of
+routing. nextpnr ended with status 1 because clk120 missed by 0.041 ns; every
+other clock met:
+
+| Clock | Target (MHz) | Achieved (MHz) |
+|---|---|---|
+| clk120 | 120.00 | 119.42 (fail) |
+| clk80 | 80.00 | 93.16 |
+| sclk_left | 120.02 | 134.23 |
+| sclk_right | 120.02 | 121.12 |
+| clk_host | 125.00 | 157.08 |
+| rgmii_rx_clk | 125.00 | 186.43 |
+| clk_bx | 40.00 | 292.31 |
+
+The clk120 path starts at the merge's bank 0 lane select and spends 6.78 ns on
+one route from (37,26) to (4,88), into bank 10's pick and the output spy
+ring's block RAM:
+
+    routing  6.78  7.18 Net merge.banks[0].lanes.data_select[34] (37,26) -> (4,88)
+
+The SDF check gives hold met in every clock (0.317 ns at worst, in clk120)
+and every bounded pair within its bound. With the routes bound, both SCLK
+phase checks pass for the first time on a whole design:
+
+    ok   phase sclk_right -> negedge clk80: accepted SCLK phase -1.30 to 1.02 ns against +-1.33 ns (path line 24), toggle lands -0.86 to 2.04 ns around the rising clk120 edge
+    ok   phase sclk_left -> negedge clk80: accepted SCLK phase -0.25 to 0.75 ns against +-1.33 ns (path line 21), toggle lands 0.13 to 1.68 ns around the rising clk120 edge
+
+The crossing count and the held settings word still fail (finding 16): 38 of
+38 endpoints above 7.00 ns, and 4.67 to 10.53 ns with margins against 1.00 to
+7.00 ns, over a reference route of 9.35 to 10.65 ns. The bitstream was
+written. The other five seeds were still routing at the landing (seed 8 with
+14,756 arcs left at 14,252 s). `placement.png` is now seed 5 of 2513e72.
+
