@@ -383,7 +383,9 @@ Findings
      - open: on 5e00164 seed 5 the left side passes (accepted phase -0.25 to
        0.75 ns) and the right side fails, its toggle landing -0.07 to 2.82 ns
        from the edge, because the router made the right PLL's reference
-       route longer than the left one
+       route longer than the left one; on 2513e72 seed 5, with both
+       reference routes bound before routing, both sides pass (right toggle
+       -0.86 to 2.04 ns), but that run misses clk120
    * - 37
      - A ``clk120`` reset is released, and a counter reset on a slot end away
        from the orbit wrap reaches the event timer in the clock of its phase
