@@ -360,7 +360,10 @@ than with ALIGNWD, so the slip position is a register that can be read and set
 in one step. Lane skew beyond a nibble is removed by a delay of 0 to 3 words per
 lane.
 
-Training runs on live frames, every lane on its own:
+Training runs on live frames, every lane on its own, in two sweeps. The
+first finds a tap inside each lane's eye, so that the link can lock and learn
+where each lane's marker lies. The second follows that marker and sets the
+lane to the centre of its eye.
 
 1. Each lane sweeps its tap from 0 to 127 in steps of one. At each tap it
    records its set, the bit positions at which its marker nibble repeats at
@@ -368,28 +371,41 @@ Training runs on live frames, every lane on its own:
    shares a position with the set of the tap before and no position of that
    set has moved one bit later. The four marker nibbles never match
    themselves shifted by one bit, so across a bit edge the marker's position
-   moves and is not kept. Inside the eye the marker's position is in every
-   set, so live data that appears or vanishes changes no judgement. The
-   reference is the tap before rather than the whole run, because a position
-   that one tap at the edge of the eye misses under jitter would be gone for
-   the rest of the run and leave the run to live data alone.
+   moves and is not kept. The reference is the tap before rather than the
+   whole run, because a position that one tap at the edge of the eye misses
+   under jitter would be gone for the rest of the run.
 2. Live data can move one bit later between two dwells (the status byte's
    high nibble going from A to 5 on lane 1 ahead of a zero bit, say). The
    tap then keeps the marker's position and shows a shift, as a bit edge does
    when live data happens to hold across it. Such a tap is measured again:
    every lane steps one tap back, takes its set there as a fresh reference,
-   steps forward and judges the tap against it. The fresh reference already
-   holds the moved data, so only a bit edge still shows a shift. A tap is
-   measured at most four times, and the fourth judgement stands.
-3. The lane is set to the centre of its longest run of good taps. This needs
-   no tap at which all four lanes are in their eyes at once, which need not
-   exist when the lanes' phases are spread over the bit.
-4. The link searches the word-0 position common to all four lanes after
+   steps forward and judges the tap against it. A tap is measured at most
+   four times, and the fourth judgement stands. Live data that keeps moving
+   can still split a run here, so this sweep only picks a tap inside the eye.
+3. Each lane goes to the centre of its longest run of good taps. The link
+   searches the word-0 position common to all four lanes after deskew and
+   verifies it with four good CRCs, as in step 6. Each lane's marker position
+   is then known, as a word position of the map and a bit slip.
+4. The lanes walk down to tap 0, one frame per tap, and then sweep up to tap
+   127, 4 frames per tap. At each tap a lane looks only at its marker's
+   position and at the position one bit along the walk. A tap is good when
+   the marker is at its position in all 4 frames. When the marker is one bit
+   along in all 4 frames instead, the samples have crossed a bit edge into
+   the next bit's eye, so the position moves with the marker, and in the
+   sweep up a new run begins there. The marker nibble never matches itself
+   shifted by one bit, so while the marker holds its position no live data
+   can match one bit beside it. Live data therefore changes no judgement of
+   this sweep, however long or often it holds.
+5. The lane is set to the centre of its longest run of good taps in the sweep
+   up. This needs no tap at which all four lanes are in their eyes at once,
+   which need not exist when the lanes' phases are spread over the bit.
+6. The link searches the word-0 position common to all four lanes after
    deskew, verifies it with four good CRCs and goes into service.
 
 A sweep takes 128 taps of 4 frames and 18 clocks (250 us), with all lanes in
-parallel, and each tap measured again adds two taps' time (about 4 us). A
-cold link locks in about 265 us.
+parallel, and each tap of the first sweep measured again adds two taps' time
+(about 4 us). The walk down takes one frame and 18 clocks per tap (0.6 us),
+up to 127 taps. A cold link locks in about 600 us.
 
 Lock needs the marker in all four lanes at one word position after deskew,
 repeating every 54 words, with a good CRC on four consecutive frames. A

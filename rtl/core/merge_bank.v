@@ -140,8 +140,13 @@ module merge_bank (
         accept <= accept_next;
         entry_select <= entry_next;
         parity_select <= cell_parity;
-        data_select <= cell_data;
     end
+
+    // Every bank keeps its own copy, so that the lane mux reads a register
+    // beside it. Merged, one copy drove all 16 banks across the device.
+    (* keep *)
+    always @(posedge clk120)
+        data_select <= cell_data;
 
     // STAGE 3: LANE MUX
     function [28:0] pick;

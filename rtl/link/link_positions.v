@@ -12,6 +12,12 @@ module link_positions (
     output reg  [3:0]  kept,             // lane set shares a position with the reference
     output reg  [3:0]  shifted,          // a position of the lane set is one bit later than one of the reference
 
+    // MARKER FOLLOW
+    input  wire [31:0] targets,          // lane k marker at bit 4 word + 3 - slip, in bits 8k+7..8k
+    input  wire [31:0] next_targets,     // lane k bit one along the walk
+    output reg  [3:0]  on_target,        // lane marker at its target in every frame of the dwell
+    output reg  [3:0]  on_next,          // lane marker at the neighbour in every frame of the dwell
+
     // SCAN
     input  wire        scan,
     input  wire [5:0]  scan_address,
@@ -97,6 +103,30 @@ module link_positions (
                 if ((repeated[4*lane +: 4] & earlier[4*lane +: 4]) != 4'd0)
                     shifted[lane] <= 1'b1;
             end
+
+    // TARGET FLAGS
+    // The marker nibble never matches itself shifted by one bit, so while
+    // the marker holds its position no live data can match one bit beside it.
+    reg        dwelling;
+    wire [3:0] hit_target;
+    wire [3:0] hit_next;
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : follow
+            assign hit_target[g] = (address_second == targets[8*g + 2 +: 6])
+                                && repeated[4*g + {1'b0, ~targets[8*g +: 2]}];
+            assign hit_next[g]   = (address_second == next_targets[8*g + 2 +: 6])
+                                && repeated[4*g + {1'b0, ~next_targets[8*g +: 2]}];
+        end
+    endgenerate
+
+    always @(posedge sclk) begin
+        dwelling <= dwell;
+        on_target <= ((dwell && !dwelling) ? 4'd0 : on_target)
+                   | ((dwell && dwell_last) ? hit_target : 4'd0);
+        on_next <= ((dwell && !dwelling) ? 4'd0 : on_next)
+                       | ((dwell && dwell_last) ? hit_next : 4'd0);
+    end
 
     assign marks = seen;
 

@@ -3,6 +3,7 @@ module link_runs (
     input  wire        sclk,
     input  wire        rotate,           // update the head lane and move it to the tail
     input  wire        good,             // head lane's tap was good
+    input  wire        restart,          // head lane's good tap begins a run of its own
     input  wire        first,            // head lane starts a new sweep
     input  wire [6:0]  tap,
     output wire [6:0]  best,             // head lane's longest run
@@ -20,8 +21,8 @@ module link_runs (
     assign best = bests[6:0];
     assign last = ends[6:0];
 
-    wire       longer = good && (run >= best);
-    wire [6:0] extended = run + 7'd1;
+    wire       longer = good && (restart ? best == 7'd0 : run >= best);
+    wire [6:0] extended = restart ? 7'd1 : run + 7'd1;
 
     initial begin
         runs  = 28'd0;

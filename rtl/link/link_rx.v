@@ -69,6 +69,10 @@ module link_rx #(
     wire        dwell_last;
     wire [3:0]  kept;
     wire [3:0]  shifted;
+    wire [31:0] targets;
+    wire [31:0] next_targets;
+    wire [3:0]  on_target;
+    wire [3:0]  on_next;
     wire        scan;
     wire [5:0]  scan_address;
     wire [15:0] marks;
@@ -83,6 +87,10 @@ module link_rx #(
         .dwell_last   (dwell_last),
         .kept         (kept),
         .shifted      (shifted),
+        .targets      (targets),
+        .next_targets (next_targets),
+        .on_target    (on_target),
+        .on_next      (on_next),
         .scan         (scan),
         .scan_address (scan_address),
         .marks        (marks)
@@ -131,6 +139,10 @@ module link_rx #(
         .dwell_last      (dwell_last),
         .kept            (kept),
         .shifted         (shifted),
+        .targets         (targets),
+        .next_targets    (next_targets),
+        .on_target       (on_target),
+        .on_next         (on_next),
         .search_enable   (search_enable),
         .search_start    (search_start),
         .search_resume   (search_resume),

@@ -15,6 +15,10 @@ module link_train (
     output wire        dwell_last,
     input  wire [3:0]  kept,
     input  wire [3:0]  shifted,
+    output reg  [31:0] targets,          // lane k marker at bit 4 word + 3 - slip, in bits 8k+7..8k
+    output reg  [31:0] next_targets,     // lane k bit one along the walk
+    input  wire [3:0]  on_target,
+    input  wire [3:0]  on_next,
 
     // SEARCH
     output wire        search_enable,
@@ -58,7 +62,8 @@ module link_train (
         S_SEARCH  = 4'd6,
         S_ALIGN   = 4'd7,
         S_VERIFY  = 4'd8,
-        S_LOCKED  = 4'd9;
+        S_LOCKED  = 4'd9,
+        S_TRACK   = 4'd10;
 
     localparam [2:0]
         T_RESET  = 3'd0,
@@ -68,7 +73,10 @@ module link_train (
         T_LOCKED = 3'd4;
 
     reg [3:0] state;
-    reg       sweeping;                  // the sweep runs, otherwise the lanes go to their centres
+    reg       sweeping;                  // the first sweep runs
+    reg       following;                 // the lanes follow their markers down to tap 0 and sweep again
+    reg       descending;                // the walk down, one frame per tap
+    reg       followed;                  // the centres come from the marker sweep
     reg [3:0] timer;
 
     assign locked = (state == S_LOCKED);
@@ -112,9 +120,17 @@ module link_train (
     reg [27:0] tap_lanes;
     reg [3:0]  move_lanes;
     reg        back;                     // the step removes a tap
+    wire [3:0] lanes_above;              // lane is above tap 0
 
     assign taps = tap_lanes;
     assign delay_direction = {4{back}};
+
+    genvar g;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : above
+            assign lanes_above[g] = (tap_lanes[7*g +: 7] != 7'd0);
+        end
+    endgenerate
 
     // DWELL
     // A dwell starts at any word position and takes 216 clocks, so every
@@ -125,7 +141,7 @@ module link_train (
 
     assign dwell       = (state == S_DWELL);
     assign dwell_first = (dwell_frame == 2'd0);
-    assign dwell_last  = (dwell_frame == 2'd3);
+    assign dwell_last  = (dwell_frame == (descending ? 2'd0 : 2'd3));
 
     // RUNS OF GOOD TAPS
     wire [6:0]  best;
@@ -140,14 +156,17 @@ module link_train (
     reg  [1:0] recheck;                  // 1 on the tap below, 2 back on the tap
     reg  [1:0] rechecks;                 // at this tap
 
-    wire doubtful = (state == S_RUNS) && common != 7'd0 && (kept & shifted) != 4'd0 && rechecks != RECHECKS;
+    wire doubtful = (state == S_RUNS) && !following && common != 7'd0 && (kept & shifted) != 4'd0
+                 && rechecks != RECHECKS;
     wire judging  = (state == S_RUNS) && !doubtful;
-    wire good     = judging && common != 7'd0 && kept[head] && !shifted[head];
+    wire good     = judging && (following ? on_target[head] || on_next[head]
+                                          : common != 7'd0 && kept[head] && !shifted[head]);
 
     link_runs tap_runs (
         .sclk   (sclk),
         .rotate (judging || (state == S_CENTRE && timer[3:2] == 2'd0)),
         .good   (good),
+        .restart(following && !on_target[head]),
         .first  (state == S_RUNS && common == 7'd0),
         .tap    (common),
         .best   (best),
@@ -175,6 +194,39 @@ module link_train (
         label_position <= (found_position >= 6'd2) ? found_position - 6'd2 : found_position + 6'd52;
 
     wire verify_fail = at_word1 && (!markers_all || (clean && !crc_ok));
+
+    // MARKER FOLLOW
+    // The first lock tells each lane where its marker lies. The lanes walk
+    // down to tap 0 and sweep up again, and a tap is good when the marker
+    // holds that position in every frame. A marker one bit along is the next
+    // bit's eye, so the position moves with it and a new run begins. Live
+    // data is never looked at, so it cannot end a run inside the eye. A
+    // position is counted in bits over the frame's 216, so that one bit along
+    // is one step.
+    reg  [5:0] aged [0:3];               // word position of the lock, a deskew age earlier
+    wire       follow_start = (state == S_VERIFY) && !followed && at_word1 && clean
+                           && good_frames == TEST_FRAMES - 3'd1 && !verify_fail;
+    wire       follow_judge = (state == S_TRACK) || (state == S_RUNS && following && timer == 4'd0);
+
+    always @(posedge sclk) begin
+        aged[0] <= found_position;
+        aged[1] <= (found_position >= 6'd1) ? found_position - 6'd1 : 6'd53;
+        aged[2] <= (found_position >= 6'd2) ? found_position - 6'd2 : found_position + 6'd52;
+        aged[3] <= (found_position >= 6'd3) ? found_position - 6'd3 : found_position + 6'd51;
+    end
+
+    integer walk;
+    always @(posedge sclk)
+        for (walk = 0; walk < 4; walk = walk + 1) begin
+            if (back)
+                next_targets[8*walk +: 8] <= (targets[8*walk +: 8] == 8'd0) ? 8'd215 : targets[8*walk +: 8] - 8'd1;
+            else
+                next_targets[8*walk +: 8] <= (targets[8*walk +: 8] == 8'd215) ? 8'd0 : targets[8*walk +: 8] + 8'd1;
+            if (follow_start)
+                targets[8*walk +: 8] <= {aged[lane_delay[4*walk + 2 +: 2]], ~lane_delay[4*walk +: 2]};
+            else if (follow_judge && !on_target[walk] && on_next[walk])
+                targets[8*walk +: 8] <= next_targets[8*walk +: 8];
+        end
 
     integer lane;
     always @(posedge sclk) begin
@@ -205,6 +257,10 @@ module link_train (
                 recheck <= 2'd0;
                 rechecks <= 2'd0;
                 empty <= 1'b0;
+                following <= 1'b0;
+                descending <= 1'b0;
+                if (sweeping)
+                    followed <= 1'b0;
                 if (timer == LOAD_CLOCKS) begin
                     timer <= 4'd0;
                     state <= sweeping ? S_SETTLE : S_CENTRE;
@@ -227,10 +283,10 @@ module link_train (
                     recheck <= 2'd2;
                     state <= S_STEP;
                 end else if (dwell_turn && dwell_last) begin
-                    search_start <= !sweeping;
+                    search_start <= !sweeping && !following;
                     passes <= 2'd0;
                     recheck <= 2'd0;
-                    state <= sweeping ? S_RUNS : S_SEARCH;
+                    state <= descending ? S_TRACK : (sweeping || following) ? S_RUNS : S_SEARCH;
                 end
             end
 
@@ -244,9 +300,27 @@ module link_train (
                 end else if (timer == 4'd3) begin
                     timer <= 4'd0;
                     rechecks <= 2'd0;
-                    sweeping <= (common != LAST_TAP);
+                    sweeping <= sweeping && common != LAST_TAP;
+                    if (following && common == LAST_TAP)
+                        followed <= 1'b1;
                     state <= (common == LAST_TAP) ? S_LOAD : S_STEP;
                 end
+
+            // WALK DOWN
+            // Each lane stops at tap 0. The sweep up starts when all have.
+            S_TRACK: begin
+                timer <= 4'd0;
+                move_lanes <= move_lanes & lanes_above;
+                if ((move_lanes & lanes_above) != 4'd0)
+                    state <= S_STEP;
+                else begin
+                    descending <= 1'b0;
+                    back <= 1'b0;
+                    common <= 7'd0;
+                    move_lanes <= 4'b1111;
+                    state <= S_SETTLE;
+                end
+            end
 
             // ONE TAP UP OR DOWN, DIRECTION STEADY AROUND THE MOVE PULSE
             S_STEP: begin
@@ -254,12 +328,13 @@ module link_train (
                     delay_move <= move_lanes;
                 if (timer == 4'd5) begin
                     timer <= 4'd0;
-                    back <= 1'b0;
-                    common <= back ? common - 7'd1 : common + 7'd1;
+                    back <= descending;
+                    if (!descending)
+                        common <= back ? common - 7'd1 : common + 7'd1;
                     for (lane = 0; lane < 4; lane = lane + 1)
                         if (move_lanes[lane])
-                            tap_lanes[7*lane +: 7] <= back ? common - 7'd1 : common + 7'd1;
-                    state <= sweeping ? S_SETTLE : S_CENTRE;
+                            tap_lanes[7*lane +: 7] <= back ? tap_lanes[7*lane +: 7] - 7'd1 : common + 7'd1;
+                    state <= (sweeping || following) ? S_SETTLE : S_CENTRE;
                 end
             end
 
@@ -318,9 +393,16 @@ module link_train (
                     clean <= 1'b1;
                     if (clean) begin
                         good_frames <= good_frames + 3'd1;
-                        if (good_frames == TEST_FRAMES - 3'd1) begin
+                        if (good_frames == TEST_FRAMES - 3'd1 && followed) begin
                             crc_failures <= 2'd0;
                             state <= S_LOCKED;
+                        end else if (good_frames == TEST_FRAMES - 3'd1) begin
+                            following <= 1'b1;
+                            descending <= 1'b1;
+                            back <= 1'b1;
+                            timer <= 4'd0;
+                            move_lanes <= lanes_above;
+                            state <= S_STEP;
                         end
                     end
                 end
@@ -360,6 +442,9 @@ module link_train (
         if (sclk_reset) begin
             state <= S_LOAD;
             sweeping <= 1'b1;
+            following <= 1'b0;
+            descending <= 1'b0;
+            followed <= 1'b0;
             timer <= 4'd0;
             lane_delay <= 16'd0;
             delay_loadn <= 4'b0000;
@@ -380,7 +465,7 @@ module link_train (
             training_state <= T_LOCKED;
         else if (search_enable)
             training_state <= T_SEARCH;
-        else if (sweeping)
+        else if (sweeping || following)
             training_state <= T_SWEEP;
         else
             training_state <= T_CENTRE;

@@ -21,7 +21,7 @@
     endtask
 
     // SHARED STEPS
-    localparam integer LOCK_WAIT_NS = 400000;
+    localparam integer LOCK_WAIT_NS = 1200000;
 
     real    lock_ps [0:LINKS-1];
     integer counter_value [0:3];           // crc_errors, lock_losses, event_mismatches, link_errors
