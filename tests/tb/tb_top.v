@@ -270,6 +270,8 @@ module tb_top;
     real    lane_skews [0:4][0:3];
     real    tx_jitter;
     real    word0_times [0:4];
+    real    exit_drifts [0:4][0:3];      // drift when each lane's last sweep left its eye
+    integer sweep_taps [0:4][0:3];
     integer status_now;                  // status byte of every input frame, -1 keeps each frame's own
     event   configured;
     event   status_set;
@@ -298,6 +300,14 @@ module tb_top;
 
             always @(status_set)
                 transmitter.status_byte = status_now;
+
+            // Taps of the sweep
+`ifdef TB_DELAYF
+            always @(`TB_DELAYF(link, 0).tap) note_tap(link, 0, `TB_DELAYF(link, 0).tap);
+            always @(`TB_DELAYF(link, 1).tap) note_tap(link, 1, `TB_DELAYF(link, 1).tap);
+            always @(`TB_DELAYF(link, 2).tap) note_tap(link, 2, `TB_DELAYF(link, 2).tap);
+            always @(`TB_DELAYF(link, 3).tap) note_tap(link, 3, `TB_DELAYF(link, 3).tap);
+`endif
 
             always @(slip_now)
                 if (slip_link == link)
@@ -1437,6 +1447,8 @@ module tb_top;
     integer status_first, status_second;
     real    status_change_time;
     real    drift_start_time;            // ps after power-up, or negative to drift from the first lock
+    integer status_toggle_clocks;        // clk120 clocks between switches of the byte, 0 for none
+    integer status_toggle_offset;        // drawn start of the switching in clk120 clocks
     integer schedule_state;
 
     function real schedule_uniform();
@@ -1467,12 +1479,26 @@ module tb_top;
             status_second = {24'd0, value};
         status_change_time = schedule_time("status_change_low_us", "status_change_high_us", "status_change_us");
         drift_start_time = schedule_time("drift_start_low_us", "drift_start_high_us", "drift_start_us");
+        status_toggle_clocks = plusarg_or("status_toggle_clocks", 0);
+        status_toggle_offset = $rtoi($floor((schedule_uniform() + 1.0) / 2.0 * status_toggle_clocks));
 
         // The transmitters wait on the event from time 0 on
         #1;
         status_now = status_first;
         -> status_set;
-        if (status_second >= 0) begin
+        if (status_toggle_clocks > 0) begin
+            if (status_first < 0 || status_second < 0)
+                $fatal(1, "+status_toggle_clocks needs +status_byte and +status_change");
+            $display("input status byte switches between %02h and %02h every %0d clk120 clocks, first at %0.3f us",
+                     status_first[7:0], status_second[7:0], status_toggle_clocks,
+                     (status_toggle_clocks + status_toggle_offset) * CROSSING / 3.0e6);
+            #((status_toggle_clocks + status_toggle_offset) * CROSSING / 3.0 - 1.0);
+            forever begin
+                status_now = status_now == status_first ? status_second : status_first;
+                -> status_set;
+                #(status_toggle_clocks * CROSSING / 3.0);
+            end
+        end else if (status_second >= 0) begin
             if (status_change_time < 0.0)
                 $fatal(1, "+status_change needs +status_change_us or +status_change_low_us");
             #(status_change_time - $realtime);
@@ -1508,7 +1534,8 @@ module tb_top;
     integer crc_errors_at_lock [0:4];
     integer lock_losses_at_lock [0:4];
 
-    initial begin
+    initial begin : eye_settings
+        integer pair;
         eye_phases      = $test$plusargs("eye_phases");
         eye_skews       = $test$plusargs("eye_skews");
         eye_phases_late = 1'b0;
@@ -1518,6 +1545,10 @@ module tb_top;
         drift_time      = 1.0e6 * plusarg_or("drift_us", 40);
         drift_done      = 1'b0;
         drift_started   = 1'b0;
+        for (pair = 0; pair < 20; pair = pair + 1) begin
+            exit_drifts[pair / 4][pair % 4] = 0.0;
+            sweep_taps[pair / 4][pair % 4] = 0;
+        end
         clean_rise      = 0.0;
         sample_rise[0]  = 0.0;
         sample_rise[1]  = 0.0;
@@ -1546,6 +1577,37 @@ module tb_top;
         sample_after_edge = within_bit(sample_rise[link_side(link_number)] - clean_rise
                                        - (drift_started ? sweep_delays[link_number] : link_delays[link_number])
                                        - lane_skews[link_number][lane_number] - tx_jitter);
+    endfunction
+
+    function real drift_now(input integer link_number);
+        drift_now = drift_started ? link_delays[link_number] - sweep_delays[link_number] : 0.0;
+    endfunction
+
+    // A sweep has left the eye once it steps past the far bit edge, widened
+    // by the jitter and two taps, or reaches the last tap. The steps up from
+    // tap 0 to a centre inside the eye stay below that limit.
+    task note_tap(input integer link_number, input integer lane_number, input integer tap);
+        real limit;
+        begin
+            limit = (sample_after_edge(link_number, lane_number) - drift_now(link_number) + UNIT_INTERVAL
+                     + tx_jitter) / TAP_PS + 2.0;
+            if (limit > 126.0)
+                limit = 126.0;
+            if (sweep_taps[link_number][lane_number] <= limit && tap > limit)
+                exit_drifts[link_number][lane_number] = drift_now(link_number);
+            sweep_taps[link_number][lane_number] = tap;
+        end
+    endtask
+
+    // A drift that overlaps training moves the eye while the lane sweeps
+    // it, so the lane is judged against every eye from the drift start to
+    // the last time its sweep left the eye before the check.
+    function real drift_seen(input integer link_number, input integer lane_number);
+`ifdef TB_DELAYF
+        drift_seen = exit_drifts[link_number][lane_number];
+`else
+        drift_seen = drift_now(link_number);
+`endif
     endfunction
 
     function integer whole_ps(input real value);
@@ -1666,7 +1728,7 @@ module tb_top;
     // its centre follows from the sample phase at tap 0.
     task check_eye_centres;
         integer    link_number, lane_number, pair, tap;
-        real       edge_tap, centre, offset;
+        real       edge_tap, centre, offset, seen, nearest;
         reg [31:0] taps;
         reg        ok, placed;
         begin
@@ -1682,12 +1744,23 @@ module tb_top;
                     edge_tap = sample_after_edge(link_number, lane_number) / TAP_PS;
                     centre = edge_tap + (UNIT_INTERVAL - eye_window) / (2.0 * TAP_PS);
                     offset = (tap - centre) * TAP_PS;
+                    seen = drift_seen(link_number, lane_number);
+                    if (offset > 0.0 && offset + seen > 0.0)
+                        nearest = offset < offset + seen ? offset : offset + seen;
+                    else if (offset < 0.0 && offset + seen < 0.0)
+                        nearest = offset > offset + seen ? offset : offset + seen;
+                    else
+                        nearest = 0.0;
                     placed = !eye_phases || (!eye_phases_late && absolute(edge_tap - edge_setting(pair)) < 0.1);
-                    $display("input link %0d lane %0d: tap %0d, bit edge at tap %0.2f, eye centre %0.2f, %0d ps off",
-                             link_number, lane_number, tap, edge_tap, centre, whole_ps(offset));
-                    check(ok && placed && absolute(offset) <= eye_bound,
-                          $sformatf("link %0d lane %0d trained at tap %0d, its eye centre is tap %0.2f (%0d ps off, %0.0f allowed)%0s%0s%0s",
-                                    link_number, lane_number, tap, centre, whole_ps(offset), eye_bound,
+                    $display("input link %0d lane %0d: tap %0d, bit edge at tap %0.2f, eye centre %0.2f, %0d ps off%0s",
+                             link_number, lane_number, tap, edge_tap, centre, whole_ps(offset),
+                             seen == 0.0 ? "" : $sformatf(", %0d ps after %0d ps of drift", whole_ps(offset + seen),
+                                                          whole_ps(seen)));
+                    check(ok && placed && absolute(nearest) <= eye_bound,
+                          $sformatf("link %0d lane %0d trained at tap %0d, its eye centre is tap %0.2f%0s (%0d ps off, %0.0f allowed)%0s%0s%0s",
+                                    link_number, lane_number, tap, centre,
+                                    seen == 0.0 ? "" : $sformatf(" and %0.2f after the drift it saw", centre - seen / TAP_PS),
+                                    whole_ps(nearest), eye_bound,
                                     ok ? "" : ", but the link registers did not read",
                                     eye_phases_late ? ", but the phases were set after the gearing left reset" : "",
                                     placed || eye_phases_late ? "" : $sformatf(", but its bit edge is at tap %0.2f, set for %0.2f",
@@ -1701,9 +1774,9 @@ module tb_top;
     // No CRC error and no lock loss from the first lock to the end of the
     // run, which lasts at least 20 slots past the end of any drift
     task check_link_errors;
-        integer    link_number;
+        integer    link_number, first_slot, slot;
         reg [31:0] status, crc_errors, lock_losses;
-        reg        ok;
+        reg        ok, found;
         begin
             if (drift_total != 0.0) begin
                 wait (drift_done);
@@ -1724,13 +1797,21 @@ module tb_top;
             end
             host_unlock;
 
-            // Status byte recorded by each link
+            // The status byte can switch while a read is on its way, so the
+            // byte each link recorded must be that of a frame sent from the
+            // slot before the request to the slot of the answer.
             if (status_now >= 0)
                 for (link_number = 0; link_number < 5; link_number = link_number + 1) begin
+                    first_slot = slots - 2;
                     host_read(`TB_LINK_STATUS(link_number) + 32'h18, status);
-                    check(status == {24'd0, status_now[7:0]},
-                          $sformatf("link_status of link %0d reads %h, the transmitters send %02h",
-                                    link_number, status, status_now[7:0]));
+                    found = 1'b0;
+                    for (slot = first_slot; slot < slots; slot = slot + 1)
+                        if (status == {24'd0, sent_frame[slot % SLOTS][link_number][23:16]})
+                            found = 1'b1;
+                    check(found,
+                          $sformatf("link_status of link %0d reads %h, which no frame of slots %0d to %0d carried (the last sent %02h)",
+                                    link_number, status, first_slot, slots - 1,
+                                    sent_frame[(slots - 1) % SLOTS][link_number][23:16]));
                 end
         end
     endtask
