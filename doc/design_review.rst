@@ -8,7 +8,7 @@ of the plan added findings 16 to 19, and the review of the formatter's
 block-RAM cell stores, which replaced its distributed-RAM link FIFOs, added
 findings 20 to 25. Hazards found later by reading the built design, and the
 testbench runs written for them, added findings 26 onward, and faults seen
-at the pins of the built design added findings 33 to 38. The status column says whether that test
+at the pins of the built design added findings 33 to 39. The status column says whether that test
 or run exists and what it gave on the design as committed.
 
 Findings
@@ -342,12 +342,12 @@ Findings
        marker positions to lane 3 during the tap sweep and moves the ends of
        its run of good taps. Lane 3 was set up to 496 ps off its eye centre.
      - serious
-     - A tap that keeps a position while another moved one bit later is
-       measured again against a fresh reference one tap below (see finding
-       38).
+     - The centre comes from a second sweep that follows each lane's own
+       marker position, learnt at a first lock, and judges no live data (see
+       finding 39).
      - Top-level runs ``eye_centres``, ``eye_centres_window`` and
        ``eye_centres_drift`` on three seeds; link case ``eye_centres``
-     - pass on 2513e72; fail on d3e004e
+     - pass on a89f74d; fail on d3e004e
    * - 34
      - After a ``clk120`` reset the event timer ran its phase free until the
        next orbit start, so the output frames left the grid that the TX FIFOs
@@ -407,10 +407,32 @@ Findings
        23 of 32 seeds missed the 175 ps bound. The status byte is the
        transmitter's own, so the input is legal.
      - serious
-     - Each tap is judged against the set of the tap before, and a tap that
-       keeps a position while another moved one bit later is measured again
-       against a fresh reference one tap below, up to four times.
+     - The centre comes from the second sweep of finding 39, which looks only
+       at the lane's own marker position.
      - Top-level ``status_change_120``, ``_156``, ``_165``, ``_168`` and
        ``status_drift_*`` (27 seeds)
-     - pass on 2513e72; ``status_change_120`` and ``_165`` and 23 of the 27
+     - pass on a89f74d; ``status_change_120`` and ``_165`` and 23 of the 27
        seeds fail on ed90f34
+   * - 39
+     - Every transmitter switches its status byte between A0 and 50 every 228
+       to 235 ``clk120`` clocks, so each value holds for 4 or 5 frames. Lane
+       1's status window moves one bit later between the fresh reference of
+       a re-measured tap and its judgement, every time, so all four
+       judgements see a shift and a tap inside the eye is judged bad. Lane 1
+       was trained up to 1,525 ps off its centre in 7 of 8 runs without
+       jitter, and 12 of 16 runs with the budget's jitter and drift missed the
+       175 ps bound. Any judgement that compares live data between dwells can
+       be defeated this way.
+     - serious
+     - After the first sweep the link locks, which gives each lane's marker
+       position. The lanes walk down to tap 0 following it and sweep up
+       again, and a tap is good only when the marker is at its position in
+       all four frames. One bit along is the next bit's eye and begins a new
+       run. The marker nibble never matches itself shifted by one bit, so no
+       live data can appear at those positions while the marker holds. A
+       cold link locks in about 600 us instead of 265 us.
+     - Top-level ``status_toggle_228`` to ``_235`` and
+       ``status_toggle_drift_1`` to ``_16``
+     - pass on a89f74d (every lane within 1 ps without jitter and within
+       100 ps of the eye after the drift); 7 of 8 and 12 of 16 fail on
+       eb62860

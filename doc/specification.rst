@@ -395,7 +395,14 @@ lane to the centre of its eye.
    sweep up a new run begins there. The marker nibble never matches itself
    shifted by one bit, so while the marker holds its position no live data
    can match one bit beside it. Live data therefore changes no judgement of
-   this sweep, however long or often it holds.
+   this sweep, however long or often it holds. Inside the band of jitter at
+   a bit edge the marker can sit one bit along for a whole dwell and then
+   return, while live data two bits from it can match (status A0 repeats
+   lane 1's marker nibble two and four bits later). A lane therefore holds
+   its position for 48 taps (1.2 ns) after a move. That is wider than the
+   band the input eye budget allows (950 ps of jitter, interference and
+   receiver window, 38 taps), and the hold ends before the marker can settle
+   beyond the next bit edge, a whole bit (83 taps) further on.
 5. The lane is set to the centre of its longest run of good taps in the sweep
    up. This needs no tap at which all four lanes are in their eyes at once,
    which need not exist when the lanes' phases are spread over the bit.

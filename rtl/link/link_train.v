@@ -51,6 +51,7 @@ module link_train (
     localparam [3:0]  SETTLE      = 4'd8;  // covers the gearing and map pipeline after a move
     localparam [2:0]  TEST_FRAMES = 3'd4;
     localparam [1:0]  RECHECKS    = 2'd3;
+    localparam [5:0]  HOLD_TAPS   = 6'd48;  // 1.2 ns, wider than the budget's band of jitter at an edge
 
     localparam [3:0]
         S_LOAD    = 4'd0,
@@ -121,6 +122,8 @@ module link_train (
     reg [3:0]  move_lanes;
     reg        back;                     // the step removes a tap
     wire [3:0] lanes_above;              // lane is above tap 0
+    reg  [23:0] held;                    // lane k taps stepped since its marker moved, in bits 6k+5..6k
+    wire [3:0]  free;                    // lane may move its marker position
 
     assign taps = tap_lanes;
     assign delay_direction = {4{back}};
@@ -129,6 +132,7 @@ module link_train (
     generate
         for (g = 0; g < 4; g = g + 1) begin : above
             assign lanes_above[g] = (tap_lanes[7*g +: 7] != 7'd0);
+            assign free[g] = (held[6*g +: 6] >= HOLD_TAPS);
         end
     endgenerate
 
@@ -159,7 +163,7 @@ module link_train (
     wire doubtful = (state == S_RUNS) && !following && common != 7'd0 && (kept & shifted) != 4'd0
                  && rechecks != RECHECKS;
     wire judging  = (state == S_RUNS) && !doubtful;
-    wire good     = judging && (following ? on_target[head] || on_next[head]
+    wire good     = judging && (following ? on_target[head] || (on_next[head] && free[head])
                                           : common != 7'd0 && kept[head] && !shifted[head]);
 
     link_runs tap_runs (
@@ -203,10 +207,17 @@ module link_train (
     // data is never looked at, so it cannot end a run inside the eye. A
     // position is counted in bits over the frame's 216, so that one bit along
     // is one step.
+    //
+    // Inside the band of jitter at a bit edge the marker can sit one bit along
+    // for a whole dwell and then return, and two bits from the marker live
+    // data can match (status A0 repeats lane 1's marker nibble two and four
+    // bits later). So a lane holds its position for 48 taps after a move,
+    // which covers the band, and the next bit edge is a whole bit away.
     reg  [5:0] aged [0:3];               // word position of the lock, a deskew age earlier
     wire       follow_start = (state == S_VERIFY) && !followed && at_word1 && clean
                            && good_frames == TEST_FRAMES - 3'd1 && !verify_fail;
     wire       follow_judge = (state == S_TRACK) || (state == S_RUNS && following && timer == 4'd0);
+    wire       lanes_left   = (move_lanes & lanes_above) != 4'd0;
 
     always @(posedge sclk) begin
         aged[0] <= found_position;
@@ -222,10 +233,19 @@ module link_train (
                 next_targets[8*walk +: 8] <= (targets[8*walk +: 8] == 8'd0) ? 8'd215 : targets[8*walk +: 8] - 8'd1;
             else
                 next_targets[8*walk +: 8] <= (targets[8*walk +: 8] == 8'd215) ? 8'd0 : targets[8*walk +: 8] + 8'd1;
+
             if (follow_start)
                 targets[8*walk +: 8] <= {aged[lane_delay[4*walk + 2 +: 2]], ~lane_delay[4*walk +: 2]};
-            else if (follow_judge && !on_target[walk] && on_next[walk])
+            else if (follow_judge && !on_target[walk] && on_next[walk] && free[walk])
                 targets[8*walk +: 8] <= next_targets[8*walk +: 8];
+
+            // Taps stepped since the last move, counted afresh when the walk turns
+            if (follow_start || (state == S_TRACK && !lanes_left))
+                held[6*walk +: 6] <= HOLD_TAPS;
+            else if (follow_judge && !on_target[walk] && on_next[walk] && free[walk])
+                held[6*walk +: 6] <= 6'd0;
+            else if (state == S_STEP && timer == 4'd5 && move_lanes[walk] && !free[walk])
+                held[6*walk +: 6] <= held[6*walk +: 6] + 6'd1;
         end
 
     integer lane;
@@ -311,7 +331,7 @@ module link_train (
             S_TRACK: begin
                 timer <= 4'd0;
                 move_lanes <= move_lanes & lanes_above;
-                if ((move_lanes & lanes_above) != 4'd0)
+                if (lanes_left)
                     state <= S_STEP;
                 else begin
                     descending <= 1'b0;
