@@ -123,7 +123,8 @@ module link_train (
     reg        back;                     // the step removes a tap
     wire [3:0] lanes_above;              // lane is above tap 0
     reg  [23:0] held;                    // lane k taps stepped since its marker moved, in bits 6k+5..6k
-    wire [3:0]  free;                    // lane may move its marker position
+    wire [3:0]  released;                // lane has stepped the hold since its marker moved
+    reg  [3:0]  free;                    // released, taken before each dwell for its judgement
 
     assign taps = tap_lanes;
     assign delay_direction = {4{back}};
@@ -132,7 +133,7 @@ module link_train (
     generate
         for (g = 0; g < 4; g = g + 1) begin : above
             assign lanes_above[g] = (tap_lanes[7*g +: 7] != 7'd0);
-            assign free[g] = (held[6*g +: 6] >= HOLD_TAPS);
+            assign released[g] = (held[6*g +: 6] >= HOLD_TAPS);
         end
     endgenerate
 
@@ -213,40 +214,45 @@ module link_train (
     // data can match (status A0 repeats lane 1's marker nibble two and four
     // bits later). So a lane holds its position for 48 taps after a move,
     // which covers the band, and the next bit edge is a whole bit away.
-    reg  [5:0] aged [0:3];               // word position of the lock, a deskew age earlier
+    reg  [23:0] aged;                    // word position of the lock, deskew age a earlier in bits 6a+5..6a
     wire       follow_start = (state == S_VERIFY) && !followed && at_word1 && clean
                            && good_frames == TEST_FRAMES - 3'd1 && !verify_fail;
+    reg        follow_begin;             // the targets load a clock after the lock, off the CRC path
     wire       follow_judge = (state == S_TRACK) || (state == S_RUNS && following && timer == 4'd0);
     wire       lanes_left   = (move_lanes & lanes_above) != 4'd0;
 
     always @(posedge sclk) begin
-        aged[0] <= found_position;
-        aged[1] <= (found_position >= 6'd1) ? found_position - 6'd1 : 6'd53;
-        aged[2] <= (found_position >= 6'd2) ? found_position - 6'd2 : found_position + 6'd52;
-        aged[3] <= (found_position >= 6'd3) ? found_position - 6'd3 : found_position + 6'd51;
+        aged[5:0]   <= found_position;
+        aged[11:6]  <= (found_position >= 6'd1) ? found_position - 6'd1 : 6'd53;
+        aged[17:12] <= (found_position >= 6'd2) ? found_position - 6'd2 : found_position + 6'd52;
+        aged[23:18] <= (found_position >= 6'd3) ? found_position - 6'd3 : found_position + 6'd51;
     end
 
     integer walk;
-    always @(posedge sclk)
+    always @(posedge sclk) begin
+        follow_begin <= follow_start;
+        if (state == S_SETTLE)
+            free <= released;
         for (walk = 0; walk < 4; walk = walk + 1) begin
             if (back)
                 next_targets[8*walk +: 8] <= (targets[8*walk +: 8] == 8'd0) ? 8'd215 : targets[8*walk +: 8] - 8'd1;
             else
                 next_targets[8*walk +: 8] <= (targets[8*walk +: 8] == 8'd215) ? 8'd0 : targets[8*walk +: 8] + 8'd1;
 
-            if (follow_start)
-                targets[8*walk +: 8] <= {aged[lane_delay[4*walk + 2 +: 2]], ~lane_delay[4*walk +: 2]};
+            if (follow_begin)
+                targets[8*walk +: 8] <= {aged[6*lane_delay[4*walk + 2 +: 2] +: 6], ~lane_delay[4*walk +: 2]};
             else if (follow_judge && !on_target[walk] && on_next[walk] && free[walk])
                 targets[8*walk +: 8] <= next_targets[8*walk +: 8];
 
             // Taps stepped since the last move, counted afresh when the walk turns
-            if (follow_start || (state == S_TRACK && !lanes_left))
+            if (follow_begin || (state == S_TRACK && !lanes_left))
                 held[6*walk +: 6] <= HOLD_TAPS;
             else if (follow_judge && !on_target[walk] && on_next[walk] && free[walk])
                 held[6*walk +: 6] <= 6'd0;
-            else if (state == S_STEP && timer == 4'd5 && move_lanes[walk] && !free[walk])
+            else if (state == S_STEP && timer == 4'd5 && move_lanes[walk] && !released[walk])
                 held[6*walk +: 6] <= held[6*walk +: 6] + 6'd1;
         end
+    end
 
     integer lane;
     always @(posedge sclk) begin
