@@ -347,7 +347,7 @@ Findings
        finding 39).
      - Top-level runs ``eye_centres``, ``eye_centres_window`` and
        ``eye_centres_drift`` on three seeds; link case ``eye_centres``
-     - pass on a89f74d; fail on d3e004e
+     - pass on ddf37e6; fail on d3e004e
    * - 34
      - After a ``clk120`` reset the event timer ran its phase free until the
        next orbit start, so the output frames left the grid that the TX FIFOs
@@ -411,7 +411,7 @@ Findings
        at the lane's own marker position.
      - Top-level ``status_change_120``, ``_156``, ``_165``, ``_168`` and
        ``status_drift_*`` (27 seeds)
-     - pass on a89f74d; ``status_change_120`` and ``_165`` and 23 of the 27
+     - pass on ddf37e6; ``status_change_120`` and ``_165`` and 23 of the 27
        seeds fail on ed90f34
    * - 39
      - Every transmitter switches its status byte between A0 and 50 every 228
@@ -433,6 +433,6 @@ Findings
        cold link locks in about 600 us instead of 265 us.
      - Top-level ``status_toggle_228`` to ``_235`` and
        ``status_toggle_drift_1`` to ``_16``
-     - pass on a89f74d (every lane within 1 ps without jitter and within
+     - pass on ddf37e6 (every lane within 1 ps without jitter and within
        100 ps of the eye after the drift); 7 of 8 and 12 of 16 fail on
        eb62860

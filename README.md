@@ -190,7 +190,9 @@ record or commit.
 
 - The reference switch is a LUT multiplexer, not the DCSC, because nextpnr
   0.11.1 routes no DCSC output (see finding 16 above).
-- The link receiver is 994 LUTs against its 900 share.
+- The link receiver is about 1,350 LUT cells (1,106 LUTs and 120 carry
+  cells synthesized alone, ddf37e6) against its 900 share. The second sweep
+  added about 480 of them.
 - The DP16KD instance with its output register is written out four times
   (host frame store, replay buffer, spy block, formatter cell store), because
   yosys does not infer the output register.
@@ -210,14 +212,20 @@ record or commit.
   runs). A settings write in those clocks is not run, because the host port
   cannot place one there (nearest 1.9 crossings after the load), and a
   counter reset off a slot end is not run either.
-- The link trainer tells live data that moved one bit later from a bit edge
-  by measuring the tap again against a fresh reference one tap below, at
-  most four times. Live data that moved one bit later again before each of
-  those measurements (about every four frames) would still end a run inside
-  the eye, and no stimulus does this. A cell slot that holds a marker-like
-  nibble and then moves is not run on its own. Each tap measured again adds
-  about 4 us to the sweep, and `eye_centres` locks 12.4 us later than on
-  ed90f34 (179.0 against 166.6 us, 2513e72).
+- The link trainer's centre comes from a second sweep that follows each
+  lane's marker from the first lock, so a cold link locks in about 590 us
+  instead of 265 us (link unit testbench, ddf37e6). The first sweep still
+  judges live data: with the status byte switching every four or five
+  frames its centre on link 4 of `status_toggle_drift_6` missed the lock, and
+  the link swept again from the start (lock at 894 us on d42922a).
+- The second sweep holds a lane's marker position for 48 taps after it moves,
+  which rests on the band of jitter at a bit edge being narrower than 48
+  taps (the input eye budget's 950 ps is 38 taps). Four frames in a row in
+  which jitter garbles the marker into the window one bit along, with live
+  data matching there, could still move it early; no run showed this. A
+  drift during the walk down or the second sweep is measured into the eye,
+  so the centre lands between the eyes before and after it (the drift runs
+  keep every lane within 150 ps of the eye after the drift).
 - The SCLK phase check accepts SCLK phases from about -2.4 to +1.1 ns, not
   centred on zero, because the toggle lands 0.3 to 1.0 ns after its edge and
   every fabric clock edge lies on a 2.08 ns grid. In the SDF self-test the

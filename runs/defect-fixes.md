@@ -166,3 +166,57 @@ and slot and for the previous event's parity and slot (4ad13b3).
 | `recover_slot` (counter reset at window crossing 3) | fails, 24 checks | pass, 5,951 checks |
 | `recover_wrap`, `recover_slot_early`, `recover_slot_late` | pass | pass |
 | release set | 102 runs, `recover_slot` listed | 133 runs as expected, none listed, latency 1,172.65 to 1,173.91 ns at the default read delay and PLL lag |
+
+## Status byte switching during the tap sweep
+
+The re-measurement of 2513e72 tells live data from a bit edge only if the
+data holds still between the fresh reference one tap below and the
+judgement. With the status byte switching between A0 and 50 every 228 to 235
+`clk120` clocks (each value for 4 or 5 frames), lane 1's status window moved
+one bit later before every measurement, all four judgements saw a shift, and
+taps inside the eye were judged bad. Any test that compares live data between
+dwells can be defeated the same way, so the mend looks at no live data.
+
+After the first sweep the link locks as before, and the lock gives each
+lane's marker position (word position of the map and bit slip). The lanes
+walk down to tap 0, one frame per tap, following the marker across bit
+edges, and sweep up to tap 127 again, four frames per tap. A tap is good
+when the marker is at its position in all four frames. One bit along begins
+a new run and moves the position. The marker nibble never matches itself
+shifted by one bit, so no live data can match one bit beside the marker
+while it holds (a89f74d). The first tree of this mend still lost the marker
+under jitter: inside the band at a bit edge the marker sat one bit along for
+a dwell and came back, and the status window two bits along (A0 repeats
+lane 1's nibble at two and four bits) moved the position a second time. Two
+links of `status_drift_3` found no good tap in the second sweep and swept
+again twice (lock at 1,547 us). A lane now holds its position for 48 taps
+after a move (d42922a). The link receiver placed alone then missed its
+160 MHz side-SCLK target (154.5 MHz, the lock's CRC check into the target
+loads and the hold count into the run lengths), so the loads take a
+registered start and the hold's release is taken into a flag before each
+dwell (ddf37e6). A cold link locks in about 590 us instead of 265 us.
+
+The merge's 16 lane-select data registers, which yosys had merged into bank
+0's copy (the 6.78 ns route of 2513e72 seed 5), are kept one per bank in the
+same commit (a89f74d).
+
+| Run (Verilator) | eb62860 | a89f74d | ddf37e6 |
+|---|---|---|---|
+| `status_toggle_228` to `_235` (no jitter, bound 13 ps) | 7 of 8 fail, lane 1 up to 1,525 ps off | pass, every lane within 1 ps | pass, every lane within 1 ps, lock 518 to 703 us |
+| `status_toggle_drift_1` to `_16` (650 ps jitter, drift, bound 175 ps) | 12 of 16 fail on lane 1 | pass within 100 ps, but three runs swept again after a second sweep without a good tap (lock up to 1,696 us) | pass, within 100 ps of the eye after the drift, lock 475 to 894 us |
+| `status_drift_*`, 27 seeds | pass | pass within 125 ps, lock up to 1,547 us | pass, within 125 ps, lock 469 to 481 us |
+| `eye_centres`, `_window`, `_drift` (3 seeds) | pass | pass | pass, within 50 ps, lock 475 to 494 us |
+| release set | | | 157 runs as expected, none listed, latency 1,172.65 to 1,174.07 ns at the default read delay and PLL lag |
+| link unit testbench | 16 of 16 | 16 of 16, lock 590.8 to 593.9 us | 16 of 16, lock 590.8 to 593.9 us |
+| link receiver alone, left SCLK | 169.8 MHz | 169.6 MHz | 161.0 MHz (154.5 MHz on d42922a, before the registered start and hold flag) |
+
+The one `status_toggle_drift` run that locked at 894 us (seed 6) had a first
+sweep whose centre did not lock on link 4; the link swept again from the
+start. The first sweep still judges live data, so a byte that keeps switching
+can make its centre miss the eye.
+
+None of these runs took a CRC error or a lock loss on any tree, so the CRC
+errors after the drift that a system with this fault can take were again not
+reproduced here. A drift that overlaps training is judged against every eye
+the drift passed through until the lane's sweep left its eye
+(`tests/tb/README.rst`).
