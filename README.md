@@ -89,13 +89,9 @@ described in `tests/release/README.rst`.
 
 Figures come from the run records in `runs/` and from testbench runs of the
 commits named per line (release set and CI set under Verilator, the unit
-testbenches under both simulators). The RTL of 2513e72 is the RTL at the head
-of this landing; later commits change testbenches, documents and run records
-only. One routed run of 2513e72 finished at this landing, seed 5 with the
-reference routes bound, and it misses clk120 by 0.041 ns
-(`runs/timing-closure/`, section 2513e72). The figures that meet every clock
-come from seeds 4 and 5 of 5e00164, whose RTL differs from 2513e72 in the link
-trainer's tap judgement and the event timer's orbit start at the phase load.
+testbenches under both simulators). The RTL of ddf37e6 is the RTL at the head
+of this landing; later commits change documents and run records only.
+ROUTING_INTRO
 
 | Target | State | Figure and source |
 |---|---|---|
@@ -103,17 +99,17 @@ trainer's tap judgement and the event timer's orbit start at the phase load.
 | Reference model bit-exact under Verilator and Icarus | met | 19 stimulus classes and a hand-worked event give identical outputs (`make model-check`) |
 | Model figures | measured | on c32a09f, 100,000 events per model: truncation efficiency 0.777 at half occupancy, 0.999 at 30 percent and 0.394 at full occupancy (255 cells), no drops from uniform bins or 3 by 3 clusters; with a 48-cell cluster in one bank in 10 percent of light events 2.0 percent of cells are dropped, and with a 60-cell cluster in one bank at full occupancy 14.2 percent (`runs/model-figures.md`) |
 | Murphi models under five minutes, faults found | met | 112 s and 111 s, 13 fault variants fail; traces b and d are now directed bank cases (`runs/murphi.md`) |
-| Main path word for word against the model, at the pins | met in simulation | top-level release set on the RTL of 2513e72: 133 runs, all as expected under Verilator, none listed; every stimulus class, every register transfer over RGMII, a lossy host network with a host restart, each domain reset alone, lane training with the event number over its range and with the status byte changed in the sweep (27 seeds with jitter and drift), the output grid across `clk120` resets, an orbit change while synchronized, a host reset with the PHY clock stopped, counter resets and orbit writes at the phase recovery after a `clk120` reset (`tests/tb/README.rst`, `runs/defect-fixes.md`) |
-| Fixed latency of at most 48 crossings | met in simulation | 1,172.65 to 1,173.91 ns (46.91 to 46.96 crossings) over the release set of 2513e72 at the default read delay and PLL lag; the same after every reset; 1,170.44 to 1,177.95 ns over PLL lags of 0.5 to 8.0 ns; 1,198.83 ns (47.95 crossings) with a read delay of 4; the eye-centre and status-change drift runs, which delay the links by up to 12.5 ns, measure 1,164.4 to 1,173.5 ns from the earliest first word |
-| Full-length run at the pins | met in simulation | 2513e72: 1,019 events of every stimulus class in consecutive slots, every word equal to the model's, latency 1,173.833 ns on every frame, 23,343 checks (`make long-run`) |
+| Main path word for word against the model, at the pins | met in simulation | top-level release set on the RTL of ddf37e6: 157 runs, all as expected under Verilator, none listed; every stimulus class, every register transfer over RGMII, a lossy host network with a host restart, each domain reset alone, lane training with the event number over its range, with the status byte changed once in the sweep (27 seeds with jitter and drift) and with it switching every four or five frames (8 runs without and 16 with jitter and drift), the output grid across `clk120` resets, an orbit change while synchronized, a host reset with the PHY clock stopped, counter resets and orbit writes at the phase recovery after a `clk120` reset (`tests/tb/README.rst`, `runs/defect-fixes.md`) |
+| Fixed latency of at most 48 crossings | met in simulation | 1,172.65 to 1,174.07 ns (46.91 to 46.96 crossings) over the release set of ddf37e6 at the default read delay and PLL lag; the same after every reset; 1,170.37 to 1,178.00 ns over PLL lags of 0.5 to 8.0 ns; 1,198.83 ns (47.95 crossings) with a read delay of 4; the eye-centre and status-byte drift runs, which delay the links by up to 12.5 ns, measure 1,164.4 to 1,173.5 ns from the earliest first word |
+| Full-length run at the pins | met in simulation | ddf37e6: 1,019 events of every stimulus class in consecutive slots, every word equal to the model's, latency 1,173.833 ns on every frame, 23,343 checks (`make long-run`) |
 | Recovery without host action | met in simulation | clock loss, clock loss with page 1, relocks at PLL phases of 0.5 to 8.0 ns, a link slip, the first counter reset, each domain reset alone, `clk120` resets with the output grid kept, host resets with the PHY's receive clock stopped for 2 to 10 us (`tests/tb/README.rst`) |
 | Spy memories hold the triggering event and the same 96 events | met in simulation | `spy_trigger` at the pins; spy testbench 15 cases under both simulators, K changes split bit by bit among them (`tests/tb_spy/`) |
 | Host protocol and host port | met in simulation | 68 runs under both simulators; `host_faults` and `rx_stop_reset_*` at the pins |
-| Unit and core testbenches | met in simulation | both simulators, on the RTL of 2513e72: insertion bank 24, formatter 44, core 27, link receiver 32, merge network 18, cell unpacker 24, spy 30, clock and reset 22, host port 68; none failed; the link search's registered judging proved equivalent to the combinational search with `abc pdr` (`make test` on 2513e72 passed beside eight routing runs) |
-| Testbench covers 90 percent of the RTL's lines | met in simulation | 2513e72: 96.5 percent (3,138 of 3,252 lines) over 133 release runs and the long run, no line excluded; every top-level instance at 89.6 percent or more; four files under 90 percent (`reg_bridge` 89.6, `merge_counters` 89.7, `format_link` 88.0, `link_train` 88.1) (`make coverage`) |
-| Smoke test on the synthesized netlist | met, one listed miss | 2513e72: `typical` at the pins of the yosys netlist with the project's primitive models, 2,155 checks pass, every output word equal to the model's, latency 1,173.833 ns as in the RTL; the RAM crossing monitor's two checks that read names removed by synthesis fail and are listed (`make netlist-smoke`, 4,623 s beside seven routing runs) |
-| No unknown output after reset (Icarus) | met | 2513e72 (with the testbench of this landing, which builds under Icarus again), `typical`: 158,857 output samples after 20 us, none unknown, 2,154 checks pass (`make four-state`, 854 s beside eight routing runs) |
-| Whole design fits | routes, over budget | 2513e72: 66,570 of 83,640 LUT cells (79 percent) after packing, 40,421 flip-flops, 2,046 distributed-RAM blocks, 179 EBRs against the requirement's 145, 5 multipliers |
+| Unit and core testbenches | met in simulation | both simulators, on the RTL of ddf37e6: insertion bank 24, formatter 44, core 27, link receiver 32, merge network 18, cell unpacker 24, spy 30, clock and reset 22, host port 68; none failed; the link search's registered judging proved equivalent to the combinational search with `abc pdr` (`.ci/run` with an empty HOME on a clean clone of a020c97 passed in 1,045 s beside ten routing runs, its short top-level set 40 runs) |
+| Testbench covers 90 percent of the RTL's lines | met in simulation | ddf37e6: 96.8 percent (3,204 of 3,311 lines) over 157 release runs and the long run, no line excluded; every top-level instance at 89.6 percent or more; three files under 90 percent (`reg_bridge` 89.6, `merge_counters` 89.7, `format_link` 88.0); `link_train` 93.4 (`make coverage`) |
+| Smoke test on the synthesized netlist | met, one listed miss | ddf37e6: `typical` at the pins of the yosys netlist with the project's primitive models, 2,155 checks pass, every output word equal to the model's, latency 1,173.833 ns as in the RTL; the RAM crossing monitor's two checks that read names removed by synthesis fail and are listed (netlist build and run 2,116 s beside ten routing runs) |
+| No unknown output after reset (Icarus) | met | ddf37e6, `typical`: 184,637 output samples after 20 us, none unknown, 3,539 checks pass (`make four-state`, 510 s beside ten routing runs) |
+| Whole design fits | routes, over budget | ddf37e6: 69,300 of 83,640 LUT cells (82 percent) after packing, 43,062 flip-flops (the merge's lane-select data now one copy per bank), 2,046 distributed-RAM blocks, 179 EBRs against the requirement's 145, 5 multipliers |
 | Whole design meets every clock | met on two seeds of 5e00164, not met on 2513e72 | 2513e72 seed 5 (references bound, release mode): clk120 119.42 MHz (-0.041 ns, the merge's bank 0 lane select routed 6.78 ns across the device), clk80 93.16, left SCLK 134.23, right SCLK 121.12, clk_host 157.08, rgmii_rx_clk 186.43, clk_bx 292.31, hold met (0.317 ns), both SCLK phase checks pass, the crossing count fails (finding 16); five more seeds still routing. 5e00164 in release mode (no allow-fail, bitstreams packed). Seed 5: clk120 120.53 MHz (0.036 ns of slack), clk80 87.70, left SCLK 137.08, right SCLK 142.76, clk_host 161.92, rgmii_rx_clk 210.75, clk_bx 307.69. Seed 4: clk120 127.93, clk80 81.47 (0.226 ns of slack), left SCLK 140.43, right SCLK 127.57, clk_host 166.94, rgmii_rx_clk 201.49, clk_bx 318.88. `make release` takes seed 1 as the committed seed, and seeds 1 and 6 were still routing at this landing (`runs/timing-closure/`) |
 | Hold | met | 5e00164 seeds 4 and 5: worst hold slack 0.263 ns over 122,028 endpoints, every clock met (SDF check) |
 | Every crossing path within its bound | not met | 5e00164 seed 5 (seed 4 alike): every bounded pair within its bound (TX FIFO toggles 0.85 and 0.92 ns and the window timer's toggle 1.11 ns against 2.8 ns, bridges' fields 1.98 ns at most against 8.3 and 12.5 ns, link snapshots 2.19 ns against 8.3 ns, held settings word into `clk_bx` 5.04 ns against 25 ns, K 1.31 ns against 8.3 ns, receive store Gray pointers 0.61 and 0.66 ns of skew against 8 ns), left SCLK phase passes. Two fail: the crossing count and the held settings word captured with it, 5.78 to 11.30 ns with margins against 1.0 to 7.0 ns (4.25 to 10.23 ns on seed 4, review finding 16); the right SCLK phase check, whose toggle lands -0.07 to 2.82 ns from its edge against 2.08 ns (-0.48 to 2.38 ns on seed 4, review finding 36) |
