@@ -91,7 +91,14 @@ Figures come from the run records in `runs/` and from testbench runs of the
 commits named per line (release set and CI set under Verilator, the unit
 testbenches under both simulators). The RTL of ddf37e6 is the RTL at the head
 of this landing; later commits change documents and run records only.
-ROUTING_INTRO
+No routed run of ddf37e6 had finished at this landing (seeds 4 and 8 were
+still routing, `runs/timing-closure/`, section a89f74d and ddf37e6), so the
+routed figures below are of earlier trees. a89f74d differs from ddf37e6 only
+in the link trainer's hold and registered start; its seed 7 finished and
+misses clk120 and the right SCLK on long detours. The figures that meet every
+clock come from seeds 4 and 5 of 5e00164, whose RTL differs from ddf37e6 in
+the link trainer, the event timer's orbit start at the phase load and the
+merge's per-bank lane-select copies.
 
 | Target | State | Figure and source |
 |---|---|---|
@@ -109,10 +116,10 @@ ROUTING_INTRO
 | Testbench covers 90 percent of the RTL's lines | met in simulation | ddf37e6: 96.8 percent (3,204 of 3,311 lines) over 157 release runs and the long run, no line excluded; every top-level instance at 89.6 percent or more; three files under 90 percent (`reg_bridge` 89.6, `merge_counters` 89.7, `format_link` 88.0); `link_train` 93.4 (`make coverage`) |
 | Smoke test on the synthesized netlist | met, one listed miss | ddf37e6: `typical` at the pins of the yosys netlist with the project's primitive models, 2,155 checks pass, every output word equal to the model's, latency 1,173.833 ns as in the RTL; the RAM crossing monitor's two checks that read names removed by synthesis fail and are listed (netlist build and run 2,116 s beside ten routing runs) |
 | No unknown output after reset (Icarus) | met | ddf37e6, `typical`: 184,637 output samples after 20 us, none unknown, 3,539 checks pass (`make four-state`, 510 s beside ten routing runs) |
-| Whole design fits | routes, over budget | ddf37e6: 69,300 of 83,640 LUT cells (82 percent) after packing, 43,062 flip-flops (the merge's lane-select data now one copy per bank), 2,046 distributed-RAM blocks, 179 EBRs against the requirement's 145, 5 multipliers |
-| Whole design meets every clock | met on two seeds of 5e00164, not met on 2513e72 | 2513e72 seed 5 (references bound, release mode): clk120 119.42 MHz (-0.041 ns, the merge's bank 0 lane select routed 6.78 ns across the device), clk80 93.16, left SCLK 134.23, right SCLK 121.12, clk_host 157.08, rgmii_rx_clk 186.43, clk_bx 292.31, hold met (0.317 ns), both SCLK phase checks pass, the crossing count fails (finding 16); five more seeds still routing. 5e00164 in release mode (no allow-fail, bitstreams packed). Seed 5: clk120 120.53 MHz (0.036 ns of slack), clk80 87.70, left SCLK 137.08, right SCLK 142.76, clk_host 161.92, rgmii_rx_clk 210.75, clk_bx 307.69. Seed 4: clk120 127.93, clk80 81.47 (0.226 ns of slack), left SCLK 140.43, right SCLK 127.57, clk_host 166.94, rgmii_rx_clk 201.49, clk_bx 318.88. `make release` takes seed 1 as the committed seed, and seeds 1 and 6 were still routing at this landing (`runs/timing-closure/`) |
-| Hold | met | 5e00164 seeds 4 and 5: worst hold slack 0.263 ns over 122,028 endpoints, every clock met (SDF check) |
-| Every crossing path within its bound | not met | 5e00164 seed 5 (seed 4 alike): every bounded pair within its bound (TX FIFO toggles 0.85 and 0.92 ns and the window timer's toggle 1.11 ns against 2.8 ns, bridges' fields 1.98 ns at most against 8.3 and 12.5 ns, link snapshots 2.19 ns against 8.3 ns, held settings word into `clk_bx` 5.04 ns against 25 ns, K 1.31 ns against 8.3 ns, receive store Gray pointers 0.61 and 0.66 ns of skew against 8 ns), left SCLK phase passes. Two fail: the crossing count and the held settings word captured with it, 5.78 to 11.30 ns with margins against 1.0 to 7.0 ns (4.25 to 10.23 ns on seed 4, review finding 16); the right SCLK phase check, whose toggle lands -0.07 to 2.82 ns from its edge against 2.08 ns (-0.48 to 2.38 ns on seed 4, review finding 36) |
+| Whole design fits | routes (a89f74d), over budget | ddf37e6: 69,300 of 83,640 LUT cells (82 percent) after packing, 43,062 flip-flops (the merge's lane-select data now one copy per bank), 2,046 distributed-RAM blocks, 179 EBRs against the requirement's 145, 5 multipliers |
+| Whole design meets every clock | met on two seeds of 5e00164; not met on a89f74d or 2513e72; ddf37e6 not yet routed | a89f74d seed 7 (references bound, release mode): clk120 80.54 MHz and right SCLK 105.94 MHz, both on routes of about 6 ns between flops the placer set on opposite sides of the device; clk80 90.43, left SCLK 142.69, clk_host 135.46, rgmii_rx_clk 197.90, clk_bx 295.95; hold met (0.263 ns), both SCLK phase checks pass, the crossing count fails (finding 16). 2513e72 seed 5: clk120 119.42 MHz (-0.041 ns, the merge's lane select, now copied per bank), every other clock met. 5e00164 in release mode (no allow-fail, bitstreams packed). Seed 5: clk120 120.53 MHz (0.036 ns of slack), clk80 87.70, left SCLK 137.08, right SCLK 142.76, clk_host 161.92, rgmii_rx_clk 210.75, clk_bx 307.69. Seed 4: clk120 127.93, clk80 81.47 (0.226 ns of slack), left SCLK 140.43, right SCLK 127.57, clk_host 166.94, rgmii_rx_clk 201.49, clk_bx 318.88. `make release` takes seed 1 as the committed seed (`runs/timing-closure/`) |
+| Hold | met | 5e00164 seeds 4 and 5: worst hold slack 0.263 ns over 122,028 endpoints, every clock met (SDF check); a89f74d seed 7: 0.263 ns, every clock |
+| Every crossing path within its bound | not met | a89f74d seed 7: two clk80-to-clk120 bin-count paths at 7.00 and 7.01 ns against 7.0 ns, the crossing count 2.68 to 8.98 ns with margins against 1.0 to 7.0 ns, both SCLK phase checks pass with the reference routes bound. 5e00164 seed 5 (seed 4 alike): every bounded pair within its bound (TX FIFO toggles 0.85 and 0.92 ns and the window timer's toggle 1.11 ns against 2.8 ns, bridges' fields 1.98 ns at most against 8.3 and 12.5 ns, link snapshots 2.19 ns against 8.3 ns, held settings word into `clk_bx` 5.04 ns against 25 ns, K 1.31 ns against 8.3 ns, receive store Gray pointers 0.61 and 0.66 ns of skew against 8 ns), left SCLK phase passes. Two fail: the crossing count and the held settings word captured with it, 5.78 to 11.30 ns with margins against 1.0 to 7.0 ns (4.25 to 10.23 ns on seed 4, review finding 16); the right SCLK phase check, whose toggle lands -0.07 to 2.82 ns from its edge against 2.08 ns (-0.48 to 2.38 ns on seed 4, review finding 36) |
 | Planted faults caught in CI | met | m3 (pins), m4 and m6 caught; m1 and m2 proved equivalent with `abc pdr` under three reset-plan assumptions, m1 on bank 0 in CI and on every bank outside it (`tests/cases/mutants/README.rst`) |
 | Release 1.0 (`make release` from a clean checkout) | not run | the target exists and has not run; the crossing count, the right SCLK phase and the resources fail |
 
@@ -123,11 +130,17 @@ record or commit.
 
 **Timing and closure**
 
-- 2513e72, the RTL at the head, misses clk120 by 0.041 ns (119.42 MHz) on
-  the one seed that finished routing (seed 5, reference routes bound, 14,729
-  s of routing). The worst path is one 6.78 ns route from the merge's bank 0
-  lane select to the far corner. Five more seeds were still routing at this
-  landing. Every other clock, hold and both SCLK phase checks pass there.
+- ddf37e6, the RTL at the head, has no finished routed run. Seeds 4 and 8
+  were still routing at this landing after about 3 h; routing now takes
+  longer than on 2513e72 (82 against 79 percent of the LUT cells). The one
+  finished run of a89f74d (seed 7, 14,676 s of routing) misses clk120 at
+  80.54 MHz and the right SCLK at 105.94 MHz, each on a route of about 6 ns
+  between flops the placer set on opposite sides of the device, and two
+  clk80-to-clk120 bin-count paths land at 7.00 and 7.01 ns against their
+  7.0 ns bound. Hold and both SCLK phase checks pass there. 2513e72 seed 5
+  missed clk120 by 0.041 ns on the merge's lane select, whose register yosys
+  had merged across the 16 banks; it is now one copy per bank, and no
+  finished run shows what that gave.
 - 5e00164 meets every clock on seeds 4 and 5, with thin margins: clk120 has
   0.036 ns to spare on seed 5 (the formatter's word start into the left TX
   FIFO) and clk80 0.226 ns on seed 4 (a bank's stage 1 into its list).
@@ -145,9 +158,10 @@ record or commit.
   (`constraints/reference_routes.txt`, 0.388 ns shorter to the right PLL),
   and keeps them on the skeleton over seeds 1 to 4
   (`tests/cases/io_skeleton/reference_routes.sh`). It is off by default.
-  On 2513e72 seed 5, with both routes bound, the right SCLK phase check
-  passes (toggle -0.86 to 2.04 ns against 2.08 ns) and so does the left one.
-  It is not yet the default because that run misses clk120.
+  On 2513e72 seed 5 and a89f74d seed 7, with both routes bound, the right
+  SCLK phase check passes (toggle -0.86 to 2.04 ns against 2.08 ns) and so
+  does the left one. It is not yet the default because no run with it meets
+  every clock.
 - The crossing count fails review finding 16 on every routed design: the
   `clk_bx` reference reaches the main PLL's CLKI through the switch LUT in
   7.9 to 11.8 ns (8.43 to 9.64 ns on 5e00164 seed 5), so the count, and the
@@ -170,7 +184,7 @@ record or commit.
   its overused wires rose from 46,999 to 62,183 between iterations 6 and 11.
 - The EBR count is 179, over the requirement's 145. The formatter's 64 cell
   stores take one EBR each, the least for 64 writers of one cell per clock.
-  The whole design is 66,522 LUT cells (5e00164) against the requirement's
+  The whole design is 69,300 LUT cells (ddf37e6) against the requirement's
   49,200.
 - The TX FIFO wrap-toggle flops are bound to fixed tiles beside their pins,
   because neither placer legalised a small region around them. Placement-only
@@ -213,7 +227,7 @@ record or commit.
   instead of 265 us (link unit testbench, ddf37e6). The first sweep still
   judges live data: with the status byte switching every four or five
   frames its centre on link 4 of `status_toggle_drift_6` missed the lock, and
-  the link swept again from the start (lock at 894 us on d42922a).
+  the link swept again from the start (lock at 894 us, ddf37e6).
 - The second sweep holds a lane's marker position for 48 taps after it moves,
   which rests on the band of jitter at a bit edge being narrower than 48
   taps (the input eye budget's 950 ps is 38 taps). Four frames in a row in

@@ -310,7 +310,7 @@ again outside 2.08 ns.
 | seed 3 | stopped after 2,804 s with 231,739 arcs left, the slowest |
 | seed 1, router2 with three threads | stopped at iteration 11, its overused wires rising from 46,999 (iteration 6) to 62,183 |
 
-The placement picture of seed 5 is `placement.png`.
+The placement picture of seed 5 was `placement.png` at the time.
 
 ## 2513e72, seeds 1 to 8
 
@@ -364,5 +364,60 @@ The crossing count and the held settings word still fail (finding 16): 38 of
 38 endpoints above 7.00 ns, and 4.67 to 10.53 ns with margins against 1.00 to
 7.00 ns, over a reference route of 9.35 to 10.65 ns. The bitstream was
 written. The other five seeds were still routing at the landing (seed 8 with
-14,756 arcs left at 14,252 s). `placement.png` is now seed 5 of 2513e72.
+14,756 arcs left at 14,252 s). `placement.png` was then seed 5 of 2513e72.
 
+
+## a89f74d and ddf37e6
+
+a89f74d adds the link trainer's second sweep and keeps the merge's
+lane-select data register one copy per bank. Yosys had merged the 16 copies
+into bank 0's (134 flip-flops drove all 16 lane muxes in the 2513e72
+netlist), which gave the 6.78 ns clk120 route of 2513e72 seed 5. Kept apart
+they add 2,175 flip-flops. Synthesis of a89f74d: 68,877 LUT cells (82
+percent, against 79 percent for 2513e72; the second sweep adds about 480 per
+link receiver), 42,917 flip-flops, 179 EBRs. ddf37e6, the head RTL, adds the
+hold of the second sweep and a registered start: 69,300 LUT cells, 43,062
+flip-flops.
+
+All runs in release mode with `--bind-references`, router1, one thread. Eight
+seeds of a89f74d started together. Seeds 1 to 4, 6 and 8 were stopped after
+about an hour of routing once the hold was found to be needed; seeds 5 and 7
+ran on beside the ddf37e6 runs. Seed 7 finished after 434 s of placement and
+14,676 s of routing and missed two clocks:
+
+| Clock | Target (MHz) | Achieved (MHz) |
+|---|---|---|
+| clk120 | 120.00 | 80.54 (fail) |
+| clk80 | 80.00 | 90.43 |
+| sclk_left | 120.02 | 142.69 |
+| sclk_right | 120.02 | 105.94 (fail) |
+| clk_host | 125.00 | 135.46 |
+| rgmii_rx_clk | 125.00 | 197.90 |
+| clk_bx | 40.00 | 295.95 |
+
+Both failing paths are long detours, not logic: a formatter reader's
+`walking` flop was placed at (21,6), 5.8 ns of route from its own logic at
+(78,80) and back, and link 3's search reached a `chosen` flop placed on the
+far side through a 5.98 ns route:
+
+    routing  5.81  6.20 Net formatter.banks[8].reader.deciding (21,6) -> (78,80)
+    routing  5.82 12.42 Net formatter.banks[8].reader.final_block_LUT4_B_Z (78,80) -> (21,6)
+    routing  5.98  9.15 Net input_links[3].receiver.search.chosen_TRELLIS_FF_Q_LSR (108,19) -> (8,59)
+
+The SDF check gives hold met in every clock (0.263 ns worst), both SCLK
+phase checks pass with the bound reference routes (right toggle -0.86 to
+2.04 ns against 2.08 ns), the crossing count window fails as before (2.68 to
+8.98 ns with margins against 1.00 to 7.00 ns, finding 16), and two
+clk80-to-clk120 bin-count paths land at 7.00 and 7.01 ns against 7.00 ns.
+The merge's lane select is not among the worst paths of this run, but one
+seed with a placement this poor cannot show what the per-bank copies gave.
+Seed 5 had 674 arcs left after 15,840 s of routing at this landing.
+`placement.png` is now seed 7 of a89f74d; the link receivers spread along
+the top two bands and the formatter covers most of the lower half.
+
+Eight seeds of ddf37e6 started at once, after 5 min of synthesis. Seeds 1, 3,
+5 and 7 (170,000 to 191,000 arcs left after about 65 min) and then seeds 2
+and 6 (117,000 and 120,000 after about 2 h) were stopped to leave the machine
+to the leaders. At this landing seeds 4 and 8 were still routing:
+seed 4 with 16,858 arcs left after 8,780 s of routing and seed 8 with 33,123
+after 8,370 s. No routed figure of ddf37e6 exists yet.
