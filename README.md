@@ -94,8 +94,8 @@ of this landing; later commits change documents and run records only.
 No routed run of ddf37e6 had finished at this landing (seeds 4 and 8 were
 still routing, `runs/timing-closure/`, section a89f74d and ddf37e6), so the
 routed figures below are of earlier trees. a89f74d differs from ddf37e6 only
-in the link trainer's hold and registered start; its seed 7 finished and
-misses clk120 and the right SCLK on long detours. The figures that meet every
+in the link trainer's hold and registered start; its seeds 5 and 7 finished
+and miss clk120 and the right SCLK on long routes. The figures that meet every
 clock come from seeds 4 and 5 of 5e00164, whose RTL differs from ddf37e6 in
 the link trainer, the event timer's orbit start at the phase load and the
 merge's per-bank lane-select copies.
@@ -117,7 +117,7 @@ merge's per-bank lane-select copies.
 | Smoke test on the synthesized netlist | met, one listed miss | ddf37e6: `typical` at the pins of the yosys netlist with the project's primitive models, 2,155 checks pass, every output word equal to the model's, latency 1,173.833 ns as in the RTL; the RAM crossing monitor's two checks that read names removed by synthesis fail and are listed (netlist build and run 2,116 s beside ten routing runs) |
 | No unknown output after reset (Icarus) | met | ddf37e6, `typical`: 184,637 output samples after 20 us, none unknown, 3,539 checks pass (`make four-state`, 510 s beside ten routing runs) |
 | Whole design fits | routes (a89f74d), over budget | ddf37e6: 69,300 of 83,640 LUT cells (82 percent) after packing, 43,062 flip-flops (the merge's lane-select data now one copy per bank), 2,046 distributed-RAM blocks, 179 EBRs against the requirement's 145, 5 multipliers |
-| Whole design meets every clock | met on two seeds of 5e00164; not met on a89f74d or 2513e72; ddf37e6 not yet routed | a89f74d seed 7 (references bound, release mode): clk120 80.54 MHz and right SCLK 105.94 MHz, both on routes of about 6 ns between flops the placer set on opposite sides of the device; clk80 90.43, left SCLK 142.69, clk_host 135.46, rgmii_rx_clk 197.90, clk_bx 295.95; hold met (0.263 ns), both SCLK phase checks pass, the crossing count fails (finding 16). 2513e72 seed 5: clk120 119.42 MHz (-0.041 ns, the merge's lane select, now copied per bank), every other clock met. 5e00164 in release mode (no allow-fail, bitstreams packed). Seed 5: clk120 120.53 MHz (0.036 ns of slack), clk80 87.70, left SCLK 137.08, right SCLK 142.76, clk_host 161.92, rgmii_rx_clk 210.75, clk_bx 307.69. Seed 4: clk120 127.93, clk80 81.47 (0.226 ns of slack), left SCLK 140.43, right SCLK 127.57, clk_host 166.94, rgmii_rx_clk 201.49, clk_bx 318.88. `make release` takes seed 1 as the committed seed (`runs/timing-closure/`) |
+| Whole design meets every clock | met on two seeds of 5e00164; not met on a89f74d or 2513e72; ddf37e6 not yet routed | a89f74d seeds 5 and 7 (references bound, release mode): clk120 109.76 and 80.54 MHz and right SCLK 107.34 and 105.94 MHz, on routes of 4 to 6 ns between flops placed far apart (the right SCLK both times link 3's search into a `chosen` flop placed away from the link); seed 7: clk80 90.43, left SCLK 142.69, clk_host 135.46, rgmii_rx_clk 197.90, clk_bx 295.95; hold met (0.263 ns), both SCLK phase checks pass, the crossing count fails (finding 16). 2513e72 seed 5: clk120 119.42 MHz (-0.041 ns, the merge's lane select, now copied per bank), every other clock met. 5e00164 in release mode (no allow-fail, bitstreams packed). Seed 5: clk120 120.53 MHz (0.036 ns of slack), clk80 87.70, left SCLK 137.08, right SCLK 142.76, clk_host 161.92, rgmii_rx_clk 210.75, clk_bx 307.69. Seed 4: clk120 127.93, clk80 81.47 (0.226 ns of slack), left SCLK 140.43, right SCLK 127.57, clk_host 166.94, rgmii_rx_clk 201.49, clk_bx 318.88. `make release` takes seed 1 as the committed seed (`runs/timing-closure/`) |
 | Hold | met | 5e00164 seeds 4 and 5: worst hold slack 0.263 ns over 122,028 endpoints, every clock met (SDF check); a89f74d seed 7: 0.263 ns, every clock |
 | Every crossing path within its bound | not met | a89f74d seed 7: two clk80-to-clk120 bin-count paths at 7.00 and 7.01 ns against 7.0 ns, the crossing count 2.68 to 8.98 ns with margins against 1.0 to 7.0 ns, both SCLK phase checks pass with the reference routes bound. 5e00164 seed 5 (seed 4 alike): every bounded pair within its bound (TX FIFO toggles 0.85 and 0.92 ns and the window timer's toggle 1.11 ns against 2.8 ns, bridges' fields 1.98 ns at most against 8.3 and 12.5 ns, link snapshots 2.19 ns against 8.3 ns, held settings word into `clk_bx` 5.04 ns against 25 ns, K 1.31 ns against 8.3 ns, receive store Gray pointers 0.61 and 0.66 ns of skew against 8 ns), left SCLK phase passes. Two fail: the crossing count and the held settings word captured with it, 5.78 to 11.30 ns with margins against 1.0 to 7.0 ns (4.25 to 10.23 ns on seed 4, review finding 16); the right SCLK phase check, whose toggle lands -0.07 to 2.82 ns from its edge against 2.08 ns (-0.48 to 2.38 ns on seed 4, review finding 36) |
 | Planted faults caught in CI | met | m3 (pins), m4 and m6 caught; m1 and m2 proved equivalent with `abc pdr` under three reset-plan assumptions, m1 on bank 0 in CI and on every bank outside it (`tests/cases/mutants/README.rst`) |
@@ -133,11 +133,14 @@ record or commit.
 - ddf37e6, the RTL at the head, has no finished routed run. Seeds 4 and 8
   were still routing at this landing after about 3 h; routing now takes
   longer than on 2513e72 (82 against 79 percent of the LUT cells). The one
-  finished run of a89f74d (seed 7, 14,676 s of routing) misses clk120 at
-  80.54 MHz and the right SCLK at 105.94 MHz, each on a route of about 6 ns
-  between flops the placer set on opposite sides of the device, and two
-  clk80-to-clk120 bin-count paths land at 7.00 and 7.01 ns against their
-  7.0 ns bound. Hold and both SCLK phase checks pass there. 2513e72 seed 5
+  finished runs of a89f74d (seeds 7 and 5, 14,676 and 16,035 s of routing)
+  miss clk120 (80.54 and 109.76 MHz) and the right SCLK (105.94 and 107.34
+  MHz) on routes of 4 to 6 ns between flops placed far apart. On both the
+  right SCLK path is link 3's search into a `chosen` flop placed away from
+  the link, as on 6c21b1b seed 2, so that compare wants a register or a
+  placement bound next. On seed 7 two clk80-to-clk120 bin-count paths land
+  at 7.00 and 7.01 ns against their 7.0 ns bound. Hold and both SCLK phase
+  checks pass on both. 2513e72 seed 5
   missed clk120 by 0.041 ns on the merge's lane select, whose register yosys
   had merged across the 16 banks; it is now one copy per bank, and no
   finished run shows what that gave.

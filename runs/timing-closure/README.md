@@ -411,7 +411,19 @@ phase checks pass with the bound reference routes (right toggle -0.86 to
 clk80-to-clk120 bin-count paths land at 7.00 and 7.01 ns against 7.00 ns.
 The merge's lane select is not among the worst paths of this run, but one
 seed with a placement this poor cannot show what the per-bank copies gave.
-Seed 5 had 674 arcs left after 15,840 s of routing at this landing.
+Seed 5 finished after 488 s of placement and 16,035 s of routing: clk120
+109.76 MHz and the right SCLK 107.34 MHz (both fail), clk80 84.55, left SCLK
+131.29, clk_host 151.95, rgmii_rx_clk 186.25, clk_bx 298.86. Its right-SCLK
+path is the same as seed 7's, link 3's search into a `chosen` flop placed
+far from the link (4.32 ns from (104,23) to (35,47)); the same compare into
+`chosen` failed the right SCLK on 6c21b1b seed 2. The clk120 path spends
+4.28 ns on the event timer's `event_phase_ahead` to link 3's reader. Hold is
+met (0.263 ns), both SCLK phase checks pass, and the crossing count fails
+(5.58 to 11.31 ns with margins against 1.00 to 7.00 ns).
+
+    routing  4.32  9.03 Net input_links[3].receiver.search.chosen_TRELLIS_FF_Q_8_LSR (104,23) -> (35,47)
+    routing  4.28  4.67 Net event_phase_ahead[1] (46,16) -> (120,31)
+
 `placement.png` is now seed 7 of a89f74d; the link receivers spread along
 the top two bands and the formatter covers most of the lower half.
 
