@@ -131,7 +131,8 @@ record or commit.
 **Timing and closure**
 
 - ddf37e6, the RTL at the head, has no finished routed run. Seeds 4 and 8
-  were still routing at this landing after about 3 h; routing now takes
+  were still routing at this landing after about 2 h 50 min (11,879 and
+  22,483 arcs left); routing now takes
   longer than on 2513e72 (82 against 79 percent of the LUT cells). The one
   finished runs of a89f74d (seeds 7 and 5, 14,676 and 16,035 s of routing)
   miss clk120 (80.54 and 109.76 MHz) and the right SCLK (105.94 and 107.34

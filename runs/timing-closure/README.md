@@ -431,5 +431,5 @@ Eight seeds of ddf37e6 started at once, after 5 min of synthesis. Seeds 1, 3,
 5 and 7 (170,000 to 191,000 arcs left after about 65 min) and then seeds 2
 and 6 (117,000 and 120,000 after about 2 h) were stopped to leave the machine
 to the leaders. At this landing seeds 4 and 8 were still routing:
-seed 4 with 16,858 arcs left after 8,780 s of routing and seed 8 with 33,123
-after 8,370 s. No routed figure of ddf37e6 exists yet.
+seed 4 with 11,879 arcs left after 9,907 s of routing and seed 8 with 22,483
+after 9,507 s. No routed figure of ddf37e6 exists yet.
