@@ -214,29 +214,36 @@ and on a run without the floorplan part, where the placer put the switch on
 X2/Y4 SLICED.K1. Whether the whole design routes with the bound pips, and how
 the router treats them with ``--router router2``, has not been run.
 
+Link receivers
+--------------
+
+The word-0 search's ``chosen`` flops each have a reset net of their own, so
+at 82 percent of the LUTs the placer could find no slice for some of them
+near their logic and put them on the far side of the die. On tree a89f74d
+(seeds 5 and 7) the right SCLK missed on link 3's search into ``chosen``
+(107.34 and 105.94 MHz)::
+
+    routing  5.98  9.15 Net input_links[3].receiver.search.chosen_TRELLIS_FF_Q_LSR (108,19) -> (8,59)
+    routing  4.32  9.03 Net input_links[3].receiver.search.chosen_TRELLIS_FF_Q_8_LSR (104,23) -> (35,47)
+
+Each receiver's SCLK logic (``nibbles``, the lane aligners, ``positions``,
+``search`` and ``train``, about 1,700 cells) is therefore held in a box of
+its side's upper 70 rows and 48 columns, X1 to X48 for links 0 to 2 and X78
+to X125 for links 3 and 4. A box holds about 24,000 LUTs and a side's
+receivers need about 5,100 cells, so the box only stops a flop from
+landing on the other side and does not crowd the legaliser, which failed on
+boxes of a few tiles. The lowest lane of links 2 and 4 (row 83) lies outside the box. Its
+nibble register then sits at least 13 rows from the pin, one SCLK register
+stage with the whole clock.
+
 Regions not adopted
 -------------------
 
-The SCLK side of the link receivers is the next candidate. In five of the
-six routed reports we read (trees cb5c2e9, 5af36a8 and 9809e4b), the worst
-path of at least one SCLK runs from a receiver's lane nibbles into the lane 3
-barrel, and the receiver's SCLK
-logic sat up to 66 rows from its own pins (link 2 has lanes 0 to 2 at rows 50
-to 56 and lane 3 at row 83)::
-
-    routing 3.627 ns  input_links[2].receiver.nibbles_TRELLIS_FF_Q_14 [6,84]
-                   -> input_links[2].receiver.lanes[3].aligner.barrel_... [9,18]
-    routing 2.566 ns  input_links[2].receiver.nibbles_TRELLIS_FF_Q_14 [10,78]
-                   -> input_links[2].receiver.lanes[3].aligner.barrel_... [10,32]
-
-The first is tree cb5c2e9 seed 3, the second tree 9809e4b seed 2 (8.34 ns
-in all). A box of twelve columns over each link's RX pin rows, holding the
-aligners, trainer, search and positions (about 1,000 cells per link), was
-written but not placed to the end. It depends on the same region legaliser
-that did not finish for the toggles, so it is left out until a placement
-shows that it legalises. The other long routes in those reports are inside
-one unit (a bank's stage 1, a merge bank's arrivals) or come from the single
-``reset120`` flop, and no region was tried for them.
+The other long routes in the reports we read are inside one unit (a bank's
+stage 1, a merge bank's arrivals) or come from the single ``reset120``
+flop, and no region was tried for them. A formatter reader's ``walking``
+flop placed at (21,6), far from its logic at (78,80), missed ``clk120`` on
+a89f74d seed 7, and was not given a region either.
 
 Running the flow
 ----------------

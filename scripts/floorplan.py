@@ -8,7 +8,7 @@ iodb_path = os.environ.get(
 listing_path = os.environ.get("FLOORPLAN_LISTING")
 
 # The small routed test designs take only the parts whose cells they have.
-PARTS = ("tx_toggles", "phase_checks", "reference_switch")
+PARTS = ("tx_toggles", "phase_checks", "reference_switch", "receivers")
 parts = os.environ.get("FLOORPLAN_PARTS", " ".join(PARTS)).split()
 unknown = [part for part in parts if part not in PARTS]
 if unknown or not parts:
@@ -178,6 +178,28 @@ def place_reference_switch():
 
 if "reference_switch" in parts:
     place_reference_switch()
+
+# Link receivers
+# The word-0 search's `chosen` flops each have a reset net of their own, and
+# at this fill the placer legalised them into free slices on the far side of
+# the device (link 3's search from X104-108 to X8 and X35), which missed the
+# right SCLK on three layouts. Each side's receivers keep their SCLK logic in
+# a box of that side's upper 70 rows, well wider than the logic they hold.
+RECEIVER_BOXES = {"left": (1, 1, 48, 70), "right": (78, 1, 125, 70)}
+RECEIVER_UNITS = "(nibbles|lanes|positions|search|train)"
+
+
+def constrain_receivers():
+    for link in range(5):
+        side = "left" if link < 3 else "right"
+        box = RECEIVER_BOXES[side]
+        taken = constrain(f"receiver_{link}", box,
+                          [re.escape(f"input_links[{link}].receiver.") + RECEIVER_UNITS + r"[._\[]"])
+        print(f"floorplan: region receiver_{link} X{box[0]}..{box[2]} Y{box[1]}..{box[3]} takes {len(taken)} cells")
+
+
+if "receivers" in parts:
+    constrain_receivers()
 
 if listing_path:
     with open(listing_path, "w") as output:

@@ -25,11 +25,13 @@ run_floorplan intact "$netlist"
 regions=$(grep -c "^floorplan: region .* takes [1-9][0-9]* cells" "$build/intact.txt" || true)
 phase_checks=$(grep -c "^floorplan: region sclk_check_\(left\|right\) .* takes 6 cells" "$build/intact.txt" || true)
 switch=$(grep -c "^floorplan: region reference_switch X69 Y92 takes 1 cells" "$build/intact.txt" || true)
-if [ "$status" -eq 0 ] && [ "$regions" -ge 7 ] && [ "$phase_checks" -eq 2 ] && [ "$switch" -eq 1 ] &&
+receivers=$(grep -c "^floorplan: region receiver_[0-4] X[0-9.]* Y1\.\.70 takes [1-9][0-9]* cells" "$build/intact.txt" || true)
+if [ "$status" -eq 0 ] && [ "$regions" -ge 12 ] && [ "$phase_checks" -eq 2 ] && [ "$switch" -eq 1 ] &&
+        [ "$receivers" -eq 5 ] &&
         grep -q "stopped before placement" "$build/intact.txt"; then
     echo "ok   intact netlist: $regions regions constrained"
 else
-    echo "FAIL intact netlist: status $status, $regions regions constrained"
+    echo "FAIL intact netlist: status $status, $regions regions constrained, $receivers receiver regions"
     failures=$((failures + 1))
 fi
 
