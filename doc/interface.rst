@@ -430,9 +430,9 @@ Offset  Name                  Access  Content
 0x1C    ``retrain``           W       ``[0]`` restarts training from the sweep
 ======  ====================  ======  =====================================================
 
-A cold link passes through the training states twice before it locks (1, 2
-and 3 for the first sweep and its lock, then 1 for the walk down and the
-second sweep, 2 and 3, and 4), as the specification's link receiver section
+A cold link passes through the training states twice before it locks (1 for
+the probes, 2 for the step to the aims, 3 for their lock, then 1 for the
+marker sweep, 2 and 3, and 4), as the specification's link receiver section
 describes. Offsets 0x20 to 0xFC read as zero. The status and the taps are a coherent copy
 of the SCLK side, renewed every few clocks, and they keep their last value
 while the side SCLK is stopped. A forced retrain and an SCLK reset are not

@@ -360,59 +360,55 @@ than with ALIGNWD, so the slip position is a register that can be read and set
 in one step. Lane skew beyond a nibble is removed by a delay of 0 to 3 words per
 lane.
 
-Training runs on live frames, every lane on its own, in two sweeps. The
-first finds a tap inside each lane's eye, so that the link can lock and learn
-where each lane's marker lies. The second follows that marker and sets the
+Training runs on live frames and judges a tap only by the marker. A short
+probe finds a tap inside each lane's eye, so that the link can lock and learn
+where each lane's marker lies. A sweep then follows that marker and sets each
 lane to the centre of its eye.
 
-1. Each lane sweeps its tap from 0 to 127 in steps of one. At each tap it
-   records its set, the bit positions at which its marker nibble repeats at
-   the 54-word period for 4 consecutive frames. A tap is good when its set
-   shares a position with the set of the tap before and no position of that
-   set has moved one bit later. The four marker nibbles never match
-   themselves shifted by one bit, so across a bit edge the marker's position
-   moves and is not kept. The reference is the tap before rather than the
-   whole run, because a position that one tap at the edge of the eye misses
-   under jitter would be gone for the rest of the run.
-2. Live data can move one bit later between two dwells (the status byte's
-   high nibble going from A to 5 on lane 1 ahead of a zero bit, say). The
-   tap then keeps the marker's position and shows a shift, as a bit edge does
-   when live data happens to hold across it. Such a tap is measured again:
-   every lane steps one tap back, takes its set there as a fresh reference,
-   steps forward and judges the tap against it. A tap is measured at most
-   four times, and the fourth judgement stands. Live data that keeps moving
-   can still split a run here, so this sweep only picks a tap inside the eye.
-3. Each lane goes to the centre of its longest run of good taps. The link
-   searches the word-0 position common to all four lanes after deskew and
-   verifies it with four good CRCs, as in step 6. Each lane's marker position
-   is then known, as a word position of the map and a bit slip.
-4. The lanes walk down to tap 0, one frame per tap, and then sweep up to tap
-   127, 4 frames per tap. At each tap a lane looks only at its marker's
-   position and at the position one bit along the walk. A tap is good when
-   the marker is at its position in all 4 frames. When the marker is one bit
-   along in all 4 frames instead, the samples have crossed a bit edge into
-   the next bit's eye, so the position moves with the marker, and in the
-   sweep up a new run begins there. The marker nibble never matches itself
-   shifted by one bit, so while the marker holds its position no live data
-   can match one bit beside it. Live data therefore changes no judgement of
-   this sweep, however long or often it holds. Inside the band of jitter at
-   a bit edge the marker can sit one bit along for a whole dwell and then
-   return, while live data two bits from it can match (status A0 repeats
-   lane 1's marker nibble two and four bits later). A lane therefore holds
-   its position for 48 taps (1.2 ns) after a move. That is wider than the
-   band the input eye budget allows (950 ps of jitter, interference and
-   receiver window, 38 taps), and the hold ends before the marker can settle
-   beyond the next bit edge, a whole bit (83 taps) further on.
-5. The lane is set to the centre of its longest run of good taps in the sweep
-   up. This needs no tap at which all four lanes are in their eyes at once,
-   which need not exist when the lanes' phases are spread over the bit.
+1. All lanes probe taps 0, 20, 40, 60 and 80, 3 frames at each. At a probe a
+   lane records its set, the bit positions at which its marker nibble repeats
+   at the 54-word period in all 3 frames. Two neighbouring probes in one eye
+   share the marker's position. Across a bit edge the marker moves one bit,
+   and the marker nibble never matches itself shifted by one bit, so the
+   marker gives no shared position there.
+2. A lane aims at a probe whose neighbours both share a position with it
+   (tap 20, 40 or 60), or else half way between a sharing pair (tap 10, 30,
+   50 or 70). Every eye the input eye budget allows is wider than 40 taps, so
+   some pair shares. Live data can add a shared position across a bit edge
+   only by changing between the two probes in step with the edge. The aim may
+   then sit near an edge and the lock in step 3 fail, and the probes run again
+   (about 12 us). A lane with no sharing pair also makes the probes run again.
+3. The lanes step down to their aims. The link searches the word-0 position
+   common to all four lanes after deskew and verifies it with four good CRCs,
+   as in step 6. Each lane's marker position is then known, as a word position
+   of the map and a bit slip.
+4. Every tap is loaded back to 0 and the lanes sweep up to tap 127, 3 frames
+   per tap. The aim is at most tap 70, less than a bit (83 taps), so tap 0 lies
+   at most one bit edge below it, and each lane starts one bit before its
+   marker's position. At each tap a lane looks only at that position and at
+   the position one bit along. A tap is good when the marker is at its
+   position in all 3 frames. When the marker is one bit along in all 3 frames
+   instead, the samples have crossed a bit edge into the next bit's eye, so the
+   position moves with the marker and a new run begins there. While the marker
+   holds its position no live data can match one bit beside it, so live data
+   changes no judgement of this sweep, however long or often it holds. Inside
+   the band of jitter at a bit edge the marker can sit one bit along for a
+   whole dwell and then return, while live data two bits from it can match
+   (status A0 repeats lane 1's marker nibble two and four bits later). A lane
+   therefore holds its position for 48 taps (1.2 ns) after a move. That is
+   wider than the band the input eye budget allows (950 ps of jitter,
+   interference and receiver window, 38 taps), and the hold ends before the
+   marker can settle beyond the next bit edge, a whole bit further on.
+5. The lane is set to the centre of its longest run of good taps. This needs
+   no tap at which all four lanes are in their eyes at once, which need not
+   exist when the lanes' phases are spread over the bit.
 6. The link searches the word-0 position common to all four lanes after
    deskew, verifies it with four good CRCs and goes into service.
 
-A sweep takes 128 taps of 4 frames and 18 clocks (250 us), with all lanes in
-parallel, and each tap of the first sweep measured again adds two taps' time
-(about 4 us). The walk down takes one frame and 18 clocks per tap (0.6 us),
-up to 127 taps. A cold link locks in about 600 us.
+The probes take 5 dwells and 80 single steps (about 12 us), the lock at the
+aims about 7 us, and the sweep 128 taps of 3 frames and 18 clocks (194 us).
+The walk to the centres and the final lock add up to about 17 us. A cold link
+locks in about 230 us.
 
 Lock needs the marker in all four lanes at one word position after deskew,
 repeating every 54 words, with a good CRC on four consecutive frames. A

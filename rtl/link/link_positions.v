@@ -8,9 +8,8 @@ module link_positions (
     // DWELL
     input  wire        dwell,            // this clock writes one observation
     input  wire        dwell_first,      // first frame of the dwell
-    input  wire        dwell_last,       // fourth frame of the dwell
+    input  wire        dwell_last,       // last frame of the dwell
     output reg  [3:0]  kept,             // lane set shares a position with the reference
-    output reg  [3:0]  shifted,          // a position of the lane set is one bit later than one of the reference
 
     // MARKER FOLLOW
     input  wire [31:0] targets,          // lane k marker at bit 4 word + 3 - slip, in bits 8k+7..8k
@@ -68,10 +67,7 @@ module link_positions (
     wire [15:0] seen      = read_second[15:0];
     wire [15:0] reference = read_second[33:18];
     wire [15:0] repeated  = dwell_first ? match_second : seen & match_second;
-    reg  [3:0]  slip0_before;            // lane k slip 0 of the reference one word earlier
-
     always @(posedge sclk) begin
-        slip0_before <= {reference[12], reference[8], reference[4], reference[0]};
         if (dwell)
             map[address_second][17:0] <= {2'b00, repeated};
         if (dwell && dwell_first)
@@ -79,30 +75,14 @@ module link_positions (
     end
 
     // LANE FLAGS
-    // The window at slip s+1 ends one bit before the one at slip s, and slip 0
-    // of the word before ends one bit before slip 3. A tap step moves the
-    // samples later, so a step across a bit edge moves every position of a
-    // lane one bit later and shows up as shifted.
-    wire [15:0] earlier;
-    genvar g;
-    generate
-        for (g = 0; g < 4; g = g + 1) begin : neighbours
-            assign earlier[4*g +: 4] = {slip0_before[g], reference[4*g + 1 +: 3]};
-        end
-    endgenerate
-
     integer lane;
     always @(posedge sclk)
-        if (dwell && dwell_first) begin
-            kept    <= 4'd0;
-            shifted <= 4'd0;
-        end else if (dwell && dwell_last)
-            for (lane = 0; lane < 4; lane = lane + 1) begin
+        if (dwell && dwell_first)
+            kept <= 4'd0;
+        else if (dwell && dwell_last)
+            for (lane = 0; lane < 4; lane = lane + 1)
                 if ((repeated[4*lane +: 4] & reference[4*lane +: 4]) != 4'd0)
                     kept[lane] <= 1'b1;
-                if ((repeated[4*lane +: 4] & earlier[4*lane +: 4]) != 4'd0)
-                    shifted[lane] <= 1'b1;
-            end
 
     // TARGET FLAGS
     // The marker nibble never matches itself shifted by one bit, so while
@@ -111,6 +91,7 @@ module link_positions (
     wire [3:0] hit_target;
     wire [3:0] hit_next;
 
+    genvar g;
     generate
         for (g = 0; g < 4; g = g + 1) begin : follow
             assign hit_target[g] = (address_second == targets[8*g + 2 +: 6])

@@ -68,7 +68,6 @@ module link_rx #(
     wire        dwell_first;
     wire        dwell_last;
     wire [3:0]  kept;
-    wire [3:0]  shifted;
     wire [31:0] targets;
     wire [31:0] next_targets;
     wire [3:0]  on_target;
@@ -86,7 +85,6 @@ module link_rx #(
         .dwell_first  (dwell_first),
         .dwell_last   (dwell_last),
         .kept         (kept),
-        .shifted      (shifted),
         .targets      (targets),
         .next_targets (next_targets),
         .on_target    (on_target),
@@ -138,7 +136,6 @@ module link_rx #(
         .dwell_first     (dwell_first),
         .dwell_last      (dwell_last),
         .kept            (kept),
-        .shifted         (shifted),
         .targets         (targets),
         .next_targets    (next_targets),
         .on_target       (on_target),

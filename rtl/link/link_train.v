@@ -14,7 +14,6 @@ module link_train (
     output wire        dwell_first,
     output wire        dwell_last,
     input  wire [3:0]  kept,
-    input  wire [3:0]  shifted,
     output reg  [31:0] targets,          // lane k marker at bit 4 word + 3 - slip, in bits 8k+7..8k
     output reg  [31:0] next_targets,     // lane k bit one along the walk
     input  wire [3:0]  on_target,
@@ -50,7 +49,9 @@ module link_train (
     localparam [3:0]  LOAD_CLOCKS = 4'd7;
     localparam [3:0]  SETTLE      = 4'd8;  // covers the gearing and map pipeline after a move
     localparam [2:0]  TEST_FRAMES = 3'd4;
-    localparam [1:0]  RECHECKS    = 2'd3;
+    localparam [1:0]  DWELL_LAST  = 2'd2;  // a dwell takes three frames
+    localparam [2:0]  LAST_PROBE  = 3'd4;
+    localparam [4:0]  PROBE_STEP  = 5'd20; // taps between probes, 500 ps
     localparam [5:0]  HOLD_TAPS   = 6'd48;  // 1.2 ns, wider than the budget's band of jitter at an edge
 
     localparam [3:0]
@@ -64,7 +65,8 @@ module link_train (
         S_ALIGN   = 4'd7,
         S_VERIFY  = 4'd8,
         S_LOCKED  = 4'd9,
-        S_TRACK   = 4'd10;
+        S_PICK    = 4'd10,
+        S_AIM     = 4'd11;
 
     localparam [2:0]
         T_RESET  = 3'd0,
@@ -74,9 +76,9 @@ module link_train (
         T_LOCKED = 3'd4;
 
     reg [3:0] state;
-    reg       sweeping;                  // the first sweep runs
-    reg       following;                 // the lanes follow their markers down to tap 0 and sweep again
-    reg       descending;                // the walk down, one frame per tap
+    reg       probing;                   // the probes run
+    reg       aiming;                    // the lanes step down to their probe taps
+    reg       following;                 // the lanes follow their markers up from tap 0
     reg       followed;                  // the centres come from the marker sweep
     reg [3:0] timer;
 
@@ -121,32 +123,71 @@ module link_train (
     reg [27:0] tap_lanes;
     reg [3:0]  move_lanes;
     reg        back;                     // the step removes a tap
-    wire [3:0] lanes_above;              // lane is above tap 0
-    reg  [23:0] held;                    // lane k taps stepped since its marker moved, in bits 6k+5..6k
-    wire [3:0]  released;                // lane has stepped the hold since its marker moved
-    reg  [3:0]  free;                    // released, taken before each dwell for its judgement
+    reg [4:0]  stride;                   // steps left before the next probe
+    reg [23:0] held;                     // lane k taps stepped since its marker moved, in bits 6k+5..6k
+    wire [3:0] released;                 // lane has stepped the hold since its marker moved
+    reg  [3:0] free;                     // released, taken before each dwell for its judgement
 
     assign taps = tap_lanes;
     assign delay_direction = {4{back}};
 
     genvar g;
     generate
-        for (g = 0; g < 4; g = g + 1) begin : above
-            assign lanes_above[g] = (tap_lanes[7*g +: 7] != 7'd0);
+        for (g = 0; g < 4; g = g + 1) begin : hold
             assign released[g] = (held[6*g +: 6] >= HOLD_TAPS);
         end
     endgenerate
 
     // DWELL
-    // A dwell starts at any word position and takes 216 clocks, so every
-    // position is written once in each of four frames.
+    // A dwell starts at any word position and takes 162 clocks, so every
+    // position is written once in each of three frames.
     reg [5:0] dwell_start;
     reg [1:0] dwell_frame;
     wire      dwell_turn = (position == dwell_start);
 
     assign dwell       = (state == S_DWELL);
     assign dwell_first = (dwell_frame == 2'd0);
-    assign dwell_last  = (dwell_frame == (descending ? 2'd0 : 2'd3));
+    assign dwell_last  = (dwell_frame == DWELL_LAST);
+
+    // PROBES
+    // Taps 0 to 80 are probed 20 taps apart. Two neighbouring probes share a
+    // marker position when both lie in one eye, because the marker nibble
+    // never matches itself one bit along. Every eye the budget allows is
+    // wider than 40 taps, so some pair always shares, and the lane aims at a
+    // probe whose neighbours both share, or else between the two of a pair.
+    // Live data can only add a false pair across an edge, which costs a
+    // failed lock and another round of probes.
+    reg [2:0]  probe;
+    reg [15:0] pairs;                    // probe j shares with probe j-1, lane k in bit 4(j-1)+k
+    reg [27:0] aims;                     // lane k probe tap in bits 7k+6..7k
+    reg [3:0]  paired;                   // lane has a pair
+    reg [3:0]  above_aim;
+
+    wire [3:0] pair_one   = pairs[3:0];
+    wire [3:0] pair_two   = pairs[7:4];
+    wire [3:0] pair_three = pairs[11:8];
+    wire [3:0] pair_four  = pairs[15:12];
+
+    integer pick;
+    always @(posedge sclk)
+        for (pick = 0; pick < 4; pick = pick + 1) begin
+            above_aim[pick] <= (tap_lanes[7*pick +: 7] > aims[7*pick +: 7]);
+            paired[pick] <= (pair_one[pick] || pair_two[pick] || pair_three[pick] || pair_four[pick]);
+            if (pair_one[pick] && pair_two[pick])
+                aims[7*pick +: 7] <= 7'd20;
+            else if (pair_two[pick] && pair_three[pick])
+                aims[7*pick +: 7] <= 7'd40;
+            else if (pair_three[pick] && pair_four[pick])
+                aims[7*pick +: 7] <= 7'd60;
+            else if (pair_one[pick])
+                aims[7*pick +: 7] <= 7'd10;
+            else if (pair_two[pick])
+                aims[7*pick +: 7] <= 7'd30;
+            else if (pair_three[pick])
+                aims[7*pick +: 7] <= 7'd50;
+            else
+                aims[7*pick +: 7] <= 7'd70;
+        end
 
     // RUNS OF GOOD TAPS
     wire [6:0]  best;
@@ -154,18 +195,8 @@ module link_train (
     wire [1:0]  head = timer[1:0];
     reg         empty;                   // a lane had no good tap
 
-    // A window of live data that moved one bit later between two dwells looks
-    // like a step across a bit edge in which other live data held. Such a tap
-    // is measured again against a reference taken afresh one tap below, which
-    // already holds the moved data, so only a bit edge still shows a shift.
-    reg  [1:0] recheck;                  // 1 on the tap below, 2 back on the tap
-    reg  [1:0] rechecks;                 // at this tap
-
-    wire doubtful = (state == S_RUNS) && !following && common != 7'd0 && (kept & shifted) != 4'd0
-                 && rechecks != RECHECKS;
-    wire judging  = (state == S_RUNS) && !doubtful;
-    wire good     = judging && (following ? on_target[head] || (on_next[head] && free[head])
-                                          : common != 7'd0 && kept[head] && !shifted[head]);
+    wire judging = (state == S_RUNS) && following;
+    wire good    = judging && (on_target[head] || (on_next[head] && free[head]));
 
     link_runs tap_runs (
         .sclk   (sclk),
@@ -185,7 +216,7 @@ module link_train (
     reg [2:0] good_frames;
     reg       clean;                     // a frame with all markers began since the candidate
     reg [1:0] crc_failures;
-    reg [1:0] passes;                    // search passes over the map of the centre taps
+    reg [1:0] passes;                    // search passes over the map
 
     assign search_enable = (state == S_SEARCH || state == S_ALIGN || state == S_VERIFY);
 
@@ -200,14 +231,18 @@ module link_train (
 
     wire verify_fail = at_word1 && (!markers_all || (clean && !crc_ok));
 
-    // MARKER FOLLOW
-    // The first lock tells each lane where its marker lies. The lanes walk
-    // down to tap 0 and sweep up again, and a tap is good when the marker
-    // holds that position in every frame. A marker one bit along is the next
-    // bit's eye, so the position moves with it and a new run begins. Live
-    // data is never looked at, so it cannot end a run inside the eye. A
+    // MARKER SWEEP
+    // The lock at the probe taps tells each lane where its marker lies. Every
+    // tap goes back to 0 and the lanes sweep up, and a tap is good when the
+    // marker holds that position in every frame. A marker one bit along is
+    // the next bit's eye, so the position moves with it and a new run begins.
+    // Live data is never looked at, so it cannot end a run inside the eye. A
     // position is counted in bits over the frame's 216, so that one bit along
     // is one step.
+    //
+    // The probe tap is at most 70, less than a bit, so tap 0 lies at most one
+    // bit edge below it. The target starts one bit before the lock's, and a
+    // marker found one bit along at tap 0 moves it up at once.
     //
     // Inside the band of jitter at a bit edge the marker can sit one bit along
     // for a whole dwell and then return, and two bits from the marker live
@@ -218,8 +253,8 @@ module link_train (
     wire       follow_start = (state == S_VERIFY) && !followed && at_word1 && clean
                            && good_frames == TEST_FRAMES - 3'd1 && !verify_fail;
     reg        follow_begin;             // the targets load a clock after the lock, off the CRC path
-    wire       follow_judge = (state == S_TRACK) || (state == S_RUNS && following && timer == 4'd0);
-    wire       lanes_left   = (move_lanes & lanes_above) != 4'd0;
+    reg        follow_lower;             // and move one bit down the clock after
+    wire       follow_judge = (state == S_RUNS && following && timer == 4'd0);
 
     always @(posedge sclk) begin
         aged[5:0]   <= found_position;
@@ -231,21 +266,21 @@ module link_train (
     integer walk;
     always @(posedge sclk) begin
         follow_begin <= follow_start;
+        follow_lower <= follow_begin;
         if (state == S_SETTLE)
             free <= released;
         for (walk = 0; walk < 4; walk = walk + 1) begin
-            if (back)
-                next_targets[8*walk +: 8] <= (targets[8*walk +: 8] == 8'd0) ? 8'd215 : targets[8*walk +: 8] - 8'd1;
-            else
-                next_targets[8*walk +: 8] <= (targets[8*walk +: 8] == 8'd215) ? 8'd0 : targets[8*walk +: 8] + 8'd1;
+            next_targets[8*walk +: 8] <= (targets[8*walk +: 8] == 8'd215) ? 8'd0 : targets[8*walk +: 8] + 8'd1;
 
             if (follow_begin)
                 targets[8*walk +: 8] <= {aged[6*lane_delay[4*walk + 2 +: 2] +: 6], ~lane_delay[4*walk +: 2]};
+            else if (follow_lower)
+                targets[8*walk +: 8] <= (targets[8*walk +: 8] == 8'd0) ? 8'd215 : targets[8*walk +: 8] - 8'd1;
             else if (follow_judge && !on_target[walk] && on_next[walk] && free[walk])
                 targets[8*walk +: 8] <= next_targets[8*walk +: 8];
 
-            // Taps stepped since the last move, counted afresh when the walk turns
-            if (follow_begin || (state == S_TRACK && !lanes_left))
+            // Taps stepped since the last move
+            if (follow_begin)
                 held[6*walk +: 6] <= HOLD_TAPS;
             else if (follow_judge && !on_target[walk] && on_next[walk] && free[walk])
                 held[6*walk +: 6] <= 6'd0;
@@ -280,16 +315,17 @@ module link_train (
                 tap_lanes <= 28'd0;
                 move_lanes <= 4'b1111;
                 back <= 1'b0;
-                recheck <= 2'd0;
-                rechecks <= 2'd0;
+                probe <= 3'd0;
                 empty <= 1'b0;
-                following <= 1'b0;
-                descending <= 1'b0;
-                if (sweeping)
+                if (probing || followed) begin
+                    following <= 1'b0;
+                    aiming <= 1'b0;
+                end
+                if (probing)
                     followed <= 1'b0;
                 if (timer == LOAD_CLOCKS) begin
                     timer <= 4'd0;
-                    state <= sweeping ? S_SETTLE : S_CENTRE;
+                    state <= (probing || (following && !followed)) ? S_SETTLE : S_CENTRE;
                 end
             end
 
@@ -300,51 +336,59 @@ module link_train (
                     state <= S_DWELL;
                 end
 
-            // FOUR FRAMES AT ONE TAP
+            // THREE FRAMES AT ONE TAP
             S_DWELL: begin
                 timer <= 4'd0;
                 if (dwell_turn)
                     dwell_frame <= dwell_frame + 2'd1;
-                if (dwell_turn && dwell_last && recheck == 2'd1) begin
-                    recheck <= 2'd2;
-                    state <= S_STEP;
-                end else if (dwell_turn && dwell_last) begin
-                    search_start <= !sweeping && !following;
+                if (dwell_turn && dwell_last) begin
+                    search_start <= !probing && !following;
                     passes <= 2'd0;
-                    recheck <= 2'd0;
-                    state <= descending ? S_TRACK : (sweeping || following) ? S_RUNS : S_SEARCH;
+                    state <= (probing || following) ? S_RUNS : S_SEARCH;
                 end
             end
 
             S_RUNS:
-                if (doubtful) begin
+                if (probing) begin
                     timer <= 4'd0;
-                    back <= 1'b1;
-                    recheck <= 2'd1;
-                    rechecks <= rechecks + 2'd1;
-                    state <= S_STEP;
+                    if (probe != 3'd0)
+                        pairs[4*probe - 4 +: 4] <= kept;
+                    probe <= probe + 3'd1;
+                    stride <= PROBE_STEP - 5'd1;
+                    state <= (probe == LAST_PROBE) ? S_PICK : S_STEP;
                 end else if (timer == 4'd3) begin
                     timer <= 4'd0;
-                    rechecks <= 2'd0;
-                    sweeping <= sweeping && common != LAST_TAP;
-                    if (following && common == LAST_TAP)
+                    if (common == LAST_TAP)
                         followed <= 1'b1;
                     state <= (common == LAST_TAP) ? S_LOAD : S_STEP;
                 end
 
-            // WALK DOWN
-            // Each lane stops at tap 0. The sweep up starts when all have.
-            S_TRACK: begin
-                timer <= 4'd0;
-                move_lanes <= move_lanes & lanes_above;
-                if (lanes_left)
-                    state <= S_STEP;
-                else begin
-                    descending <= 1'b0;
-                    back <= 1'b0;
-                    common <= 7'd0;
-                    move_lanes <= 4'b1111;
-                    state <= S_SETTLE;
+            // AIM OF EVERY LANE
+            // A lane without a pair has no eye the budget allows, so the probes run again.
+            S_PICK:
+                if (timer == 4'd1) begin
+                    timer <= 4'd0;
+                    if (paired == 4'b1111) begin
+                        probing <= 1'b0;
+                        aiming <= 1'b1;
+                        back <= 1'b1;
+                        state <= S_AIM;
+                    end else
+                        state <= S_LOAD;
+                end
+
+            // Each lane steps down to its aim, and the lock follows when all have
+            S_AIM: begin
+                move_lanes <= above_aim;
+                if (timer == 4'd1) begin
+                    timer <= 4'd0;
+                    if (above_aim != 4'd0)
+                        state <= S_STEP;
+                    else begin
+                        aiming <= 1'b0;
+                        back <= 1'b0;
+                        state <= S_SETTLE;
+                    end
                 end
             end
 
@@ -354,13 +398,16 @@ module link_train (
                     delay_move <= move_lanes;
                 if (timer == 4'd5) begin
                     timer <= 4'd0;
-                    back <= descending;
-                    if (!descending)
+                    if (!aiming)
                         common <= back ? common - 7'd1 : common + 7'd1;
                     for (lane = 0; lane < 4; lane = lane + 1)
                         if (move_lanes[lane])
                             tap_lanes[7*lane +: 7] <= back ? tap_lanes[7*lane +: 7] - 7'd1 : common + 7'd1;
-                    state <= (sweeping || following) ? S_SETTLE : S_CENTRE;
+                    if (probing && stride != 5'd0)
+                        stride <= stride - 5'd1;
+                    state <= aiming ? S_AIM
+                           : (probing && stride != 5'd0) ? S_STEP
+                           : (probing || following) ? S_SETTLE : S_CENTRE;
                 end
             end
 
@@ -375,15 +422,15 @@ module link_train (
                 end else begin
                     timer <= 4'd0;
                     if (empty) begin
-                        sweeping <= 1'b1;
+                        probing <= 1'b1;
                         state <= S_LOAD;
                     end else
                         state <= (move_lanes != 4'd0) ? S_STEP : S_SETTLE;
                 end
 
-            // WORD-0 SEARCH ON THE MAP OF THE CENTRE TAPS
+            // WORD-0 SEARCH ON THE MAP OF THE PROBE OR CENTRE TAPS
             // Candidates can fail on a transient CRC error, so the map is searched
-            // four times before the link sweeps again.
+            // four times before the link probes again.
             S_SEARCH: begin
                 timer <= 4'd0;
                 // found still shows the last candidate in the clock of a resume
@@ -394,7 +441,7 @@ module link_train (
                     search_start <= 1'b1;
                     passes <= passes + 2'd1;
                 end else if (exhausted) begin
-                    sweeping <= 1'b1;
+                    probing <= 1'b1;
                     state <= S_LOAD;
                 end
             end
@@ -424,11 +471,8 @@ module link_train (
                             state <= S_LOCKED;
                         end else if (good_frames == TEST_FRAMES - 3'd1) begin
                             following <= 1'b1;
-                            descending <= 1'b1;
-                            back <= 1'b1;
                             timer <= 4'd0;
-                            move_lanes <= lanes_above;
-                            state <= S_STEP;
+                            state <= S_LOAD;
                         end
                     end
                 end
@@ -437,7 +481,7 @@ module link_train (
             S_LOCKED:
                 if (at_word1 && !markers_all) begin
                     lock_loss <= 1'b1;
-                    sweeping <= 1'b1;
+                    probing <= 1'b1;
                     timer <= 4'd0;
                     state <= S_LOAD;
                 end else if (at_word1) begin
@@ -445,7 +489,7 @@ module link_train (
                         crc_failures <= 2'd0;
                     else if (crc_failures == 2'd3) begin
                         lock_loss <= 1'b1;
-                        sweeping <= 1'b1;
+                        probing <= 1'b1;
                         timer <= 4'd0;
                         state <= S_LOAD;
                     end else
@@ -453,23 +497,23 @@ module link_train (
                 end
 
             default: begin
-                sweeping <= 1'b1;
+                probing <= 1'b1;
                 timer <= 4'd0;
                 state <= S_LOAD;
             end
         endcase
 
         if (retrain) begin
-            sweeping <= 1'b1;
+            probing <= 1'b1;
             timer <= 4'd0;
             state <= S_LOAD;
         end
 
         if (sclk_reset) begin
             state <= S_LOAD;
-            sweeping <= 1'b1;
+            probing <= 1'b1;
+            aiming <= 1'b0;
             following <= 1'b0;
-            descending <= 1'b0;
             followed <= 1'b0;
             timer <= 4'd0;
             lane_delay <= 16'd0;
@@ -491,7 +535,7 @@ module link_train (
             training_state <= T_LOCKED;
         else if (search_enable)
             training_state <= T_SEARCH;
-        else if (sweeping || following)
+        else if (probing || following)
             training_state <= T_SWEEP;
         else
             training_state <= T_CENTRE;

@@ -788,7 +788,7 @@
     // A word_valid sooner after the reset than a tap sweep can end is stale
     // FIFO content and fails the case.
     localparam integer PHASE_SCAN_LOW = -8;    // read at the clock of the first bit, never good
-    localparam real    SWEEP_PS = 128.0 * 4.0 * FRAME_WORDS * CLOCK_PERIOD;   // shortest tap sweep, frames only
+    localparam real    SWEEP_PS = 128.0 * 3.0 * FRAME_WORDS * CLOCK_PERIOD;   // shortest tap sweep, frames only
 
     task run_phases;
         integer steps, step, step_ps, origin, shift, low, previous, outcome, phase_failures;
