@@ -160,6 +160,7 @@ module link_train (
     reg [2:0]  probe;
     reg [15:0] pairs;                    // probe j shares with probe j-1, lane k in bit 4(j-1)+k
     reg [27:0] aims;                     // lane k probe tap in bits 7k+6..7k
+    reg [3:0]  near;                     // lane aims in the eye of tap 0
     reg [3:0]  paired;                   // lane has a pair
     reg [3:0]  above_aim;
 
@@ -173,6 +174,7 @@ module link_train (
         for (pick = 0; pick < 4; pick = pick + 1) begin
             above_aim[pick] <= (tap_lanes[7*pick +: 7] > aims[7*pick +: 7]);
             paired[pick] <= (pair_one[pick] || pair_two[pick] || pair_three[pick] || pair_four[pick]);
+            near[pick] <= pair_one[pick] && (pair_two[pick] || !pair_three[pick] || !pair_four[pick]);
             if (pair_one[pick] && pair_two[pick])
                 aims[7*pick +: 7] <= 7'd20;
             else if (pair_two[pick] && pair_three[pick])
@@ -240,9 +242,13 @@ module link_train (
     // position is counted in bits over the frame's 216, so that one bit along
     // is one step.
     //
-    // The probe tap is at most 70, less than a bit, so tap 0 lies at most one
-    // bit edge below it. The target starts one bit before the lock's, and a
-    // marker found one bit along at tap 0 moves it up at once.
+    // The aim is at most tap 70, less than a bit, so tap 0 lies at most one
+    // bit edge below it. An aim at tap 10 or 20 shares its eye with tap 0, and
+    // the target starts at the lock's position. Any other aim has a probe
+    // pair without a shared position below it, so tap 0 lies in the eye
+    // before, or at its edge, and the target starts one bit earlier. Starting
+    // one bit early and moving at tap 0 instead would start the hold there
+    // and miss an edge within 48 taps above it.
     //
     // Inside the band of jitter at a bit edge the marker can sit one bit along
     // for a whole dwell and then return, and two bits from the marker live
@@ -274,7 +280,7 @@ module link_train (
 
             if (follow_begin)
                 targets[8*walk +: 8] <= {aged[6*lane_delay[4*walk + 2 +: 2] +: 6], ~lane_delay[4*walk +: 2]};
-            else if (follow_lower)
+            else if (follow_lower && !near[walk])
                 targets[8*walk +: 8] <= (targets[8*walk +: 8] == 8'd0) ? 8'd215 : targets[8*walk +: 8] - 8'd1;
             else if (follow_judge && !on_target[walk] && on_next[walk] && free[walk])
                 targets[8*walk +: 8] <= next_targets[8*walk +: 8];
