@@ -8,7 +8,7 @@ of the plan added findings 16 to 19, and the review of the formatter's
 block-RAM cell stores, which replaced its distributed-RAM link FIFOs, added
 findings 20 to 25. Hazards found later by reading the built design, and the
 testbench runs written for them, added findings 26 onward, and faults seen
-at the pins of the built design added findings 33 to 39. The status column says whether that test
+at the pins of the built design added findings 33 to 40. The status column says whether that test
 or run exists and what it gave on the design as committed.
 
 Findings
@@ -342,9 +342,9 @@ Findings
        marker positions to lane 3 during the tap sweep and moves the ends of
        its run of good taps. Lane 3 was set up to 496 ps off its eye centre.
      - serious
-     - The centre comes from a second sweep that follows each lane's own
-       marker position, learnt at a first lock, and judges no live data (see
-       finding 39).
+     - The centre comes from a sweep that follows each lane's own marker
+       position, learnt at a first lock, and judges no live data (see
+       findings 39 and 40).
      - Top-level runs ``eye_centres``, ``eye_centres_window`` and
        ``eye_centres_drift`` on three seeds; link case ``eye_centres``
      - pass on ddf37e6; fail on d3e004e
@@ -407,8 +407,8 @@ Findings
        23 of 32 seeds missed the 175 ps bound. The status byte is the
        transmitter's own, so the input is legal.
      - serious
-     - The centre comes from the second sweep of finding 39, which looks only
-       at the lane's own marker position.
+     - The centre comes from the marker sweep of findings 39 and 40, which
+       looks only at the lane's own marker position.
      - Top-level ``status_change_120``, ``_156``, ``_165``, ``_168`` and
        ``status_drift_*`` (27 seeds)
      - pass on ddf37e6; ``status_change_120`` and ``_165`` and 23 of the 27
@@ -424,15 +424,32 @@ Findings
        175 ps bound. Any judgement that compares live data between dwells can
        be defeated this way.
      - serious
-     - After the first sweep the link locks, which gives each lane's marker
-       position. The lanes walk down to tap 0 following it and sweep up
-       again, and a tap is good only when the marker is at its position in
-       all four frames. One bit along is the next bit's eye and begins a new
-       run. The marker nibble never matches itself shifted by one bit, so no
-       live data can appear at those positions while the marker holds. A
-       cold link locks in about 600 us instead of 265 us.
+     - A first lock gives each lane's marker position (finding 40). The
+       lanes then sweep up from tap 0, and a tap is good only when the
+       marker is at its position in every frame. One bit along is the next
+       bit's eye and begins a new run. The marker nibble never matches
+       itself shifted by one bit, so no live data can appear at those
+       positions while the marker holds.
      - Top-level ``status_toggle_228`` to ``_235`` and
        ``status_toggle_drift_1`` to ``_16``
      - pass on ddf37e6 (every lane within 1 ps without jitter and within
        100 ps of the eye after the drift); 7 of 8 and 12 of 16 fail on
        eb62860
+   * - 40
+     - The first lock of finding 39 came from a sweep over all 128 taps that
+       still judged live data, each tap measured again up to four times. A
+       status byte switching between A0 and 50 every 4 or 5 frames
+       stretched that sweep to as late as 515 us and left lane 1 up to
+       360 ps from its centre, and with drift after it the word-0 search
+       failed and the link swept again (lock at about 1,003 us). The walk
+       down and second sweep also took a cold lock from 265 us to about
+       590 us.
+     - serious
+     - Five probes 20 taps apart replace the first sweep. A lane aims at a
+       probe between two neighbours that share a marker position, or
+       between a sharing pair, and the link locks there. Every tap loads
+       back to 0 and one marker sweep of 3 frames per tap follows. A cold
+       link locks in about 235 us.
+     - Top-level ``cold_lock_*``, ``status_toggle_lock_*`` and
+       ``status_toggle_lock_drift_*``; link case ``lock_time``
+     - see the status table of the top-level testbench

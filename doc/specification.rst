@@ -377,15 +377,17 @@ lane to the centre of its eye.
    some pair shares. Live data can add a shared position across a bit edge
    only by changing between the two probes in step with the edge. The aim may
    then sit near an edge and the lock in step 3 fail, and the probes run again
-   (about 12 us). A lane with no sharing pair also makes the probes run again.
+   (about 11 us). A lane with no sharing pair also makes the probes run again.
 3. The lanes step down to their aims. The link searches the word-0 position
    common to all four lanes after deskew and verifies it with four good CRCs,
    as in step 6. Each lane's marker position is then known, as a word position
    of the map and a bit slip.
 4. Every tap is loaded back to 0 and the lanes sweep up to tap 127, 3 frames
    per tap. The aim is at most tap 70, less than a bit (83 taps), so tap 0 lies
-   at most one bit edge below it, and each lane starts one bit before its
-   marker's position. At each tap a lane looks only at that position and at
+   at most one bit edge below it. A lane aimed at tap 10 or 20 starts at its
+   marker's position, because tap 0 shares the aim's eye. Any other aim has
+   a probe pair without a shared position below it, so the lane starts one
+   bit earlier. At each tap a lane looks only at that position and at
    the position one bit along. A tap is good when the marker is at its
    position in all 3 frames. When the marker is one bit along in all 3 frames
    instead, the samples have crossed a bit edge into the next bit's eye, so the
@@ -405,10 +407,10 @@ lane to the centre of its eye.
 6. The link searches the word-0 position common to all four lanes after
    deskew, verifies it with four good CRCs and goes into service.
 
-The probes take 5 dwells and 80 single steps (about 12 us), the lock at the
-aims about 7 us, and the sweep 128 taps of 3 frames and 18 clocks (194 us).
-The walk to the centres and the final lock add up to about 17 us. A cold link
-locks in about 230 us.
+The probes take 5 dwells and 80 single steps (about 11 us), the step to the
+aims and the lock there up to 13 us, and the sweep 128 taps of 3 frames and
+18 clocks (193 us). The walk to the centres and the final lock take up to
+18 us. A cold link locks in about 235 us.
 
 Lock needs the marker in all four lanes at one word position after deskew,
 repeating every 54 words, with a good CRC on four consecutive frames. A
