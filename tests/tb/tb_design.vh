@@ -36,6 +36,10 @@
 `define TB_LINK_CRC_ERRORS(link)  (32'h0001_0008 + 32'h100 * (link))
 `define TB_LINK_LOCK_LOSSES(link) (32'h0001_000C + 32'h100 * (link))
 
+// The training state of each link trainer, probed for the lock time and
+// the sequence of states up to the lock
+`define TB_TRAINING_STATE(link) dut.input_links[link].receiver.train.training_state
+
 // REGISTERS
 // The page select holds one bit per input link, and the testbench moves all
 // links together.

@@ -301,6 +301,10 @@ module tb_top;
             always @(status_set)
                 transmitter.status_byte = status_now;
 
+`ifdef TB_TRAINING_STATE
+            always @(`TB_TRAINING_STATE(link)) note_training_state(link, `TB_TRAINING_STATE(link));
+`endif
+
             // Taps of the sweep
 `ifdef TB_DELAYF
             always @(`TB_DELAYF(link, 0).tap) note_tap(link, 0, `TB_DELAYF(link, 0).tap);
@@ -1507,6 +1511,131 @@ module tb_top;
             $display("input status byte %02h from %0.3f us on", status_second[7:0], $realtime / 1.0e6);
         end
     end
+
+    // LOCK TIME AND TRAINING SEQUENCE
+    // Both checks probe the training state inside each link trainer. A link
+    // locks when it first reaches state 4. Its states up to then are kept
+    // with repeats merged and the reset state 0 left out.
+    localparam integer STATE_LIMIT = 32;
+
+    real    lock_limit;                  // ps after power-up, checked when not negative
+    reg     sequence_check;
+    reg     sequence_valid;              // the expected list could be read
+    string  expected_text;
+    integer expected_states [0:STATE_LIMIT-1];
+    integer expected_count;
+    integer seen_states [0:4][0:STATE_LIMIT-1];
+    integer seen_count [0:4];
+    integer last_state [0:4];
+    real    training_start [0:4];        // ps, first state other than 0, negative before
+    real    lock_time [0:4];             // ps, first state 4, negative before
+
+    initial begin : lock_settings
+        integer position, value, link_number;
+        reg     digits;
+        reg [7:0] character;
+        lock_limit = 1.0e6 * plusarg_or("lock_limit_us", -1);
+        sequence_check = $value$plusargs("training_sequence=%s", expected_text);
+        sequence_valid = sequence_check;
+        expected_count = 0;
+        value = 0;
+        digits = 1'b0;
+        if (sequence_check) begin
+            for (position = 0; position <= expected_text.len(); position = position + 1) begin
+                character = position < expected_text.len() ? expected_text[position] : ",";
+                if (character >= "0" && character <= "9") begin
+                    value = 10 * value + character - "0";
+                    digits = 1'b1;
+                end else if (character == "," && digits && expected_count < STATE_LIMIT) begin
+                    expected_states[expected_count] = value;
+                    expected_count = expected_count + 1;
+                    value = 0;
+                    digits = 1'b0;
+                end else begin
+                    sequence_valid = 1'b0;
+                end
+            end
+        end
+        for (link_number = 0; link_number < 5; link_number = link_number + 1) begin
+            seen_count[link_number] = 0;
+            last_state[link_number] = 0;
+            training_start[link_number] = -1.0;
+            lock_time[link_number] = -1.0;
+        end
+    end
+
+    task automatic note_training_state(input integer link_number, input [2:0] state);
+        integer count;
+        begin
+            count = seen_count[link_number];
+            if (lock_time[link_number] < 0.0 && ^state !== 1'bx && state != 3'd0) begin
+                if (training_start[link_number] < 0.0)
+                    training_start[link_number] = $realtime;
+                if (count == 0 || last_state[link_number] != state) begin
+                    if (count < STATE_LIMIT)
+                        seen_states[link_number][count] = {29'd0, state};
+                    seen_count[link_number] = count + 1;
+                    last_state[link_number] = {29'd0, state};
+                end
+                if (state == 3'd4) begin
+                    lock_time[link_number] = $realtime;
+                    if (lock_limit >= 0.0 || sequence_check)
+                        $display("input link %0d locked %0.1f us after power-up, %0.1f us after its training began, states %0s",
+                                 link_number, $realtime / 1.0e6, ($realtime - training_start[link_number]) / 1.0e6,
+                                 state_list(link_number));
+                end
+            end
+        end
+    endtask
+
+    function automatic string state_list(input integer link_number);
+        integer index;
+        begin
+            state_list = "";
+            for (index = 0; index < seen_count[link_number] && index < STATE_LIMIT; index = index + 1)
+                if (index == 0)
+                    state_list = $sformatf("%0d", seen_states[link_number][index]);
+                else
+                    state_list = $sformatf("%0s,%0d", state_list, seen_states[link_number][index]);
+            if (seen_count[link_number] > STATE_LIMIT)
+                state_list = $sformatf("%0s and %0d more", state_list, seen_count[link_number] - STATE_LIMIT);
+            if (seen_count[link_number] == 0)
+                state_list = "none";
+        end
+    endfunction
+
+    task check_lock_training;
+        integer link_number, index;
+        reg     same;
+        string  outcome;
+        begin
+`ifdef TB_TRAINING_STATE
+            if (sequence_check)
+                check(sequence_valid, $sformatf("+training_sequence=%0s is not a list of states", expected_text));
+            for (link_number = 0; link_number < 5; link_number = link_number + 1) begin
+                if (lock_time[link_number] < 0.0)
+                    outcome = "never locked";
+                else
+                    outcome = $sformatf("locked %0.1f us after power-up", lock_time[link_number] / 1.0e6);
+                $display("input link %0d %0s, training from %0.1f us, states %0s", link_number, outcome,
+                         training_start[link_number] / 1.0e6, state_list(link_number));
+                if (lock_limit >= 0.0)
+                    check(lock_time[link_number] >= 0.0 && lock_time[link_number] <= lock_limit,
+                          $sformatf("input link %0d %0s, limit %0.1f us", link_number, outcome, lock_limit / 1.0e6));
+                if (sequence_check) begin
+                    same = sequence_valid && lock_time[link_number] >= 0.0 && seen_count[link_number] == expected_count;
+                    for (index = 0; index < expected_count; index = index + 1)
+                        if (same && seen_states[link_number][index] != expected_states[index])
+                            same = 1'b0;
+                    check(same, $sformatf("input link %0d went through training states %0s and %0s, expected %0s",
+                                          link_number, state_list(link_number), outcome, expected_text));
+                end
+            end
+`else
+            check(1'b0, "the training states cannot be probed, TB_TRAINING_STATE is not defined");
+`endif
+        end
+    endtask
 
     // EYE CENTRES
     // With +eye_phases the bit edge of lane j (4 link + lane) meets the
@@ -4023,6 +4152,8 @@ module tb_top;
 
         // FINAL CHECKS
         #(2.0 * FRAME_TIME);
+        if (lock_limit >= 0.0 || sequence_check)
+            check_lock_training;
         if (!selftest)
             check(crossing_captures > 0, "no scheduled capture into the banks was seen");
         check(crossing_faults == 0, $sformatf("%0d changes of link_good or accepted_count within 8.33 ns of a bank capture, the first at %0.1f ns",
