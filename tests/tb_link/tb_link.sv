@@ -14,7 +14,7 @@ module tb_link;
     localparam integer ORBIT_EVENTS  = 198;
     localparam integer RING          = 32;              // frames and results kept per link
     localparam integer FAULTS        = 64;
-    localparam integer LOCK_LIMIT_NS = 660000;          // 600 us and ten percent
+    localparam integer LOCK_LIMIT_NS = 265000;          // cold lock, no tolerance
     localparam real    WINDOW_PS     = 300.0;            // sampling window of the gearing model
     localparam real    BUDGET_EYE    = 0.69;             // open after 400 ps of jitter and 250 ps of interference
 
