@@ -1518,7 +1518,7 @@ module tb_top;
     // with repeats merged and the reset state 0 left out.
     localparam integer STATE_LIMIT = 32;
 
-    real    lock_limit;                  // ps after power-up, checked when not negative
+    real    lock_limit;                  // ps after the training start, checked when not negative
     reg     sequence_check;
     reg     sequence_valid;              // the expected list could be read
     string  expected_text;
@@ -1616,11 +1616,13 @@ module tb_top;
                 if (lock_time[link_number] < 0.0)
                     outcome = "never locked";
                 else
-                    outcome = $sformatf("locked %0.1f us after power-up", lock_time[link_number] / 1.0e6);
+                    outcome = $sformatf("locked %0.1f us after its training began (%0.1f us after power-up)",
+                                        (lock_time[link_number] - training_start[link_number]) / 1.0e6,
+                                        lock_time[link_number] / 1.0e6);
                 $display("input link %0d %0s, training from %0.1f us, states %0s", link_number, outcome,
                          training_start[link_number] / 1.0e6, state_list(link_number));
                 if (lock_limit >= 0.0)
-                    check(lock_time[link_number] >= 0.0 && lock_time[link_number] <= lock_limit,
+                    check(lock_time[link_number] >= 0.0 && lock_time[link_number] - training_start[link_number] <= lock_limit,
                           $sformatf("input link %0d %0s, limit %0.1f us", link_number, outcome, lock_limit / 1.0e6));
                 if (sequence_check) begin
                     same = sequence_valid && lock_time[link_number] >= 0.0 && seen_count[link_number] == expected_count;
