@@ -449,7 +449,7 @@ Findings
        probe between two neighbours that share a marker position, or
        between a sharing pair, and the link locks there. Every tap loads
        back to 0 and one marker sweep of 3 frames per tap follows. A cold
-       link locks in about 235 us.
+       link locks in about 230 us.
      - Top-level ``cold_lock_*``, ``status_toggle_lock_*`` and
        ``status_toggle_lock_drift_*``; link case ``lock_time``
      - see the status table of the top-level testbench

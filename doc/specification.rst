@@ -410,7 +410,7 @@ lane to the centre of its eye.
 The probes take 5 dwells and 80 single steps (about 11 us), the step to the
 aims and the lock there up to 13 us, and the sweep 128 taps of 3 frames and
 18 clocks (193 us). The walk to the centres and the final lock take up to
-18 us. A cold link locks in about 235 us.
+18 us. A cold link locks in about 230 us.
 
 Lock needs the marker in all four lanes at one word position after deskew,
 repeating every 54 words, with a good CRC on four consecutive frames. A
