@@ -177,7 +177,7 @@ Findings
      - Routed SDF check: every ``clk_bx`` to ``clk120`` path against 1.0 and
        7.0 ns, and the window with stated margins; top-level runs
        ``bx_phase_*`` restart three times at PLL phases of 0 to 8.33 ns
-     - open: latency is the same at every restart from 0.5 to 8.0 ns in simulation, but on a small routed design with the production pin, switch and PLL site the window with margins is -0.49 to 4.25 ns, outside 1.0 to 7.0 ns, and on the routed whole design of 5e00164 (seed 5) 5.78 to 11.30 ns
+     - open: latency is the same at every restart from 0.5 to 8.0 ns in simulation, but on a small routed design with the production pin, switch and PLL site the window with margins is -0.49 to 4.25 ns, outside 1.0 to 7.0 ns, on the routed whole design of 5e00164 (seed 5) 5.78 to 11.30 ns, and on ddf37e6 with the receiver regions (seeds 4 and 3) 5.75 to 11.25 and 4.80 to 10.46 ns
    * - 17
      - After a reset of either end the host protocol drops every request:
        the board expects 1 while the host sends 501, and the host never
@@ -347,7 +347,7 @@ Findings
        findings 39 and 40).
      - Top-level runs ``eye_centres``, ``eye_centres_window`` and
        ``eye_centres_drift`` on three seeds; link case ``eye_centres``
-     - pass on ddf37e6; fail on d3e004e
+     - pass on ddf37e6 and d21801e; fail on d3e004e
    * - 34
      - After a ``clk120`` reset the event timer ran its phase free until the
        next orbit start, so the output frames left the grid that the TX FIFOs
@@ -383,9 +383,10 @@ Findings
      - open: on 5e00164 seed 5 the left side passes (accepted phase -0.25 to
        0.75 ns) and the right side fails, its toggle landing -0.07 to 2.82 ns
        from the edge, because the router made the right PLL's reference
-       route longer than the left one; on 2513e72 seed 5, with both
-       reference routes bound before routing, both sides pass (right toggle
-       -0.86 to 2.04 ns), but that run misses clk120
+       route longer than the left one; on 2513e72 seed 5, a89f74d seed 7
+       and ddf37e6 seeds 3 and 4, with both reference routes bound before
+       routing, both sides pass (right toggle -0.86 to 2.04 ns), but those
+       runs miss clk120
    * - 37
      - A ``clk120`` reset is released, and a counter reset on a slot end away
        from the orbit wrap reaches the event timer in the clock of its phase
@@ -411,7 +412,7 @@ Findings
        looks only at the lane's own marker position.
      - Top-level ``status_change_120``, ``_156``, ``_165``, ``_168`` and
        ``status_drift_*`` (27 seeds)
-     - pass on ddf37e6; ``status_change_120`` and ``_165`` and 23 of the 27
+     - pass on ddf37e6 and d21801e; ``status_change_120`` and ``_165`` and 23 of the 27
        seeds fail on ed90f34
    * - 39
      - Every transmitter switches its status byte between A0 and 50 every 228
@@ -432,9 +433,9 @@ Findings
        positions while the marker holds.
      - Top-level ``status_toggle_228`` to ``_235`` and
        ``status_toggle_drift_1`` to ``_16``
-     - pass on ddf37e6 (every lane within 1 ps without jitter and within
-       100 ps of the eye after the drift); 7 of 8 and 12 of 16 fail on
-       eb62860
+     - pass on ddf37e6 and d21801e (every lane within 1 ps without jitter,
+       and within 100 and 76 ps of the eye after the drift); 7 of 8 and 12
+       of 16 fail on eb62860
    * - 40
      - The first lock of finding 39 came from a sweep over all 128 taps that
        still judged live data, each tap measured again up to four times. A
@@ -452,4 +453,6 @@ Findings
        link locks in about 230 us.
      - Top-level ``cold_lock_*``, ``status_toggle_lock_*`` and
        ``status_toggle_lock_drift_*``; link case ``lock_time``
-     - see the status table of the top-level testbench
+     - pass on d21801e (lock 219 to 232 us after the training start, every
+       lane within 75 ps); all 24 fail on ddf37e6 (lock 547 to 990 us, one
+       link swept a third time)

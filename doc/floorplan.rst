@@ -227,14 +227,21 @@ near their logic and put them on the far side of the die. On tree a89f74d
     routing  4.32  9.03 Net input_links[3].receiver.search.chosen_TRELLIS_FF_Q_8_LSR (104,23) -> (35,47)
 
 Each receiver's SCLK logic (``nibbles``, the lane aligners, ``positions``,
-``search`` and ``train``, about 1,700 cells) is therefore held in a box of
-its side's upper 70 rows and 48 columns, X1 to X48 for links 0 to 2 and X78
-to X125 for links 3 and 4. A box holds about 24,000 LUTs and a side's
-receivers need about 5,100 cells, so the box only stops a flop from
-landing on the other side and does not crowd the legaliser, which failed on
-boxes of a few tiles. The lowest lane of links 2 and 4 (row 83) lies outside the box. Its
-nibble register then sits at least 13 rows from the pin, one SCLK register
-stage with the whole clock.
+``search`` and ``train``), its elastic FIFO and the FIFO's ``clk120`` reader
+(``read``), about 1,930 cells, are therefore held in a box of their side's
+upper 70 rows and 48 columns, X1 to X48 for links 0 to 2 and X78 to X125 for
+links 3 and 4. A box holds about 24,000 LUTs and a side's receivers need
+about 5,800 cells, so the box only stops a cell from landing far away and
+does not crowd the legaliser, which failed on boxes of a few tiles. The
+lowest lane of links 2 and 4 (row 83) lies outside the box. Its nibble
+register then sits at least 13 rows from the pin, one SCLK register stage
+with the whole clock.
+
+With the SCLK logic alone in the boxes (48e6c2a), seeds 4 and 3 of ddf37e6
+met the right SCLK at 150.47 and 153.16 MHz. Seed 3 then missed ``clk120``
+through a reader LUT of link 4 placed at (63,67), 45 rows from its FIFO,
+which is why the reader and FIFO went in as well. That has not yet been
+placed.
 
 Regions not adopted
 -------------------

@@ -180,13 +180,13 @@ if "reference_switch" in parts:
     place_reference_switch()
 
 # Link receivers
-# The word-0 search's `chosen` flops each have a reset net of their own, and
-# at this fill the placer legalised them into free slices on the far side of
-# the device (link 3's search from X104-108 to X8 and X35), which missed the
-# right SCLK on three layouts. Each side's receivers keep their SCLK logic in
-# a box of that side's upper 70 rows, well wider than the logic they hold.
+# The word-0 search's `chosen` flops each have a reset net of their own, so
+# at this fill the placer can legalise them on the far side of the die, and
+# a reader LUT went 45 rows from its FIFO. Each side's receivers keep their
+# SCLK logic, elastic FIFO and clk120 reader in a box of that side's upper 70
+# rows, well wider than the logic they hold.
 RECEIVER_BOXES = {"left": (1, 1, 48, 70), "right": (78, 1, 125, 70)}
-RECEIVER_UNITS = "(nibbles|lanes|positions|search|train)"
+RECEIVER_UNITS = "(nibbles|lanes|positions|search|train|fifo|read)"
 
 
 def constrain_receivers():

@@ -220,3 +220,49 @@ errors after the drift that a system with this fault can take were again not
 reproduced here. A drift that overlaps training is judged against every eye
 the drift passed through until the lane's sweep left its eye
 (`tests/tb/README.rst`).
+
+## Probes and one marker sweep
+
+The marker sweep of ddf37e6 took its start from a first sweep over all 128
+taps that still judged live data: a tap was good when its set of marker
+positions shared one with the tap before and none had moved one bit later,
+and a tap that showed a shift was measured again up to four times. A status
+byte switching every 4 or 5 frames moves lane 1's status window one bit
+between dwells, so many taps inside lane 1's eye were measured again, the
+sweep ran long and lane 1's run split. With drift after it, the word-0
+search at that centre could fail and the link swept again from tap 0. The
+walk down and the second full sweep also made every cold lock about 590 us
+where the specification had stated 265 us.
+
+The first sweep is gone (d1ef528). Every lane probes taps 0, 20, 40, 60 and
+80 for 3 frames each and keeps only whether two neighbouring probes share a
+marker position, which the marker guarantees inside one eye and cannot give
+across a bit edge. The lane aims at a probe with both neighbours sharing, or
+half way between a sharing pair, steps down to it, and the link locks there.
+Every tap then loads back to 0 and one marker sweep runs up at 3 frames per
+tap. The aim is under one bit, so tap 0 lies at most one bit edge below it.
+The first tree started every lane one bit before its marker and moved at tap
+0 when no edge lay between. That move started the 48-tap hold, which then
+blocked the real edge above it (`status_toggle_230` and `_233`, lane 1 of
+links 3 and 4 off by 150 and 250 ps). A lane aimed at tap 10 or 20 shares
+tap 0's eye, so it now starts at its marker's position (d21801e).
+
+| Run (Verilator, lock time after the training start) | ddf37e6 | d21801e |
+|---|---|---|
+| `cold_lock_1` to `_8` (no jitter, fixed status byte) | all fail, lock 547 to 580 us | all pass, lock 219 to 229 us, every lane within 1 ps |
+| `status_toggle_lock_1` to `_8` (byte switching, 650 ps jitter, skews) | all fail, lock 580 to 749 us | all pass, lock 219 to 232 us, within 50 ps |
+| `status_toggle_lock_drift_1` to `_8` (the same with drift from 264 us) | all fail, lock 572 to 990 us, link 4 of `_6` swept again | all pass, lock 219 to 231 us, within 75 ps |
+| `status_toggle_228` to `_235` | pass | pass, within 1 ps |
+| `status_toggle_drift_1` to `_16`, `status_drift_*` (27 seeds) | pass | pass, within 76 and 101 ps |
+| release set (157 runs) | as expected | as expected, none listed, latency 1,172.65 to 1,174.07 ns at the default read delay and PLL lag |
+| long run | 1,019 events, 1,173.833 ns | the same, 23,343 checks |
+| link unit testbench, both simulators | 16 of 16, lock 590.8 to 593.9 us | 16 of 16, lock 227.6 to 243.4 us against 265 us |
+| link receiver alone, left SCLK and clk120 | 161.0 and 194.6 MHz | 170.0 and 189.0 MHz |
+
+The new runs hold every link to 265 us from the start of its training and to
+the training states 1, 2, 3, 1, 2, 3, 4. On ddf37e6 the lock-time check
+fails on all five links of all 24 runs, and the state check on link 4 of
+`status_toggle_lock_drift_6`, which went through 1, 2, 3 a third time. No run
+on either tree took a CRC error or a lock loss. Synthesis of d21801e gives
+70,131 LUT cells and 43,317 flip-flops, 831 and 255 more than ddf37e6, for
+the probe pairs, the aims and their compares in each receiver.
