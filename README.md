@@ -89,16 +89,15 @@ described in `tests/release/README.rst`.
 
 Figures come from the run records in `runs/` and from testbench runs of the
 commits named per line (release set and CI set under Verilator, the unit
-testbenches under both simulators). The RTL of ddf37e6 is the RTL at the head
-of this landing; later commits change documents and run records only.
-No routed run of ddf37e6 had finished at this landing (seeds 4 and 8 were
-still routing, `runs/timing-closure/`, section a89f74d and ddf37e6), so the
-routed figures below are of earlier trees. a89f74d differs from ddf37e6 only
-in the link trainer's hold and registered start; its seeds 5 and 7 finished
-and miss clk120 and the right SCLK on long routes. The figures that meet every
-clock come from seeds 4 and 5 of 5e00164, whose RTL differs from ddf37e6 in
-the link trainer, the event timer's orbit start at the phase load and the
-merge's per-bank lane-select copies.
+testbenches under both simulators). The RTL at the head is that of e4507e7:
+the link trainer's probes and single marker sweep of d21801e, and the TX
+FIFOs' own frame start and reset copy. No layout of d21801e or later has
+finished. The last finished layouts, seeds 4 and 3 of ddf37e6 with the
+receiver regions of 48e6c2a, meet every clock but clk120, hold and every
+bounded crossing apart from the crossing count of finding 16
+(`runs/timing-closure/`, section ddf37e6 and d21801e with the receiver
+regions). The layouts that meet every clock are seeds 4 and 5 of 5e00164,
+whose RTL holds none of the link trainer, event timer and merge mends.
 
 | Target | State | Figure and source |
 |---|---|---|
@@ -106,20 +105,20 @@ merge's per-bank lane-select copies.
 | Reference model bit-exact under Verilator and Icarus | met | 19 stimulus classes and a hand-worked event give identical outputs (`make model-check`) |
 | Model figures | measured | on c32a09f, 100,000 events per model: truncation efficiency 0.777 at half occupancy, 0.999 at 30 percent and 0.394 at full occupancy (255 cells), no drops from uniform bins or 3 by 3 clusters; with a 48-cell cluster in one bank in 10 percent of light events 2.0 percent of cells are dropped, and with a 60-cell cluster in one bank at full occupancy 14.2 percent (`runs/model-figures.md`) |
 | Murphi models under five minutes, faults found | met | 112 s and 111 s, 13 fault variants fail; traces b and d are now directed bank cases (`runs/murphi.md`) |
-| Main path word for word against the model, at the pins | met in simulation | top-level release set on the RTL of ddf37e6: 157 runs, all as expected under Verilator, none listed; every stimulus class, every register transfer over RGMII, a lossy host network with a host restart, each domain reset alone, lane training with the event number over its range, with the status byte changed once in the sweep (27 seeds with jitter and drift) and with it switching every four or five frames (8 runs without and 16 with jitter and drift), the output grid across `clk120` resets, an orbit change while synchronized, a host reset with the PHY clock stopped, counter resets and orbit writes at the phase recovery after a `clk120` reset (`tests/tb/README.rst`, `runs/defect-fixes.md`) |
-| Fixed latency of at most 48 crossings | met in simulation | 1,172.65 to 1,174.07 ns (46.91 to 46.96 crossings) over the release set of ddf37e6 at the default read delay and PLL lag; the same after every reset; 1,170.37 to 1,178.00 ns over PLL lags of 0.5 to 8.0 ns; 1,198.83 ns (47.95 crossings) with a read delay of 4; the eye-centre and status-byte drift runs, which delay the links by up to 12.5 ns, measure 1,164.4 to 1,173.5 ns from the earliest first word |
-| Full-length run at the pins | met in simulation | ddf37e6: 1,019 events of every stimulus class in consecutive slots, every word equal to the model's, latency 1,173.833 ns on every frame, 23,343 checks (`make long-run`) |
+| Main path word for word against the model, at the pins | met in simulation | top-level release set on the RTL of d21801e and of e4507e7: 181 runs each, all as expected under Verilator, none listed; every stimulus class, every register transfer over RGMII, a lossy host network with a host restart, each domain reset alone, lane training with the event number over its range, with the status byte changed once in the sweep (27 seeds with jitter and drift) and with it switching every four or five frames (8 runs without and 16 with jitter and drift), a cold lock within 265 us with the training states 1, 2, 3, 1, 2, 3, 4, with the status byte fixed (8 runs) or switching under jitter (8 runs, and 8 with drift), the output grid across `clk120` resets, an orbit change while synchronized, a host reset with the PHY clock stopped, counter resets and orbit writes at the phase recovery after a `clk120` reset (`tests/tb/README.rst`, `runs/defect-fixes.md`) |
+| Fixed latency of at most 48 crossings | met in simulation | 1,172.65 to 1,174.07 ns (46.91 to 46.96 crossings) over the release set of d21801e at the default read delay and PLL lag; the same after every reset; 1,170.37 to 1,178.00 ns over PLL lags of 0.5 to 8.0 ns; 1,198.83 ns (47.95 crossings) with a read delay of 4; the eye-centre and status-byte runs, which delay the links by up to 12.5 ns, measure 1,164.4 to 1,173.8 ns from the earliest first word |
+| Full-length run at the pins | met in simulation | d21801e: 1,019 events of every stimulus class in consecutive slots, every word equal to the model's, latency 1,173.833 ns on every frame, 23,343 checks (`make long-run`) |
 | Recovery without host action | met in simulation | clock loss, clock loss with page 1, relocks at PLL phases of 0.5 to 8.0 ns, a link slip, the first counter reset, each domain reset alone, `clk120` resets with the output grid kept, host resets with the PHY's receive clock stopped for 2 to 10 us (`tests/tb/README.rst`) |
 | Spy memories hold the triggering event and the same 96 events | met in simulation | `spy_trigger` at the pins; spy testbench 15 cases under both simulators, K changes split bit by bit among them (`tests/tb_spy/`) |
 | Host protocol and host port | met in simulation | 68 runs under both simulators; `host_faults` and `rx_stop_reset_*` at the pins |
-| Unit and core testbenches | met in simulation | both simulators, on the RTL of ddf37e6: insertion bank 24, formatter 44, core 27, link receiver 32, merge network 18, cell unpacker 24, spy 30, clock and reset 22, host port 68; none failed; the link search's registered judging proved equivalent to the combinational search with `abc pdr` (`.ci/run` with an empty HOME on a clean clone of a020c97 passed in 1,045 s beside ten routing runs, its short top-level set 40 runs) |
-| Testbench covers 90 percent of the RTL's lines | met in simulation | ddf37e6: 96.8 percent (3,204 of 3,311 lines) over 157 release runs and the long run, no line excluded; every top-level instance at 89.6 percent or more; three files under 90 percent (`reg_bridge` 89.6, `merge_counters` 89.7, `format_link` 88.0); `link_train` 93.4 (`make coverage`) |
-| Smoke test on the synthesized netlist | met, one listed miss | ddf37e6: `typical` at the pins of the yosys netlist with the project's primitive models, 2,155 checks pass, every output word equal to the model's, latency 1,173.833 ns as in the RTL; the RAM crossing monitor's two checks that read names removed by synthesis fail and are listed (netlist build and run 2,116 s beside ten routing runs) |
-| No unknown output after reset (Icarus) | met | ddf37e6, `typical`: 184,637 output samples after 20 us, none unknown, 3,539 checks pass (`make four-state`, 510 s beside ten routing runs) |
-| Whole design fits | routes (a89f74d), over budget | ddf37e6: 69,300 of 83,640 LUT cells (82 percent) after packing, 43,062 flip-flops (the merge's lane-select data now one copy per bank), 2,046 distributed-RAM blocks, 179 EBRs against the requirement's 145, 5 multipliers |
-| Whole design meets every clock | met on two seeds of 5e00164; not met on a89f74d or 2513e72; ddf37e6 not yet routed | a89f74d seeds 5 and 7 (references bound, release mode): clk120 109.76 and 80.54 MHz and right SCLK 107.34 and 105.94 MHz, on routes of 4 to 6 ns between flops placed far apart (the right SCLK both times link 3's search into a `chosen` flop placed away from the link); seed 7: clk80 90.43, left SCLK 142.69, clk_host 135.46, rgmii_rx_clk 197.90, clk_bx 295.95; hold met (0.263 ns), both SCLK phase checks pass, the crossing count fails (finding 16). 2513e72 seed 5: clk120 119.42 MHz (-0.041 ns, the merge's lane select, now copied per bank), every other clock met. 5e00164 in release mode (no allow-fail, bitstreams packed). Seed 5: clk120 120.53 MHz (0.036 ns of slack), clk80 87.70, left SCLK 137.08, right SCLK 142.76, clk_host 161.92, rgmii_rx_clk 210.75, clk_bx 307.69. Seed 4: clk120 127.93, clk80 81.47 (0.226 ns of slack), left SCLK 140.43, right SCLK 127.57, clk_host 166.94, rgmii_rx_clk 201.49, clk_bx 318.88. `make release` takes seed 1 as the committed seed (`runs/timing-closure/`) |
-| Hold | met | 5e00164 seeds 4 and 5: worst hold slack 0.263 ns over 122,028 endpoints, every clock met (SDF check); a89f74d seed 7: 0.263 ns, every clock |
-| Every crossing path within its bound | not met | a89f74d seed 7: two clk80-to-clk120 bin-count paths at 7.00 and 7.01 ns against 7.0 ns, the crossing count 2.68 to 8.98 ns with margins against 1.0 to 7.0 ns, both SCLK phase checks pass with the reference routes bound. 5e00164 seed 5 (seed 4 alike): every bounded pair within its bound (TX FIFO toggles 0.85 and 0.92 ns and the window timer's toggle 1.11 ns against 2.8 ns, bridges' fields 1.98 ns at most against 8.3 and 12.5 ns, link snapshots 2.19 ns against 8.3 ns, held settings word into `clk_bx` 5.04 ns against 25 ns, K 1.31 ns against 8.3 ns, receive store Gray pointers 0.61 and 0.66 ns of skew against 8 ns), left SCLK phase passes. Two fail: the crossing count and the held settings word captured with it, 5.78 to 11.30 ns with margins against 1.0 to 7.0 ns (4.25 to 10.23 ns on seed 4, review finding 16); the right SCLK phase check, whose toggle lands -0.07 to 2.82 ns from its edge against 2.08 ns (-0.48 to 2.38 ns on seed 4, review finding 36) |
+| Unit and core testbenches | met in simulation | both simulators: link receiver 32 on d21801e (cold lock 227.6 to 243.4 us against 265 us), formatter 44 on e4507e7, and on the RTL of ddf37e6, whose other units are unchanged, insertion bank 24, core 27, merge network 18, cell unpacker 24, spy 30, clock and reset 22, host port 68; none failed; the link search's registered judging proved equivalent to the combinational search with `abc pdr` (`.ci/run` with an empty HOME on a clean clone of c026fbb passed in 1,855 s beside seven routing runs and the coverage run, its short top-level set 46 runs) |
+| Testbench covers 90 percent of the RTL's lines | met in simulation | c026fbb (the RTL of d21801e): 96.6 percent (3,215 of 3,329 lines) over 181 release runs and the long run, no line excluded; every top-level instance at 89.6 percent or more; three files under 90 percent (`reg_bridge` 89.6, `merge_counters` 89.7, `format_link` 88.0); `link_train` 91.8 (`make coverage`) |
+| Smoke test on the synthesized netlist | met, one listed miss | d21801e: `typical` at the pins of the yosys netlist with the project's primitive models, 2,155 checks pass, every output word equal to the model's, latency 1,173.833 ns as in the RTL; the RAM crossing monitor's two checks that read names removed by synthesis fail and are listed (netlist build and run 6,321 s beside seven routing runs and the coverage run) |
+| No unknown output after reset (Icarus) | met | d21801e, `typical`: 158,826 output samples after 20 us, none unknown, 2,154 checks pass (`make four-state`, 1,058 s beside routing runs); the run is shorter than on ddf37e6 because the links lock sooner |
+| Whole design fits | routes (ddf37e6), over budget | d21801e: 70,131 of 83,640 LUT cells (83 percent) after packing, 43,317 flip-flops, 2,046 distributed-RAM blocks, 179 EBRs against the requirement's 145, 5 multipliers; ddf37e6 69,300 LUT cells, 43,062 flip-flops |
+| Whole design meets every clock | not met on the head or on ddf37e6; met on two seeds of 5e00164 | ddf37e6 with the receiver regions of 48e6c2a (references bound, release mode), seeds 4 and 3: clk120 105.61 and 102.11 MHz (fail), clk80 89.40 and 80.64, left SCLK 125.09 and 142.71, right SCLK 150.47 and 153.16, clk_host 139.28 and 160.85, rgmii_rx_clk 193.35 and 201.73, clk_bx 302.57 and 296.38; clk120 on seed 4 is link 2's framer into its TX FIFO at the pins (-1.136 ns, mended in e4507e7, not yet placed), on seed 3 the event phase into link 4's reader through a reader LUT placed 45 rows from it (the reader now in the receiver box, not yet placed). No layout of d21801e or later finished. 5e00164 in release mode: seed 5 clk120 120.53 MHz (0.036 ns of slack), clk80 87.70, left SCLK 137.08, right SCLK 142.76, clk_host 161.92, rgmii_rx_clk 210.75, clk_bx 307.69; seed 4 clk120 127.93, clk80 81.47 (0.226 ns of slack), left SCLK 140.43, right SCLK 127.57, clk_host 166.94, rgmii_rx_clk 201.49, clk_bx 318.88. `make release` takes seed 1 as the committed seed (`runs/timing-closure/`) |
+| Hold | met | ddf37e6 seeds 4 and 3 (48e6c2a): worst hold slack 0.263 ns in every clock (SDF check); 5e00164 seeds 4 and 5: 0.263 ns over 122,028 endpoints, every clock met |
+| Every crossing path within its bound | not met (finding 16) | ddf37e6 seeds 4 and 3 (48e6c2a): every bounded pair within its bound (clk80 to clk120 at most 5.74 and 6.73 ns against 7.0 ns, TX FIFO toggles at most 0.92 ns against 2.8 ns, bridges' fields 2.55 ns at most, held settings word into `clk_bx` 5.31 ns at most against 25 ns, receive store skews 1.03 ns at most against 8 ns), both SCLK phase checks pass with the reference routes bound (right toggle -0.86 to 2.04 ns against 2.08 ns); the crossing count and the held settings word captured with it fail, 5.75 to 11.25 ns (seed 4) and 4.80 to 10.46 ns (seed 3) with margins against 1.0 to 7.0 ns (review finding 16). 5e00164 seeds 4 and 5 alike, except that the right SCLK phase check failed there with its routes unbound (review finding 36) |
 | Planted faults caught in CI | met | m3 (pins), m4 and m6 caught; m1 and m2 proved equivalent with `abc pdr` under three reset-plan assumptions, m1 on bank 0 in CI and on every bank outside it (`tests/cases/mutants/README.rst`) |
 | Release 1.0 (`make release` from a clean checkout) | not run | the target exists and has not run; the crossing count, the right SCLK phase and the resources fail |
 
@@ -130,26 +129,28 @@ record or commit.
 
 **Timing and closure**
 
-- ddf37e6, the RTL at the head, has no finished routed run. Seeds 4 and 8
-  were still routing at this landing after about 2 h 50 min (11,879 and
-  22,483 arcs left); routing now takes
-  longer than on 2513e72 (82 against 79 percent of the LUT cells). The one
-  finished runs of a89f74d (seeds 7 and 5, 14,676 and 16,035 s of routing)
-  miss clk120 (80.54 and 109.76 MHz) and the right SCLK (105.94 and 107.34
-  MHz) on routes of 4 to 6 ns between flops placed far apart. On both the
-  right SCLK path is link 3's search into a `chosen` flop placed away from
-  the link, as on 6c21b1b seed 2, so that compare wants a register or a
-  placement bound next. On seed 7 two clk80-to-clk120 bin-count paths land
-  at 7.00 and 7.01 ns against their 7.0 ns bound. Hold and both SCLK phase
-  checks pass on both. 2513e72 seed 5
-  missed clk120 by 0.041 ns on the merge's lane select, whose register yosys
-  had merged across the 16 banks; it is now one copy per bank, and no
-  finished run shows what that gave.
+- No layout of the head RTL (e4507e7) or of d21801e has finished; three
+  seeds of d21801e were started and stopped to leave the machine to the
+  ddf37e6 runs. The finished layouts of ddf37e6 with the receiver regions
+  (seeds 4 and 3) miss clk120 at 105.61 and 102.11 MHz. Seed 4's path is
+  link 2's framer, placed with the formatter, into its TX FIFO beside the
+  pins (4.07 ns of route, -1.136 ns), which e4507e7 replaces by a flop
+  beside the FIFO loaded a clock ahead. Seed 3's is the event phase into
+  link 4's reader through a reader LUT placed 45 rows from the link, and the
+  reader and FIFO now go in the receiver box too. Neither change has been
+  placed. Seed 4 also has -0.101 ns inside the event timer (`fresh` into
+  `event_phase_ahead`), which no change addresses yet. The receiver regions
+  did what they were for: the right SCLK, which failed on both finished
+  layouts of a89f74d, has 1.7 ns to spare on both seeds.
+- The output formatter placed alone misses its 160 MHz `clk120` target: 154.0
+  MHz on seed 1 of the unit flow with the RTL of c026fbb and 143.4 MHz with
+  that of e4507e7, both on paths inside the framer and the offset sums. It
+  is about 15,800 LUT cells against the specification's 9,000.
 - 5e00164 meets every clock on seeds 4 and 5, with thin margins: clk120 has
   0.036 ns to spare on seed 5 (the formatter's word start into the left TX
-  FIFO) and clk80 0.226 ns on seed 4 (a bank's stage 1 into its list).
-  `make release` names seed 1 the committed seed, and seed 1 had not
-  finished routing at this landing (22,836 arcs left after 4 h 50 min).
+  FIFO, the path e4507e7 moves) and clk80 0.226 ns on seed 4 (a bank's
+  stage 1 into its list). `make release` names seed 1 the committed seed,
+  and seed 1 had not finished routing (22,836 arcs left after 4 h 50 min).
 - The right SCLK phase check fails on 5e00164 seeds 4 and 5. On seed 5 the router took the
   switch LUT's route to the lower-right PLL in 3.33 to 3.72 ns and to the
   lower-left PLL in 2.99 to 3.27 ns, where the specification needs the right
@@ -162,10 +163,10 @@ record or commit.
   (`constraints/reference_routes.txt`, 0.388 ns shorter to the right PLL),
   and keeps them on the skeleton over seeds 1 to 4
   (`tests/cases/io_skeleton/reference_routes.sh`). It is off by default.
-  On 2513e72 seed 5 and a89f74d seed 7, with both routes bound, the right
-  SCLK phase check passes (toggle -0.86 to 2.04 ns against 2.08 ns) and so
-  does the left one. It is not yet the default because no run with it meets
-  every clock.
+  On 2513e72 seed 5, a89f74d seed 7 and ddf37e6 seeds 3 and 4, with both
+  routes bound, the right SCLK phase check passes (toggle -0.86 to 2.04 ns
+  against 2.08 ns) and so does the left one. It is not yet the default
+  because no run with it meets every clock.
 - The crossing count fails review finding 16 on every routed design: the
   `clk_bx` reference reaches the main PLL's CLKI through the switch LUT in
   7.9 to 11.8 ns (8.43 to 9.64 ns on 5e00164 seed 5), so the count, and the
@@ -177,18 +178,15 @@ record or commit.
   held in a 6 ns window by placement alone; the capture must measure the
   `clk_bx` phase at lock (both `clk120` edges) and steer the main PLL's
   phase, or the reference must reach CLKI on a dedicated path.
-- The output formatter is 154.0 MHz placed alone on seed 1 of the unit flow
-  (the RTL of 13245bd), against 160 MHz, its worst path in the offset
-  generator's count sums; other seeds were not run. It is about
-  15,800 LUT cells against the specification's 9,000.
 - Routing the whole design takes 2 to 4 hours per run with router1, and
   some seeds longer (6c21b1b seed 2 took 3 h 44 min, 5e00164 seed 5 2 h 56
-  min). router2 did not converge in the time router1 took on the same
+  min, ddf37e6 seeds 4 and 3 with the receiver regions 2 h 12 min and 3 h 6
+  min beside up to eight other runs). router2 did not converge in the time router1 took on the same
   placement (`runs/full-pnr/`), and with three threads on seed 1 of 5e00164
   its overused wires rose from 46,999 to 62,183 between iterations 6 and 11.
 - The EBR count is 179, over the requirement's 145. The formatter's 64 cell
   stores take one EBR each, the least for 64 writers of one cell per clock.
-  The whole design is 69,300 LUT cells (ddf37e6) against the requirement's
+  The whole design is 70,131 LUT cells (d21801e) against the requirement's
   49,200.
 - The TX FIFO wrap-toggle flops are bound to fixed tiles beside their pins,
   because neither placer legalised a small region around them. Placement-only
@@ -204,9 +202,9 @@ record or commit.
 
 - The reference switch is a LUT multiplexer, not the DCSC, because nextpnr
   0.11.1 routes no DCSC output (see finding 16 above).
-- The link receiver is about 1,350 LUT cells (1,106 LUTs and 120 carry
-  cells synthesized alone, ddf37e6) against its 900 share. The second sweep
-  added about 480 of them.
+- The link receiver is about 1,460 LUT cells (1,150 LUTs and 154 carry
+  cells synthesized alone, d21801e) against its 900 share. The marker sweep
+  and the probes added about 590 of them.
 - The DP16KD instance with its output register is written out four times
   (host frame store, replay buffer, spy block, formatter cell store), because
   yosys does not infer the output register.
@@ -226,20 +224,24 @@ record or commit.
   runs). A settings write in those clocks is not run, because the host port
   cannot place one there (nearest 1.9 crossings after the load), and a
   counter reset off a slot end is not run either.
-- The link trainer's centre comes from a second sweep that follows each
-  lane's marker from the first lock, so a cold link locks in about 590 us
-  instead of 265 us (link unit testbench, ddf37e6). The first sweep still
-  judges live data: with the status byte switching every four or five
-  frames its centre on link 4 of `status_toggle_drift_6` missed the lock, and
-  the link swept again from the start (lock at 894 us, ddf37e6).
-- The second sweep holds a lane's marker position for 48 taps after it moves,
+- The probes that give the link trainer its first lock judge a pair of
+  probes by a shared marker position. Live data that changes between two
+  probes in step with a bit edge can add a shared position across the edge
+  (seen on d1ef528 in `status_toggle_230`, where it aimed lane 1 at tap 20
+  in the eye below). The marker sweep then still centres the lane, but an
+  aim next to an edge under jitter can fail the lock there, and the probes
+  run again (about 11 us more); none of the 24 lock runs on d21801e did.
+- The marker sweep holds a lane's marker position for 48 taps after it moves,
   which rests on the band of jitter at a bit edge being narrower than 48
-  taps (the input eye budget's 950 ps is 38 taps). Four frames in a row in
+  taps (the input eye budget's 950 ps is 38 taps). Three frames in a row in
   which jitter garbles the marker into the window one bit along, with live
   data matching there, could still move it early; no run showed this. A
-  drift during the walk down or the second sweep is measured into the eye,
-  so the centre lands between the eyes before and after it (the drift runs
-  keep every lane within 150 ps of the eye after the drift).
+  drift during the marker sweep is measured into the eye, so the centre
+  lands between the eyes before and after it (the drift runs keep every lane
+  within 101 ps of the eye after the drift, d21801e).
+- The marker sweep dwells 3 frames per tap, where the earlier sweeps took 4,
+  to bring the cold lock back under 265 us. A tap near an edge under jitter
+  therefore passes a little more often, on both edges alike.
 - The SCLK phase check accepts SCLK phases from about -2.4 to +1.1 ns, not
   centred on zero, because the toggle lands 0.3 to 1.0 ns after its edge and
   every fabric clock edge lies on a 2.08 ns grid. In the SDF self-test the
@@ -249,8 +251,8 @@ record or commit.
 
 **Verification**
 
-- The netlist smoke test reads five internal
-  names that synthesis removed as zero, so two checks of the RAM crossing
+- The netlist smoke test reads seven internal
+  names that synthesis removed as zero (d21801e), so two checks of the RAM crossing
   monitor cannot pass on the netlist. The primitive models follow the yosys
   mapping and were not compared with the device documentation.
 - A setting taken in part by a synchronizer cannot be shown in simulation,

@@ -433,3 +433,62 @@ and 6 (117,000 and 120,000 after about 2 h) were stopped to leave the machine
 to the leaders. At this landing seeds 4 and 8 were still routing:
 seed 4 with 11,879 arcs left after 9,907 s of routing and seed 8 with 22,483
 after 9,507 s. No routed figure of ddf37e6 exists yet.
+
+## ddf37e6 and d21801e with the receiver regions (48e6c2a)
+
+The floorplan of 48e6c2a holds each link receiver's SCLK logic (`nibbles`,
+lane aligners, `positions`, `search`, `train`) in a box of its side's upper
+70 rows, after link 3's `chosen` flops landed on the far side of the die on
+a89f74d. Release mode, `--bind-references`, router1, one thread. Ten seeds of
+the ddf37e6 netlist (69,300 LUT cells) started together, and three of the
+d21801e netlist (the probe trainer, 70,131 LUT cells) 70 minutes later.
+Seeds 1 and 7 of ddf37e6 were stopped after placement (the placer's clk120
+estimates 49.45 and 49.15 MHz against 60 to 82 on the others), seeds 2 and 5
+at about 30 minutes of routing and seed 6 after 2 hours, to leave the
+machine to the leaders. Every region held its cells.
+
+Seed 4 finished after 775 s of placement and 7,899 s of routing, seed 3
+after 750 s and 11,151 s. Both miss clk120 and meet every other clock:
+
+| Clock | Target (MHz) | Seed 4 | Seed 3 |
+|---|---|---|---|
+| clk120 | 120.00 | 105.61 (fail) | 102.11 (fail) |
+| clk80 | 80.00 | 89.40 | 80.64 |
+| sclk_left | 120.02 | 125.09 | 142.71 |
+| sclk_right | 120.02 | 150.47 | 153.16 |
+| clk_host | 125.00 | 139.28 | 160.85 |
+| rgmii_rx_clk | 125.00 | 193.35 | 201.73 |
+| clk_bx | 40.00 | 302.57 | 296.38 |
+
+The right SCLK, which missed on both finished a89f74d runs, now has 1.7 ns
+to spare. clk120 fails on two kinds of long route. On seed 4 it is link 2's
+framer, placed with the formatter at (66,60), into its right TX FIFO beside
+the pins at (124,28), the path that had 0.036 ns of slack on 5e00164 seed 5:
+
+    routing  4.07  4.47 Net formatter.link_word_start[2] (66,60) -> (124,28)
+    setup clk120: slack -1.136 ns, formatter.links[2].framer.word_start_TRELLIS_FF_Q to formatter.links[2].right_side.fifo.idle_entry_TRELLIS_FF_Q_3/LSR
+    setup clk120: slack -0.442 ns, formatter.links[3].framer.reset120_TRELLIS_FF_Q to formatter.links[3].right_side.fifo.idle_entry_TRELLIS_FF_Q_3/LSR
+    setup clk120: slack -0.101 ns, timer.fresh_TRELLIS_FF_Q to timer.event_phase_ahead_TRELLIS_FF_Q_2/DI
+
+On seed 3 it is the event timer's phase into link 4's reader, through a
+reader LUT placed at (63,67), 45 rows from the link's FIFO at (104,25):
+
+    routing  2.94  3.34 Net event_phase_ahead[1] (63,18) -> (63,67)
+    routing  3.72  7.88 Net input_links[4].receiver.read.pick_odd_LUT4_Z_B[1] (63,67) -> (105,25)
+    setup clk120: slack -1.460 ns, timer.event_phase_ahead_TRELLIS_FF_Q_1 to input_links[4].receiver.read.tag_ok_TRELLIS_FF_Q/DI
+
+The SDF check on both: hold met in every clock (0.263 ns at worst, in
+clk120), both SCLK phase checks pass with the bound reference routes (right
+toggle -0.86 to 2.04 ns against 2.08 ns), every bounded crossing pair within
+its bound (clk80 to clk120 at most 5.74 and 6.73 ns against 7.00 ns, the
+bridges 2.55 ns at most, the held settings word 5.31 ns at most against
+25 ns), and
+the crossing count fails as before (finding 16): 38 of 38 endpoints above
+7.00 ns, 5.75 to 11.25 ns (seed 4) and 4.80 to 10.46 ns (seed 3) with
+margins against 1.00 to 7.00 ns.
+
+Two changes follow for the next layout. The formatter's TX FIFOs take their
+own reset copy and their frame start a clock ahead from the framer, which
+they register beside the pins (e4507e7), and the receiver boxes also take
+the elastic FIFO and its `clk120` reader (1eb4827). Neither has been placed
+yet. `placement.png` is now seed 4 of ddf37e6 with the receiver regions.
