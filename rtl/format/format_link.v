@@ -29,6 +29,7 @@ module format_link (
     // OUTPUTS
     output reg  [15:0]  word = 16'd0,
     output reg          word_start = 1'b0,
+    output wire         word_start_ahead,  // word_start of the next clock
     output reg          part_valid = 1'b0, // a header word was finished
     output reg  [5:0]   part_kept = 6'd0,  // its cells that are sent
     output reg  [3:0]   part_cut = 4'd0,   // its bins sent with code 7
@@ -76,6 +77,8 @@ module format_link (
     // Bits 1, 2 and 6 are taken a clock ahead, in the fixed part of the word.
     /* verilator lint_off UNUSEDSIGNAL */
     wire [6:0] take_late = take_delayed[1];
+
+    assign word_start_ahead = take_late[0];
     /* verilator lint_on UNUSEDSIGNAL */
 
     // CELL PULL

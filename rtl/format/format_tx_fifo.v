@@ -6,7 +6,7 @@ module format_tx_fifo (
     input  wire        clk120,
     input  wire        reset120,
     input  wire [15:0] word,
-    input  wire        word_start,
+    input  wire        word_start_ahead,  // the framer's word_start a clock early
 
     input  wire        sclk,
     input  wire        sclk_reset,
@@ -43,6 +43,13 @@ module format_tx_fifo (
     reg        idle_open = 1'b0;        // this clock writes a word of an own idle frame
     reg        idle_again = 1'b0;       // reset120 was seen since the last word 53
     reg [16:0] idle_entry = 17'd0;      // own entry for this clock, {start, word}
+
+    // The FIFO sits beside its pins, far from the framer, so it keeps its own
+    // copy of the frame start, loaded from the framer's value a clock ahead.
+    reg        word_start = 1'b0;
+
+    always @(posedge clk120)
+        word_start <= word_start_ahead;
 
     // WRITE SIDE
     (* ram_style = "distributed" *)

@@ -64,7 +64,8 @@ module out_format #(
     reg        reset_control = 1'b1;    // schedule, capture, event history
     reg        reset_offsets = 1'b1;
     reg [15:0] reset_bank = 16'hFFFF;
-    reg [3:0]  reset_link = 4'hF;       // framer and TX FIFO
+    reg [3:0]  reset_link = 4'hF;       // framer
+    reg [3:0]  reset_fifo = 4'hF;       // TX FIFO, placed beside its pins
 
     (* keep *) always @(posedge clk120) reset_control <= reset120;
     (* keep *) always @(posedge clk120) reset_offsets <= reset120;
@@ -72,6 +73,7 @@ module out_format #(
     generate
         for (link_index = 0; link_index < 4; link_index = link_index + 1) begin : link_resets
             (* keep *) always @(posedge clk120) reset_link[link_index] <= reset120;
+            (* keep *) always @(posedge clk120) reset_fifo[link_index] <= reset120;
         end
     endgenerate
 
@@ -461,7 +463,11 @@ module out_format #(
     wire [15:0] part_cut;               // link l at [4l+3:4l]
     wire [3:0]  late;
     wire [63:0] link_word_out;
+    // Only link 0's frame start is used here, the TX FIFOs take theirs a clock ahead
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [3:0]  link_word_start;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [3:0]  link_word_start_ahead;
 
     // The part sums are registered, which keeps them off the counter adds.
     reg [6:0] parts_kept = 7'd0;        // at most 100
@@ -579,6 +585,7 @@ module out_format #(
                 .pulled_cell  (pulled_cell),
                 .word         (link_word_out[16*link_index +: 16]),
                 .word_start   (link_word_start[link_index]),
+                .word_start_ahead (link_word_start_ahead[link_index]),
                 .part_valid   (part_valid[link_index]),
                 .part_kept    (part_kept[6*link_index +: 6]),
                 .part_cut     (part_cut[4*link_index +: 4]),
@@ -588,9 +595,9 @@ module out_format #(
             if (link_index < 2) begin : left_side
                 format_tx_fifo fifo (
                     .clk120      (clk120),
-                    .reset120    (reset_link[link_index]),
+                    .reset120    (reset_fifo[link_index]),
                     .word        (link_word_out[16*link_index +: 16]),
-                    .word_start  (link_word_start[link_index]),
+                    .word_start_ahead (link_word_start_ahead[link_index]),
                     .sclk        (sclk_left),
                     .sclk_reset  (sclk_left_reset),
                     .lanes       (tx_d[16*link_index +: 16]),
@@ -600,9 +607,9 @@ module out_format #(
             end else begin : right_side
                 format_tx_fifo fifo (
                     .clk120      (clk120),
-                    .reset120    (reset_link[link_index]),
+                    .reset120    (reset_fifo[link_index]),
                     .word        (link_word_out[16*link_index +: 16]),
-                    .word_start  (link_word_start[link_index]),
+                    .word_start_ahead (link_word_start_ahead[link_index]),
                     .sclk        (sclk_right),
                     .sclk_reset  (sclk_right_reset),
                     .lanes       (tx_d[16*link_index +: 16]),
