@@ -427,7 +427,7 @@ Offset  Name                  Access  Content
 0x10    ``event_mismatches``  RW0     frames with a wrong event number
 0x14    ``link_errors``       RW0     valid events in which the link had an error
 0x18    ``link_status``       R       last status byte received (word 1)
-0x1C    ``retrain``           W       ``[0]`` restarts training from the sweep
+0x1C    ``retrain``           W       ``[0]`` restarts training from the probes
 ======  ====================  ======  =====================================================
 
 A cold link passes through the training states twice before it locks (1 for

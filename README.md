@@ -97,7 +97,11 @@ receiver regions of 48e6c2a, meet every clock but clk120, hold and every
 bounded crossing apart from the crossing count of finding 16
 (`runs/timing-closure/`, section ddf37e6 and d21801e with the receiver
 regions). The layouts that meet every clock are seeds 4 and 5 of 5e00164,
-whose RTL holds none of the link trainer, event timer and merge mends.
+whose RTL holds none of the link trainer, event timer and merge mends. The
+long run, coverage, netlist smoke test and four-state run are of d21801e.
+e4507e7 changes only where the TX FIFOs take their frame start and reset,
+and it has been through the release set, the formatter testbench and CI,
+not through those four.
 
 | Target | State | Figure and source |
 |---|---|---|
