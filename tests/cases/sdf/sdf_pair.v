@@ -243,7 +243,7 @@ module sdf_pair #(
         .clk120      (clk120),
         .reset120    (1'b0),
         .word        ({count120, count_sample, toggle_sample, 2'b00}),
-        .word_start  (count120 == 8'd0),
+        .word_start_ahead (count120 == 8'd255),
         .sclk        (sclk_left),
         .sclk_reset  (1'b0),
         .lanes       (lanes),
