@@ -146,10 +146,12 @@ record or commit.
   `event_phase_ahead`), which no change addresses yet. The receiver regions
   did what they were for: the right SCLK, which failed on both finished
   layouts of a89f74d, has 1.7 ns to spare on both seeds.
-- The output formatter placed alone misses its 160 MHz `clk120` target: 154.0
-  MHz on seed 1 of the unit flow with the RTL of c026fbb and 143.4 MHz with
-  that of e4507e7, both on paths inside the framer and the offset sums. It
-  is about 15,800 LUT cells against the specification's 9,000.
+- The output formatter placed alone misses its 160 MHz `clk120` target on
+  every seed run: 154.0 and 148.6 MHz on seeds 1 and 2 of the unit flow with
+  the RTL of c026fbb, 143.4 and 150.6 MHz on seeds 1 and 3 with that of
+  e4507e7, each on a path inside the framer, the offset sums or a bank
+  reader's rotation, none through the TX FIFO's new frame start. It is about
+  15,800 LUT cells against the specification's 9,000.
 - 5e00164 meets every clock on seeds 4 and 5, with thin margins: clk120 has
   0.036 ns to spare on seed 5 (the formatter's word start into the left TX
   FIFO, the path e4507e7 moves) and clk80 0.226 ns on seed 4 (a bank's
