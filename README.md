@@ -115,7 +115,7 @@ not through those four.
 | Recovery without host action | met in simulation | clock loss, clock loss with page 1, relocks at PLL phases of 0.5 to 8.0 ns, a link slip, the first counter reset, each domain reset alone, `clk120` resets with the output grid kept, host resets with the PHY's receive clock stopped for 2 to 10 us (`tests/tb/README.rst`) |
 | Spy memories hold the triggering event and the same 96 events | met in simulation | `spy_trigger` at the pins; spy testbench 15 cases under both simulators, K changes split bit by bit among them (`tests/tb_spy/`) |
 | Host protocol and host port | met in simulation | 68 runs under both simulators; `host_faults` and `rx_stop_reset_*` at the pins |
-| Unit and core testbenches | met in simulation | both simulators: link receiver 32 on d21801e (cold lock 227.6 to 243.4 us against 265 us), formatter 44 on e4507e7, and on the RTL of ddf37e6, whose other units are unchanged, insertion bank 24, core 27, merge network 18, cell unpacker 24, spy 30, clock and reset 22, host port 68; none failed; the link search's registered judging proved equivalent to the combinational search with `abc pdr` (`.ci/run` with an empty HOME on a clean clone of c026fbb passed in 1,855 s beside seven routing runs and the coverage run, its short top-level set 46 runs) |
+| Unit and core testbenches | met in simulation | both simulators: link receiver 32 on d21801e (cold lock 227.6 to 243.4 us against 265 us), formatter 44 on e4507e7, and on the RTL of ddf37e6, whose other units are unchanged, insertion bank 24, core 27, merge network 18, cell unpacker 24, spy 30, clock and reset 22, host port 68; none failed; the link search's registered judging proved equivalent to the combinational search with `abc pdr` (`.ci/run` with an empty HOME on a clean clone of 54e5a78 passed in 1,644 s beside three routing runs, its short top-level set 46 runs) |
 | Testbench covers 90 percent of the RTL's lines | met in simulation | c026fbb (the RTL of d21801e): 96.6 percent (3,215 of 3,329 lines) over 181 release runs and the long run, no line excluded; every top-level instance at 89.6 percent or more; three files under 90 percent (`reg_bridge` 89.6, `merge_counters` 89.7, `format_link` 88.0); `link_train` 91.8 (`make coverage`) |
 | Smoke test on the synthesized netlist | met, one listed miss | d21801e: `typical` at the pins of the yosys netlist with the project's primitive models, 2,155 checks pass, every output word equal to the model's, latency 1,173.833 ns as in the RTL; the RAM crossing monitor's two checks that read names removed by synthesis fail and are listed (netlist build and run 6,321 s beside seven routing runs and the coverage run) |
 | No unknown output after reset (Icarus) | met | d21801e, `typical`: 158,826 output samples after 20 us, none unknown, 2,154 checks pass (`make four-state`, 1,058 s beside routing runs); the run is shorter than on ddf37e6 because the links lock sooner |
