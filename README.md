@@ -120,9 +120,9 @@ not through those four.
 | Smoke test on the synthesized netlist | met, one listed miss | d21801e: `typical` at the pins of the yosys netlist with the project's primitive models, 2,155 checks pass, every output word equal to the model's, latency 1,173.833 ns as in the RTL; the RAM crossing monitor's two checks that read names removed by synthesis fail and are listed (netlist build and run 6,321 s beside seven routing runs and the coverage run) |
 | No unknown output after reset (Icarus) | met | d21801e, `typical`: 158,826 output samples after 20 us, none unknown, 2,154 checks pass (`make four-state`, 1,058 s beside routing runs); the run is shorter than on ddf37e6 because the links lock sooner |
 | Whole design fits | routes (ddf37e6), over budget | d21801e: 70,131 of 83,640 LUT cells (83 percent) after packing, 43,317 flip-flops, 2,046 distributed-RAM blocks, 179 EBRs against the requirement's 145, 5 multipliers; ddf37e6 69,300 LUT cells, 43,062 flip-flops |
-| Whole design meets every clock | not met on the head or on ddf37e6; met on two seeds of 5e00164 | ddf37e6 with the receiver regions of 48e6c2a (references bound, release mode), seeds 4 and 3: clk120 105.61 and 102.11 MHz (fail), clk80 89.40 and 80.64, left SCLK 125.09 and 142.71, right SCLK 150.47 and 153.16, clk_host 139.28 and 160.85, rgmii_rx_clk 193.35 and 201.73, clk_bx 302.57 and 296.38; clk120 on seed 4 is link 2's framer into its TX FIFO at the pins (-1.136 ns, mended in e4507e7, not yet placed), on seed 3 the event phase into link 4's reader through a reader LUT placed 45 rows from it (the reader now in the receiver box, not yet placed). No layout of d21801e or later finished. 5e00164 in release mode: seed 5 clk120 120.53 MHz (0.036 ns of slack), clk80 87.70, left SCLK 137.08, right SCLK 142.76, clk_host 161.92, rgmii_rx_clk 210.75, clk_bx 307.69; seed 4 clk120 127.93, clk80 81.47 (0.226 ns of slack), left SCLK 140.43, right SCLK 127.57, clk_host 166.94, rgmii_rx_clk 201.49, clk_bx 318.88. `make release` takes seed 1 as the committed seed (`runs/timing-closure/`) |
-| Hold | met | ddf37e6 seeds 4 and 3 (48e6c2a): worst hold slack 0.263 ns in every clock (SDF check); 5e00164 seeds 4 and 5: 0.263 ns over 122,028 endpoints, every clock met |
-| Every crossing path within its bound | not met (finding 16) | ddf37e6 seeds 4 and 3 (48e6c2a): every bounded pair within its bound (clk80 to clk120 at most 5.74 and 6.73 ns against 7.0 ns, TX FIFO toggles at most 0.92 ns against 2.8 ns, bridges' fields 2.55 ns at most, held settings word into `clk_bx` 5.31 ns at most against 25 ns, receive store skews 1.03 ns at most against 8 ns), both SCLK phase checks pass with the reference routes bound (right toggle -0.86 to 2.04 ns against 2.08 ns); the crossing count and the held settings word captured with it fail, 5.75 to 11.25 ns (seed 4) and 4.80 to 10.46 ns (seed 3) with margins against 1.0 to 7.0 ns (review finding 16). 5e00164 seeds 4 and 5 alike, except that the right SCLK phase check failed there with its routes unbound (review finding 36) |
+| Whole design meets every clock | not met on the head or on ddf37e6; met on two seeds of 5e00164 | ddf37e6 with the receiver regions of 48e6c2a (references bound, release mode): four seeds finished, each missing clk120 only (seeds 8 and 9 at 115.85 and 106.62 MHz, see known issues); seeds 4 and 3: clk120 105.61 and 102.11 MHz (fail), clk80 89.40 and 80.64, left SCLK 125.09 and 142.71, right SCLK 150.47 and 153.16, clk_host 139.28 and 160.85, rgmii_rx_clk 193.35 and 201.73, clk_bx 302.57 and 296.38; clk120 on seed 4 is link 2's framer into its TX FIFO at the pins (-1.136 ns, mended in e4507e7, not yet placed), on seed 3 the event phase into link 4's reader through a reader LUT placed 45 rows from it (the reader now in the receiver box, not yet placed). No layout of d21801e or later finished. 5e00164 in release mode: seed 5 clk120 120.53 MHz (0.036 ns of slack), clk80 87.70, left SCLK 137.08, right SCLK 142.76, clk_host 161.92, rgmii_rx_clk 210.75, clk_bx 307.69; seed 4 clk120 127.93, clk80 81.47 (0.226 ns of slack), left SCLK 140.43, right SCLK 127.57, clk_host 166.94, rgmii_rx_clk 201.49, clk_bx 318.88. `make release` takes seed 1 as the committed seed (`runs/timing-closure/`) |
+| Hold | met | ddf37e6 seeds 4, 3, 8 and 9 (48e6c2a): worst hold slack 0.263 ns (0.317 ns on seed 9) (SDF check); 5e00164 seeds 4 and 5: 0.263 ns over 122,028 endpoints, every clock met |
+| Every crossing path within its bound | not met (finding 16) | ddf37e6 seeds 4, 3, 8 and 9 (48e6c2a): every bounded pair within its bound (clk80 to clk120 at most 6.75 ns against 7.0 ns, figures below from seeds 4 and 3: TX FIFO toggles at most 0.92 ns against 2.8 ns, bridges' fields 2.55 ns at most, held settings word into `clk_bx` 5.31 ns at most against 25 ns, receive store skews 1.03 ns at most against 8 ns), both SCLK phase checks pass with the reference routes bound (right toggle -0.86 to 2.04 ns against 2.08 ns); the crossing count and the held settings word captured with it fail, 5.75 to 11.25 ns (seed 4) and 4.80 to 10.46 ns (seed 3) with margins against 1.0 to 7.0 ns (review finding 16). 5e00164 seeds 4 and 5 alike, except that the right SCLK phase check failed there with its routes unbound (review finding 36) |
 | Planted faults caught in CI | met | m3 (pins), m4 and m6 caught; m1 and m2 proved equivalent with `abc pdr` under three reset-plan assumptions, m1 on bank 0 in CI and on every bank outside it (`tests/cases/mutants/README.rst`) |
 | Release 1.0 (`make release` from a clean checkout) | not run | the target exists and has not run; the crossing count, the right SCLK phase and the resources fail |
 
@@ -135,8 +135,13 @@ record or commit.
 
 - No layout of the head RTL (e4507e7) or of d21801e has finished; three
   seeds of d21801e were started and stopped to leave the machine to the
-  ddf37e6 runs. The finished layouts of ddf37e6 with the receiver regions
-  (seeds 4 and 3) miss clk120 at 105.61 and 102.11 MHz. Seed 4's path is
+  ddf37e6 runs. The four finished layouts of ddf37e6 with the receiver
+  regions miss clk120 and meet every other clock: 105.61, 102.11, 115.85 and
+  106.62 MHz on seeds 4, 3, 8 and 9. Seed 8 misses by 0.299 ns on the
+  formatter's `capture_offsets`, one flop into the reset input of every bank
+  reader's rotation flops, which wants a copy per reader; seed 9 on a
+  formatter reader's `walking` flop placed 72 rows from its logic, which
+  wants a placement bound. Neither change is made yet. Seed 4's path is
   link 2's framer, placed with the formatter, into its TX FIFO beside the
   pins (4.07 ns of route, -1.136 ns), which e4507e7 replaces by a flop
   beside the FIFO loaded a clock ahead. Seed 3's is the event phase into

@@ -487,8 +487,39 @@ the crossing count fails as before (finding 16): 38 of 38 endpoints above
 7.00 ns, 5.75 to 11.25 ns (seed 4) and 4.80 to 10.46 ns (seed 3) with
 margins against 1.00 to 7.00 ns.
 
+Seeds 8 and 9 finished later, after 16,337 s and 15,851 s of routing beside
+the other runs, and also miss only clk120:
+
+| Clock | Target (MHz) | Seed 8 | Seed 9 |
+|---|---|---|---|
+| clk120 | 120.00 | 115.85 (fail) | 106.62 (fail) |
+| clk80 | 80.00 | 81.77 | 85.20 |
+| sclk_left | 120.02 | 130.57 | 130.16 |
+| sclk_right | 120.02 | 143.68 | 138.70 |
+| clk_host | 125.00 | 150.29 | 145.94 |
+| rgmii_rx_clk | 125.00 | 205.97 | 154.11 |
+| clk_bx | 40.00 | 316.26 | 323.31 |
+
+Seed 8 misses by 0.299 ns on the formatter's `capture_offsets`, one flop
+that reaches the rotation flops of every bank reader through their reset
+input, here from (69,20) to bank 1's reader. Seed 9's worst path is a
+formatter reader's `walking` flop placed at (31,19), 72 rows from its logic,
+as on a89f74d seed 7, and then the event phase into link 4's reader again:
+
+    setup clk120: slack -0.299 ns, formatter.capture_offsets_TRELLIS_FF_Q to formatter.banks[1].reader.rotation_forward_TRELLIS_FF_Q_2/LSR
+    setup clk120: slack -1.046 ns, formatter.banks[14].reader.walking_TRELLIS_FF_Q to formatter.banks[14].reader.walking_TRELLIS_FF_Q/CE
+    setup clk120: slack -0.450 ns, timer.event_phase_ahead_TRELLIS_FF_Q_3 to input_links[4].receiver.read.word_valid_TRELLIS_FF_Q/DI
+
+Both pass the SDF check as seeds 3 and 4 do (hold 0.263 and 0.317 ns, every
+bounded pair within its bound, both SCLK phase checks), and the crossing
+count fails (3.63 to 9.70 ns and 5.06 to 10.92 ns with margins). Seed 10 was
+still routing at the landing (22,648 arcs left after 16,191 s).
+
 Two changes follow for the next layout. The formatter's TX FIFOs take their
 own reset copy and their frame start a clock ahead from the framer, which
 they register beside the pins (e4507e7), and the receiver boxes also take
 the elastic FIFO and its `clk120` reader (1eb4827). Neither has been placed
-yet. `placement.png` is now seed 4 of ddf37e6 with the receiver regions.
+yet. Seeds 8 and 9 point at two more: `capture_offsets` wants a copy per
+bank reader, as the reset copies have, and the formatter readers' flops a
+bound on their placement. Neither is made yet. `placement.png` is now seed
+4 of ddf37e6 with the receiver regions.
